@@ -18,6 +18,7 @@ import math
 
 FORWARD_IN_W = 10
 INVERSE_IN_W = 16
+INNER_W      = 18
 OUT_W        = 16
 TWIDDLE_FRAC = 14
 TABLE_POINTS = 64
@@ -176,46 +177,63 @@ def twiddle_stage(x, length, inverse):
 # ----------------------------------------------------------------------------
 
 def forward_steps(n):
-    """Forward steps in stream order: (kind, delay or length, rotation, scaled, width)."""
+    """Forward steps in stream order.
+
+    Each step is (kind, delay or length, rotation, scaled, width, saturated).
+    """
     stages = log2(n)
     steps = []
     for s in range(1, stages + 1):
         delay = n >> s
         rotation = "input" if s % 2 == 0 else None
         width = FORWARD_IN_W + s + (1 if s >= 3 else 0)
-        steps.append(("butterfly", delay, rotation, False, width))
+        steps.append(("butterfly", delay, rotation, False, width, False))
         if s % 2 == 0 and s < stages:
             width = FORWARD_IN_W + s + 1
-            steps.append(("twiddle", 4 * delay, None, False, width))
+            steps.append(("twiddle", 4 * delay, None, False, width, False))
     return steps
 
 
 def inverse_steps(n):
-    """Inverse steps: the forward graph transposed, with conjugate twiddles."""
+    """Inverse steps: the forward graph transposed, with conjugate twiddles.
+
+    Words are limited to INNER_W bits. The first step whose result could
+    exceed the limit and every step after it saturate each part to the
+    limit. A later step can overflow too, because a saturated pair no longer
+    obeys the magnitude bound and a halved sum can round up to 2^(INNER_W-1).
+    """
     stages = log2(n)
     scaled_from = stages - log2(n // 8) + 1
     steps = []
-    grown = 0
+    width = INVERSE_IN_W
+    twiddled = False
+    capped = False
     for j in range(1, stages + 1):
         s = stages + 1 - j
         delay = n >> s
         if s % 2 == 0 and s < stages:
-            grown = 1
-            width = INVERSE_IN_W + (j - 1) + grown - max(0, j - scaled_from)
-            steps.append(("twiddle", 4 * delay, None, False, width))
+            natural = width + (0 if twiddled else 1)
+            twiddled = True
+            capped = capped or natural > INNER_W
+            width = min(natural, INNER_W)
+            steps.append(("twiddle", 4 * delay, None, False, width, capped))
         rotation = "difference" if s % 2 == 0 else None
         scaled = j >= scaled_from
-        width = INVERSE_IN_W + j + grown - max(0, j - scaled_from + 1)
-        steps.append(("butterfly", delay, rotation, scaled, width))
+        natural = width + (0 if scaled else 1)
+        capped = capped or natural > INNER_W
+        width = min(natural, INNER_W)
+        steps.append(("butterfly", delay, rotation, scaled, width, capped))
     return steps
 
 
 def run_steps(x, steps, inverse):
-    for kind, size, rotation, scaled, width in steps:
+    for kind, size, rotation, scaled, width, saturated in steps:
         if kind == "butterfly":
             x = butterfly_stage(x, size, rotation, scaled)
         else:
             x = twiddle_stage(x, size, inverse)
+        if saturated:
+            x = [(saturate(re, width), saturate(im, width)) for re, im in x]
         for pair in x:
             check_width(pair, width, f"{kind} {size}")
     return x

@@ -8,7 +8,9 @@ module fft_butterfly #(
   parameter int IN_W     = 10,
   parameter int ROTATION = 0,
   parameter bit HALVE    = 1'b0,
-  parameter int OUT_W    = HALVE ? IN_W : IN_W + 1
+  parameter bit SATURATE = 1'b0,
+  parameter bit SUM_OUT  = 1'b0,
+  parameter int OUT_W    = (HALVE || SATURATE) ? IN_W : IN_W + 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -19,13 +21,17 @@ module fft_butterfly #(
   output logic [$clog2(N)-1:0]    next_pos,
   output logic [$clog2(N)-1:0]    out_pos,
   output logic signed [OUT_W-1:0] out_re,
-  output logic signed [OUT_W-1:0] out_im
+  output logic signed [OUT_W-1:0] out_im,
+  output logic signed [OUT_W:0]   out_sum
 );
 
   // ROTATION: 0 none, 1 -j on the input, 2 +j on the difference (last quarter)
   localparam int LOG2N     = $clog2(N);
   localparam int SHIFT     = $clog2(DELAY);
   localparam int SUM_W     = IN_W + 1;
+
+  localparam logic signed [SUM_W-1:0] HIGH = SUM_W'((1 << (OUT_W - 1)) - 1);
+  localparam logic signed [SUM_W-1:0] LOW  = -SUM_W'(1 << (OUT_W - 1));
 
   logic                    ahead_second;
   logic                    ahead_quarter;
@@ -43,10 +49,16 @@ module fft_butterfly #(
   logic signed [SUM_W-1:0] sum_im;
   logic signed [SUM_W-1:0] diff_re;
   logic signed [SUM_W-1:0] diff_im;
+  logic signed [SUM_W-1:0] result_sum_re;
+  logic signed [SUM_W-1:0] result_sum_im;
+  logic signed [SUM_W-1:0] result_diff_re;
+  logic signed [SUM_W-1:0] result_diff_im;
   logic signed [OUT_W-1:0] total_re;
   logic signed [OUT_W-1:0] total_im;
   logic signed [OUT_W-1:0] store_re;
   logic signed [OUT_W-1:0] store_im;
+  logic signed [OUT_W-1:0] next_re;
+  logic signed [OUT_W-1:0] next_im;
 
   // Group position, decoded a cycle ahead to keep it off the adders
   assign ahead_second  = ahead_pos[SHIFT];
@@ -96,10 +108,10 @@ module fft_butterfly #(
       logic signed [SUM_W-1:0] even_sum_im;
       logic signed [SUM_W-1:0] even_diff_re;
       logic signed [SUM_W-1:0] even_diff_im;
-      logic signed [SUM_W-1:0] round_sum_re;
-      logic signed [SUM_W-1:0] round_sum_im;
-      logic signed [SUM_W-1:0] round_diff_re;
-      logic signed [SUM_W-1:0] round_diff_im;
+      logic signed [SUM_W:0]   round_sum_re;
+      logic signed [SUM_W:0]   round_sum_im;
+      logic signed [SUM_W:0]   round_diff_re;
+      logic signed [SUM_W:0]   round_diff_im;
 
       always_comb begin
         low_sum_re  = a_re[1:0] + b_re[1:0];
@@ -117,22 +129,39 @@ module fft_butterfly #(
       assign even_diff_re = SUM_W'(low_diff_re[1]);
       assign even_diff_im = SUM_W'(low_diff_im[1]);
 
-      assign round_sum_re  = sum_re + even_sum_re;
-      assign round_sum_im  = sum_im + even_sum_im;
-      assign round_diff_re = diff_re + even_diff_re;
-      assign round_diff_im = diff_im + even_diff_im;
+      // One bit more, because a saturated pair can round up past the sum width
+      assign round_sum_re  = (SUM_W + 1)'(sum_re) + (SUM_W + 1)'(even_sum_re);
+      assign round_sum_im  = (SUM_W + 1)'(sum_im) + (SUM_W + 1)'(even_sum_im);
+      assign round_diff_re = (SUM_W + 1)'(diff_re) + (SUM_W + 1)'(even_diff_re);
+      assign round_diff_im = (SUM_W + 1)'(diff_im) + (SUM_W + 1)'(even_diff_im);
 
-      assign total_re = OUT_W'(round_sum_re >>> 1);
-      assign total_im = OUT_W'(round_sum_im >>> 1);
-      assign store_re = second ? OUT_W'(round_diff_re >>> 1) : OUT_W'(in_re);
-      assign store_im = second ? OUT_W'(round_diff_im >>> 1) : OUT_W'(in_im);
+      assign result_sum_re  = SUM_W'(round_sum_re >>> 1);
+      assign result_sum_im  = SUM_W'(round_sum_im >>> 1);
+      assign result_diff_re = SUM_W'(round_diff_re >>> 1);
+      assign result_diff_im = SUM_W'(round_diff_im >>> 1);
     end else begin : g_full
-      assign total_re = OUT_W'(sum_re);
-      assign total_im = OUT_W'(sum_im);
-      assign store_re = second ? OUT_W'(diff_re) : OUT_W'(in_re);
-      assign store_im = second ? OUT_W'(diff_im) : OUT_W'(in_im);
+      assign result_sum_re  = sum_re;
+      assign result_sum_im  = sum_im;
+      assign result_diff_re = diff_re;
+      assign result_diff_im = diff_im;
     end
   endgenerate
+
+  // Saturation, only where the word length does not hold every result
+  function automatic logic signed [OUT_W-1:0] limit(input logic signed [SUM_W-1:0] value);
+    if (SATURATE && value > HIGH) begin
+      return OUT_W'(HIGH);
+    end
+    if (SATURATE && value < LOW) begin
+      return OUT_W'(LOW);
+    end
+    return OUT_W'(value);
+  endfunction
+
+  assign total_re = limit(result_sum_re);
+  assign total_im = limit(result_sum_im);
+  assign store_re = second ? limit(result_diff_re) : OUT_W'(in_re);
+  assign store_im = second ? limit(result_diff_im) : OUT_W'(in_im);
 
   // Delay line
   always_ff @(posedge clk) begin
@@ -155,9 +184,23 @@ module fft_butterfly #(
     end
   end
 
+  assign next_re = second ? total_re : line_re[DELAY-1];
+  assign next_im = second ? total_im : line_im[DELAY-1];
+
   always_ff @(posedge clk) begin
-    out_re <= second ? total_re : line_re[DELAY-1];
-    out_im <= second ? total_im : line_im[DELAY-1];
+    out_re <= next_re;
+    out_im <= next_im;
   end
+
+  // Pre-add of a following three-multiplier product
+  generate
+    if (SUM_OUT) begin : g_sum
+      always_ff @(posedge clk) begin
+        out_sum <= (OUT_W + 1)'(next_re) + (OUT_W + 1)'(next_im);
+      end
+    end else begin : g_no_sum
+      assign out_sum = '0;
+    end
+  endgenerate
 
 endmodule

@@ -80,13 +80,15 @@ module fft_fwd #(
     logic [LOG2N-1:0]        bf_pos;
     logic signed [W_OUT-1:0] bf_re;
     logic signed [W_OUT-1:0] bf_im;
+    logic signed [W_OUT:0]   bf_sum;
 
     fft_butterfly #(
       .N        (N),
       .DELAY    (N >> s),
       .IN_W     (W_IN),
       .ROTATION ((s % 2 == 0) ? 1 : 0),
-      .HALVE    (1'b0)
+      .HALVE    (1'b0),
+      .SUM_OUT  (twiddle_after(s))
     ) u_butterfly (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -97,7 +99,8 @@ module fft_fwd #(
       .next_pos  (next_pos),
       .out_pos   (bf_pos),
       .out_re    (bf_re),
-      .out_im    (bf_im)
+      .out_im    (bf_im),
+      .out_sum   (bf_sum)
     );
 
     if (twiddle_after(s)) begin : g_twiddle
@@ -119,6 +122,7 @@ module fft_fwd #(
         .in_pos    (bf_pos),
         .in_re     (bf_re),
         .in_im     (bf_im),
+        .in_sum    (bf_sum),
         .next_pos  (link_ahead[s]),
         .out_pos   (link_pos[s]),
         .out_re    (tw_re),

@@ -18,7 +18,8 @@ module fft_inv #(
 
   localparam int LOG2N     = $clog2(N);
   localparam int IN_W      = 16;
-  localparam int MAX_W     = IN_W + 4;
+  localparam int INNER_W   = 18;
+  localparam int MAX_W     = INNER_W;
   localparam int TWIDDLES  = (LOG2N - 1) / 2;
   localparam int LATENCY   = N + LOG2N + 2 * TWIDDLES + 1;
   localparam int HALVED    = 4;
@@ -30,35 +31,39 @@ module fft_inv #(
     return (s % 2 == 0) && (s < LOG2N);
   endfunction
 
-  function automatic bit first_twiddle(int j);
-    bit seen;
-    seen = 1'b0;
-    for (int k = 1; k < j; k++) begin
-      seen = seen || twiddle_before(k);
-    end
-    return twiddle_before(j) && !seen;
-  endfunction
-
-  function automatic int twiddle_width(int j);
-    int width;
-    width = IN_W;
-    for (int k = 1; k < j; k++) begin
-      if (first_twiddle(k)) begin
-        width = width + 1;
+  // Word length after the twiddle or the butterfly of stage j, or with
+  // saturation set, 1 if that step saturates. Once a result could pass
+  // INNER_W bits, that step and every later one saturate, because a saturated
+  // pair breaks the magnitude bound and a halved sum can round up to the limit.
+  function automatic int step_width(int j, bit butterfly, bit saturation);
+    int  width;
+    int  natural;
+    bit  twiddled;
+    bit  capped;
+    width    = IN_W;
+    twiddled = 1'b0;
+    capped   = 1'b0;
+    for (int k = 1; k <= j; k++) begin
+      if (twiddle_before(k)) begin
+        natural  = twiddled ? width : width + 1;
+        twiddled = 1'b1;
+        capped   = capped || (natural > INNER_W);
+        width    = (natural > INNER_W) ? INNER_W : natural;
       end
-      if (k < HALVED) begin
-        width = width + 1;
+      if (k == j && !butterfly) begin
+        return saturation ? int'(capped) : width;
       end
+      natural = (k >= HALVED) ? width : width + 1;
+      capped  = capped || (natural > INNER_W);
+      width   = (natural > INNER_W) ? INNER_W : natural;
     end
-    if (first_twiddle(j)) begin
-      width = width + 1;
-    end
-    return width;
+    return saturation ? int'(capped) : width;
   endfunction
 
   logic [LOG2N-1:0]        link_pos [LOG2N+1];
   logic signed [MAX_W-1:0] link_re  [LOG2N+1];
   logic signed [MAX_W-1:0] link_im  [LOG2N+1];
+  logic signed [MAX_W:0]   link_sum [LOG2N+1];
   logic [LOG2N-1:0]        link_ahead [LOG2N+1];
   logic [LOG2N-1:0]        out_pos_next;
   logic signed [MAX_W-1:0] last_re;
@@ -98,11 +103,16 @@ module fft_inv #(
     link_im[0] <= in_valid ? MAX_W'(signed'(in_data[31:16])) : '0;
   end
 
+  assign link_sum[0] = '0;
+
   // Stages
   for (genvar j = 1; j <= LOG2N; j++) begin : g_stage
-    localparam int  W_IN   = twiddle_width(j);
+    localparam int  W_PREV = step_width(j - 1, 1'b1, 1'b0);
+    localparam int  W_IN   = step_width(j, 1'b0, 1'b0);
+    localparam bit  TW_SAT = step_width(j, 1'b0, 1'b1) != 0;
+    localparam int  W_OUT  = step_width(j, 1'b1, 1'b0);
+    localparam bit  BF_SAT = step_width(j, 1'b1, 1'b1) != 0;
     localparam bit  HALVE  = j >= HALVED;
-    localparam int  W_OUT  = HALVE ? W_IN : W_IN + 1;
     localparam int  DELAY  = 1 << (j - 1);
 
     logic [LOG2N-1:0]        bf_ahead;
@@ -111,16 +121,16 @@ module fft_inv #(
     logic signed [W_IN-1:0]  bf_im_in;
     logic signed [W_OUT-1:0] bf_re;
     logic signed [W_OUT-1:0] bf_im;
+    logic signed [W_OUT:0]   bf_sum;
 
     if (twiddle_before(j)) begin : g_twiddle
-      localparam int W_PREV = twiddle_width(j) - (first_twiddle(j) ? 1 : 0);
-
       fft_twiddle_stage #(
-        .N       (N),
-        .LENGTH  (4 * DELAY),
-        .INVERSE (1'b1),
-        .IN_W    (W_PREV),
-        .OUT_W   (W_IN)
+        .N        (N),
+        .LENGTH   (4 * DELAY),
+        .INVERSE  (1'b1),
+        .IN_W     (W_PREV),
+        .OUT_W    (W_IN),
+        .SATURATE (TW_SAT)
       ) u_twiddle_stage (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -128,6 +138,7 @@ module fft_inv #(
         .in_pos    (link_pos[j-1]),
         .in_re     (W_PREV'(link_re[j-1])),
         .in_im     (W_PREV'(link_im[j-1])),
+        .in_sum    ((W_PREV + 1)'(link_sum[j-1])),
         .next_pos  (bf_ahead),
         .out_pos   (bf_pos_in),
         .out_re    (bf_re_in),
@@ -145,7 +156,10 @@ module fft_inv #(
       .DELAY    (DELAY),
       .IN_W     (W_IN),
       .ROTATION ((LOG2N + 1 - j) % 2 == 0 ? 2 : 0),
-      .HALVE    (HALVE)
+      .HALVE    (HALVE),
+      .SATURATE (BF_SAT),
+      .SUM_OUT  ((j < LOG2N) && twiddle_before(j + 1)),
+      .OUT_W    (W_OUT)
     ) u_butterfly (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -156,11 +170,13 @@ module fft_inv #(
       .next_pos  (link_ahead[j]),
       .out_pos   (link_pos[j]),
       .out_re    (bf_re),
-      .out_im    (bf_im)
+      .out_im    (bf_im),
+      .out_sum   (bf_sum)
     );
 
-    assign link_re[j] = MAX_W'(bf_re);
-    assign link_im[j] = MAX_W'(bf_im);
+    assign link_re[j]  = MAX_W'(bf_re);
+    assign link_im[j]  = MAX_W'(bf_im);
+    assign link_sum[j] = (MAX_W + 1)'(bf_sum);
   end
 
   // Output, saturated to 16 bits

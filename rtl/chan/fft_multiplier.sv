@@ -3,46 +3,74 @@
 // ----------------------------------------------------------------------------
 
 module fft_multiplier #(
-  parameter int IN_W  = 12,
-  parameter int OUT_W = 13
+  parameter int IN_W     = 12,
+  parameter int OUT_W    = 13,
+  parameter bit SATURATE = 1'b0
 ) (
   input  logic                    clk,
   input  logic signed [IN_W-1:0]  a_re,
   input  logic signed [IN_W-1:0]  a_im,
+  input  logic signed [IN_W:0]    a_sum,
   input  logic signed [15:0]      w_re,
-  input  logic signed [15:0]      w_im,
+  input  logic signed [15:0]      w_sum,
+  input  logic signed [15:0]      w_diff,
   output logic signed [OUT_W-1:0] out_re,
   output logic signed [OUT_W-1:0] out_im
 );
 
   localparam int FRACTION  = 14;
-  localparam int PRODUCT_W = IN_W + 16;
+  localparam int PRODUCT_W = IN_W + 17;
   localparam int SUM_W     = PRODUCT_W + 1;
+  localparam int ROUND_W   = SUM_W - FRACTION;
+
+  localparam logic signed [ROUND_W-1:0] HIGH = ROUND_W'((1 << (OUT_W - 1)) - 1);
+  localparam logic signed [ROUND_W-1:0] LOW  = -ROUND_W'(1 << (OUT_W - 1));
 
   localparam logic signed [SUM_W-1:0] HALF = SUM_W'(1) << (FRACTION - 1);
 
-  logic signed [PRODUCT_W-1:0] re_re;
-  logic signed [PRODUCT_W-1:0] im_im;
-  logic signed [PRODUCT_W-1:0] re_im;
-  logic signed [PRODUCT_W-1:0] im_re;
+  logic signed [PRODUCT_W-1:0] common;
+  logic signed [PRODUCT_W-1:0] imag_part;
+  logic signed [PRODUCT_W-1:0] real_part;
   logic signed [SUM_W-1:0]     real_sum;
   logic signed [SUM_W-1:0]     imag_sum;
+  logic signed [ROUND_W-1:0]   real_round;
+  logic signed [ROUND_W-1:0]   imag_round;
+  logic signed [OUT_W-1:0]     real_limit;
+  logic signed [OUT_W-1:0]     imag_limit;
 
-  // Products
+  // Three products
+  // a_sum is a_re + a_im, registered by the stage in front, so that the
+  // pre-add stays off the multiplier path.
   always_ff @(posedge clk) begin
-    re_re <= a_re * w_re;
-    im_im <= a_im * w_im;
-    re_im <= a_re * w_im;
-    im_re <= a_im * w_re;
+    common    <= a_sum * w_re;
+    imag_part <= a_im * w_sum;
+    real_part <= a_re * w_diff;
   end
 
   // Sums, rounded half up
-  assign real_sum = SUM_W'(re_re) - SUM_W'(im_im) + HALF;
-  assign imag_sum = SUM_W'(re_im) + SUM_W'(im_re) + HALF;
+  assign real_sum = SUM_W'(common) - SUM_W'(imag_part) + HALF;
+  assign imag_sum = SUM_W'(common) + SUM_W'(real_part) + HALF;
+
+  assign real_round = ROUND_W'(real_sum >>> FRACTION);
+  assign imag_round = ROUND_W'(imag_sum >>> FRACTION);
+
+  // Saturation, only where the word length does not hold every result
+  function automatic logic signed [OUT_W-1:0] limit(input logic signed [ROUND_W-1:0] value);
+    if (SATURATE && value > HIGH) begin
+      return OUT_W'(HIGH);
+    end
+    if (SATURATE && value < LOW) begin
+      return OUT_W'(LOW);
+    end
+    return OUT_W'(value);
+  endfunction
+
+  assign real_limit = limit(real_round);
+  assign imag_limit = limit(imag_round);
 
   always_ff @(posedge clk) begin
-    out_re <= OUT_W'(real_sum >>> FRACTION);
-    out_im <= OUT_W'(imag_sum >>> FRACTION);
+    out_re <= real_limit;
+    out_im <= imag_limit;
   end
 
 endmodule

@@ -10,7 +10,8 @@ module fft_twiddle #(
   input  logic                 clk,
   input  logic [$clog2(N)-1:0] pos,
   output logic signed [15:0]   w_re,
-  output logic signed [15:0]   w_im
+  output logic signed [15:0]   w_sum,
+  output logic signed [15:0]   w_diff
 );
 
   localparam int QUARTER_BITS = $clog2(LENGTH / 4);
@@ -26,6 +27,7 @@ module fft_twiddle #(
   logic signed [15:0]      sine_part;
   logic signed [15:0]      cos_value;
   logic signed [15:0]      sin_value;
+  logic signed [15:0]      imag_value;
 
   // Quarter-wave table, 16384 cos(2 pi r / 64)
   function automatic logic signed [15:0] cosine(input logic [4:0] r);
@@ -83,9 +85,14 @@ module fft_twiddle #(
     endcase
   end
 
+  // Sums for the three-multiplier product. They stay within 16 bits
+  // because abs(cos) + abs(sin) is at most 23170 at 14 fraction bits.
+  assign imag_value = INVERSE ? sin_value : -sin_value;
+
   always_ff @(posedge clk) begin
-    w_re <= cos_value;
-    w_im <= INVERSE ? sin_value : -sin_value;
+    w_re   <= cos_value;
+    w_sum  <= cos_value + imag_value;
+    w_diff <= imag_value - cos_value;
   end
 
 endmodule
