@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// sync_bits.sv : two-stage synchronizer
+// ----------------------------------------------------------------------------
+
+module sync_bits #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // No reset, so the first stage sees only its foreign input. Every source
+  // is a register that is reset in its own domain.
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    stage2 <= stage1;
+  end
+
+  assign sync_out = stage2;
+
+endmodule
