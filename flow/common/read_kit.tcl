@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# read_kit.tcl : ASAP7 technology, cell views and wire values
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+
+# Corner names to Liberty tags
+array set kit_corner_tag {
+  ss SS
+  tt TT
+  ff FF
+}
+
+proc read_kit_lefs {} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+}
+
+proc read_kit_libs {corner} {
+  global platform_dir kit_corner_tag
+  set tag $kit_corner_tag($corner)
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib.gz
+    }
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+}
+
+proc read_kit_wires {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# scan_swap.tcl : plain flops to their ASAP7 scan twins
+# ----------------------------------------------------------------------------
+
+# DFFHQN and DFFLQN have a scan twin with the same QN output. Flops with an
+# asynchronous set or reset have none and stay as they are.
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge size suffix]} {
+    return SDF${edge}${size}_$suffix
+  }
+  return ""
+}
+
+proc scan_area_of {inst} {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+# The masters differ in pin count, so each flop is rebuilt under its own name.
+# SI stays open until the chains are stitched by location.
+proc swap_scan_flops {scan_enable_port} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+  set swapped 0
+
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan swap: $swapped flops"
+}

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : partition outline, pins, lane band and taps
+# ----------------------------------------------------------------------------
+
+source flow/fde_chan/setup.tcl
+source flow/common/read_kit.tcl
+source flow/common/pin_order.tcl
+source flow/common/scan_swap.tcl
+source flow/common/save_stage.tcl
+
+read_kit_lefs
+read_kit_libs $::env(CORNER)
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site  [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Scan flops replace plain ones below, so the core is sized for their area.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set cell_area [expr {$cell_area + [scan_area_of $inst]}]
+}
+set cell_area [expr {$cell_area / ($dbu * $dbu)}]
+
+# The rails at the core's north and south edges are half outside it, so the
+# core sits one row inside the outline.
+set width  $::env(CHAN_WIDTH)
+set margin $::env(CORE_MARGIN)
+set rows   [expr {int(ceil($cell_area / ($::env(CORE_UTILIZATION) / 100.0) / $width / $row_height))}]
+set height [expr {$rows * $row_height + 2 * $margin}]
+puts [format "floorplan: cell area %.1f um2, outline %.3f x %.3f um, %d rows" \
+  $cell_area $width $height $rows]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list 0 $margin $width [expr {$height - $margin}]] \
+  -site $::env(PLACE_SITE)
+source $platform_dir/openRoad/make_tracks.tcl
+
+swap_scan_flops $::env(SCAN_ENABLE_PORT)
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Lane pins south, centred, at a wide pitch so that the top's wires run
+# straight up from its own lane pins.
+set south [read_pin_order $::env(PIN_ORDER_SOUTH)]
+set pitch $::env(PIN_PITCH_SOUTH)
+set x [expr {($width - ([llength $south] - 1) * $pitch) / 2.0}]
+foreach entry $south {
+  lassign $entry pin layer
+  place_pin -pin_name $pin -layer $layer -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+
+set north [read_pin_order $::env(PIN_ORDER_NORTH)]
+set pitch $::env(PIN_PITCH_NORTH)
+set x [expr {($width - ([llength $north] - 1) * $pitch) / 2.0}]
+foreach entry $north {
+  lassign $entry pin layer
+  place_pin -pin_name $pin -layer $layer -location [list $x $height] -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+
+# ----------------------------------------------------------------------------
+# Lane domain band
+# ----------------------------------------------------------------------------
+
+# Registers clocked from rx_fclk, found by following its net through the
+# clock multiplexer and buffers.
+set lane_flops {}
+set visited [dict create]
+set nets [list [[$block findBTerm rx_fclk] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend lane_flops $inst
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
+set lane_area 0.0
+foreach inst $lane_flops {
+  set master [$inst getMaster]
+  set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set lane_rows [expr {int(ceil($lane_area / $::env(LANE_REGION_DENSITY) / $width / $row_height))}]
+set lane_top  [expr {$lane_rows * $row_height}]
+puts [format "floorplan: lane domain %d registers, %.1f um2, band of %d rows" \
+  [llength $lane_flops] $lane_area $lane_rows]
+
+set lane_region [odb::dbRegion_create $block lane_domain]
+odb::dbBox_create $lane_region 0 [expr {round($margin * $dbu)}] \
+  [expr {round($width * $dbu)}] [expr {round(($margin + $lane_top) * $dbu)}]
+set lane_group [odb::dbGroup_create $lane_region lane_domain]
+foreach inst $lane_flops {
+  $lane_group addInst $inst
+}
+
+# ----------------------------------------------------------------------------
+# Taps and grid
+# ----------------------------------------------------------------------------
+
+tapcell \
+  -distance       $::env(TAPCELL_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master  $::env(TAP_CELL_NAME)
+
+source flow/fde_chan/pdn.tcl
+
+save_stage 2_floorplan

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : partition settings by flow stage
+# ----------------------------------------------------------------------------
+
+set ::env(DESIGN_NAME)            fde_chan
+set ::env(PLACE_SITE)             asap7sc7p5t
+set ::env(CORNER)                 ss
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Width is set by the SRAM pair above each partition at the top, height by
+# the cell area of the scan-ready netlist.
+set ::env(CORE_UTILIZATION)       58
+set ::env(CHAN_WIDTH)             38.016
+set ::env(CORE_MARGIN)            0.270
+
+set ::env(PIN_PITCH_NORTH)        0.192
+set ::env(PIN_PITCH_SOUTH)        0.960
+set ::env(PIN_ORDER_NORTH)        flow/pins/fde_chan_north.pins
+set ::env(PIN_ORDER_SOUTH)        flow/pins/fde_chan_south.pins
+
+# Lane domain band at the south edge, sized at this density
+set ::env(LANE_REGION_DENSITY)    0.50
+
+set ::env(TAP_CELL_NAME)          TAPCELL_ASAP7_75t_R
+set ::env(TAPCELL_DISTANCE)       25
+set ::env(SCAN_ENABLE_PORT)       scan_en
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ::env(PDN_PIN_LAYER)          M6
+set ::env(PDN_M5_WIDTH)           0.120
+set ::env(PDN_M5_PITCH)           5.400
+set ::env(PDN_M6_WIDTH)           0.288
+set ::env(PDN_M6_PITCH)           5.400
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set ::env(MIN_ROUTING_LAYER)      M2
+set ::env(MAX_ROUTING_LAYER)      M6
+set ::env(MIN_CLK_ROUTING_LAYER)  M4
+set ::env(PLACE_DENSITY)          0.66
+set ::env(DONT_USE_CELLS)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : top grid to M9, partition and SRAM connections
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry power alone, and the bumps land on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) -offset 1.200
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -pitch $::env(PDN_M6_PITCH) -offset 1.350
+add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) -offset 2.400
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) -offset 5.400
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PDN_M9_PITCH) -offset 5.400
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays above M6 break the cut spacing rules of the kit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The partitions' M6 straps are their supply pins, reached from the M7 straps.
+define_pdn_grid -name partitions -macro -cells {fde_chan} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# Denser M5 over each SRAM, down to its M4 supply bars.
+define_pdn_grid -name srams -macro -cells [list $::env(COEF_SRAM_MASTER) $::env(DESKEW_SRAM_MASTER)] \
+  -voltage_domains CORE -halo $::env(MACRO_PLACE_HALO)
+add_pdn_stripe -grid srams -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.540
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen

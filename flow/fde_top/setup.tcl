@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : top-level settings by flow stage
+# ----------------------------------------------------------------------------
+
+set ::env(DESIGN_NAME)            fde_top
+set ::env(PLACE_SITE)             asap7sc7p5t
+set ::env(CORNER)                 ss
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set ::env(CORE_UTILIZATION)       52
+set ::env(CORE_MARGIN)            0.270
+set ::env(PARTITION_PATTERN)      {^u_chan([0-7])$}
+set ::env(CHANNEL_WIDTH)          4.032
+set ::env(LLR_COLUMN_WIDTH)       11.520
+set ::env(LLR_FOOT_HEIGHT)        20.250
+set ::env(SOUTH_STRIP_ROWS)       4
+set ::env(NORTH_STRIP_CLEARANCE)  6.480
+
+# SRAMs by master, and their channel from the wrapper's name
+set ::env(COEF_SRAM_MASTER)       fakeregfile_64x64
+set ::env(DESKEW_SRAM_MASTER)     fakeregfile_128x64
+set ::env(SRAM_CHANNEL_PATTERN)   {ram([0-7])}
+set ::env(MACRO_PLACE_HALO)       1.0
+set ::env(MACRO_Y_GRID)           2.160
+
+set ::env(PIN_ORDER_LANES)        flow/pins/lanes.pins
+set ::env(PIN_ORDER_LLR)          flow/pins/llr.pins
+set ::env(PIN_ORDER_WEST)         flow/pins/fde_top_west.pins
+set ::env(PIN_ORDER_NORTH)        flow/pins/fde_top_north.pins
+set ::env(PIN_PITCH_LLR)          0.056
+set ::env(PIN_PITCH_WEST)         0.240
+set ::env(PIN_PITCH_NORTH)        0.480
+
+set ::env(TAP_CELL_NAME)          TAPCELL_ASAP7_75t_R
+set ::env(TAPCELL_DISTANCE)       25
+set ::env(SCAN_ENABLE_PORT)       scan_en
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ::env(PDN_PIN_LAYER)          M9
+set ::env(PDN_M5_WIDTH)           0.120
+set ::env(PDN_M5_PITCH)           5.400
+set ::env(PDN_M6_WIDTH)           0.288
+set ::env(PDN_M6_PITCH)           5.400
+set ::env(PDN_M7_WIDTH)           0.544
+set ::env(PDN_M7_PITCH)           10.512
+set ::env(PDN_M8_WIDTH)           1.600
+set ::env(PDN_M8_PITCH)           21.600
+set ::env(PDN_M9_WIDTH)           1.600
+set ::env(PDN_M9_PITCH)           21.600
+set ::env(PDN_SRAM_M5_PITCH)      1.080
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set ::env(MIN_ROUTING_LAYER)      M2
+set ::env(MAX_ROUTING_LAYER)      M7
+set ::env(MIN_CLK_ROUTING_LAYER)  M4
+set ::env(PLACE_DENSITY)          0.60
+set ::env(DONT_USE_CELLS)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}

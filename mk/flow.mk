@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# flow.mk : floorplan and placement of both levels
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES    ?= 8
+OPENROAD     ?= openroad
+IMAGE_WIDTH  ?= 900
+
+export PLATFORM_DIR NUM_CORES
+
+CHAN_DIR := $(BUILD)/fde_chan
+TOP_DIR  := $(BUILD)/fde_top
+
+FLOW_COMMON := flow/common/read_kit.tcl flow/common/read_views.tcl flow/common/pin_order.tcl \
+               flow/common/scan_swap.tcl flow/common/save_stage.tcl
+
+# A stage reruns when the content of its inputs changes. Each stamp holds
+# their hashes and keeps its date while they stay the same.
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE place place-chan place-top floorplan-check images
+
+place: place-chan place-top
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+CHAN_ENV := BUILD_DIR=$(CHAN_DIR) SYNTH_NETLIST=$(CHAN_DIR)/synth.v \
+            SDC_FILE=constraints/fde_chan_func.sdc
+
+$(CHAN_DIR)/2_floorplan.stamp: FORCE $(CHAN_DIR)/synth.v $(FLOW_COMMON) \
+    flow/fde_chan/setup.tcl flow/fde_chan/floorplan.tcl flow/fde_chan/pdn.tcl \
+    flow/pins/fde_chan_north.pins flow/pins/fde_chan_south.pins
+	$(update_stamp)
+
+$(CHAN_DIR)/2_floorplan.def: $(CHAN_DIR)/2_floorplan.stamp
+	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/floorplan.tcl > $(CHAN_DIR)/2_floorplan.log 2>&1
+
+$(CHAN_DIR)/3_place.stamp: FORCE $(CHAN_DIR)/2_floorplan.def $(FLOW_COMMON) \
+    flow/fde_chan/setup.tcl flow/fde_chan/place.tcl constraints/fde_chan_func.sdc
+	$(update_stamp)
+
+$(CHAN_DIR)/3_place.def: $(CHAN_DIR)/3_place.stamp
+	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1
+
+# One session a corner; the slow session also writes the LEF.
+$(CHAN_DIR)/abstract.stamp: FORCE $(CHAN_DIR)/3_place.def $(FLOW_COMMON) \
+    flow/fde_chan/setup.tcl flow/fde_chan/abstract.tcl constraints/fde_chan_func.sdc
+	$(update_stamp)
+
+$(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib: $(CHAN_DIR)/abstract.stamp
+	$(CHAN_ENV) ABSTRACT_CORNER=ss ABSTRACT_STAGE=3_place \
+	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_ss.log 2>&1
+
+$(CHAN_DIR)/fde_chan_TT.lib: $(CHAN_DIR)/abstract.stamp
+	$(CHAN_ENV) ABSTRACT_CORNER=tt ABSTRACT_STAGE=3_place \
+	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_tt.log 2>&1
+
+$(CHAN_DIR)/fde_chan_FF.lib: $(CHAN_DIR)/abstract.stamp
+	$(CHAN_ENV) ABSTRACT_CORNER=ff ABSTRACT_STAGE=3_place \
+	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_ff.log 2>&1
+
+CHAN_VIEWS := $(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib \
+              $(CHAN_DIR)/fde_chan_TT.lib $(CHAN_DIR)/fde_chan_FF.lib
+
+place-chan: $(CHAN_DIR)/3_place.def $(CHAN_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_ENV := BUILD_DIR=$(TOP_DIR) CHAN_BUILD_DIR=$(CHAN_DIR) SYNTH_NETLIST=$(TOP_DIR)/synth.v \
+           SDC_FILE=constraints/fde_top_func.sdc
+
+$(TOP_DIR)/2_floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(CHAN_DIR)/fde_chan.lef \
+    $(CHAN_DIR)/fde_chan_SS.lib $(FLOW_COMMON) \
+    flow/fde_top/setup.tcl flow/fde_top/floorplan.tcl flow/fde_top/pdn.tcl \
+    flow/pins/lanes.pins flow/pins/llr.pins flow/pins/fde_top_west.pins flow/pins/fde_top_north.pins
+	$(update_stamp)
+
+$(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.stamp
+	$(TOP_ENV) $(PNR) -exit flow/fde_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1
+
+$(TOP_DIR)/3_place.stamp: FORCE $(TOP_DIR)/2_floorplan.def $(CHAN_DIR)/fde_chan_SS.lib $(FLOW_COMMON) \
+    flow/fde_top/setup.tcl flow/fde_top/place.tcl constraints/fde_top_func.sdc
+	$(update_stamp)
+
+$(TOP_DIR)/3_place.def: $(TOP_DIR)/3_place.stamp
+	$(TOP_ENV) $(PNR) -exit flow/fde_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1
+
+place-top: $(TOP_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+floorplan-check: $(CHAN_DIR)/3_place.def $(TOP_DIR)/3_place.def
+	LEVEL=fde_chan BUILD_DIR=$(CHAN_DIR) $(PNR) -exit scripts/check_floorplan.tcl
+	LEVEL=fde_top BUILD_DIR=$(TOP_DIR) CHAN_BUILD_DIR=$(CHAN_DIR) $(PNR) -exit scripts/check_floorplan.tcl
+
+doc/images/%_place.png: $(BUILD)/%/3_place.def flow/common/image.tcl
+	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) CHAN_BUILD_DIR=$(CHAN_DIR) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1
+
+images: doc/images/fde_chan_place.png doc/images/fde_top_place.png
+
+# Constraints and taps of each level on its placed DEF
+PLACED_LEVELS := fde_chan fde_top
+
+.PHONY: early-place $(addprefix early-place-,$(PLACED_LEVELS))
+early-place: $(addprefix early-place-,$(PLACED_LEVELS))
+
+$(addprefix early-place-,$(PLACED_LEVELS)): early-place-%: $(BUILD)/%/3_place.def
+	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early.place
