@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------------
+// framer.sv : block numbers and frame positions of the channel
+// ----------------------------------------------------------------------------
+
+module framer
+  import fde_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Capture FIFO read side
+  input  logic             capture_valid,
+  input  logic             capture_first,
+  input  logic             capture_frame,
+
+  // Forward transform output
+  input  logic             forward_valid,
+  input  logic             forward_first,
+  output logic [3:0]       forward_block,
+
+  // Equalizer output
+  input  logic             equalized_valid,
+  input  logic             equalized_last,
+  input  logic [3:0]       equalized_block,
+  input  logic             equalized_ready,
+
+  // Inverse transform output
+  input  logic             inverse_valid,
+  input  logic             inverse_first,
+  input  logic [LOG2N-1:0] inverse_index,
+
+  // Symbol flags, same cycle as the inverse output
+  output logic             symbol_kept,
+  output logic             symbol_marker,
+  output logic             symbol_ready,
+  output logic             uw_valid,
+  output logic [2:0]       uw_index
+);
+
+  localparam int UW_START = OVL + DLY;
+  localparam int UW_END   = UW_START + UW_LEN;
+
+  // ----------------------------------------------------------------------------
+  // Block number at window position OVL
+  // ----------------------------------------------------------------------------
+
+  logic [LOG2N-1:0] capture_position;
+  logic             decide;
+  logic [3:0]       last_block;
+  logic [3:0]       next_block;
+
+  assign decide     = capture_valid & ~capture_first & (capture_position == LOG2N'(OVL));
+  assign next_block = capture_frame ? 4'd0 : last_block + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_position <= '0;
+      last_block       <= 4'd15;
+    end else begin
+      if (capture_valid) begin
+        capture_position <= capture_first ? LOG2N'(1) : capture_position + 1'b1;
+      end
+      if (decide) begin
+        last_block <= next_block;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Tag queue to the forward transform output
+  // ----------------------------------------------------------------------------
+
+  logic [3:0] forward_queue [4];
+  logic [1:0] forward_write;
+  logic [1:0] forward_read;
+  logic [2:0] forward_count;
+  logic       forward_pop;
+
+  assign forward_pop   = forward_valid & forward_first;
+  assign forward_block = forward_queue[forward_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_write <= '0;
+      forward_read  <= '0;
+      forward_count <= '0;
+    end else begin
+      if (decide) begin
+        forward_write <= forward_write + 1'b1;
+      end
+      if (forward_pop) begin
+        forward_read <= forward_read + 1'b1;
+      end
+      forward_count <= forward_count + 3'(decide) - 3'(forward_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_queue <= '{default: 4'd0};
+    end else if (decide) begin
+      forward_queue[forward_write] <= next_block;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Tag queue to the inverse transform output
+  // ----------------------------------------------------------------------------
+
+  logic [4:0] inverse_queue [4];
+  logic [1:0] inverse_write;
+  logic [1:0] inverse_read;
+  logic [2:0] inverse_count;
+  logic       inverse_push;
+  logic       inverse_pop;
+  logic [4:0] inverse_held;
+  logic [4:0] inverse_tag;
+
+  assign inverse_push = equalized_valid & equalized_last;
+  assign inverse_pop  = inverse_valid & inverse_first;
+  assign inverse_tag  = inverse_pop ? inverse_queue[inverse_read] : inverse_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_write <= '0;
+      inverse_read  <= '0;
+      inverse_count <= '0;
+      inverse_held  <= '0;
+    end else begin
+      if (inverse_push) begin
+        inverse_write <= inverse_write + 1'b1;
+      end
+      if (inverse_pop) begin
+        inverse_read <= inverse_read + 1'b1;
+        inverse_held <= inverse_queue[inverse_read];
+      end
+      inverse_count <= inverse_count + 3'(inverse_push) - 3'(inverse_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_queue <= '{default: 5'd0};
+    end else if (inverse_push) begin
+      inverse_queue[inverse_write] <= {equalized_ready, equalized_block};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Frame positions at the inverse output
+  // ----------------------------------------------------------------------------
+
+  logic training_block;
+  logic uw_position;
+
+  assign training_block = inverse_tag[3:0] == 4'd0;
+  assign uw_position    = inverse_index >= LOG2N'(UW_START) && inverse_index < LOG2N'(UW_END);
+
+  assign symbol_kept   = inverse_valid & (inverse_index >= LOG2N'(OVL));
+  assign symbol_marker = inverse_valid & training_block & (inverse_index == LOG2N'(UW_START));
+  assign symbol_ready  = inverse_tag[4];
+  assign uw_valid      = inverse_valid & ~training_block & uw_position;
+  assign uw_index      = 3'(inverse_index - LOG2N'(UW_START));
+
+  // ----------------------------------------------------------------------------
+  // Queue checks
+  // ----------------------------------------------------------------------------
+
+  forward_order : assert property (@(posedge clk) disable iff (!rst_n) forward_pop |-> forward_count != 3'd0);
+  forward_room : assert property (@(posedge clk) disable iff (!rst_n) decide |-> forward_count != 3'd4);
+  inverse_order : assert property (@(posedge clk) disable iff (!rst_n) inverse_pop |-> inverse_count != 3'd0);
+  inverse_room : assert property (@(posedge clk) disable iff (!rst_n) inverse_push |-> inverse_count != 3'd4);
+
+endmodule

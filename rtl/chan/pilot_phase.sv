@@ -1,0 +1,209 @@
+// ----------------------------------------------------------------------------
+// pilot_phase.sv : unique-word correlation and its phase
+// ----------------------------------------------------------------------------
+
+module pilot_phase (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Unique-word symbols from the inverse transform
+  input  logic        uw_valid,
+  input  logic [2:0]  uw_index,
+  input  logic        uw_ready,
+  input  logic [31:0] uw_data,
+  input  logic        coef_ready,
+
+  // Phase error port
+  output logic [11:0] pilot_err,
+  output logic        pilot_valid
+);
+
+  localparam int ACC_W      = 24;
+  localparam int ITERATIONS = 12;
+
+  // Unique word signs, bit k set where u(k) has a negative component
+  localparam logic [7:0] NEGATIVE_I = 8'b0011_0000;
+  localparam logic [7:0] NEGATIVE_Q = 8'b0101_0000;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ROTATE,
+    ITERATE,
+    DONE
+  } state_t;
+
+  // ----------------------------------------------------------------------------
+  // Control
+  // ----------------------------------------------------------------------------
+
+  state_t     state;
+  logic       symbol_valid;
+  logic [2:0] symbol_index;
+  logic       symbol_ready;
+  logic       block_ready;
+  logic [3:0] iteration;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      symbol_valid <= 1'b0;
+      symbol_index <= '0;
+      symbol_ready <= 1'b0;
+      block_ready  <= 1'b0;
+      iteration    <= '0;
+      pilot_valid  <= 1'b0;
+    end else begin
+      symbol_valid <= uw_valid;
+      pilot_valid  <= 1'b0;
+      if (uw_valid) begin
+        symbol_index <= uw_index;
+        symbol_ready <= uw_ready;
+      end
+
+      case (state)
+        IDLE : begin
+          if (symbol_valid && symbol_index == 3'd7) begin
+            state       <= ROTATE;
+            block_ready <= symbol_ready;
+          end
+        end
+        ROTATE : begin
+          state     <= ITERATE;
+          iteration <= '0;
+        end
+        ITERATE : begin
+          iteration <= iteration + 1'b1;
+          if (iteration == 4'(ITERATIONS - 1)) begin
+            state <= DONE;
+          end
+        end
+        default : begin
+          state       <= IDLE;
+          pilot_valid <= block_ready & coef_ready;
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Gated clock
+  // ----------------------------------------------------------------------------
+
+  logic work_enable;
+  logic work_clk;
+
+  assign work_enable = uw_valid | symbol_valid | (state != IDLE) | ~rst_n;
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Correlation terms
+  // ----------------------------------------------------------------------------
+
+  logic signed [15:0] symbol_re;
+  logic signed [15:0] symbol_im;
+  logic signed [17:0] signed_re_i;
+  logic signed [17:0] signed_im_i;
+  logic signed [17:0] signed_re_q;
+  logic signed [17:0] signed_im_q;
+  logic signed [17:0] term_re;
+  logic signed [17:0] term_im;
+
+  always_comb begin
+    signed_re_i = NEGATIVE_I[symbol_index] ? -18'(symbol_re) : 18'(symbol_re);
+    signed_im_i = NEGATIVE_I[symbol_index] ? -18'(symbol_im) : 18'(symbol_im);
+    signed_re_q = NEGATIVE_Q[symbol_index] ? -18'(symbol_re) : 18'(symbol_re);
+    signed_im_q = NEGATIVE_Q[symbol_index] ? -18'(symbol_im) : 18'(symbol_im);
+    term_re     = signed_re_i + signed_im_q;
+    term_im     = signed_im_i - signed_re_q;
+  end
+
+  // ----------------------------------------------------------------------------
+  // CORDIC step
+  // ----------------------------------------------------------------------------
+
+  logic signed [ACC_W-1:0] x;
+  logic signed [ACC_W-1:0] y;
+  logic [15:0]             z;
+  logic signed [ACC_W-1:0] x_shifted;
+  logic signed [ACC_W-1:0] y_shifted;
+  logic [15:0]             arctangent;
+
+  assign x_shifted = x >>> iteration;
+  assign y_shifted = y >>> iteration;
+
+  always_comb begin
+    case (iteration)
+      4'd0    : arctangent = 16'd8192;
+      4'd1    : arctangent = 16'd4836;
+      4'd2    : arctangent = 16'd2555;
+      4'd3    : arctangent = 16'd1297;
+      4'd4    : arctangent = 16'd651;
+      4'd5    : arctangent = 16'd326;
+      4'd6    : arctangent = 16'd163;
+      4'd7    : arctangent = 16'd81;
+      4'd8    : arctangent = 16'd41;
+      4'd9    : arctangent = 16'd20;
+      4'd10   : arctangent = 16'd10;
+      default : arctangent = 16'd5;
+    endcase
+  end
+
+  // ----------------------------------------------------------------------------
+  // Gated registers
+  // ----------------------------------------------------------------------------
+
+  always_ff @(posedge work_clk) begin
+    if (!rst_n) begin
+      symbol_re <= '0;
+      symbol_im <= '0;
+      x         <= '0;
+      y         <= '0;
+      z         <= '0;
+      pilot_err <= '0;
+    end else begin
+      if (uw_valid) begin
+        symbol_re <= uw_data[15:0];
+        symbol_im <= uw_data[31:16];
+      end
+
+      if (symbol_valid) begin
+        x <= (symbol_index == 3'd0 ? '0 : x) + ACC_W'(term_re);
+        y <= (symbol_index == 3'd0 ? '0 : y) + ACC_W'(term_im);
+      end
+
+      if (state == ROTATE) begin
+        if (x < 0) begin
+          x <= -x;
+          y <= -y;
+          z <= 16'h8000;
+        end else begin
+          z <= 16'h0000;
+        end
+      end
+
+      if (state == ITERATE) begin
+        if (y >= 0) begin
+          x <= x + y_shifted;
+          y <= y - x_shifted;
+          z <= z + arctangent;
+        end else begin
+          x <= x - y_shifted;
+          y <= y + x_shifted;
+          z <= z - arctangent;
+        end
+      end
+
+      if (state == DONE) begin
+        pilot_err <= 12'((z + 16'd8) >> 4);
+      end
+    end
+  end
+
+endmodule
