@@ -1,0 +1,179 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan
+.. ----------------------------------------------------------------------------
+
+=========================
+Hambo-FDE design review
+=========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a concrete
+failing case. A second set of cases (S1 to S5) was found later by reading the
+plan and the requirements, and was settled in the specification before the
+RTL of the affected units was written. The column "Covered by" names the
+testbench run (``+test=NAME``), model case or flow check that shows the fix.
+A run that is not yet passing is listed as open in ``tb/pending`` or
+``signoff/pending``.
+
+2 Findings
+==========
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a 20 kHz common offset and one channel trained per period, every
+       coefficient set keeps the phase of its own training time, so channels
+       settle up to 14 degrees apart and each bank swap steps the loop.
+     - high
+     - The training spectrum leaves the partition after the common-phase
+       derotation, so every coefficient refers to the derotated frame.
+     - ``offset`` run; model case ``offset``
+   * - R2
+     - The anti-causal taps of the MMSE response wrap into the end of the
+       block, so kept outputs 60 to 63 carry errors up to +3 dB with h
+       proportional to [0.5, 1].
+     - high
+     - A fixed delay of N/8 samples is folded into every coefficient and the
+       framer offsets the unique word and training positions by N/8.
+     - ``leading_path`` run; model case ``leading_path``
+   * - R3
+     - A lane reset from one side of the capture FIFO changes five Gray bits
+       at once, and a ring reset alone replays stale bytes.
+     - high
+     - A reset of either side resets both in a fixed order with a
+       synchronized acknowledge, and ports drop transfers until both sides are
+       out of reset.
+     - ``core_reset``, ``ring_reset``, ``lane_reset`` runs; capture FIFO
+       Murphi model
+   * - R4
+     - A gated integrator never sees a clock edge in synchronous reset, and a
+       lane whose clock starts late is never reset.
+     - high
+     - Clock gate enables are forced on in reset, reset synchronizers release
+       after two edges of their own clock, and a status bit shows each lane
+       clock.
+     - four-state reset simulation; ``late_lane_clock`` run
+   * - R5
+     - An untrained channel adds unknown pilot errors to the common loop.
+     - high
+     - A per-channel ready state gates ``pilot_valid``, ``llr_valid``, the
+       phase sum and the deskew alignment.
+     - four-state reset simulation; ``late_lane_clock`` run; bank swap
+       Murphi model
+   * - R6
+     - The deskew memory holds only about 240 symbols of usable skew because
+       of the write bursts.
+     - medium
+     - Each deskew writer has a holding buffer sized for the full 256
+       symbols, and skew beyond the range sets a sticky overflow and
+       realigns.
+     - ``skew_256`` and ``skew_257`` runs
+   * - R7
+     - A channel map change takes several ring writes and mixes slots for
+       about 16 symbols.
+     - medium
+     - Shadow registers and a commit that takes effect at a frame boundary.
+     - ``commit`` run
+   * - R8
+     - A throughput floor of 5,990 slots per 1,000 cycles admits a design
+       that loses data at high skew.
+     - medium
+     - The figure must be exactly 6,000 over whole blocks, with the capture
+       FIFO and deskew occupancy equal at the window's ends.
+     - ``workload`` run (``FIGURE llr_slots_per_kcycle``)
+   * - R9
+     - Eight partitions and seven channels left 2 um for the 201 LLR nets.
+     - high
+     - A routing column of at most 12 um east of ``u_chan7`` with a foot at
+       the south-east corner, and the die re-derived.
+     - floorplan check (pin order, channel and column widths); top global
+       route
+   * - R10
+     - Measured from the west clock pin, the 420 ps output delay leaves no
+       time for a balanced launch register.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the top's
+       registers, and the integration notes state that reference.
+     - sign-off timing of the LLR outputs at SS and FF
+   * - R11
+     - A forwarded-clock tree over the FIFO storage needs about 173 ps
+       against the 150 ps limit.
+     - medium
+     - The lane domain holds only the capture flops and the FIFO write side
+       at the south edge, with no clock gate.
+     - lane capture table
+   * - R12
+     - Counting macro halos as blockage raises the top's utilization from 51%
+       to 57%.
+     - medium
+     - Utilization is defined with halos in the denominator and the strip
+       height includes the halo.
+     - utilization check at each level
+
+3 Second review cases
+=====================
+
+The cases of the second review are listed in the following table, with their
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The training spectrum was tapped after the coefficient multiplier, so
+       a flat channel of 0.5 with an active coefficient of 2 estimates H = 1
+       and the coefficients alternate between right and wrong.
+     - high
+     - The derotator stands before the coefficient multiplier and the
+       training tap lies between the two.
+     - ``offset`` run (successive trainings give equal coefficients)
+   * - S2
+     - A channel that becomes ready later joins the lockstep read without
+       realignment, so symbols are paired out of order within the skew range.
+     - high
+     - Whenever the set of ready channels changes, the deskew stops reading
+       at the next frame marker and realigns all ready channels.
+     - ``late_lane_clock`` run (channels become ready in turn with skew)
+   * - S3
+     - No port carries a lane reset to the top or readiness back, so one lane
+       reset stops all output.
+     - high
+     - ``coef_clear`` from the partition clears the channel's ready state,
+       training, pending swap and deskew state at the top, and ``coef_ready``
+       from the top gates the partition's valids.
+     - ``lane_reset`` run
+   * - S4
+     - A modulation commit can take effect on different frames in lanes with
+       different skew.
+     - high
+     - The top holds a commit until the deskew's aligned frame marker, then
+       sends ``ring_commit`` to every partition, which loads its shadows at
+       its next frame marker. The top's own shadows load one aligned frame
+       later, so every setting changes on the same frame.
+     - ``commit`` run with the largest skew
+   * - S5
+     - The top's IR analysis has no current for the eight partitions, so both
+       levels can pass while the summed drop exceeds 3%.
+     - medium
+     - The partition's measured power from the sustained workload is added
+       to the top's analysis, and the summed drop at the worst partition is
+       checked against 3%.
+     - open: the IR analysis is not yet run

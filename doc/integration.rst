@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : notes for chip integration
+.. ----------------------------------------------------------------------------
+
+==============================
+Hambo-FDE integration notes
+==============================
+
+1 Block
+=======
+
+``fde_top`` is a hard block with its signal routing on M1 to M7 and its power
+on M8 and M9. It contains eight copies of the hardened partition ``fde_chan``
+and 16 register-file macros. Its ports, registers and ordering rules are given
+in the interface document, and its function in the specification.
+
+2 Clock references
+==================
+
+2.1 Core clock
+--------------
+
+``core_clk`` enters on the west edge. The top's tree is balanced to the
+partitions' own insertion delay. Every port budget of the ``core_clk`` domain
+counts from the mean clock arrival at the top's registers, not from the
+``core_clk`` pin. The LLR outputs therefore leave the block 420 ps (setup) and
+0 ps (hold) before the next edge at the mean register arrival, and the
+decoder's clock must be balanced to that reference. The integration views
+state the insertion delay of that reference for each corner.
+
+2.2 Forwarded clocks
+--------------------
+
+Each lane's data is timed against its own forwarded clock at the pin, on both
+edges, with the data valid from 250 ps before to 250 ps after each edge. The
+block holds no assumption about the phase between lanes or between a lane and
+``core_clk``. Each lane clock must run whenever its lane is in use. A lane
+whose clock stops keeps its channel out of the ready state and is shown in its
+channel's status register.
+
+2.3 Ring clock
+--------------
+
+``ring_clk`` (50 MHz) is asynchronous to every other clock. The ring pins are
+timed against it with 10 ns outside the block on both inputs and outputs.
+
+3 Port order
+============
+
+The pins follow the neighbours' orders, which the pin-order files of the flow
+state. The lanes are placed west to east in the front end's order (lane 0 at
+the west) over their partitions, each lane clock in the middle of its group.
+The LLR bus is placed at the east end of the south edge in the decoder's
+order, with its pins alternating between M5 and M7.
+
+4 Power
+=======
+
+Supply is brought in by an area bump array over the block on M9. The static
+IR-drop budget of 3% per rail is split as 2% for the top (bump to partition
+pin) and 1% inside each partition. The top's analysis must include the
+partitions' current, because their drops add. The SRAMs are counted at 4 mW
+per deskew macro and 3 mW per coefficient macro.
+
+5 Views
+=======
+
+The hand-off contains, for ``fde_top`` and for ``fde_chan``: GDS, LEF, Liberty
+for the slow, typical and fast corners, the netlist, SPEF and the SDC of both
+modes, together with the pin-order files and the lane capture table. Each
+Liberty view is written in a session with one corner loaded, from the SDC
+without driving cells. Timing through the SRAMs rests on their typical-only
+Liberty with a 10% derate and is an estimate.

@@ -1,0 +1,747 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, registers and ordering rules
+.. ----------------------------------------------------------------------------
+
+=========================
+Hambo-FDE interface
+=========================
+
+Hambo-FDE is a hard block, ``fde_top``, that contains eight copies of the
+channel partition ``fde_chan``. Lane samples enter on the south edge, LLR
+symbols leave at the east end of the south edge, and a byte-wide register
+ring enters and leaves on the west edge. The function behind these ports is
+given in the Hambo-FDE specification.
+
+1 Top-level ports
+=================
+
+1.1 Port list
+-------------
+
+The ports of ``fde_top`` are listed in the following table. Port names start
+with their interface prefix. Every port that switches has a buffer next to
+its pin. Lane ``i`` stands for each of ``0`` to ``7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 16 45
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 941.176 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 20 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte from the host
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ``ring_in_data`` holds a byte
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte to the host
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ``ring_out_data`` holds a byte
+   * - ``rx_fclk_i``
+     - in
+     - 1
+     -
+     - forwarded clock of lane i, 2,509.804 ps
+   * - ``rx_data_i``
+     - in
+     - 20
+     - ``rx_fclk_i``, both edges
+     - I in bits 9:0, Q in bits 19:10
+   * - ``rx_frame_i``
+     - in
+     - 1
+     - ``rx_fclk_i``, both edges
+     - high on the first sample of a frame
+   * - ``llr_data``
+     - out
+     - 192
+     - ``core_clk``
+     - slot s in bits 24s+23 to 24s
+   * - ``llr_valid``
+     - out
+     - 8
+     - ``core_clk``
+     - slot s holds an LLR symbol
+   * - ``llr_block_start``
+     - out
+     - 1
+     - ``core_clk``
+     - the slots hold frame position 0
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan clock, 10 ns, shift mode only
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects ``scan_clk`` at every clock root
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable and clock gate test enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - chain outputs
+
+What each port does while the logic behind it is in reset is given in the
+Hambo-FDE specification, section 2.5.
+
+Scan chain i runs from ``scan_in[i]`` through chain 0 and chain 1 of
+``u_chan<i>`` and the top's own segment to ``scan_out[i]``. The chains are
+stitched after placement, so the RTL drives ``scan_out`` with 0.
+
+1.2 Port timing
+---------------
+
+The timing at the pins is given in the following table. The core-domain
+budgets count from the mean clock arrival at the top's registers (Hambo-FDE
+specification, section 8.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Ports
+     - Reference
+     - Timing
+   * - ``rx_data_i``, ``rx_frame_i``
+     - both edges of ``rx_fclk_i``
+     - valid from 250 ps before to 250 ps after each edge
+   * - ``llr_data``, ``llr_valid``, ``llr_block_start``
+     - ``core_clk``
+     - output delay 420 ps, no backpressure
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - input delay 10 ns
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - output delay 10 ns
+
+2 Partition ports
+=================
+
+The ports of ``fde_chan`` are listed in the following table. Every partition
+port is driven by or captured in a register next to its pin, except the
+clocks, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chain ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 14 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``rx_fclk``
+     - in
+     - 1
+     -
+     - forwarded lane clock
+   * - ``rx_data``
+     - in
+     - 20
+     - ``rx_fclk``, both edges
+     - I in bits 9:0, Q in bits 19:10
+   * - ``rx_frame``
+     - in
+     - 1
+     - ``rx_fclk``, both edges
+     - frame marker
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock from the top's tree
+   * - ``rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - synchronous reset, active low
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     -
+     - as at the top
+   * - ``scan_in``
+     - in
+     - 2
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - ``scan_clk``
+     - chain outputs
+   * - ``coef_raddr``
+     - out
+     - 6
+     - ``core_clk``
+     - bin of the coefficient read
+   * - ``coef_ren``
+     - out
+     - 1
+     - ``core_clk``
+     - coefficient read request
+   * - ``coef_first``
+     - out
+     - 1
+     - ``core_clk``
+     - with the first read of a block, the bank swap point
+   * - ``coef_rdata``
+     - in
+     - 32
+     - ``core_clk``
+     - W(k), I in bits 15:0 and Q in bits 31:16, 12 fraction bits
+   * - ``coef_rvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - ``coef_rdata`` holds a coefficient
+   * - ``coef_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the channel is ready
+   * - ``coef_clear``
+     - out
+     - 1
+     - ``core_clk``
+     - the lane is held in reset
+   * - ``train_data``
+     - out
+     - 32
+     - ``core_clk``
+     - derotated training bin, I in bits 15:0, Q in bits 31:16
+   * - ``train_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``train_data`` holds a bin
+   * - ``train_first``
+     - out
+     - 1
+     - ``core_clk``
+     - with the first bin of a training block
+   * - ``pilot_err``
+     - out
+     - 12
+     - ``core_clk``
+     - phase error of one block, signed, 4096 = 2 pi
+   * - ``pilot_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - one cycle per block, low while not ready
+   * - ``phase``
+     - in
+     - 12
+     - ``core_clk``
+     - common phase, unsigned, 4096 = 2 pi
+   * - ``llr_data``
+     - out
+     - 24
+     - ``core_clk``
+     - six 4-bit LLRs of one symbol
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``llr_data`` holds a symbol, low while not ready
+   * - ``llr_first``
+     - out
+     - 1
+     - ``core_clk``
+     - with frame position 0
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``core_clk``
+     - ring byte from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``core_clk``
+     - ring byte to the next node
+   * - ``ring_commit``
+     - in
+     - 1
+     - ``core_clk``
+     - load the shadow registers at the next frame marker
+
+3 LLR symbol
+============
+
+An LLR symbol holds six 4-bit signed LLRs in the order of the following
+table. A positive LLR means that the bit is more likely 0. LLRs that the
+modulation does not use are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - LLR
+     - Used by
+   * - 3:0
+     - I bit 0
+     - QPSK, 16-QAM, 64-QAM
+   * - 7:4
+     - Q bit 0
+     - QPSK, 16-QAM, 64-QAM
+   * - 11:8
+     - I bit 1
+     - 16-QAM, 64-QAM
+   * - 15:12
+     - Q bit 1
+     - 16-QAM, 64-QAM
+   * - 19:16
+     - I bit 2
+     - 64-QAM
+   * - 23:20
+     - Q bit 2
+     - 64-QAM
+
+4 Ring protocol
+===============
+
+4.1 Chain
+---------
+
+The register ring is a byte-wide chain of nine nodes, listed in the following
+table in the order in which a byte passes them. Bytes enter on ``ring_in``,
+cross into the core domain in the ring bridge, pass every node and return
+through the bridge to ``ring_out``. There is no backpressure, and the host
+sends at most one byte per ``ring_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Node
+     - Hop
+     - Latency
+   * - top node
+     - 0
+     - 2 core cycles
+   * - ``u_chan0`` to ``u_chan7``
+     - 1 to 8
+     - 2 core cycles each
+
+Each node registers the incoming byte and the outgoing byte, so a byte leaves
+the node's output two core cycles after it reached its input. The partitions
+are joined directly, and the top adds no register between them.
+
+4.2 Packets
+-----------
+
+A packet has three bytes, sent as header, register address and
+data. The header bits are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7
+     - write
+     - 1 for a write, 0 for a read
+   * - 6
+     - done
+     - set by the node that performed the access
+   * - 5:4
+     - 0
+     -
+   * - 3:0
+     - hop
+     - number of nodes still to pass before the target
+
+The action of a node on a packet is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Incoming header
+     - Action
+   * - done = 1
+     - forwarded unchanged
+   * - done = 0, hop = 0
+     - access. A write takes the data byte, and a read replaces the data byte
+       with the register value in the cycle of the data byte. The header
+       leaves with done = 1
+   * - done = 0, hop > 0
+     - forwarded with hop - 1
+
+To reach the top node the host sends hop 0, and to reach ``u_chan<i>`` it
+sends hop i + 1. A packet returns on ``ring_out`` with done = 1 and, for a
+read, the register value in its data byte. A packet whose hop exceeds the
+number of nodes returns with done = 0 and its hop reduced by 9. A write takes
+effect in the cycle in which its data byte reaches the target node.
+
+4.3 Framing from reset
+----------------------
+
+Every node counts bytes from its own reset, and the first valid byte after
+the reset is a header. The nodes are reset only by the core reset, the top's
+node from the top's reset pipeline and each partition's node from its
+``rst_n``. A lane soft reset leaves the node of that channel running. The
+bridge frames packets at the ring pins from the release of ``ring_rst_n`` and
+in the core domain from the release of ``core_rst_n``, so a reset of either
+domain alone never moves the count of the other.
+
+4.4 Bridge rules
+----------------
+
+The bridge crosses whole packets. A packet is accepted only if the bridge is
+open when its header arrives, and is otherwise dropped whole, in both
+directions. Each crossing holds one packet per entry and sends it on as three
+consecutive bytes. A reset of either domain closes the bridge in both
+directions until both sides are out of reset.
+
+The outcome of a packet at the ring pins after ``ring_rst_n`` is released is
+given in the following table, where edges are rising edges of ``ring_clk``
+counted from the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Header at edge
+     - Outcome
+   * - 1 or 2
+     - bytes lost and not counted, so the framing would start on a later
+       byte. The host must not start a packet before edge 3
+   * - 3 to 6
+     - packet dropped whole, framing kept
+   * - 7 or later
+     - packet accepted
+
+After a core reset alone the bridge drops whole packets until it is open
+again, within six ``ring_clk`` cycles after ``core_rst_n`` is released.
+Packets inside the chain at a core reset are lost, because every node is
+reset. A host therefore treats a packet that does not return as lost and
+sends it again once the bridge is open.
+
+5 Channel registers
+===================
+
+Each channel's registers are reached at hop i + 1 for channel i. They are
+listed in the following table. Unused addresses and bits read 0 and ignore
+writes, and a shadow register reads back its shadow value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 9 7 8 24 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Shadow
+     - Takes effect
+     - Bits
+   * - 0x00
+     - ``LANE_CTRL``
+     - RW
+     - 0x00
+     - no
+     - at once
+     - 0 lane soft reset, held while 1
+   * - 0x01
+     - ``MOD``
+     - RW
+     - 0x00
+     - yes
+     - at the channel's frame marker after a commit (section 7)
+     - 1:0 modulation, 0 QPSK, 1 16-QAM, 2 or 3 64-QAM
+   * - 0x02
+     - ``NOISE``
+     - RW
+     - 0x20
+     - yes
+     - at the channel's frame marker after a commit (section 7)
+     - 7:0 LLR scale, unsigned
+   * - 0x03
+     - ``STATUS``
+     - RO, W1C
+     - 0x04
+     - no
+     - clear at once
+     - 0 lane clock running, 1 ready, 2 lane in reset, 3 overflow (sticky),
+       4 re-acquire (sticky)
+   * - 0x04
+     - ``MOD_ACTIVE``
+     - RO
+     - 0x00
+     - no
+     -
+     - 1:0 modulation in use
+   * - 0x05
+     - ``NOISE_ACTIVE``
+     - RO
+     - 0x20
+     - no
+     -
+     - 7:0 LLR scale in use
+
+A write of 1 to ``STATUS`` bit 3 or 4 clears that bit. The sticky bits are
+also cleared while the lane is held in reset, by ``rst_n`` or by a lane soft
+reset. ``STATUS`` bit 1 is the registered ``coef_ready``, and bit 2 is the
+level behind ``coef_clear`` before its register. Bit 0 reads 0 while a lane
+soft reset is held.
+
+6 Top registers
+===============
+
+The top's registers are reached at hop 0. They are listed in the following
+table. Unused addresses and bits read 0 and ignore writes, a shadow register
+reads back its shadow value, and the active values of the top's shadows are
+not readable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 9 7 8 22 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Shadow
+     - Takes effect
+     - Bits
+   * - 0x00
+     - ``COMMIT``
+     - RW
+     - 0x00
+     - no
+     - section 7
+     - 0 write 1 to request a commit, reads 1 while pending
+   * - 0x01
+     - ``CHMAP0``
+     - RW
+     - 0x88
+     - yes
+     - at the second aligned frame marker after a commit (section 7)
+     - 7:0 of the channel map
+   * - 0x02
+     - ``CHMAP1``
+     - RW
+     - 0xC6
+     - yes
+     - as ``CHMAP0``
+     - 15:8 of the channel map
+   * - 0x03
+     - ``CHMAP2``
+     - RW
+     - 0xFA
+     - yes
+     - as ``CHMAP0``
+     - 23:16 of the channel map
+   * - 0x04
+     - ``LOOP``
+     - RW
+     - 0x75
+     - yes
+     - as ``CHMAP0``
+     - 3:0 kp, 7:4 ki
+   * - 0x05
+     - ``LOOP_CTRL``
+     - RW
+     - 0x01
+     - yes
+     - as ``CHMAP0``
+     - 0 loop on
+   * - 0x08 to 0x0F
+     - ``EST_NOISE[c]``
+     - RW
+     - 0x04
+     - no
+     - sampled when a training block of channel c is taken
+     - 7:0 MMSE noise term of channel c
+   * - 0x10
+     - ``STATUS``
+     - RO, W1C
+     - 0x00
+     - no
+     - clear at once
+     - 0 deskew overflow (sticky), 1 aligned
+   * - 0x11
+     - ``READY``
+     - RO
+     - 0x00
+     - no
+     -
+     - bit c ``coef_ready`` of channel c
+   * - 0x12
+     - ``CLEAR``
+     - RO
+     - 0xFF
+     - no
+     -
+     - bit c ``coef_clear`` of channel c, registered
+
+The channel map gives each output slot s its physical lane in bits 3s + 2 to
+3s, so that slot s carries logical channel s. The reset map is the identity
+(slot s carries lane s). A write of 1 to ``STATUS`` bit 0 clears it.
+
+7 Commit
+========
+
+Registers that change traffic (``MOD``, ``NOISE``, ``CHMAP``, ``LOOP`` and
+``LOOP_CTRL``) are written to shadows and take effect together at a commit,
+in these steps:
+
+#. A write of 1 to ``COMMIT`` bit 0 marks a commit as pending.
+#. At the deskew's next aligned frame marker, of some frame f, the top
+   pulses ``ring_commit`` to every partition for one cycle.
+#. Each partition loads ``MOD`` and ``NOISE`` at its next frame marker, which
+   is frame f + 1 in every lane, because the skew and the pipeline latency
+   together stay below one frame. The symbol of frame position 0 and every
+   symbol after it use the new values, so a change always starts at
+   ``llr_first``.
+#. At the aligned frame marker of frame f + 1 the top loads ``CHMAP``,
+   ``LOOP`` and ``LOOP_CTRL`` and clears the pending bit. The new map applies
+   from that frame's first symbol at the output.
+
+Every setting therefore changes on frame f + 1 in every slot. A pending
+commit in a partition is cleared only by ``rst_n`` and survives a lane soft
+reset. The cases in which a commit meets other requests are given in
+section 8.
+
+8 Ordering rules
+================
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table. Cycles are core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Coefficient fetch and shadow write to one coefficient word in one
+       cycle
+     - The SRAM gives unknown data on the written (shadow) half only. The top
+       selects the active half, so the fetch returns the correct value.
+   * - Swap request during the fetches of a block
+     - A swap is made only at the block's first read (``coef_first``) and
+       applies to that read, so every read of a block comes from one bank. A
+       complete flag set during a block waits for the next block's first
+       read.
+   * - Swap request while a shadow write is in progress
+     - Cannot happen, because the complete flag is 0 from the taking of the
+       training block until its last write.
+   * - Swap request in the cycle of the last shadow write
+     - No swap, because the complete flag still reads 0. The next block's
+       first read swaps.
+   * - Swap read in the cycle after the last shadow write
+     - The read swaps and returns the new bank, written one edge earlier.
+   * - Training block taken in the cycle of a swap
+     - The swap is made and the complete flag is 0 afterwards. The block's
+       writes go to the new shadow half.
+   * - Training block taken in the cycle that sets the complete flag
+     - The complete flag is 0 afterwards, because the taking wins.
+   * - ``coef_clear`` with a swap or a complete flag set
+     - The complete flag and ready are 0 afterwards.
+   * - Pilot errors from several channels in one cycle
+     - All are added in that cycle's error sum and none is lost, so with n
+       ready channels the loop makes n updates per block. An error from a
+       channel that is not ready counts 0.
+   * - Ring write to a shadow register in the cycle of its load
+     - The active register takes the old shadow value and the shadow keeps
+       the new one, which takes effect at the next commit. This holds at
+       both levels.
+   * - Ring write to a shadow register while a commit is pending, before the
+       load
+     - The load takes the new value. A write is sure to be in a commit if
+       its packet has returned on ``ring_out`` before ``COMMIT`` is written.
+   * - Write of 1 to ``COMMIT`` while a commit is pending
+     - No effect. The pending commit goes on unchanged.
+   * - Write of 1 to ``COMMIT`` in the cycle of an aligned frame marker
+     - The commit waits for the next aligned frame marker.
+   * - ``ring_commit`` in the cycle of a partition's frame marker
+     - The partition loads at its next frame marker.
+   * - Commit while no channel is ready
+     - The commit acts at once. The top's new active values, the cleared
+       pending bit and the ``ring_commit`` pulse all appear in the second
+       cycle after the write. Each partition loads at its next frame marker,
+       whether its block is ready or not.
+   * - Change of the ready set while a commit is pending
+     - The deskew realigns, and the next step of the commit waits for the
+       first aligned frame marker after the realignment.
+   * - Ring access during a core reset
+     - The packet is dropped, and packets inside the chain are lost. No
+       packet returns, and the host sends it again once the bridge is open.
+   * - Ring access during a ring reset
+     - Bytes at the pins are dropped, and packets returning from the chain
+       are dropped whole. An access already made by a node stays made.
+   * - Ring access during a lane soft reset
+     - Served normally, because the channel's node and registers are reset
+       only by ``rst_n``. ``STATUS`` bit 2 reads 1, and a write of 0 to
+       ``LANE_CTRL`` ends the soft reset.
+   * - Ring access in the first cycles after a reset
+     - As section 4.4 gives for ``ring_rst_n`` and for ``core_rst_n``.
+   * - Lane reset of a channel during its training
+     - The estimator abandons the block and moves on, the complete flag stays
+       0 and the partial writes, which went to the shadow half only, are
+       overwritten by the channel's next training. The channel is not ready
+       until its first swap after a complete training that starts after the
+       lane reset.
+   * - Estimator turn of a channel whose lane is in reset
+     - The channel is skipped, one channel per cycle, and is served at its
+       next turn.
+   * - Write to ``EST_NOISE[c]`` while a block of channel c is taken
+     - The value sampled when the block was taken is used for the whole
+       block. The new value is used at the channel's next training.
+   * - Write of 1 to a sticky ``STATUS`` bit in the cycle of a new event
+     - The bit stays set, at both levels.
+   * - Two slots mapped to one lane
+     - Both slots carry the same symbols.

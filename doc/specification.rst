@@ -1,0 +1,2089 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : function, clocking and floorplan of Hambo-FDE
+.. ----------------------------------------------------------------------------
+
+=============================
+Hambo-FDE specification
+=============================
+
+1 Design
+========
+
+Hambo-FDE equalizes eight bonded single-carrier channels of an E-band
+backhaul receiver. It is built in ASAP7 with a core clock of 1.0625 GHz. Each
+channel is a hardened partition, ``fde_chan``, placed eight times
+(``u_chan0`` to ``u_chan7``) in a row along the south edge of the top level,
+``fde_top``. The top holds the shared training estimator, the coefficient
+control, the common phase loop, the deskew buffers, the remapper, the ring
+bridge, the clock and reset logic and all 16 SRAMs.
+
+A channel captures its converter lane on both edges of the lane's forwarded
+clock, transforms overlapped blocks of N samples, multiplies every bin by the
+common-phase rotation and by its MMSE coefficient, transforms back, and
+demaps every kept symbol into six 4-bit LLRs. The top aligns the eight LLR
+streams and sends eight slots per cycle, in symbol order, to the LDPC decoder.
+The ports, the ring protocol, the registers and the ordering rules are given
+in the Hambo-FDE interface document.
+
+The main sizes follow from the transform length N, which is a parameter of
+the package ``fde_pkg`` (32 to 64, a power of two) and is 64 in this build.
+The following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Quantity
+     - N = 64
+     - Rule
+   * - Block length
+     - 64
+     - N samples per transform
+   * - Replayed samples per block (OVL)
+     - 16
+     - N/4, retained from the previous block
+   * - New samples per block (NEW)
+     - 48
+     - 3N/4
+   * - Coefficient delay (DLY)
+     - 8
+     - N/8 samples, folded into every coefficient
+   * - Blocks per frame
+     - 16
+     - fixed by the frame format
+   * - Symbols per frame
+     - 768
+     - 16 x 3N/4
+   * - Core cycles per block
+     - 64
+     - N, one sample per cycle
+   * - Core cycles per frame
+     - 1,024
+     - 16 x N
+
+A lane delivers 3 samples per 4 core cycles (796.875 MS/s on both edges of a
+398.4375 MHz clock). Each block therefore streams one sample per cycle with
+no idle cycle, for any N. The output carries exactly 6,000 filled LLR slots
+per 1,000 cycles over any steady window of whole blocks, with the capture
+FIFO and deskew occupancy equal at the start and end of the window.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. Their names are used unchanged
+in the constraints, the limits and every script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 15 45
+
+   * - Clock
+     - Source port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``, west
+     - 941.176 ps
+     - datapath, ring chain, SRAMs
+   * - ``rx_fclk_0`` .. ``rx_fclk_7``
+     - ``rx_fclk_i``, south (``rx_fclk`` in the partition)
+     - 2,509.804 ps
+     - capture flops and FIFO write side of one lane, both edges
+   * - ``ring_clk``
+     - ``ring_clk``, west
+     - 20 ns
+     - ring side of the ring bridge
+   * - ``scan_clk``
+     - ``scan_clk``, north
+     - 10 ns
+     - every register, shift mode only
+
+The forwarded clocks are frequency-locked to ``core_clk`` at 3/8 with an
+unknown phase. They are treated as asynchronous to ``core_clk`` and to each
+other. ``ring_clk`` is asynchronous to every other clock.
+
+2.2 Modes
+---------
+
+There are two modes. In ``func`` the inputs ``test_mode`` and ``scan_en`` are
+0. In ``shift`` both are 1, and a clock multiplexer at every clock root (the
+``clock_mux`` wrapper, inside each level) selects ``scan_clk``. The core and
+ring roots are multiplexed in the top, and each lane clock inside its
+partition. Every clock gate is the ``clock_gate`` wrapper, whose test enable
+is ``scan_en``.
+
+ASAP7 has no 2:1 multiplexer, so ``clock_mux`` is an AO22 with the select
+inverted for the functional clock, in LVT because it sits at every root.
+``clock_gate`` holds the kit's latch-based ICG. ``reset_sync`` holds the only
+asynchronous flops of the design, two set/reset flops of which the first is
+cleared and the second set by the reset. It has no test-mode bypass, because
+the design has no scan capture mode. ``sync_bits`` is a plain two-flop
+synchronizer without reset, and every source that it samples is a register.
+
+2.3 Reset structure
+-------------------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low top inputs.
+A reset synchronizer (``reset_sync``) asserts at once and releases after two
+edges of its own clock, so a domain whose clock starts late still sees its
+reset. All other registers have synchronous resets, because no ASAP7 scan
+flip-flop has an asynchronous one. Every clock gate's enable is forced on
+while its domain is in reset.
+
+The synchronized core reset reaches every partition's ``rst_n`` and the top's
+own core logic through pipelines of equal depth (section 5.9), so that both
+levels leave reset in the same cycle.
+
+Inside the partition, the ring node and the channel registers are reset by
+``rst_n`` only. Every datapath unit is reset by the pipeline reset, which is
+asserted one cycle after ``rst_n`` is low or the capture FIFO holds its read
+side in reset, and released one cycle after both have ended. The lane domain
+is reset by its own synchronizer from a request of the core domain (section
+4.3.5).
+
+2.4 Reset of one domain alone
+-----------------------------
+
+A reset of one domain alone has the effect given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Resets every core-domain register at both levels. Each capture FIFO
+       and both ring bridge FIFOs reset their other side too, in the fixed
+       order of sections 4.3.5 and 5.7. Ring packets inside the chain are lost,
+       because every node is reset. Ring bytes and lane samples offered
+       during the reset are dropped. Every channel leaves the ready state.
+   * - ``ring_rst_n``
+     - Resets both sides of both ring bridge FIFOs and the byte framing at
+       the ring pins. The ring nodes keep their byte framing and every
+       register keeps its value. Packets offered during the reset are
+       dropped, and packets returning from the chain are dropped whole.
+   * - Lane soft reset (``LANE_CTRL`` bit 0 of one channel)
+     - Resets that lane's capture domain and the FIFO write side, then the
+       read side, the framer, the pilot detector and the pipeline valids of
+       that channel. The channel's ring node and registers keep running. The
+       top drops the channel's ready state, partial training, pending swap
+       and deskew state, and realigns the remaining channels.
+
+2.5 Ports in reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. What each
+port does in that time is given in the following table. The partition ports
+are listed with the level at which they are seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Ports
+     - Reset
+     - Behaviour
+   * - ``rx_data_i``, ``rx_frame_i``
+     - core reset or lane soft reset
+     - captured, but every word is dropped until both FIFO sides are out of
+       reset and the write side has seen the read side out of reset
+   * - ``llr_data``, ``llr_valid``, ``llr_block_start``
+     - core reset
+     - 0
+   * - ``llr_valid[s]``, ``llr_data`` slot s
+     - lane soft reset of the lane mapped to slot s
+     - valid 0 and data 0, from the cycle in which the channel leaves the
+       ready state until it is ready and aligned again
+   * - ``ring_in_data``, ``ring_in_valid``
+     - core reset or ring reset
+     - bytes dropped, whole packets once the framing at the pins has started
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ring reset
+     - 0
+   * - ``ring_out_data``, ``ring_out_valid``
+     - core reset
+     - a packet that is being sent finishes, and no further packet is sent
+   * - ``scan_out``
+     - any
+     - 0 in RTL, chain output after stitching
+   * - partition ``coef_ren``, ``coef_first``, ``train_valid``,
+       ``train_first``, ``pilot_valid``, ``llr_valid``, ``llr_first``
+     - ``rst_n`` or lane soft reset
+     - 0 in every cycle in which ``coef_clear`` is high
+   * - partition ``coef_clear``
+     - ``rst_n`` or lane soft reset
+     - 1 during ``rst_n``, and two cycles after the capture FIFO's in-reset
+       level, so it stays 1 until two cycles after the read side is released
+   * - partition ``ring_out_data``, ``ring_out_valid``
+     - ``rst_n``
+     - 0, and incoming bytes are dropped
+   * - partition ``ring_commit``
+     - ``rst_n``
+     - ignored. A pending commit survives a lane soft reset
+   * - top ``coef_rdata``, ``coef_rvalid``, ``coef_ready``
+     - core reset
+     - 0
+   * - top ``phase``
+     - core reset
+     - 0
+
+3 Signal formats and frame structure
+====================================
+
+3.1 Samples and constellations
+------------------------------
+
+A lane sample is 10-bit I (``rx_data[9:0]``) and 10-bit Q (``rx_data[19:10]``)
+in two's complement, one sample on each edge of ``rx_fclk``, with
+``rx_frame`` high on the first sample of a frame. The transmitted levels per
+component are listed in the following table. Each component carries one,
+two or three Gray-mapped bits (b0 b1 b2), and b0 is the sign bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Modulation
+     - MOD code
+     - Levels
+     - Bits b0 b1 b2, in the order of the levels
+   * - QPSK
+     - 0
+     - +256, -256
+     - 0, 1
+   * - 16-QAM
+     - 1
+     - +384, +128, -128, -384
+     - 01, 00, 10, 11
+   * - 64-QAM
+     - 2 or 3
+     - +448, +320, +192, +64, -64, -192, -320, -448
+     - 011, 010, 000, 001, 101, 100, 110, 111
+
+3.2 Frame
+---------
+
+A frame is 16 blocks of 48 symbols (768 symbols), and block b carries the new
+symbols of frame positions 48b to 48b + 47. Block 0 and the second half of
+block 15 of the previous frame carry the training sequence. Blocks 1 to 15
+start with an 8-symbol unique word. The remaining symbols carry data in the
+current modulation. The positions are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Block
+     - Positions in the block
+     - Content
+   * - 0
+     - 0 to 47
+     - training ``t[16]`` to ``t[63]``
+   * - 1 to 14
+     - 0 to 7
+     - unique word ``u[0]`` to ``u[7]``
+   * - 1 to 14
+     - 8 to 47
+     - data
+   * - 15
+     - 0 to 7
+     - unique word ``u[0]`` to ``u[7]``
+   * - 15
+     - 8 to 23
+     - data
+   * - 15
+     - 24 to 47
+     - training ``t[56]`` to ``t[63]`` (cyclic prefix), then ``t[0]`` to
+       ``t[15]``
+
+The training sequence is the 64-periodic Chu sequence
+``t[n] = round(256 exp(j pi n^2 / 64))``, with I and Q rounded to integers.
+Frame position p from -16 to 47 holds ``t[p + 16]``, so the training window
+of block 0 (frame positions -16 to 47) holds ``t[0]`` to ``t[63]`` behind an
+8-symbol cyclic prefix. At the forward transform's output scale (DFT/8) its
+spectrum T(k) has a modulus between 255.5 and 256.7 in every bin.
+
+The unique word is the QPSK sequence in the following table, sent as
+256 (uI + j uQ). Its largest aperiodic autocorrelation side lobe is 2.83
+against a peak of 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - k
+     - uI
+     - uQ
+   * - 0
+     - +1
+     - +1
+   * - 1
+     - +1
+     - +1
+   * - 2
+     - +1
+     - +1
+   * - 3
+     - +1
+     - +1
+   * - 4
+     - -1
+     - -1
+   * - 5
+     - -1
+     - +1
+   * - 6
+     - +1
+     - -1
+   * - 7
+     - +1
+     - +1
+
+Every symbol, training and unique word included, leaves the partition as one
+LLR symbol in the active modulation.
+
+3.3 Kept positions and the coefficient delay
+--------------------------------------------
+
+The window of block b holds frame positions 48b - 16 to 48b + 47, so window
+position w carries frame position 48b - 16 + w, and the frame bit lies at
+window position OVL (16) of block 0. Every coefficient carries a delay of N/8
+samples, so inverse-transform output n (16 to 63) of block b is the symbol
+of frame position 48b + n - 24, and kept index k = n - 16 (0 to 47) gives
+frame position 48b + k - 8. Every frame position leaves exactly once. The
+LLR symbol of frame position 0 (output 24 of block 0) is marked by
+``llr_first``, and the first 8 LLR symbols of block 0 belong to the end of the
+previous frame.
+
+4 Channel partition
+===================
+
+4.1 Data flow
+-------------
+
+Data enters at the south edge and leaves at the north edge, through the
+units listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Lane capture
+     - 21 bits captured on both edges of ``rx_fclk`` next to the pins, two
+       samples per FIFO write
+   * - Capture FIFO
+     - asynchronous, Gray pointers, overlap replay, block grid
+   * - Forward transform
+     - N-point radix-2^2 single-path delay feedback, natural order in,
+       bit-reversed order out
+   * - Equalizer
+     - common-phase derotation, training tap, product with the MMSE
+       coefficient
+   * - Inverse transform
+     - bit-reversed order in, natural order out, first N/4 outputs discarded
+   * - Soft demapper
+     - max-log LLRs for QPSK, 16-QAM and 64-QAM scaled by the noise factor
+   * - Pilot phase detector
+     - unique-word correlation and one phase error per block, beside the
+       demapper
+   * - Framer, ring node and registers
+     - block numbers, frame marker, channel registers
+
+The capture FIFO's read side starts a block every N core cycles, and every
+later unit works on that grid with a fixed latency and a block-valid flag,
+so no unit ever stalls. The derotator stands before the coefficient
+multiplier and the training spectrum is taken between the two, so the
+estimator sees the channel alone and every coefficient refers to the
+derotated frame.
+
+4.2 Lane capture
+----------------
+
+Each lane is captured next to its pins by 21 flops on the falling edge and
+21 on the rising edge of ``rx_fclk``. A third rank of 21 flops moves the
+falling-edge sample to the rising edge, so that every rising edge presents
+one 42-bit word, which is written into the FIFO at the following rising
+edge. The older sample (falling edge) is in bits 20:0 and the newer (rising
+edge) in bits 41:21, and each sample is ``{frame, Q[9:0], I[9:0]}``. The lane
+domain holds only these flops and the FIFO write side, and has no clock gate.
+
+4.3 Capture FIFO
+----------------
+
+4.3.1 Storage and pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO stores 16 words of two samples (32 samples) in flops of the lane
+domain. The write pointer counts words and crosses to the core domain in Gray
+code through a two-stage synchronizer. The read side keeps two pointers in
+samples, the read pointer P and the retained pointer R, which marks the start
+of the current window. R crosses to the lane domain as the Gray code of its
+word address (R/2, rounded down). The write side declares the FIFO full when
+its pointer is 16 words ahead of the synchronized R, and then drops the word.
+P is never used for fullness.
+
+4.3.2 Status
+~~~~~~~~~~~~
+
+The FIFO's status outputs are listed in the following table. The sticky bits
+are cleared through the channel's ``STATUS`` register (Hambo-FDE interface,
+section 5) and by any reset of the FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Meaning
+   * - lane running
+     - a toggle of the lane domain was seen changing within the last 16 core
+       cycles. The toggle changes only while the write side is out of reset
+   * - overflow
+     - sticky, a word was dropped because the FIFO was full
+   * - re-acquire
+     - sticky, a slot found too few samples or followed an overflow
+   * - in reset
+     - level, either side is held in reset (behind ``coef_clear``)
+
+4.3.3 Depth and margins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The margins follow from the rates (0.75 sample in per core cycle, one read
+per cycle) and from the crossing delays. The core sees the write pointer
+between one and two core cycles after the lane edge (0.94 ns to 1.88 ns, less
+than one lane period of 2.51 ns), so at most one word is in flight. The write
+side sees R as it was two lane edges earlier (5.0 ns, about 5.3 core cycles).
+
+Underrun sets the slot requirement. A block needs sample R + k at cycle k,
+while the synchronized write pointer grows by 0.75k samples less two samples
+of word granularity and two of synchronizer jitter. This needs
+0.25(N - 1) + 4 = 19.75 samples beyond R at the slot, so a later slot
+requires 20 (``SLOT_NEW`` = 4). Acquisition starts with 24 or 25
+(``START_NEW`` = 8), which leaves four samples of margin against jitter
+between slots.
+
+Overflow sets the depth. The fill is largest at a block start, at most 25
+samples seen plus one word in flight, 27 samples. During the first two lane
+edges of the block the write side still sees the old R and adds two words. A
+bound that takes the worst case of each term reaches 16 words, but the terms
+are correlated (the word in flight and an early lane edge after the block
+start exclude each other), and the simulated maximum is lower. Over 1,000
+combinations of lane phase (13 ps steps across the 314 ps of distinct phases)
+and frame position, with up to 150 ps of random edge jitter, the write side
+saw at most 15 of its 16 words in use (30 samples) and never dropped a word.
+The margin is therefore one word, and the depth must not be reduced. A depth
+of 32 words (parameter ``DEPTH``) removes the question at the cost of 672
+more flops on the forwarded-clock tree.
+
+4.3.4 FIFO latency
+~~~~~~~~~~~~~~~~~~
+
+A new sample (window position OVL or later) leaves the FIFO between 15.0 ns
+and 31.7 ns after the lane edge that captured it (16 to 34 core cycles),
+depending on the lane phase and on its position in the block. The replayed
+copy of a sample leaves N - NEW (16) cycles after its first read.
+
+4.3.5 Reset order
+~~~~~~~~~~~~~~~~~
+
+A core reset (``rst_n`` low) or a lane soft reset raises a reset request in
+the core domain. In the same cycle the read side enters reset, its in-reset
+level is asserted and its output valid falls. The request asserts the lane
+domain's reset synchronizer asynchronously, so the write side is reset even
+when its clock is stopped. The request is held until the write side's reset
+is seen through a synchronizer, which also completes a one-cycle request. The
+write side leaves reset two rising edges of ``rx_fclk`` after the request
+ends, and the read side leaves reset when the write side's release is seen in
+the core domain. The write side accepts words only after it has seen the read
+side out of reset. While either side is in reset the write side drops every
+sample, the read side starts no block and the sticky bits read 0.
+
+A lane clock that starts after the core reset is released is covered by the
+same order. The write side stays in reset until two edges of its own clock,
+and the read side waits for it.
+
+4.4 Block grid
+--------------
+
+4.4.1 Grid
+~~~~~~~~~~
+
+A block reads N samples on N consecutive cycles, OVL replayed and then NEW
+new, with P advancing by one per read. The first NEW reads also advance R by
+one, and at the last read P is set to R, so that the next block starts with
+the OVL samples that it shares with the one before. The grid starts at
+acquisition and then runs freely, with every block exactly N cycles after the
+previous one. Because the lane clock is locked at 3/8, a grid slot always
+finds enough samples and the output is valid on every cycle once block 0 has
+started. The read side's outputs (valid, first and a 21-bit sample that is 0
+when not valid) are registered and follow the read by one cycle.
+
+4.4.2 Acquisition and re-acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset, a lane reset or a re-acquisition the read side examines the
+sample at R + OVL on every cycle. If that sample has been written and its
+frame bit is clear, R advances by one sample and the sample at R is dropped.
+If its frame bit is set, the read side waits until the synchronized write
+pointer is at least OVL + ``START_NEW`` (24) samples beyond R, and then
+starts block 0 on the next cycle with P = R. The frame sample therefore sits
+at window position OVL of block 0. Acquisition drops one sample per cycle,
+faster than the lane delivers, so it always catches up.
+
+At every later slot (the first cycle of a block) the read side requires at
+least OVL + ``SLOT_NEW`` (20) samples beyond R. With fewer, or after an
+overflow reported by the write side, it starts no block, sets the sticky
+re-acquire status and returns to acquisition. A read that finds its sample
+missing within a block (a stopped lane clock) gives a zero sample, stops both
+pointers for the rest of the block and forces re-acquisition at the next
+slot, so that every block that has started keeps its N cycles and R never
+passes the write pointer.
+
+4.5 Transforms
+--------------
+
+4.5.1 Block timing
+~~~~~~~~~~~~~~~~~~
+
+The forward transform (``fft_fwd``) turns each block of N time samples into N
+bins, and the inverse transform (``fft_inv``) turns N equalized bins back into
+N time samples. Both are streaming radix-2^2 single-path delay feedback
+pipelines that take and give one sample per cycle, never stall and have a
+fixed latency. The bit-exact reference is ``model/transform.py`` (functions
+``fft_forward`` and ``fft_inverse``, on lists in natural index order).
+
+Both transforms have the same ports, listed in the following table. The
+input word is IN_W bits per part, 10 for the forward transform and 16 for the
+inverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 10 68
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``in_valid``
+     - in
+     - 1
+     - a sample of a block on ``in_data``
+   * - ``in_first``
+     - in
+     - 1
+     - with the first sample of a block (position 0)
+   * - ``in_data``
+     - in
+     - 2 x IN_W
+     - I in the low half, Q in the high half, two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - a result on ``out_data``
+   * - ``out_first``
+     - out
+     - 1
+     - with the first result of a block (position 0)
+   * - ``out_index``
+     - out
+     - log2 N
+     - bin number (forward) or time index (inverse) of ``out_data``
+   * - ``out_data``
+     - out
+     - 32
+     - I in bits 15:0, Q in bits 31:16, two's complement
+
+A block is N consecutive cycles with ``in_valid`` high, the first with
+``in_first``. The next block starts exactly N cycles after the previous one,
+or a whole number of N-cycle slots later. Samples are forced to zero while
+``in_valid`` is low, so the last block before a gap is flushed out by zeros
+and leaves complete and correct. The results of a block leave on N
+consecutive cycles with ``out_valid`` high, the first with ``out_first``. The
+latency from ``in_first`` to ``out_first`` and the order are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Transform
+     - N = 64
+     - N = 32
+     - Order
+   * - Forward
+     - 75
+     - 42
+     - natural in, bit-reversed out (position m carries bin bitrev(m))
+   * - Inverse
+     - 75
+     - 42
+     - bit-reversed in, natural out (position m carries sample m)
+
+The position counter restarts at every ``in_first`` and otherwise runs freely
+modulo N. An ``in_first`` off the grid of the previous block (at acquisition)
+discards every block still in the pipeline, so ``out_valid`` falls in the next
+cycle and stays low until the new block leaves.
+
+4.5.2 Structure
+~~~~~~~~~~~~~~~
+
+Stage s (s = 1 to log2 N) of the forward transform is a butterfly with a delay
+line of N/2^s words. Even stages multiply the second input of the last quarter
+of each group of 4N/2^s positions by -j before the butterfly. A twiddle
+multiplier follows every even stage except the last. For N = 32 the last stage
+is a single radix-2 butterfly.
+
+The inverse transform is the forward flow graph transposed, with conjugate
+twiddles. Its stages run in the reverse order, with delays 1, 2, 4 to N/2.
+Each twiddle multiplier comes before the stage that it followed in the
+forward transform, and the trivial factor becomes +j on the difference of the
+last quarter. The stages of both transforms for N = 64 are listed in the
+following table, with the word length of each stage's output (I and Q each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 10 36 16
+
+   * - Step
+     - Forward
+     - Bits
+     - Inverse
+     - Bits
+   * - 1
+     - butterfly, delay 32
+     - 11
+     - butterfly, delay 1, +j
+     - 17
+   * - 2
+     - butterfly, delay 16, -j
+     - 12
+     - butterfly, delay 2
+     - 18
+   * - 3
+     - twiddle, group 64
+     - 13
+     - twiddle, group 16
+     - 18 sat
+   * - 4
+     - butterfly, delay 8
+     - 14
+     - butterfly, delay 4, +j
+     - 18 sat
+   * - 5
+     - butterfly, delay 4, -j
+     - 15
+     - butterfly, delay 8, halved
+     - 18 sat
+   * - 6
+     - twiddle, group 16
+     - 15
+     - twiddle, group 64
+     - 18 sat
+   * - 7
+     - butterfly, delay 2
+     - 16
+     - butterfly, delay 16, +j, halved
+     - 18 sat
+   * - 8
+     - butterfly, delay 1, -j
+     - 17
+     - butterfly, delay 32, halved
+     - 18 sat
+   * - 9
+     - round by 1/8
+     - 16
+     - saturate
+     - 16
+
+The forward word lengths hold every input without overflow. After s
+butterflies the magnitude is at most 2^s times the largest input magnitude,
+and a twiddle multiplier does not raise it, so the forward transform needs
+10 + s bits up to its first twiddle and 11 + s bits after it.
+
+The inverse transform limits its words to 18 bits. It follows the same rule
+from 16 bits, less one bit per halved stage, until a result could pass 18
+bits. That step and every later one (marked sat) saturate each part to
+-131072 to 131071, because a saturated pair no longer obeys the magnitude
+bound and a halved sum can round up to 131072. A full-width inverse would
+need 20 bits. The limit changes no result while every input part lies within
+-11585 to 11585, since the largest part before the first halved stage is
+8 sqrt(2) times the largest input part. The forward output (at most 5793) can
+therefore take a coefficient gain of 2 before the limit acts, and an output
+beyond that range is far outside the demapper's constellations.
+
+Every twiddle multiplier forms the complex product with three real
+multipliers, as k1 = wr (ar + ai), k2 = ai (wr + wi) and k3 = ar (wi - wr),
+with re = k1 - k2 and im = k1 + k3. The exact integer result equals the
+four-product form, so the rounding of section 4.5.4 is unchanged. The
+butterfly in front of the multiplier registers ar + ai next to its outputs,
+and the table registers wr, wr + wi and wi - wr, which stay within 16 bits
+because abs(cos) + abs(sin) is at most 23170.
+
+4.5.3 Twiddles
+~~~~~~~~~~~~~~
+
+A twiddle is 16 bits each for I and Q with 14 fraction bits (1.0 = 16384). The
+twiddle multiplier after forward stage s, with group length L = 4N/2^s,
+multiplies the word at stream position m by W(e) = exp(-j 2 pi e / L), where
+e = (m mod L/4) x f and f is 0, 2, 1 or 3 for the quarter
+(m mod L) div (L/4) = 0, 1, 2 or 3. The inverse transform uses the conjugate
+of the same twiddle at the same position. Both tables are read from one
+quarter-wave table of 17 cosines, c(r) = floor(16384 cos(2 pi r / 64) + 1/2)
+for r = 0 to 16, with the angle 2 pi e / L expressed in units of 2 pi / 64.
+The table serves N up to 64.
+
+4.5.4 Arithmetic
+~~~~~~~~~~~~~~~~
+
+The rounding and scaling are exact as follows, where ">>" is an arithmetic
+shift right:
+
+* Butterflies add and subtract exactly. The factors -j and +j only exchange I
+  and Q and negate one of them.
+* The twiddle product of a and W is re = (ar wr - ai wi + 2^13) >> 14 and
+  im = (ar wi + ai wr + 2^13) >> 14 (round half up).
+* A halved inverse stage rounds each result v of its butterfly, after the +j,
+  to (v + v[1]) >> 1, so that a half goes to the even neighbour. Round half
+  up would add a bias of a quarter LSB in each of the three halved stages.
+* The forward output is (v + 4) >> 3. It always fits 14 bits for N = 64, so it
+  is never saturated and is sign-extended to 16 bits.
+* A saturating inverse step limits each part of its result, after rounding
+  and after the +j, to -131072 to 131071.
+* The inverse output saturates each part of the 18-bit result to
+  -32768 to 32767. The forward transform never saturates.
+
+The forward transform gives round(DFT(x)/8) to within about one LSB. The
+inverse divides the IDFT sum by N/8 (8 for N = 64, 4 for N = 32), so that the
+inverse of the forward transform returns the input samples to within 2 LSB
+per part, with no mean error, over the model's random cases.
+
+``rst_n`` clears the position counter, the block history and ``out_valid``.
+The data registers and delay lines have no reset. Their contents before the
+first block never reach a valid output, because a butterfly never mixes two
+blocks.
+
+4.6 Equalizer
+-------------
+
+4.6.1 Order and arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each forward-transform bin X(k) is first derotated by the block's common
+phase, then sent on the training port if the block is block 0, and then
+multiplied by the bin's coefficient W(k). The training spectrum therefore
+never contains a coefficient. The internal formats are given in the
+following table. The formats of W(k) and ``phase`` are those of their ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Quantity
+     - Format
+     - Note
+   * - bin X(k), derotated bin X'(k), product Y(k)
+     - 2 x s16
+     - I in bits 15:0, Q in bits 31:16
+   * - cosine, sine
+     - s14
+     - 12 fraction bits, range -4096 to 4096
+
+Both products round half up and saturate to 16 bits, with sat() clamping to
+-32768 to 32767 and >> an arithmetic shift:
+
+* Derotation by phi = 2 pi phase/4096, X' = X exp(-j phi), is
+  X'I = sat((XI cos + XQ sin + 2048) >> 12) and
+  X'Q = sat((XQ cos - XI sin + 2048) >> 12).
+* The coefficient product Y = X' W is
+  YI = sat((X'I WI - X'Q WQ + 2048) >> 12) and
+  YQ = sat((X'I WQ + X'Q WI + 2048) >> 12).
+
+A coefficient whose ``coef_rvalid`` is low at the partition's input register
+is used as 0, so Y(k) is 0 for that bin. The model function
+``equalize_block`` in ``model/equalizer.py`` gives the same results. Each real
+multiplication is split into two partial products over the upper and lower
+byte of one operand, which are registered and then added, with the other
+product, the rounding constant and the saturation, in the next stage.
+
+4.6.2 Coefficient fetch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Coefficients are read in the order in which the forward transform delivers its
+bins, so ``coef_raddr`` is the forward transform's output bin number
+registered once. ``coef_ren`` is high for every bin of every block that the
+forward transform delivers, and ``coef_first`` is high with the read of the
+block's first bin (bin 0), which is the top's bank swap point.
+``coef_rvalid`` and ``coef_rdata`` must reach the partition's input register
+three cycles after the ``coef_raddr`` register. An assertion checks that the
+registered ``coef_rvalid`` is high exactly three cycles after every read and
+low three cycles after every cycle without a read. The cycle of every step is
+given in section 6.1.
+
+4.6.3 Phase timing
+~~~~~~~~~~~~~~~~~~
+
+The ``phase`` port register is loaded in every cycle. The cosine and sine
+take three cycles, and the derotator's cosine and sine operand register is
+loaded only together with the block's first bin, at cycle t + 1 of bin 0
+(section 6.1). One block is therefore derotated for all its N bins with the
+``phase`` value present at the pin in cycle t - 4 of its bin 0, which is
+registered at the pin at t - 3.
+
+4.6.4 Training tap
+~~~~~~~~~~~~~~~~~~
+
+For block 0 of every frame, the 64 derotated bins X'(k) leave on
+``train_data`` in 64 consecutive cycles, in the forward transform's
+bit-reversed bin order, with ``train_valid`` high. ``train_first`` is high
+with the first of them, which is bin 0. ``train_valid`` is low in every other
+cycle, and ``train_data`` then holds its last value. The training tap is not
+gated by readiness, because the channel must train before it can become
+ready.
+
+4.6.5 Block readiness
+~~~~~~~~~~~~~~~~~~~~~
+
+The registered ``coef_ready`` is sampled for each block when the block's bin
+at read position 32 is in the coefficient operand register (cycle t + 5 of
+that bin). A block that samples 1 is a ready block. The top raises
+``coef_ready`` at a bank swap, which happens at a block's first read, so a
+block is ready exactly when all its coefficients came from a written bank,
+provided ``coef_ready`` reaches the pin within 32 cycles after the
+``coef_first`` read that swapped. The flag travels with the block to the
+demapper and the pilot detector.
+
+4.7 Cosine and sine
+-------------------
+
+Cosine and sine are computed in three cycles from the registered ``phase`` by
+the following integer procedure, with all shifts arithmetic:
+
+#. The quadrant is q = phase[11:10] and r = phase[9:0]. If r >= 512 the angle
+   is folded, o = 1024 - r, and the results are exchanged in step 4.
+   Otherwise o = r (o is 0 to 512).
+#. h = o >> 3 (0 to 64) and l = o & 7. The table values are
+   C(h) = floor(32768 cos(2 pi 8h/4096) + 0.5),
+   S(h) = floor(32768 sin(2 pi 8h/4096) + 0.5) and
+   D(l) = floor(65536 l 2 pi/4096 + 0.5) = 0, 101, 201, 302, 402, 503, 603,
+   704.
+#. c = (65536 C - S D + 2^18) >> 19 and s = (65536 S + C D + 2^18) >> 19.
+#. If folded, c and s are exchanged. Quadrant q maps (c, s) to (c, s),
+   (-s, c), (-c, -s) and (s, -c) for q = 0, 1, 2 and 3.
+
+The largest error against 4096 cos and 4096 sin is 0.71 LSB over all 4096
+phases.
+
+4.8 Soft demapper
+-----------------
+
+The modulation comes from ``MOD_ACTIVE`` and the scale from
+``NOISE_ACTIVE``. For each component value y (16-bit signed, converter scale)
+the demapper forms the max-log metrics in their piecewise-linear form, which
+are proportional to the max-log LLRs wherever the nearest points of both bit
+values are neighbours:
+
+* M0 = y (every modulation)
+* M1 = 256 - abs(y) (16-QAM and 64-QAM)
+* M2 = 128 - abs(M1) (64-QAM)
+
+Each metric is clamped to -8192 to 8191 and scaled by ``NOISE_ACTIVE``
+(unsigned, 0 to 255) as LLR = min(7, max(-8, (M NOISE + 512) >> 10)). The
+clamp changes no result for NOISE >= 1. A positive LLR means that bit 0 is
+the more likely value. For a noise variance sigma^2 per component and the
+modulation's level spacing 2A (A = 256, 128, 64), the natural-log LLR is
+(2A/sigma^2) M, so software sets NOISE to about 1024 2A/sigma^2 times the
+wanted LLR units per nat.
+
+The six LLRs are packed as the LLR symbol of the Hambo-FDE interface
+document, section 3. The demapper's latency is 3 cycles from its input
+register to its output register, and the ``llr_`` port registers follow one
+cycle later. The model function ``demap_word`` in ``model/demapper.py`` gives
+the 24-bit word. ``llr_data`` still carries the demapped symbol when
+``llr_valid`` is low.
+
+4.9 Pilot phase detector
+------------------------
+
+For every block b = 1 to 15, the detector correlates the eight equalized
+unique-word symbols y(k) (inverse outputs 24 to 31) with the unique word,
+C = sum over k of y(k) conj(uI(k) + j uQ(k)), that is
+CI = sum(uI yI + uQ yQ) and CQ = sum(uI yQ - uQ yI). The phase of C comes from
+a 12-step CORDIC in vectoring mode with a 16-bit angle z (65536 = 2 pi):
+
+#. z = 0. If CI < 0, then CI and CQ are negated and z = 32768.
+#. For i = 0 to 11, if y >= 0 then x, y, z = x + (y >> i), y - (x >> i),
+   z + A(i), and otherwise x, y, z = x - (y >> i), y + (x >> i), z - A(i),
+   with the old x and y on the right and
+   A(i) = floor(atan(2^-i) 65536/(2 pi) + 0.5) = 8192, 4836, 2555, 1297, 651,
+   326, 163, 81, 41, 20, 10, 5.
+#. ``pilot_err`` = ((z + 8) >> 4) modulo 4096, read as a signed 12-bit angle.
+
+A received rotation that the derotation has not removed gives a positive
+``pilot_err`` when it is counterclockwise, so the common phase loop adds a
+positive share of ``pilot_err`` to ``phase``. The model function
+``pilot_error`` in ``model/pilot.py`` gives the same value.
+
+``pilot_valid`` is high for one cycle per block of blocks 1 to 15, never for
+block 0, 16 cycles after the last unique-word symbol leaves the inverse
+transform. It is held low for a block that is not ready and while
+``coef_ready`` is low. ``pilot_err`` holds its value between pulses. The
+correlator and CORDIC registers are clock-gated, running only while they
+accumulate or iterate, and their clock is on during reset.
+
+4.10 Framer
+-----------
+
+The framer counts blocks at the capture FIFO's read side. At window position
+OVL of every block it decides the block number, which is 0 if that sample's
+frame bit is 1 and otherwise the previous block number plus 1 modulo 16. The
+first block after acquisition is always block 0, because acquisition starts
+on the frame bit. A missing frame bit lets the count run on, and a frame bit
+in another block restarts it at 0. Frame bits at other window positions are
+ignored.
+
+The block number travels with its block through two tag queues of four
+entries. The first is written at window position OVL and read at the forward
+transform's first output of the block. The second is written at the block's
+last bin into the inverse transform, with the block's ready flag (section
+4.6.5), and read at the inverse transform's first output. The pipeline reset
+empties both queues, so the first block after a lane reset is block 0 of a
+frame. At the inverse output the framer marks the positions in the following
+table (output n of block b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Signal
+     - Condition
+     - Use
+   * - kept
+     - 16 <= n <= 63
+     - LLR symbol to the demapper
+   * - frame marker
+     - b = 0 and n = 24
+     - ``llr_first``, shadow load
+   * - unique word
+     - 1 <= b <= 15 and 24 <= n <= 31, with ``u[n - 24]``
+     - pilot correlation
+   * - training block
+     - b = 0, at the forward output
+     - training tap
+
+4.11 Channel registers
+----------------------
+
+The channel's ring node is hop i + 1 for channel i. Its registers hold the
+lane soft reset, the modulation and noise scale as shadows with their active
+copies, and the status, as listed in the Hambo-FDE interface document,
+section 5. The ``ring_commit`` input is registered at the pin and marks a
+commit as pending. The shadows load at the next frame marker, which is the
+symbol of frame position 0 entering the demapper, whether the block is ready
+or not.
+
+4.12 Readiness and lane reset
+-----------------------------
+
+A channel is not ready after reset, during and after a lane reset, and until
+its first bank swap after a complete shadow write. ``coef_ready`` carries the
+ready state from the top to the partition. ``llr_valid`` and ``pilot_valid``
+are high only for a ready block (section 4.6.5) and only while the registered
+``coef_ready`` is 1, and ``llr_first`` is high only together with
+``llr_valid``. The top leaves a channel that is not ready out of the phase sum
+and the deskew alignment.
+
+``coef_clear`` carries the lane reset from the partition to the top. It is
+high while the lane is held in reset, that is during a core reset, a lane
+soft reset, or while the read side of the capture FIFO waits for its write
+side. It follows the pipeline reset by one cycle, so every valid output is
+low while it is high (section 2.5). The pipeline reset clears every valid
+flag, the framer's counters and queues and the pilot detector, so a lane soft
+reset empties the channel within one cycle.
+
+4.13 Partition latency
+----------------------
+
+The fixed latencies in core cycles are given in the following table. Each is
+counted from the cycle in which the first unit presents a value to the cycle
+in which the second unit's register holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Cycles
+   * - capture FIFO window position 0 to forward transform bin 0
+     - 75
+   * - forward transform bin to inverse transform input (equalizer)
+     - 7
+   * - inverse transform input of bin 0 to output 0
+     - 75
+   * - inverse transform output to ``llr_data`` port register
+     - 5
+   * - last unique-word symbol at the inverse output to ``pilot_err``
+     - 16
+   * - capture FIFO read of window position w to that symbol's LLR
+     - 170
+
+The LLR of a symbol therefore leaves 170 cycles after the read of its window
+position in the block that keeps it (window positions 8 to 55). Frame
+position 0 is read at window position 16 of block 0, so ``llr_first`` follows
+its read by 170 cycles. From the lane pins the FIFO residency of section
+4.3.4 comes on top, which depends on the lane clock's phase and on the fill
+at acquisition. With a lane clock at exactly 3/8 of the core clock,
+``llr_first`` followed the frame sample at the pins by 203 core cycles in
+simulation.
+
+5 Top level
+===========
+
+5.1 Units and memories
+----------------------
+
+Every unit of the top runs on ``core_clk`` except the ring side of the ring
+bridge. The units are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Training estimator
+     - turns one channel's training spectrum per frame into W(k) and writes
+       it into the shadow half of that channel's coefficient SRAM
+   * - Coefficient control
+     - per channel the active bank, the bank swap, readiness and the
+       half-select of the read data
+   * - Common phase loop
+     - sums the pilot errors of the ready channels, PI filter, phase
+       accumulator, one broadcast register per channel column
+   * - Deskew
+     - per channel a writer into its deskew SRAM, one control that aligns
+       the ready channels on their frame marker and reads them in lockstep
+   * - Remapper
+     - logical channel s to output slot s, LLR output registers
+   * - Ring bridge and top registers
+     - crossing between ``ring_clk`` and ``core_clk``, the top's ring node,
+       shadows and the commit rule
+   * - Reset control
+     - reset synchronizers and the equal-depth core reset pipelines
+
+Every output of the top's logic to a partition comes from a register, and
+every input from a partition is captured in a register before it is used,
+except ``coef_raddr`` and ``coef_ren``, which drive the coefficient SRAM's read
+port directly.
+
+The memories are ASAP7 platform macros, listed in the following table. Each
+channel's coefficient SRAM (``u_coef_ram<i>``) and deskew SRAM
+(``u_deskew_ram<i>``) stand above its partition, and both clock pins of every
+SRAM take the top's core clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 54
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - coefficients, one bin per word, bank 0 in bits 31:0, bank 1 in bits
+       63:32
+   * - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - deskew, two LLR symbols and their frame markers per word
+
+Their Liberty is typical-only, so timing through them is an estimate and
+carries a 10% derate. The wrappers ``sram_coef`` and ``sram_deskew`` tie both
+clocks to one port, and the write mask is active high. Read is synchronous,
+with data after the rising edge (about 218 ps typical). The shipped models
+have the wrong ports, so the project's own behavioural models are used. They
+write under the mask, give X on the written bits for a read of the same
+address in the same cycle, give X on the read data after an edge with
+``ren_in`` low, and corrupt the whole array on an unknown write enable or
+write address.
+
+5.2 Training estimator
+----------------------
+
+5.2.1 Schedule
+~~~~~~~~~~~~~~
+
+The estimator serves one channel at a time in round-robin order. A pointer
+names the channel it waits for. When that channel's ``train_first`` and
+``train_valid`` are high at the port in a cycle in which the estimator is
+idle, the estimator takes that training block, which is the next 64 cycles
+with ``train_valid`` high of that channel, counting the first. After the 64th
+bin the pointer moves to the next channel, and the estimator is idle again in
+the following cycle, so a block that starts while another channel's block is
+being taken is missed and that channel is served at its next frame. While the
+pointer names a channel whose ``coef_clear`` is high, the pointer moves on by
+one channel per cycle. If ``coef_clear`` of the channel being taken rises, the
+block is abandoned and the pointer moves on. A ``train_first`` in the middle
+of a block is ignored. With all channels running, every channel is trained
+once in eight frames. The model class ``Scheduler`` in ``model/estimator.py``
+gives the channel order cycle by cycle.
+
+5.2.2 Arithmetic
+~~~~~~~~~~~~~~~~
+
+The coefficient's fixed delay is folded into the stored reference, so the
+estimator never rotates. The stored reference is
+G(k) = round(65536 T'(k) / abs(T'(k))^2) with T'(k) = T(k) exp(-j 2 pi k DLY/N),
+both parts rounded half up, 10-bit signed (-256 to 256). The function
+``reference_table`` in ``model/estimator.py`` lists it. For each bin Y(k) of
+the derotated training spectrum (16-bit I and Q) the estimator computes the
+steps in the following table, where >> is an arithmetic shift and sat_n()
+clamps to n-bit signed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Step
+     - Operation
+     - Format
+   * - 1
+     - pI = YI GI + YQ GQ, pQ = YQ GI - YI GQ
+     - 27-bit signed
+   * - 2
+     - hI = sat_18((pI + 8) >> 4), hQ = sat_18((pQ + 8) >> 4)
+     - H'(k), 12 fraction bits
+   * - 3
+     - d = hI^2 + hQ^2 + EST_NOISE[c] 2^14
+     - 36-bit unsigned, 24 fraction bits
+   * - 4
+     - p = floor(log2 d), m = top 16 bits of d (bit 15 = 1)
+     - exponent 0 to 35
+   * - 5
+     - r0 = R(m[14:9]), e = (2^26 - m r0) >> 9, r16 = (r0 e + 512) >> 10
+     - r16 17-bit unsigned
+   * - 6
+     - qI = hI r16, qQ = -(hQ r16)
+     - 36-bit signed
+   * - 7
+     - s = p - 8. WI = sat_16((qI + 2^(s-1)) >> s) for s > 0, and
+       WI = sat_16(qI 2^-s) for s <= 0. WQ likewise from qQ
+     - W(k), 12 fraction bits
+
+H'(k) is the channel estimate with the delay folded in (1.0 = 4096), and the
+result is W(k) = conj(H') / (abs(H')^2 + EST_NOISE[c] 2^-10). A bin with
+d = 0 gives W(k) = 0. ``EST_NOISE[c]`` is therefore the noise-to-signal ratio
+in units of 2^-10 for a channel of unit gain (1 is 30 dB, 32 is 15 dB). The
+register is sampled in the cycle in which the channel's block is taken.
+
+The reciprocal of d is formed from its exponent p and a normalized 16-bit
+mantissa m (1.0 = 32768, the bits below the leading one truncated). A table
+of 64 entries, indexed by the six mantissa bits below the leading one, gives
+the starting value R(i) = round(1024 128 / (129 + 2i)), 514 to 1016, and one
+Newton step e = 2 - m r0, r = r0 e refines it, so that 1/d = r16 2^-(16+p).
+The largest relative error of r16 is 2^-13.5, and the largest relative error
+of W(k) against the exact formula on the same H' is below 0.2%, dominated by
+the rounding of H'. The table is listed by ``reciprocal_table`` in
+``model/estimator.py``.
+
+5.2.3 Pipeline and SRAM write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator takes one bin per cycle with no stall. The cycle of each step
+for a bin at the ``train_data`` port in cycle 0 is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register
+   * - 0
+     - ``train_data`` port register in the partition
+   * - 1
+     - estimator input register (channel select), bin position
+   * - 2
+     - reference G(k)
+   * - 3
+     - products of step 1
+   * - 4
+     - H'(k)
+   * - 5
+     - squares
+   * - 6
+     - d
+   * - 7
+     - exponent and mantissa
+   * - 8
+     - table value r0
+   * - 9
+     - product m r0
+   * - 10
+     - correction e
+   * - 11
+     - r16
+   * - 12
+     - products of step 6
+   * - 13
+     - W(k)
+   * - 14
+     - SRAM write register (``wen_in``, ``waddr_in``, ``wdata_in``,
+       ``wmask_in``)
+
+The SRAM writes the bin at the edge that ends cycle 14. The write goes to
+address k (the bin number, the bit-reversed stream position), with W(k) in
+both halves of ``wdata_in`` and ``wmask_in`` set on the shadow half only,
+bits 31:0 when bank 1 is active and bits 63:32 when bank 0 is active. The
+active bank is read in cycle 14. After the write of the 64th bin the
+channel's complete flag is set at the same edge, so it reads 1 from cycle 15
+of that bin, which is 78 cycles after the block's ``train_first`` at the
+port. A block whose channel saw ``coef_clear`` at any time after the block was
+taken sets no complete flag, and its writes, which go to the shadow half
+only, are overwritten by the channel's next training. The estimator's
+datapath registers sit behind one clock gate, enabled while a bin is in its
+pipeline and forced on while the top is in reset.
+
+5.3 Coefficient control
+-----------------------
+
+The registers of each channel are listed in the following table. All are
+reset by the top's core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Register
+     - Reset
+     - Meaning
+   * - active
+     - 0
+     - active bank, 0 is bits 31:0
+   * - complete
+     - 0
+     - the shadow half holds a complete training
+   * - ready
+     - 0
+     - drives ``coef_ready``
+
+The flags follow these rules:
+
+* complete is cleared when the estimator takes a block of the channel, set at
+  the write of the block's last bin, and cleared at a swap and while
+  ``coef_clear`` is high.
+* A swap happens at a read with ``coef_ren`` and ``coef_first`` high while
+  complete is 1 and ``coef_clear`` is low. The swap inverts active, clears
+  complete and sets ready. The read that swaps already returns the new bank.
+* ready is cleared while ``coef_clear`` is high.
+
+The half to select is registered in the cycle in which the SRAM latches the
+address, so a swap applies to its own read, and ``coef_rdata`` is 0 in every
+cycle in which ``coef_rvalid`` is low. ``coef_ready`` rises in cycle 1 of the
+swapping read, so it reaches the partition's port register in cycle 2. The
+outcomes of requests that meet on one word or flag are given in the Hambo-FDE
+interface document, section 8.
+
+5.4 Common phase loop
+---------------------
+
+The loop runs every cycle. The input register of each channel's column holds
+e[c], which is ``pilot_err`` if ``pilot_valid`` is high and the channel is
+ready, and 0 otherwise. The sum S = e[0] + ... + e[7] is 15-bit signed, and
+errors from several channels in one cycle are added in that cycle's sum, so
+with n ready channels the loop makes n updates per block. The filter forms
+P = S 2^(24-kp) and I = S 2^(16-ki), then F = sat_26(F + I), then
+A = (A + F + P) modulo 2^36, and each column's broadcast register takes
+``phase`` = A[35:24]. The cycle of each register is given in section 6.2.
+
+The accumulator A holds the phase with 24 fraction bits (4096 = 2 pi in its
+upper 12 bits), and F is the frequency in 2^-24 phase units per cycle, 26-bit
+signed, so it holds up to 2 phase units per cycle. A common frequency offset
+of 20 kHz is 0.0771 phase units per cycle (F = 1,293,000) and the resolution
+is 0.06 Hz. ``phase`` is A[35:24] without rounding, and the loop removes the
+bias.
+
+kp and ki come from the active ``LOOP`` register. When ``LOOP_CTRL`` bit 0 is
+0, S, P, I, F and A are held at 0 and every ``phase`` output is 0 one cycle
+later. The loop starts from 0 when the bit is set again.
+
+The proportional step per error is 2^-kp and the frequency step is
+2^-(ki+8) phase units per cycle. The loop's delay, from a block's phase
+sample in the partition to its pilot error at the top plus the 7 cycles back,
+is about 145 cycles. The closed-loop study ``closed_loop`` in
+``model/phase_loop.py`` (delay 138 cycles from the phase port to the pilot
+error, 20 kHz offset) gives the settings in the following table as those that
+hold the residual error within one phase unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ready channels
+     - kp
+     - ki
+   * - 8
+     - 4 to 8
+     - kp + 1 to kp + 5
+   * - 1
+     - 3 to 5
+     - kp + 1 to kp + 5
+
+With eight channels kp = 3 or less is unstable. The reset value of ``LOOP``
+(kp 5, ki 7) is stable for one to eight ready channels and for loop delays up
+to 260 cycles. It settles within 20,000 cycles with one channel and 2,500
+cycles with eight.
+
+An assertion in ``phase_loop`` checks in every cycle, with the loop on, that
+the accumulator moved by the frequency register and the proportional term
+formed from the pilot errors at the ports five cycles earlier, and that each
+broadcast register holds the accumulator's value of the previous cycle.
+
+5.5 Deskew
+----------
+
+5.5.1 Writer
+~~~~~~~~~~~~
+
+Each channel has a writer in its column. It registers the partition's
+``llr_data``, ``llr_valid`` and ``llr_first`` and packs two symbols into one
+64-bit word with the layout in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 23:0
+     - first symbol (A)
+   * - 24
+     - frame marker of A
+   * - 31:25
+     - 0
+   * - 55:32
+     - second symbol (B)
+   * - 56
+     - frame marker of B
+   * - 63:57
+     - 0
+
+A writer stores nothing until the control starts it. Once started at a frame
+marker, the marker's symbol is symbol A of word 0 and every later valid
+symbol is stored in order. Because a frame holds 768 symbols and the
+partition sends 48 symbols in a row with the marker at the ninth, the marker
+is always symbol A of a word. Words pass through a holding buffer of 8 words
+into the SRAM, which is used as a ring of 128 words. A word leaves the holding
+buffer for the SRAM whenever the SRAM has a free word, one word per cycle. An
+SRAM word is free once the control has issued the read of its symbol B.
+
+5.5.2 Buffer size
+~~~~~~~~~~~~~~~~~
+
+A channel delivers 48 symbols in 48 cycles and none in the next 16, while the
+control reads 3 symbols in every 4 cycles. Between two channels whose frame
+markers reach the deskew D cycles apart, the leading channel's buffer holds
+the 3D/4 symbols of the skew plus the difference of its burst and the steady
+read, which rises by 48 - 36 = 12 symbols during a burst and falls by 12
+during the gap. The lagging channel's buffer must also hold the start
+reserve of 2 words (section 5.5.3), and the last word written is one edge
+ahead of its read.
+
+The skew range of 256 symbols (321 ns) is D = 342 cycles (256.5 symbols),
+which gives 256.5 + 12 + 4 symbols plus the word granularity. The cycle model
+in ``model/deskew.py`` gives a largest content of 136 words (272 symbols) over
+all burst phases for D = 0 to 342. The SRAM holds 128 words, so the holding
+buffer holds 8 words (16 symbols), which keeps the full 256 symbols usable.
+The model sweep shows no holding-buffer overflow and no underflow for D up to
+342.
+
+5.5.3 Alignment and lockstep read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control aligns the channels that are ready when the alignment starts,
+called the members. All writers are flushed (empty, word 0 next), and each
+member's writer starts at that channel's next frame marker. The first start
+opens a window. If the last member starts at most 342 cycles after the first
+(marker distance D of at most 342 cycles at the partitions' ports), the
+members are aligned. The control then waits until every member has written 2
+words into its SRAM and starts the lockstep read.
+
+If the window closes before every member has started, the writers are flushed
+and the alignment starts again at the next marker. Because the markers of
+channels within the range lie within 342 cycles of one frame period, the
+second window always opens on the leading channel's marker. A second
+consecutive window that closes sets the deskew overflow status, and the
+control keeps trying, so the output stays off while the skew exceeds the
+range.
+
+The read runs a pattern of four cycles, in which three cycles read and the
+fourth is idle. In each read cycle one symbol of every member is read at one
+common address (word index, symbol A then B), so the output carries a
+member's symbols in frame order, 768 per frame, 3 in every 4 cycles. The
+first symbol read is frame position 0 of every member.
+
+5.5.4 Realignment and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control realigns in these cases:
+
+* The set of ready channels differs from the members. The read goes on until
+  the next aligned frame marker (the read of frame position 0), and that frame
+  is the first not read. A member that is no longer ready is left out of the
+  output and of the checks at once.
+* A member's holding buffer is full when a word must enter it.
+* The read reaches a word that a member has not yet written (underflow).
+* A member's word read as symbol A carries a frame marker at a position other
+  than 0, or none at position 0.
+* The second consecutive alignment window closes.
+
+All but the first set the sticky deskew overflow status and realign at once.
+When no channel is ready the control is idle and the output is off.
+
+A realignment stops the output at the frame boundary or at the cycle of the
+fault and restarts it with the first frame whose markers all fall after the
+flush. With channels within the range that is the next frame, so the output
+gap is one frame (768 symbols per slot) after a change of the ready set. When
+the first window opens on a marker other than the leading one, the gap grows
+by one frame. Every frame that is output is complete.
+
+5.5.5 Deskew latency
+~~~~~~~~~~~~~~~~~~~~
+
+``llr_block_start`` at the top's port is 12 cycles after the frame marker of
+the last member (``llr_first`` at the partition's port) when the read starts,
+and the read then keeps that latency. For the leading channel the latency
+grows by the skew. The cycles for the lagging channel's marker at the port in
+cycle 0 are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register
+   * - 0
+     - ``llr_first`` port register of the partition
+   * - 1
+     - writer input register, symbol A of word 0
+   * - 3
+     - holding buffer, word 0
+   * - 4
+     - SRAM write register, word 0
+   * - 6
+     - SRAM write register, word 1 (start condition met)
+   * - 7
+     - the control starts the read
+   * - 8
+     - read register (``ren_in``, ``raddr_in``)
+   * - 9
+     - SRAM read data
+   * - 10
+     - symbol register
+   * - 11
+     - remapper register
+   * - 12
+     - output register in the south-east foot, ``llr_block_start``
+
+The range is stated at the deskew's inputs, in core cycles between the
+partitions' ``llr_first`` pulses. A skew of S symbols at the lane pins
+reaches the deskew as about 4S/3 cycles, plus the difference of the two
+partitions' latencies from the lane pins to ``llr_first``. That difference
+depends on the lane clock's phase at acquisition (the capture FIFO's word and
+synchronizer steps, a few cycles), and a lane-level test near the limit must
+allow for it.
+
+5.6 Remapper and LLR output
+---------------------------
+
+Output slot s carries the channel in physical lane CHMAP[3s+2:3s]. The
+remapper's register selects, for every slot, the symbol register of the
+mapped lane, and the output registers in the south-east foot drive the ports.
+``llr_data`` slot s is 0 while its valid is low. ``llr_valid[s]`` is high when
+the read is running, it is a read cycle, and the lane of slot s is a member
+and ready. ``llr_block_start`` is high in the cycle that carries frame
+position 0, together with the valids. Two slots that name the same lane carry
+the same symbols, and a slot whose lane is not a member has its valid low. The
+active map changes only at a frame start after a commit (Hambo-FDE
+interface, section 7) or at once when no channel is ready. A map load
+switches the map on the frame's first symbol itself.
+
+5.7 Ring bridge
+---------------
+
+The ring is a byte-wide chain from the ``ring_in`` pins through the bridge,
+the top's node and ``u_chan0`` to ``u_chan7`` and back through the bridge to
+the ``ring_out`` pins. The bridge crosses whole packets between ``ring_clk``
+and ``core_clk`` in two asynchronous FIFOs of four entries, one per
+direction, each entry holding one 24-bit packet, which the receiving side
+shifts out as three consecutive bytes. The packet format and the start-up
+timing at the pins are given in the Hambo-FDE interface document, section 4.
+
+A reset of either domain resets both sides of both bridge FIFOs. The ring
+reset pin is synchronized in the ring domain and only raises a request in the
+core domain. From that request the core side enters reset at once and the
+ring side is reset through its own reset synchronizer. The ring side is
+released after the request ends, the core side after it sees the ring side
+out of reset, and the ring side opens after it sees the core side live. The
+core side opens its return path when it sees the ring side live.
+
+The bridge accepts or drops whole packets, so a reset of one domain alone
+never moves the byte framing of the other. The framing and start-up rules
+are given in the Hambo-FDE interface document, sections 4.3 and 4.4.
+
+5.8 Top registers and commit
+----------------------------
+
+The top's ring node is hop 0. Its registers hold the commit request, the
+channel map, the loop gains and switch, the estimator's noise terms and the
+status. Registers that change traffic are written to shadows and take effect
+together at a commit, which the top holds until the deskew's aligned frame
+marker and then passes to every partition as a ``ring_commit`` pulse. The
+registers, the commit steps and the cases in which a commit meets other
+requests are given in the Hambo-FDE interface document, sections 6 to 8.
+
+5.9 Reset pipeline
+------------------
+
+``core_rst_n`` enters a reset synchronizer on the core clock. Its output
+feeds nine pipelines of ``RESET_STAGES`` = 3 registers, one to each
+partition's ``rst_n`` and one to the top's own core logic, so that all of them
+leave reset in the same cycle. The pipeline registers have no reset and are
+filled by the synchronizer's asserted output within three edges. The top's
+ring node and the core side of the ring bridge use the top's pipeline
+output. ``ring_rst_n`` enters a reset synchronizer on the ring clock, which
+raises the ring bridge's reset request (section 5.7).
+
+5.10 Top latency
+----------------
+
+The top's latencies that verification needs are given in the following
+table, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path
+     - Cycles
+   * - ``train_data`` port to SRAM write register
+     - 14
+   * - last training bin at the port to complete flag
+     - 15
+   * - ``train_first`` at the port to complete flag
+     - 78
+   * - ``pilot_err`` port to broadcast register
+     - 6
+   * - ``pilot_err`` port to partition phase register
+     - 7
+   * - lagging ``llr_first`` port to ``llr_block_start``
+     - 12
+
+6 Round-trip budgets
+====================
+
+Cycles are counted from the launch edge of the first register. Both round
+trips cross the partition boundary twice and are fixed by framing and loop
+stability.
+
+6.1 Coefficient fetch
+---------------------
+
+The coefficient fetch is limited to 5 cycles from the partition's address
+register to the coefficient at the multiplier, and takes 4. The fetch is
+prefetched from the known bin order. The following table gives the cycles of
+the fetch and of the partition's datapath for bin k, where t is the cycle in
+which the forward transform presents the bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 42 38
+
+   * - Cycle
+     - Budget
+     - Fetch
+     - Datapath
+   * - t
+     -
+     - forward transform output, bin k
+     - forward transform output
+   * - t + 1
+     - 0
+     - ``coef_raddr`` = k, ``coef_ren``, ``coef_first`` port registers
+     - derotator operand register
+   * - t + 2
+     - 1
+     - SRAM latches the address, the top registers the half to select and
+       ``coef_ren`` and makes the swap
+     - partial products
+   * - t + 3
+     - 2
+     - the top's data register holds the active half, ``coef_rdata`` and
+       ``coef_rvalid`` at the port
+     - X'(k) register
+   * - t + 4
+     - 3
+     - partition input register
+     - X'(k) delay, training port registers
+   * - t + 5
+     - 4
+     - multiplier operand register
+     - X'(k) and W(k) operand registers
+   * - t + 6
+     - 5 (spare)
+     -
+     - partial products
+   * - t + 7
+     -
+     -
+     - Y(k) to the inverse transform
+
+6.2 Phase loop
+--------------
+
+The phase loop is limited to 12 cycles from the pilot error to the correction
+at every derotator. The following table gives the register of each cycle for
+a pilot error at the ``pilot_err`` port register in cycle 0. A pilot error
+reaches the broadcast registers in exactly 6 cycles, which the assertion of
+section 5.4 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register
+   * - 0
+     - ``pilot_err``, ``pilot_valid`` port registers in the partition
+   * - 1
+     - input register e[c] in the channel's column, with its valid
+   * - 2
+     - error sum S
+   * - 3
+     - loop filter, P and I
+   * - 4
+     - loop filter, F and P delayed
+   * - 5
+     - phase accumulator A
+   * - 6
+     - broadcast register in the channel's column, ``phase`` = A[35:24]
+   * - 7
+     - partition's ``phase`` port register
+   * - 8 to 10
+     - cosine and sine
+   * - 11
+     - derotator operand register, one cycle spare
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition ``fde_chan`` is a tall block with the lane interface on its south
+edge and every other port on its north edge, so data enters at the bottom and
+leaves at the top. Its width is shared by all eight copies and is fixed by the
+top level (section 7.3). Its height follows from its own cell area at the
+utilization limit of 58%.
+
+Utilization is the cell area of the netlist as it enters placement, scan flops
+included, over the core area. At the top the SRAM area counts as cell area,
+and the core area is less the partition footprints and the plain channels,
+with the macro halos kept in it. Taps and the buffers that placement adds
+come on top. The core is placed one row (0.27 um) inside the outline at the
+north and south edges, because the rails at those edges would otherwise stand
+half outside the block. The sizing from the synthesized netlist is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Item
+     - Value
+     - Source
+   * - Synthesized cell area
+     - 5,605.2 um2
+     - 38,917 cells, 8,089 flops
+   * - Scan flop area added
+     - 590 um2
+     - 8,087 flops, DFFHQN to SDFH
+   * - Scan-ready cell area
+     - 6,195 um2
+     -
+   * - Core area at 58%
+     - 10,681 um2
+     -
+   * - Width
+     - 38.016 um
+     - section 7.3
+   * - Core height
+     - 280.80 um
+     - 1,040 rows
+   * - Outline
+     - 38.016 x 281.61 um
+     - one empty row at each end
+   * - Placed utilization
+     - 59.5%
+     - taps and repair buffers included
+
+The lane clock domain holds the capture flops and the write side of the
+capture FIFO. Its registers are found by following the ``rx_fclk`` net
+through the clock multiplexer and are bound to a band along the south edge,
+sized for their area at 50% density (761 registers, 277 um2, 55 rows or
+14.85 um). This keeps the 21 capture paths and the forwarded-clock tree short,
+as the insertion limit of section 8.2 requires.
+
+7.2 Partition pins
+------------------
+
+The 22 lane pins lie on M5 on the south edge at a pitch of 0.96 um, centred,
+in the order ``rx_data[0..9]``, ``rx_fclk``, ``rx_data[10..19]``,
+``rx_frame``, so that the clock stands in the middle of its group. The top's
+lane pins sit straight below them, which gives every bit the same wire to its
+capture flop.
+
+The 156 north pins lie on M5 at a pitch of 0.192 um (four tracks). Their
+order follows the positions of the top's logic and SRAMs above the partition,
+from west to east:
+
+#. ring input (``ring_in_data``, ``ring_in_valid``, ``ring_commit``), next to
+   the ring output of the partition to the west
+#. coefficient fetch, under the coefficient SRAM
+#. phase and pilot error, towards the centre
+#. clock, reset and test, with ``core_clk`` near the middle of the edge
+#. training spectrum
+#. LLR stream, under the deskew SRAM
+#. ring output, next to the ring input of the partition to the east
+
+Signal routing stops at M6. The pin-order files are
+``flow/pins/fde_chan_south.pins`` and ``flow/pins/fde_chan_north.pins``.
+
+7.3 Top level
+-------------
+
+The die is a wide rectangle. The eight partitions stand in a row along the
+south edge in R0, so that all copies share one set of pin positions. A strip
+of four rows under them holds the lane port buffers, fenced so that no other
+cell enters it. One empty row separates the strip from the partitions,
+because a partition's abstract blocks M1 and M2 23 nm past its outline. The
+SRAM strip runs along the north edge, with the training estimator and phase
+loop at its centre, the ring bridge at the west end and the remapper at the
+east end. The LLR routing column runs east of ``u_chan7``.
+
+The SRAM strip is set by the deskew SRAM (33.6 um), a halo of 1 um and a band
+of rows for the top's own logic and trunks between the partition row and the
+SRAMs. The band is at least 6.48 um high, and the SRAMs' lower edge is then
+rounded up to a multiple of 2.16 um, which puts their M4 pins on tracks and
+their edges on rows.
+
+Each column holds its channel's two SRAMs directly above the partition, the
+coefficient SRAM at the west end in MY and the deskew SRAM at the east end in
+R0. Both have their pins on one long edge, which then faces the top's logic
+between them. Orientations other than R0 and MY are never used, because
+FinFET devices cannot be turned.
+
+The partition width is the smallest value on a 1.728 um grid (the least
+common multiple of the 0.054 um site and the 0.192 um pitch shared by M5 and
+M7) that meets every bound in the following table. The grid keeps every
+partition's pins on the top's tracks, since the column pitch (width plus
+channel) is then a multiple of 0.192 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Bound
+     - Width
+     - Derivation
+   * - SRAM pair with the logic between
+     - 32.72 um
+     - 2 x 8.36 + 2 x 1.0 halo + 14.0 of rows with taps
+   * - North pins at four M5 tracks
+     - 29.95 um
+     - 156 x 0.192
+   * - Wide die (die width at least its height)
+     - 36.7 um
+     - 8w + 39.74 >= 10,681 / w + 42.5
+   * - Top utilization at most 52%
+     - none
+     - see below
+   * - Chosen
+     - 38.016 um
+     - 22 x 1.728
+
+The top's free area is the core less the partitions and the plain channels,
+with halos and the column in it. With a partition of width w and height
+10,681 / w it is 340 w + 1,689 + 11.52 x 10,681 / w um2, whose least value
+over all w is 14,625 um2. The top's cells and SRAMs would need more than
+7,605 um2 (3,485 um2 of logic besides the SRAMs' 4,120 um2) to exceed 52% at
+any width, so this bound does not bind at the present sizes. It must be
+checked again whenever either level's area changes.
+
+The die then follows from the partition, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Item
+     - Value
+     - Derivation
+   * - Partition
+     - 38.016 x 281.61 um
+     - section 7.1
+   * - Plain channels
+     - 4.032 um, 7 of them
+     - 21 x 0.192, within the 12 um limit
+   * - Column pitch
+     - 42.048 um
+     - 219 x 0.192
+   * - LLR column
+     - 11.52 um
+     - 201 pins at 0.056 um, within the 12 um limit
+   * - Die width
+     - 343.872 um
+     - 8 x 38.016 + 7 x 4.032 + 11.52
+   * - South strip
+     - 4 rows, 1.08 um
+     - plus one empty row and the 0.27 um margin
+   * - Partition row
+     - y = 1.62 to 283.23 um
+     -
+   * - SRAM strip
+     - y = 289.71 to 325.20 um
+     - SRAM edge at 291.60 um, 2.16 um grid
+   * - Die height
+     - 325.47 um
+     - core top plus the 0.27 um margin
+   * - LLR foot
+     - 11.52 x 20.25 um
+     - south-east corner, 75 rows
+
+The plain channels hold no cells. They carry hard placement blockages and no
+rows, and so does their continuation between the SRAMs of adjacent columns.
+The column above its foot is closed the same way, so it carries only the LLR
+bus on M3, M5 and M7. The foot holds the LLR output registers and port
+buffers.
+
+The top's utilization was estimated at 36.1% (6,538 of 18,099 um2), within
+the 52% limit, with the SRAMs and an estimated logic area in place of the
+top's synthesized netlist. The figure must be taken again from that netlist.
+
+7.4 Top-level pins
+------------------
+
+The pin positions are set by script from the pin-order files, with the sides
+and layers in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 60
+
+   * - Interface
+     - Side
+     - Layer
+     - Order
+   * - Lanes 0 to 7
+     - south
+     - M5
+     - lane 0 west to lane 7 east, within a lane the partition's south
+       order, each pin straight below its partition pin
+   * - LLR (201 pins)
+     - south
+     - M5 and M7
+     - ``llr_data[0..191]``, ``llr_valid[0..7]``, ``llr_block_start``, west
+       to east under the column, layers alternating
+   * - Core and ring
+     - west
+     - M4
+     - ring input, ``ring_rst_n``, ``ring_clk``, ``core_clk``,
+       ``core_rst_n``, ring output, south to north in the band under the
+       SRAMs
+   * - Test
+     - north
+     - M5
+     - ``scan_in[i]`` and ``scan_out[i]`` over column i, with ``scan_clk``,
+       ``test_mode`` and ``scan_en`` over column 4
+
+The decoder's order is assumed to start with ``llr_data`` bit 0 at the west
+end of the column. The front end's order is lane 0 at the west end, and
+within a lane ``rx_data[0..19]`` and ``rx_frame`` with the clock between bits 9
+and 10.
+
+7.5 Power grid
+--------------
+
+Each level has a grid of straps over standard-cell rails. The partition's top
+layer is M6, whose straps are its supply pins. The top reaches them from its
+M7 straps, which cross every partition, and carries the supply down from M9,
+where the bumps of an area array land. M8 and M9 carry nothing else. The
+straps are given in the following table, with widths and pitches in um. Each
+pitch holds one VDD and one VSS strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 14 46
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Direction
+     - Note
+   * - both
+     - M1, M2
+     - 0.018
+     - row
+     - horizontal
+     - rails along the rows
+   * - both
+     - M5
+     - 0.120
+     - 5.400
+     - vertical
+     -
+   * - both
+     - M6
+     - 0.288
+     - 5.400
+     - horizontal
+     - block pins in the partition
+   * - top
+     - M7
+     - 0.544
+     - 10.512
+     - vertical
+     - four pairs a column, clear of partition edges
+   * - top
+     - M8
+     - 1.600
+     - 21.600
+     - horizontal
+     -
+   * - top
+     - M9
+     - 1.600
+     - 21.600
+     - vertical
+     - block pins, bumps
+   * - SRAMs
+     - M5
+     - 0.120
+     - 1.080
+     - vertical
+     - reinforced, on the SRAMs' M4 supply bars
+
+Vias from M6 to M7 and from M7 to M8 are set at a cut pitch of 0.078 um, and
+those from M8 to M9 at 0.114 um, because the default arrays break the kit's
+cut spacing above M6.
+
+7.6 Static IR drop
+------------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The top (bump to partition pin) takes 2% and the partition
+1%. The top's analysis must carry the current of all eight partitions as well
+as that of the SRAMs, which count 4 mW for each deskew macro and 3 mW for each
+coefficient macro (56 mW in all). Leaving the partitions out would understate
+the top's load by a factor of about five, so the partition's power figure must
+exist before the top's IR result is valid.
+
+The planning load is given in the following table. The partition figure is an
+estimate from the placed partition at the typical corner, with 15% activity
+and ideal clocks, raised by half for the clock tree still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Load
+     - Power
+     - Note
+   * - Partition, each
+     - about 30 mW
+     - 19.4 mW placed, estimate
+   * - Partitions, all
+     - about 240 mW
+     -
+   * - SRAMs
+     - 56 mW
+     - 8 x 4 mW plus 8 x 3 mW
+   * - Top's own logic
+     - about 15 mW
+     - estimate
+   * - Total
+     - about 310 mW
+     - about 0.44 A at 0.7 V
+
+8 Clock trees
+=============
+
+8.1 Core clock
+--------------
+
+``core_clk`` runs from the west pin along the north strip and is tapped once
+for each channel column, driving the top's registers, the SRAM clock pins and
+each partition's ``core_clk`` pin. The top's tree is balanced to the
+partition's own insertion, so that the skew across the hierarchy stays within
+100 ps and the insertion within 600 ps.
+
+Port budgets of the core domain count from the mean clock arrival at the
+top's registers, not from the ``core_clk`` pin. Against that reference the
+420 ps LLR output delay leaves about 490 ps for clock-to-output, the foot's
+wire and the port buffer. The LLR output registers sit at the pins on the
+balanced tree, and the integration notes state the reference so that the
+decoder's clock is balanced to it.
+
+8.2 Forwarded clocks
+--------------------
+
+Each ``rx_fclk`` tree serves only the capture flops and the FIFO write side
+at the partition's south edge, and its insertion, from the top pin to every
+sink, stays within 150 ps. Its root multiplexer and buffers may be SLVT for
+that. The 21 data bits reach their capture flops through equal buffering and
+equal wire, so that their arrivals lie within 50 ps of each other against
+the clock. Both limits hold at the SS and FF corners and are reported per
+lane in the lane capture table, with the setup and hold margin against the
+pin window.
+
+8.3 Ring and scan clocks
+------------------------
+
+``ring_clk`` serves only the ring side of the ring bridge. ``scan_clk``
+reaches every register through the clock multiplexers at the roots and is
+used in shift mode only.
+
+8.4 Clock targets
+-----------------
+
+The clock targets are given in the following table. They apply at SS
+(0.63 V, 100 C) with OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Setup uncertainty
+     - Hold uncertainty
+     - Tree
+   * - ``core_clk``
+     - 30 ps
+     - 8 ps
+     - skew 100 ps across the hierarchy, insertion 600 ps
+   * - ``rx_fclk_i``
+     - 40 ps
+     - 8 ps
+     - insertion 150 ps, data arrival spread 50 ps
+   * - ``ring_clk``
+     - 600 ps
+     - 8 ps
+     -
