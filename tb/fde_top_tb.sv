@@ -1,0 +1,789 @@
+// ----------------------------------------------------------------------------
+// fde_top_tb.sv : self-checking testbench of the top level
+// ----------------------------------------------------------------------------
+
+module fde_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam int LANES       = 8;
+  localparam int FRAME       = 768;
+  localparam int FRAME_CYCLES = 1024;
+  localparam int MAX_PRINTED = 20;
+
+  localparam logic [3:0] TOP = 4'd0;
+
+  localparam logic [7:0] LANE_CTRL    = 8'h00;
+  localparam logic [7:0] MOD          = 8'h01;
+  localparam logic [7:0] NOISE        = 8'h02;
+  localparam logic [7:0] CHAN_STATUS  = 8'h03;
+  localparam logic [7:0] MOD_ACTIVE   = 8'h04;
+  localparam logic [7:0] NOISE_ACTIVE = 8'h05;
+
+  localparam logic [7:0] COMMIT       = 8'h00;
+  localparam logic [7:0] CHMAP        = 8'h01;
+  localparam logic [7:0] LOOP         = 8'h04;
+  localparam logic [7:0] LOOP_CTRL    = 8'h05;
+  localparam logic [7:0] EST_NOISE    = 8'h08;
+  localparam logic [7:0] TOP_STATUS   = 8'h10;
+  localparam logic [7:0] READY        = 8'h11;
+  localparam logic [7:0] CLEAR        = 8'h12;
+
+  // ----------------------------------------------------------------------------
+  // Clocks and resets
+  // ----------------------------------------------------------------------------
+
+  real  core_period_ns;
+  logic core_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  initial begin
+    core_period_ns = 0.941176;
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      $display("core clock period %0.6f ns", core_period_ns);
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever #10.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------------------
+
+  logic [LANES-1:0] rx_fclk;
+  logic [19:0]      rx_data  [LANES];
+  logic [LANES-1:0] rx_frame;
+  logic [7:0]       ring_in_data;
+  logic             ring_in_valid;
+  logic [7:0]       ring_out_data;
+  logic             ring_out_valid;
+  logic [191:0]     llr_data;
+  logic [7:0]       llr_valid;
+  logic             llr_block_start;
+  logic [7:0]       scan_out;
+
+  fde_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .rx_fclk_0       (rx_fclk[0]),
+    .rx_data_0       (rx_data[0]),
+    .rx_frame_0      (rx_frame[0]),
+    .rx_fclk_1       (rx_fclk[1]),
+    .rx_data_1       (rx_data[1]),
+    .rx_frame_1      (rx_frame[1]),
+    .rx_fclk_2       (rx_fclk[2]),
+    .rx_data_2       (rx_data[2]),
+    .rx_frame_2      (rx_frame[2]),
+    .rx_fclk_3       (rx_fclk[3]),
+    .rx_data_3       (rx_data[3]),
+    .rx_frame_3      (rx_frame[3]),
+    .rx_fclk_4       (rx_fclk[4]),
+    .rx_data_4       (rx_data[4]),
+    .rx_frame_4      (rx_frame[4]),
+    .rx_fclk_5       (rx_fclk[5]),
+    .rx_data_5       (rx_data[5]),
+    .rx_frame_5      (rx_frame[5]),
+    .rx_fclk_6       (rx_fclk[6]),
+    .rx_data_6       (rx_data[6]),
+    .rx_frame_6      (rx_frame[6]),
+    .rx_fclk_7       (rx_fclk[7]),
+    .rx_data_7       (rx_data[7]),
+    .rx_frame_7      (rx_frame[7]),
+    .llr_data        (llr_data),
+    .llr_valid       (llr_valid),
+    .llr_block_start (llr_block_start),
+    .scan_clk        (scan_clk),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Case data
+  // ----------------------------------------------------------------------------
+
+  string       case_directory;
+  logic [31:0] case_settings [32];
+  logic [31:0] lane_words    [LANES * FRAME];
+  int          case_kind;
+  int          case_fraction;
+  longint      phase_step;
+
+  task automatic load_case(input string name);
+    case_directory = {"tests/cases/", name};
+    $readmemh({case_directory, "/case.hex"}, case_settings);
+    $readmemh({case_directory, "/lanes.hex"}, lane_words);
+    case_kind     = case_settings[0];
+    case_fraction = case_settings[18];
+    phase_step    = longint'(case_settings[19]);
+    for (int lane = 0; lane < LANES; lane++)
+      u_check.case_noise[lane] = case_settings[1 + lane];
+    if (case_kind == 0)
+      u_check.load_symbols(case_directory);
+    if (name == "static")
+      u_check.self_check(case_directory, case_settings[17]);
+    u_check.load_bits(case_directory);
+    $display("case %s: kind %0d, fraction bits %0d, phase step %0d", name, case_kind, case_fraction,
+             phase_step);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Lanes
+  // ----------------------------------------------------------------------------
+
+  logic             lane_running [LANES];
+  logic             traffic      [LANES];
+  int               traffic_from [LANES];
+  real              lane_phase   [LANES];
+  int               lane_skew    [LANES];
+  int               lane_index   [LANES];
+  logic [19:0]      lane_sample  [LANES];
+  logic             lane_frame   [LANES];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_running[lane] = 1'b1;
+      traffic[lane]      = 1'b0;
+      traffic_from[lane] = 0;
+      lane_phase[lane]   = 0.15 * lane;
+      lane_skew[lane]    = 0;
+    end
+  end
+
+  function automatic int frame_position(input int lane, input int index);
+    int at;
+    at = (index - lane_skew[lane]) % FRAME;
+    return at < 0 ? at + FRAME : at;
+  endfunction
+
+  function automatic int convert(input real value);
+    int rounded;
+    rounded = int'($floor(value + 0.5));
+    if (rounded > 511)
+      rounded = 511;
+    if (rounded < -512)
+      rounded = -512;
+    return rounded;
+  endfunction
+
+  // Converter word of a lane, with the common frequency offset applied here
+  function automatic logic [19:0] lane_word(input int lane, input int index);
+    logic [31:0] word;
+    real         scale;
+    real         angle;
+    real         in_phase;
+    real         quadrature;
+    int          i_part;
+    int          q_part;
+    if (!traffic[lane] || index < traffic_from[lane])
+      return 20'h0;
+    word = lane_words[lane * FRAME + frame_position(lane, index)];
+    if (case_fraction == 0 && phase_step == 0)
+      return word[19:0];
+    scale      = 1.0 / real'(1 << case_fraction);
+    in_phase   = real'($signed(word[15:0])) * scale;
+    quadrature = real'($signed(word[31:16])) * scale;
+    angle      = 2.0 * 3.14159265358979323846 * real'((phase_step * longint'(index)) & 64'hFFFF_FFFF)
+                 / 4294967296.0;
+    i_part = convert(in_phase * $cos(angle) - quadrature * $sin(angle));
+    q_part = convert(in_phase * $sin(angle) + quadrature * $cos(angle));
+    return {q_part[9:0], i_part[9:0]};
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    always_comb lane_sample[lane] = lane_word(lane, lane_index[lane]);
+    always_comb lane_frame[lane]  = traffic[lane] && lane_index[lane] >= traffic_from[lane]
+                                    && frame_position(lane, lane_index[lane]) == 0;
+
+    lane_source u_lane (
+      .core_period_ns (core_period_ns),
+      .running        (lane_running[lane]),
+      .phase_ns       (lane_phase[lane]),
+      .sample         (lane_sample[lane]),
+      .frame          (lane_frame[lane]),
+      .index          (lane_index[lane]),
+      .rx_fclk        (rx_fclk[lane]),
+      .rx_data        (rx_data[lane]),
+      .rx_frame       (rx_frame[lane])
+    );
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring and LLR checks
+  // ----------------------------------------------------------------------------
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  llr_checker u_check (
+    .core_clk        (core_clk),
+    .llr_data        (llr_data),
+    .llr_valid       (llr_valid),
+    .llr_block_start (llr_block_start)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Bench errors and the end of a run
+  // ----------------------------------------------------------------------------
+
+  int    errors;
+  string test;
+
+  initial errors = 0;
+
+  task automatic report(input string text);
+    errors = errors + 1;
+    if (errors <= MAX_PRINTED)
+      $error("%s", text);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    u_ring.wait_idle();
+    total = errors + u_ring.errors + u_check.errors;
+    $display("checked %0d symbols in %0d frames, %0d decision errors, %0d resyncs",
+             u_check.symbols_checked, u_check.frames_checked, u_check.decision_errors, u_check.resyncs);
+    $display("errors: bench %0d, ring %0d, llr %0d", errors, u_ring.errors, u_check.errors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  real time_limit_ns;
+
+  initial begin
+    time_limit_ns = 60000.0;
+    #1.0;
+    #(time_limit_ns);
+    report($sformatf("watchdog: test %s still running at %0.0f ns", test, $realtime));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Output monitor
+  // ----------------------------------------------------------------------------
+
+  // First valid symbol of each slot, for the check against READY
+  real    first_valid_ns [LANES];
+  longint core_cycles;
+  bit     valid_expected [LANES];
+  bit     check_quiet;
+
+  initial begin
+    core_cycles = 0;
+    check_quiet = 1'b0;
+    clear_first_valid();
+  end
+
+  task automatic clear_first_valid();
+    for (int s = 0; s < LANES; s++) begin
+      first_valid_ns[s] = -1.0;
+      valid_expected[s] = 1'b1;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    core_cycles = core_cycles + 1;
+    for (int s = 0; s < LANES; s++) begin
+      if (llr_valid[s] === 1'b1 && first_valid_ns[s] < 0.0)
+        first_valid_ns[s] = $realtime;
+      if (llr_valid[s] === 1'b1 && !valid_expected[s])
+        report($sformatf("llr: slot %0d valid while its channel must be idle", s));
+    end
+    if (check_quiet && (llr_valid !== 8'h00 || llr_block_start !== 1'b0))
+      report($sformatf("llr: valid %b, block start %b during reset", llr_valid, llr_block_start));
+  end
+
+  // ----------------------------------------------------------------------------
+  // Register access
+  // ----------------------------------------------------------------------------
+
+  function automatic logic [3:0] hop(input int lane);
+    return 4'(lane + 1);
+  endfunction
+
+  task automatic write_chmap(input int map [LANES]);
+    logic [23:0] bits;
+    for (int s = 0; s < LANES; s++)
+      bits[3 * s +: 3] = 3'(map[s]);
+    u_ring.write(TOP, CHMAP, bits[7:0]);
+    u_ring.write(TOP, CHMAP + 8'd1, bits[15:8]);
+    u_ring.write(TOP, CHMAP + 8'd2, bits[23:16]);
+  endtask
+
+  // Case settings, a modulation, the loop and lanes held in soft reset
+  task automatic configure(input logic [7:0] active, input int mod, input bit loop_on, input bit as_next = 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.write(TOP, EST_NOISE + 8'(lane), case_settings[9 + lane][7:0]);
+      u_ring.write(hop(lane), LANE_CTRL, {7'h0, !active[lane]});
+      u_ring.write(hop(lane), MOD, 8'(mod));
+      u_ring.write(hop(lane), NOISE, case_settings[1 + lane][7:0]);
+      if (as_next) begin
+        u_check.mod_next[lane]   = mod;
+        u_check.noise_next[lane] = case_settings[1 + lane];
+      end
+      else begin
+        u_check.mod_now[lane]   = mod;
+        u_check.noise_now[lane] = case_settings[1 + lane];
+      end
+    end
+    u_ring.write(TOP, LOOP, 8'h75);
+    u_ring.write(TOP, LOOP_CTRL, {7'h0, loop_on});
+    u_ring.write(TOP, COMMIT, 8'h01);
+    u_ring.wait_idle();
+  endtask
+
+  // Poll READY until the mask is set; a slot must not be valid before its channel is ready
+  task automatic wait_ready(input logic [7:0] mask, input real limit_ns);
+    logic [7:0] ready;
+    logic [7:0] seen;
+    real        start_ns;
+    real        asked_ns;
+    start_ns = $realtime;
+    seen     = 8'h00;
+    ready    = 8'h00;
+    while ((ready & mask) != mask && $realtime - start_ns < limit_ns) begin
+      asked_ns = $realtime;
+      u_ring.read(TOP, READY, ready);
+      if ((seen & ~ready) != 8'h00)
+        report($sformatf("READY fell from %b to %b without a reset", seen, ready));
+      if (ready != seen)
+        $display("%0.0f ns: READY %b", $realtime, ready);
+      seen = seen | ready;
+      for (int s = 0; s < LANES; s++)
+        if (!ready[u_check.map_now[s]] && first_valid_ns[s] >= 0.0 && first_valid_ns[s] < asked_ns)
+          report($sformatf("slot %0d valid at %0.0f ns before channel %0d was ready", s, first_valid_ns[s],
+                           u_check.map_now[s]));
+      repeat (20) @(negedge ring_clk);
+    end
+    if ((ready & mask) != mask)
+      report($sformatf("READY %b after %0.0f ns, expected %b set", ready, limit_ns, mask));
+  endtask
+
+  task automatic wait_frames(input int count);
+    int target;
+    real start_ns;
+    target   = u_check.frames + count;
+    start_ns = $realtime;
+    while (u_check.frames < target && $realtime - start_ns < 2.0 * count * FRAME_CYCLES * core_period_ns + 2000.0)
+      @(negedge core_clk);
+    if (u_check.frames < target)
+      report($sformatf("no block start for %0.0f ns", $realtime - start_ns));
+  endtask
+
+  // Steady state of every active channel and of the top
+  task automatic check_status(input logic [7:0] active, input logic overflow);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (active[lane])
+        u_ring.check(hop(lane), CHAN_STATUS, 8'h03, 8'h1F);
+      else
+        u_ring.check(hop(lane), CHAN_STATUS, 8'h04, 8'h06);
+    end
+    u_ring.check(TOP, TOP_STATUS, {6'h0, 1'b1, overflow}, 8'h03);
+    u_ring.check(TOP, READY, active, 8'hFF);
+    u_ring.check(TOP, CLEAR, ~active, 8'hFF);
+    u_ring.wait_idle();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Start-up
+  // ----------------------------------------------------------------------------
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #3.0;
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+
+    // The ring bridge takes packets from the seventh ring edge after the release
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // Data starts one block ahead of a frame start, so that the first training window is whole
+  task automatic start_traffic(input logic [7:0] active);
+    int ahead;
+    for (int lane = 0; lane < LANES; lane++)
+      if (active[lane] && !traffic[lane]) begin
+        ahead = FRAME - 48 - frame_position(lane, lane_index[lane] + 4);
+        traffic_from[lane] = lane_index[lane] + 4 + (ahead < 0 ? ahead + FRAME : ahead);
+        traffic[lane]      = 1'b1;
+      end
+  endtask
+
+  task automatic enable_checks();
+    u_check.clear();
+    u_check.enabled     = 1'b1;
+    u_check.exact       = case_kind == 0;
+    u_check.decisions   = u_check.decisions || case_kind != 0;
+    u_check.check_known = 1'b1;
+  endtask
+
+  // Throughput over whole frames of output, with equal occupancy at both ends
+  task automatic measure_throughput(input int frames, input logic [7:0] slots_on, input bit print_figure);
+    longint filled_start;
+    longint cycles_start;
+    longint slots;
+    longint cycles;
+    longint in_flight_start [LANES];
+    longint in_flight_end   [LANES];
+    wait_frames(1);
+    filled_start = u_check.filled - $countones(llr_valid);
+    cycles_start = u_check.cycles - 1;
+    for (int s = 0; s < LANES; s++)
+      in_flight_start[s] = longint'(lane_index[u_check.map_now[s]]) - u_check.received[s];
+    wait_frames(frames);
+    slots  = u_check.filled - $countones(llr_valid) - filled_start;
+    cycles = u_check.cycles - 1 - cycles_start;
+    for (int s = 0; s < LANES; s++)
+      in_flight_end[s] = longint'(lane_index[u_check.map_now[s]]) - u_check.received[s];
+    if (cycles != longint'(frames) * FRAME_CYCLES)
+      report($sformatf("throughput window of %0d frames took %0d cycles", frames, cycles));
+    if (print_figure)
+      $display("FIGURE llr_slots_per_kcycle %0d", slots * 1000 / cycles);
+    else
+      $display("filled LLR slots per 1000 cycles: %0d", slots * 1000 / cycles);
+    if (slots * 1000 != 750 * $countones(slots_on) * cycles)
+      report($sformatf("%0d filled slots in %0d cycles, expected exactly %0d per 1000", slots, cycles,
+                       750 * $countones(slots_on)));
+    for (int s = 0; s < LANES; s++) begin
+      if (!slots_on[s])
+        continue;
+      $display("slot %0d: samples in flight %0d at the window start, %0d at its end", s, in_flight_start[s],
+               in_flight_end[s]);
+      if (in_flight_start[s] != in_flight_end[s])
+        report($sformatf("slot %0d occupancy changed over the window", s));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s", test);
+    case (test)
+      "workload":        run_workload();
+      "core_reset":      run_core_reset();
+      "ring_reset":      run_ring_reset();
+      "lane_reset":      run_lane_reset();
+      "late_lane_clock": run_late_lane_clock();
+      "skew_256":        run_skew(256);
+      "skew_257":        run_skew(257);
+      "commit":          run_commit();
+      "offset":          run_offset();
+      "leading_path":    run_leading_path();
+      default:           report($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Reset, settings, traffic and readiness of the active lanes
+  task automatic start_up(input string name, input logic [7:0] active, input int mod, input bit loop_on);
+    load_case(name);
+    reset_all();
+    configure(active, mod, loop_on);
+    enable_checks();
+    u_check.resync_allowed = 1'b1;
+    start_traffic(8'hFF);
+    wait_ready(active, (4.0 + 1.5 * $countones(active)) * FRAME_CYCLES * core_period_ns);
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (active[lane]) begin
+        u_ring.check(hop(lane), MOD_ACTIVE, 8'(mod), 8'hFF);
+        u_ring.check(hop(lane), NOISE_ACTIVE, case_settings[1 + lane][7:0], 8'hFF);
+      end
+    u_ring.wait_idle();
+  endtask
+
+  // Sustained traffic on all lanes with the skew spread over them
+  task automatic run_workload();
+    int skews [LANES] = '{120, 0, 200, 60, 170, 30, 90, 150};
+    for (int lane = 0; lane < LANES; lane++)
+      lane_skew[lane] = skews[lane];
+    start_up("static", 8'hFF, 2, 1'b0);
+    measure_throughput(2, 8'hFF, 1'b1);
+    check_status(8'hFF, 1'b0);
+  endtask
+
+  // Core reset alone; a packet in the first ring cycle after it is dropped whole
+  task automatic run_core_reset();
+    lane_skew[1] = 40;
+    start_up("static", 8'h03, 1, 1'b0);
+
+    @(negedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    $display("%0.0f ns: core reset", $realtime);
+    repeat (8) @(negedge core_clk);
+    check_quiet = 1'b1;
+    repeat (10) @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0)
+      report("ring: ring_out_valid high during the core reset");
+    check_quiet = 1'b0;
+    u_ring.flush();
+    u_check.clear();
+    clear_first_valid();
+    @(posedge ring_clk);
+    #3.0;
+    core_rst_n = 1'b1;
+    $display("%0.0f ns: core reset released", $realtime);
+    u_ring.dropped(1'b1, hop(0), NOISE, 8'h55);
+    repeat (8) @(negedge ring_clk);
+    accept_after_reset();
+    u_ring.check(hop(0), NOISE, 8'h20, 8'hFF);
+    u_ring.check(hop(0), MOD_ACTIVE, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+
+    // Channels can be ready again before the new settings land, so each slot runs
+    // first at the reset values and then at the settings, changing on one frame.
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_check.mod_now[lane]   = 0;
+      u_check.noise_now[lane] = 32;
+    end
+    u_check.commit_check   = 1'b1;
+    u_check.resync_allowed = 1'b1;
+    configure(8'h03, 1, 1'b0, 1'b1);
+    wait_ready(8'h03, 6.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(4);
+    u_check.check_switch(8'h03);
+    u_check.resync_allowed = 1'b0;
+    check_status(8'h03, 1'b0);
+  endtask
+
+  // The first packet taken after a reset must come back whole
+  task automatic accept_after_reset();
+    int waited;
+    waited = 0;
+    u_ring.check(TOP, EST_NOISE, 8'h04, 8'hFF);
+    while (u_ring.packets_back != u_ring.packets_sent && waited < 100) begin
+      @(negedge ring_clk);
+      waited = waited + 1;
+    end
+    if (u_ring.packets_back != u_ring.packets_sent)
+      report("ring: no packet taken within 7 ring cycles of the reset");
+  endtask
+
+  // Ring reset alone; the LLR stream runs on untouched
+  task automatic run_ring_reset();
+    lane_skew[0] = 100;
+    start_up("static", 8'h03, 2, 1'b0);
+    u_ring.write(TOP, EST_NOISE, 8'h04);
+    u_ring.wait_idle();
+
+    @(negedge ring_clk);
+    #4.0;
+    ring_rst_n = 1'b0;
+    u_ring.dropped(1'b0, hop(0), MOD, 8'h00);
+    repeat (4) @(negedge ring_clk);
+    if (ring_out_valid !== 1'b0)
+      report("ring: ring_out_valid high during the ring reset");
+    u_ring.flush();
+    @(posedge ring_clk);
+    #3.0;
+    ring_rst_n = 1'b1;
+
+    // Header in the first ring cycle after the reset: dropped whole, framing intact
+    u_ring.dropped(1'b1, hop(0), NOISE, 8'h55);
+    repeat (6) @(negedge ring_clk);
+    accept_after_reset();
+    u_ring.check(hop(0), MOD_ACTIVE, 8'h02, 8'hFF);
+    u_ring.check(hop(0), NOISE, case_settings[1][7:0], 8'hFF);
+    u_ring.wait_idle();
+    wait_frames(2);
+    check_status(8'h03, 1'b0);
+  endtask
+
+  // Lane soft reset alone; the lane keeps sending through and after it
+  task automatic run_lane_reset();
+    lane_skew[2] = 100;
+    start_up("static", 8'h07, 2, 1'b0);
+
+    u_check.resync_allowed = 1'b1;
+    u_ring.write(hop(1), LANE_CTRL, 8'h01);
+    u_ring.wait_idle();
+    u_ring.check(hop(1), CHAN_STATUS, 8'h04, 8'h06);
+    u_ring.check(TOP, READY, 8'h05, 8'hFF);
+    u_ring.check(TOP, CLEAR, 8'hFA, 8'hFF);
+    u_ring.wait_idle();
+    repeat (200) @(negedge core_clk);
+    valid_expected[1] = 1'b0;
+    repeat (500) @(negedge core_clk);
+    valid_expected[1] = 1'b1;
+    first_valid_ns[1] = -1.0;
+
+    u_ring.write(hop(1), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    wait_ready(8'h07, 12.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(3);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(2);
+    check_status(8'h07, 1'b0);
+  endtask
+
+  // Lane 5 starts its clock after the core reset; channels become ready in turn
+  task automatic run_late_lane_clock();
+    lane_running[5] = 1'b0;
+    load_case("static");
+    reset_all();
+    configure(8'hFF, 2, 1'b0);
+    enable_checks();
+    u_check.resync_allowed = 1'b1;
+    start_traffic(8'hFF);
+    u_ring.check(hop(5), CHAN_STATUS, 8'h04, 8'h07);
+    repeat (2000) @(negedge core_clk);
+    u_ring.check(hop(5), CHAN_STATUS, 8'h04, 8'h07);
+    u_ring.check(TOP, CLEAR, 8'h20, 8'h20);
+    u_ring.wait_idle();
+    lane_running[5] = 1'b1;
+    wait_ready(8'hFF, 16.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
+    check_status(8'hFF, 1'b0);
+  endtask
+
+  // Skew of 256 symbols at the pins must pass untouched, 257 must set the overflow status.
+  // Lanes 0 and 7 run at one clock phase and their frame samples sit on edges of the
+  // same kind at 256 and of the other kind at 257, which puts the skew at the deskew
+  // inputs at 341 or 342 cycles for 256 and at about 344 for 257.
+  task automatic run_skew(input int skew);
+    lane_phase[0] = 0.2;
+    lane_phase[7] = 0.2;
+    if (skew <= 256) begin
+      lane_skew[0] = 0;
+      lane_skew[3] = skew / 2;
+      lane_skew[7] = skew;
+      start_up("static", 8'h89, 2, 1'b0);
+      measure_throughput(1, 8'h89, 1'b0);
+      check_status(8'h89, 1'b0);
+      return;
+    end
+
+    lane_skew[0] = 1;
+    lane_skew[3] = skew / 2;
+    lane_skew[7] = skew + 1;
+    load_case("static");
+    reset_all();
+    configure(8'h89, 2, 1'b0);
+    enable_checks();
+    u_check.resync_allowed = 1'b1;
+    start_traffic(8'hFF);
+    wait_ready(8'h89, 8.0 * FRAME_CYCLES * core_period_ns);
+
+    // Out of range: overflow set and the output off while the skew lasts
+    repeat (3 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h03);
+    u_ring.wait_idle();
+    for (int s = 0; s < LANES; s++)
+      valid_expected[s] = 1'b0;
+    repeat (FRAME_CYCLES) @(negedge core_clk);
+    for (int s = 0; s < LANES; s++)
+      valid_expected[s] = 1'b1;
+
+    // Lane 7 out: the others realign, and the cleared status stays clear
+    u_ring.write(hop(7), LANE_CTRL, 8'h01);
+    u_ring.wait_idle();
+    repeat (3 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.wait_idle();
+    u_check.resync_allowed = 1'b0;
+    wait_frames(2);
+    check_status(8'h09, 1'b0);
+  endtask
+
+  // Channel map and modulation change together on one frame boundary in every slot
+  task automatic run_commit();
+    int map [LANES] = '{1, 0, 3, 2, 4, 5, 6, 7};
+    lane_skew[1] = 64;
+    lane_skew[2] = 150;
+    lane_skew[3] = 31;
+    start_up("static", 8'h0F, 2, 1'b0);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      u_check.mod_next[lane]   = 1;
+      u_check.noise_next[lane] = 40 + 8 * lane;
+    end
+    for (int s = 0; s < LANES; s++)
+      u_check.map_next[s] = map[s];
+    u_check.commit_check = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      u_ring.write(hop(lane), MOD, 8'h01);
+      u_ring.write(hop(lane), NOISE, 8'(40 + 8 * lane));
+    end
+    write_chmap(map);
+    u_ring.write(TOP, COMMIT, 8'h01);
+    u_ring.wait_idle();
+    wait_frames(4);
+    for (int lane = 0; lane < 4; lane++)
+      u_ring.check(hop(lane), MOD_ACTIVE, 8'h01, 8'hFF);
+    u_ring.check(TOP, COMMIT, 8'h00, 8'h01);
+    u_ring.wait_idle();
+    u_check.check_switch(8'h0F);
+    check_status(8'h0F, 1'b0);
+  endtask
+
+  // Common frequency offset through a full round of training, loop on
+  task automatic run_offset();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_skew[lane] = 23 * lane;
+    u_check.settle_frames = 1000000;
+    start_up("offset", 8'hFF, 2, 1'b1);
+    u_check.settle_frames = u_check.frames + 3;
+    wait_frames(6);
+    if (u_check.symbols_checked == 0)
+      report("offset: no decision checked");
+    check_status(8'hFF, 1'b0);
+  endtask
+
+  // Leading weaker path at 30 dB: exact LLRs and correct decisions at every kept position
+  task automatic run_leading_path();
+    lane_skew[1] = 77;
+    lane_skew[2] = 5;
+    lane_skew[3] = 140;
+    u_check.decisions = 1'b1;
+    start_up("leading", 8'h0F, 1, 1'b0);
+    wait_frames(2);
+    for (int k = 0; k < 48; k++)
+      if (u_check.kept_errors[k] != 0)
+        report($sformatf("leading path: %0d wrong decisions at kept index %0d", u_check.kept_errors[k], k));
+    check_status(8'h0F, 1'b0);
+  endtask
+
+endmodule
