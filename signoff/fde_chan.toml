@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# fde_chan.toml : sign-off configuration of the channel partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/fde_chan.limits.toml"
+design  = "designs/fde_chan.json"
+
+[files]
+synth = "build/fde_chan/synth.v"
+def   = "build/fde_chan/6_final.def"
+gds   = "build/fde_chan/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the two chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fde_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fde_chan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Lane data against its forwarded clock at the pin, both edges
+[[timing.port]]
+name       = ["rx_data*", "rx_frame"]
+modes      = ["func"]
+input_ns   = [0.230, 1.0249]
+both_edges = true
+against    = "pin"
+
+# Reset, with 30% of the period outside
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.2823]
+
+# Core ports, registered at the pin, with 60% of the period outside
+[[timing.port]]
+name      = ["coef_*", "train_*", "pilot_*", "phase*", "llr_*", "ring_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5647]
+output_ns = [0.0, 0.5647]
+
+# Every port in shift, with 40% of the scan period outside
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Crossings between rx_fclk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture_fifo.u_write.write_gray", "u_capture_fifo.u_read.retained_gray"]
+reason = "capture FIFO pointers in Gray code, one bit changes per sample word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture_fifo.u_write.overflow_toggle", "u_capture_fifo.u_monitor.heartbeat"]
+reason = "toggles of the lane domain (overflow event, lane clock running), sampled as levels in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture_fifo.read_live"]
+reason = "level that releases the write side once the read side is live, held for many lane cycles"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_capture_fifo.reset_request", "u_capture_fifo.u_lane_reset.u_stage2"]
+modes  = ["func"]
+reason = "lane reset asserted at once by the core side and released by its own synchronizer, whose output is acknowledged back through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture_fifo.u_write.storage"]
+reason = "capture FIFO words, read only at addresses that the synchronized write pointer shows as written"

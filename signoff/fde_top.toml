@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# fde_top.toml : sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/fde_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/fde_top/synth.v"
+def   = "build/fde_top/6_final.def"
+gds   = "build/fde_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fde_chan"
+lef  = "build/fde_chan/fde_chan.lef"
+gds  = "build/fde_chan/6_final.gds"
+lib  = { slow = "build/fde_chan/fde_chan_SS.lib", typical = "build/fde_chan/fde_chan_TT.lib", fast = "build/fde_chan/fde_chan_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched through the partitions after global placement"
+
+# ----------------------------------------------------------------------------
+# Resets and crossings between ring_clk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous pins, asserted at once and released by their own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_bridge.core_request", "u_ring_bridge.u_ring_pin_reset.u_stage2", "u_ring_bridge.u_ring_side_reset.u_stage2"]
+modes  = ["func"]
+reason = "ring bridge reset order: the core side requests the ring-side reset, whose release is acknowledged back through synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.u_inbound.write_gray", "u_ring_bridge.u_inbound.read_gray", "u_ring_bridge.u_outbound.write_gray", "u_ring_bridge.u_outbound.read_gray"]
+reason = "ring bridge FIFO pointers in Gray code, one bit changes per byte"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.core_live", "u_ring_bridge.ring_live"]
+reason = "levels that open each side of the bridge once the other side is out of reset, held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_bridge.u_inbound.storage", "u_ring_bridge.u_outbound.storage"]
+reason = "ring bridge FIFO words, read only at addresses that the synchronized write pointer shows as written"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fde_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fde_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode, half the period outside
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+
+# Every port in shift, with 40% of the scan period outside
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
