@@ -445,23 +445,13 @@ directions. Each crossing holds one packet per entry and sends it on as three
 consecutive bytes. A reset of either domain closes the bridge in both
 directions until both sides are out of reset.
 
-The outcome of a packet at the ring pins after ``ring_rst_n`` is released is
-given in the following table, where edges are rising edges of ``ring_clk``
-counted from the release.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Header at edge
-     - Outcome
-   * - 1 or 2
-     - bytes lost and not counted, so the framing would start on a later
-       byte. The host must not start a packet before edge 3
-   * - 3 to 6
-     - packet dropped whole, framing kept
-   * - 7 or later
-     - packet accepted
+The byte framing at the ring pins starts with the first byte offered after
+``ring_rst_n`` is released. The pin register and a second register ahead of
+the framing are not reset, and together they match the two-edge release of
+the ring reset synchronizer, so a header offered at the first rising edge of
+``ring_clk`` after the release is counted as a header. A packet whose header
+arrives before the bridge is open, which is within seven ``ring_clk`` edges of
+the release, is dropped whole, and the framing is kept.
 
 After a core reset alone the bridge drops whole packets until it is open
 again, within six ``ring_clk`` cycles after ``core_rst_n`` is released.

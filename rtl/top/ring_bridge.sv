@@ -106,6 +106,8 @@ module ring_bridge
 
   logic [RING_W-1:0]   pin_data;
   logic                pin_valid;
+  logic [RING_W-1:0]   pin_delay_data;
+  logic                pin_delay_valid;
   logic [1:0]          pin_index;
   logic                pin_accept;
   logic [PACKET_W-1:0] pin_packet;
@@ -115,14 +117,15 @@ module ring_bridge
   logic [PACKET_W-1:0] ring_shift;
   logic [1:0]          ring_shift_count;
 
+  // Pin register and a second stage, neither reset. The two stages match the
+  // release delay of the pin reset synchronizer, so the first byte offered
+  // after ring_rst_n rises reaches the framing in its first cycle out of
+  // reset and is counted as a header.
   always_ff @(posedge ring_clk) begin
-    if (!ring_pin_rst_n) begin
-      pin_data  <= '0;
-      pin_valid <= 1'b0;
-    end else begin
-      pin_data  <= ring_in_data;
-      pin_valid <= ring_in_valid;
-    end
+    pin_delay_data  <= ring_in_data;
+    pin_delay_valid <= ring_in_valid;
+    pin_data        <= pin_delay_data;
+    pin_valid       <= pin_delay_valid;
   end
 
   // Framing follows the ring pin reset only, so that a reset of the core
