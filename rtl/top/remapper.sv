@@ -1,0 +1,79 @@
+// ----------------------------------------------------------------------------
+// remapper.sv : logical channel order and LLR output registers
+// ----------------------------------------------------------------------------
+
+module remapper
+  import fde_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic [CHANNELS-1:0][LLR_SYM_W-1:0] symbol,
+  input  logic [CHANNELS-1:0]                symbol_valid,
+  input  logic                               symbol_frame,
+  input  logic                               symbol_load,
+  input  logic [3*CHANNELS-1:0]              map_shadow,
+  input  logic                               map_load_now,
+  output logic [CHANNELS*LLR_SYM_W-1:0]      llr_data,
+  output logic [CHANNELS-1:0]                llr_valid,
+  output logic                               llr_block_start
+);
+
+  localparam logic [3*CHANNELS-1:0] IDENTITY = 24'hFAC688;
+
+  // ---------------------------------------------------------------------------
+  // Active map
+  // ---------------------------------------------------------------------------
+
+  logic [3*CHANNELS-1:0] map_active;
+  logic [3*CHANNELS-1:0] map_used;
+
+  // A tagged load switches the map on the frame's first symbol itself
+  assign map_used = symbol_load ? map_shadow : map_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_active <= IDENTITY;
+    end else if (symbol_load || map_load_now) begin
+      map_active <= map_shadow;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Crossbar register
+  // ---------------------------------------------------------------------------
+
+  logic [CHANNELS-1:0][LLR_SYM_W-1:0] cross_data;
+  logic [CHANNELS-1:0]                cross_valid;
+  logic                               cross_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_data  <= '0;
+      cross_valid <= '0;
+      cross_frame <= 1'b0;
+    end else begin
+      for (int s = 0; s < CHANNELS; s++) begin
+        cross_data[s]  <= symbol[map_used[3*s +: 3]];
+        cross_valid[s] <= symbol_valid[map_used[3*s +: 3]];
+      end
+      cross_frame <= symbol_frame;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers in the south-east foot
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      llr_data        <= '0;
+      llr_valid       <= '0;
+      llr_block_start <= 1'b0;
+    end else begin
+      llr_data        <= cross_data;
+      llr_valid       <= cross_valid;
+      llr_block_start <= cross_frame;
+    end
+  end
+
+endmodule

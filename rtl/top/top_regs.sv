@@ -1,0 +1,157 @@
+// ----------------------------------------------------------------------------
+// top_regs.sv : top ring registers, shadows and commit
+// ----------------------------------------------------------------------------
+
+module top_regs
+  import fde_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       reg_write,
+  input  logic [7:0]                 reg_addr,
+  input  logic [7:0]                 reg_wdata,
+  output logic [7:0]                 reg_rdata,
+  input  logic [CHANNELS-1:0]        ready,
+  input  logic [CHANNELS-1:0]        coef_clear,
+  input  logic                       aligned,
+  input  logic                       overflow_event,
+  input  logic                       marker_event,
+  output logic                       ring_commit,
+  output logic [3*CHANNELS-1:0]      map_shadow,
+  output logic                       map_load_request,
+  output logic                       map_load_now,
+  output logic [7:0]                 loop_gain,
+  output logic                       loop_on,
+  output logic [CHANNELS-1:0][7:0]   est_noise
+);
+
+  localparam logic [7:0] ADDR_COMMIT    = 8'h00;
+  localparam logic [7:0] ADDR_CHMAP0    = 8'h01;
+  localparam logic [7:0] ADDR_CHMAP1    = 8'h02;
+  localparam logic [7:0] ADDR_CHMAP2    = 8'h03;
+  localparam logic [7:0] ADDR_LOOP      = 8'h04;
+  localparam logic [7:0] ADDR_LOOP_CTRL = 8'h05;
+  localparam logic [7:0] ADDR_NOISE     = 8'h08;
+  localparam logic [7:0] ADDR_STATUS    = 8'h10;
+  localparam logic [7:0] ADDR_READY     = 8'h11;
+  localparam logic [7:0] ADDR_CLEAR     = 8'h12;
+
+  localparam logic [23:0] CHMAP_RESET     = 24'hFAC688;
+  localparam logic [7:0]  LOOP_RESET      = 8'h75;
+  localparam logic        LOOP_CTRL_RESET = 1'b1;
+  localparam logic [7:0]  NOISE_RESET     = 8'h04;
+
+  // ---------------------------------------------------------------------------
+  // Writable registers
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] loop_shadow;
+  logic       loop_on_shadow;
+  logic       overflow;
+  logic       commit_request;
+
+  assign commit_request = reg_write && reg_addr == ADDR_COMMIT && reg_wdata[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_shadow     <= CHMAP_RESET;
+      loop_shadow    <= LOOP_RESET;
+      loop_on_shadow <= LOOP_CTRL_RESET;
+      for (int c = 0; c < CHANNELS; c++) begin
+        est_noise[c] <= NOISE_RESET;
+      end
+    end else if (reg_write) begin
+      case (reg_addr)
+        ADDR_CHMAP0:    map_shadow[7:0]   <= reg_wdata;
+        ADDR_CHMAP1:    map_shadow[15:8]  <= reg_wdata;
+        ADDR_CHMAP2:    map_shadow[23:16] <= reg_wdata;
+        ADDR_LOOP:      loop_shadow       <= reg_wdata;
+        ADDR_LOOP_CTRL: loop_on_shadow    <= reg_wdata[0];
+        default: begin
+          if (reg_addr[7:3] == ADDR_NOISE[7:3]) begin
+            est_noise[reg_addr[2:0]] <= reg_wdata;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Status, an overflow in the cycle of its clear stays set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else if (overflow_event) begin
+      overflow <= 1'b1;
+    end else if (reg_write && reg_addr == ADDR_STATUS && reg_wdata[0]) begin
+      overflow <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit
+  // ---------------------------------------------------------------------------
+
+  logic pending;
+  logic partitions_done;
+  logic any_ready;
+  logic load_top;
+
+  assign any_ready        = ready != '0;
+  assign map_load_request = pending && partitions_done;
+  assign map_load_now     = pending && !any_ready;
+  assign load_top         = pending && (!any_ready || (partitions_done && marker_event));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending         <= 1'b0;
+      partitions_done <= 1'b0;
+      ring_commit     <= 1'b0;
+    end else begin
+      ring_commit <= pending && !partitions_done && (!any_ready || marker_event);
+      if (!pending) begin
+        pending         <= commit_request;
+        partitions_done <= 1'b0;
+      end else if (load_top) begin
+        pending         <= 1'b0;
+        partitions_done <= 1'b0;
+      end else if (marker_event) begin
+        partitions_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_gain <= LOOP_RESET;
+      loop_on   <= LOOP_CTRL_RESET;
+    end else if (load_top) begin
+      loop_gain <= loop_shadow;
+      loop_on   <= loop_on_shadow;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    reg_rdata = '0;
+    case (reg_addr)
+      ADDR_COMMIT:    reg_rdata = {7'd0, pending};
+      ADDR_CHMAP0:    reg_rdata = map_shadow[7:0];
+      ADDR_CHMAP1:    reg_rdata = map_shadow[15:8];
+      ADDR_CHMAP2:    reg_rdata = map_shadow[23:16];
+      ADDR_LOOP:      reg_rdata = loop_shadow;
+      ADDR_LOOP_CTRL: reg_rdata = {7'd0, loop_on_shadow};
+      ADDR_STATUS:    reg_rdata = {6'd0, aligned, overflow};
+      ADDR_READY:     reg_rdata = ready;
+      ADDR_CLEAR:     reg_rdata = coef_clear;
+      default: begin
+        if (reg_addr[7:3] == ADDR_NOISE[7:3]) begin
+          reg_rdata = est_noise[reg_addr[2:0]];
+        end
+      end
+    endcase
+  end
+
+endmodule
