@@ -77,3 +77,15 @@ equivalence-fde_chan equivalence-fde_top: equivalence-%: build/%/synth.v tools/e
 	  -e "s|\[CLOCKS\]|[$(call equiv_list,$(EQUIV_CLOCKS_$*))]|" tools/equiv.yaml > build/$*/equiv/job.yaml
 	cd $$(realpath build/$*/equiv) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h "Verdict" build/$*/equiv/run.log
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call sim_run,FILE_LIST,TOP,PLUSARGS): one four-state run
+sim_run = $(SIM) -f $(1) --top $(2) --threads $(THREADS) $(3)
+
+# $(call verilate_build,FILE_LIST,TOP,DIR,EXTRA): two-state build of DIR/sim,
+# with the options that sign-off's bench build uses
+verilate_build = $(VERILATE) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+                   $(4) --top-module $(2) -Mdir $(3) -o sim -f $(1)
