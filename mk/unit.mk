@@ -63,6 +63,13 @@ coef_control_FILES := rtl/fde_pkg.sv rtl/common/sram_coef.sv tb/models/fakeregfi
                       rtl/top/coef_control.sv tests/unit/top/coef_control_tb.sv
 coef_control_RUNS  := +run
 
+UNIT_TESTS += coef_swap
+coef_swap_TOP   := coef_swap_tb
+coef_swap_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/common/sram_coef.sv \
+                   tb/models/fakeregfile_64x64.sv rtl/top/training_estimator.sv rtl/top/coef_control.sv \
+                   tests/unit/top/coef_swap_tb.sv
+coef_swap_RUNS  := $(foreach case,m4 m5 m7,+case=$(case))
+
 UNIT_TESTS += deskew
 deskew_TOP   := deskew_tb
 deskew_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/common/sram_deskew.sv \

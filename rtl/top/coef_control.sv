@@ -10,16 +10,15 @@ module coef_control
   input  logic                coef_ren,
   input  logic                coef_first,
   input  logic                coef_clear,
-  input  logic                taken,
   input  logic                written,
   input  logic [63:0]         sram_rdata,
   output logic [2*COEF_W-1:0] coef_rdata,
   output logic                coef_rvalid,
   output logic                coef_ready,
-  output logic                active_bank
+  output logic                active_bank,
+  output logic                complete
 );
 
-  logic complete;
   logic swap;
   logic read_upper;
   logic read_valid;
@@ -40,7 +39,7 @@ module coef_control
         active_bank <= !active_bank;
       end
 
-      if (coef_clear || taken) begin
+      if (coef_clear) begin
         complete <= 1'b0;
       end else if (written) begin
         complete <= 1'b1;
@@ -60,8 +59,8 @@ module coef_control
   // Read half-select
   // ---------------------------------------------------------------------------
 
-  // The half is chosen in the cycle the SRAM latches the address, so a swap
-  // applies to its own read.
+  // The half is the bank after the swap decision at the edge where the SRAM
+  // latches the address, so a swap applies to its own read and no earlier one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
@@ -83,7 +82,11 @@ module coef_control
   end
 
   // Read data at the port in cycle 2 of the fetch
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, 1) && $past(rst_n, 2) |-> coef_rvalid == $past(coef_ren, 2));
+
+  // Ready rises only with a swap, in cycle 1 of the swapping read
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n) && coef_ready && !$past(coef_ready) |-> $past(swap));
 
 endmodule

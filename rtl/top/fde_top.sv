@@ -458,7 +458,7 @@ module fde_top
   logic [63:0]               coef_wdata;
   logic [63:0]               coef_wmask;
   logic [CHANNELS-1:0]       active_bank;
-  logic [CHANNELS-1:0]       taken;
+  logic [CHANNELS-1:0]       complete;
   logic [CHANNELS-1:0]       written;
 
   training_estimator u_training_estimator (
@@ -471,7 +471,7 @@ module fde_top
     .coef_clear   (coef_clear),
     .est_noise    (est_noise),
     .active_bank  (active_bank),
-    .taken        (taken),
+    .complete     (complete),
     .written      (written),
     .write_enable (coef_wen),
     .write_addr   (coef_waddr),
@@ -486,13 +486,13 @@ module fde_top
       .coef_ren    (coef_ren[c]),
       .coef_first  (coef_first[c]),
       .coef_clear  (coef_clear[c]),
-      .taken       (taken[c]),
       .written     (written[c]),
       .sram_rdata  (coef_sram_rdata[c]),
       .coef_rdata  (coef_rdata[c]),
       .coef_rvalid (coef_rvalid[c]),
       .coef_ready  (coef_ready[c]),
-      .active_bank (active_bank[c])
+      .active_bank (active_bank[c]),
+      .complete    (complete[c])
     );
   end
 

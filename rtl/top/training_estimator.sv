@@ -14,7 +14,7 @@ module training_estimator
   input  logic [CHANNELS-1:0]              coef_clear,
   input  logic [CHANNELS-1:0][7:0]         est_noise,
   input  logic [CHANNELS-1:0]              active_bank,
-  output logic [CHANNELS-1:0]              taken,
+  input  logic [CHANNELS-1:0]              complete,
   output logic [CHANNELS-1:0]              written,
   output logic [CHANNELS-1:0]              write_enable,
   output logic [LOG2N-1:0]                 write_addr,
@@ -35,14 +35,30 @@ module training_estimator
   logic              selected_first;
   logic              selected_valid;
   logic              selected_clear;
+  logic              held;
   logic              start;
   logic              accept;
+  logic [CHAN_W-1:0] run_channel;
+  logic [STAGES:1]   valid;
+
+  // A run never starts on a channel whose swap is pending or whose last run
+  // is still being written, because its first write could meet the swap and
+  // land in the bank that the swap makes active. Such a block is missed.
+  assign held = complete[pointer] || written[pointer] || (run_channel == pointer && |valid[STAGES-1:1]);
 
   assign selected_first = train_first[pointer];
   assign selected_valid = train_valid[pointer];
   assign selected_clear = coef_clear[pointer];
-  assign start          = !busy && !selected_clear && selected_first && selected_valid;
+  assign start          = !busy && !selected_clear && !held && selected_first && selected_valid;
   assign accept         = start || (busy && !selected_clear && selected_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_channel <= '0;
+    end else if (start) begin
+      run_channel <= pointer;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +88,6 @@ module training_estimator
   // Clock gate and pipeline tags
   // ---------------------------------------------------------------------------
 
-  logic [STAGES:1]   valid;
   logic              gated_clk;
 
   // Forced on in reset so that the gated registers see the reset edges
@@ -496,12 +511,10 @@ module training_estimator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spoiled      <= '0;
-      taken        <= '0;
       written      <= '0;
       write_enable <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        taken[c]        <= valid[1] && first[1] && channel[1] == CHAN_W'(c);
         write_enable[c] <= valid[STAGES-1] && channel[STAGES-1] == CHAN_W'(c);
         written[c]      <= valid[STAGES-1] && write_position == LOG2N'(N - 1)
                            && channel[STAGES-1] == CHAN_W'(c) && !spoiled[c] && !coef_clear[c];

@@ -17,7 +17,6 @@ module coef_control_tb;
   logic                coef_ren = 1'b0;
   logic                coef_first = 1'b0;
   logic                coef_clear = 1'b0;
-  logic                taken = 1'b0;
   logic                written = 1'b0;
   logic                write_enable = 1'b0;
   logic [LOG2N-1:0]    write_addr = '0;
@@ -28,6 +27,7 @@ module coef_control_tb;
   logic                coef_rvalid;
   logic                coef_ready;
   logic                active_bank;
+  logic                complete;
 
   int errors = 0;
 
@@ -39,13 +39,13 @@ module coef_control_tb;
     .coef_ren    (coef_ren),
     .coef_first  (coef_first),
     .coef_clear  (coef_clear),
-    .taken       (taken),
     .written     (written),
     .sram_rdata  (sram_rdata),
     .coef_rdata  (coef_rdata),
     .coef_rvalid (coef_rvalid),
     .coef_ready  (coef_ready),
-    .active_bank (active_bank)
+    .active_bank (active_bank),
+    .complete    (complete)
   );
 
   sram_coef u_ram (
@@ -144,22 +144,6 @@ module coef_control_tb;
     idle();
     idle();
     idle();
-
-    // No swap without a complete shadow, and a taken block cancels one
-    step(1'b1, 1'b1, 3, 1'b0, 0, 0, 1'b1);
-    idle();
-    @(negedge clk);
-    taken = 1'b1;
-    @(negedge clk);
-    taken = 1'b0;
-    step(1'b1, 1'b1, 3, 1'b0, 0, 0, 1'b0);
-    fork
-      expect_read(pattern(1, 3), "read after a cancelled shadow");
-    join_none
-    idle();
-    if (active_bank !== 1'b1) begin
-      report("swapped after the shadow was cancelled");
-    end
 
     // coef_clear drops readiness and the complete flag
     step(1'b0, 1'b0, 0, 1'b0, 0, 0, 1'b1);

@@ -32,7 +32,6 @@ module estimator_tb;
   logic [CHANNELS-1:0]              coef_clear;
   logic [CHANNELS-1:0][7:0]         est_noise;
   logic [CHANNELS-1:0]              active_bank;
-  logic [CHANNELS-1:0]              taken;
   logic [CHANNELS-1:0]              written;
   logic [CHANNELS-1:0]              write_enable;
   logic [LOG2N-1:0]                 write_addr;
@@ -61,7 +60,7 @@ module estimator_tb;
     .coef_clear   (coef_clear),
     .est_noise    (est_noise),
     .active_bank  (active_bank),
-    .taken        (taken),
+    .complete     ('0),
     .written      (written),
     .write_enable (write_enable),
     .write_addr   (write_addr),
@@ -172,10 +171,10 @@ module estimator_tb;
             report($sformatf("complete of channel %0d out of place", c));
           end
         end
-        if (taken[c]) begin
-          automatic int offer = offer_at(c, cycle - 2);
+        if (dut.valid[1] && dut.first[1] && dut.channel[1] == c) begin
+          automatic int offer = offer_at(c, cycle - 1);
           takes[c]++;
-          if (offer < 0 || OFFER_RESULT[offer] == 0 || cycle - 2 != OFFER_START[offer]) begin
+          if (offer < 0 || OFFER_RESULT[offer] == 0 || cycle - 1 != OFFER_START[offer]) begin
             report($sformatf("block of channel %0d taken out of place", c));
           end
         end
