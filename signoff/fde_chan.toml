@@ -18,7 +18,12 @@ gds   = "build/fde_chan/6_final.gds"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the two chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the two chains and their lockup latches are stitched by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree or edge to another (core_clk, rx_fclk rising, rx_fclk falling)"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -36,7 +36,12 @@ lib  = { slow = "build/fde_chan/fde_chan_SS.lib", typical = "build/fde_chan/fde_
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the eight chains are stitched through the partitions after global placement"
+reason = "scan flops are swapped in after the floorplan, and the eight chains and their lockup latches are stitched through the partitions by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain leaves a partition, whose flops shift on the partition's own scan clock tree, and where it passes to and from ring_clk"
 
 # ----------------------------------------------------------------------------
 # Resets and crossings between ring_clk and core_clk

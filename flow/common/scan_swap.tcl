@@ -20,20 +20,33 @@ proc scan_area_of {inst} {
   return [expr {[$master getWidth] * [$master getHeight]}]
 }
 
-# The masters differ in pin count, so each flop is rebuilt under its own name.
-# SI stays open until the chains are stitched by location.
+# The masters differ in pin count, so each flop is rebuilt under its own name,
+# in its own group and place. SI stays open until the chains are stitched by
+# location.
 proc swap_scan_flops {scan_enable_port} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set scan_enable [[$block findBTerm $scan_enable_port] getNet]
-  set swapped 0
+  array set swapped {H 0 L 0}
+  array set kept {}
 
   foreach inst [$block getInsts] {
-    set twin [scan_twin [[$inst getMaster] getName]]
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
     if {$twin eq ""} {
+      if {[$master isSequential] && ![$master isBlock] && [$inst findITerm GCLK] eq "NULL"} {
+        incr kept([$master getName])
+      }
       continue
     }
-    set name [$inst getName]
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} {
+      error "scan swap: no $twin for [$inst getName]"
+    }
+    set name   [$inst getName]
+    set group  [$inst getGroup]
+    set status [$inst getPlacementStatus]
+    set origin [$inst getLocation]
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -43,12 +56,23 @@ proc swap_scan_flops {scan_enable_port} {
     }
     odb::dbInst_destroy $inst
 
-    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    set scan_flop [odb::dbInst_create $block $twin_master $name]
     foreach {pin net} $connections {
       [$scan_flop findITerm $pin] connect $net
     }
     [$scan_flop findITerm SE] connect $scan_enable
-    incr swapped
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
+    if {$status ne "NONE"} {
+      $scan_flop setLocation {*}$origin
+      $scan_flop setPlacementStatus $status
+    }
+    incr swapped([string index $twin 3])
   }
-  puts "scan swap: $swapped flops"
+
+  puts "scan swap: $swapped(H) rising-edge and $swapped(L) falling-edge flops"
+  foreach master [lsort [array names kept]] {
+    puts "scan swap: $kept($master) $master kept out of the chains"
+  }
 }
