@@ -28,6 +28,20 @@ capture_fifo_FILES := rtl/fde_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sy
 capture_fifo_RUNS  := $(foreach seed,1 2 3 4,+seed=$(seed),+jitter_ps=100)
 capture_fifo_EXTRA := --timescale 1ps/1fs
 
+UNIT_TESTS += capture_fifo_hazard
+capture_fifo_hazard_TOP   := capture_fifo_hazard_tb
+capture_fifo_hazard_FILES := $(filter-out tests/unit/infra/capture_fifo_tb.sv,$(capture_fifo_FILES)) \
+                             tests/unit/infra/capture_fifo_hazard_tb.sv
+capture_fifo_hazard_RUNS  := $(capture_fifo_RUNS)
+capture_fifo_hazard_EXTRA := --timescale 1ps/1fs
+
+UNIT_TESTS += equalizer_ready
+equalizer_ready_TOP   := equalizer_ready_tb
+equalizer_ready_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/chan/cmult.sv \
+                         rtl/chan/cos_sin.sv rtl/chan/equalizer.sv tests/unit/chan/equalizer_ready_tb.sv
+equalizer_ready_RUNS  := +run
+equalizer_ready_EXTRA := --timescale 1ps/1fs
+
 UNIT_TESTS += ring
 ring_TOP   := ring_tb
 ring_FILES := rtl/fde_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \

@@ -219,10 +219,10 @@ module capture_fifo_read
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_window : assert property (@(posedge core_clk) disable iff (!live)
+  a_window : assert property (@(posedge core_clk) disable iff (live !== 1'b1)
     reading |-> SPTR_W'(read_pointer - retained) < SPTR_W'(OVL));
 
-  a_retained : assert property (@(posedge core_clk) disable iff (!live)
+  a_retained : assert property (@(posedge core_clk) disable iff (live !== 1'b1)
     retained_fill <= SPTR_W'(SAMPLES));
 
 endmodule

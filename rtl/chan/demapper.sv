@@ -22,7 +22,7 @@ module demapper
 );
 
   localparam int METRIC_W = 14;
-  localparam int PART_W   = METRIC_W + 5;
+  localparam int PART_W   = METRIC_W + 2;
   localparam int PROD_W   = METRIC_W + 9;
 
   localparam logic signed [17:0] METRIC_MAX = 18'sd8191;
@@ -32,9 +32,9 @@ module demapper
   // Input register
   // ----------------------------------------------------------------------------
 
-  logic [3:0]         valid_pipe;
-  logic [3:0]         first_pipe;
-  logic [3:0]         ready_pipe;
+  logic [4:0]         valid_pipe;
+  logic [4:0]         first_pipe;
+  logic [4:0]         ready_pipe;
   logic signed [15:0] symbol_re;
   logic signed [15:0] symbol_im;
   logic [1:0]         mod_0;
@@ -46,9 +46,9 @@ module demapper
       first_pipe <= '0;
       ready_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], in_valid};
-      first_pipe <= {first_pipe[2:0], in_valid & in_first};
-      ready_pipe <= {ready_pipe[2:0], in_ready};
+      valid_pipe <= {valid_pipe[3:0], in_valid};
+      first_pipe <= {first_pipe[3:0], in_valid & in_first};
+      ready_pipe <= {ready_pipe[3:0], in_ready};
     end
   end
 
@@ -112,18 +112,25 @@ module demapper
   // Scaling by the noise factor
   // ----------------------------------------------------------------------------
 
-  logic signed [PART_W-1:0] part_high [6];
-  logic signed [PART_W-1:0] part_low [6];
-  logic signed [4:0]        noise_high;
-  logic signed [4:0]        noise_low;
-
-  assign noise_high = {1'b0, noise_1[7:4]};
-  assign noise_low  = {1'b0, noise_1[3:0]};
+  // The product is taken over the four two-bit digits of the noise factor,
+  // registered, and summed in the next stage, because a whole product with
+  // its carry chain does not fit one core cycle.
+  logic signed [PART_W-1:0] part [6][4];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin
-      part_high[i] <= metric[i] * noise_high;
-      part_low[i]  <= metric[i] * noise_low;
+      for (int digit = 0; digit < 4; digit++) begin
+        part[i][digit] <= metric[i] * signed'({1'b0, noise_1[2*digit +: 2]});
+      end
+    end
+  end
+
+  logic signed [PROD_W-1:0] product [6];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 6; i++) begin
+      product[i] <= (PROD_W'(part[i][3]) <<< 6) + (PROD_W'(part[i][2]) <<< 4)
+                  + (PROD_W'(part[i][1]) <<< 2) + PROD_W'(part[i][0]) + PROD_W'(512);
     end
   end
 
@@ -131,14 +138,12 @@ module demapper
   // Rounding and saturation
   // ----------------------------------------------------------------------------
 
-  logic signed [PROD_W-1:0] product [6];
   logic signed [PROD_W-11:0] scaled [6];
-  logic [23:0]              llr_word;
+  logic [23:0]               llr_word;
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      product[i] = (PROD_W'(part_high[i]) <<< 4) + PROD_W'(part_low[i]) + PROD_W'(512);
-      scaled[i]  = product[i][PROD_W-1:10];
+      scaled[i] = product[i][PROD_W-1:10];
       if (scaled[i] > 7) begin
         llr_word[4*i +: 4] = 4'sd7;
       end else if (scaled[i] < -8) begin
@@ -153,8 +158,8 @@ module demapper
     out_llr <= llr_word;
   end
 
-  assign out_valid = valid_pipe[3];
-  assign out_first = first_pipe[3];
-  assign out_ready = ready_pipe[3];
+  assign out_valid = valid_pipe[4];
+  assign out_first = first_pipe[4];
+  assign out_ready = ready_pipe[4];
 
 endmodule

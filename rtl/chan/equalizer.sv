@@ -41,8 +41,6 @@ module equalizer
   output logic             eq_ready
 );
 
-  localparam int READY_POSITION = N / 2;
-
   // ----------------------------------------------------------------------------
   // Port registers
   // ----------------------------------------------------------------------------
@@ -78,11 +76,13 @@ module equalizer
   logic [7:1]       valid_pipe;
   logic [7:1]       first_pipe;
   logic [7:6]       last_pipe;
+  logic [LOG2N-1:0] position_5;
   logic [3:0]       block_1;
   logic [3:0]       block_3;
   logic [3:0]       block_7;
-  logic [LOG2N-1:0] position_5;
-  logic             ready_5;
+  logic [3:1]       issued;
+  logic             ready_4;
+  logic             ready_7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +93,9 @@ module equalizer
       block_3    <= '0;
       block_7    <= '0;
       position_5 <= '0;
-      ready_5    <= 1'b0;
+      issued     <= '0;
+      ready_4    <= 1'b0;
+      ready_7    <= 1'b0;
     end else begin
       valid_pipe <= {valid_pipe[6:1], bin_valid};
       first_pipe <= {first_pipe[6:1], bin_valid & bin_first};
@@ -115,8 +117,17 @@ module equalizer
         position_5 <= position_5 + 1'b1;
       end
 
-      if (valid_pipe[5] && position_5 == LOG2N'(READY_POSITION)) begin
-        ready_5 <= coef_ready;
+      // Own record of issued reads, so that a return in flight across a
+      // lane reset is never taken
+      issued <= {issued[2:1], coef_ren};
+
+      // Block ready state, taken as the first coefficient enters the input
+      // register and carried with the block
+      if (first_pipe[3]) begin
+        ready_4 <= coef_ready;
+      end
+      if (first_pipe[6]) begin
+        ready_7 <= ready_4;
       end
     end
   end
@@ -221,7 +232,7 @@ module equalizer
   always_ff @(posedge clk) begin
     derotated_q  <= {derotated_im, derotated_re};
     operand_bin  <= derotated_q;
-    operand_coef <= coef_rvalid_q ? coef_rdata_q : 32'd0;
+    operand_coef <= (issued[3] && coef_rvalid_q) ? coef_rdata_q : 32'd0;
   end
 
   cmult #(
@@ -249,13 +260,13 @@ module equalizer
   assign eq_last  = last_pipe[7];
   assign eq_data  = {equalized_im, equalized_re};
   assign eq_block = block_7;
-  assign eq_ready = ready_5;
+  assign eq_ready = ready_7;
 
   // ----------------------------------------------------------------------------
   // Fetch latency checks
   // ----------------------------------------------------------------------------
 
   // Address register to input register is 3 cycles and the operand register adds one, against a limit of 5.
-  fetch_latency : assert property (@(posedge clk) disable iff (!rst_n) coef_rvalid_q == $past(coef_ren, 3));
+  fetch_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issued[3] |-> coef_rvalid_q);
 
 endmodule

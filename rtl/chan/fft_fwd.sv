@@ -20,7 +20,7 @@ module fft_fwd #(
   localparam int IN_W      = 10;
   localparam int MAX_W     = IN_W + LOG2N + 1;
   localparam int TWIDDLES  = (LOG2N - 1) / 2;
-  localparam int LATENCY   = N + LOG2N + 2 * TWIDDLES + 1;
+  localparam int LATENCY   = N + LOG2N + 3 * TWIDDLES + 1;
   localparam int ROUND     = 3;
 
   // Stage widths

@@ -21,7 +21,7 @@ module fft_inv #(
   localparam int INNER_W   = 18;
   localparam int MAX_W     = INNER_W;
   localparam int TWIDDLES  = (LOG2N - 1) / 2;
-  localparam int LATENCY   = N + LOG2N + 2 * TWIDDLES + 1;
+  localparam int LATENCY   = N + LOG2N + 3 * TWIDDLES + 1;
   localparam int HALVED    = 4;
 
   // Stage j runs the transposed forward stage LOG2N + 1 - j.

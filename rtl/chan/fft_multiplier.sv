@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// fft_multiplier.sv : complex product with a twiddle, two stages
+// fft_multiplier.sv : complex product with a twiddle, three stages
 // ----------------------------------------------------------------------------
 
 module fft_multiplier #(
@@ -19,6 +19,8 @@ module fft_multiplier #(
 );
 
   localparam int FRACTION  = 14;
+  localparam int HIGH_W    = IN_W + 9;
+  localparam int LOW_W     = IN_W + 10;
   localparam int PRODUCT_W = IN_W + 17;
   localparam int SUM_W     = PRODUCT_W + 1;
   localparam int ROUND_W   = SUM_W - FRACTION;
@@ -28,28 +30,52 @@ module fft_multiplier #(
 
   localparam logic signed [SUM_W-1:0] HALF = SUM_W'(1) << (FRACTION - 1);
 
-  logic signed [PRODUCT_W-1:0] common;
-  logic signed [PRODUCT_W-1:0] imag_part;
-  logic signed [PRODUCT_W-1:0] real_part;
-  logic signed [SUM_W-1:0]     real_sum;
-  logic signed [SUM_W-1:0]     imag_sum;
-  logic signed [ROUND_W-1:0]   real_round;
-  logic signed [ROUND_W-1:0]   imag_round;
-  logic signed [OUT_W-1:0]     real_limit;
-  logic signed [OUT_W-1:0]     imag_limit;
+  logic signed [7:0]          w_re_high;
+  logic signed [7:0]          w_sum_high;
+  logic signed [7:0]          w_diff_high;
+  logic signed [8:0]          w_re_low;
+  logic signed [8:0]          w_sum_low;
+  logic signed [8:0]          w_diff_low;
+  logic signed [HIGH_W-1:0]   common_high;
+  logic signed [HIGH_W-1:0]   imag_high;
+  logic signed [HIGH_W-1:0]   real_high;
+  logic signed [LOW_W-1:0]    common_low;
+  logic signed [LOW_W-1:0]    imag_low;
+  logic signed [LOW_W-1:0]    real_low;
+  logic signed [SUM_W-1:0]    real_sum;
+  logic signed [SUM_W-1:0]    imag_sum;
+  logic signed [ROUND_W-1:0]  real_round;
+  logic signed [ROUND_W-1:0]  imag_round;
+  logic signed [OUT_W-1:0]    real_limit;
+  logic signed [OUT_W-1:0]    imag_limit;
 
-  // Three products
+  // Twiddle bytes
+  assign w_re_high   = w_re[15:8];
+  assign w_sum_high  = w_sum[15:8];
+  assign w_diff_high = w_diff[15:8];
+  assign w_re_low    = signed'({1'b0, w_re[7:0]});
+  assign w_sum_low   = signed'({1'b0, w_sum[7:0]});
+  assign w_diff_low  = signed'({1'b0, w_diff[7:0]});
+
+  // Partial products
   // a_sum is a_re + a_im, registered by the stage in front, so that the
   // pre-add stays off the multiplier path.
   always_ff @(posedge clk) begin
-    common    <= a_sum * w_re;
-    imag_part <= a_im * w_sum;
-    real_part <= a_re * w_diff;
+    common_high <= a_sum * w_re_high;
+    common_low  <= a_sum * w_re_low;
+    imag_high   <= a_im * w_sum_high;
+    imag_low    <= a_im * w_sum_low;
+    real_high   <= a_re * w_diff_high;
+    real_low    <= a_re * w_diff_low;
   end
 
-  // Sums, rounded half up
-  assign real_sum = SUM_W'(common) - SUM_W'(imag_part) + HALF;
-  assign imag_sum = SUM_W'(common) + SUM_W'(real_part) + HALF;
+  // Sums of the three products, rounded half up
+  always_ff @(posedge clk) begin
+    real_sum <= ((SUM_W'(common_high) - SUM_W'(imag_high)) <<< 8)
+              + SUM_W'(common_low) - SUM_W'(imag_low) + HALF;
+    imag_sum <= ((SUM_W'(common_high) + SUM_W'(real_high)) <<< 8)
+              + SUM_W'(common_low) + SUM_W'(real_low) + HALF;
+  end
 
   assign real_round = ROUND_W'(real_sum >>> FRACTION);
   assign imag_round = ROUND_W'(imag_sum >>> FRACTION);

@@ -27,6 +27,7 @@ module fft_twiddle_stage #(
   logic signed [15:0]        w_sum;
   logic signed [15:0]        w_diff;
   logic [$clog2(N)-1:0]      product_pos;
+  logic [$clog2(N)-1:0]      sum_pos;
 
   // The table is addressed with the position of the word that reaches in_re
   // in the next cycle, so that its registered output meets that word.
@@ -59,15 +60,17 @@ module fft_twiddle_stage #(
   );
 
   // Position pipeline
-  assign next_pos = product_pos;
+  assign next_pos = sum_pos;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_pos <= '0;
+      sum_pos     <= '0;
       out_pos     <= '0;
     end else begin
       product_pos <= in_pos;
-      out_pos     <= product_pos;
+      sum_pos     <= product_pos;
+      out_pos     <= sum_pos;
     end
   end
 

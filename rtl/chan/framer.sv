@@ -166,9 +166,9 @@ module framer
   // Queue checks
   // ----------------------------------------------------------------------------
 
-  forward_order : assert property (@(posedge clk) disable iff (!rst_n) forward_pop |-> forward_count != 3'd0);
-  forward_room : assert property (@(posedge clk) disable iff (!rst_n) decide |-> forward_count != 3'd4);
-  inverse_order : assert property (@(posedge clk) disable iff (!rst_n) inverse_pop |-> inverse_count != 3'd0);
-  inverse_room : assert property (@(posedge clk) disable iff (!rst_n) inverse_push |-> inverse_count != 3'd4);
+  forward_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) forward_pop |-> forward_count != 3'd0);
+  forward_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decide |-> forward_count != 3'd4);
+  inverse_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) inverse_pop |-> inverse_count != 3'd0);
+  inverse_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) inverse_push |-> inverse_count != 3'd4);
 
 endmodule

@@ -26,10 +26,11 @@ module pilot_phase (
   localparam logic [7:0] NEGATIVE_I = 8'b0011_0000;
   localparam logic [7:0] NEGATIVE_Q = 8'b0101_0000;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ROTATE,
-    ITERATE,
+    SHIFT,
+    STEP,
     DONE
   } state_t;
 
@@ -41,6 +42,9 @@ module pilot_phase (
   logic       symbol_valid;
   logic [2:0] symbol_index;
   logic       symbol_ready;
+  logic       term_valid;
+  logic [2:0] term_index;
+  logic       term_ready;
   logic       block_ready;
   logic [3:0] iteration;
 
@@ -50,32 +54,47 @@ module pilot_phase (
       symbol_valid <= 1'b0;
       symbol_index <= '0;
       symbol_ready <= 1'b0;
+      term_valid   <= 1'b0;
+      term_index   <= '0;
+      term_ready   <= 1'b0;
       block_ready  <= 1'b0;
       iteration    <= '0;
       pilot_valid  <= 1'b0;
     end else begin
       symbol_valid <= uw_valid;
+      term_valid   <= symbol_valid;
       pilot_valid  <= 1'b0;
       if (uw_valid) begin
         symbol_index <= uw_index;
         symbol_ready <= uw_ready;
       end
+      if (symbol_valid) begin
+        term_index <= symbol_index;
+        term_ready <= symbol_ready;
+      end
 
+      // Each CORDIC step takes two cycles, a shift and an add, to keep the
+      // variable shift and the adder out of one cycle.
       case (state)
         IDLE : begin
-          if (symbol_valid && symbol_index == 3'd7) begin
+          if (term_valid && term_index == 3'd7) begin
             state       <= ROTATE;
-            block_ready <= symbol_ready;
+            block_ready <= term_ready;
           end
         end
         ROTATE : begin
-          state     <= ITERATE;
+          state     <= SHIFT;
           iteration <= '0;
         end
-        ITERATE : begin
+        SHIFT : begin
+          state <= STEP;
+        end
+        STEP : begin
           iteration <= iteration + 1'b1;
           if (iteration == 4'(ITERATIONS - 1)) begin
             state <= DONE;
+          end else begin
+            state <= SHIFT;
           end
         end
         default : begin
@@ -93,7 +112,7 @@ module pilot_phase (
   logic work_enable;
   logic work_clk;
 
-  assign work_enable = uw_valid | symbol_valid | (state != IDLE) | ~rst_n;
+  assign work_enable = uw_valid | symbol_valid | term_valid | (state != IDLE) | ~rst_n;
 
   clock_gate u_work_gate (
     .clk         (clk),
@@ -114,6 +133,8 @@ module pilot_phase (
   logic signed [17:0] signed_im_q;
   logic signed [17:0] term_re;
   logic signed [17:0] term_im;
+  logic signed [17:0] term_re_q;
+  logic signed [17:0] term_im_q;
 
   always_comb begin
     signed_re_i = NEGATIVE_I[symbol_index] ? -18'(symbol_re) : 18'(symbol_re);
@@ -134,24 +155,22 @@ module pilot_phase (
   logic signed [ACC_W-1:0] x_shifted;
   logic signed [ACC_W-1:0] y_shifted;
   logic [15:0]             arctangent;
-
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  logic [15:0]             arctangent_next;
 
   always_comb begin
     case (iteration)
-      4'd0    : arctangent = 16'd8192;
-      4'd1    : arctangent = 16'd4836;
-      4'd2    : arctangent = 16'd2555;
-      4'd3    : arctangent = 16'd1297;
-      4'd4    : arctangent = 16'd651;
-      4'd5    : arctangent = 16'd326;
-      4'd6    : arctangent = 16'd163;
-      4'd7    : arctangent = 16'd81;
-      4'd8    : arctangent = 16'd41;
-      4'd9    : arctangent = 16'd20;
-      4'd10   : arctangent = 16'd10;
-      default : arctangent = 16'd5;
+      4'd0    : arctangent_next = 16'd8192;
+      4'd1    : arctangent_next = 16'd4836;
+      4'd2    : arctangent_next = 16'd2555;
+      4'd3    : arctangent_next = 16'd1297;
+      4'd4    : arctangent_next = 16'd651;
+      4'd5    : arctangent_next = 16'd326;
+      4'd6    : arctangent_next = 16'd163;
+      4'd7    : arctangent_next = 16'd81;
+      4'd8    : arctangent_next = 16'd41;
+      4'd9    : arctangent_next = 16'd20;
+      4'd10   : arctangent_next = 16'd10;
+      default : arctangent_next = 16'd5;
     endcase
   end
 
@@ -161,12 +180,17 @@ module pilot_phase (
 
   always_ff @(posedge work_clk) begin
     if (!rst_n) begin
-      symbol_re <= '0;
-      symbol_im <= '0;
-      x         <= '0;
-      y         <= '0;
-      z         <= '0;
-      pilot_err <= '0;
+      symbol_re  <= '0;
+      symbol_im  <= '0;
+      term_re_q  <= '0;
+      term_im_q  <= '0;
+      x          <= '0;
+      y          <= '0;
+      z          <= '0;
+      x_shifted  <= '0;
+      y_shifted  <= '0;
+      arctangent <= '0;
+      pilot_err  <= '0;
     end else begin
       if (uw_valid) begin
         symbol_re <= uw_data[15:0];
@@ -174,8 +198,13 @@ module pilot_phase (
       end
 
       if (symbol_valid) begin
-        x <= (symbol_index == 3'd0 ? '0 : x) + ACC_W'(term_re);
-        y <= (symbol_index == 3'd0 ? '0 : y) + ACC_W'(term_im);
+        term_re_q <= term_re;
+        term_im_q <= term_im;
+      end
+
+      if (term_valid) begin
+        x <= (term_index == 3'd0 ? '0 : x) + ACC_W'(term_re_q);
+        y <= (term_index == 3'd0 ? '0 : y) + ACC_W'(term_im_q);
       end
 
       if (state == ROTATE) begin
@@ -188,7 +217,13 @@ module pilot_phase (
         end
       end
 
-      if (state == ITERATE) begin
+      if (state == SHIFT) begin
+        x_shifted  <= x >>> iteration;
+        y_shifted  <= y >>> iteration;
+        arctangent <= arctangent_next;
+      end
+
+      if (state == STEP) begin
         if (y >= 0) begin
           x <= x + y_shifted;
           y <= y - x_shifted;

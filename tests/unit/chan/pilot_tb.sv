@@ -8,7 +8,7 @@ module pilot_tb;
 
   localparam int BLOCKS = 308;
   localparam int BLOCK_CYCLES = 64;
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 29;
   localparam int MAX_REPORTS = 10;
 
   logic        clk = 1'b0;

@@ -26,7 +26,7 @@ SCRIPT = "tests/unit/transform/gen_vectors.py"
 SEED   = 20
 
 # Latency from in_first to out_first, in cycles
-LATENCY = {64: 75, 32: 42}
+LATENCY = {64: 77, 32: 44}
 
 # Block schedule: 1 a block, 0 an empty slot, 'shift' a block off the grid
 SCHEDULE = [1, 1, 1, 0, 1, 0, 0, 1, 1, "shift", 1, 1, 0, 1, 1, 1, 1, 1, 0, 0]
