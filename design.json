@@ -142,7 +142,9 @@
       "+test=skew_257 +verilator+error+limit+100",
       "+test=commit +verilator+error+limit+100",
       "+test=offset +verilator+error+limit+100",
-      "+test=leading_path +verilator+error+limit+100"
+      "+test=leading_path +verilator+error+limit+100",
+      "+test=lane_clock +verilator+error+limit+100",
+      "+test=coefficient +verilator+error+limit+100"
     ]
   },
   "spec": "doc/specification.rst",

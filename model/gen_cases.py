@@ -37,6 +37,10 @@ LEADING_SNR_DB = 30.0
 
 LANE_NOISE = [20, 24, 28, 32, 36, 40, 44, 48]
 STATIC_EST_NOISE = [4, 6, 8, 10, 12, 14, 16, 2]
+
+# A second coefficient set for the bank swap runs, far enough from the first
+# that every block of LLR words tells the two apart
+OTHER_EST_NOISE = 128
 LEADING_EST_NOISE = [1] * LANES
 
 # Common offset of 20 kHz at 796.875 Msymbol/s, in 2^-32 turns per sample
@@ -80,7 +84,7 @@ def pack_bits(symbol_bits):
     return word
 
 
-def settings_words(kind, noise, est_noise, mod, fraction, step):
+def settings_words(kind, noise, est_noise, mod, fraction, step, other_est_noise=0):
     words = [0] * 32
     words[0] = kind
     words[1:9] = noise
@@ -88,17 +92,29 @@ def settings_words(kind, noise, est_noise, mod, fraction, step):
     words[17] = mod
     words[18] = fraction
     words[19] = step
+    words[20] = other_est_noise
     return words
+
+
+def blocks_told_apart(words, other_words):
+    """Number of the lane's 16 blocks whose LLR words differ between two sets."""
+    differing = 0
+    for block in range(fde_model.BLOCKS_PER_FRAME):
+        positions = [(fde_model.NEW * block - fde_model.DLY + k) % fde_model.FRAME for k in range(fde_model.NEW)]
+        if any(words[p] != other_words[p] for p in positions):
+            differing += 1
+    return differing
 
 
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
-def exact_case(directory, name, mod, taps_of_lane, snr_db, est_noise, seed, self_check=False):
+def exact_case(directory, name, mod, taps_of_lane, snr_db, est_noise, seed, self_check=False, other_est_noise=0):
     """Repeating frames through static channels with the loop off: exact LLRs."""
     lane_words = []
     symbol_words = []
+    other_words = []
     llr_words = []
     bit_words = []
     errors = []
@@ -117,6 +133,13 @@ def exact_case(directory, name, mod, taps_of_lane, snr_db, est_noise, seed, self
             sys.exit(f"{name}: lane {lane} has {wrong} wrong decisions in the model")
         errors.append(fde_model.kept_position_error(symbols, sent, kinds))
 
+        if other_est_noise:
+            other = fde_model.static_lane(samples, other_est_noise)
+            told_apart = blocks_told_apart(words, fde_model.llr_words(other, mod, LANE_NOISE[lane]))
+            if told_apart != fde_model.BLOCKS_PER_FRAME:
+                sys.exit(f"{name}: lane {lane} has only {told_apart} blocks that tell the coefficient sets apart")
+            other_words += [pack_symbol(value) for value in other]
+
         lane_words += [channel.pack_sample(value) for value in samples]
         symbol_words += [pack_symbol(value) for value in symbols]
         llr_words += words
@@ -124,9 +147,12 @@ def exact_case(directory, name, mod, taps_of_lane, snr_db, est_noise, seed, self
 
     folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
-    write_hex(os.path.join(folder, "case.hex"), settings_words(KIND_EXACT, LANE_NOISE, est_noise, mod, 0, 0), 8)
+    write_hex(os.path.join(folder, "case.hex"),
+              settings_words(KIND_EXACT, LANE_NOISE, est_noise, mod, 0, 0, other_est_noise), 8)
     write_hex(os.path.join(folder, "lanes.hex"), lane_words, 5)
     write_hex(os.path.join(folder, "symbols.hex"), symbol_words, 8)
+    if other_est_noise:
+        write_hex(os.path.join(folder, "symbols_other.hex"), other_words, 8)
     if self_check:
         write_hex(os.path.join(folder, "llr.hex"), llr_words, 6)
     write_hex(os.path.join(folder, "bits.hex"), bit_words, 2)
@@ -190,7 +216,7 @@ def main():
     arguments = parser.parse_args()
 
     errors = exact_case(arguments.out, "static", demapper.MOD_QAM64, lambda lane: STATIC_TAPS[lane], None,
-                        STATIC_EST_NOISE, 11, self_check=True)
+                        STATIC_EST_NOISE, 11, self_check=True, other_est_noise=OTHER_EST_NOISE)
     print_errors("static", errors)
 
     # Every kept position must stay within 3 dB of the block's mean error

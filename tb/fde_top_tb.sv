@@ -140,6 +140,8 @@ module fde_top_tb;
       u_check.case_noise[lane] = case_settings[1 + lane];
     if (case_kind == 0)
       u_check.load_symbols(case_directory);
+    if (case_settings[20] != 0)
+      u_check.load_other(case_directory);
     if (name == "static")
       u_check.self_check(case_directory, case_settings[17]);
     u_check.load_bits(case_directory);
@@ -155,6 +157,7 @@ module fde_top_tb;
   logic             traffic      [LANES];
   int               traffic_from [LANES];
   real              lane_phase   [LANES];
+  real              lane_rate    [LANES];
   int               lane_skew    [LANES];
   int               lane_index   [LANES];
   logic [19:0]      lane_sample  [LANES];
@@ -166,6 +169,7 @@ module fde_top_tb;
       traffic[lane]      = 1'b0;
       traffic_from[lane] = 0;
       lane_phase[lane]   = 0.15 * lane;
+      lane_rate[lane]    = 1.0;
       lane_skew[lane]    = 0;
     end
   end
@@ -217,6 +221,7 @@ module fde_top_tb;
 
     lane_source u_lane (
       .core_period_ns (core_period_ns),
+      .rate           (lane_rate[lane]),
       .running        (lane_running[lane]),
       .phase_ns       (lane_phase[lane]),
       .sample         (lane_sample[lane]),
@@ -494,6 +499,10 @@ module fde_top_tb;
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+
+    // Start after the time-zero settings of the other processes, which would
+    // otherwise overwrite a run's own settings in some simulators
+    #0.001;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("test %s", test);
@@ -508,6 +517,8 @@ module fde_top_tb;
       "commit":          run_commit();
       "offset":          run_offset();
       "leading_path":    run_leading_path();
+      "lane_clock":      run_lane_clock();
+      "coefficient":     run_coefficient();
       default:           report($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -542,7 +553,10 @@ module fde_top_tb;
     check_status(8'hFF, 1'b0);
   endtask
 
-  // Core reset alone; a packet in the first ring cycle after it is dropped whole
+  // Core reset alone; a packet in the first ring cycle after it is dropped whole.
+  // Every register returns to its reset value, the lane soft resets included,
+  // so all eight lanes train again under the reset settings until the host
+  // programs the run once more.
   task automatic run_core_reset();
     lane_skew[1] = 40;
     start_up("static", 8'h03, 1, 1'b0);
@@ -560,6 +574,17 @@ module fde_top_tb;
     u_ring.flush();
     u_check.clear();
     clear_first_valid();
+
+    // Reset settings: QPSK, NOISE 0x20, EST_NOISE 4 and the loop on. The loop
+    // makes the words depend on timing, so only decisions are compared.
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_check.mod_now[lane]   = 0;
+      u_check.noise_now[lane] = 32;
+    end
+    u_check.exact          = 1'b0;
+    u_check.decisions      = 1'b1;
+    u_check.resync_allowed = 1'b1;
+
     @(posedge ring_clk);
     #3.0;
     core_rst_n = 1'b1;
@@ -567,24 +592,60 @@ module fde_top_tb;
     u_ring.dropped(1'b1, hop(0), NOISE, 8'h55);
     repeat (8) @(negedge ring_clk);
     accept_after_reset();
-    u_ring.check(hop(0), NOISE, 8'h20, 8'hFF);
-    u_ring.check(hop(0), MOD_ACTIVE, 8'h00, 8'hFF);
-    u_ring.wait_idle();
+    check_reset_values();
+    wait_ready(8'hFF, 14.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(2);
+    check_status(8'hFF, 1'b0);
 
-    // Channels can be ready again before the new settings land, so each slot runs
-    // first at the reset values and then at the settings, changing on one frame.
-    for (int lane = 0; lane < LANES; lane++) begin
-      u_check.mod_now[lane]   = 0;
-      u_check.noise_now[lane] = 32;
-    end
-    u_check.commit_check   = 1'b1;
-    u_check.resync_allowed = 1'b1;
+    // Settings of the run again, with lanes 2 to 7 back in soft reset. The sign
+    // decisions hold under both settings while the two channels retrain.
     configure(8'h03, 1, 1'b0, 1'b1);
-    wait_ready(8'h03, 6.0 * FRAME_CYCLES * core_period_ns);
-    wait_frames(4);
-    u_check.check_switch(8'h03);
+    for (int s = 2; s < LANES; s++)
+      valid_expected[s] = 1'b0;
+    wait_frames(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_check.mod_now[lane]   = u_check.mod_next[lane];
+      u_check.noise_now[lane] = u_check.noise_next[lane];
+    end
+    u_check.exact     = 1'b1;
+    u_check.decisions = 1'b0;
+    wait_frames(1);
     u_check.resync_allowed = 1'b0;
+    wait_frames(2);
     check_status(8'h03, 1'b0);
+  endtask
+
+  // Every register that can be read, at its reset value. A channel can be
+  // ready about 250 cycles after the reset, so READY and the aligned bit are
+  // left to the later checks.
+  task automatic check_reset_values();
+    u_ring.check(TOP, TOP_STATUS, 8'h00, 8'hFD);
+    u_ring.check(TOP, COMMIT, 8'h00, 8'hFF);
+    u_ring.check(TOP, CHMAP, 8'h88, 8'hFF);
+    u_ring.check(TOP, CHMAP + 8'd1, 8'hC6, 8'hFF);
+    u_ring.check(TOP, CHMAP + 8'd2, 8'hFA, 8'hFF);
+    u_ring.check(TOP, LOOP, 8'h75, 8'hFF);
+    u_ring.check(TOP, LOOP_CTRL, 8'h01, 8'hFF);
+    u_ring.check(TOP, 8'h06, 8'h00, 8'hFF);
+    for (int lane = 0; lane < LANES; lane++)
+      u_ring.check(TOP, EST_NOISE + 8'(lane), 8'h04, 8'hFF);
+    u_ring.check(TOP, 8'h13, 8'h00, 8'hFF);
+    u_ring.check(TOP, CLEAR, 8'h00, 8'hFF);
+    for (int lane = 0; lane < LANES; lane++)
+      u_ring.check(hop(lane), LANE_CTRL, 8'h00, 8'hFF);
+    u_ring.check(hop(5), MOD, 8'h00, 8'hFF);
+    u_ring.check(hop(5), NOISE, 8'h20, 8'hFF);
+    u_ring.check(hop(5), CHAN_STATUS, 8'h01, 8'h1D);
+    u_ring.check(hop(5), MOD_ACTIVE, 8'h00, 8'hFF);
+    u_ring.check(hop(5), NOISE_ACTIVE, 8'h20, 8'hFF);
+    u_ring.check(hop(5), 8'h06, 8'h00, 8'hFF);
+
+    // Read-only registers ignore writes
+    u_ring.write(hop(5), MOD_ACTIVE, 8'h03);
+    u_ring.write(TOP, CLEAR, 8'hFF);
+    u_ring.check(hop(5), MOD_ACTIVE, 8'h00, 8'hFF);
+    u_ring.check(TOP, CLEAR, 8'h00, 8'hFF);
+    u_ring.wait_idle();
   endtask
 
   // The first packet taken after a reset must come back whole
@@ -784,6 +845,190 @@ module fde_top_tb;
       if (u_check.kept_errors[k] != 0)
         report($sformatf("leading path: %0d wrong decisions at kept index %0d", u_check.kept_errors[k], k));
     check_status(8'h0F, 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Model-checking cases
+  // ----------------------------------------------------------------------------
+
+  // Output timing of one slot, for ring writes placed against the block grid
+  real write_latency_ns;
+
+  initial write_latency_ns = 0.0;
+
+  task automatic wait_block_start(output real at_ns);
+    do
+      @(negedge core_clk);
+    while (llr_block_start !== 1'b1);
+    at_ns = $realtime;
+  endtask
+
+  // First cycle of a gap of at least four cycles in a slot's valid
+  task automatic wait_slot_off(input int s, output real off_ns);
+    int idle;
+    idle   = 0;
+    off_ns = $realtime;
+    while (idle < 4) begin
+      @(negedge core_clk);
+      if (llr_valid[s] === 1'b1)
+        idle = 0;
+      else begin
+        if (idle == 0)
+          off_ns = $realtime;
+        idle = idle + 1;
+      end
+    end
+  endtask
+
+  // Write so that the data byte takes effect in the 20 ns after land_ns. The
+  // header leaves on the second falling ring edge after the request.
+  task automatic write_landing(input logic [3:0] node, input logic [7:0] address, input logic [7:0] data,
+                               input real land_ns);
+    real data_ns;
+    u_ring.wait_sent();
+    do begin
+      @(negedge ring_clk);
+      #1.0;
+      data_ns = $realtime - 1.0 + 60.0;
+    end while (data_ns + write_latency_ns < land_ns);
+    if (data_ns + write_latency_ns > land_ns + 20.0)
+      report($sformatf("ring: write lands %0.0f ns late", data_ns + write_latency_ns - land_ns));
+    u_ring.write(node, address, data);
+  endtask
+
+  // Lane clock faults on lane 4 while lanes 0 and 6 run on. MOD 3 is the
+  // second code of 64-QAM.
+  task automatic run_lane_clock();
+    lane_skew[4] = 50;
+    lane_skew[6] = 20;
+    start_up("static", 8'h51, 3, 1'b0);
+    u_check.resync_allowed = 1'b1;
+
+    // Clock stopped for 100 cycles inside a block: underrun and re-acquisition.
+    // The block that read the missing samples leaves with zeros in it.
+    u_check.skip[4] = 1'b1;
+    lane_running[4] = 1'b0;
+    repeat (100) @(negedge core_clk);
+    lane_running[4] = 1'b1;
+    repeat (4 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.check(hop(4), CHAN_STATUS, 8'h13, 8'h1F);
+    u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h01);
+    u_ring.write(hop(4), CHAN_STATUS, 8'h18);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.check(hop(4), CHAN_STATUS, 8'h03, 8'h1F);
+    u_ring.check(TOP, TOP_STATUS, 8'h02, 8'h03);
+    u_ring.wait_idle();
+    u_check.skip_ends[4] = 1'b1;
+    wait_frames(2);
+
+    // Clock 2% fast: the capture FIFO overflows until the rate is locked again
+    u_check.skip[4] = 1'b1;
+    lane_rate[4]    = 1.02;
+    repeat (3 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.check(hop(4), CHAN_STATUS, 8'h1B, 8'h1F);
+    u_ring.wait_idle();
+    lane_rate[4] = 1.0;
+    repeat (4 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.write(hop(4), CHAN_STATUS, 8'h18);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.check(hop(4), CHAN_STATUS, 8'h03, 8'h1F);
+    u_ring.check(TOP, TOP_STATUS, 8'h02, 8'h03);
+    u_ring.wait_idle();
+    u_check.skip_ends[4] = 1'b1;
+    wait_frames(2);
+
+    // Shortest lane soft reset that the ring allows, with the lane clock
+    // stopped. The lane must stay in reset until its clock runs again.
+    u_check.skip[4] = 1'b1;
+    lane_running[4] = 1'b0;
+    repeat (100) @(negedge core_clk);
+    u_ring.write(hop(4), LANE_CTRL, 8'h01);
+    u_ring.write(hop(4), LANE_CTRL, 8'h00);
+    u_ring.check(hop(4), CHAN_STATUS, 8'h04, 8'h1F);
+    u_ring.check(TOP, CLEAR, 8'hBE, 8'hFF);
+    u_ring.check(TOP, READY, 8'h41, 8'hFF);
+    u_ring.wait_idle();
+    repeat (20) @(negedge core_clk);
+    lane_running[4] = 1'b1;
+    first_valid_ns[4] = -1.0;
+    u_check.skip_ends[4] = 1'b1;
+    wait_ready(8'h51, 8.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(3);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.wait_idle();
+    u_check.resync_allowed = 1'b0;
+    wait_frames(2);
+    check_status(8'h51, 1'b0);
+  endtask
+
+  // Bank swaps of lane 2 alone, which is trained in every frame. Its block 2
+  // makes the swap, 7 cycles after llr_block_start. The training of a frame
+  // is taken 119 cycles before that frame's llr_block_start and writes the
+  // shadow bank from 105 to 42 cycles before it.
+  task automatic run_coefficient();
+    real sent_ns;
+    real off_ns;
+    real frame_start_ns;
+    real frame_ns;
+    lane_skew[2] = 30;
+    start_up("static", 8'h04, 2, 1'b0);
+    u_check.bank_check     = 1'b1;
+    u_check.resync_allowed = 1'b1;
+    frame_ns = FRAME_CYCLES * core_period_ns;
+
+    // Short lane soft reset, which also gives the write latency. The output
+    // falls about five cycles after the reset takes effect.
+    u_ring.write(hop(2), LANE_CTRL, 8'h01);
+    u_ring.wait_sent();
+    sent_ns = u_ring.sent_ns;
+    u_ring.write(hop(2), LANE_CTRL, 8'h00);
+    wait_slot_off(2, off_ns);
+    write_latency_ns = off_ns - sent_ns - 5.0 * core_period_ns;
+    $display("ring write latency %0.1f ns", write_latency_ns);
+    u_ring.wait_idle();
+    first_valid_ns[2] = -1.0;
+    wait_ready(8'h04, 6.0 * frame_ns);
+    wait_frames(2);
+
+    // Second coefficient set: every block comes whole from one bank
+    u_check.bank_next[2] = 1;
+    u_ring.write(TOP, EST_NOISE + 8'd2, case_settings[20][7:0]);
+    u_ring.wait_idle();
+    wait_frames(3);
+    if (u_check.bank[2] != 1 || u_check.bank_switches[2] != 1)
+      report($sformatf("slot 2 on coefficient set %0d after %0d changes, expected set 1 after one",
+                       u_check.bank[2], u_check.bank_switches[2]));
+
+    // Short lane soft reset in the block that made the swap
+    wait_block_start(frame_start_ns);
+    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + frame_ns + 8.0 * core_period_ns);
+    u_ring.write(hop(2), LANE_CTRL, 8'h00);
+    u_ring.check(TOP, READY, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+    first_valid_ns[2] = -1.0;
+    wait_ready(8'h04, 6.0 * frame_ns);
+    wait_frames(2);
+
+    // Lane soft reset inside the shadow writes of the first training with the
+    // first set, which leaves the shadow bank mixed. The first set is written
+    // after the next training was taken, so the output stays on the second
+    // set up to the reset, and no swap may follow until a later training is
+    // complete.
+    wait_block_start(frame_start_ns);
+    write_landing(TOP, EST_NOISE + 8'd2, case_settings[11][7:0], frame_start_ns + frame_ns - 119.0 * core_period_ns
+                  + 300.0 * core_period_ns);
+    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + 2.0 * frame_ns - 100.0 * core_period_ns);
+    u_ring.write(hop(2), LANE_CTRL, 8'h00);
+    u_ring.check(TOP, READY, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+    u_check.bank[2]      = 0;
+    u_check.bank_next[2] = 0;
+    first_valid_ns[2]    = -1.0;
+    wait_ready(8'h04, 6.0 * frame_ns);
+    wait_frames(3);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
+    check_status(8'h04, 1'b0);
   endtask
 
 endmodule

@@ -4,6 +4,7 @@
 
 module lane_source (
   input  var real     core_period_ns,
+  input  var real     rate,
   input  logic        running,
   input  var real     phase_ns,
   input  logic [19:0] sample,
@@ -22,15 +23,16 @@ module lane_source (
 
   // Clock and data
   // Every edge time is computed from the first, so the lane stays locked at
-  // exactly 3/8 of the core clock without drift from rounded delays.
+  // exactly 3/8 of the core clock times its rate, without drift from rounded
+  // delays.
   initial begin
     rx_fclk  = 1'b0;
     index    = 0;
     rx_data  = 20'h0;
     rx_frame = 1'b0;
     forever begin
-      wait (running);
-      half_period_ns = core_period_ns * 4.0 / 3.0;
+      wait (running && rate > 0.0);
+      half_period_ns = core_period_ns * 4.0 / 3.0 / rate;
       next_edge_ns   = $realtime + half_period_ns / 2.0 + phase_ns;
 
       #(next_edge_ns - half_period_ns / 2.0 - $realtime);
@@ -38,9 +40,10 @@ module lane_source (
       rx_frame = frame;
       while (running || rx_fclk) begin
         #(next_edge_ns - $realtime);
-        rx_fclk      = ~rx_fclk;
-        index        = index + 1;
-        next_edge_ns = next_edge_ns + half_period_ns;
+        rx_fclk        = ~rx_fclk;
+        index          = index + 1;
+        half_period_ns = core_period_ns * 4.0 / 3.0 / rate;
+        next_edge_ns   = next_edge_ns + half_period_ns;
 
         #(next_edge_ns - half_period_ns / 2.0 - $realtime);
         rx_data  = sample;

@@ -23,6 +23,7 @@ module llr_checker (
   // ----------------------------------------------------------------------------
 
   logic [31:0] expected_symbols [SLOTS * FRAME];
+  logic [31:0] other_symbols    [SLOTS * FRAME];
   logic [23:0] expected_llr     [SLOTS * FRAME];
   logic [7:0]  expected_bits    [SLOTS * FRAME];
 
@@ -32,6 +33,7 @@ module llr_checker (
   bit commit_check;
   bit resync_allowed;
   bit check_known;
+  bit bank_check;
   int settle_frames;
   int map_now     [SLOTS];
   int map_next    [SLOTS];
@@ -40,6 +42,10 @@ module llr_checker (
   int noise_now   [SLOTS];
   int noise_next  [SLOTS];
   int case_noise  [SLOTS];
+  int bank        [SLOTS];
+  int bank_next   [SLOTS];
+  bit skip        [SLOTS];
+  bit skip_ends   [SLOTS];
 
   // ----------------------------------------------------------------------------
   // State and counters
@@ -52,6 +58,8 @@ module llr_checker (
   bit     switched       [SLOTS];
   int     switch_frame   [SLOTS];
   longint received       [SLOTS];
+  bit     block_fits     [SLOTS][2];
+  int     bank_switches  [SLOTS];
   int     kept_errors    [NEW];
   int     frames;
   int     resyncs;
@@ -71,6 +79,7 @@ module llr_checker (
     commit_check   = 1'b0;
     resync_allowed = 1'b0;
     check_known    = 1'b0;
+    bank_check     = 1'b0;
     settle_frames  = 0;
     for (int s = 0; s < SLOTS; s++) begin
       map_now[s]  = s;
@@ -80,6 +89,10 @@ module llr_checker (
       noise_now[s]  = 32;
       noise_next[s] = 32;
       case_noise[s] = 32;
+      bank[s]       = 0;
+      bank_next[s]  = 0;
+      skip[s]       = 1'b0;
+      skip_ends[s]  = 1'b0;
     end
     clear();
   end
@@ -93,6 +106,8 @@ module llr_checker (
       switched[s]     = 1'b0;
       switch_frame[s] = -1;
       received[s]     = 0;
+      block_fits[s]   = '{1'b1, 1'b1};
+      bank_switches[s] = 0;
     end
     for (int k = 0; k < NEW; k++)
       kept_errors[k] = 0;
@@ -121,6 +136,10 @@ module llr_checker (
 
   task automatic load_symbols(input string directory);
     $readmemh({directory, "/symbols.hex"}, expected_symbols);
+  endtask
+
+  task automatic load_other(input string directory);
+    $readmemh({directory, "/symbols_other.hex"}, other_symbols);
   endtask
 
   task automatic load_bits(input string directory);
@@ -181,6 +200,10 @@ module llr_checker (
     return demap(expected_symbols[lane * FRAME + at], mod, noise);
   endfunction
 
+  function automatic logic [23:0] other_word(input int mod, input int noise, input int lane, input int at);
+    return demap(other_symbols[lane * FRAME + at], mod, noise);
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Per-cycle check
   // ----------------------------------------------------------------------------
@@ -217,6 +240,12 @@ module llr_checker (
           else
             report($sformatf("llr: slot %0d block start at frame position %0d", s, position[s]));
         end
+        if (position[s] != 0)
+          block_fits[s] = '{1'b1, 1'b1};
+        if (skip_ends[s]) begin
+          skip[s]      = 1'b0;
+          skip_ends[s] = 1'b0;
+        end
         position[s]    = 0;
         frame_index[s] = frames;
       end
@@ -231,7 +260,7 @@ module llr_checker (
 
       if ($isunknown(word))
         report($sformatf("llr: slot %0d unknown data %h at frame position %0d", s, word, position[s]));
-      else
+      else if (!skip[s])
         compare(s, word);
 
       position[s] = position[s] + 1;
@@ -248,7 +277,18 @@ module llr_checker (
     int          at;
     at = position[s];
 
-    if (exact) begin
+    if (exact && bank_check) begin
+      now_word  = expected_word(mod_now[map_now[s]], noise_now[map_now[s]], map_now[s], at);
+      next_word = other_word(mod_now[map_now[s]], noise_now[map_now[s]], map_now[s], at);
+      symbols_checked = symbols_checked + 1;
+      if (word != now_word)
+        block_fits[s][0] = 1'b0;
+      if (word != next_word)
+        block_fits[s][1] = 1'b0;
+      if (at % NEW == NEW - 1 - DLY)
+        block_done(s, at);
+    end
+    else if (exact) begin
       now_word = expected_word(mod_now[map_now[s]], noise_now[map_now[s]], map_now[s], at);
       symbols_checked = symbols_checked + 1;
       if (commit_check) begin
@@ -293,6 +333,26 @@ module llr_checker (
       report($sformatf("llr: slot %0d lane %0d frame %0d position %0d: %06h decides against bits %02h",
                        s, map_now[s], frame_index[s], at, word, bits[5:0]));
     end
+  endtask
+
+  // Whole blocks: every block comes from one coefficient set, the slot's own
+  // or the one it may change to
+  task automatic block_done(input int s, input int at);
+    if (!block_fits[s][bank[s]]) begin
+      if (block_fits[s][bank_next[s]]) begin
+        bank[s]          = bank_next[s];
+        bank_switches[s] = bank_switches[s] + 1;
+        $display("slot %0d: coefficient set %0d from frame %0d position %0d", s, bank[s], frame_index[s],
+                 at - NEW + 1);
+      end
+      else if (block_fits[s][1 - bank[s]])
+        report($sformatf("llr: slot %0d frame %0d block ending at position %0d comes from coefficient set %0d",
+                         s, frame_index[s], at, 1 - bank[s]));
+      else
+        report($sformatf("llr: slot %0d frame %0d block ending at position %0d matches neither coefficient set",
+                         s, frame_index[s], at));
+    end
+    block_fits[s] = '{1'b1, 1'b1};
   endtask
 
   // Whole frames: the change of setting must fall on one frame boundary

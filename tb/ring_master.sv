@@ -25,6 +25,7 @@ module ring_master (
   int          errors;
   int          packets_sent;
   int          packets_back;
+  real         sent_ns;
 
   // Driver
   // Bytes leave on the falling edge, centred in the 10 ns input window.
@@ -36,6 +37,7 @@ module ring_master (
       if (send_queue.size() > 0) begin
         ring_in_data  = send_queue.pop_front();
         ring_in_valid = 1'b1;
+        sent_ns       = $realtime;
       end
       else begin
         ring_in_data  = 8'h00;
@@ -137,6 +139,12 @@ module ring_master (
                        packets_sent));
   endtask
 
+  // Wait until the last queued byte is on the pins; sent_ns holds its time
+  task automatic wait_sent();
+    while (send_queue.size() > 0)
+      @(negedge ring_clk);
+  endtask
+
   // Forget what is in flight, after a reset that drops it
   task automatic flush();
     send_queue.delete();
@@ -147,6 +155,9 @@ module ring_master (
     packets_back   = packets_sent;
   endtask
 
-  initial packets_sent = 0;
+  initial begin
+    packets_sent = 0;
+    sent_ns      = 0.0;
+  end
 
 endmodule
