@@ -674,13 +674,20 @@ given in the following table. Cycles are core cycles.
        first read swaps.
    * - Swap read in the cycle after the last shadow write
      - The read swaps and returns the new bank, written one edge earlier.
+   * - Training block of a channel whose complete flag is set, or whose
+       previous block's writes are still in the estimator's pipeline
+     - The block is not taken and the pointer stays on the channel. The
+       channel's next training block is taken, after the swap. No write of a
+       block can therefore meet the swap.
    * - Training block taken in the cycle of a swap
-     - The swap is made and the complete flag is 0 afterwards. The block's
-       writes go to the new shadow half.
-   * - Training block taken in the cycle that sets the complete flag
-     - The complete flag is 0 afterwards, because the taking wins.
+     - Cannot happen, because a swap needs the complete flag and the block
+       is then not taken.
    * - ``coef_clear`` with a swap or a complete flag set
      - The complete flag and ready are 0 afterwards.
+   * - Coefficient return in flight across a lane reset
+     - Dropped. The partition takes a coefficient only for a read that it
+       issued three cycles earlier, and its record of issued reads is
+       cleared by the lane reset.
    * - Pilot errors from several channels in one cycle
      - All are added in that cycle's error sum and none is lost, so with n
        ready channels the loop makes n updates per block. An error from a

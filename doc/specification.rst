@@ -163,7 +163,8 @@ A reset of one domain alone has the effect given in the following table.
        during the reset are dropped. Every channel leaves the ready state.
    * - ``ring_rst_n``
      - Resets both sides of both ring bridge FIFOs and the byte framing at
-       the ring pins. The ring nodes keep their byte framing and every
+       the ring pins, which starts again with the first byte offered after
+       the release. The ring nodes keep their byte framing and every
        register keeps its value. Packets offered during the reset are
        dropped, and packets returning from the chain are dropped whole.
    * - Lane soft reset (``LANE_CTRL`` bit 0 of one channel)
@@ -190,7 +191,8 @@ are listed with the level at which they are seen.
    * - ``rx_data_i``, ``rx_frame_i``
      - core reset or lane soft reset
      - captured, but every word is dropped until both FIFO sides are out of
-       reset and the write side has seen the read side out of reset
+       reset and the write side sees the read side's run flag (section
+       4.3.5)
    * - ``llr_data``, ``llr_valid``, ``llr_block_start``
      - core reset
      - 0
@@ -199,8 +201,12 @@ are listed with the level at which they are seen.
      - valid 0 and data 0, from the cycle in which the channel leaves the
        ready state until it is ready and aligned again
    * - ``ring_in_data``, ``ring_in_valid``
-     - core reset or ring reset
-     - bytes dropped, whole packets once the framing at the pins has started
+     - ring reset
+     - bytes dropped and not counted, and the framing starts with the first
+       byte offered after the release
+   * - ``ring_in_data``, ``ring_in_valid``
+     - core reset
+     - whole packets dropped, and the framing at the pins is kept
    * - ``ring_out_data``, ``ring_out_valid``
      - ring reset
      - 0
@@ -447,7 +453,8 @@ section 5) and by any reset of the FIFO.
    * - overflow
      - sticky, a word was dropped because the FIFO was full
    * - re-acquire
-     - sticky, a slot found too few samples or followed an overflow
+     - sticky, a slot found too few samples, or followed a missing sample
+       or an overflow
    * - in reset
      - level, either side is held in reset (behind ``coef_clear``)
 
@@ -494,15 +501,24 @@ copy of a sample leaves N - NEW (16) cycles after its first read.
 
 A core reset (``rst_n`` low) or a lane soft reset raises a reset request in
 the core domain. In the same cycle the read side enters reset, its in-reset
-level is asserted and its output valid falls. The request asserts the lane
-domain's reset synchronizer asynchronously, so the write side is reset even
-when its clock is stopped. The request is held until the write side's reset
-is seen through a synchronizer, which also completes a one-cycle request. The
-write side leaves reset two rising edges of ``rx_fclk`` after the request
-ends, and the read side leaves reset when the write side's release is seen in
-the core domain. The write side accepts words only after it has seen the read
-side out of reset. While either side is in reset the write side drops every
-sample, the read side starts no block and the sticky bits read 0.
+level is asserted and its output valid falls. The request is a register, and
+it clears the lane domain's reset synchronizer asynchronously, so the write
+side is reset even when its clock is stopped. The acknowledge to the core
+domain is the output of that synchronizer itself, seen through a two-stage
+synchronizer. A registered copy in the lane domain is not used, because it
+would stay high while the lane clock is stopped.
+
+The request is held until the synchronized acknowledge is seen low, which
+also completes a one-cycle request. The read side then waits for the
+acknowledge to be high again. A read side that waited for the high level
+alone would be released by the old level when the lane clock has no edge for
+a few core cycles. The write side leaves reset two rising edges of
+``rx_fclk`` after the request ends, and the read side leaves reset when that
+release is seen in the core domain. The write side accepts words only while
+it sees the read side's run flag high through its own two-stage
+synchronizer, and drops every other word without counting it as an
+overflow. While either side is in reset the read side starts no block and
+the sticky bits read 0.
 
 A lane clock that starts after the core reset is released is covered by the
 same order. The write side stays in reset until two edges of its own clock,
@@ -539,11 +555,15 @@ faster than the lane delivers, so it always catches up.
 At every later slot (the first cycle of a block) the read side requires at
 least OVL + ``SLOT_NEW`` (20) samples beyond R. With fewer, or after an
 overflow reported by the write side, it starts no block, sets the sticky
-re-acquire status and returns to acquisition. A read that finds its sample
-missing within a block (a stopped lane clock) gives a zero sample, stops both
-pointers for the rest of the block and forces re-acquisition at the next
-slot, so that every block that has started keeps its N cycles and R never
-passes the write pointer.
+re-acquire status and returns to acquisition.
+
+The empty test against the synchronized write pointer is made at every read
+of a block, not only at the block start. A read that finds its sample
+missing (a lane clock that stopped inside the block) gives a zero sample,
+stops both pointers for the rest of the block and forces re-acquisition at
+the next slot. Every block that has started therefore keeps its N cycles, R
+never passes the write pointer and no entry that was not written since the
+stop is read.
 
 4.5 Transforms
 --------------
@@ -617,12 +637,12 @@ following table.
      - N = 32
      - Order
    * - Forward
-     - 75
-     - 42
+     - 77
+     - 44
      - natural in, bit-reversed out (position m carries bin bitrev(m))
    * - Inverse
-     - 75
-     - 42
+     - 77
+     - 44
      - bit-reversed in, natural out (position m carries sample m)
 
 The position counter restarts at every ``in_first`` and otherwise runs freely
@@ -723,7 +743,12 @@ with re = k1 - k2 and im = k1 + k3. The exact integer result equals the
 four-product form, so the rounding of section 4.5.4 is unchanged. The
 butterfly in front of the multiplier registers ar + ai next to its outputs,
 and the table registers wr, wr + wi and wi - wr, which stay within 16 bits
-because abs(cos) + abs(sin) is at most 23170.
+because abs(cos) + abs(sin) is at most 23170. The multiplier takes three
+cycles. The first registers each product as two partial products over the
+upper (signed) and lower (unsigned) byte of its table word, the second
+registers both sums with the rounding constant, and the third rounds,
+saturates where the step's word length requires it, and registers the result.
+Each multiplier therefore adds three cycles to its transform's latency.
 
 4.5.3 Twiddles
 ~~~~~~~~~~~~~~
@@ -804,8 +829,13 @@ Both products round half up and saturate to 16 bits, with sat() clamping to
   YI = sat((X'I WI - X'Q WQ + 2048) >> 12) and
   YQ = sat((X'I WQ + X'Q WI + 2048) >> 12).
 
-A coefficient whose ``coef_rvalid`` is low at the partition's input register
-is used as 0, so Y(k) is 0 for that bin. The model function
+The partition keeps its own three-stage record of issued reads, shifted from
+``coef_ren`` and cleared by the pipeline reset. A coefficient is taken at the
+operand register only when that record shows a read issued three cycles
+before and ``coef_rvalid`` is high at the input register. Every other
+coefficient is used as 0, so Y(k) is 0 for that bin. A return that was in
+flight across a lane reset is therefore never taken, and cannot start a
+block with a stale ready state. The model function
 ``equalize_block`` in ``model/equalizer.py`` gives the same results. Each real
 multiplication is split into two partial products over the upper and lower
 byte of one operand, which are registered and then added, with the other
@@ -821,9 +851,10 @@ forward transform delivers, and ``coef_first`` is high with the read of the
 block's first bin (bin 0), which is the top's bank swap point.
 ``coef_rvalid`` and ``coef_rdata`` must reach the partition's input register
 three cycles after the ``coef_raddr`` register. An assertion checks that the
-registered ``coef_rvalid`` is high exactly three cycles after every read and
-low three cycles after every cycle without a read. The cycle of every step is
-given in section 6.1.
+registered ``coef_rvalid`` is high in every cycle in which the record of
+issued reads shows a read from three cycles before. A ``coef_rvalid`` without
+an issued read is possible only in the three cycles after a lane reset, and
+is dropped. The cycle of every step is given in section 6.1.
 
 4.6.3 Phase timing
 ~~~~~~~~~~~~~~~~~~
@@ -849,14 +880,24 @@ ready.
 4.6.5 Block readiness
 ~~~~~~~~~~~~~~~~~~~~~
 
-The registered ``coef_ready`` is sampled for each block when the block's bin
-at read position 32 is in the coefficient operand register (cycle t + 5 of
-that bin). A block that samples 1 is a ready block. The top raises
-``coef_ready`` at a bank swap, which happens at a block's first read, so a
-block is ready exactly when all its coefficients came from a written bank,
-provided ``coef_ready`` reaches the pin within 32 cycles after the
-``coef_first`` read that swapped. The flag travels with the block to the
-demapper and the pilot detector.
+A block's ready state is the value of the partition's ``coef_ready`` port
+register in cycle t + 3 of the block's bin 0 (section 6.1). It is loaded
+into the block's ready register at the edge that loads the first
+coefficient into the input register. The state is held with the block to
+its last bin at the inverse transform's input, and travels from there
+through the framer's tag queue to the demapper and the pilot detector. A
+block that samples 1 is a ready block.
+
+The top raises ``coef_ready`` in cycle t + 2, which starts at the swap edge,
+and the port register holds it in cycle t + 3. The swapping block therefore
+samples 1 and every block before it samples 0, so a block is ready exactly
+when all its coefficients came from a bank that holds one complete
+estimator run. Because ``coef_ready`` falls only with ``coef_clear`` or a
+core reset, which both empty the pipeline first, a later sample in the block
+would mark the same blocks. The sample at the first coefficient is used
+because it needs no bound on the top's delay beyond the fetch's own cycles,
+and it is the rule that the model of the coefficient swap checks (section
+9).
 
 4.7 Cosine and sine
 -------------------
@@ -900,12 +941,15 @@ modulation's level spacing 2A (A = 256, 128, 64), the natural-log LLR is
 (2A/sigma^2) M, so software sets NOISE to about 1024 2A/sigma^2 times the
 wanted LLR units per nat.
 
-The six LLRs are packed as the LLR symbol of the Hambo-FDE interface
-document, section 3. The demapper's latency is 3 cycles from its input
-register to its output register, and the ``llr_`` port registers follow one
-cycle later. The model function ``demap_word`` in ``model/demapper.py`` gives
-the 24-bit word. ``llr_data`` still carries the demapped symbol when
-``llr_valid`` is low.
+The six LLRs are packed as the LLR symbol of the Hambo-FDE interface document,
+section 3. The demapper's latency is 4 cycles from its input register to its
+output register. The metrics are registered first, and then each metric's
+product with the noise factor is registered as four partial products, one for
+each two-bit digit of ``NOISE_ACTIVE``. The next stage sums them with the
+rounding constant, and the last clamps to the LLR range. The ``llr_`` port
+registers follow one cycle later. The model function ``demap_word`` in
+``model/demapper.py`` gives the 24-bit word. ``llr_data`` still carries the
+demapped symbol when ``llr_valid`` is low.
 
 4.9 Pilot phase detector
 ------------------------
@@ -930,11 +974,16 @@ positive share of ``pilot_err`` to ``phase``. The model function
 ``pilot_error`` in ``model/pilot.py`` gives the same value.
 
 ``pilot_valid`` is high for one cycle per block of blocks 1 to 15, never for
-block 0, 16 cycles after the last unique-word symbol leaves the inverse
-transform. It is held low for a block that is not ready and while
-``coef_ready`` is low. ``pilot_err`` holds its value between pulses. The
-correlator and CORDIC registers are clock-gated, running only while they
-accumulate or iterate, and their clock is on during reset.
+block 0, 29 cycles after the last unique-word symbol leaves the inverse
+transform. Each correlation term is registered before it is accumulated, and
+each CORDIC step takes two cycles, one that registers the shifted x and y and
+the step's arctangent and one that adds them, so that the variable shift and
+the adder lie in separate cycles. The error of block b reaches the
+derotator before bin 0 of block b + 3 (sections 4.6.3 and 6.2). ``pilot_valid`` is held
+low for a block that is not ready and while ``coef_ready`` is low.
+``pilot_err`` holds its value between pulses. The correlator and CORDIC
+registers are clock-gated, running only while they accumulate or iterate, and
+their clock is on during reset.
 
 4.10 Framer
 -----------
@@ -995,8 +1044,11 @@ its first bank swap after a complete shadow write. ``coef_ready`` carries the
 ready state from the top to the partition. ``llr_valid`` and ``pilot_valid``
 are high only for a ready block (section 4.6.5) and only while the registered
 ``coef_ready`` is 1, and ``llr_first`` is high only together with
-``llr_valid``. The top leaves a channel that is not ready out of the phase sum
-and the deskew alignment.
+``llr_valid``. With the present top the second condition never removes a
+symbol of a ready block, because ``coef_ready`` falls only after the pipeline
+reset has emptied the channel. It is kept so that the valids are low
+whenever ``coef_ready`` is low, whatever the top does. The top leaves a
+channel that is not ready out of the phase sum and the deskew alignment.
 
 ``coef_clear`` carries the lane reset from the partition to the top. It is
 high while the lane is held in reset, that is during a core reset, a lane
@@ -1020,26 +1072,27 @@ in which the second unit's register holds it.
    * - Path
      - Cycles
    * - capture FIFO window position 0 to forward transform bin 0
-     - 75
+     - 77
    * - forward transform bin to inverse transform input (equalizer)
      - 7
    * - inverse transform input of bin 0 to output 0
-     - 75
+     - 77
    * - inverse transform output to ``llr_data`` port register
-     - 5
+     - 6
    * - last unique-word symbol at the inverse output to ``pilot_err``
-     - 16
+     - 29
    * - capture FIFO read of window position w to that symbol's LLR
-     - 170
+     - 175
 
-The LLR of a symbol therefore leaves 170 cycles after the read of its window
+The LLR of a symbol therefore leaves 175 cycles after the read of its window
 position in the block that keeps it (window positions 8 to 55). Frame
 position 0 is read at window position 16 of block 0, so ``llr_first`` follows
-its read by 170 cycles. From the lane pins the FIFO residency of section
+its read by 175 cycles. From the lane pins the FIFO residency of section
 4.3.4 comes on top, which depends on the lane clock's phase and on the fill
 at acquisition. With a lane clock at exactly 3/8 of the core clock,
-``llr_first`` followed the frame sample at the pins by 203 core cycles in
-simulation.
+``llr_first`` follows the frame sample at the pins by about 208 core cycles.
+This figure is the 203 cycles simulated with the pipeline before its last
+five stages were added, plus those five, and has not been measured again.
 
 5 Top level
 ===========
@@ -1123,17 +1176,31 @@ write address.
 The estimator serves one channel at a time in round-robin order. A pointer
 names the channel it waits for. When that channel's ``train_first`` and
 ``train_valid`` are high at the port in a cycle in which the estimator is
-idle, the estimator takes that training block, which is the next 64 cycles
-with ``train_valid`` high of that channel, counting the first. After the 64th
-bin the pointer moves to the next channel, and the estimator is idle again in
-the following cycle, so a block that starts while another channel's block is
-being taken is missed and that channel is served at its next frame. While the
-pointer names a channel whose ``coef_clear`` is high, the pointer moves on by
-one channel per cycle. If ``coef_clear`` of the channel being taken rises, the
-block is abandoned and the pointer moves on. A ``train_first`` in the middle
-of a block is ignored. With all channels running, every channel is trained
-once in eight frames. The model class ``Scheduler`` in ``model/estimator.py``
+idle and the channel is free, the estimator takes that training block, which
+is the next 64 cycles with ``train_valid`` high of that channel, counting the
+first. After the 64th bin the pointer moves to the next channel, and the
+estimator is idle again in the following cycle, so a block that starts while
+another channel's block is being taken is missed and that channel is served
+at its next frame. With all channels running, every channel is trained once
+in eight frames. The model class ``Scheduler`` in ``model/estimator.py``
 gives the channel order cycle by cycle.
+
+A channel is free when its complete flag (section 5.3) is 0 and no write of
+its previous block is left in the estimator's pipeline. A block of a channel
+that is not free is missed, the pointer stays, and the channel's next
+training block is taken. The interlock is needed because the shadow half is
+chosen from the active bank as each write enters the SRAM write register. A
+block taken while a swap is pending could have its first write chosen in
+the cycle of the swap, and that write would land in the bank that the swap
+makes active. The interlock never acts in normal operation, because a
+complete flag is cleared at the channel's next block start, at most 64
+cycles after it is set, and the training blocks of one channel are a frame
+apart.
+
+While the pointer names a channel whose ``coef_clear`` is high, the pointer
+moves on by one channel per cycle. If ``coef_clear`` of the channel being
+taken rises, the block is abandoned and the pointer moves on. A
+``train_first`` in the middle of a block is ignored.
 
 5.2.2 Arithmetic
 ~~~~~~~~~~~~~~~~
@@ -1196,9 +1263,12 @@ the rounding of H'. The table is listed by ``reciprocal_table`` in
 5.2.3 Pipeline and SRAM write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator takes one bin per cycle with no stall. The cycle of each step
-for a bin at the ``train_data`` port in cycle 0 is given in the following
-table.
+The estimator takes one bin per cycle with no stall. Every product is split
+into partial products over five or six bits of one operand, which are
+registered and added in the next cycle. Step 7 of section 5.2.2 is formed
+in two cycles as t and then (t + 1) >> 1, which rounds q 2^(8-p) half up as
+that step does. The cycle of each step for a bin at the ``train_data`` port
+in cycle 0 is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1213,11 +1283,11 @@ table.
    * - 2
      - reference G(k)
    * - 3
-     - products of step 1
+     - partial products of step 1
    * - 4
      - H'(k)
    * - 5
-     - squares
+     - partial squares
    * - 6
      - d
    * - 7
@@ -1225,31 +1295,38 @@ table.
    * - 8
      - table value r0
    * - 9
-     - product m r0
+     - partial products of m r0
    * - 10
-     - correction e
+     - e - 65536 (within -529 and 512)
    * - 11
-     - r16
+     - partial products of r0 e
    * - 12
-     - products of step 6
+     - r16
    * - 13
-     - W(k)
+     - partial products of step 6
    * - 14
+     - qI, qQ
+   * - 15
+     - t = (512 q) >> p and its saturation range
+   * - 16
+     - W(k) = sat_16((t + 1) >> 1)
+   * - 17
      - SRAM write register (``wen_in``, ``waddr_in``, ``wdata_in``,
        ``wmask_in``)
 
-The SRAM writes the bin at the edge that ends cycle 14. The write goes to
+The SRAM writes the bin at the edge that ends cycle 17. The write goes to
 address k (the bin number, the bit-reversed stream position), with W(k) in
 both halves of ``wdata_in`` and ``wmask_in`` set on the shadow half only,
 bits 31:0 when bank 1 is active and bits 63:32 when bank 0 is active. The
-active bank is read in cycle 14. After the write of the 64th bin the
-channel's complete flag is set at the same edge, so it reads 1 from cycle 15
-of that bin, which is 78 cycles after the block's ``train_first`` at the
-port. A block whose channel saw ``coef_clear`` at any time after the block was
-taken sets no complete flag, and its writes, which go to the shadow half
-only, are overwritten by the channel's next training. The estimator's
-datapath registers sit behind one clock gate, enabled while a bin is in its
-pipeline and forced on while the top is in reset.
+active bank is read in cycle 16, when the write register is loaded. After
+the write of the 64th bin the channel's complete flag is set at the same
+edge, so it reads 1 from cycle 18 of that bin, which is 81 cycles after the
+block's ``train_first`` at the port. A block whose channel saw ``coef_clear``
+at any time after the block was taken sets no complete flag, and its writes,
+which go to the shadow half only, are overwritten by the channel's next
+training. The estimator's datapath registers sit behind one clock gate,
+enabled while a bin is in its pipeline and forced on while the top is in
+reset.
 
 5.3 Coefficient control
 -----------------------
@@ -1276,20 +1353,39 @@ reset by the top's core reset.
 
 The flags follow these rules:
 
-* complete is cleared when the estimator takes a block of the channel, set at
-  the write of the block's last bin, and cleared at a swap and while
-  ``coef_clear`` is high.
+* complete is set at the write of the last bin of a block that saw no
+  ``coef_clear``, and cleared at a swap and while ``coef_clear`` is high.
+  The estimator takes no block of the channel while complete is 1 (section
+  5.2.1), so a block never starts with a swap pending.
 * A swap happens at a read with ``coef_ren`` and ``coef_first`` high while
-  complete is 1 and ``coef_clear`` is low. The swap inverts active, clears
-  complete and sets ready. The read that swaps already returns the new bank.
+  complete is 1 and ``coef_clear`` is low. It is decided from the
+  partition's registered ``coef_first`` at the edge where the SRAM latches
+  the address. The swap inverts active, clears complete and sets ready. A
+  swap is never made without complete, because the shadow half is then
+  partial or belongs to a block that saw a lane reset.
 * ready is cleared while ``coef_clear`` is high.
 
-The half to select is registered in the cycle in which the SRAM latches the
-address, so a swap applies to its own read, and ``coef_rdata`` is 0 in every
-cycle in which ``coef_rvalid`` is low. ``coef_ready`` rises in cycle 1 of the
-swapping read, so it reaches the partition's port register in cycle 2. The
-outcomes of requests that meet on one word or flag are given in the Hambo-FDE
-interface document, section 8.
+The half to select is the bank bit after the swap decision, registered at
+the edge where the SRAM latches the address, and it travels with the read to
+the data register. The swapping read therefore already returns the new bank,
+and the last read of the previous block, which is still in flight, returns
+the old one. A select taken one cycle later from the bank bit itself would
+give that last read the new bank. ``coef_rdata`` is 0 in every cycle in
+which ``coef_rvalid`` is low.
+
+A read and a shadow write of one bin in the same cycle give unknown data on
+the written half only (section 5.1). The read never selects that half,
+because no write of a channel is left in the estimator while its swap is
+pending (section 5.2.1).
+
+``coef_ready`` rises at the swap edge. It is high in cycle 1 of the swapping
+read and reaches the partition's port register in cycle 2, which is the
+cycle that the partition samples for the swapping block (section 4.6.5). A
+top that raised it later would leave the swapping block not ready, but would
+mark no wrong block ready. Assertions in ``coef_control`` check that
+``coef_rvalid`` follows ``coef_ren`` by exactly two cycles and that ready
+rises only in the cycle after a swap. The outcomes of requests that meet on
+one word or flag are given in the Hambo-FDE interface document, section 8.
 
 5.4 Common phase loop
 ---------------------
@@ -1317,10 +1413,11 @@ later. The loop starts from 0 when the bit is set again.
 The proportional step per error is 2^-kp and the frequency step is
 2^-(ki+8) phase units per cycle. The loop's delay, from a block's phase
 sample in the partition to its pilot error at the top plus the 7 cycles back,
-is about 145 cycles. The closed-loop study ``closed_loop`` in
-``model/phase_loop.py`` (delay 138 cycles from the phase port to the pilot
-error, 20 kHz offset) gives the settings in the following table as those that
-hold the residual error within one phase unit.
+is about 162 cycles. The closed-loop study ``closed_loop`` in
+``model/phase_loop.py`` (delay 155 cycles from the phase port to the pilot
+error, 20 kHz offset, default run length) gives the settings in the
+following table as those that hold the residual error within one phase
+unit. The same settings hold at a delay of 138 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1338,8 +1435,9 @@ hold the residual error within one phase unit.
 
 With eight channels kp = 3 or less is unstable. The reset value of ``LOOP``
 (kp 5, ki 7) is stable for one to eight ready channels and for loop delays up
-to 260 cycles. It settles within 20,000 cycles with one channel and 2,500
-cycles with eight.
+to 280 cycles. Started from 0 against a 20 kHz offset, its last residual
+error above one phase unit falls about 21,500 cycles after the start with
+one channel and 3,200 cycles after it with eight.
 
 An assertion in ``phase_loop`` checks in every cycle, with the loop on, that
 the accumulator moved by the frequency register and the proportional term
@@ -1535,8 +1633,13 @@ out of reset, and the ring side opens after it sees the core side live. The
 core side opens its return path when it sees the ring side live.
 
 The bridge accepts or drops whole packets, so a reset of one domain alone
-never moves the byte framing of the other. The framing and start-up rules
-are given in the Hambo-FDE interface document, sections 4.3 and 4.4.
+never moves the byte framing of the other. The framing at the ring pins
+follows ``ring_rst_n`` only, and starts with the first byte offered after its
+release. The pin register and a second register ahead of the framing are not
+reset, so that together they delay the bytes by exactly the two-edge release
+of the ring reset synchronizer, and a header offered at the first edge after
+the release is counted as a header. The framing and start-up rules are given
+in the Hambo-FDE interface document, sections 4.3 and 4.4.
 
 5.8 Top registers and commit
 ----------------------------
@@ -1574,11 +1677,14 @@ table, in core cycles.
    * - Path
      - Cycles
    * - ``train_data`` port to SRAM write register
-     - 14
+     - 17
    * - last training bin at the port to complete flag
-     - 15
+     - 18
    * - ``train_first`` at the port to complete flag
-     - 78
+     - 81
+   * - swapping read at the ``coef_raddr`` register to ``coef_ready`` at the
+       top
+     - 1
    * - ``pilot_err`` port to broadcast register
      - 6
    * - ``pilot_err`` port to partition phase register
@@ -1621,16 +1727,17 @@ which the forward transform presents the bin.
    * - t + 2
      - 1
      - SRAM latches the address, the top registers the half to select and
-       ``coef_ren`` and makes the swap
+       ``coef_ren`` and makes the swap, ``coef_ready`` rises
      - partial products
    * - t + 3
      - 2
      - the top's data register holds the active half, ``coef_rdata`` and
-       ``coef_rvalid`` at the port
+       ``coef_rvalid`` at the port, ``coef_ready`` port register
      - X'(k) register
    * - t + 4
      - 3
-     - partition input register
+     - partition input register and issued-read record, block ready
+       register for bin 0
      - X'(k) delay, training port registers
    * - t + 5
      - 4
@@ -2087,3 +2194,314 @@ The clock targets are given in the following table. They apply at SS
      - 600 ps
      - 8 ps
      -
+
+9 Model checking
+================
+
+9.1 Method
+----------
+
+The capture FIFO's pointer, replay and reset rules and the coefficient bank
+swap were model-checked in Murphi before their RTL was written. The models
+are ``model/murphi/capture_fifo.m`` and ``model/murphi/coef_swap.m``.
+``make model`` translates each with Rumur, compiles the checker with
+``cc -O2 -mcx16`` and runs it with four threads. The target is not part of
+CI. Every check below is an assertion, an invariant or a liveness property
+of a model, and a cover that is never hit is reported as an error. Fields
+that are idle in a state (pointers of a held side, empty pipeline stages,
+unwritten storage) are left undefined there, so that they do not multiply
+the states.
+
+9.2 Capture FIFO model
+----------------------
+
+The FIFO model is a message model with one rule for each clock edge. A core
+edge updates every core-domain register from the old values, and a lane edge
+does the same for the write side. The two edges interleave freely, so either
+clock can run at any rate relative to the other, or stop. A synchronizer
+stage that samples a value that changed since its previous edge may resolve
+every changed bit to the old or the new value, so a multi-bit change is seen
+as any mix of the two. Each stored sample carries the sample pointer at which
+it was written, and the storage is marked unwritten at every reset request.
+
+The model contains the rules of sections 4.3 and 4.4:
+
+* one two-sample word written per lane edge, Gray word pointers, and
+  fullness judged against R through a two-stage synchronizer
+* the empty test at every read, with an underrun or a re-acquisition
+  returning P to R
+* the block start with P = R, and R advancing by one sample on each of the
+  first NEW reads and held for the last OVL reads
+* acquisition, which drops one sample at a time until OVL + ``START_NEW``
+  samples are present and the frame bit (a free choice) is seen
+* a reset request in any state, in the order of section 4.3.5
+
+The checks of the FIFO model are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Failing condition
+   * - Ownership
+     - a write lands in a word that holds a sample at or beyond R while the
+       read side runs
+   * - Written data
+     - a read finds an entry not written since the reset
+   * - Data and order
+     - a read at position p returns a sample written at another position
+       (an overwritten or stale entry)
+   * - Pointer relation
+     - W is more than the depth ahead of the synchronized R, or the
+       synchronized W more than the depth ahead of R or P
+   * - Replay window
+     - P is more than OVL ahead of R
+   * - Progress
+     - a state is reached from which no block can start
+
+The asynchronous clear of the lane reset synchronizer follows a core edge,
+because the request is a core register, so the acknowledge changes almost a
+full period before the next core edge and the core-side synchronizer never
+samples it while it changes. The model's synchronizer rule must not apply
+to that stage. The first run applied it, and reported a failure that the
+design cannot show.
+
+9.3 Coefficient swap model
+--------------------------
+
+The swap model is cycle-accurate in the core clock. It contains the
+partition's block grid and fetch pipeline (address register, SRAM read, top
+data register, partition input register, multiplier operand), the
+coefficient SRAM with both banks of every bin, the top's active bank,
+complete flag and ready state, the ``coef_ready`` and ``coef_clear``
+registers in both directions, and the training estimator's masked shadow
+writes. It has no stall and no bypass. The estimator writes one bin per
+cycle in any order once a run has started, and ``coef_clear`` may rise or
+fall in any cycle. Every bank word carries a tag of the estimator run that
+wrote it. The swap, the half-select, the estimator interlock and the block
+ready state follow sections 4.6, 5.2.1 and 5.3.
+
+The checks of the swap model are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Failing condition
+   * - No mixing
+     - one block's coefficients come from both banks, or a ready block's
+       from two estimator runs
+   * - Complete shadow
+     - a swap exposes a bin that is unwritten or written by a run other
+       than the last complete one
+   * - Active bank
+     - an estimator write lands in the active bank
+   * - Ready
+     - ready rises without a swap, a ready channel's active bank holds
+       anything but one complete run, or a ready block receives unknown or
+       unwritten data
+   * - Lane reset
+     - a complete flag or a shadow write survives a cycle in which
+       ``coef_clear`` is seen
+   * - Progress
+     - a state is reached from which the channel cannot become ready
+
+9.4 Sizes and results
+---------------------
+
+Both models are scaled to the smallest size at which requests collide. The
+FIFO model takes N = 8, OVL = 2, NEW = 6, ``START_NEW`` = 1 and a depth of 4
+words (8 samples). This is N = 64 divided by eight with the depth kept at
+half a block, so that the write side reaches the word at R during the last
+OVL reads of a block. The swap model takes 4 bins, so that a run of shadow
+writes is as long as a block and its last write can meet a block start in
+every phase. It contains one channel in full. The estimator's second channel
+appears only as the cycles that its runs take, because the channels share
+nothing else. Run tags count modulo 3.
+
+The results of ``make model`` with four threads are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 18 20
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+     - Result
+   * - ``capture_fifo``
+     - 26,084
+     - 181,180
+     - 1 s
+     - pass
+   * - ``coef_swap``
+     - 1,571,700
+     - 9,358,656
+     - 77 s
+     - pass
+
+Each model was also run with each of the wrong rules in the following
+table, one at a time. The wrong rules are not kept in the models, and every
+one of these runs failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Model
+     - Wrong rule
+     - Failure
+   * - ``capture_fifo``
+     - fullness against P instead of R
+     - overwrite of an entry that the read side still needs
+   * - ``capture_fifo``
+     - read side released on the acknowledge high, without first seeing it
+       low
+     - read of an entry not written since the reset
+   * - ``capture_fifo``
+     - read side released without the acknowledge
+     - read of an entry not written since the reset
+   * - ``capture_fifo``
+     - empty test only at the block start
+     - read of a stale entry
+   * - ``coef_swap``
+     - swap without the complete flag
+     - swap without a complete shadow write
+   * - ``coef_swap``
+     - run started while a swap is pending
+     - estimator write into the active bank
+   * - ``coef_swap``
+     - coefficient returns taken without the partition's own issued-read
+       record
+     - ready block that does not start with the swapped run
+   * - ``coef_swap``
+     - half selected from the current bank bit at the top's data register
+     - block that mixes both banks
+
+9.5 Rules fixed by the models
+-----------------------------
+
+Writing the models decided the rules in the following table. Each is stated
+in the section given, and the RTL follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Rule
+     - Subject
+     - Section
+   * - 1
+     - acknowledge taken from the lane reset synchronizer's own output
+     - 4.3.5
+   * - 2
+     - acknowledge seen low before the read side waits for it high
+     - 4.3.5
+   * - 3
+     - empty test at every read of a block
+     - 4.4.2
+   * - 4
+     - write side accepts words only while it sees the read side's run flag,
+       and drops others without an overflow
+     - 4.3.5
+   * - 5
+     - no estimator run on a channel whose swap is pending
+     - 5.2.1
+   * - 6
+     - swap decided at the address edge, with the half-select taken after
+       the decision
+     - 5.3
+   * - 7
+     - coefficient returns taken only for the partition's own issued reads
+     - 4.6.1
+   * - 8
+     - block ready state sampled with the block's first coefficient
+     - 4.6.5
+   * - 9
+     - a read never selects the half that a write of the same cycle reaches
+     - 5.3
+
+9.6 Counterexamples as directed tests
+-------------------------------------
+
+Every counterexample that the models found is a directed test, as the
+following table shows. M1 to M3 run in
+``tests/unit/infra/capture_fifo_hazard_tb.sv``, M6 in
+``tests/unit/chan/equalizer_ready_tb.sv``, and M4, M5 and M7 as the cases
+``m4``, ``m5`` and ``m7`` of ``tests/unit/top/coef_swap_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Test
+     - Stimulus and expected result
+   * - M1
+     - Lane soft reset for one core cycle while the lane clock is stopped,
+       and the clock restarts 20 core cycles later. ``coef_clear`` must stay
+       high until the write side has been reset and released, and the first
+       block after the reset must contain only samples received after the
+       restart.
+   * - M2
+     - Lane clock stopped at read 20 of a block and restarted 100 core
+       cycles later. The re-acquire status must be set and the reader must
+       re-acquire. No sample written before the stop may be read twice, and
+       no unwritten entry may reach the transform.
+   * - M3
+     - Lane clock 2% fast against the core clock (plusarg
+       ``fast_percent``), so that the FIFO fills. The overflow status must
+       be set, and every block's first OVL samples must equal the last OVL
+       samples of the previous window until the re-acquisition.
+   * - M4
+     - The last shadow write of a run, then the first write of a new run
+       for the same channel in the cycle of the next ``coef_first``. The new
+       run must wait until the swap has taken place, and no write may reach
+       the active bank.
+   * - M5
+     - Swap at a block start while the last read of the previous block is
+       in flight. Every block's coefficients at the multiplier must come
+       from one bank.
+   * - M6
+     - Lane reset of the shortest length that the partition allows,
+       asserted in the cycle after a swap read. No block that starts before
+       the next swap may be marked ready, and ``coef_ready`` must fall.
+   * - M7
+     - Lane reset during a shadow write, then a block start. No swap may
+       take place, and ready must stay low until a later complete run has
+       been swapped in.
+
+The bench of M4, M5 and M7 runs the training estimator, one channel's
+coefficient control and its SRAM model against a mirror of both banks. It
+checks that no write reaches the active bank, that every ready block comes
+from one bank that holds one complete run which saw no lane reset, the
+number of swaps, and the cycles from the swapping read to ``coef_ready``.
+
+At 2% and 5% fast, M3 does not detect a write side that tests fullness
+against P, because the overflow against R restarts acquisition before the
+overwritten replay words are read. That rule is covered by the model, and at
+10% fast by the read side's assertion on the fill against R.
+
+9.7 Limits of the models
+------------------------
+
+The FIFO model leaves out the lane capture flops, the values of the frame
+bit (a free choice at each acquisition step), the crossings of the overflow
+and re-acquire status and their write-one-to-clear, and the lane-clock
+running status. An overflow appears only as a re-acquisition that may happen
+in any cycle of a block. Because the clocks interleave freely, the model
+shows safety and progress at any clock ratio and says nothing about
+throughput at the locked 3/8 ratio, which the testbench's sustained workload
+measures. The release of the reset synchronizers is taken as exact.
+
+The swap model contains one channel in full and represents the second only
+as estimator occupancy. A model with two channels in full had passed 72
+million states without finishing after 30 minutes, and was cut down. The
+model also leaves out the coefficient values, the eight-channel round robin
+and the training period, the acquisition delay after a lane reset (a block
+may start in the first cycle after it), and the phase sum and deskew
+alignment that use the ready state. The bit-reversed order is the only fetch
+order checked.
