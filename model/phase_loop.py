@@ -13,8 +13,8 @@ FREQ_W       = 26
 INC_OFFSET   = 8
 PHASE_MASK   = (1 << ACC_W) - 1
 
-# Reset value of LOOP: kp shift 5, ki shift 8
-LOOP_RESET      = 0x85
+# Reset value of LOOP: kp shift 5, ki shift 7
+LOOP_RESET      = 0x75
 LOOP_CTRL_RESET = 0x01
 
 
