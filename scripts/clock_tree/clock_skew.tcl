@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# clock_skew.tcl : core_clk skew and insertion across the hierarchy
+# ----------------------------------------------------------------------------
+
+source scripts/flat_timing/verdict.tcl
+set name            "CLOCK SKEW"
+set skew_limit      100.0
+set insertion_limit 600.0
+
+if {![info exists ::env(CHECK_SESSION)]} {
+  if {!$::env(CLOCK_TREE)} {
+    foreach corner {SS FF} {
+      unmeasured "core_clk skew $corner" "not measurable before the clock tree" "$skew_limit ps"
+      unmeasured "core_clk insertion $corner" "not measurable before the clock tree" "$insertion_limit ps"
+    }
+    finish $name
+  }
+  run_sessions $name [list [dict create CORNER ss] [dict create CORNER ff]] $::env(CHECK_DIR)/clock_skew
+  finish $name
+}
+
+# ----------------------------------------------------------------------------
+# One corner
+# ----------------------------------------------------------------------------
+
+source scripts/flat_timing/flat_design.tcl
+set corner $::env(CORNER)
+read_flat_design $corner func
+set label [string toupper $corner]
+
+proc number {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value]} {
+    error "no $property at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Each sink's latency is taken midway between its early and late arrival,
+# as the port budgets take it, and its insertion at the late arrival.
+set period [get_property [get_clocks core_clk] period]
+foreach group {top partitions srams} {
+  set latency($group) {}
+  set insertion($group) 0.0
+}
+foreach edge {rise fall} {
+  set offset [expr {$edge eq "fall" ? $period / 2.0 : 0.0}]
+  foreach pin [all_registers -${edge}_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeregfile_* [get_property $cell ref_name]]} {
+      set group srams
+    } elseif {[string match u_chan*/* [get_full_name $cell]]} {
+      set group partitions
+    } else {
+      set group top
+    }
+    set late  [expr {[number $pin arrival_max_$edge] - $offset}]
+    set early [expr {[number $pin arrival_min_$edge] - $offset}]
+    lappend latency($group) [expr {($late + $early) / 2.0}]
+    set insertion($group) [expr {max($insertion($group), $late)}]
+  }
+}
+
+foreach group {top partitions srams} {
+  if {[llength $latency($group)] == 0} {
+    error "no core_clk sinks found in group $group"
+  }
+  set sorted($group) [lsort -real $latency($group)]
+  note [format "%-10s %6d sinks, latency %.1f to %.1f ps, insertion %.1f ps" $group \
+    [llength $latency($group)] [lindex $sorted($group) 0] [lindex $sorted($group) end] $insertion($group)]
+}
+
+# Registers of the top and of every partition together, SRAM pins apart
+set registers [lsort -real [concat $latency(top) $latency(partitions)]]
+set skew [expr {[lindex $registers end] - [lindex $registers 0]}]
+set register_insertion [expr {max($insertion(top), $insertion(partitions))}]
+item "core_clk skew $label" [expr {$skew <= $skew_limit}] [format "%.1f ps" $skew] "$skew_limit ps"
+item "core_clk insertion $label" [expr {$register_insertion <= $insertion_limit}] \
+  [format "%.1f ps" $register_insertion] "$insertion_limit ps"
+
+set sram_low  [expr {[lindex $sorted(srams) 0] - [lindex $registers 0]}]
+set sram_high [expr {[lindex $sorted(srams) end] - [lindex $registers end]}]
+item "SRAM clock insertion $label" [expr {$insertion(srams) <= $insertion_limit}] \
+  [format "%.1f ps" $insertion(srams)] "$insertion_limit ps"
+note [format "SRAM clock pins %s, earliest %+.1f ps from the earliest register, latest %+.1f ps from the latest" \
+  $label $sram_low $sram_high]
+
+finish "$name $label"
