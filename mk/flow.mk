@@ -2,10 +2,10 @@
 # flow.mk : floorplan and placement of both levels
 # ----------------------------------------------------------------------------
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_CORES    ?= 8
-OPENROAD     ?= openroad
-IMAGE_WIDTH  ?= 900
+PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES        ?= 8
+OPENROAD         ?= openroad
+IMAGE_RESOLUTION ?= 0.14
 
 export PLATFORM_DIR NUM_CORES
 
@@ -13,7 +13,8 @@ CHAN_DIR := $(BUILD)/fde_chan
 TOP_DIR  := $(BUILD)/fde_top
 
 FLOW_COMMON := flow/common/read_kit.tcl flow/common/read_views.tcl flow/common/pin_order.tcl \
-               flow/common/scan_swap.tcl flow/common/save_stage.tcl
+               flow/common/scan_swap.tcl flow/common/save_stage.tcl flow/common/checks.tcl
+SCAN_STITCH := flow/common/scan_stitch.tcl
 
 # A stage reruns when the content of its inputs changes. Each stamp holds
 # their hashes and keeps its date while they stay the same.
@@ -40,30 +41,44 @@ $(CHAN_DIR)/2_floorplan.stamp: FORCE $(CHAN_DIR)/synth.v $(FLOW_COMMON) \
 	$(update_stamp)
 
 $(CHAN_DIR)/2_floorplan.def: $(CHAN_DIR)/2_floorplan.stamp
-	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/floorplan.tcl > $(CHAN_DIR)/2_floorplan.log 2>&1
+	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/floorplan.tcl > $(CHAN_DIR)/2_floorplan.log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(CHAN_DIR)/2_floorplan.log | tail -n 30; exit 1; }
 
-$(CHAN_DIR)/3_place.stamp: FORCE $(CHAN_DIR)/2_floorplan.def $(FLOW_COMMON) \
+$(CHAN_DIR)/3_1_global_place.stamp: FORCE $(CHAN_DIR)/2_floorplan.def $(FLOW_COMMON) \
+    flow/fde_chan/setup.tcl flow/fde_chan/global_place.tcl constraints/fde_chan_func.sdc \
+    $(wildcard $(SCAN_STITCH))
+	$(update_stamp)
+
+$(CHAN_DIR)/3_1_global_place.def: $(CHAN_DIR)/3_1_global_place.stamp
+	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/global_place.tcl > $(CHAN_DIR)/3_1_global_place.log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(CHAN_DIR)/3_1_global_place.log | tail -n 30; exit 1; }
+
+$(CHAN_DIR)/3_place.stamp: FORCE $(CHAN_DIR)/3_1_global_place.def $(FLOW_COMMON) \
     flow/fde_chan/setup.tcl flow/fde_chan/place.tcl constraints/fde_chan_func.sdc
 	$(update_stamp)
 
 $(CHAN_DIR)/3_place.def: $(CHAN_DIR)/3_place.stamp
-	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1
+	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(CHAN_DIR)/3_place.log | tail -n 30; exit 1; }
 
-# One session a corner; the slow session also writes the LEF.
-$(CHAN_DIR)/abstract.stamp: FORCE $(CHAN_DIR)/3_place.def $(FLOW_COMMON) \
+# One session a corner; the slow session also writes the LEF. CI writes the
+# views from global placement, for the top's early sign-off.
+CHAN_VIEW_STAGE ?= 3_place
+
+$(CHAN_DIR)/abstract.stamp: FORCE $(CHAN_DIR)/$(CHAN_VIEW_STAGE).def $(FLOW_COMMON) \
     flow/fde_chan/setup.tcl flow/fde_chan/abstract.tcl constraints/fde_chan_func.sdc
 	$(update_stamp)
 
-$(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib: $(CHAN_DIR)/abstract.stamp
-	$(CHAN_ENV) ABSTRACT_CORNER=ss ABSTRACT_STAGE=3_place \
+$(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib &: $(CHAN_DIR)/abstract.stamp
+	$(CHAN_ENV) ABSTRACT_CORNER=ss ABSTRACT_STAGE=$(CHAN_VIEW_STAGE) \
 	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_ss.log 2>&1
 
 $(CHAN_DIR)/fde_chan_TT.lib: $(CHAN_DIR)/abstract.stamp
-	$(CHAN_ENV) ABSTRACT_CORNER=tt ABSTRACT_STAGE=3_place \
+	$(CHAN_ENV) ABSTRACT_CORNER=tt ABSTRACT_STAGE=$(CHAN_VIEW_STAGE) \
 	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_tt.log 2>&1
 
 $(CHAN_DIR)/fde_chan_FF.lib: $(CHAN_DIR)/abstract.stamp
-	$(CHAN_ENV) ABSTRACT_CORNER=ff ABSTRACT_STAGE=3_place \
+	$(CHAN_ENV) ABSTRACT_CORNER=ff ABSTRACT_STAGE=$(CHAN_VIEW_STAGE) \
 	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_ff.log 2>&1
 
 CHAN_VIEWS := $(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib \
@@ -85,14 +100,25 @@ $(TOP_DIR)/2_floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(CHAN_DIR)/fde_chan.lef 
 	$(update_stamp)
 
 $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.stamp
-	$(TOP_ENV) $(PNR) -exit flow/fde_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1
+	$(TOP_ENV) $(PNR) -exit flow/fde_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(TOP_DIR)/2_floorplan.log | tail -n 30; exit 1; }
 
-$(TOP_DIR)/3_place.stamp: FORCE $(TOP_DIR)/2_floorplan.def $(CHAN_DIR)/fde_chan_SS.lib $(FLOW_COMMON) \
+$(TOP_DIR)/3_1_global_place.stamp: FORCE $(TOP_DIR)/2_floorplan.def $(CHAN_DIR)/fde_chan_SS.lib \
+    $(FLOW_COMMON) flow/fde_top/setup.tcl flow/fde_top/global_place.tcl constraints/fde_top_func.sdc \
+    $(wildcard $(SCAN_STITCH))
+	$(update_stamp)
+
+$(TOP_DIR)/3_1_global_place.def: $(TOP_DIR)/3_1_global_place.stamp
+	$(TOP_ENV) $(PNR) -exit flow/fde_top/global_place.tcl > $(TOP_DIR)/3_1_global_place.log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(TOP_DIR)/3_1_global_place.log | tail -n 30; exit 1; }
+
+$(TOP_DIR)/3_place.stamp: FORCE $(TOP_DIR)/3_1_global_place.def $(CHAN_DIR)/fde_chan_SS.lib $(FLOW_COMMON) \
     flow/fde_top/setup.tcl flow/fde_top/place.tcl constraints/fde_top_func.sdc
 	$(update_stamp)
 
 $(TOP_DIR)/3_place.def: $(TOP_DIR)/3_place.stamp
-	$(TOP_ENV) $(PNR) -exit flow/fde_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1
+	$(TOP_ENV) $(PNR) -exit flow/fde_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(TOP_DIR)/3_place.log | tail -n 30; exit 1; }
 
 place-top: $(TOP_DIR)/3_place.def
 
@@ -105,7 +131,7 @@ floorplan-check: $(CHAN_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	LEVEL=fde_top BUILD_DIR=$(TOP_DIR) CHAN_BUILD_DIR=$(CHAN_DIR) $(PNR) -exit scripts/check_floorplan.tcl
 
 doc/images/%_place.png: $(BUILD)/%/3_place.def flow/common/image.tcl
-	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) CHAN_BUILD_DIR=$(CHAN_DIR) \
+	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) CHAN_BUILD_DIR=$(CHAN_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1
 
 images: doc/images/fde_chan_place.png doc/images/fde_top_place.png
@@ -118,3 +144,27 @@ early-place: $(addprefix early-place-,$(PLACED_LEVELS))
 
 $(addprefix early-place-,$(PLACED_LEVELS)): early-place-%: $(BUILD)/%/3_place.def
 	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early.place
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI takes the partition through global placement and its checks, and proves
+# the netlist of the last stage that it ran.
+CHAN_LAST_STAGE ?= 3_place
+
+.PHONY: equivalence-place-fde_chan ci-place
+
+# The equivalence rule takes scan_out off a port list that is written with
+# a space after each comma, so the header of the layout's netlist gets one.
+equivalence-place-fde_chan: $(CHAN_DIR)/$(CHAN_LAST_STAGE).def
+	sed -e '0,/);/s/,$$/, /' $(CHAN_DIR)/$(CHAN_LAST_STAGE).v > $(CHAN_DIR)/$(CHAN_LAST_STAGE).equiv.v
+	$(MAKE) equivalence-fde_chan EQUIV_NETLIST_fde_chan=$(CHAN_DIR)/$(CHAN_LAST_STAGE).equiv.v
+
+ci-place: CHAN_LAST_STAGE = 3_1_global_place
+ci-place: $(CHAN_DIR)/3_1_global_place.def $(TOP_DIR)/synth.v
+	LEVEL=fde_chan BUILD_DIR=$(CHAN_DIR) PLACE_STAGE=$(CHAN_LAST_STAGE) $(PNR) -exit scripts/check_floorplan.tcl
+	$(MAKE) equivalence-place-fde_chan CHAN_LAST_STAGE=$(CHAN_LAST_STAGE)
+	signoff run signoff/fde_chan.toml --early $(CHAN_DIR)/$(CHAN_LAST_STAGE).def --out $(BUILD)/signoff/fde_chan.early
+	$(MAKE) $(CHAN_VIEWS) CHAN_VIEW_STAGE=$(CHAN_LAST_STAGE)
+	signoff run signoff/fde_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/fde_top.early

@@ -4,6 +4,7 @@
 
 set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
+set place_stage [expr {[info exists ::env(PLACE_STAGE)] ? $::env(PLACE_STAGE) : "3_place"}]
 source flow/$level/setup.tcl
 source flow/common/read_kit.tcl
 source flow/common/pin_order.tcl
@@ -70,7 +71,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 ord::clear
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/$place_stage.odb
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
@@ -344,6 +345,44 @@ if {[llength $plain] > 0} {
   puts "      plain flops: [lrange $plain 0 4]"
 }
 item "scan enables connected" [expr {$open_enables == 0}] "$open_enables open"
+
+# Chains are stitched when every scan input and every scan output bit has a
+# driver.
+proc has_driver {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set open_scan_inputs 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![has_driver [[$inst findITerm SI] getNet]]} {
+    incr open_scan_inputs
+  }
+}
+set chains 0
+set open_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    incr chains
+    if {![has_driver [$bterm getNet]]} {
+      incr open_outputs
+    }
+  }
+}
+item "scan chains stitched" [expr {$chains > 0 && $open_scan_inputs == 0 && $open_outputs == 0}] \
+  "$chains chains, $open_scan_inputs scan inputs and $open_outputs scan outputs without a driver"
 
 # ----------------------------------------------------------------------------
 # Verdict

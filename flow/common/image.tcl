@@ -12,14 +12,11 @@ if {$::env(DESIGN_NAME) eq "fde_top"} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells by their M1 shapes, scaled so that the longer side
-# of the die is IMAGE_WIDTH pixels.
-set die [[ord::get_db_block] getDieArea]
-set longest [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Cell outlines without layers. The viewer leaves out cells that are
+# smaller than a few pixels, so the scale is fixed in um per pixel.
 save_image \
-  -resolution [expr {$longest / $::env(IMAGE_WIDTH)}] \
+  -resolution $::env(IMAGE_RESOLUTION) \
   -display_option {Layers/* false} \
-  -display_option {Layers/M1 true} \
   -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Names true} \
   -display_option {Misc/Instances/Blockages true} \

@@ -26,8 +26,12 @@ proc read_kit_libs {corner} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib.gz
     }
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
+
+  # Registers, latches and clock gates stay LVT, as synthesis maps them,
+  # because repair would otherwise swap them to flavours that the
+  # equivalence job does not read.
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
 }
 
 proc read_kit_wires {} {

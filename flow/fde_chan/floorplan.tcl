@@ -6,6 +6,7 @@ source flow/fde_chan/setup.tcl
 source flow/common/read_kit.tcl
 source flow/common/pin_order.tcl
 source flow/common/scan_swap.tcl
+source flow/common/checks.tcl
 source flow/common/save_stage.tcl
 
 read_kit_lefs
@@ -130,5 +131,12 @@ tapcell \
   -endcap_master  $::env(TAP_CELL_NAME)
 
 source flow/fde_chan/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies VDD VSS
 
 save_stage 2_floorplan

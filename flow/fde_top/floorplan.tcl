@@ -7,6 +7,7 @@ source flow/common/read_kit.tcl
 source flow/common/read_views.tcl
 source flow/common/pin_order.tcl
 source flow/common/scan_swap.tcl
+source flow/common/checks.tcl
 source flow/common/save_stage.tcl
 
 read_kit_lefs
@@ -117,7 +118,7 @@ set halo           $::env(MACRO_PLACE_HALO)
 # The strip holds the SRAMs flush with the north edge, a halo and a band of
 # rows above the partitions for the top's own logic and trunks.
 set sram_y         [snap_up [expr {$row_top + $::env(NORTH_STRIP_CLEARANCE)}] $::env(MACRO_Y_GRID)]
-set core_top       [expr {$sram_y + $deskew_height}]
+set core_top       [expr {$margin + [snap_up [expr {$sram_y + $deskew_height - $margin}] $row_height]}]
 set die_height     [expr {$core_top + $margin}]
 set foot_top       [expr {$margin + [snap_up $::env(LLR_FOOT_HEIGHT) $row_height]}]
 
@@ -141,14 +142,16 @@ for {set channel 0} {$channel < 8} {incr channel} {
 }
 
 # SRAM pins lie on the west edge in R0. The coefficient SRAM is mirrored so
-# that both face the top's logic between them.
+# that both face the top's logic between them. Corners sit on sites and on
+# the macro grid, which keeps the M4 pins on tracks.
+set site_width [expr {double([$site getWidth]) / $dbu}]
 for {set channel 0} {$channel < 8} {incr channel} {
   set x [expr {$channel * $column_pitch}]
-  set coef_y [snap_down [expr {$core_top - $coef_height}] 0.048]
+  set coef_y [snap_down [expr {$core_top - $coef_height}] $::env(MACRO_Y_GRID)]
   place_inst -name [$coef_sram($channel) getName] -location [list $x $coef_y] \
     -orientation MY -status FIRM
-  place_inst -name [$deskew_sram($channel) getName] \
-    -location [list [expr {$x + $partition_width - $sram_width}] $sram_y] \
+  set deskew_x [snap_down [expr {$x + $partition_width - $sram_width}] $site_width]
+  place_inst -name [$deskew_sram($channel) getName] -location [list $deskew_x $sram_y] \
     -orientation R0 -status FIRM
 }
 
@@ -275,5 +278,12 @@ tapcell \
   -halo_width_y   0
 
 source flow/fde_top/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies VDD VSS
 
 save_stage 2_floorplan

@@ -1,18 +1,19 @@
 # ----------------------------------------------------------------------------
-# place.tcl : top-level placement, repair and legalization
+# place.tcl : top repair, legalization and placed timing
 # ----------------------------------------------------------------------------
 
 source flow/fde_top/setup.tcl
 source flow/common/read_kit.tcl
 source flow/common/read_views.tcl
+source flow/common/checks.tcl
 source flow/common/save_stage.tcl
 
 set_thread_count $::env(NUM_CORES)
 read_kit_libs $::env(CORNER)
 read_sram_libs
 read_partition_lib $::env(CORNER)
-read_db $::env(BUILD_DIR)/2_floorplan.odb
-read_sdc $::env(SDC_FILE)
+read_db $::env(BUILD_DIR)/3_1_global_place.odb
+read_sdc_strict $::env(SDC_FILE)
 read_kit_wires
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -21,41 +22,23 @@ set_routing_layers \
   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-
-buffer_ports
-
-# Lane port buffers go to the south strip, straight under their partition.
-set block [ord::get_db_block]
-set strip_group [odb::dbGroup_create [$block findRegion south_strip] south_strip]
-foreach bterm [$block getBTerms] {
-  if {![string match rx_* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      $strip_group addInst $inst
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-
-# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Case analysis holds scan_en at 0, so its net is freed for the electrical
+# repair alone, which then builds its buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -setup -setup_margin 0
+
+# Timing repair removes and moves buffers on long nets, which can leave
+# slews over the limit, so the electrical repair runs once more.
+repair_design
 detailed_placement
 check_placement -verbose
+check_supplies VDD VSS
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -66,14 +49,26 @@ file mkdir $report_dir
 
 estimate_parasitics -placement
 report_design_area
-report_wns
+report_worst_slack -max
+report_worst_slack -min
 report_tns
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
-  > $report_dir/3_place_setup.rpt
+report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $report_dir/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/3_place_electrical.rpt
 
 # Congestion estimate from a first global route
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/3_place_congestion.rpt
+
+# Timing again on the global routes, which know the layer of each net
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} > $report_dir/3_place_route_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/3_place_route_electrical.rpt
 
 save_stage 3_place

@@ -13,7 +13,10 @@ set ::env(CORNER)                 ss
 set ::env(CORE_UTILIZATION)       52
 set ::env(CORE_MARGIN)            0.270
 set ::env(PARTITION_PATTERN)      {^u_chan([0-7])$}
-set ::env(CHANNEL_WIDTH)          4.032
+
+# Each column starts on a site and on the M5 and M7 pitch only when the
+# channel is a multiple of 1.728 um, as the partition width is.
+set ::env(CHANNEL_WIDTH)          5.184
 set ::env(LLR_COLUMN_WIDTH)       11.520
 set ::env(LLR_FOOT_HEIGHT)        20.250
 set ::env(SOUTH_STRIP_ROWS)       4
