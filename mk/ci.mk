@@ -2,16 +2,25 @@
 # ci.mk : what continuous integration runs on every landing
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION ?= lock,design,bench
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-function-fde_chan ci-function-fde_top
+# The partition is tested where it stands, by the top's testbench, so the
+# mutants drawn at the top cover its RTL too.
+CI_FUNCTION_fde_top  := lock,design,bench,mutants
+CI_FUNCTION_fde_chan := lock,design,bench
 
-ci: unit ci-function reset-check ci-place
+.PHONY: ci ci-quick ci-long ci-function ci-function-fde_chan ci-function-fde_top
 
-# Sign-off's function checks on both levels, one at a time
+# The sign-off function checks and the placement run side by side.
+ci: ci-quick
+	$(MAKE) -j 2 ci-long
+
+ci-quick: unit reset-check
+
+ci-long: ci-function ci-place
+
 ci-function: ci-function-fde_top ci-function-fde_chan
 
 ci-function-fde_chan: ci-function-fde_top
 ci-function-fde_chan ci-function-fde_top: ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/ci_$*
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_$*) --out $(SIGNOFF_OUT)/ci_$*
