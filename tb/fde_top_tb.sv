@@ -558,6 +558,9 @@ module fde_top_tb;
   // so all eight lanes train again under the reset settings until the host
   // programs the run once more.
   task automatic run_core_reset();
+    reset_all();
+    short_core_reset();
+
     lane_skew[1] = 40;
     start_up("static", 8'h03, 1, 1'b0);
 
@@ -613,6 +616,24 @@ module fde_top_tb;
     u_check.resync_allowed = 1'b0;
     wait_frames(2);
     check_status(8'h03, 1'b0);
+  endtask
+
+  // Core reset of two cycles while a write crosses the ring bridge. The
+  // packet is dropped whole, and its write never lands. The reset starts
+  // 5 ns after the header reaches the framing, on the third rising ring edge
+  // after it is driven (pin register and second stage).
+  task automatic short_core_reset();
+    @(negedge ring_clk);
+    #1.0;
+    u_ring.dropped(1'b1, TOP, EST_NOISE, 8'h55);
+    @(negedge ring_clk);
+    #55.0;
+    core_rst_n = 1'b0;
+    #(2.0 * core_period_ns);
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    accept_after_reset();
+    u_ring.wait_idle();
   endtask
 
   // Every register that can be read, at its reset value. A channel can be
@@ -716,19 +737,58 @@ module fde_top_tb;
     u_check.resync_allowed = 1'b0;
     wait_frames(2);
     check_status(8'h07, 1'b0);
+
+    // Lane 1's clock stops inside block 2, so that re-acquisition starts
+    // block 0 after an odd number of blocks. The frame markers must still
+    // fall on frame position 0.
+    u_check.resync_allowed = 1'b1;
+    u_check.skip[1]        = 1'b1;
+    wait_lane_position(1, 120);
+    lane_running[1] = 1'b0;
+    repeat (100) @(negedge core_clk);
+    lane_running[1] = 1'b1;
+    repeat (3 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.check(hop(1), CHAN_STATUS, 8'h13, 8'h1F);
+    u_ring.write(hop(1), CHAN_STATUS, 8'h18);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.wait_idle();
+    u_check.skip_ends[1] = 1'b1;
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(2);
+    check_status(8'h07, 1'b0);
   endtask
 
-  // Lane 5 starts its clock after the core reset; channels become ready in turn
+  // First core cycle with a given frame position on a lane's pins
+  task automatic wait_lane_position(input int lane, input int position);
+    do
+      @(negedge core_clk);
+    while (frame_position(lane, lane_index[lane]) != position);
+  endtask
+
+  // Lane clocks start after the core reset, lane 5's last; channels become ready in turn
   task automatic run_late_lane_clock();
-    lane_running[5] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_running[lane] = 1'b0;
     load_case("static");
     reset_all();
     configure(8'hFF, 2, 1'b0);
     enable_checks();
     u_check.resync_allowed = 1'b1;
     start_traffic(8'hFF);
-    u_ring.check(hop(5), CHAN_STATUS, 8'h04, 8'h07);
+
+    // Every lane clock stopped: no lane runs, and each is held in reset
+    for (int lane = 0; lane < LANES; lane++)
+      u_ring.check(hop(lane), CHAN_STATUS, 8'h04, 8'h07);
+    u_ring.check(TOP, CLEAR, 8'hFF, 8'hFF);
+    u_ring.wait_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_running[lane] = lane != 5;
+
     repeat (2000) @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != 5)
+        u_ring.check(hop(lane), CHAN_STATUS, 8'h01, 8'h05);
     u_ring.check(hop(5), CHAN_STATUS, 8'h04, 8'h07);
     u_ring.check(TOP, CLEAR, 8'h20, 8'h20);
     u_ring.wait_idle();
@@ -830,6 +890,16 @@ module fde_top_tb;
     wait_frames(6);
     if (u_check.symbols_checked == 0)
       report("offset: no decision checked");
+
+    // Loop settings written without a commit stay in their shadows. Either
+    // value taken at once would stop or upset the loop, and decisions fail.
+    u_ring.write(TOP, LOOP, 8'h00);
+    u_ring.write(TOP, LOOP_CTRL, 8'h00);
+    u_ring.check(TOP, LOOP_CTRL, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+    wait_frames(2);
+    u_ring.write(TOP, LOOP, 8'h75);
+    u_ring.write(TOP, LOOP_CTRL, 8'h01);
     check_status(8'hFF, 1'b0);
   endtask
 
@@ -913,6 +983,18 @@ module fde_top_tb;
     repeat (4 * FRAME_CYCLES) @(negedge core_clk);
     u_ring.check(hop(4), CHAN_STATUS, 8'h13, 8'h1F);
     u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h01);
+
+    // Ones written to read-only and unused addresses, and to another
+    // channel's STATUS, leave the sticky bits set
+    u_ring.write(TOP, 8'h06, 8'hFF);
+    u_ring.write(TOP, READY, 8'hFF);
+    u_ring.write(TOP, 8'h13, 8'hFF);
+    u_ring.write(hop(4), MOD_ACTIVE, 8'hFF);
+    u_ring.write(hop(4), 8'h06, 8'hFF);
+    u_ring.write(hop(5), CHAN_STATUS, 8'h18);
+    u_ring.check(hop(4), CHAN_STATUS, 8'h13, 8'h1F);
+    u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h01);
+    u_ring.check(hop(4), MOD_ACTIVE, 8'h03, 8'hFF);
     u_ring.write(hop(4), CHAN_STATUS, 8'h18);
     u_ring.write(TOP, TOP_STATUS, 8'h01);
     u_ring.check(hop(4), CHAN_STATUS, 8'h03, 8'h1F);
