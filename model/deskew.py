@@ -78,6 +78,7 @@ class Deskew:
         self.sram_tag = None
         self.sram_out = [None] * CHANNELS
         self.stage1 = ([0] * CHANNELS, 0, 0, False)
+        self.stage_input = ([0] * CHANNELS, 0, 0, False)
         self.stage2 = ([0] * CHANNELS, 0, 0)
         self.stage3 = ([0] * CHANNELS, 0, 0)
         self.map_active = list(IDENTITY_MAP)
@@ -120,17 +121,18 @@ class Deskew:
         symbols, slot_valid, block_start = self.stage3
         ports = (list(symbols), slot_valid, block_start)
 
-        # Remapper crossbar and foot register
-        stage1_symbols, stage1_valid, stage1_frame, stage1_load = self.stage1
-        if stage1_load:
+        # Remapper input register, crossbar and foot register
+        input_symbols, input_valid, input_frame, input_load = self.stage_input
+        self.stage_input = self.stage1
+        if input_load:
             self.map_active = list(map_shadow)
-        remapped = [stage1_symbols[self.map_active[s]] for s in range(CHANNELS)]
+        remapped = [input_symbols[self.map_active[s]] for s in range(CHANNELS)]
         remapped_valid = 0
         for s in range(CHANNELS):
-            if stage1_valid >> self.map_active[s] & 1:
+            if input_valid >> self.map_active[s] & 1:
                 remapped_valid |= 1 << s
         self.stage3 = self.stage2
-        self.stage2 = (remapped, remapped_valid, stage1_frame)
+        self.stage2 = (remapped, remapped_valid, input_frame)
 
         # Symbol select after the SRAM read, faults registered for the control
         mismatch = self.mismatch

@@ -50,6 +50,7 @@ class PhaseLoop:
         self.delayed = 0
         self.frequency = 0
         self.accumulator = 0
+        self.resolved = 0
         self.repeater = [0] * CHANNELS
 
     def phase(self):
@@ -62,10 +63,11 @@ class PhaseLoop:
         ki = (loop >> 4) & 0xF
 
         # Broadcast repeaters
-        self.repeater = [self.accumulator >> FRACTION] * CHANNELS
+        self.repeater = [self.resolved] * CHANNELS
 
-        # Accumulator, filter and sum
+        # Resolved phase, accumulator, filter and sum
         if enabled:
+            self.resolved = self.accumulator >> FRACTION
             accumulator = self.accumulator + self.frequency + self.delayed
             self.accumulator = accumulator & PHASE_MASK
             self.frequency = saturate(self.frequency + self.increment, FREQ_W)
@@ -78,6 +80,7 @@ class PhaseLoop:
                     total += self.error[c]
             self.total = total
         else:
+            self.resolved = 0
             self.accumulator = 0
             self.frequency = 0
             self.delayed = 0

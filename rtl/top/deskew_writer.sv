@@ -84,13 +84,41 @@ module deskew_writer
   logic [HOLD_W-1:0]  hold_head;
   logic [HOLD_W-1:0]  hold_tail;
   logic [HOLD_W:0]    hold_count;
-  logic [7:0]         occupancy;
   logic               pop;
   logic               full;
   logic               keep;
 
-  assign occupancy     = write_pointer - read_pointer;
-  assign pop           = hold_count != '0 && !occupancy[7];
+  // ---------------------------------------------------------------------------
+  // SRAM room
+  // ---------------------------------------------------------------------------
+
+  // The read pointer crosses the die from the control and moves by at most
+  // one word per cycle. Room is therefore found a cycle early for both
+  // cases, and the pointer's lowest bit picks one, which keeps the compare
+  // off the path into the holding buffer. A flush empties the holding
+  // buffer, so the flags are not used in the cycle after it.
+  logic [7:0] pointer_plus;
+  logic [7:0] occupancy;
+  logic [7:0] occupancy_plus;
+  logic [7:0] occupancy_minus;
+  logic [7:0] read_pointer_seen;
+  logic       room_same;
+  logic       room_advance;
+  logic       room;
+
+  assign pointer_plus    = write_pointer + 8'd1;
+  assign occupancy       = write_pointer - read_pointer;
+  assign occupancy_plus  = pointer_plus - read_pointer;
+  assign occupancy_minus = write_pointer + ~read_pointer;
+  assign room            = (read_pointer[0] != read_pointer_seen[0]) ? room_advance : room_same;
+
+  always_ff @(posedge clk) begin
+    read_pointer_seen <= read_pointer;
+    room_same         <= pop ? !occupancy_plus[7] : !occupancy[7];
+    room_advance      <= pop ? !occupancy[7] : !occupancy_minus[7];
+  end
+
+  assign pop           = hold_count != '0 && room;
   assign full          = hold_count == (HOLD_W+1)'(HOLD_WORDS);
   assign keep          = push && !(full && !pop);
   assign hold_overflow = push && full && !pop;

@@ -21,6 +21,32 @@ module remapper
   localparam logic [3*CHANNELS-1:0] IDENTITY = 24'hFAC688;
 
   // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  // The symbols come from the deskew columns above every partition and the
+  // remapper stands at the east end, so the crossing gets a register of its
+  // own to split the wire across the die.
+  logic [CHANNELS-1:0][LLR_SYM_W-1:0] input_data;
+  logic [CHANNELS-1:0]                input_valid;
+  logic                               input_frame;
+  logic                               input_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_data  <= '0;
+      input_valid <= '0;
+      input_frame <= 1'b0;
+      input_load  <= 1'b0;
+    end else begin
+      input_data  <= symbol;
+      input_valid <= symbol_valid;
+      input_frame <= symbol_frame;
+      input_load  <= symbol_load;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Active map
   // ---------------------------------------------------------------------------
 
@@ -28,12 +54,12 @@ module remapper
   logic [3*CHANNELS-1:0] map_used;
 
   // A tagged load switches the map on the frame's first symbol itself
-  assign map_used = symbol_load ? map_shadow : map_active;
+  assign map_used = input_load ? map_shadow : map_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_active <= IDENTITY;
-    end else if (symbol_load || map_load_now) begin
+    end else if (input_load || map_load_now) begin
       map_active <= map_shadow;
     end
   end
@@ -53,10 +79,10 @@ module remapper
       cross_frame <= 1'b0;
     end else begin
       for (int s = 0; s < CHANNELS; s++) begin
-        cross_data[s]  <= symbol[map_used[3*s +: 3]];
-        cross_valid[s] <= symbol_valid[map_used[3*s +: 3]];
+        cross_data[s]  <= input_data[map_used[3*s +: 3]];
+        cross_valid[s] <= input_valid[map_used[3*s +: 3]];
       end
-      cross_frame <= symbol_frame;
+      cross_frame <= input_frame;
     end
   end
 
