@@ -61,11 +61,20 @@ source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
 set scan_outside   [expr {0.40 * $scan_period}]
 
-set shift_inputs [get_ports {rx_data[*] rx_frame rst_n scan_in[*]
+# Functional inputs carry no shift data, and the tester changes them no
+# sooner than 1 ns after the scan clock edge. Without that hold, the lane
+# capture flops, whose tree is later than the mean arrival, miss hold by
+# 33 ps against a pin that moves at the edge.
+set scan_hold 1000.0
+
+set chain_inputs [get_ports {scan_in[*]}]
+set shift_inputs [get_ports {rx_data[*] rx_frame rst_n
                              coef_rdata[*] coef_rvalid coef_ready phase[*]
                              ring_in_data[*] ring_in_valid ring_commit}]
+set_input_delay {*}$scan_reference -max $scan_outside $chain_inputs
+set_input_delay {*}$scan_reference -min 0.0           $chain_inputs
 set_input_delay {*}$scan_reference -max $scan_outside $shift_inputs
-set_input_delay {*}$scan_reference -min 0.0           $shift_inputs
+set_input_delay {*}$scan_reference -min $scan_hold    $shift_inputs
 
 set_output_delay {*}$scan_reference -max $scan_outside [all_outputs]
 set_output_delay {*}$scan_reference -min 0.0           [all_outputs]

@@ -62,6 +62,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.5647]
 output_ns = [0.0, 0.5647]
 
+# Functional inputs in shift, held by the tester for 1 ns after the edge
+[[timing.port]]
+name      = ["rx_data*", "rx_frame", "rst_n", "coef_r*", "coef_ready", "phase*", "ring_in_*", "ring_commit"]
+modes     = ["shift"]
+input_ns  = [1.0, 4.0]
+
 # Every port in shift, with 40% of the scan period outside
 [[timing.port]]
 name      = ["*"]

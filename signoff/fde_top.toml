@@ -96,6 +96,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.4705]
 output_ns = [0.0, 0.4705]
 
+# Functional inputs in shift, held by the tester for 1 ns after the edge
+[[timing.port]]
+name      = ["ring_in_*", "rx_data_*", "rx_frame_*"]
+modes     = ["shift"]
+input_ns  = [1.0, 4.0]
+
 # Every port in shift, with 40% of the scan period outside
 [[timing.port]]
 name      = ["*"]
