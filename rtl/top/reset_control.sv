@@ -20,21 +20,38 @@ module reset_control
   );
 
   // One pipeline per partition and one for the top, all of equal depth, so
-  // every level leaves reset in the same cycle
-  logic [RESET_STAGES-1:0] chan_stage [CHANNELS];
-  logic [RESET_STAGES-1:0] top_stage;
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      chan_stage[c] <= {chan_stage[c][RESET_STAGES-2:0], synced_rst_n};
-    end
-    top_stage <= {top_stage[RESET_STAGES-2:0], synced_rst_n};
-  end
+  // every level leaves reset in the same cycle. Every stage is also set by
+  // the raw reset, so no level runs from an unknown state while the release
+  // travels down the pipeline.
+  logic [RESET_STAGES:0] chan_stage [CHANNELS];
+  logic [RESET_STAGES:0] top_stage;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_chan_reset
-    assign chan_rst_n[c] = chan_stage[c][RESET_STAGES-1];
+    assign chan_stage[c][0] = synced_rst_n;
+
+    for (genvar s = 0; s < RESET_STAGES; s++) begin : gen_stage
+      reset_stage u_stage (
+        .clk      (clk),
+        .rst_n_in (core_rst_n),
+        .prev_n   (chan_stage[c][s]),
+        .next_n   (chan_stage[c][s+1])
+      );
+    end
+
+    assign chan_rst_n[c] = chan_stage[c][RESET_STAGES];
   end
 
-  assign top_rst_n = top_stage[RESET_STAGES-1];
+  assign top_stage[0] = synced_rst_n;
+
+  for (genvar s = 0; s < RESET_STAGES; s++) begin : gen_top_stage
+    reset_stage u_stage (
+      .clk      (clk),
+      .rst_n_in (core_rst_n),
+      .prev_n   (top_stage[s]),
+      .next_n   (top_stage[s+1])
+    );
+  end
+
+  assign top_rst_n = top_stage[RESET_STAGES];
 
 endmodule
