@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : floorplan and placement of both levels
+# flow.mk : layout of both levels, GDS and hand-off views
 # ----------------------------------------------------------------------------
 
 PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
@@ -15,6 +15,9 @@ TOP_DIR  := $(BUILD)/fde_top
 FLOW_COMMON := flow/common/read_kit.tcl flow/common/read_views.tcl flow/common/pin_order.tcl \
                flow/common/scan_swap.tcl flow/common/save_stage.tcl flow/common/checks.tcl
 SCAN_STITCH := flow/common/scan_stitch.tcl
+STAGE_COMMON := flow/common/open_stage.tcl flow/common/clock_tree.tcl
+
+KLAYOUT_PYTHON ?= $(PYTHON)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds
 # their hashes and keeps its date while they stay the same.
@@ -24,9 +27,31 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE place place-chan place-top floorplan-check images
+.PHONY: FORCE place place-chan place-top layout layout-chan layout-top floorplan-check images route-images
 
 place: place-chan place-top
+layout: layout-chan layout-top
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,SCRIPT,EXTRA): one stage after
+# placement, run from the previous stage's database
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: FORCE $(BUILD)/$(1)/$(3).def $(FLOW_COMMON) $(STAGE_COMMON) \
+    flow/$(1)/setup.tcl $(4) constraints/$(1)_func.sdc $(5)
+	$$(update_stamp)
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp
+	$$(LAYOUT_ENV_$(1)) LEVEL=$(1) $$(PNR) -exit $(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { grep -h -B 20 "CHECK FAILED\|Error" $(BUILD)/$(1)/$(2).log | tail -n 30; exit 1; }
+endef
+
+# $(call layout_gds,LEVEL,BLOCK_GDS,BLOCK_LEF): the final DEF merged with
+# the GDS of its cells and hardened blocks
+define layout_gds
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/common/gds_merge.py $(2) $(3)
+	$$(KLAYOUT_PYTHON) flow/common/gds_merge.py --def $$< --top $(1) --out $$@ \
+	  $(if $(2),--cells $(2)) $(if $(3),--lefs $(3)) > $(BUILD)/$(1)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/6_final_gds.log; exit 1; }
+endef
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -61,9 +86,19 @@ $(CHAN_DIR)/3_place.def: $(CHAN_DIR)/3_place.stamp
 	$(CHAN_ENV) $(PNR) -exit flow/fde_chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1 \
 	  || { grep -h -B 20 "CHECK FAILED\|Error" $(CHAN_DIR)/3_place.log | tail -n 30; exit 1; }
 
-# One session a corner; the slow session also writes the LEF. CI writes the
-# views from global placement, for the top's early sign-off.
-CHAN_VIEW_STAGE ?= 3_place
+LAYOUT_ENV_fde_chan := $(CHAN_ENV)
+
+$(eval $(call layout_stage,fde_chan,4_cts,3_place,flow/fde_chan/cts.tcl))
+$(eval $(call layout_stage,fde_chan,5_1_global_route,4_cts,flow/common/global_route.tcl))
+$(eval $(call layout_stage,fde_chan,5_route,5_1_global_route,flow/common/route.tcl))
+$(eval $(call layout_stage,fde_chan,6_eco,5_route,flow/common/eco.tcl))
+$(eval $(call layout_stage,fde_chan,6_final,6_eco,flow/common/final.tcl))
+$(eval $(call layout_gds,fde_chan))
+
+# One session a corner; the slow session also writes the LEF and the
+# netlist. CI writes the views from global placement, for the top's early
+# sign-off.
+CHAN_VIEW_STAGE ?= 6_final
 
 $(CHAN_DIR)/abstract.stamp: FORCE $(CHAN_DIR)/$(CHAN_VIEW_STAGE).def $(FLOW_COMMON) \
     flow/fde_chan/setup.tcl flow/fde_chan/abstract.tcl constraints/fde_chan_func.sdc
@@ -84,7 +119,8 @@ $(CHAN_DIR)/fde_chan_FF.lib: $(CHAN_DIR)/abstract.stamp
 CHAN_VIEWS := $(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib \
               $(CHAN_DIR)/fde_chan_TT.lib $(CHAN_DIR)/fde_chan_FF.lib
 
-place-chan: $(CHAN_DIR)/3_place.def $(CHAN_VIEWS)
+place-chan: $(CHAN_DIR)/3_place.def
+layout-chan: $(CHAN_DIR)/6_final.gds $(CHAN_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -122,6 +158,18 @@ $(TOP_DIR)/3_place.def: $(TOP_DIR)/3_place.stamp
 
 place-top: $(TOP_DIR)/3_place.def
 
+LAYOUT_ENV_fde_top := $(TOP_ENV)
+TOP_VIEWS := $(CHAN_DIR)/fde_chan_SS.lib $(CHAN_DIR)/fde_chan_FF.lib
+
+$(eval $(call layout_stage,fde_top,4_cts,3_place,flow/fde_top/cts.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,fde_top,5_1_global_route,4_cts,flow/common/global_route.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,fde_top,5_route,5_1_global_route,flow/common/route.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,fde_top,6_eco,5_route,flow/common/eco.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,fde_top,6_final,6_eco,flow/common/final.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_gds,fde_top,$(CHAN_DIR)/6_final.gds,$(CHAN_DIR)/fde_chan.lef))
+
+layout-top: $(TOP_DIR)/6_final.gds
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
@@ -134,7 +182,18 @@ doc/images/%_place.png: $(BUILD)/%/3_place.def flow/common/image.tcl
 	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) CHAN_BUILD_DIR=$(CHAN_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1
 
+# Routed pictures show the metal, so each level gets its own scale to stay
+# small.
+ROUTE_RESOLUTION_fde_chan ?= 0.30
+ROUTE_RESOLUTION_fde_top  ?= 0.55
+
+doc/images/%_route.png: $(BUILD)/%/6_final.def flow/common/image.tcl
+	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(ROUTE_RESOLUTION_$*) IMAGE_ROUTED=1 \
+	  CHAN_BUILD_DIR=$(CHAN_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl \
+	  > $(BUILD)/$*/image_route.log 2>&1
+
 images: doc/images/fde_chan_place.png doc/images/fde_top_place.png
+route-images: doc/images/fde_chan_route.png doc/images/fde_top_route.png
 
 # Constraints and taps of each level on its placed DEF
 PLACED_LEVELS := fde_chan fde_top

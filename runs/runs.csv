@@ -16,3 +16,22 @@ bad_inputs,2026-12-20 17:08,4ca6713 + local changes,both,failed as intended,,,,,
 ci_place_2,2026-12-20 17:09,4ca6713 + local changes,fde_chan,3_1_global_place,,,,,,,58.0,make ci-place from a clean build with the partition's views from global placement; all checks and both early sign-off runs pass; 368 s
 place_both_2,2026-12-20 17:17,4ca6713 + local changes,both,3_place,18.7 / 30.0,0 / 0,-11.4 / 17.1,0 / 0,,6328 / 4887,58.0 / 47.8,final flow files; identical figures; on global routes WNS 23.1 / -43.5 ps; 203 slew violations at the top in the LLR column
 top_density_055,2026-12-20 17:38,4ca6713 + local changes,fde_top,3_place,-15.3,-52,17.3,0,,4884,47.8,scratch trial at placement density 0.55 in place of 0.60; on global routes WNS -65.3 ps and TNS -739 ps; 0.60 kept
+chan_grt_derated,2026-12-20 17:53,0b0f419 + local changes,fde_chan,5_1_global_route,,0,10.0,145,,6446,58.0,clock trees with wires on M5 and the lane tree in SLVT; every layer derated 10%: 145 tracks of overflow on M3 and M5 that the router accepted; derating removed
+chan_grt_1,2026-12-20 17:54,0b0f419 + local changes,fde_chan,5_1_global_route,10.6,0,10.0,0,,6446,58.0,no overflow at 16% usage; timing met on global routes; detailed route started
+chan_fill_failed,2026-12-20 17:56,0b0f419 + local changes,fde_chan,6_eco,18.5,0,10.4,0,0,6487,58.0,detailed route clean in 8 s; ECO added or resized 566 cells for FF hold; fill stopped with DPL-0050 (no RVT fillers); fillers of all three flavours now
+chan_final_1,2026-12-20 17:59,0b0f419 + local changes,fde_chan,6_final,18.5,0,10.4,0,0,6487,58.0,GDS and LEF and SS/TT/FF views and SPEF written; rx_fclk insertion 125.0 ps at SS; core_clk 205 to 253 ps at SS
+top_cts_gate_copies,2026-12-20 18:05,ad8c33e + local changes,fde_top,4_cts,,,-10318.9,,,,,tree builder copied the core_clk multiplexer 18 times with a tree above the copies; SRAM clocks all on one far leaf; lane tree buffers outside the fenced strip
+top_grt_derated,2026-12-20 18:11,ad8c33e + local changes,fde_top,5_1_global_route,12.9,0,7.0,169,,,,no gate copies; SRAM pins on their nearest leaf; lane buffers in the strip; layers derated 10%: 169 tracks of overflow; 79 pins over the slew limit in the LLR column
+top_grt_column_layers,2026-12-20 18:16,ad8c33e + local changes,fde_top,5_1_global_route,24.2,0,7.3,0,,,,no derating; region shares on M3 and M5 in the LLR column; 77 slew pins; M3 used in the narrow edge gcell; M3 closed by obstruction in a scratch session: nets on M5 at 430 to 450 ps
+top_route_band_edge_shorts,2026-12-20 18:30,ad8c33e + local changes,fde_top,6_final,48.0,0,8.3,0,89,,,band of 14 repeater rows halfway up the column: 9 slew pins on global routes and none extracted; 89 M1 and M2 shorts at the east edge of u_chan7
+top_route_sram_slew,2026-12-20 18:36,ad8c33e + local changes,fde_top,6_final,38.0,0,9.0,0,0,,,column rows start 0.216 um east of u_chan7: no shorts; 9 clock pins at 355 ps slew on a leaf that two SRAMs loaded
+top_route_sram_buffers,2026-12-20 18:43,ad8c33e + local changes,fde_top,6_final,34.0,0,9.2,0,0,5944,48.7,one clock buffer per SRAM; placed 55.6% with every buffer; 5 slew pins; checks: core_clk skew 113.6 ps at SS (miss) and 94.4 at FF; flat func met; flat shift hold -495.2 ps; lanes met
+top_cts_skew_20,2026-12-20 18:48,ad8c33e + local changes,fde_top,4_cts,-256.0,-894.6,4.3,,,,,scratch trial with a tree skew bound of 20 ps: 74.5 ps of tree skew against 36.7 ps at 40 ps; 40 kept
+so_chan_1,2026-12-20 18:50,ad8c33e + local changes,fde_chan,6_final,0,0,-1.2,0,0,6487,58.0,signoff --only slack and electrical: 24 input ports without a buffer; removal in shift mode at FF -1.2 ps at the lane reset synchronizer
+both_port_buffers_band_20,2026-12-20 19:01,ad8c33e + local changes,both,6_final,16.9 / 2.0,0 / 0,11.4 / 8.4,0 / 0,0 / 0,6511 / ,58.0 / 48.7,port buffers in the partition and a band of 20 rows: checks fail on skew 175.1 ps and insertion 621.6 ps at SS with the LLR registers in the foot; flat setup -26.5 ps at llr_data; reverted to 14 rows
+top_band_14,2026-12-20 19:09,ad8c33e + local changes,fde_top,6_final,45.7,0,7.2,0,0,,48.7,band of 14 rows on the new partition views: skew 63.9 ps SS and 65.9 FF; insertion 472.3 ps; flat func SS met; flat FF hold -5.7 ps at scan_out[7]; 0 slew pins
+top_eco_hold_10,2026-12-20 19:17,ad8c33e + local changes,fde_top,6_final,45.7,0,10.2,0,0,5920,48.7,ECO hold margin 10 ps at the top; same up to 5_route; checks: skew 64.2 / 66.0 ps; insertion 472.9 ps; flat FF hold still -5.7 ps at scan_out[7]; shift hold -327.9 ps; IR not measured
+so_chan_2,2026-12-20 19:23,ad8c33e + local changes,fde_chan,6_final,16.9,0,-50.3,0,0,6511,58.0,signoff --only slack and electrical: port buffers pass; 10 scan enable pins at 375 ps slew; hold and removal in shift mode -50.3 ps at SS on the core to lane crossings
+so_top_1,2026-12-20 19:24,ad8c33e + local changes,fde_top,6_final,54.8,0,-173.7,0,0,5920,48.7,signoff --only slack and electrical: setup and hold met in func mode; hold in shift mode -173.7 ps in the ring bridge and at ring_out; 25 pins over the slew limit (worst 389 ps) on repeaters of the LLR column
+stage_checks_bad_inputs,2026-12-20 19:27,ad8c33e + local changes,fde_chan,5_1_global_route (failed as intended),,,,249,,,,scratch copy with layers derated 10%: global route stopped with CHECK FAILED global route overflow; ECO on its own output with a margin of -0.5 ps: nothing to repair and the routed files kept
+both_reset_pipeline,2026-12-20 19:45,5724b6d + local changes,both,6_final,16.9 / 18.9,0 / 0,11.4 / 10.1,0 / 0,0 / 0,6511 / 5965,58.0 / 48.7,rerun from synthesis on the new reset pipeline; partition unchanged; checks: skew 86.3 ps SS and 56.5 FF; insertion 551.0 ps; flat func met at both corners; flat shift hold -713.8 ps (miss); lanes met with 118.0 ps insertion and 19.7 ps spread; SLVT 8.36% and 6.38%; IR sum from earlier sign-off runs 2.43 mV

@@ -131,6 +131,25 @@ if {$level eq "fde_top"} {
   set column_width [expr {$die_x2 - [microns [$last xMax]]}]
   item "LLR column width" [expr {$column_width > 0 && $column_width <= $column_limit}] \
     [format "%.3f um, limit %.1f" $column_width $column_limit]
+
+  # The repeater band halfway up the column is the only part with rows, and
+  # the keep-out covers the column above and below it.
+  lassign $column column_x1 column_y1 column_x2 column_y2
+  set band_y1 $column_y2
+  set band_y2 $column_y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] >= $column_x1 && [microns [$box yMin]] >= $column_y1 && [microns [$box yMax]] <= $column_y2} {
+      set band_y1 [expr {min($band_y1, [microns [$box yMin]])}]
+      set band_y2 [expr {max($band_y2, [microns [$box yMax]])}]
+    }
+  }
+  if {$band_y1 < $band_y2} {
+    set column_parts [list [list $column_x1 $column_y1 $column_x2 $band_y1] [list $column_x1 $band_y2 $column_x2 $column_y2]]
+    puts [format "INFO  %-34s y = %.3f to %.3f um" "LLR repeater band" $band_y1 $band_y2]
+  } else {
+    set column_parts [list $column]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -163,7 +182,7 @@ if {$level eq "fde_top"} {
       continue
     }
     set box [$inst getBBox]
-    foreach region [concat $channels [list $column]] {
+    foreach region [concat $channels $column_parts] {
       if {[overlaps $box {*}$region]} {
         incr intruders
         if {$intruders <= 5} {

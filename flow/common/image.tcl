@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# image.tcl : placement picture of one level
+# image.tcl : placement or routing picture of one level
 # ----------------------------------------------------------------------------
 
 source flow/common/read_kit.tcl
@@ -12,12 +12,29 @@ if {$::env(DESIGN_NAME) eq "fde_top"} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cell outlines without layers. The viewer leaves out cells that are
-# smaller than a few pixels, so the scale is fixed in um per pixel.
-save_image \
-  -resolution $::env(IMAGE_RESOLUTION) \
-  -display_option {Layers/* false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {Misc/Instances/Names true} \
-  -display_option {Misc/Instances/Blockages true} \
-  $::env(IMAGE_FILE)
+# Placed pictures show cell outlines without layers, and routed ones the
+# signal layers without the M8 and M9 supply mesh. The viewer leaves out
+# cells that are smaller than a few pixels, so the scale is fixed in um per
+# pixel.
+if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
+  save_image \
+    -resolution $::env(IMAGE_RESOLUTION) \
+    -display_option {Layers/* true} \
+    -display_option {Layers/M1 false} \
+    -display_option {Layers/V1 false} \
+    -display_option {Layers/V7 false} \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/V8 false} \
+    -display_option {Layers/M9 false} \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Names true} \
+    $::env(IMAGE_FILE)
+} else {
+  save_image \
+    -resolution $::env(IMAGE_RESOLUTION) \
+    -display_option {Layers/* false} \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Names true} \
+    -display_option {Misc/Instances/Blockages true} \
+    $::env(IMAGE_FILE)
+}

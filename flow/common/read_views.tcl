@@ -12,10 +12,11 @@ proc read_sram_lefs {} {
 }
 
 # The SRAMs have a typical view only, so every corner reads it.
-proc read_sram_libs {} {
+proc read_sram_libs {{scene ""}} {
   global platform_dir sram_masters
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach master $sram_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
+    read_liberty {*}$options $platform_dir/lib/NLDM/$master.lib
   }
 }
 
@@ -23,7 +24,8 @@ proc read_partition_lef {} {
   read_lef $::env(CHAN_BUILD_DIR)/fde_chan.lef
 }
 
-proc read_partition_lib {corner} {
+proc read_partition_lib {corner {scene ""}} {
   global kit_corner_tag
-  read_liberty $::env(CHAN_BUILD_DIR)/fde_chan_$kit_corner_tag($corner).lib
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$options $::env(CHAN_BUILD_DIR)/fde_chan_$kit_corner_tag($corner).lib
 }

@@ -47,3 +47,37 @@ set ::env(MAX_ROUTING_LAYER)      M6
 set ::env(MIN_CLK_ROUTING_LAYER)  M4
 set ::env(PLACE_DENSITY)          0.66
 set ::env(DONT_USE_CELLS)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set ::env(CTS_ROOT_BUFFER)        BUFx12f_ASAP7_75t_L
+set ::env(CTS_BUFFERS)            {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::env(CTS_MAX_SKEW)           30
+set ::env(CTS_CLUSTER_SIZE)       24
+set ::env(CTS_CLUSTER_DIAMETER)   20
+set ::env(CTS_SETUP_MARGIN)       0
+set ::env(LANE_INSERTION_LIMIT)   150
+
+# Flat timing reads hold 4 to 6 ps worse than the partition alone, so the
+# partition keeps 10 ps in hand at both corners.
+set ::env(HOLD_MARGIN)            10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set ::env(ROUTING_ADJUSTMENT)     0.0
+set ::env(ROUTE_SETUP_MARGIN)     0
+
+# ----------------------------------------------------------------------------
+# ECO and fill
+# ----------------------------------------------------------------------------
+
+set ::env(ECO_SETUP_MARGIN)       0
+set ::env(ECO_HOLD_MARGIN)        10
+
+# Decaps are left out, since cells with metal of their own can break the
+# spacing to wires that are already routed.
+set ::env(FILL_CELLS)             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -160,8 +160,10 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # ----------------------------------------------------------------------------
 
 # A partition's rails reach 23 nm past its outline, so the row above and
-# the row below the partition row stay empty.
-remove_rows_in 0 [expr {$row_bottom - $row_height}] $column_x [expr {$row_top + $row_height}]
+# the row below the partition row stay empty, and the column's rows start a
+# few sites east of u_chan7, where the top's own rails would short them.
+set partition_row_end [expr {$column_x + $::env(PARTITION_EDGE_GAP)}]
+remove_rows_in 0 [expr {$row_bottom - $row_height}] $partition_row_end [expr {$row_top + $row_height}]
 
 for {set channel 0} {$channel < 8} {incr channel} {
   foreach inst [list $coef_sram($channel) $deskew_sram($channel)] {
@@ -188,9 +190,18 @@ $strip setRegionType EXCLUSIVE
 odb::dbBox_create $strip 0 [expr {round($margin * $dbu)}] \
   [expr {round($column_x * $dbu)}] [expr {round($strip_top * $dbu)}]
 
-# LLR column east of u_chan7: routing only, but for its foot.
-remove_rows_in $column_x $foot_top $die_width $row_top
-create_blockage -region [list $column_x $foot_top $die_width $row_top]
+# LLR column east of u_chan7: routing only, but for its foot and a band of
+# repeater rows halfway up. The bus nets run 270 um from the strip to the
+# foot, and no layer meets the slew limit over that length unbuffered.
+set band_rows   $::env(LLR_REPEATER_ROWS)
+set band_bottom [expr {$margin + [snap_down [expr {($foot_top + $row_top - $band_rows * $row_height) / 2.0 \
+  - $margin}] $row_height]}]
+set band_top    [expr {$band_bottom + $band_rows * $row_height}]
+remove_rows_in $column_x $foot_top $die_width $band_bottom
+remove_rows_in $column_x $band_top $die_width $row_top
+create_blockage -region [list $column_x $foot_top $die_width $band_bottom]
+create_blockage -region [list $column_x $band_top $die_width $row_top]
+puts [format "floorplan: LLR repeater band y = %.3f to %.3f um" $band_bottom $band_top]
 
 set cell_area 0.0
 set sram_area 0.0

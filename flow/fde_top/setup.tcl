@@ -19,6 +19,8 @@ set ::env(PARTITION_PATTERN)      {^u_chan([0-7])$}
 set ::env(CHANNEL_WIDTH)          5.184
 set ::env(LLR_COLUMN_WIDTH)       11.520
 set ::env(LLR_FOOT_HEIGHT)        20.250
+set ::env(LLR_REPEATER_ROWS)      14
+set ::env(PARTITION_EDGE_GAP)     0.216
 set ::env(SOUTH_STRIP_ROWS)       4
 set ::env(NORTH_STRIP_CLEARANCE)  6.480
 
@@ -67,3 +69,37 @@ set ::env(MAX_ROUTING_LAYER)      M7
 set ::env(MIN_CLK_ROUTING_LAYER)  M4
 set ::env(PLACE_DENSITY)          0.60
 set ::env(DONT_USE_CELLS)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set ::env(CTS_ROOT_BUFFER)        BUFx16f_ASAP7_75t_L
+set ::env(CTS_BUFFERS)            {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ::env(CTS_MAX_SKEW)           40
+set ::env(CTS_CLUSTER_SIZE)       24
+set ::env(CTS_CLUSTER_DIAMETER)   20
+set ::env(CTS_SETUP_MARGIN)       0
+set ::env(SRAM_CLOCK_PINS)        {rclk wclk}
+set ::env(SRAM_CLOCK_BUFFER)      BUFx6f_ASAP7_75t_L
+set ::env(LANE_INSERTION_LIMIT)   150
+set ::env(HOLD_MARGIN)            5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set ::env(ROUTING_ADJUSTMENT)     0.0
+set ::env(ROUTE_SETUP_MARGIN)     0
+
+# ----------------------------------------------------------------------------
+# ECO and fill
+# ----------------------------------------------------------------------------
+
+set ::env(ECO_SETUP_MARGIN)       0
+
+# Flat timing takes the port budgets from a register inside a partition and
+# reads hold at the scan outputs 13 ps worse than the top alone, so the ECO
+# keeps 10 ps in hand.
+set ::env(ECO_HOLD_MARGIN)        10
+set ::env(FILL_CELLS)             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing and electrical ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common/open_stage.tcl
+
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+open_stage 5_route
+extract_stage_parasitics 6_eco_input
+report_stage 6_eco_input
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every cell's master and place before the repair, to find what it touched
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+detailed_placement
+
+# Nets on any pin of a new, resized or moved cell lose their wires, and are
+# routed again from their new guides.
+set touched [dict create]
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+proc route_eco {report_dir} {
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $report_dir/6_eco_drc.rpt \
+    -verbose              1
+}
+
+# A routed database can refuse an ECO route with DRT-1231 (a pin without
+# access) on nets that were not touched. Every signal wire is then taken
+# off and the whole design is routed again on its guides.
+if {$changed + $removed > 0} {
+  if {[catch {route_eco $report_dir} message]} {
+    puts "eco: detailed route stopped ($message), routing every signal net again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_eco $report_dir
+  }
+  report_router_violations $report_dir/6_eco_drc.rpt
+  save_stage 6_eco
+} else {
+  # Nothing to route. The routed files are kept as they are, because the
+  # extraction above dropped the router's patches from this session.
+  puts "eco: nothing to repair"
+  foreach suffix {odb def v} {
+    file copy -force $build_dir/5_route.$suffix $build_dir/6_eco.$suffix
+  }
+  file copy -force $report_dir/5_route_drc.rpt $report_dir/6_eco_drc.rpt
+  report_router_violations $report_dir/6_eco_drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_stage_parasitics 6_eco
+report_stage 6_eco

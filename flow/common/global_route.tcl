@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : global route and repair on its wires
+# ----------------------------------------------------------------------------
+
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common/open_stage.tcl
+
+open_stage 4_cts
+
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment \
+  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# The router accepts overflow against the adjusted capacity where real
+# tracks are free. Any overflow stops the stage all the same, because the
+# detailed route is judged on a clean global route.
+tee -variable route_log [list global_route -verbose \
+  -congestion_report_file $report_dir/5_1_global_route_congestion.rpt]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $route_log -> overflow]} {
+  check_failed "global route overflow" [list "no congestion report in the router's output"]
+}
+if {$overflow > 0} {
+  check_failed "global route overflow" [list "$overflow tracks over capacity"]
+}
+check_passed "global route overflow" "none"
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_before
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+
+save_stage 5_1_global_route
