@@ -14,9 +14,9 @@ requirements and the plan. Each finding below was shown with a concrete
 failing case. A second set of cases (S1 to S5) was found later by reading the
 plan and the requirements, and was settled in the specification before the
 RTL of the affected units was written. The column "Covered by" names the
-testbench run (``+test=NAME``), model case or flow check that shows the fix.
-A run that is not yet passing is listed as open in ``tb/pending`` or
-``signoff/pending``.
+testbench run (``+test=NAME``), unit test, model case or check that shows the
+fix. A check that does not yet pass is marked there as a miss, with its
+figure.
 
 2 Findings
 ==========
@@ -56,7 +56,7 @@ The findings of the first review are listed in the following table.
        synchronized acknowledge, and ports drop transfers until both sides are
        out of reset.
      - ``core_reset``, ``ring_reset``, ``lane_reset`` runs; capture FIFO
-       Murphi model
+       Murphi model and unit tests M1 to M3 of its counterexamples
    * - R4
      - A gated integrator never sees a clock edge in synchronous reset, and a
        lane whose clock starts late is never reset.
@@ -64,14 +64,16 @@ The findings of the first review are listed in the following table.
      - Clock gate enables are forced on in reset, reset synchronizers release
        after two edges of their own clock, and a status bit shows each lane
        clock.
-     - four-state reset simulation; ``late_lane_clock`` run
+     - four-state reset simulation; ``late_lane_clock`` and ``lane_clock``
+       runs
    * - R5
      - An untrained channel adds unknown pilot errors to the common loop.
      - high
      - A per-channel ready state gates ``pilot_valid``, ``llr_valid``, the
        phase sum and the deskew alignment.
-     - four-state reset simulation; ``late_lane_clock`` run; bank swap
-       Murphi model
+     - four-state reset simulation; ``late_lane_clock`` and ``coefficient``
+       runs; bank swap Murphi model and unit tests M4 to M7 of its
+       counterexamples
    * - R6
      - The deskew memory holds only about 240 symbols of usable skew because
        of the write bursts.
@@ -98,29 +100,30 @@ The findings of the first review are listed in the following table.
      - high
      - A routing column of at most 12 um east of ``u_chan7`` with a foot at
        the south-east corner, and the die re-derived.
-     - floorplan check (pin order, channel and column widths); top global
-       route
+     - floorplan check (pin order, channel and column widths); top route
+       with no overflow and no router DRC
    * - R10
      - Measured from the west clock pin, the 420 ps output delay leaves no
        time for a balanced launch register.
      - none
      - No change. Port budgets count from the mean clock arrival at the top's
        registers, and the integration notes state that reference.
-     - sign-off timing of the LLR outputs at SS and FF
+     - sign-off timing of the LLR outputs at SS and FF; clock skew script
+       (skew and insertion across the hierarchy)
    * - R11
      - A forwarded-clock tree over the FIFO storage needs about 173 ps
        against the 150 ps limit.
      - medium
      - The lane domain holds only the capture flops and the FIFO write side
        at the south edge, with no clock gate.
-     - lane capture table
+     - lane capture table script (118.0 ps of insertion at SS, worst lane)
    * - R12
      - Counting macro halos as blockage raises the top's utilization from 51%
        to 57%.
      - medium
      - Utilization is defined with halos in the denominator and the strip
        height includes the halo.
-     - utilization check at each level
+     - utilization check of the floorplan check script, at each level
 
 3 Second review cases
 =====================
@@ -173,7 +176,10 @@ outcome.
      - The top's IR analysis has no current for the eight partitions, so both
        levels can pass while the summed drop exceeds 3%.
      - medium
-     - The partition's measured power from the sustained workload is added
-       to the top's analysis, and the summed drop at the worst partition is
-       checked against 3%.
-     - open: the IR analysis is not yet run
+     - The partition's own drop is added to the top's drop at the
+       partition's pins, and the sum is checked against 3%. The top's
+       analysis still has no current for the partitions, because the locked
+       macro power table names only the SRAMs.
+     - sign-off IR run at the top, a miss (3.22% on VDD at the coefficient
+       SRAMs against the top's 2%); summed IR check, not yet run on that
+       result

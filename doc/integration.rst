@@ -25,8 +25,26 @@ partitions' own insertion delay. Every port budget of the ``core_clk`` domain
 counts from the mean clock arrival at the top's registers, not from the
 ``core_clk`` pin. The LLR outputs therefore leave the block 420 ps (setup) and
 0 ps (hold) before the next edge at the mean register arrival, and the
-decoder's clock must be balanced to that reference. The integration views
-state the insertion delay of that reference for each corner.
+decoder's clock must be balanced to that reference.
+
+The reference and the clock of the LLR output registers, measured from the
+``core_clk`` pin at the final stage with extracted parasitics, are given in
+the following table. Each arrival is taken midway between the early and the
+late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Arrival
+     - SS
+     - FF
+   * - Mean at the top's registers (reference)
+     - 451.2 ps
+     - 276.5 ps
+   * - LLR output registers
+     - 438.4 to 518.8 ps
+     - 266.5 to 320.1 ps
 
 2.2 Forwarded clocks
 --------------------
@@ -34,7 +52,9 @@ state the insertion delay of that reference for each corner.
 Each lane's data is timed against its own forwarded clock at the pin, on both
 edges, with the data valid from 250 ps before to 250 ps after each edge. The
 block holds no assumption about the phase between lanes or between a lane and
-``core_clk``. Each lane clock must run whenever its lane is in use. A lane
+``core_clk``. The lane clock reaches its latest sink 118 ps after the top's
+pin at SS in the worst lane (74.6 ps at FF), against a limit of 150 ps, and
+the margins of every lane are given in the lane capture table. Each lane clock must run whenever its lane is in use. A lane
 whose clock stops keeps its channel out of the ready state and is shown in its
 channel's status register.
 
@@ -58,16 +78,19 @@ order, with its pins alternating between M5 and M7.
 
 Supply is brought in by an area bump array over the block on M9. The static
 IR-drop budget of 3% per rail is split as 2% for the top (bump to partition
-pin) and 1% inside each partition. The top's analysis must include the
-partitions' current, because their drops add. The SRAMs are counted at 4 mW
-per deskew macro and 3 mW per coefficient macro.
+pin) and 1% inside each partition. The SRAMs are counted at 4 mW per deskew
+macro and 3 mW per coefficient macro. The top's own analysis carries no
+partition current, so the levels' drops are summed as the specification
+states in section 7.6. The top's sign-off run misses its share with 3.22% on
+VDD at the coefficient SRAMs.
 
 5 Views
 =======
 
 The hand-off contains, for ``fde_top`` and for ``fde_chan``: GDS, LEF, Liberty
 for the slow, typical and fast corners, the netlist, SPEF and the SDC of both
-modes, together with the pin-order files and the lane capture table. Each
-Liberty view is written in a session with one corner loaded, from the SDC
-without driving cells. Timing through the SRAMs rests on their typical-only
-Liberty with a 10% derate and is an estimate.
+modes, together with the pin-order files and the lane capture table. The
+partition's LEF, Liberty and SPEF are written from its final routed database,
+one corner per session, from the SDC without driving cells. The flow does not
+yet write the top's LEF and Liberty. Timing through the SRAMs rests on their
+typical-only Liberty with a 10% derate and is an estimate.

@@ -201,7 +201,8 @@ clocks, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chain ports.
      - in
      - 1
      - ``core_clk``
-     - synchronous reset, active low
+     - reset, active low, asserted at once by ``core_rst_n`` and released
+       on ``core_clk``, used as a synchronous reset
    * - ``scan_clk``, ``test_mode``, ``scan_en``
      - in
      - 1 each

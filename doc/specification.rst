@@ -117,11 +117,13 @@ is ``scan_en``.
 
 ASAP7 has no 2:1 multiplexer, so ``clock_mux`` is an AO22 with the select
 inverted for the functional clock, in LVT because it sits at every root.
-``clock_gate`` holds the kit's latch-based ICG. ``reset_sync`` holds the only
-asynchronous flops of the design, two set/reset flops of which the first is
-cleared and the second set by the reset. It has no test-mode bypass, because
-the design has no scan capture mode. ``sync_bits`` is a plain two-flop
-synchronizer without reset, and every source that it samples is a register.
+``clock_gate`` holds the kit's latch-based ICG. The only asynchronous flops
+of the design are in ``reset_sync``, two set/reset flops of which the first is
+cleared and the second set by the reset, and in ``reset_stage``, the stage of
+the core reset pipeline (section 5.9), which is one such flop set by the
+reset. Neither has a test-mode bypass, because the design has no scan capture
+mode. ``sync_bits`` is a plain two-flop synchronizer without reset, and every
+source that it samples is a register.
 
 2.3 Reset structure
 -------------------
@@ -135,7 +137,10 @@ while its domain is in reset.
 
 The synchronized core reset reaches every partition's ``rst_n`` and the top's
 own core logic through pipelines of equal depth (section 5.9), so that both
-levels leave reset in the same cycle.
+levels leave reset in the same cycle. Every stage of these pipelines is set
+asynchronously by the raw ``core_rst_n``, like the synchronizer's second
+stage. A reset therefore reaches every level at once, and only its release
+is pipelined, by three stages after the two-stage synchronizer.
 
 Inside the partition, the ring node and the channel registers are reset by
 ``rst_n`` only. Every datapath unit is reset by the pipeline reset, which is
@@ -1117,12 +1122,14 @@ bridge. The units are listed in the following table.
        half-select of the read data
    * - Common phase loop
      - sums the pilot errors of the ready channels, PI filter, phase
-       accumulator, one broadcast register per channel column
+       accumulator, a central phase register and one broadcast register per
+       channel column
    * - Deskew
      - per channel a writer into its deskew SRAM, one control that aligns
        the ready channels on their frame marker and reads them in lockstep
    * - Remapper
-     - logical channel s to output slot s, LLR output registers
+     - input register from the deskew columns, logical channel s to output
+       slot s, LLR output registers
    * - Ring bridge and top registers
      - crossing between ``ring_clk`` and ``core_clk``, the top's ring node,
        shadows and the commit rule
@@ -1396,8 +1403,14 @@ ready, and 0 otherwise. The sum S = e[0] + ... + e[7] is 15-bit signed, and
 errors from several channels in one cycle are added in that cycle's sum, so
 with n ready channels the loop makes n updates per block. The filter forms
 P = S 2^(24-kp) and I = S 2^(16-ki), then F = sat_26(F + I), then
-A = (A + F + P) modulo 2^36, and each column's broadcast register takes
-``phase`` = A[35:24]. The cycle of each register is given in section 6.2.
+A = (A + F + P) modulo 2^36. A central register takes A[35:24] in the next
+cycle, and each column's broadcast register takes ``phase`` from it. The
+cycle of each register is given in section 6.2.
+
+S and A are held as a sum word and a carry word, so that neither stage has a
+carry chain. S is resolved at the start of the filter stage, and A is
+resolved into the central register. Both words wrap at the width of their
+value, which is exact.
 
 The accumulator A holds the phase with 24 fraction bits (4096 = 2 pi in its
 upper 12 bits), and F is the frequency in 2^-24 phase units per cycle, 26-bit
@@ -1407,17 +1420,18 @@ is 0.06 Hz. ``phase`` is A[35:24] without rounding, and the loop removes the
 bias.
 
 kp and ki come from the active ``LOOP`` register. When ``LOOP_CTRL`` bit 0 is
-0, S, P, I, F and A are held at 0 and every ``phase`` output is 0 one cycle
-later. The loop starts from 0 when the bit is set again.
+0, S, P, I, F, A and the central register are held at 0 and every ``phase``
+output is 0 one cycle later. The loop starts from 0 when the bit is set again.
 
 The proportional step per error is 2^-kp and the frequency step is
 2^-(ki+8) phase units per cycle. The loop's delay, from a block's phase
-sample in the partition to its pilot error at the top plus the 7 cycles back,
-is about 162 cycles. The closed-loop study ``closed_loop`` in
+sample in the partition to its pilot error at the top plus the 8 cycles back,
+is about 163 cycles. The closed-loop study ``closed_loop`` in
 ``model/phase_loop.py`` (delay 155 cycles from the phase port to the pilot
-error, 20 kHz offset, default run length) gives the settings in the
-following table as those that hold the residual error within one phase
-unit. The same settings hold at a delay of 138 cycles.
+error, to which the model adds the loop's own 8 cycles, 20 kHz offset,
+default run length) gives the settings in the following table as those that
+hold the residual error within one phase unit. The same settings hold at a
+delay of 138 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1439,10 +1453,16 @@ to 280 cycles. Started from 0 against a 20 kHz offset, its last residual
 error above one phase unit falls about 21,500 cycles after the start with
 one channel and 3,200 cycles after it with eight.
 
+The ranges in the table were found with the loop one cycle shorter and have
+not been swept again. Only the reset value of ``LOOP`` was run again with the
+present loop, which gave a largest residual error of 0.53 phase units with
+eight ready channels and 0.58 with one (study delays of 139 and 156 cycles).
+
 An assertion in ``phase_loop`` checks in every cycle, with the loop on, that
 the accumulator moved by the frequency register and the proportional term
-formed from the pilot errors at the ports five cycles earlier, and that each
-broadcast register holds the accumulator's value of the previous cycle.
+formed from the pilot errors at the ports five cycles earlier. Two more check
+that the central register holds A[35:24] of the previous cycle and that each
+broadcast register holds the central register's value of the previous cycle.
 
 5.5 Deskew
 ----------
@@ -1481,6 +1501,9 @@ is always symbol A of a word. Words pass through a holding buffer of 8 words
 into the SRAM, which is used as a ring of 128 words. A word leaves the holding
 buffer for the SRAM whenever the SRAM has a free word, one word per cycle. An
 SRAM word is free once the control has issued the read of its symbol B.
+The writer finds that flag a cycle early for both possible moves of the read
+pointer, which crosses the die from the control, and the pointer's lowest bit
+selects one, so the flag is exact in every cycle.
 
 5.5.2 Buffer size
 ~~~~~~~~~~~~~~~~~
@@ -1555,7 +1578,7 @@ by one frame. Every frame that is output is complete.
 5.5.5 Deskew latency
 ~~~~~~~~~~~~~~~~~~~~
 
-``llr_block_start`` at the top's port is 12 cycles after the frame marker of
+``llr_block_start`` at the top's port is 13 cycles after the frame marker of
 the last member (``llr_first`` at the partition's port) when the read starts,
 and the read then keeps that latency. For the leading channel the latency
 grows by the skew. The cycles for the lagging channel's marker at the port in
@@ -1586,9 +1609,11 @@ cycle 0 are given in the following table.
    * - 10
      - symbol register
    * - 11
-     - remapper register
+     - remapper input register
    * - 12
-     - output register in the south-east foot, ``llr_block_start``
+     - remapper register
+   * - 13
+     - LLR output register, ``llr_block_start``
 
 The range is stated at the deskew's inputs, in core cycles between the
 partitions' ``llr_first`` pulses. A skew of S symbols at the lane pins
@@ -1602,8 +1627,10 @@ allow for it.
 ---------------------------
 
 Output slot s carries the channel in physical lane CHMAP[3s+2:3s]. The
-remapper's register selects, for every slot, the symbol register of the
-mapped lane, and the output registers in the south-east foot drive the ports.
+symbols, valids, frame flag and map-load tag first enter the remapper's input
+register, which splits the wire from the deskew columns to the east end. The
+remapper's register then selects, for every slot, the input register of the
+mapped lane, and the LLR output registers drive the ports.
 ``llr_data`` slot s is 0 while its valid is low. ``llr_valid[s]`` is high when
 the read is running, it is a read cycle, and the lane of slot s is a member
 and ready. ``llr_block_start`` is high in the cycle that carries frame
@@ -1656,10 +1683,11 @@ requests are given in the Hambo-FDE interface document, sections 6 to 8.
 ------------------
 
 ``core_rst_n`` enters a reset synchronizer on the core clock. Its output
-feeds nine pipelines of ``RESET_STAGES`` = 3 registers, one to each
-partition's ``rst_n`` and one to the top's own core logic, so that all of them
-leave reset in the same cycle. The pipeline registers have no reset and are
-filled by the synchronizer's asserted output within three edges. The top's
+feeds nine pipelines of ``RESET_STAGES`` = 3 stages, one to each partition's
+``rst_n`` and one to the top's own core logic. Each stage is a ``reset_stage``
+flop whose set input is the raw ``core_rst_n``. A release of the raw reset close
+to a clock edge cannot upset a stage, because every stage's data input still
+holds the asserted value until the synchronizer releases. The top's
 ring node and the core side of the ring bridge use the top's pipeline
 output. ``ring_rst_n`` enters a reset synchronizer on the ring clock, which
 raises the ring bridge's reset request (section 5.7).
@@ -1686,11 +1714,11 @@ table, in core cycles.
        top
      - 1
    * - ``pilot_err`` port to broadcast register
-     - 6
-   * - ``pilot_err`` port to partition phase register
      - 7
+   * - ``pilot_err`` port to partition phase register
+     - 8
    * - lagging ``llr_first`` port to ``llr_block_start``
-     - 12
+     - 13
 
 6 Round-trip budgets
 ====================
@@ -1756,10 +1784,10 @@ which the forward transform presents the bin.
 --------------
 
 The phase loop is limited to 12 cycles from the pilot error to the correction
-at every derotator. The following table gives the register of each cycle for
-a pilot error at the ``pilot_err`` port register in cycle 0. A pilot error
-reaches the broadcast registers in exactly 6 cycles, which the assertion of
-section 5.4 checks.
+at every derotator, and takes exactly 12. The following table gives the
+register of each cycle for a pilot error at the ``pilot_err`` port register
+in cycle 0. A pilot error reaches the broadcast registers in exactly 7
+cycles, which the assertions of section 5.4 check.
 
 .. list-table::
    :header-rows: 1
@@ -1772,21 +1800,23 @@ section 5.4 checks.
    * - 1
      - input register e[c] in the channel's column, with its valid
    * - 2
-     - error sum S
+     - error sum S, as sum and carry words
    * - 3
      - loop filter, P and I
    * - 4
      - loop filter, F and P delayed
    * - 5
-     - phase accumulator A
+     - phase accumulator A, as sum and carry words
    * - 6
-     - broadcast register in the channel's column, ``phase`` = A[35:24]
+     - central phase register, A[35:24]
    * - 7
+     - broadcast register in the channel's column
+   * - 8
      - partition's ``phase`` port register
-   * - 8 to 10
+   * - 9 to 11
      - cosine and sine
-   * - 11
-     - derotator operand register, one cycle spare
+   * - 12
+     - derotator operand register
 
 7 Floorplan
 ===========
@@ -1817,29 +1847,32 @@ the following table.
      - Value
      - Source
    * - Synthesized cell area
-     - 5,605.2 um2
-     - 38,917 cells, 8,089 flops
+     - 5,571.7 um2
+     - 38,738 cells, 8,365 flops
    * - Scan flop area added
-     - 590 um2
-     - 8,087 flops, DFFHQN to SDFH
+     - 609.6 um2
+     - 8,363 flops swapped for scan flops
    * - Scan-ready cell area
-     - 6,195 um2
+     - 6,181.3 um2
      -
    * - Core area at 58%
-     - 10,681 um2
-     -
+     - 10,657 um2
+     - least area
    * - Width
      - 38.016 um
      - section 7.3
    * - Core height
-     - 280.80 um
-     - 1,040 rows
+     - 280.53 um
+     - 1,039 rows, core area 10,665 um2
    * - Outline
-     - 38.016 x 281.61 um
-     - one empty row at each end
+     - 38.016 x 281.07 um
+     - core one row inside the outline at each end
    * - Placed utilization
      - 59.5%
-     - taps and repair buffers included
+     - 6,342 um2, taps and port and repair buffers included
+   * - Final utilization
+     - 61.1%
+     - 6,511 um2, clock tree and hold buffers included
 
 The lane clock domain holds the capture flops and the write side of the
 capture FIFO. Its registers are found by following the ``rx_fclk`` net
@@ -1878,18 +1911,21 @@ Signal routing stops at M6. The pin-order files are
 
 The die is a wide rectangle. The eight partitions stand in a row along the
 south edge in R0, so that all copies share one set of pin positions. A strip
-of four rows under them holds the lane port buffers, fenced so that no other
-cell enters it. One empty row separates the strip from the partitions,
-because a partition's abstract blocks M1 and M2 23 nm past its outline. The
-SRAM strip runs along the north edge, with the training estimator and phase
-loop at its centre, the ring bridge at the west end and the remapper at the
-east end. The LLR routing column runs east of ``u_chan7``.
+of four rows under them holds the lane port buffers and the top's lane clock
+buffers, fenced so that no other cell enters it. One empty row separates the
+strip from the partitions, because a partition's abstract blocks M1 and M2 23
+nm past its outline. The SRAM strip runs along the north edge, with the
+training estimator and phase loop at its centre, the ring bridge at the west
+end and the remapper at the east end. The LLR routing column runs east of
+``u_chan7``.
 
 The SRAM strip is set by the deskew SRAM (33.6 um), a halo of 1 um and a band
 of rows for the top's own logic and trunks between the partition row and the
-SRAMs. The band is at least 6.48 um high, and the SRAMs' lower edge is then
-rounded up to a multiple of 2.16 um, which puts their M4 pins on tracks and
-their edges on rows.
+SRAMs. The band is at least 6.48 um high. The deskew SRAMs' lower edge is
+then rounded up to a multiple of 2.16 um, which puts their M4 pins on tracks
+and their edges on rows, and the core's top edge is rounded up to a whole row
+above them. The coefficient SRAMs hang from the core's top edge, rounded down
+to the same grid, and every SRAM's x is rounded down to a site.
 
 Each column holds its channel's two SRAMs directly above the partition, the
 coefficient SRAM at the west end in MY and the deskew SRAM at the east end in
@@ -1897,11 +1933,13 @@ R0. Both have their pins on one long edge, which then faces the top's logic
 between them. Orientations other than R0 and MY are never used, because
 FinFET devices cannot be turned.
 
-The partition width is the smallest value on a 1.728 um grid (the least
-common multiple of the 0.054 um site and the 0.192 um pitch shared by M5 and
-M7) that meets every bound in the following table. The grid keeps every
-partition's pins on the top's tracks, since the column pitch (width plus
-channel) is then a multiple of 0.192 um.
+Every partition must stand on the top's site grid (0.054 um) with its pins
+on the 0.192 um pitch shared by M5 and M7, so the partition width and the plain
+channel width are both multiples of 1.728 um, the least common multiple of
+the two. The column pitch is then on both grids. The plain channel is the
+smallest such multiple not below the planned 4 um, which is 5.184 um
+(3 x 1.728), within the 12 um limit. The partition width is bounded as the
+following table shows.
 
 .. list-table::
    :header-rows: 1
@@ -1917,21 +1955,26 @@ channel) is then a multiple of 0.192 um.
      - 29.95 um
      - 156 x 0.192
    * - Wide die (die width at least its height)
-     - 36.7 um
-     - 8w + 39.74 >= 10,681 / w + 42.5
+     - 36.2 um
+     - 8w + 47.81 >= 10,657 / w + 42.9
    * - Top utilization at most 52%
-     - none
+     - 33.3 um
      - see below
-   * - Chosen
+   * - Built
      - 38.016 um
      - 22 x 1.728
 
+The smallest width on the grid that meets every bound is 36.288 um
+(21 x 1.728), with a die only 1.7 um wider than high. The partition is built
+at 38.016 um, which the same bounds gave with plain channels of 4.032 um
+(off the site grid), and which leaves the die 28.5 um wider than high.
+
 The top's free area is the core less the partitions and the plain channels,
-with halos and the column in it. With a partition of width w and height
-10,681 / w it is 340 w + 1,689 + 11.52 x 10,681 / w um2, whose least value
-over all w is 14,625 um2. The top's cells and SRAMs would need more than
-7,605 um2 (3,485 um2 of logic besides the SRAMs' 4,120 um2) to exceed 52% at
-any width, so this bound does not bind at the present sizes. It must be
+with halos and the column in it. With a partition of width w and a core area
+of 10,657 um2 it is about 334.8 w + 2,007 + 122,770 / w um2, whose least value
+over all w is about 14,830 um2. The top's netlist enters placement with
+4,634 um2 of cells, which with the SRAMs' 4,120 um2 needs at least
+16,835 um2 of free area, so w must be at least 33.3 um. The bound must be
 checked again whenever either level's area changes.
 
 The die then follows from the partition, as the following table shows.
@@ -1944,45 +1987,66 @@ The die then follows from the partition, as the following table shows.
      - Value
      - Derivation
    * - Partition
-     - 38.016 x 281.61 um
+     - 38.016 x 281.07 um
      - section 7.1
    * - Plain channels
-     - 4.032 um, 7 of them
-     - 21 x 0.192, within the 12 um limit
+     - 5.184 um, 7 of them
+     - 3 x 1.728, within the 12 um limit
    * - Column pitch
-     - 42.048 um
-     - 219 x 0.192
+     - 43.2 um
+     - 25 x 1.728
    * - LLR column
      - 11.52 um
      - 201 pins at 0.056 um, within the 12 um limit
    * - Die width
-     - 343.872 um
-     - 8 x 38.016 + 7 x 4.032 + 11.52
+     - 351.936 um
+     - 8 x 38.016 + 7 x 5.184 + 11.52
    * - South strip
      - 4 rows, 1.08 um
      - plus one empty row and the 0.27 um margin
    * - Partition row
-     - y = 1.62 to 283.23 um
+     - y = 1.62 to 282.69 um
      -
-   * - SRAM strip
-     - y = 289.71 to 325.20 um
-     - SRAM edge at 291.60 um, 2.16 um grid
+   * - Deskew SRAMs
+     - y = 289.44 to 323.04 um
+     - 282.69 + 6.48 rounded up to the 2.16 um grid
+   * - Coefficient SRAMs
+     - y = 293.76 to 321.76 um
+     - core top less 28.0 rounded down to the 2.16 um grid
    * - Die height
-     - 325.47 um
-     - core top plus the 0.27 um margin
+     - 323.46 um
+     - core top at 323.19 um, a whole row above the SRAMs, plus the 0.27 um
+       margin
    * - LLR foot
      - 11.52 x 20.25 um
      - south-east corner, 75 rows
+   * - LLR repeater band
+     - y = 149.58 to 153.36 um
+     - 14 rows, halfway between the foot and the top of the partition row
+   * - Gap to ``u_chan7``
+     - 0.216 um
+     - four sites between the partition's east edge and the column's rows
 
 The plain channels hold no cells. They carry hard placement blockages and no
 rows, and so does their continuation between the SRAMs of adjacent columns.
-The column above its foot is closed the same way, so it carries only the LLR
-bus on M3, M5 and M7. The foot holds the LLR output registers and port
-buffers.
+The column above its foot is closed the same way except for the repeater
+band, so it carries only the LLR bus on M3, M5 and M7. The bus nets run
+about 270 um from the SRAM strip to the foot, and no layer keeps them within
+the slew limit without a repeater, which is what the band is for. The foot
+holds the LLR port buffers. The LLR output registers are placed in the foot
+and in the band.
 
-The top's utilization was estimated at 36.1% (6,538 of 18,099 um2), within
-the 52% limit, with the SRAMs and an estimated logic area in place of the
-top's synthesized netlist. The figure must be taken again from that netlist.
+The column's rows start 0.216 um east of ``u_chan7``, because a partition's
+rails reach 23 nm past its outline and rows that start at its edge leave
+the top's rails shorted to them. The band is kept at 14 rows. A taller band
+lets the placer move all the output registers into the foot, whose clock
+comes down the column, and with 20 rows the core clock skew across the
+hierarchy reached 175 ps at SS.
+
+The top's utilization is 48.7% (4,634 um2 of cells and 4,120 um2 of SRAMs
+over 17,966 um2 of free core), within the 52% limit. With every buffer that
+placement, the clock tree and the ECO add, its standard cells take
+5,884 um2 at the final stage, which is 55.7% of the free core.
 
 7.4 Top-level pins
 ------------------
@@ -2093,19 +2157,23 @@ those from M8 to M9 at 0.114 um, because the default arrays break the kit's
 cut spacing above M6.
 
 7.6 Static IR drop
-------------------
+-------------------
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The top (bump to partition pin) takes 2% and the partition
-1%. The top's analysis must carry the current of all eight partitions as well
-as that of the SRAMs, which count 4 mW for each deskew macro and 3 mW for each
-coefficient macro (56 mW in all). Leaving the partitions out would understate
-the top's load by a factor of about five, so the partition's power figure must
-exist before the top's IR result is valid.
+1%. The SRAMs count 4 mW for each deskew macro and 3 mW for each coefficient
+macro (56 mW in all).
 
-The planning load is given in the following table. The partition figure is an
-estimate from the placed partition at the typical corner, with 15% activity
-and ideal clocks, raised by half for the clock tree still to come.
+The top's sign-off analysis carries no current for the partitions, because
+the locked macro power table names only the SRAMs. The project's summed check
+therefore adds, for every partition instance and rail, the partition's own
+worst drop to the top's drop at that partition's pins, and holds the sum to
+3% of the SS supply (18.9 mV). The top's part of that sum is taken without
+the partitions' own current, so the summed figure is low until the top's
+analysis carries it.
+
+The loads are given in the following table, at TT with the activity of the
+sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -2115,20 +2183,53 @@ and ideal clocks, raised by half for the clock tree still to come.
      - Power
      - Note
    * - Partition, each
-     - about 30 mW
-     - 19.4 mW placed, estimate
+     - 24.5 mW
+     - partition's sign-off power
    * - Partitions, all
-     - about 240 mW
-     -
+     - 196 mW
+     - not in the top's analysis
    * - SRAMs
      - 56 mW
      - 8 x 4 mW plus 8 x 3 mW
-   * - Top's own logic
-     - about 15 mW
-     - estimate
-   * - Total
-     - about 310 mW
-     - about 0.44 A at 0.7 V
+   * - Top's analysis, all
+     - 162 mW
+     - SRAMs and the top's own cells
+
+The drops found by the sign-off runs are given in the following table. The
+partition's figures come from its run before the port buffers were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 12 42
+
+   * - Level
+     - Rail
+     - Drop
+     - Limit
+     - Worst node
+   * - partition
+     - VDD
+     - 0.34% (2.37 mV)
+     - 1%
+     - ``u_fft_inv`` butterfly of stage 4
+   * - partition
+     - VSS
+     - 0.35% (2.44 mV)
+     - 1%
+     - ``u_fft_inv`` butterfly of stage 6
+   * - top
+     - VDD
+     - 3.22% (22.5 mV), miss
+     - 2%
+     - ``u_coef_ram0``
+   * - top
+     - VSS
+     - 2.99% (20.9 mV), miss
+     - 2%
+     - ``u_coef_ram3``
+
+Both of the top's worst drops lie at coefficient SRAMs. The summed check has
+not been run on the top's present result.
 
 8 Clock trees
 =============
@@ -2136,18 +2237,77 @@ and ideal clocks, raised by half for the clock tree still to come.
 8.1 Core clock
 --------------
 
-``core_clk`` runs from the west pin along the north strip and is tapped once
-for each channel column, driving the top's registers, the SRAM clock pins and
-each partition's ``core_clk`` pin. The top's tree is balanced to the
-partition's own insertion, so that the skew across the hierarchy stays within
-100 ps and the insertion within 600 ps.
+``core_clk`` enters at the west pin and drives the top's registers, the SRAM
+clock pins and each partition's ``core_clk`` pin. The top's tree is balanced
+to the partition's own insertion, so that the skew across the hierarchy stays
+within 100 ps and the insertion within 600 ps. The partition's tree is built
+with a skew bound of 30 ps and the top's with 40 ps.
+
+The tree builder is not allowed to copy the top's clock multiplexer. It would
+otherwise spread the copies over the die and build a second tree above them,
+which put the top's registers at up to 706 ps. The SRAM clock pins are found
+by tracing from the ``core_clk`` port through buffers, inverters and the
+multiplexer, and every SRAM has a clock buffer of its own on the nearest
+leaf, because two SRAMs on one leaf left it at 355 ps of clock slew.
+
+The trees as built are given in the following table, timed flat across both
+levels at the final stage with extracted parasitics. A sink's latency is
+taken midway between its early and late arrival, and the insertion is the
+latest late arrival with derates. The figures at the SRAM clock pins rest on
+the SRAMs' typical-only models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Partition registers, latency
+     - 446.8 to 476.9 ps
+     - 271.2 to 304.4 ps
+     -
+   * - Top registers, latency
+     - 432.6 to 518.8 ps
+     - 263.6 to 320.1 ps
+     -
+   * - Top registers, mean latency
+     - 451.2 ps
+     - 276.5 ps
+     -
+   * - LLR output registers, latency
+     - 438.4 to 518.8 ps
+     - 266.5 to 320.1 ps
+     -
+   * - SRAM clock pins, latency (estimate)
+     - 497.5 to 521.8 ps
+     - 299.7 to 315.9 ps
+     -
+   * - Skew across the hierarchy
+     - 86.3 ps
+     - 56.5 ps
+     - 100 ps
+   * - Insertion
+     - 551.0 ps
+     - 339.7 ps
+     - 600 ps
+   * - SRAM clock insertion (estimate)
+     - 557.1 ps
+     - 336.8 ps
+     - 600 ps
+   * - Partition's own tree, pin to registers, with derates
+     - 199.8 to 254.6 ps
+     - 122.2 to 159.3 ps
+     -
 
 Port budgets of the core domain count from the mean clock arrival at the
 top's registers, not from the ``core_clk`` pin. Against that reference the
-420 ps LLR output delay leaves about 490 ps for clock-to-output, the foot's
-wire and the port buffer. The LLR output registers sit at the pins on the
-balanced tree, and the integration notes state the reference so that the
-decoder's clock is balanced to it.
+420 ps LLR output delay leaves about 490 ps for clock-to-output, the wire to
+the pin and the port buffer. The LLR output registers are on the balanced
+tree, and their latest one is clocked 67.6 ps after the mean at SS, which
+comes out of that budget. The integration notes state the reference so that
+the decoder's clock is balanced to it.
 
 8.2 Forwarded clocks
 --------------------
@@ -2160,6 +2320,30 @@ equal wire, so that their arrivals lie within 50 ps of each other against
 the clock. Both limits hold at the SS and FF corners and are reported per
 lane in the lane capture table, with the setup and hold margin against the
 pin window.
+
+Inside the partition the lane tree's root multiplexer and buffers are SLVT,
+and the tree reaches the latest of its 761 registers 104.2 ps after the
+partition's pin at SS. At the top each lane clock's buffers are SLVT and
+stand in the fenced south strip under their lane's pin. The worst lane's
+figures, taken flat from the top pin at the final stage, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Insertion from the top pin
+     - 118.0 ps
+     - 74.6 ps
+     - 150 ps
+   * - Data arrival spread
+     - 19.7 ps
+     - 10.9 ps
+     - 50 ps
 
 8.3 Ring and scan clocks
 ------------------------
