@@ -176,10 +176,9 @@ outcome.
      - The top's IR analysis has no current for the eight partitions, so both
        levels can pass while the summed drop exceeds 3%.
      - medium
-     - The partition's own drop is added to the top's drop at the
-       partition's pins, and the sum is checked against 3%. The top's
-       analysis still has no current for the partitions, because the locked
-       macro power table names only the SRAMs.
+     - The top's analysis counts every partition copy with the power of the
+       partition's own sign-off run, and the partition's own drop is added to
+       the top's drop at the partition's pins and checked against 3%.
      - sign-off IR run at the top, a miss (3.22% on VDD at the coefficient
        SRAMs against the top's 2%); summed IR check, not yet run on that
        result

@@ -2164,13 +2164,13 @@ their drops add. The top (bump to partition pin) takes 2% and the partition
 1%. The SRAMs count 4 mW for each deskew macro and 3 mW for each coefficient
 macro (56 mW in all).
 
-The top's sign-off analysis carries no current for the partitions, because
-the locked macro power table names only the SRAMs. The project's summed check
-therefore adds, for every partition instance and rail, the partition's own
-worst drop to the top's drop at that partition's pins, and holds the sum to
-3% of the SS supply (18.9 mV). The top's part of that sum is taken without
-the partitions' own current, so the summed figure is low until the top's
-analysis carries it.
+The top's sign-off analysis counts every partition copy with the power of
+the partition's own sign-off run, beside the SRAMs' fixed figures, so the
+partitions' current flows through the top's grid (149.6 mW of macro power
+out of 162 mW in the top's run at TT). The project's summed check then adds,
+for every partition instance and rail, the partition's own worst drop to the
+top's drop at that partition's pins, and holds the sum to 3% of the SS
+supply (18.9 mV).
 
 The loads are given in the following table, at TT with the activity of the
 sustained workload.
