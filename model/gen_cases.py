@@ -43,9 +43,11 @@ STATIC_EST_NOISE = [4, 6, 8, 10, 12, 14, 16, 2]
 OTHER_EST_NOISE = 128
 LEADING_EST_NOISE = [1] * LANES
 
-# Common offset of 20 kHz at 796.875 Msymbol/s, in 2^-32 turns per sample
+# Common offset of -20 kHz at 796.875 Msymbol/s, in 2^-32 turns per sample.
+# The sign is negative so that the loop's phase falls from 0 through the
+# fourth quadrant into the third, which a positive offset never reaches.
 SYMBOL_RATE_HZ = 1.0625e9 * 3 / 4
-OFFSET_HZ = 20.0e3
+OFFSET_HZ = -20.0e3
 OFFSET_STEP = round(OFFSET_HZ / SYMBOL_RATE_HZ * 2 ** 32)
 OFFSET_FRACTION = 4
 OFFSET_FRAMES = 16
@@ -91,7 +93,7 @@ def settings_words(kind, noise, est_noise, mod, fraction, step, other_est_noise=
     words[9:17] = est_noise
     words[17] = mod
     words[18] = fraction
-    words[19] = step
+    words[19] = step & 0xFFFFFFFF
     words[20] = other_est_noise
     return words
 

@@ -34,29 +34,45 @@ module fde_top_tb;
   // Clocks and resets
   // ----------------------------------------------------------------------------
 
-  real  core_period_ns;
-  logic core_clk;
-  logic ring_clk;
-  logic scan_clk;
-  logic core_rst_n;
-  logic ring_rst_n;
+  // Every variable that a clocked process reads carries its value from the
+  // declaration, because a gate-level run starts the bench's other variables
+  // at random and time-zero processes may run in any order.
+  real  core_period_ns = 0.941176;
+  logic core_clk       = 1'b0;
+  logic ring_clk       = 1'b0;
+  logic scan_clk       = 1'b0;
+  logic core_rst_n     = 1'b0;
+  logic ring_rst_n     = 1'b0;
+  logic test_mode      = 1'b0;
+  bit   core_running   = 1'b1;
+  bit   ring_running   = 1'b1;
+  bit   scan_running   = 1'b1;
 
+  // A stopped clock finishes its high phase and stays low
   initial begin
-    core_period_ns = 0.941176;
     if ($value$plusargs("period_ns=%f", core_period_ns))
       $display("core clock period %0.6f ns", core_period_ns);
-    core_clk = 1'b0;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_running || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
-    ring_clk = 1'b0;
-    forever #10.0 ring_clk = ~ring_clk;
+    forever begin
+      #10.0;
+      if (ring_running || ring_clk)
+        ring_clk = ~ring_clk;
+    end
   end
 
   initial begin
-    scan_clk = 1'b0;
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #5.0;
+      if (scan_running || scan_clk)
+        scan_clk = ~scan_clk;
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -112,7 +128,7 @@ module fde_top_tb;
     .llr_valid       (llr_valid),
     .llr_block_start (llr_block_start),
     .scan_clk        (scan_clk),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
@@ -153,26 +169,15 @@ module fde_top_tb;
   // Lanes
   // ----------------------------------------------------------------------------
 
-  logic             lane_running [LANES];
-  logic             traffic      [LANES];
-  int               traffic_from [LANES];
-  real              lane_phase   [LANES];
-  real              lane_rate    [LANES];
-  int               lane_skew    [LANES];
+  logic             lane_running [LANES] = '{default: 1'b1};
+  logic             traffic      [LANES] = '{default: 1'b0};
+  int               traffic_from [LANES] = '{default: 0};
+  real              lane_phase   [LANES] = '{0.0, 0.15, 0.3, 0.45, 0.6, 0.75, 0.9, 1.05};
+  real              lane_rate    [LANES] = '{default: 1.0};
+  int               lane_skew    [LANES] = '{default: 0};
   int               lane_index   [LANES];
   logic [19:0]      lane_sample  [LANES];
   logic             lane_frame   [LANES];
-
-  initial begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_running[lane] = 1'b1;
-      traffic[lane]      = 1'b0;
-      traffic_from[lane] = 0;
-      lane_phase[lane]   = 0.15 * lane;
-      lane_rate[lane]    = 1.0;
-      lane_skew[lane]    = 0;
-    end
-  end
 
   function automatic int frame_position(input int lane, input int index);
     int at;
@@ -257,10 +262,8 @@ module fde_top_tb;
   // Bench errors and the end of a run
   // ----------------------------------------------------------------------------
 
-  int    errors;
+  int    errors = 0;
   string test;
-
-  initial errors = 0;
 
   task automatic report(input string text);
     errors = errors + 1;
@@ -298,17 +301,13 @@ module fde_top_tb;
   // Output monitor
   // ----------------------------------------------------------------------------
 
-  // First valid symbol of each slot, for the check against READY
-  real    first_valid_ns [LANES];
-  longint core_cycles;
-  bit     valid_expected [LANES];
-  bit     check_quiet;
-
-  initial begin
-    core_cycles = 0;
-    check_quiet = 1'b0;
-    clear_first_valid();
-  end
+  // Outputs are judged only once the first core reset has reached the output
+  // registers. Before that a gate-level run shows their random start state.
+  bit     judging        = 1'b0;
+  bit     check_quiet    = 1'b0;
+  longint core_cycles    = 0;
+  real    first_valid_ns [LANES] = '{default: -1.0};
+  bit     valid_expected [LANES] = '{default: 1'b1};
 
   task automatic clear_first_valid();
     for (int s = 0; s < LANES; s++) begin
@@ -319,14 +318,16 @@ module fde_top_tb;
 
   always @(negedge core_clk) begin
     core_cycles = core_cycles + 1;
-    for (int s = 0; s < LANES; s++) begin
-      if (llr_valid[s] === 1'b1 && first_valid_ns[s] < 0.0)
-        first_valid_ns[s] = $realtime;
-      if (llr_valid[s] === 1'b1 && !valid_expected[s])
-        report($sformatf("llr: slot %0d valid while its channel must be idle", s));
+    if (judging) begin
+      for (int s = 0; s < LANES; s++) begin
+        if (llr_valid[s] === 1'b1 && first_valid_ns[s] < 0.0)
+          first_valid_ns[s] = $realtime;
+        if (llr_valid[s] === 1'b1 && !valid_expected[s])
+          report($sformatf("llr: slot %0d valid while its channel must be idle", s));
+      end
+      if (check_quiet && (llr_valid !== 8'h00 || llr_block_start !== 1'b0))
+        report($sformatf("llr: valid %b, block start %b during reset", llr_valid, llr_block_start));
     end
-    if (check_quiet && (llr_valid !== 8'h00 || llr_block_start !== 1'b0))
-      report($sformatf("llr: valid %b, block start %b during reset", llr_valid, llr_block_start));
   end
 
   // ----------------------------------------------------------------------------
@@ -424,10 +425,21 @@ module fde_top_tb;
   // Start-up
   // ----------------------------------------------------------------------------
 
+  // The core reset reaches the output registers through its synchronizer, the
+  // three-stage reset pipeline and the partitions' pipeline reset, and the ring
+  // outputs through the ring synchronizer. Both are held for four ring cycles,
+  // far longer than that, and the outputs must then be quiet.
   task automatic reset_all();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (4) @(posedge ring_clk);
+    if (llr_valid !== 8'h00 || llr_block_start !== 1'b0)
+      report($sformatf("llr: valid %b, block start %b in reset", llr_valid, llr_block_start));
+    if (ring_out_valid !== 1'b0)
+      report("ring: ring_out_valid not low in reset");
+    clear_first_valid();
+    judging          = 1'b1;
+    u_ring.listening = 1'b1;
     #3.0;
     ring_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -497,9 +509,6 @@ module fde_top_tb;
   // ----------------------------------------------------------------------------
 
   initial begin
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-
     // Start after the time-zero settings of the other processes, which would
     // otherwise overwrite a run's own settings in some simulators
     #0.001;
@@ -798,6 +807,11 @@ module fde_top_tb;
     u_check.resync_allowed = 1'b0;
     wait_frames(1);
     check_status(8'hFF, 1'b0);
+
+    // A frame in test mode leaves no trace: no status bit, exact LLRs on
+    hold_in_test_mode(FRAME);
+    wait_frames(2);
+    check_status(8'hFF, 1'b0);
   endtask
 
   // Skew of 256 symbols at the pins must pass untouched, 257 must set the overflow status.
@@ -880,7 +894,8 @@ module fde_top_tb;
     check_status(8'h0F, 1'b0);
   endtask
 
-  // Common frequency offset through a full round of training, loop on
+  // Common offset of -20 kHz through a full round of training, loop on. The
+  // broadcast phase falls from 0 through the fourth quadrant into the third.
   task automatic run_offset();
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = 23 * lane;
@@ -918,13 +933,94 @@ module fde_top_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Test mode
+  // ----------------------------------------------------------------------------
+
+  // Every clock stops low before test_mode changes, so that no clock root
+  // sees an edge from the switch itself
+  task automatic stop_clocks();
+    core_running = 1'b0;
+    ring_running = 1'b0;
+    scan_running = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_running[lane] = 1'b0;
+    wait (core_clk === 1'b0 && ring_clk === 1'b0 && scan_clk === 1'b0 && rx_fclk === '0);
+  endtask
+
+  task automatic start_clocks();
+    core_running = 1'b1;
+    ring_running = 1'b1;
+    scan_running = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_running[lane] = 1'b1;
+  endtask
+
+  // Test mode with scan_clk stopped. Every clock root selects scan_clk, so the
+  // design must hold every register and output while the core, ring and lane
+  // clocks run. Each lane sends a whole number of frames meanwhile, so its
+  // stream goes on at the same frame position once test mode ends.
+  task automatic hold_in_test_mode(input int samples);
+    logic [191:0] data_held;
+    logic [7:0]   valid_held;
+    logic         start_held;
+    logic [7:0]   ring_held;
+    logic         ring_valid_held;
+    logic [7:0]   scan_held;
+    int           target [LANES];
+    bit           sending;
+
+    u_ring.wait_idle();
+    repeat (2) @(negedge ring_clk);
+    stop_clocks();
+    u_check.enabled = 1'b0;
+    test_mode       = 1'b1;
+    #1.0;
+    data_held       = llr_data;
+    valid_held      = llr_valid;
+    start_held      = llr_block_start;
+    ring_held       = ring_out_data;
+    ring_valid_held = ring_out_valid;
+    scan_held       = scan_out;
+    core_running    = 1'b1;
+    ring_running    = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      target[lane]       = lane_index[lane] + samples;
+      lane_running[lane] = 1'b1;
+    end
+
+    // A lane stops after its falling edge, so it is told one edge early
+    sending = 1'b1;
+    while (sending) begin
+      #0.1;
+      sending = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_index[lane] >= target[lane] - 1)
+          lane_running[lane] = 1'b0;
+        sending = sending || lane_index[lane] < target[lane];
+      end
+      if (llr_data !== data_held || llr_valid !== valid_held || llr_block_start !== start_held
+          || ring_out_data !== ring_held || ring_out_valid !== ring_valid_held || scan_out !== scan_held)
+        report($sformatf("test mode: outputs changed with scan_clk stopped, valid %b to %b", valid_held,
+                         llr_valid));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_index[lane] != target[lane])
+        report($sformatf("test mode: lane %0d sent %0d samples, expected %0d", lane,
+                         lane_index[lane] - target[lane] + samples, samples));
+
+    stop_clocks();
+    test_mode = 1'b0;
+    #1.0;
+    start_clocks();
+    u_check.enabled = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Model-checking cases
   // ----------------------------------------------------------------------------
 
   // Output timing of one slot, for ring writes placed against the block grid
-  real write_latency_ns;
-
-  initial write_latency_ns = 0.0;
+  real write_latency_ns = 0.0;
 
   task automatic wait_block_start(output real at_ns);
     do

@@ -27,14 +27,14 @@ module llr_checker (
   logic [23:0] expected_llr     [SLOTS * FRAME];
   logic [7:0]  expected_bits    [SLOTS * FRAME];
 
-  bit enabled;
-  bit exact;
-  bit decisions;
-  bit commit_check;
-  bit resync_allowed;
-  bit check_known;
-  bit bank_check;
-  int settle_frames;
+  bit enabled        = 1'b0;
+  bit exact          = 1'b0;
+  bit decisions      = 1'b0;
+  bit commit_check   = 1'b0;
+  bit resync_allowed = 1'b0;
+  bit check_known    = 1'b0;
+  bit bank_check     = 1'b0;
+  int settle_frames  = 0;
   int map_now     [SLOTS];
   int map_next    [SLOTS];
   int mod_now     [SLOTS];
@@ -63,7 +63,7 @@ module llr_checker (
   int     kept_errors    [NEW];
   int     frames;
   int     resyncs;
-  int     errors;
+  int     errors = 0;
   int     decision_errors;
   int     symbols_checked;
   int     frames_checked;
@@ -73,14 +73,6 @@ module llr_checker (
   longint last_marker_cycle;
 
   initial begin
-    enabled        = 1'b0;
-    exact          = 1'b0;
-    decisions      = 1'b0;
-    commit_check   = 1'b0;
-    resync_allowed = 1'b0;
-    check_known    = 1'b0;
-    bank_check     = 1'b0;
-    settle_frames  = 0;
     for (int s = 0; s < SLOTS; s++) begin
       map_now[s]  = s;
       map_next[s] = s;
@@ -121,8 +113,6 @@ module llr_checker (
     marker_cycle      = -1;
     last_marker_cycle = -1;
   endtask
-
-  initial errors = 0;
 
   task automatic report(input string text);
     errors = errors + 1;

@@ -20,12 +20,16 @@ module ring_master (
   logic [23:0] expect_queue [$];
   logic [23:0] mask_queue [$];
   logic [7:0]  read_values [$];
-  logic [23:0] received;
-  int          received_bytes;
-  int          errors;
-  int          packets_sent;
-  int          packets_back;
-  real         sent_ns;
+  logic [23:0] received       = '0;
+  int          received_bytes = 0;
+  int          errors         = 0;
+  int          packets_sent   = 0;
+  int          packets_back   = 0;
+  real         sent_ns        = 0.0;
+
+  // Returned bytes are taken only once the first ring reset has reached the
+  // output register, which starts at random in a gate-level run
+  bit          listening      = 1'b0;
 
   // Driver
   // Bytes leave on the falling edge, centred in the 10 ns input window.
@@ -48,12 +52,11 @@ module ring_master (
 
   // Returned packets
   initial begin
-    errors         = 0;
-    received_bytes = 0;
-    packets_back   = 0;
     forever begin
       @(negedge ring_clk);
-      if (ring_out_valid) begin
+      if (listening && $isunknown(ring_out_valid))
+        report("ring: ring_out_valid unknown");
+      if (listening && ring_out_valid === 1'b1) begin
         received       = {received[15:0], ring_out_data};
         received_bytes = received_bytes + 1;
         if (received_bytes == 3) begin
@@ -154,10 +157,5 @@ module ring_master (
     received_bytes = 0;
     packets_back   = packets_sent;
   endtask
-
-  initial begin
-    packets_sent = 0;
-    sent_ns      = 0.0;
-  end
 
 endmodule
