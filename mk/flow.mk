@@ -91,7 +91,7 @@ LAYOUT_ENV_fde_chan := $(CHAN_ENV)
 $(eval $(call layout_stage,fde_chan,4_cts,3_place,flow/fde_chan/cts.tcl))
 $(eval $(call layout_stage,fde_chan,5_1_global_route,4_cts,flow/common/global_route.tcl))
 $(eval $(call layout_stage,fde_chan,5_route,5_1_global_route,flow/common/route.tcl))
-$(eval $(call layout_stage,fde_chan,6_eco,5_route,flow/common/eco.tcl))
+$(eval $(call layout_stage,fde_chan,6_eco,5_route,flow/common/eco.tcl,constraints/fde_chan_shift.sdc))
 $(eval $(call layout_stage,fde_chan,6_final,6_eco,flow/common/final.tcl))
 $(eval $(call layout_gds,fde_chan))
 
@@ -164,7 +164,7 @@ TOP_VIEWS := $(CHAN_DIR)/fde_chan_SS.lib $(CHAN_DIR)/fde_chan_FF.lib
 $(eval $(call layout_stage,fde_top,4_cts,3_place,flow/fde_top/cts.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_stage,fde_top,5_1_global_route,4_cts,flow/common/global_route.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_stage,fde_top,5_route,5_1_global_route,flow/common/route.tcl,$(TOP_VIEWS)))
-$(eval $(call layout_stage,fde_top,6_eco,5_route,flow/common/eco.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,fde_top,6_eco,5_route,flow/common/eco.tcl,$(TOP_VIEWS) constraints/fde_top_shift.sdc))
 $(eval $(call layout_stage,fde_top,6_final,6_eco,flow/common/final.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_gds,fde_top,$(CHAN_DIR)/6_final.gds,$(CHAN_DIR)/fde_chan.lef))
 

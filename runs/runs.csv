@@ -35,3 +35,9 @@ so_chan_2,2026-12-20 19:23,ad8c33e + local changes,fde_chan,6_final,16.9,0,-50.3
 so_top_1,2026-12-20 19:24,ad8c33e + local changes,fde_top,6_final,54.8,0,-173.7,0,0,5920,48.7,signoff --only slack and electrical: setup and hold met in func mode; hold in shift mode -173.7 ps in the ring bridge and at ring_out; 25 pins over the slew limit (worst 389 ps) on repeaters of the LLR column
 stage_checks_bad_inputs,2026-12-20 19:27,ad8c33e + local changes,fde_chan,5_1_global_route (failed as intended),,,,249,,,,scratch copy with layers derated 10%: global route stopped with CHECK FAILED global route overflow; ECO on its own output with a margin of -0.5 ps: nothing to repair and the routed files kept
 both_reset_pipeline,2026-12-20 19:45,5724b6d + local changes,both,6_final,16.9 / 18.9,0 / 0,11.4 / 10.1,0 / 0,0 / 0,6511 / 5965,58.0 / 48.7,rerun from synthesis on the new reset pipeline; partition unchanged; checks: skew 86.3 ps SS and 56.5 FF; insertion 551.0 ps; flat func met at both corners; flat shift hold -713.8 ps (miss); lanes met with 118.0 ps insertion and 19.7 ps spread; SLVT 8.36% and 6.38%; IR sum from earlier sign-off runs 2.43 mV
+chan_shift_hold,2026-12-20 19:50,f45eda4 + local changes,fde_chan,6_final,15.9,0,12.3,0,0,6555,58.0,ECO frees scan_en for repair_design and adds a hold pass on the shift constraints: 582 + 601 hold buffers; one buffer on the scan enable net
+so_chan_3,2026-12-20 19:59,f45eda4 + local changes,fde_chan,6_final,15.9,0,7.8,0,0,6555,58.0,signoff --only slack and electrical and clocks: all 65 items pass; removal/shift/SS 118.9 ps; hold/shift/FF 7.8 ps; slew/shift/SS 305.1 ps
+top_sram_m6,2026-12-20 20:01,f45eda4 + local changes,fde_top,5_1_global_route (failed),,,,35,,,,M6 straps at 2.7 um and M7 straps at 4.32 um over the SRAMs: global route overflow of 35 tracks over the SRAM strip; M6 straps dropped
+top_shift_hold,2026-12-20 20:05,f45eda4 + local changes,fde_top,6_final,-742.3,-17034,10.0,0,0,,,shift hold pass at the top: 902 buffers on the ring bridge read paths broke functional setup; pass turned off at the top
+top_final,2026-12-20 20:14,f45eda4 + local changes,fde_top,6_final,33.3,0,10.0,0,0,,,M7 straps of both rails over every SRAM; no shift hold pass; partition rebuilt with the same ECO result before this run
+so_top_2,2026-12-20 20:20,f45eda4 + local changes,fde_top,6_final,33.3,0,-397.6,0,0,,,signoff --only slack and electrical and clocks: func met; hold/shift/SS -397.6 ps at the ring bridge and output_hold/shift -281.2 ps at ring_out_valid; 5 slew pins over on the scan_clk feed (u_chan1/scan_clk 386.9 ps against 268); clocks pass with LLR port skew 33.6 ps; IR not run

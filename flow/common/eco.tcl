@@ -23,12 +23,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# The scan enable is held by case analysis in both modes, which hides its
+# tree from the electrical repair, so it is freed for the whole pass.
 global_route -start_incremental
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+
+# Shift mode hold
+# In shift mode scan_clk drives every tree, so crossings that the functional
+# mode exempts are timed across the trees' different insertions. The shift
+# constraints replace the functional ones for a second hold pass, which sees
+# no functional setup, so a level enables it only where those paths are
+# exempt in the functional mode.
+if {$::env(ECO_SHIFT_HOLD)} {
+  read_sdc -mode shift constraints/$::env(DESIGN_NAME)_shift.sdc
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  report_worst_slack -min -digits 1
+}
 detailed_placement
 
 # Nets on any pin of a new, resized or moved cell lose their wires, and are
@@ -107,5 +120,6 @@ if {$changed + $removed > 0} {
 # Reports
 # ----------------------------------------------------------------------------
 
+# After the shift pass the session is left in that mode.
 extract_stage_parasitics 6_eco
-report_stage 6_eco
+report_stage [expr {$::env(ECO_SHIFT_HOLD) ? "6_eco_shift" : "6_eco"}]

@@ -77,6 +77,7 @@ set ::env(ROUTE_SETUP_MARGIN)     0
 
 set ::env(ECO_SETUP_MARGIN)       0
 set ::env(ECO_HOLD_MARGIN)        10
+set ::env(ECO_SHIFT_HOLD)         1
 
 # Decaps are left out, since cells with metal of their own can break the
 # spacing to wires that are already routed.

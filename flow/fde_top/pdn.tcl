@@ -47,7 +47,16 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -macro -cells [list $::env(COEF_SRAM_MASTER) $::env(DESKEW_SRAM_MASTER)] \
   -voltage_domains CORE -halo $::env(MACRO_PLACE_HALO)
 add_pdn_stripe -grid srams -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.540
+
+# The core's M7 pitch is wider than an SRAM, so some SRAMs had one rail's
+# M7 strap alone above them and fed the other along M6. Each SRAM gets M7
+# straps of both rails of its own. Denser M6 here was tried and overflowed
+# the global route over the strip.
+add_pdn_stripe -grid srams -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_SRAM_M7_PITCH) -offset 0.900
+
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.078
 
 pdngen

@@ -59,6 +59,7 @@ set ::env(PDN_M8_PITCH)           21.600
 set ::env(PDN_M9_WIDTH)           1.600
 set ::env(PDN_M9_PITCH)           21.600
 set ::env(PDN_SRAM_M5_PITCH)      1.080
+set ::env(PDN_SRAM_M7_PITCH)      4.320
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -102,4 +103,9 @@ set ::env(ECO_SETUP_MARGIN)       0
 # reads hold at the scan outputs 13 ps worse than the top alone, so the ECO
 # keeps 10 ps in hand.
 set ::env(ECO_HOLD_MARGIN)        10
+
+# The ring bridge's shift hold misses lie on functional paths, where the
+# shift pass's buffers cost 742 ps of functional setup, so the top has none.
+set ::env(ECO_SHIFT_HOLD)         0
+
 set ::env(FILL_CELLS)             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
