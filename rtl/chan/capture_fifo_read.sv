@@ -219,10 +219,12 @@ module capture_fifo_read
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_window : assert property (@(posedge core_clk) disable iff (live !== 1'b1)
+  // Off at time zero too, where a random start can show a clock edge
+  // before the reset has reached rst_n.
+  a_window : assert property (@(posedge core_clk) disable iff (live !== 1'b1 || $time == 0)
     reading |-> SPTR_W'(read_pointer - retained) < SPTR_W'(OVL));
 
-  a_retained : assert property (@(posedge core_clk) disable iff (live !== 1'b1)
+  a_retained : assert property (@(posedge core_clk) disable iff (live !== 1'b1 || $time == 0)
     retained_fill <= SPTR_W'(SAMPLES));
 
 endmodule

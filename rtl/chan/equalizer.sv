@@ -266,7 +266,9 @@ module equalizer
   // Fetch latency checks
   // ----------------------------------------------------------------------------
 
+  // Off at time zero too, where a random start can show a clock edge
+  // before the reset has reached rst_n.
   // Address register to input register is 3 cycles and the operand register adds one, against a limit of 5.
-  fetch_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issued[3] |-> coef_rvalid_q);
+  fetch_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) issued[3] |-> coef_rvalid_q);
 
 endmodule

@@ -166,9 +166,11 @@ module framer
   // Queue checks
   // ----------------------------------------------------------------------------
 
-  forward_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) forward_pop |-> forward_count != 3'd0);
-  forward_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decide |-> forward_count != 3'd4);
-  inverse_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) inverse_pop |-> inverse_count != 3'd0);
-  inverse_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) inverse_push |-> inverse_count != 3'd4);
+  // Off at time zero too, where a random start can show a clock edge
+  // before the reset has reached rst_n.
+  forward_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) forward_pop |-> forward_count != 3'd0);
+  forward_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) decide |-> forward_count != 3'd4);
+  inverse_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) inverse_pop |-> inverse_count != 3'd0);
+  inverse_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) inverse_push |-> inverse_count != 3'd4);
 
 endmodule

@@ -81,12 +81,14 @@ module coef_control
     end
   end
 
+  // Off at time zero too, where a random start can show a clock edge
+  // before the reset has reached rst_n.
   // Read data at the port in cycle 2 of the fetch
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     $past(rst_n, 1) && $past(rst_n, 2) |-> coef_rvalid == $past(coef_ren, 2));
 
   // Ready rises only with a swap, in cycle 1 of the swapping read
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     $past(rst_n) && coef_ready && !$past(coef_ready) |-> $past(swap));
 
 endmodule

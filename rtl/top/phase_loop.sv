@@ -227,19 +227,21 @@ module phase_loop
     end
   end
 
+  // Off at time zero too, where a random start can show a clock edge
+  // before the reset has reached rst_n.
   // A pilot error at the ports moves the accumulator five cycles later by
   // exactly its proportional term, with kp as seen by the filter in cycle 3.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     loop_on && $past(loop_on, 1) && $past(loop_on, 2) && $past(loop_on, 3) && $past(loop_on, 4)
       && $past(loop_on, 5) && $past(rst_n, 5)
       |-> accumulator == $past(accumulator) + ACC_W'($past(frequency))
                          + (ACC_W'($past(port_total, 5)) << (FRACTION - int'($past(kp, 3)))));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     $past(rst_n) && $past(loop_on) |-> resolved == $past(accumulator[ACC_W-1:FRACTION]));
 
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_repeater_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
       $past(rst_n) |-> phase[c] == $past(resolved));
   end
 
