@@ -41,3 +41,8 @@ top_sram_m6,2026-12-20 20:01,f45eda4 + local changes,fde_top,5_1_global_route (f
 top_shift_hold,2026-12-20 20:05,f45eda4 + local changes,fde_top,6_final,-742.3,-17034,10.0,0,0,,,shift hold pass at the top: 902 buffers on the ring bridge read paths broke functional setup; pass turned off at the top
 top_final,2026-12-20 20:14,f45eda4 + local changes,fde_top,6_final,33.3,0,10.0,0,0,,,M7 straps of both rails over every SRAM; no shift hold pass; partition rebuilt with the same ECO result before this run
 so_top_2,2026-12-20 20:20,f45eda4 + local changes,fde_top,6_final,33.3,0,-397.6,0,0,,,signoff --only slack and electrical and clocks: func met; hold/shift/SS -397.6 ps at the ring bridge and output_hold/shift -281.2 ps at ring_out_valid; 5 slew pins over on the scan_clk feed (u_chan1/scan_clk 386.9 ps against 268); clocks pass with LLR port skew 33.6 ps; IR not run
+first_chan,2026-12-20 18:20,cf964ab + local changes,fde_chan,signoff,0,0,-33.0,0,0,6412,58.0,whole sign-off: 22 passed; failed mutants (22 of 30) gatesim (bench judged before reset) slack (shift hold -33 ps and removal -1.2 ps) electrical (24 ports without buffer) record
+first_top,2026-12-20 19:09,cf964ab + local changes,fde_top,signoff,54.8,0,-173.3,0,0,5715,48.7,whole sign-off: 23 passed; failed gatesim ir (3.22%) slack (shift hold) clocks (LLR port skew 72.6 ps) electrical (25 slew pins) levels record
+final_chan,2026-12-20 20:25,79ca28a,fde_chan,signoff,0,0,7.8,0,0,6479,58.0,whole sign-off with --record: 25 passed; failed mutants (24 of 30) only; setup 0 at lockup latches that borrow time; IR 0.38%; power 24.55 mW
+final_top,2026-12-20 20:45,79ca28a,fde_top,signoff,43.0,0,-397.6,0,0,5960,48.7,whole sign-off with --record: 24 passed; failed gatesim (RTL assertions at time zero; fixed after) ir (2.62%) slack (shift hold) electrical (5 slew pins) levels; func hold +4.6 ps at FF
+checks_final,2026-12-20 20:46,79ca28a,both,6_final,,,,,,,,make checks STAGE=6_final: lane table met (setup 215.7 ps hold 161.4 ps spread 19.2 ps insertion 118.6 ps at SS); core_clk skew 40.9 ps and insertion 480 ps at SS; flat func met; flat shift hold -655 ps; SLVT 8.2% and 5.0%; summed drop at most 4.78 mV

@@ -13,3 +13,17 @@ fde_chan,setup_slack_ns,0
 fde_chan,synth_cells,38738
 fde_chan,timed_endpoints,33652
 fde_chan,wire_length_um,160324
+fde_top,bench_llr_slots_per_kcycle,6000
+fde_top,cell_area_um2,5960.48
+fde_top,core_area_um2,113641
+fde_top,die_area_um2,113837
+fde_top,excepted_endpoints,260
+fde_top,exceptions,14
+fde_top,hold_slack_ns,-0.397644
+fde_top,max_delays_ns,0.85
+fde_top,period_ns,0.941176
+fde_top,power_mw,358.697
+fde_top,setup_slack_ns,0.043029
+fde_top,synth_cells,24265
+fde_top,timed_endpoints,36940
+fde_top,wire_length_um,361839
