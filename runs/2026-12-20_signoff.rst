@@ -2,9 +2,9 @@
 .. 2026-12-20_signoff.rst : whole sign-off runs of both levels
 .. ----------------------------------------------------------------------------
 
-===========================
+============================
 Sign-off runs of both levels
-===========================
+============================
 
 1 Runs
 ======
@@ -67,10 +67,11 @@ slack        hold/shift -173 ps           hold/shift -398 ps
 gatesim      0 of 24                      0 of 24 (RTL fixed after the run)
 ===========  ===========================  ================================
 
-The top's gate-level miss was answered after ``final_top`` started: a rebuild
+The top's gate-level miss was answered after ``final_top`` started. A rebuild
 of sign-off's gate bench from that run's own command passed the workload,
 reset, late-clock and coefficient runs from seeds 1 to 3 on the fixed RTL,
-which failed on the run's RTL.
+which failed on the run's RTL, and a sign-off run of the gate-level check
+alone (``top_gatesim``) then passed all 24 items.
 
 4 Open
 ======
