@@ -6,7 +6,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # The partition is tested where it stands, by the top's testbench, so the
 # mutants drawn at the top cover its RTL too.
-CI_FUNCTION_fde_top  := lock,design,bench,mutants
+CI_FUNCTION_fde_top  := lock,design,bench,coverage,mutants
 CI_FUNCTION_fde_chan := lock,design,bench
 
 .PHONY: ci ci-quick ci-long ci-function ci-function-fde_chan ci-function-fde_top
