@@ -21,6 +21,20 @@ proc logic_cell {master} {
   return 0
 }
 
+# Placed instances without fill are the logic cells and the taps. Fill and
+# decap cells are counted apart.
+proc physical_kind {master} {
+  set name [$master getName]
+  if {[string match TAPCELL* $name]} {
+    return tap
+  }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    return fill
+  }
+  return other
+}
+
+array set placed {}
 foreach level {fde_chan fde_top} {
   set database $::env(BUILD_ROOT)/$level/$stage.odb
   if {![file exists $database]} {
@@ -30,9 +44,15 @@ foreach level {fde_chan fde_top} {
   read_db $database
   set cells 0
   set slvt 0
+  set taps 0
+  set fill 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![logic_cell $master]} {
+      switch [physical_kind $master] {
+        tap  { incr taps }
+        fill { incr fill }
+      }
       continue
     }
     incr cells
@@ -41,6 +61,9 @@ foreach level {fde_chan fde_top} {
     }
   }
   ord::clear
+  set placed($level) [expr {$cells + $taps}]
+  note [format "instances %s %s: %d logic cells and %d taps placed, %d fill and decap cells apart" \
+    $level $stage $cells $taps $fill]
 
   if {$cells == 0} {
     unmeasured "SLVT share $level" "no standard cells in $database" "$limit%"
@@ -49,6 +72,11 @@ foreach level {fde_chan fde_top} {
   set share [expr {100.0 * $slvt / $cells}]
   item "SLVT share $level $stage" [expr {$share <= $limit}] \
     [format "%.2f%% (%d of %d cells)" $share $slvt $cells] "$limit%"
+}
+
+if {[info exists placed(fde_chan)] && [info exists placed(fde_top)]} {
+  note [format "instances whole design %s: %d (8 x %d in the partitions and %d of the top's own)" \
+    $stage [expr {8 * $placed(fde_chan) + $placed(fde_top)}] $placed(fde_chan) $placed(fde_top)]
 }
 
 finish $name
