@@ -164,9 +164,13 @@ specification, section 8.1).
 2 Partition ports
 =================
 
+2.1 Port list
+-------------
+
 The ports of ``fde_chan`` are listed in the following table. Every partition
 port is driven by or captured in a register next to its pin, except the
-clocks, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chain ports.
+clocks, ``rst_n``, ``test_mode``, ``scan_en``, the scan chain ports and, at
+N = 32, bit 5 of ``coef_raddr``, which is tied to 0.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +226,8 @@ clocks, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chain ports.
      - out
      - 6
      - ``core_clk``
-     - bin of the coefficient read
+     - bin of the coefficient read, the SRAM word address. Bit 5 is 0 at
+       N = 32
    * - ``coef_ren``
      - out
      - 1
@@ -313,6 +318,82 @@ clocks, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chain ports.
      - 1
      - ``core_clk``
      - load the shadow registers at the next frame marker
+
+2.2 Outputs between transfers
+-----------------------------
+
+An output with a valid is not always held while its valid is low. What each
+partition output shows in a cycle in which its valid is low is given in the
+following table, as the RTL drives it. Cycle c is a cycle at the port, and
+L is the forward transform's latency (44 at N = 32, Hambo-FDE
+specification, section 4.5.1). Every valid, ``coef_first``, ``train_first``
+and ``llr_first`` is 0 in every cycle in which ``coef_clear`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Output
+     - Valid
+     - Value while the valid is low
+   * - ``coef_raddr``
+     - ``coef_ren``
+     - Not held. It is the forward transform's bin number registered once,
+       and counts on between blocks. It is 0 in every cycle in which
+       ``coef_clear`` is high. From N - 1 cycles before a ``coef_first`` in
+       cycle f it is bitrev((c - f) mod N), the bit-reversed order of that
+       block's grid, until the grid of a later block applies. After
+       ``coef_clear`` falls in cycle F, it takes transient values in cycles
+       F to F + L - N (13 cycles at N = 32) and then follows the grid of a
+       block whose ``coef_first`` would be in cycle F + L, until the first
+       block's grid applies. Bit 5 is always 0 at N = 32.
+   * - ``coef_first``
+     - ``coef_ren``
+     - 0
+   * - ``train_data``
+     - ``train_valid``
+     - Held at the last bin sent. It is 0 from any cycle in which
+       ``coef_clear`` is high until the next training bin.
+   * - ``train_first``
+     - ``train_valid``
+     - 0
+   * - ``pilot_err``
+     - ``pilot_valid``
+     - Held between loads. It is loaded for every block 1 to 31 that
+       reaches the pilot detector, ready or not, in the cycle in which a
+       ready block pulses ``pilot_valid``. It therefore also changes with
+       ``pilot_valid`` low, for a block that is not ready or while
+       ``coef_ready`` is low. It is 0 from any cycle in which
+       ``coef_clear`` is high until the next load.
+   * - ``llr_data``
+     - ``llr_valid``
+     - Not held. In every cycle it is the demapper's word for the inverse
+       transform's output of six cycles before (Hambo-FDE specification,
+       section 4.13), in the modulation and scale in use. With
+       ``llr_valid`` low it is the demapped discarded output (inverse
+       outputs 0 to OVL - 1) of every block, every output of a block that is
+       not ready, and the demapped zero symbol (0 in QPSK) while no block
+       leaves the inverse transform. The outputs of a block that is not
+       ready are unknown in a four-state simulation while the coefficient
+       SRAM holds words not written since reset. After a pipeline reset
+       shorter than the channel's latency, remains of the blocks in flight
+       appear until zeros have flushed the transforms. It is 0 in every
+       cycle in which ``coef_clear`` is high.
+   * - ``llr_first``
+     - ``llr_valid``
+     - 0
+   * - ``ring_out_data``
+     - ``ring_out_valid``
+     - 0
+   * - ``scan_out``
+     -
+     - 0 in RTL, chain output after stitching
+
+``coef_ren``, ``coef_clear``, ``train_valid``, ``pilot_valid``,
+``llr_valid`` and ``ring_out_valid`` are levels that hold a value in every
+cycle. At the top, ``llr_data`` slot s is 0 while ``llr_valid[s]`` is low
+(Hambo-FDE specification, section 5.6), and ``ring_out_data`` holds the
+last byte sent while ``ring_out_valid`` is low, or 0 after a ring reset.
 
 3 LLR symbol
 ============

@@ -26,40 +26,61 @@ The ports, the ring protocol, the registers and the ordering rules are given
 in the Hambo-FDE interface document.
 
 The main sizes follow from the transform length N, which is a parameter of
-the package ``fde_pkg`` (32 to 64, a power of two) and is 64 in this build.
-The following table lists them.
+the package ``fde_pkg`` (32 to 64, a power of two) and is 32 in this build.
+The following table lists them, with the values at N = 64 beside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 30 13 13 44
 
    * - Quantity
+     - N = 32
      - N = 64
      - Rule
    * - Block length
+     - 32
      - 64
      - N samples per transform
    * - Replayed samples per block (OVL)
+     - 8
      - 16
      - N/4, retained from the previous block
    * - New samples per block (NEW)
+     - 24
      - 48
      - 3N/4
    * - Coefficient delay (DLY)
+     - 4
      - 8
      - N/8 samples, folded into every coefficient
+   * - Unique-word symbols (UW_LEN)
+     - 4
+     - 8
+     - N/8, at the start of every block but block 0
    * - Blocks per frame
+     - 32
      - 16
-     - fixed by the frame format
+     - 1024/N
    * - Symbols per frame
      - 768
-     - 16 x 3N/4
+     - 768
+     - 1024/N x 3N/4
    * - Core cycles per block
+     - 32
      - 64
      - N, one sample per cycle
    * - Core cycles per frame
      - 1,024
-     - 16 x N
+     - 1,024
+     - 1024/N x N
+
+The frame keeps 1,024 cycles at every N because the deskew aligns the
+channels on their frame markers, and its range of 342 cycles (section 5.5.3)
+must stay below half a frame. With 16 blocks at N = 32 the frame would last
+512 cycles. A skew of 170 to 342 cycles would then also read as the opposite
+skew of 512 cycles less that, which is within the range, so channels could be
+aligned one frame apart, and a skew beyond the range would be aligned instead
+of setting the overflow status.
 
 A lane delivers 3 samples per 4 core cycles (796.875 MS/s on both edges of a
 398.4375 MHz clock). Each block therefore streams one sample per cycle with
@@ -184,7 +205,9 @@ A reset of one domain alone has the effect given in the following table.
 
 No port accepts a transfer while the logic behind it is in reset. What each
 port does in that time is given in the following table. The partition ports
-are listed with the level at which they are seen.
+are listed with the level at which they are seen. What a partition output
+shows in any other cycle in which its valid is low is given in the Hambo-FDE
+interface document, section 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +301,10 @@ two or three Gray-mapped bits (b0 b1 b2), and b0 is the sign bit.
 3.2 Frame
 ---------
 
-A frame is 16 blocks of 48 symbols (768 symbols), and block b carries the new
-symbols of frame positions 48b to 48b + 47. Block 0 and the second half of
-block 15 of the previous frame carry the training sequence. Blocks 1 to 15
-start with an 8-symbol unique word. The remaining symbols carry data in the
+A frame is 32 blocks of 24 symbols (768 symbols), and block b carries the new
+symbols of frame positions 24b to 24b + 23. Block 0 and the second half of
+block 31 of the previous frame carry the training sequence. Blocks 1 to 31
+start with a 4-symbol unique word. The remaining symbols carry data in the
 current modulation. The positions are listed in the following table.
 
 .. list-table::
@@ -292,35 +315,39 @@ current modulation. The positions are listed in the following table.
      - Positions in the block
      - Content
    * - 0
-     - 0 to 47
-     - training ``t[16]`` to ``t[63]``
-   * - 1 to 14
-     - 0 to 7
-     - unique word ``u[0]`` to ``u[7]``
-   * - 1 to 14
-     - 8 to 47
+     - 0 to 23
+     - training ``t[8]`` to ``t[31]``
+   * - 1 to 30
+     - 0 to 3
+     - unique word ``u[0]`` to ``u[3]``
+   * - 1 to 30
+     - 4 to 23
      - data
-   * - 15
-     - 0 to 7
-     - unique word ``u[0]`` to ``u[7]``
-   * - 15
-     - 8 to 23
+   * - 31
+     - 0 to 3
+     - unique word ``u[0]`` to ``u[3]``
+   * - 31
+     - 4 to 11
      - data
-   * - 15
-     - 24 to 47
-     - training ``t[56]`` to ``t[63]`` (cyclic prefix), then ``t[0]`` to
-       ``t[15]``
+   * - 31
+     - 12 to 23
+     - training ``t[28]`` to ``t[31]`` (cyclic prefix), then ``t[0]`` to
+       ``t[7]``
 
-The training sequence is the 64-periodic Chu sequence
-``t[n] = round(256 exp(j pi n^2 / 64))``, with I and Q rounded to integers.
-Frame position p from -16 to 47 holds ``t[p + 16]``, so the training window
-of block 0 (frame positions -16 to 47) holds ``t[0]`` to ``t[63]`` behind an
-8-symbol cyclic prefix. At the forward transform's output scale (DFT/8) its
-spectrum T(k) has a modulus between 255.5 and 256.7 in every bin.
+The training sequence is the 32-periodic Chu sequence
+``t[n] = round(256 exp(j pi n^2 / 32))``, with I and Q rounded half up to
+integers. Frame position p from -8 to 23 holds ``t[p + 8]``, so the training
+window of block 0 (frame positions -8 to 23) holds ``t[0]`` to ``t[31]``
+behind the 4-symbol cyclic prefix ``t[28]`` to ``t[31]`` at positions -12 to
+-9. The training takes 36 of the frame's 768 symbols. At the forward
+transform's output scale (DFT/8) its spectrum T(k) has a modulus between
+180.9 and 181.3 in every bin, against 256 sqrt(32)/8 = 181.0 for the
+unrounded sequence.
 
 The unique word is the QPSK sequence in the following table, sent as
-256 (uI + j uQ). Its largest aperiodic autocorrelation side lobe is 2.83
-against a peak of 16.
+256 (uI + j uQ). Its largest aperiodic autocorrelation side lobe is 2 against
+a peak of 8, which is the least possible for four QPSK symbols, because the
+side lobe at lag 3 is a single product of magnitude 2.
 
 .. list-table::
    :header-rows: 1
@@ -337,21 +364,9 @@ against a peak of 16.
      - +1
    * - 2
      - +1
-     - +1
+     - -1
    * - 3
-     - +1
-     - +1
-   * - 4
      - -1
-     - -1
-   * - 5
-     - -1
-     - +1
-   * - 6
-     - +1
-     - -1
-   * - 7
-     - +1
      - +1
 
 Every symbol, training and unique word included, leaves the partition as one
@@ -360,15 +375,24 @@ LLR symbol in the active modulation.
 3.3 Kept positions and the coefficient delay
 --------------------------------------------
 
-The window of block b holds frame positions 48b - 16 to 48b + 47, so window
-position w carries frame position 48b - 16 + w, and the frame bit lies at
-window position OVL (16) of block 0. Every coefficient carries a delay of N/8
-samples, so inverse-transform output n (16 to 63) of block b is the symbol
-of frame position 48b + n - 24, and kept index k = n - 16 (0 to 47) gives
-frame position 48b + k - 8. Every frame position leaves exactly once. The
-LLR symbol of frame position 0 (output 24 of block 0) is marked by
-``llr_first``, and the first 8 LLR symbols of block 0 belong to the end of the
+The window of block b holds frame positions 24b - 8 to 24b + 23, so window
+position w carries frame position 24b - 8 + w, and the frame bit lies at
+window position OVL (8) of block 0. Every coefficient carries a delay of N/8
+samples, so inverse-transform output n (8 to 31) of block b is the symbol
+of frame position 24b + n - 12, and kept index k = n - 8 (0 to 23) gives
+frame position 24b + k - 4. Every frame position leaves exactly once. The
+LLR symbol of frame position 0 (output 12 of block 0) is marked by
+``llr_first``, and the first 4 LLR symbols of block 0 belong to the end of the
 previous frame.
+
+The delay of N/8 leaves the equalizer's response 4 symbols on each side of
+its main tap before it wraps into the kept outputs, half of the span at
+N = 64. The model case with a leading weaker path (h proportional to
+[0.5, 1] at 30 dB) therefore ends with a larger error at the last kept index
+(23) than elsewhere, 3.3 dB above the mean of -22.2 dB against a limit of
+3 dB, and gives no wrong decision. A delay of 5 or 6 would even out that
+case but gives wrong 64-QAM decisions in the static model case, whose taps
+reach up to 3 symbols after the main one.
 
 4 Channel partition
 ===================
@@ -475,31 +499,31 @@ side sees R as it was two lane edges earlier (5.0 ns, about 5.3 core cycles).
 Underrun sets the slot requirement. A block needs sample R + k at cycle k,
 while the synchronized write pointer grows by 0.75k samples less two samples
 of word granularity and two of synchronizer jitter. This needs
-0.25(N - 1) + 4 = 19.75 samples beyond R at the slot, so a later slot
-requires 20 (``SLOT_NEW`` = 4). Acquisition starts with 24 or 25
-(``START_NEW`` = 8), which leaves four samples of margin against jitter
-between slots.
+0.25(N - 1) + 4 = 11.75 samples beyond R at the slot, so a later slot
+requires 12 (OVL + ``SLOT_NEW``, ``SLOT_NEW`` = 4). Acquisition starts with
+16 or 17 (``START_NEW`` = 8), which leaves four samples of margin against
+jitter between slots.
 
-Overflow sets the depth. The fill is largest at a block start, at most 25
-samples seen plus one word in flight, 27 samples. During the first two lane
+Overflow sets the depth. The fill is largest at a block start, at most 17
+samples seen plus one word in flight, 19 samples. During the first two lane
 edges of the block the write side still sees the old R and adds two words. A
-bound that takes the worst case of each term reaches 16 words, but the terms
-are correlated (the word in flight and an early lane edge after the block
-start exclude each other), and the simulated maximum is lower. Over 1,000
+bound that takes the worst case of each term reaches 23 samples, 12 words.
+The depth in words is a power of two, because the pointers wrap in Gray
+code, and 8 words are below the bound, so the FIFO keeps 16 words. Over 1,000
 combinations of lane phase (13 ps steps across the 314 ps of distinct phases)
 and frame position, with up to 150 ps of random edge jitter, the write side
-saw at most 15 of its 16 words in use (30 samples) and never dropped a word.
-The margin is therefore one word, and the depth must not be reduced. A depth
-of 32 words (parameter ``DEPTH``) removes the question at the cost of 672
-more flops on the forwarded-clock tree.
+saw at most 11 of its 16 words in use (22 samples) and never dropped a word.
+The margin is therefore 5 words over the simulated maximum and 4 words over
+the bound.
 
 4.3.4 FIFO latency
 ~~~~~~~~~~~~~~~~~~
 
-A new sample (window position OVL or later) leaves the FIFO between 15.0 ns
-and 31.7 ns after the lane edge that captured it (16 to 34 core cycles),
-depending on the lane phase and on its position in the block. The replayed
-copy of a sample leaves N - NEW (16) cycles after its first read.
+A new sample (window position OVL or later) leaves the FIFO between 14.9 ns
+and 24.3 ns after the lane edge that captured it (16 to 26 core cycles),
+depending on the lane phase and on its position in the block, over the same
+1,000 combinations without jitter. The replayed copy of a sample leaves
+N - NEW (8) cycles after its first read.
 
 4.3.5 Reset order
 ~~~~~~~~~~~~~~~~~
@@ -552,13 +576,13 @@ After a reset, a lane reset or a re-acquisition the read side examines the
 sample at R + OVL on every cycle. If that sample has been written and its
 frame bit is clear, R advances by one sample and the sample at R is dropped.
 If its frame bit is set, the read side waits until the synchronized write
-pointer is at least OVL + ``START_NEW`` (24) samples beyond R, and then
+pointer is at least OVL + ``START_NEW`` (16) samples beyond R, and then
 starts block 0 on the next cycle with P = R. The frame sample therefore sits
 at window position OVL of block 0. Acquisition drops one sample per cycle,
 faster than the lane delivers, so it always catches up.
 
 At every later slot (the first cycle of a block) the read side requires at
-least OVL + ``SLOT_NEW`` (20) samples beyond R. With fewer, or after an
+least OVL + ``SLOT_NEW`` (12) samples beyond R. With fewer, or after an
 overflow reported by the write side, it starts no block, sets the sticky
 re-acquire status and returns to acquisition.
 
@@ -638,16 +662,16 @@ following table.
    :widths: 20 12 12 56
 
    * - Transform
-     - N = 64
      - N = 32
+     - N = 64
      - Order
    * - Forward
-     - 77
      - 44
+     - 77
      - natural in, bit-reversed out (position m carries bin bitrev(m))
    * - Inverse
-     - 77
      - 44
+     - 77
      - bit-reversed in, natural out (position m carries sample m)
 
 The position counter restarts at every ``in_first`` and otherwise runs freely
@@ -668,7 +692,7 @@ The inverse transform is the forward flow graph transposed, with conjugate
 twiddles. Its stages run in the reverse order, with delays 1, 2, 4 to N/2.
 Each twiddle multiplier comes before the stage that it followed in the
 forward transform, and the trivial factor becomes +j on the difference of the
-last quarter. The stages of both transforms for N = 64 are listed in the
+last quarter. The stages of both transforms for N = 32 are listed in the
 following table, with the word length of each stage's output (I and Q each).
 
 .. list-table::
@@ -681,46 +705,41 @@ following table, with the word length of each stage's output (I and Q each).
      - Inverse
      - Bits
    * - 1
-     - butterfly, delay 32
+     - butterfly, delay 16
      - 11
-     - butterfly, delay 1, +j
+     - butterfly, delay 1
      - 17
    * - 2
-     - butterfly, delay 16, -j
+     - butterfly, delay 8, -j
      - 12
-     - butterfly, delay 2
+     - twiddle, group 8
      - 18
    * - 3
-     - twiddle, group 64
+     - twiddle, group 32
      - 13
-     - twiddle, group 16
+     - butterfly, delay 2, +j
      - 18 sat
    * - 4
-     - butterfly, delay 8
+     - butterfly, delay 4
      - 14
-     - butterfly, delay 4, +j
+     - butterfly, delay 4
      - 18 sat
    * - 5
-     - butterfly, delay 4, -j
+     - butterfly, delay 2, -j
      - 15
-     - butterfly, delay 8, halved
+     - twiddle, group 32
      - 18 sat
    * - 6
-     - twiddle, group 16
+     - twiddle, group 8
      - 15
-     - twiddle, group 64
+     - butterfly, delay 8, +j, halved
      - 18 sat
    * - 7
-     - butterfly, delay 2
+     - butterfly, delay 1
      - 16
-     - butterfly, delay 16, +j, halved
+     - butterfly, delay 16, halved
      - 18 sat
    * - 8
-     - butterfly, delay 1, -j
-     - 17
-     - butterfly, delay 32, halved
-     - 18 sat
-   * - 9
      - round by 1/8
      - 16
      - saturate
@@ -738,9 +757,10 @@ bits. That step and every later one (marked sat) saturate each part to
 bound and a halved sum can round up to 131072. A full-width inverse would
 need 20 bits. The limit changes no result while every input part lies within
 -11585 to 11585, since the largest part before the first halved stage is
-8 sqrt(2) times the largest input part. The forward output (at most 5793) can
-therefore take a coefficient gain of 2 before the limit acts, and an output
-beyond that range is far outside the demapper's constellations.
+8 sqrt(2) times the largest input part, three butterflies coming before the
+first halved stage at any N. The forward output (at most 2896 in magnitude at
+N = 32) can therefore take a coefficient gain of 4 before the limit acts, and
+an output beyond that range is far outside the demapper's constellations.
 
 Every twiddle multiplier forms the complex product with three real
 multipliers, as k1 = wr (ar + ai), k2 = ai (wr + wi) and k3 = ar (wi - wr),
@@ -780,9 +800,11 @@ shift right:
   im = (ar wi + ai wr + 2^13) >> 14 (round half up).
 * A halved inverse stage rounds each result v of its butterfly, after the +j,
   to (v + v[1]) >> 1, so that a half goes to the even neighbour. Round half
-  up would add a bias of a quarter LSB in each of the three halved stages.
-* The forward output is (v + 4) >> 3. It always fits 14 bits for N = 64, so it
-  is never saturated and is sign-extended to 16 bits.
+  up would add a bias of a quarter LSB in each of the log2(N/8) halved
+  stages (two at N = 32).
+* The forward output is (v + 4) >> 3. It always fits 13 bits for N = 32
+  (14 bits for N = 64), so it is never saturated and is sign-extended to 16
+  bits.
 * A saturating inverse step limits each part of its result, after rounding
   and after the +j, to -131072 to 131071.
 * The inverse output saturates each part of the 18-bit result to
@@ -851,9 +873,11 @@ product, the rounding constant and the saturation, in the next stage.
 
 Coefficients are read in the order in which the forward transform delivers its
 bins, so ``coef_raddr`` is the forward transform's output bin number
-registered once. ``coef_ren`` is high for every bin of every block that the
-forward transform delivers, and ``coef_first`` is high with the read of the
-block's first bin (bin 0), which is the top's bank swap point.
+registered once. The port keeps the six address bits of the 64-word SRAM, and
+its bit 5 is 0 at N = 32, so words 32 to 63 are never read. ``coef_ren`` is
+high for every bin of every block that the forward transform delivers, and
+``coef_first`` is high with the read of the block's first bin (bin 0), which
+is the top's bank swap point.
 ``coef_rvalid`` and ``coef_rdata`` must reach the partition's input register
 three cycles after the ``coef_raddr`` register. An assertion checks that the
 registered ``coef_rvalid`` is high in every cycle in which the record of
@@ -874,8 +898,8 @@ registered at the pin at t - 3.
 4.6.4 Training tap
 ~~~~~~~~~~~~~~~~~~
 
-For block 0 of every frame, the 64 derotated bins X'(k) leave on
-``train_data`` in 64 consecutive cycles, in the forward transform's
+For block 0 of every frame, the N derotated bins X'(k) leave on
+``train_data`` in N consecutive cycles, in the forward transform's
 bit-reversed bin order, with ``train_valid`` high. ``train_first`` is high
 with the first of them, which is bin 0. ``train_valid`` is low in every other
 cycle, and ``train_data`` then holds its last value. The training tap is not
@@ -959,8 +983,8 @@ demapped symbol when ``llr_valid`` is low.
 4.9 Pilot phase detector
 ------------------------
 
-For every block b = 1 to 15, the detector correlates the eight equalized
-unique-word symbols y(k) (inverse outputs 24 to 31) with the unique word,
+For every block b = 1 to 31, the detector correlates the four equalized
+unique-word symbols y(k) (inverse outputs 12 to 15) with the unique word,
 C = sum over k of y(k) conj(uI(k) + j uQ(k)), that is
 CI = sum(uI yI + uQ yQ) and CQ = sum(uI yQ - uQ yI). The phase of C comes from
 a 12-step CORDIC in vectoring mode with a 16-bit angle z (65536 = 2 pi):
@@ -978,24 +1002,28 @@ A received rotation that the derotation has not removed gives a positive
 positive share of ``pilot_err`` to ``phase``. The model function
 ``pilot_error`` in ``model/pilot.py`` gives the same value.
 
-``pilot_valid`` is high for one cycle per block of blocks 1 to 15, never for
+``pilot_valid`` is high for one cycle per block of blocks 1 to 31, never for
 block 0, 29 cycles after the last unique-word symbol leaves the inverse
 transform. Each correlation term is registered before it is accumulated, and
 each CORDIC step takes two cycles, one that registers the shifted x and y and
 the step's arctangent and one that adds them, so that the variable shift and
-the adder lie in separate cycles. The error of block b reaches the
-derotator before bin 0 of block b + 3 (sections 4.6.3 and 6.2). ``pilot_valid`` is held
-low for a block that is not ready and while ``coef_ready`` is low.
-``pilot_err`` holds its value between pulses. The correlator and CORDIC
-registers are clock-gated, running only while they accumulate or iterate, and
-their clock is on during reset.
+the adder lie in separate cycles. The CORDIC ends two cycles before the first
+unique-word term of the next block enters the correlator, so at N = 32 the
+detector's latency cannot grow by more than two cycles. The error of block b
+reaches the derotator before bin 0 of block b + 4 (sections 4.6.3 and 6.2).
+``pilot_valid`` is held low for a block that is not ready and while
+``coef_ready`` is low. ``pilot_err`` is loaded for every block 1 to 31 that
+reaches the detector, ready or not, in the cycle in which a ready block
+pulses ``pilot_valid``, and holds its value otherwise. The correlator and
+CORDIC registers are clock-gated, running only while they accumulate or
+iterate, and their clock is on during reset.
 
 4.10 Framer
 -----------
 
 The framer counts blocks at the capture FIFO's read side. At window position
 OVL of every block it decides the block number, which is 0 if that sample's
-frame bit is 1 and otherwise the previous block number plus 1 modulo 16. The
+frame bit is 1 and otherwise the previous block number plus 1 modulo 32. The
 first block after acquisition is always block 0, because acquisition starts
 on the frame bit. A missing frame bit lets the count run on, and a frame bit
 in another block restarts it at 0. Frame bits at other window positions are
@@ -1018,13 +1046,13 @@ table (output n of block b).
      - Condition
      - Use
    * - kept
-     - 16 <= n <= 63
+     - 8 <= n <= 31
      - LLR symbol to the demapper
    * - frame marker
-     - b = 0 and n = 24
+     - b = 0 and n = 12
      - ``llr_first``, shadow load
    * - unique word
-     - 1 <= b <= 15 and 24 <= n <= 31, with ``u[n - 24]``
+     - 1 <= b <= 31 and 12 <= n <= 15, with ``u[n - 12]``
      - pilot correlation
    * - training block
      - b = 0, at the forward output
@@ -1077,27 +1105,30 @@ in which the second unit's register holds it.
    * - Path
      - Cycles
    * - capture FIFO window position 0 to forward transform bin 0
-     - 77
+     - 44
    * - forward transform bin to inverse transform input (equalizer)
      - 7
    * - inverse transform input of bin 0 to output 0
-     - 77
+     - 44
    * - inverse transform output to ``llr_data`` port register
      - 6
    * - last unique-word symbol at the inverse output to ``pilot_err``
      - 29
    * - capture FIFO read of window position w to that symbol's LLR
-     - 175
+     - 105
+   * - ``phase`` at the pin for a block (cycle t - 4 of its bin 0) to that
+       block's ``pilot_err``
+     - 99
 
-The LLR of a symbol therefore leaves 175 cycles after the read of its window
-position in the block that keeps it (window positions 8 to 55). Frame
-position 0 is read at window position 16 of block 0, so ``llr_first`` follows
-its read by 175 cycles. From the lane pins the FIFO residency of section
+The LLR of a symbol therefore leaves 105 cycles after the read of its window
+position in the block that keeps it (window positions 4 to 27). Frame
+position 0 is read at window position 8 of block 0, so ``llr_first`` follows
+its read by 105 cycles. From the lane pins the FIFO residency of section
 4.3.4 comes on top, which depends on the lane clock's phase and on the fill
-at acquisition. With a lane clock at exactly 3/8 of the core clock,
-``llr_first`` follows the frame sample at the pins by about 208 core cycles.
-This figure is the 203 cycles simulated with the pipeline before its last
-five stages were added, plus those five, and has not been measured again.
+at acquisition. With a lane clock at exactly 3/8 of the core clock and a
+phase of 0.3 ns, a simulation of the partition at N = 32 shows ``llr_first``
+130 core cycles after the frame sample at the pins, and the pilot error of a
+block 99 cycles after the ``phase`` value that the block used.
 
 5 Top level
 ===========
@@ -1157,8 +1188,8 @@ SRAM take the top's core clock.
    * - ``fakeregfile_64x64``
      - 8
      - 8.36 x 28.0
-     - coefficients, one bin per word, bank 0 in bits 31:0, bank 1 in bits
-       63:32
+     - coefficients, one bin per word (words 0 to 31 at N = 32), bank 0 in
+       bits 31:0, bank 1 in bits 63:32
    * - ``fakeregfile_128x64``
      - 8
      - 8.36 x 33.6
@@ -1184,8 +1215,8 @@ The estimator serves one channel at a time in round-robin order. A pointer
 names the channel it waits for. When that channel's ``train_first`` and
 ``train_valid`` are high at the port in a cycle in which the estimator is
 idle and the channel is free, the estimator takes that training block, which
-is the next 64 cycles with ``train_valid`` high of that channel, counting the
-first. After the 64th bin the pointer moves to the next channel, and the
+is the next N (32) cycles with ``train_valid`` high of that channel, counting
+the first. After the Nth bin the pointer moves to the next channel, and the
 estimator is idle again in the following cycle, so a block that starts while
 another channel's block is being taken is missed and that channel is served
 at its next frame. With all channels running, every channel is trained once
@@ -1200,7 +1231,7 @@ chosen from the active bank as each write enters the SRAM write register. A
 block taken while a swap is pending could have its first write chosen in
 the cycle of the swap, and that write would land in the bank that the swap
 makes active. The interlock never acts in normal operation, because a
-complete flag is cleared at the channel's next block start, at most 64
+complete flag is cleared at the channel's next block start, at most N (32)
 cycles after it is set, and the training blocks of one channel are a frame
 apart.
 
@@ -1215,7 +1246,10 @@ taken rises, the block is abandoned and the pointer moves on. A
 The coefficient's fixed delay is folded into the stored reference, so the
 estimator never rotates. The stored reference is
 G(k) = round(65536 T'(k) / abs(T'(k))^2) with T'(k) = T(k) exp(-j 2 pi k DLY/N),
-both parts rounded half up, 10-bit signed (-256 to 256). The function
+both parts rounded half up, 10-bit signed. Because abs(T(k)) is about 181 at
+N = 32, abs(G(k)) is about 362 and each part lies within -361 to 361, so
+H'(k) keeps the scale 1.0 = 4096 of step 2 and the word lengths of the steps
+below hold. The function
 ``reference_table`` in ``model/estimator.py`` lists it. For each bin Y(k) of
 the derotated training spectrum (16-bit I and Q) the estimator computes the
 steps in the following table, where >> is an arithmetic shift and sat_n()
@@ -1322,13 +1356,14 @@ in cycle 0 is given in the following table.
        ``wmask_in``)
 
 The SRAM writes the bin at the edge that ends cycle 17. The write goes to
-address k (the bin number, the bit-reversed stream position), with W(k) in
+address k (the bin number, the bit-reversed stream position, 0 to 31 at
+N = 32), with W(k) in
 both halves of ``wdata_in`` and ``wmask_in`` set on the shadow half only,
 bits 31:0 when bank 1 is active and bits 63:32 when bank 0 is active. The
 active bank is read in cycle 16, when the write register is loaded. After
-the write of the 64th bin the channel's complete flag is set at the same
-edge, so it reads 1 from cycle 18 of that bin, which is 81 cycles after the
-block's ``train_first`` at the port. A block whose channel saw ``coef_clear``
+the write of the Nth bin the channel's complete flag is set at the same
+edge, so it reads 1 from cycle 18 of that bin, which is 49 cycles after the
+block's ``train_first`` at the port at N = 32. A block whose channel saw ``coef_clear``
 at any time after the block was taken sets no complete flag, and its writes,
 which go to the shadow half only, are overwritten by the channel's next
 training. The estimator's datapath registers sit behind one clock gate,
@@ -1424,14 +1459,20 @@ kp and ki come from the active ``LOOP`` register. When ``LOOP_CTRL`` bit 0 is
 output is 0 one cycle later. The loop starts from 0 when the bit is set again.
 
 The proportional step per error is 2^-kp and the frequency step is
-2^-(ki+8) phase units per cycle. The loop's delay, from a block's phase
-sample in the partition to its pilot error at the top plus the 8 cycles back,
-is about 163 cycles. The closed-loop study ``closed_loop`` in
-``model/phase_loop.py`` (delay 155 cycles from the phase port to the pilot
-error, to which the model adds the loop's own 8 cycles, 20 kHz offset,
-default run length) gives the settings in the following table as those that
-hold the residual error within one phase unit. The same settings hold at a
-delay of 138 cycles.
+2^-(ki+8) phase units per cycle. At N = 32 a block uses the ``phase`` value
+at the pin in cycle t - 4 of its bin 0 (section 4.6.3), and its pilot error
+is in the ``pilot_err`` port register 99 cycles later (4 + 7 + 44 + 15 + 29,
+section 4.13). The correction reaches the pin 7 cycles after that, so the
+loop's delay from a phase sample to its correction at the pin is 106 cycles.
+Each ready channel gives one error per block of 32 cycles, twice as often as
+at N = 64.
+
+The closed-loop study ``closed_loop`` in ``model/phase_loop.py`` takes the
+delay from the phase at the pin to the pilot error at the port, less one
+cycle, and adds the loop's own cycles. It was run with delay 98, a 20 kHz
+offset, the default run length and an error from every block. It gives the
+settings in the following table as those that hold the residual error within
+one phase unit.
 
 .. list-table::
    :header-rows: 1
@@ -1441,22 +1482,20 @@ delay of 138 cycles.
      - kp
      - ki
    * - 8
-     - 4 to 8
-     - kp + 1 to kp + 5
+     - 5 to 10
+     - kp + 1 to kp + 5, at most 15
    * - 1
-     - 3 to 5
+     - 2 to 8
      - kp + 1 to kp + 5
 
-With eight channels kp = 3 or less is unstable. The reset value of ``LOOP``
-(kp 5, ki 7) is stable for one to eight ready channels and for loop delays up
-to 280 cycles. Started from 0 against a 20 kHz offset, its last residual
-error above one phase unit falls about 21,500 cycles after the start with
-one channel and 3,200 cycles after it with eight.
-
-The ranges in the table were found with the loop one cycle shorter and have
-not been swept again. Only the reset value of ``LOOP`` was run again with the
-present loop, which gave a largest residual error of 0.53 phase units with
-eight ready channels and 0.58 with one (study delays of 139 and 156 cycles).
+With eight channels kp = 4 or less is unstable. The reset value of ``LOOP``
+(kp 5, ki 7) is stable for one to eight ready channels, with a largest
+residual error of 0.54 phase units with one or eight. With eight channels it
+holds the residual within one phase unit up to a study delay of 170 cycles,
+against 98 in the design, and loses lock at 180. Started from 0 against a
+20 kHz offset, its last residual error above one phase unit falls about
+9,600 cycles after the start with one channel and 2,800 cycles after it with
+eight.
 
 An assertion in ``phase_loop`` checks in every cycle, with the loop on, that
 the accumulator moved by the frequency register and the proportional term
@@ -1496,7 +1535,7 @@ Each channel has a writer in its column. It registers the partition's
 A writer stores nothing until the control starts it. Once started at a frame
 marker, the marker's symbol is symbol A of word 0 and every later valid
 symbol is stored in order. Because a frame holds 768 symbols and the
-partition sends 48 symbols in a row with the marker at the ninth, the marker
+partition sends 24 symbols in a row with the marker at the fifth, the marker
 is always symbol A of a word. Words pass through a holding buffer of 8 words
 into the SRAM, which is used as a ring of 128 words. A word leaves the holding
 buffer for the SRAM whenever the SRAM has a free word, one word per cycle. An
@@ -1508,22 +1547,24 @@ selects one, so the flag is exact in every cycle.
 5.5.2 Buffer size
 ~~~~~~~~~~~~~~~~~
 
-A channel delivers 48 symbols in 48 cycles and none in the next 16, while the
+A channel delivers 24 symbols in 24 cycles and none in the next 8, while the
 control reads 3 symbols in every 4 cycles. Between two channels whose frame
 markers reach the deskew D cycles apart, the leading channel's buffer holds
 the 3D/4 symbols of the skew plus the difference of its burst and the steady
-read, which rises by 48 - 36 = 12 symbols during a burst and falls by 12
+read, which rises by 24 - 18 = 6 symbols during a burst and falls by 6
 during the gap. The lagging channel's buffer must also hold the start
 reserve of 2 words (section 5.5.3), and the last word written is one edge
 ahead of its read.
 
 The skew range of 256 symbols (321 ns) is D = 342 cycles (256.5 symbols),
-which gives 256.5 + 12 + 4 symbols plus the word granularity. The cycle model
-in ``model/deskew.py`` gives a largest content of 136 words (272 symbols) over
+which gives 256.5 + 6 + 4 symbols plus the word granularity. The cycle model
+in ``model/deskew.py`` gives a largest content of 133 words (266 symbols) over
 all burst phases for D = 0 to 342. The SRAM holds 128 words, so the holding
-buffer holds 8 words (16 symbols), which keeps the full 256 symbols usable.
-The model sweep shows no holding-buffer overflow and no underflow for D up to
-342.
+buffer needs 5 words. It holds 8 words (16 symbols), the next size that its
+ring of power-of-two pointers allows, which leaves 3 words of margin and
+keeps the full 256 symbols usable. The model sweep shows no holding-buffer
+overflow and no underflow for D up to 342 with 8 words or with 5, and
+holding-buffer overflows at D = 340 to 342 with 4.
 
 5.5.3 Alignment and lockstep read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1539,10 +1580,11 @@ words into its SRAM and starts the lockstep read.
 If the window closes before every member has started, the writers are flushed
 and the alignment starts again at the next marker. Because the markers of
 channels within the range lie within 342 cycles of one frame period, the
-second window always opens on the leading channel's marker. A second
-consecutive window that closes sets the deskew overflow status, and the
-control keeps trying, so the output stays off while the skew exceeds the
-range.
+second window always opens on the leading channel's marker. This needs a
+frame of more than twice 342 cycles, which the frame of 1,024 cycles gives at
+every N (section 1). A second consecutive window that closes sets the deskew
+overflow status, and the control keeps trying, so the output stays off while
+the skew exceeds the range.
 
 The read runs a pattern of four cycles, in which three cycles read and the
 fourth is idle. In each read cycle one symbol of every member is read at one
@@ -1709,7 +1751,7 @@ table, in core cycles.
    * - last training bin at the port to complete flag
      - 18
    * - ``train_first`` at the port to complete flag
-     - 81
+     - 49
    * - swapping read at the ``coef_raddr`` register to ``coef_ready`` at the
        top
      - 1
@@ -2497,9 +2539,13 @@ The checks of the swap model are listed in the following table.
 
 Both models are scaled to the smallest size at which requests collide. The
 FIFO model takes N = 8, OVL = 2, NEW = 6, ``START_NEW`` = 1 and a depth of 4
-words (8 samples). This is N = 64 divided by eight with the depth kept at
-half a block, so that the write side reaches the word at R during the last
-OVL reads of a block. The swap model takes 4 bins, so that a run of shadow
+words (8 samples). This is the design at N = 32 divided by four, which keeps
+the depth at one block as in the design, so that the write side reaches the
+word at R during the last OVL reads of a block. ``START_NEW`` takes its
+smallest value, where the design's 8 would scale to 2, so the model admits
+every block start that the design makes and more. These sizes are not changed
+by N, and both models were run again at N = 32 unchanged. The swap model
+takes 4 bins, so that a run of shadow
 writes is as long as a block and its last write can meet a block start in
 every phase. It contains one channel in full. The estimator's second channel
 appears only as the cycles that its runs take, because the channels share
@@ -2525,7 +2571,7 @@ table.
    * - ``coef_swap``
      - 1,571,700
      - 9,358,656
-     - 77 s
+     - 74 s
      - pass
 
 Each model was also run with each of the wrong rules in the following
