@@ -5,14 +5,21 @@
 package fde_pkg;
 
   // Transform and block
-  localparam int N                = 64;
+  localparam int N                = 32;
   localparam int LOG2N            = $clog2(N);
   localparam int NEW              = 3 * N / 4;
   localparam int OVL              = N / 4;
   localparam int DLY              = N / 8;
-  localparam int BLOCKS_PER_FRAME = 16;
+  // The frame stays 1024 cycles for every N, because the deskew's range of
+  // 342 cycles must stay below half a frame to find the leading marker.
+  localparam int BLOCKS_PER_FRAME = 1024 / N;
+  localparam int BLOCK_W          = $clog2(BLOCKS_PER_FRAME);
   localparam int FRAME            = BLOCKS_PER_FRAME * NEW;
-  localparam int UW_LEN           = 8;
+  localparam int UW_LEN           = N / 8;
+  localparam int UW_W             = $clog2(UW_LEN);
+
+  // Coefficient SRAM, one 64-word macro for any N
+  localparam int COEF_ADDR_W = 6;
 
   // Sample and word widths
   localparam int SAMPLE_W = 10;

@@ -5,40 +5,40 @@
 module equalizer
   import fde_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
 
   // Forward transform output
-  input  logic             bin_valid,
-  input  logic             bin_first,
-  input  logic [LOG2N-1:0] bin_index,
-  input  logic [31:0]      bin_data,
-  input  logic [3:0]       bin_block,
+  input  logic               bin_valid,
+  input  logic               bin_first,
+  input  logic [LOG2N-1:0]   bin_index,
+  input  logic [31:0]        bin_data,
+  input  logic [BLOCK_W-1:0] bin_block,
 
   // Coefficient port
-  output logic [LOG2N-1:0] coef_raddr,
-  output logic             coef_ren,
-  output logic             coef_first,
-  input  logic [31:0]      coef_rdata,
-  input  logic             coef_rvalid,
-  input  logic             coef_ready,
+  output logic [LOG2N-1:0]   coef_raddr,
+  output logic               coef_ren,
+  output logic               coef_first,
+  input  logic [31:0]        coef_rdata,
+  input  logic               coef_rvalid,
+  input  logic               coef_ready,
 
   // Common phase
-  input  logic [11:0]      phase,
+  input  logic [11:0]        phase,
 
   // Training port
-  output logic [31:0]      train_data,
-  output logic             train_valid,
-  output logic             train_first,
+  output logic [31:0]        train_data,
+  output logic               train_valid,
+  output logic               train_first,
 
   // Equalized bins to the inverse transform
-  output logic             eq_valid,
-  output logic             eq_first,
-  output logic             eq_last,
-  output logic [31:0]      eq_data,
-  output logic [3:0]       eq_block,
-  output logic             eq_ready
+  output logic               eq_valid,
+  output logic               eq_first,
+  output logic               eq_last,
+  output logic [31:0]        eq_data,
+  output logic [BLOCK_W-1:0] eq_block,
+  output logic               eq_ready
 );
 
   // ----------------------------------------------------------------------------
@@ -73,16 +73,16 @@ module equalizer
   // Stage valids and block numbers
   // ----------------------------------------------------------------------------
 
-  logic [7:1]       valid_pipe;
-  logic [7:1]       first_pipe;
-  logic [7:6]       last_pipe;
-  logic [LOG2N-1:0] position_5;
-  logic [3:0]       block_1;
-  logic [3:0]       block_3;
-  logic [3:0]       block_7;
-  logic [3:1]       issued;
-  logic             ready_4;
-  logic             ready_7;
+  logic [7:1]         valid_pipe;
+  logic [7:1]         first_pipe;
+  logic [7:6]         last_pipe;
+  logic [LOG2N-1:0]   position_5;
+  logic [BLOCK_W-1:0] block_1;
+  logic [BLOCK_W-1:0] block_3;
+  logic [BLOCK_W-1:0] block_7;
+  logic [3:1]         issued;
+  logic               ready_4;
+  logic               ready_7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +190,7 @@ module equalizer
   logic train_enable;
   logic train_clk;
 
-  assign train_load   = valid_pipe[3] & (block_3 == 4'd0);
+  assign train_load   = valid_pipe[3] & (block_3 == '0);
   assign train_enable = train_load | ~rst_n;
 
   clock_gate u_train_gate (

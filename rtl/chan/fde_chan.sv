@@ -20,7 +20,7 @@ module fde_chan
   output logic [CHAN_CHAINS-1:0] scan_out,
 
   // Coefficients
-  output logic [LOG2N-1:0]       coef_raddr,
+  output logic [COEF_ADDR_W-1:0] coef_raddr,
   output logic                   coef_ren,
   output logic                   coef_first,
   input  logic [2*COEF_W-1:0]    coef_rdata,
@@ -146,13 +146,17 @@ module fde_chan
   logic               forward_first;
   logic [LOG2N-1:0]   forward_index;
   logic [2*BIN_W-1:0] forward_data;
-  logic [3:0]         forward_block;
+  logic [BLOCK_W-1:0] forward_block;
   logic               equalized_valid;
   logic               equalized_first;
   logic               equalized_last;
   logic [2*BIN_W-1:0] equalized_data;
-  logic [3:0]         equalized_block;
+  logic [BLOCK_W-1:0] equalized_block;
   logic               equalized_ready;
+  logic [LOG2N-1:0]   coef_bin;
+
+  // The SRAM word address is the bin, with 0 above it when N is below 64
+  assign coef_raddr = COEF_ADDR_W'(coef_bin);
 
   fft_fwd u_fft_fwd (
     .clk       (clk),
@@ -175,7 +179,7 @@ module fde_chan
     .bin_index   (forward_index),
     .bin_data    (forward_data),
     .bin_block   (forward_block),
-    .coef_raddr  (coef_raddr),
+    .coef_raddr  (coef_bin),
     .coef_ren    (coef_ren),
     .coef_first  (coef_first),
     .coef_rdata  (coef_rdata),
@@ -205,7 +209,7 @@ module fde_chan
   logic               symbol_marker;
   logic               symbol_ready;
   logic               uw_valid;
-  logic [2:0]         uw_index;
+  logic [UW_W-1:0]    uw_index;
 
   fft_inv u_fft_inv (
     .clk       (clk),

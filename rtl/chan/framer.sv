@@ -5,36 +5,36 @@
 module framer
   import fde_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic               clk,
+  input  logic               rst_n,
 
   // Capture FIFO read side
-  input  logic             capture_valid,
-  input  logic             capture_first,
-  input  logic             capture_frame,
+  input  logic               capture_valid,
+  input  logic               capture_first,
+  input  logic               capture_frame,
 
   // Forward transform output
-  input  logic             forward_valid,
-  input  logic             forward_first,
-  output logic [3:0]       forward_block,
+  input  logic               forward_valid,
+  input  logic               forward_first,
+  output logic [BLOCK_W-1:0] forward_block,
 
   // Equalizer output
-  input  logic             equalized_valid,
-  input  logic             equalized_last,
-  input  logic [3:0]       equalized_block,
-  input  logic             equalized_ready,
+  input  logic               equalized_valid,
+  input  logic               equalized_last,
+  input  logic [BLOCK_W-1:0] equalized_block,
+  input  logic               equalized_ready,
 
   // Inverse transform output
-  input  logic             inverse_valid,
-  input  logic             inverse_first,
-  input  logic [LOG2N-1:0] inverse_index,
+  input  logic               inverse_valid,
+  input  logic               inverse_first,
+  input  logic [LOG2N-1:0]   inverse_index,
 
   // Symbol flags, same cycle as the inverse output
-  output logic             symbol_kept,
-  output logic             symbol_marker,
-  output logic             symbol_ready,
-  output logic             uw_valid,
-  output logic [2:0]       uw_index
+  output logic               symbol_kept,
+  output logic               symbol_marker,
+  output logic               symbol_ready,
+  output logic               uw_valid,
+  output logic [UW_W-1:0]    uw_index
 );
 
   localparam int UW_START = OVL + DLY;
@@ -44,18 +44,18 @@ module framer
   // Block number at window position OVL
   // ----------------------------------------------------------------------------
 
-  logic [LOG2N-1:0] capture_position;
-  logic             decide;
-  logic [3:0]       last_block;
-  logic [3:0]       next_block;
+  logic [LOG2N-1:0]   capture_position;
+  logic               decide;
+  logic [BLOCK_W-1:0] last_block;
+  logic [BLOCK_W-1:0] next_block;
 
   assign decide     = capture_valid & ~capture_first & (capture_position == LOG2N'(OVL));
-  assign next_block = capture_frame ? 4'd0 : last_block + 4'd1;
+  assign next_block = capture_frame ? '0 : last_block + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_position <= '0;
-      last_block       <= 4'd15;
+      last_block       <= BLOCK_W'(BLOCKS_PER_FRAME - 1);
     end else begin
       if (capture_valid) begin
         capture_position <= capture_first ? LOG2N'(1) : capture_position + 1'b1;
@@ -70,11 +70,11 @@ module framer
   // Tag queue to the forward transform output
   // ----------------------------------------------------------------------------
 
-  logic [3:0] forward_queue [4];
-  logic [1:0] forward_write;
-  logic [1:0] forward_read;
-  logic [2:0] forward_count;
-  logic       forward_pop;
+  logic [BLOCK_W-1:0] forward_queue [4];
+  logic [1:0]         forward_write;
+  logic [1:0]         forward_read;
+  logic [2:0]         forward_count;
+  logic               forward_pop;
 
   assign forward_pop   = forward_valid & forward_first;
   assign forward_block = forward_queue[forward_read];
@@ -97,7 +97,7 @@ module framer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      forward_queue <= '{default: 4'd0};
+      forward_queue <= '{default: '0};
     end else if (decide) begin
       forward_queue[forward_write] <= next_block;
     end
@@ -107,14 +107,14 @@ module framer
   // Tag queue to the inverse transform output
   // ----------------------------------------------------------------------------
 
-  logic [4:0] inverse_queue [4];
-  logic [1:0] inverse_write;
-  logic [1:0] inverse_read;
-  logic [2:0] inverse_count;
-  logic       inverse_push;
-  logic       inverse_pop;
-  logic [4:0] inverse_held;
-  logic [4:0] inverse_tag;
+  logic [BLOCK_W:0] inverse_queue [4];
+  logic [1:0]       inverse_write;
+  logic [1:0]       inverse_read;
+  logic [2:0]       inverse_count;
+  logic             inverse_push;
+  logic             inverse_pop;
+  logic [BLOCK_W:0] inverse_held;
+  logic [BLOCK_W:0] inverse_tag;
 
   assign inverse_push = equalized_valid & equalized_last;
   assign inverse_pop  = inverse_valid & inverse_first;
@@ -140,7 +140,7 @@ module framer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inverse_queue <= '{default: 5'd0};
+      inverse_queue <= '{default: '0};
     end else if (inverse_push) begin
       inverse_queue[inverse_write] <= {equalized_ready, equalized_block};
     end
@@ -153,14 +153,14 @@ module framer
   logic training_block;
   logic uw_position;
 
-  assign training_block = inverse_tag[3:0] == 4'd0;
+  assign training_block = inverse_tag[BLOCK_W-1:0] == '0;
   assign uw_position    = inverse_index >= LOG2N'(UW_START) && inverse_index < LOG2N'(UW_END);
 
   assign symbol_kept   = inverse_valid & (inverse_index >= LOG2N'(OVL));
   assign symbol_marker = inverse_valid & training_block & (inverse_index == LOG2N'(UW_START));
-  assign symbol_ready  = inverse_tag[4];
+  assign symbol_ready  = inverse_tag[BLOCK_W];
   assign uw_valid      = inverse_valid & ~training_block & uw_position;
-  assign uw_index      = 3'(inverse_index - LOG2N'(UW_START));
+  assign uw_index      = UW_W'(inverse_index - LOG2N'(UW_START));
 
   // ----------------------------------------------------------------------------
   // Queue checks

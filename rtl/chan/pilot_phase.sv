@@ -2,29 +2,31 @@
 // pilot_phase.sv : unique-word correlation and its phase
 // ----------------------------------------------------------------------------
 
-module pilot_phase (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module pilot_phase
+  import fde_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
 
   // Unique-word symbols from the inverse transform
-  input  logic        uw_valid,
-  input  logic [2:0]  uw_index,
-  input  logic        uw_ready,
-  input  logic [31:0] uw_data,
-  input  logic        coef_ready,
+  input  logic            uw_valid,
+  input  logic [UW_W-1:0] uw_index,
+  input  logic            uw_ready,
+  input  logic [31:0]     uw_data,
+  input  logic            coef_ready,
 
   // Phase error port
-  output logic [11:0] pilot_err,
-  output logic        pilot_valid
+  output logic [11:0]     pilot_err,
+  output logic            pilot_valid
 );
 
   localparam int ACC_W      = 24;
   localparam int ITERATIONS = 12;
 
   // Unique word signs, bit k set where u(k) has a negative component
-  localparam logic [7:0] NEGATIVE_I = 8'b0011_0000;
-  localparam logic [7:0] NEGATIVE_Q = 8'b0101_0000;
+  localparam logic [UW_LEN-1:0] NEGATIVE_I = 4'b1000;
+  localparam logic [UW_LEN-1:0] NEGATIVE_Q = 4'b0100;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -38,15 +40,15 @@ module pilot_phase (
   // Control
   // ----------------------------------------------------------------------------
 
-  state_t     state;
-  logic       symbol_valid;
-  logic [2:0] symbol_index;
-  logic       symbol_ready;
-  logic       term_valid;
-  logic [2:0] term_index;
-  logic       term_ready;
-  logic       block_ready;
-  logic [3:0] iteration;
+  state_t          state;
+  logic            symbol_valid;
+  logic [UW_W-1:0] symbol_index;
+  logic            symbol_ready;
+  logic            term_valid;
+  logic [UW_W-1:0] term_index;
+  logic            term_ready;
+  logic            block_ready;
+  logic [3:0]      iteration;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +79,7 @@ module pilot_phase (
       // variable shift and the adder out of one cycle.
       case (state)
         IDLE : begin
-          if (term_valid && term_index == 3'd7) begin
+          if (term_valid && term_index == UW_W'(UW_LEN - 1)) begin
             state       <= ROTATE;
             block_ready <= term_ready;
           end
@@ -203,8 +205,8 @@ module pilot_phase (
       end
 
       if (term_valid) begin
-        x <= (term_index == 3'd0 ? '0 : x) + ACC_W'(term_re_q);
-        y <= (term_index == 3'd0 ? '0 : y) + ACC_W'(term_im_q);
+        x <= (term_index == '0 ? '0 : x) + ACC_W'(term_re_q);
+        y <= (term_index == '0 ? '0 : y) + ACC_W'(term_im_q);
       end
 
       if (state == ROTATE) begin

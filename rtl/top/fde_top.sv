@@ -81,27 +81,27 @@ module fde_top
   // Partition connections
   // ---------------------------------------------------------------------------
 
-  logic [CHANNELS-1:0][LOG2N-1:0]     coef_raddr;
-  logic [CHANNELS-1:0]                coef_ren;
-  logic [CHANNELS-1:0]                coef_first;
-  logic [CHANNELS-1:0][2*COEF_W-1:0]  coef_rdata;
-  logic [CHANNELS-1:0]                coef_rvalid;
-  logic [CHANNELS-1:0]                coef_ready;
-  logic [CHANNELS-1:0]                coef_clear;
-  logic [CHANNELS-1:0][2*BIN_W-1:0]   train_data;
-  logic [CHANNELS-1:0]                train_valid;
-  logic [CHANNELS-1:0]                train_first;
-  logic [CHANNELS-1:0][PHASE_W-1:0]   pilot_err;
-  logic [CHANNELS-1:0]                pilot_valid;
-  logic [CHANNELS-1:0][PHASE_W-1:0]   phase;
-  logic [CHANNELS-1:0][LLR_SYM_W-1:0] chan_llr_data;
-  logic [CHANNELS-1:0]                chan_llr_valid;
-  logic [CHANNELS-1:0]                chan_llr_first;
-  logic [CHANNELS:0][RING_W-1:0]      ring_data;
-  logic [CHANNELS:0]                  ring_valid;
-  logic                               ring_commit;
-  logic [CHANNELS-1:0]                chain_link;
-  logic [CHANNELS-1:0]                chain_end;
+  logic [CHANNELS-1:0][COEF_ADDR_W-1:0] coef_raddr;
+  logic [CHANNELS-1:0]                  coef_ren;
+  logic [CHANNELS-1:0]                  coef_first;
+  logic [CHANNELS-1:0][2*COEF_W-1:0]    coef_rdata;
+  logic [CHANNELS-1:0]                  coef_rvalid;
+  logic [CHANNELS-1:0]                  coef_ready;
+  logic [CHANNELS-1:0]                  coef_clear;
+  logic [CHANNELS-1:0][2*BIN_W-1:0]     train_data;
+  logic [CHANNELS-1:0]                  train_valid;
+  logic [CHANNELS-1:0]                  train_first;
+  logic [CHANNELS-1:0][PHASE_W-1:0]     pilot_err;
+  logic [CHANNELS-1:0]                  pilot_valid;
+  logic [CHANNELS-1:0][PHASE_W-1:0]     phase;
+  logic [CHANNELS-1:0][LLR_SYM_W-1:0]   chan_llr_data;
+  logic [CHANNELS-1:0]                  chan_llr_valid;
+  logic [CHANNELS-1:0]                  chan_llr_first;
+  logic [CHANNELS:0][RING_W-1:0]        ring_data;
+  logic [CHANNELS:0]                    ring_valid;
+  logic                                 ring_commit;
+  logic [CHANNELS-1:0]                  chain_link;
+  logic [CHANNELS-1:0]                  chain_end;
 
   // Chains are stitched after placement, the top segment ends each chain
   assign scan_out = '0;
@@ -454,12 +454,15 @@ module fde_top
 
   logic [CHANNELS-1:0][63:0] coef_sram_rdata;
   logic [CHANNELS-1:0]       coef_wen;
-  logic [LOG2N-1:0]          coef_waddr;
+  logic [LOG2N-1:0]          coef_write_bin;
+  logic [COEF_ADDR_W-1:0]    coef_waddr;
   logic [63:0]               coef_wdata;
   logic [63:0]               coef_wmask;
   logic [CHANNELS-1:0]       active_bank;
   logic [CHANNELS-1:0]       complete;
   logic [CHANNELS-1:0]       written;
+
+  assign coef_waddr = COEF_ADDR_W'(coef_write_bin);
 
   training_estimator u_training_estimator (
     .clk          (clk),
@@ -474,7 +477,7 @@ module fde_top
     .complete     (complete),
     .written      (written),
     .write_enable (coef_wen),
-    .write_addr   (coef_waddr),
+    .write_addr   (coef_write_bin),
     .write_data   (coef_wdata),
     .write_mask   (coef_wmask)
   );
