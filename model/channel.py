@@ -13,13 +13,13 @@ import pilot
 # Frame structure
 # ----------------------------------------------------------------------------
 
-N                = 64
+N                = 32
 NEW              = 3 * N // 4
 OVL              = N // 4
 DLY              = N // 8
-BLOCKS_PER_FRAME = 16
+BLOCKS_PER_FRAME = 1024 // N
 FRAME            = BLOCKS_PER_FRAME * NEW
-UW_LEN           = 8
+UW_LEN           = N // 8
 TRAIN_START      = -(OVL + DLY)
 TRAIN_END        = NEW
 
@@ -36,7 +36,7 @@ def round_half_up(value):
 
 
 def chu_sequence():
-    """t[n] = round(256 exp(j pi n^2 / 64)), both parts rounded half up."""
+    """t[n] = round(256 exp(j pi n^2 / N)), both parts rounded half up."""
     result = []
     for n in range(N):
         value = 256 * cmath.exp(1j * math.pi * n * n / N)

@@ -2,8 +2,10 @@
 # deskew.py : cycle model of the deskew writers, control and remapper
 # ----------------------------------------------------------------------------
 
+import channel
+
 CHANNELS   = 8
-FRAME      = 768
+FRAME      = channel.FRAME
 WORDS      = 128
 HOLD_WORDS = 8
 FILL_WORDS = 2

@@ -5,8 +5,10 @@
 import cmath
 import math
 
-N          = 64
-LOG2N      = 6
+import channel
+
+N          = channel.N
+LOG2N      = N.bit_length() - 1
 DLY        = N // 8
 CHANNELS   = 8
 TRAIN_AMPL = 256

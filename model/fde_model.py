@@ -28,7 +28,7 @@ KEPT_OFFSET = -(OVL + DLY)
 # ----------------------------------------------------------------------------
 
 def block_window(samples, frame_start, block):
-    """The N converter samples of block b, frame positions 48b-16 to 48b+47."""
+    """The N converter samples of block b, frame positions NEW b - OVL to NEW b + NEW - 1."""
     first = frame_start + NEW * block - OVL
     return [samples[(first + w) % len(samples)] for w in range(N)]
 
@@ -84,9 +84,9 @@ def unique_word_error(symbols, block):
 # ----------------------------------------------------------------------------
 
 def kept_position_error(symbols, sent, kinds):
-    """Mean squared error in dB below the mean symbol power, by kept index 0..47.
+    """Mean squared error in dB below the mean symbol power, by kept index 0..NEW-1.
 
-    Kept index k of block b carries frame position 48b+k-8. Only data
+    Kept index k of block b carries frame position NEW b + k - DLY. Only data
     positions count.
     """
     power = channel.mean_power([sent[p] for p in range(FRAME) if kinds[p] == channel.KIND_DATA])
@@ -127,13 +127,15 @@ def decision_errors(words, bits, mod):
 # Common frequency offset with the loop closed
 # ----------------------------------------------------------------------------
 
-# Timing that this model fixes where the specification leaves it open
-FORWARD_LATENCY  = 75       # forward input of bin 0 to its output
-PHASE_LEAD       = 4        # phase at the pin this many cycles before bin 0 leaves
-INVERSE_DELAY    = 8 + 75   # forward output to inverse output of the same index
-PILOT_DELAY      = 4        # last unique-word output to pilot_valid (P)
-SWAP_BLOCKS      = 2        # training block to the first block with its coefficients
-GRID_SPACING     = 8        # grid offset of channel c is c times this, in cycles
+# Partition timing in cycles, as the specification gives it for this N
+LOG2N            = N.bit_length() - 1
+TRANSFORM_DELAY  = N + LOG2N + 3 * ((LOG2N - 1) // 2) + 1
+FORWARD_LATENCY  = TRANSFORM_DELAY      # forward input of bin 0 to its output
+PHASE_LEAD       = 4                    # phase at the pin this many cycles before bin 0 leaves
+INVERSE_DELAY    = 7 + TRANSFORM_DELAY  # forward output to inverse output of the same index
+PILOT_DELAY      = 29                   # last unique-word output to pilot_valid
+SWAP_BLOCKS      = -(-84 // N)          # training block to the first block with its coefficients
+GRID_SPACING     = 8                    # grid offset of channel c is c times this, in cycles
 BLOCK_CYCLES     = N
 
 

@@ -226,9 +226,12 @@ def main():
                         LEADING_SNR_DB, LEADING_EST_NOISE, 31)
     overall, spread = print_errors("leading", errors)
     print(f"leading: mean {overall:.1f} dB, worst kept index {spread:.1f} dB above it")
+
+    # A leading case over the limit still leaves every case written, and the
+    # script fails at the end.
+    offset_case(arguments.out, "offset", 51)
     if spread > 3.0:
         sys.exit("leading: the error is not even over the kept positions")
-    offset_case(arguments.out, "offset", 51)
 
 
 if __name__ == "__main__":

@@ -4,7 +4,10 @@
 
 import math
 
+import channel
+
 CHANNELS     = 8
+BLOCK_CYCLES = channel.N
 ERR_W        = 12
 SUM_W        = 15
 FRACTION     = 24
@@ -104,15 +107,15 @@ class PhaseLoop:
 # ----------------------------------------------------------------------------
 
 def closed_loop(loop, channels=CHANNELS, offset_per_cycle=0.0771, cycles=200000,
-                delay=138, step=0.0, spacing=None):
+                delay=98, step=0.0, spacing=None):
     """Common phase error seen by the channels with the loop closed.
 
-    Each channel measures one block every 64 cycles, at its own grid offset,
+    Each channel measures one block every N cycles, at its own grid offset,
     the error of the phase that it sampled 'delay' cycles earlier. Returns the
     largest absolute error in phase units over the last quarter of the run.
     """
     model = PhaseLoop()
-    offsets = spacing or [(8 * c) % 64 for c in range(channels)]
+    offsets = spacing or [c * BLOCK_CYCLES // CHANNELS for c in range(channels)]
     history = [0] * (delay + 1)
     ready = (1 << channels) - 1
     worst = 0.0
@@ -121,7 +124,7 @@ def closed_loop(loop, channels=CHANNELS, offset_per_cycle=0.0771, cycles=200000,
         errors = [0] * CHANNELS
         valids = [0] * CHANNELS
         for c in range(channels):
-            if t % 64 == offsets[c] and t > delay:
+            if t % BLOCK_CYCLES == offsets[c] and t > delay:
                 sampled = history[0]
                 residual = (true_phase - offset_per_cycle * delay - sampled + 2048) % 4096 - 2048
                 errors[c] = int(math.floor(residual + 0.5)) & 0xFFF

@@ -5,7 +5,7 @@
 import math
 
 # Unique word as component signs, sent as 256 * (I + jQ)
-UNIQUE_WORD = [(1, 1), (1, 1), (1, 1), (1, 1), (-1, -1), (-1, 1), (1, -1), (1, 1)]
+UNIQUE_WORD = [(1, 1), (1, 1), (1, -1), (-1, 1)]
 UW_AMPLITUDE = 256
 
 ITERATIONS = 12
@@ -19,7 +19,7 @@ def unique_word_symbols():
 
 
 def correlate(symbols):
-    """Sum of y(k) * conj(u(k)) over the eight unique-word symbols, u in {+-1 +-j}."""
+    """Sum of y(k) * conj(u(k)) over the unique-word symbols, u in {+-1 +-j}."""
     corr_re = 0
     corr_im = 0
     for value, (sign_i, sign_q) in zip(symbols, UNIQUE_WORD):

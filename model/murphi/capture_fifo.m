@@ -6,8 +6,9 @@
 -- Sizes
 -- ============================================================================
 
--- Scaled from N = 64 (OVL 16, NEW 48, 16 words) by eight, keeping the depth
--- at half a block and one wrap bit on every pointer.
+-- Scaled from N = 32 (OVL 8, NEW 24, 16 words) by four, which keeps the
+-- depth at one block, with one wrap bit on every pointer. START_NEW takes
+-- its smallest value.
 const
   OVL       : 2;
   NEW       : 6;

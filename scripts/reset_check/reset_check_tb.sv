@@ -9,11 +9,11 @@ module reset_check_tb;
 
   localparam int  LANES       = 8;
   localparam int  FRAME       = 768;
-  localparam int  BLOCK       = 48;
-  localparam int  TRAIN_FIRST = -24;
-  localparam int  TRAIN_LAST  = 47;
-  localparam int  TRAIN_SHIFT = 16;
-  localparam int  UW_LEN      = 8;
+  localparam int  BLOCK       = 24;
+  localparam int  TRAIN_FIRST = -12;
+  localparam int  TRAIN_LAST  = 23;
+  localparam int  TRAIN_SHIFT = 8;
+  localparam int  UW_LEN      = 4;
   localparam int  AMPLITUDE   = 256;
   localparam real PI          = 3.14159265358979;
 
@@ -129,7 +129,7 @@ module reset_check_tb;
   // Lane symbols
   // ----------------------------------------------------------------------------
 
-  localparam logic [1:0] UNIQUE_WORD [UW_LEN] = '{2'b00, 2'b00, 2'b00, 2'b00, 2'b11, 2'b10, 2'b01, 2'b00};
+  localparam logic [1:0] UNIQUE_WORD [UW_LEN] = '{2'b00, 2'b00, 2'b01, 2'b10};
 
   function automatic logic [19:0] pack(input int in_phase, input int quadrature);
     logic [9:0] i_part;
@@ -143,20 +143,20 @@ module reset_check_tb;
     return pack(signs[1] ? -AMPLITUDE : AMPLITUDE, signs[0] ? -AMPLITUDE : AMPLITUDE);
   endfunction
 
-  // Chu sequence t[n] = 256 exp(j pi n^2 / 64)
+  // Chu sequence t[n] = 256 exp(j pi n^2 / 32)
   function automatic logic [19:0] training(input int index);
     real angle;
-    angle = PI * index * index / 64.0;
+    angle = PI * index * index / 32.0;
     return pack(int'(AMPLITUDE * $cos(angle)), int'(AMPLITUDE * $sin(angle)));
   endfunction
 
-  // Frame positions -24..47 carry t[position + 16] with the index taken
-  // modulo 64, and the unique word leads blocks 1 to 15
+  // Frame positions -12..23 carry t[position + 8] with the index taken
+  // modulo 32, and the unique word leads blocks 1 to 31
   function automatic logic [19:0] symbol(input int position, input logic [1:0] random_signs);
     int offset;
     offset = position - FRAME >= TRAIN_FIRST ? position - FRAME : position;
     if (offset <= TRAIN_LAST)
-      return training((offset + TRAIN_SHIFT + 64) % 64);
+      return training((offset + TRAIN_SHIFT + 32) % 32);
     if (position % BLOCK < UW_LEN)
       return qpsk(UNIQUE_WORD[position % BLOCK]);
     return qpsk(random_signs);

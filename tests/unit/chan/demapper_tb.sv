@@ -6,6 +6,8 @@
 
 module demapper_tb;
 
+  import fde_pkg::*;
+
   localparam int VECTORS = 2124;
   localparam int LATENCY = 4;
   localparam int MAX_REPORTS = 10;
@@ -46,7 +48,7 @@ module demapper_tb;
     .out_llr   (out_llr)
   );
 
-  // Stimulus in blocks of 48 with gaps of 16 cycles
+  // Stimulus in blocks of NEW symbols with gaps of OVL cycles
   initial begin
     $readmemh("tests/cases/chan/demapper_in.hex", stimulus);
     $readmemh("tests/cases/chan/demapper_out.hex", expected);
@@ -55,13 +57,13 @@ module demapper_tb;
     @(posedge clk);
     for (int i = 0; i < VECTORS; i++) begin
       in_valid <= 1'b1;
-      in_first <= i % 48 == 0;
+      in_first <= i % NEW == 0;
       in_ready <= i % 3 != 0;
       {in_mod, in_noise, in_data} <= stimulus[i];
       @(posedge clk);
-      if (i % 48 == 47) begin
+      if (i % NEW == NEW - 1) begin
         in_valid <= 1'b0;
-        repeat (16) @(posedge clk);
+        repeat (OVL) @(posedge clk);
       end
     end
     in_valid <= 1'b0;
@@ -81,7 +83,7 @@ module demapper_tb;
   // Output check
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
-      if (out_llr !== expected[checked] || out_first !== (checked % 48 == 0) || out_ready !== (checked % 3 != 0)) begin
+      if (out_llr !== expected[checked] || out_first !== (checked % NEW == 0) || out_ready !== (checked % 3 != 0)) begin
         errors++;
         if (errors <= MAX_REPORTS) begin
           $error("vector %0d: llr %h first %b ready %b, expected %h", checked, out_llr, out_first, out_ready, expected[checked]);

@@ -15,23 +15,23 @@ module equalizer_ready_tb;
   // Device under test
   // ---------------------------------------------------------------------------
 
-  logic             bin_valid = 1'b0;
-  logic             bin_first = 1'b0;
-  logic [LOG2N-1:0] bin_index = '0;
-  logic [31:0]      bin_data = 32'h0000_0100;
-  logic [LOG2N-1:0] coef_raddr;
-  logic             coef_ren;
-  logic             coef_first;
-  logic [31:0]      coef_rdata;
-  logic             coef_rvalid;
-  logic             coef_ready_pin = 1'b0;
-  logic             coef_ready_q = 1'b0;
-  logic             eq_valid;
-  logic             eq_first;
-  logic             eq_last;
-  logic [31:0]      eq_data;
-  logic [3:0]       eq_block;
-  logic             eq_ready;
+  logic               bin_valid = 1'b0;
+  logic               bin_first = 1'b0;
+  logic [LOG2N-1:0]   bin_index = '0;
+  logic [31:0]        bin_data = 32'h0000_0100;
+  logic [LOG2N-1:0]   coef_raddr;
+  logic               coef_ren;
+  logic               coef_first;
+  logic [31:0]        coef_rdata;
+  logic               coef_rvalid;
+  logic               coef_ready_pin = 1'b0;
+  logic               coef_ready_q = 1'b0;
+  logic               eq_valid;
+  logic               eq_first;
+  logic               eq_last;
+  logic [31:0]        eq_data;
+  logic [BLOCK_W-1:0] eq_block;
+  logic               eq_ready;
 
   equalizer u_equalizer (
     .clk         (clk),
@@ -41,7 +41,7 @@ module equalizer_ready_tb;
     .bin_first   (bin_first),
     .bin_index   (bin_index),
     .bin_data    (bin_data),
-    .bin_block   (4'd1),
+    .bin_block   (BLOCK_W'(1)),
     .coef_raddr  (coef_raddr),
     .coef_ren    (coef_ren),
     .coef_first  (coef_first),

@@ -59,7 +59,7 @@ def demapper_vectors(rng):
 
 
 def pilot_vectors(rng):
-    """Eight unique-word symbols per block and the expected phase error."""
+    """The unique-word symbols of each block and the expected phase error."""
     word = pilot.unique_word_symbols()
     blocks = []
 
@@ -79,9 +79,9 @@ def pilot_vectors(rng):
     for angle in (0.0, math.pi / 2, math.pi, -math.pi / 2, math.pi / 4):
         blocks.append([complex(clip16(round((v * cmath.exp(1j * angle)).real)),
                                clip16(round((v * cmath.exp(1j * angle)).imag))) for v in word])
-    blocks.append([0j] * 8)
-    blocks.append([complex(32767, -32768)] * 8)
-    blocks.append([complex(-32768, -32768)] * 8)
+    blocks.append([0j] * len(word))
+    blocks.append([complex(32767, -32768)] * len(word))
+    blocks.append([complex(-32768, -32768)] * len(word))
 
     return blocks, [pilot.pilot_error(symbols) for symbols in blocks]
 

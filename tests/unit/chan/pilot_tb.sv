@@ -6,24 +6,25 @@
 
 module pilot_tb;
 
+  import fde_pkg::*;
+
   localparam int BLOCKS = 308;
-  localparam int BLOCK_CYCLES = 64;
   localparam int LATENCY = 29;
   localparam int MAX_REPORTS = 10;
 
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        scan_en = 1'b0;
-  logic        uw_valid = 1'b0;
-  logic [2:0]  uw_index = '0;
-  logic        uw_ready = 1'b0;
-  logic [31:0] uw_data = '0;
-  logic        coef_ready = 1'b0;
-  logic [11:0] pilot_err;
-  logic        pilot_valid;
+  logic            clk = 1'b0;
+  logic            rst_n = 1'b0;
+  logic            scan_en = 1'b0;
+  logic            uw_valid = 1'b0;
+  logic [UW_W-1:0] uw_index = '0;
+  logic            uw_ready = 1'b0;
+  logic [31:0]     uw_data = '0;
+  logic            coef_ready = 1'b0;
+  logic [11:0]     pilot_err;
+  logic            pilot_valid;
 
-  logic [31:0] symbols [BLOCKS * 8];
-  logic [11:0] expected [BLOCKS];
+  logic [31:0]     symbols [BLOCKS * UW_LEN];
+  logic [11:0]     expected [BLOCKS];
 
   int errors = 0;
   int checked = 0;
@@ -65,16 +66,16 @@ module pilot_tb;
     @(negedge clk);
     for (int block = 0; block < BLOCKS; block++) begin
       coef_ready <= channel_ready(block);
-      for (int k = 0; k < BLOCK_CYCLES; k++) begin
-        uw_valid <= k < 8;
-        uw_index <= 3'(k);
+      for (int k = 0; k < N; k++) begin
+        uw_valid <= k < UW_LEN;
+        uw_index <= UW_W'(k);
         uw_ready <= block_ready(block);
-        uw_data  <= k < 8 ? symbols[block * 8 + k] : 32'hdead_beef;
+        uw_data  <= k < UW_LEN ? symbols[block * UW_LEN + k] : 32'hdead_beef;
         @(negedge clk);
       end
     end
     uw_valid <= 1'b0;
-    repeat (BLOCK_CYCLES) @(posedge clk);
+    repeat (N) @(posedge clk);
     for (int block = 0; block < BLOCKS; block++) begin
       expected_pulses += int'(block_ready(block) && channel_ready(block));
     end
@@ -92,7 +93,7 @@ module pilot_tb;
 
   // One check per block, LATENCY cycles after its last symbol left the inverse
   always @(posedge clk) begin
-    if (rst_n && uw_valid && uw_index == 3'd7) begin
+    if (rst_n && uw_valid && uw_index == UW_W'(UW_LEN - 1)) begin
       automatic int finished = checked;
       fork
         begin

@@ -46,10 +46,10 @@ module coef_swap_tb;
       // its first write would take the bank bit
       "m4": begin
         offers          = 3;
-        offer_start     = '{0, 71, 400};
+        offer_start     = '{0, N + 7, 400};
         offer_amplitude = '{4096, 1024, 2048};
         offer_taken     = '{1'b1, 1'b0, 1'b1};
-        grid_start      = 71 + LATENCY - 1;
+        grid_start      = N + 7 + LATENCY - 1;
         expected_swaps  = 2;
       end
       // A swap at a block start, with the last read of the previous ready
@@ -70,8 +70,8 @@ module coef_swap_tb;
         offer_amplitude = '{4096, 1024, 2048};
         offer_taken     = '{1'b1, 1'b1, 1'b1};
         grid_start      = 100;
-        clear_start     = '{30, 270};
-        clear_end       = '{31, 270};
+        clear_start     = '{30, 206 + N};
+        clear_end       = '{31, 206 + N};
         expected_swaps  = 1;
       end
       default: begin

@@ -137,18 +137,18 @@ module deskew_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Partition LLR ports: 48 symbols then 16 idle cycles, data {lane, position, frame}
+  // Partition LLR ports: OVL idle cycles then NEW symbols, data {lane, position, frame}
   // ---------------------------------------------------------------------------
 
   task automatic drive(int at);
     for (int c = 0; c < CHANNELS; c++) begin
-      automatic int elapsed = at - offsets[c] - ((c == slip_channel && at >= slip_cycle) ? 64 : 0);
-      automatic int count = 48 * (elapsed / 64) + elapsed % 64 - 24;
+      automatic int elapsed = at - offsets[c] - ((c == slip_channel && at >= slip_cycle) ? N : 0);
+      automatic int count = NEW * (elapsed / N) + elapsed % N - OVL - DLY;
       automatic int frame = count / FRAME;
       automatic int position = count % FRAME;
       automatic bit lane_ready = !(c == drop_channel && at >= drop_cycle);
       ready[c] <= lane_ready;
-      if (elapsed < 0 || elapsed % 64 < 16 || !lane_ready) begin
+      if (elapsed < 0 || elapsed % N < OVL || !lane_ready) begin
         chan_llr_valid[c] <= 1'b0;
         chan_llr_first[c] <= 1'b0;
         chan_llr_data[c]  <= '0;
@@ -203,7 +203,7 @@ module deskew_tb;
   always @(posedge clk) begin
     if (rst_n && cycle == slip_cycle) begin
       slipped <= 1'b1;
-    end else if (rst_n && llr_block_start && fault_cycle >= 0 && cycle > fault_cycle + 64) begin
+    end else if (rst_n && llr_block_start && fault_cycle >= 0 && cycle > fault_cycle + N) begin
       slipped <= 1'b0;
     end
     if (rst_n && overflow_event && fault_cycle < 0) begin

@@ -15,7 +15,7 @@ module estimator_tb;
 
   // Training blocks offered: channel and first cycle at the port
   localparam int OFFER_CHANNEL [OFFERS] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 1};
-  localparam int OFFER_START   [OFFERS] = '{20, 100, 180, 260, 340, 420, 500, 580, 660, 700, 800};
+  localparam int OFFER_START   [OFFERS] = '{20, 100, 180, 260, 340, 420, 500, 580, 660, 680, 800};
 
   // Offer outcome: 0 missed or skipped, 1 taken, 2 abandoned after 30 bins
   localparam int OFFER_RESULT  [OFFERS] = '{1, 1, 0, 1, 2, 1, 1, 1, 1, 0, 1};
