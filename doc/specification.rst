@@ -88,6 +88,113 @@ no idle cycle, for any N. The output carries exactly 6,000 filled LLR slots
 per 1,000 cycles over any steady window of whole blocks, with the capture
 FIFO and deskew occupancy equal at the start and end of the window.
 
+1.1 Planned size
+----------------
+
+The statement of work plans about 28,000 instances for each partition and
+17,000 for the top's own logic. N is set within its range to come nearest
+that plan, which the trial synthesis gave as N = 32 (32,057 partition cells
+against 37,087 at N = 64). The plan of each unit is corrected below to the
+synthesized counts at N = 32, standard cells with scan-ready flops mapped,
+before placement. The layout adds taps, port and repair buffers, the clock
+trees and hold buffers on top. The partition's units are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Unit
+     - First plan
+     - Synthesized
+     - Cause of the difference
+   * - Inverse transform
+     - 7,000
+     - 10,647
+     - 18-bit words with saturation in every stage after the first halving,
+       three-multiplier twiddles over three cycles, and an inverter behind
+       every stored bit, since the only plain flop has an inverted output
+   * - Forward transform
+     - 8,000
+     - 7,498
+     - within the plan
+   * - Equalizer
+     - 6,000
+     - 7,378
+     - two pipelined complex products (derotation and coefficient), the
+       training tap and the cosine and sine table
+   * - Capture FIFO
+     - 2,000
+     - 2,819
+     - 16 words of 42 bits in flops and a 16-to-1 read multiplexer, which
+       the depth of section 4.3.3 fixes
+   * - Soft demapper
+     - 2,000
+     - 2,830
+     - noise scaling of six LLRs per symbol over four pipeline stages
+   * - Pilot phase detector
+     - 1,500
+     - 1,527
+     - within the plan
+   * - Lane capture, framer, registers, ring node and clock logic
+     - 1,500
+     - 723
+     - below the plan
+   * - **fde_chan**
+     - **28,000**
+     - **33,422**
+     - 19% above the plan
+
+The top's own units are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Unit
+     - First plan
+     - Synthesized
+     - Cause of the difference
+   * - Training estimator
+     - 7,000
+     - 8,196
+     - the per-bin division over 17 pipeline stages
+   * - Deskew writers and control
+     - 4,000
+     - 9,231
+     - each writer's holding buffer of 8 words of 64 bits in flops (4,096
+       flops over eight channels), which keeps the full 256 symbols of skew
+       usable (section 5.5.2)
+   * - Remapper
+     - 2,000
+     - 2,227
+     - input and output registers of 201 bits each
+   * - Common phase loop
+     - 1,000
+     - 1,564
+     - sum and accumulator held as sum and carry words, and one broadcast
+       register of 12 bits for each channel column
+   * - Coefficient control
+     - 1,000
+     - 961
+     - within the plan
+   * - Ring bridge, ring node and top registers
+     - 1,000
+     - 1,996
+     - two asynchronous FIFOs and the shadow registers with their commit
+   * - Clock, reset and port logic
+     - 1,000
+     - 73
+     - below the plan
+   * - **fde_top**
+     - **17,000**
+     - **24,256**
+     - 43% above the plan
+
+The whole design holds 8 x 33,422 + 24,256 = 291,632 cells after synthesis,
+against about 241,000 planned instances, with the 16 SRAMs apart. Section
+7.3 gives the instances placed at the final stage.
+
 2 Clocks, modes and resets
 ==========================
 
