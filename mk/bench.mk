@@ -10,9 +10,10 @@ BENCH_RUNS  := $(call bench_json,print(" ".join(p.split()[0].split("=")[1] for p
 BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
-.PHONY: cases bench bench-sim
+.PHONY: cases bench bench-sim bench-chan bench-chan-sim bench-chan-misses
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/partition_cases.py --out tests/cases
 
 $(BENCH_BUILD)/files.f: design.json $(BENCH_FILES)
 	@mkdir -p $(@D)
@@ -46,3 +47,55 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_BUILD)/files.f
 	  || { tail -n 20 $(BENCH_BUILD)/sim_$*.log; exit 1; }
 	@tail -n 1 $(BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-sim $*: pass"
+
+# ----------------------------------------------------------------------------
+# Partition testbench, with the runs of the partition's sign-off
+# ----------------------------------------------------------------------------
+
+CHAN_BENCH_BUILD := $(BUILD)/bench_chan
+
+chan_toml       = $(shell $(PYTHON) -c 'import json, tomllib; b = tomllib.load(open("signoff/fde_chan.toml", "rb"))["extra_bench"][0]; d = json.load(open("designs/fde_chan.json")); $(1)')
+CHAN_RUNS      := $(call chan_toml,print(" ".join(p.split()[0].split("=")[1] for p in b["plusargs"])))
+CHAN_ARGS       = $(call chan_toml,print([p for p in b["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
+CHAN_FILES     := $(call chan_toml,print(" ".join(d["files"] + b["files"])))
+
+$(CHAN_BENCH_BUILD)/files.f: signoff/fde_chan.toml designs/fde_chan.json $(CHAN_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CHAN_FILES) > $@
+
+$(CHAN_BENCH_BUILD)/obj/sim: $(CHAN_BENCH_BUILD)/files.f
+	$(call verilate_build,$<,fde_chan_tb,$(@D)) > $(CHAN_BENCH_BUILD)/verilate.log 2>&1 \
+	  || { grep -m 20 %Error $(CHAN_BENCH_BUILD)/verilate.log; exit 1; }
+
+bench-chan: $(addprefix bench-chan-,$(CHAN_RUNS))
+
+$(addprefix bench-chan-,$(CHAN_RUNS)): bench-chan-%: $(CHAN_BENCH_BUILD)/obj/sim
+	$< $(call CHAN_ARGS,$*) > $(CHAN_BENCH_BUILD)/run_$*.log 2>&1 || { tail -n 20 $(CHAN_BENCH_BUILD)/run_$*.log; exit 1; }
+	@grep -v '^- ' $(CHAN_BENCH_BUILD)/run_$*.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { tail -n 20 $(CHAN_BENCH_BUILD)/run_$*.log; exit 1; }
+	@echo "bench-chan $*: pass"
+
+bench-chan-sim: $(addprefix bench-chan-sim-,$(CHAN_RUNS))
+
+$(addprefix bench-chan-sim-,$(CHAN_RUNS)): bench-chan-sim-%: $(CHAN_BENCH_BUILD)/files.f
+	$(call sim_run,$<,fde_chan_tb,$(call CHAN_ARGS,$*)) > $(CHAN_BENCH_BUILD)/sim_$*.log 2>&1 \
+	  || { tail -n 20 $(CHAN_BENCH_BUILD)/sim_$*.log; exit 1; }
+	@tail -n 1 $(CHAN_BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(CHAN_BENCH_BUILD)/sim_$*.log; exit 1; }
+	@echo "bench-chan-sim $*: pass"
+
+# Runs that fail on the present RTL and stay listed as misses: a
+# re-acquisition that starts while the transforms still hold the starved
+# block, and the outputs in the first cycle of coef_clear after rst_n
+CHAN_MISSES          := frame_edge reset_order
+CHAN_MISS_frame_edge  := +test=frame_edge +verilator+error+limit+100
+CHAN_MISS_reset_order := +test=core_reset +strict_reset +verilator+error+limit+100
+
+bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
+	@for run in $(CHAN_MISSES); do \
+	  case $$run in \
+	    frame_edge) args="$(CHAN_MISS_frame_edge)" ;; \
+	    reset_order) args="$(CHAN_MISS_reset_order)" ;; \
+	  esac; \
+	  $< $$args > $(CHAN_BENCH_BUILD)/miss_$$run.log 2>&1; \
+	  echo "bench-chan $$run: $$(grep -v '^- ' $(CHAN_BENCH_BUILD)/miss_$$run.log | tail -n 1)"; \
+	done

@@ -15,7 +15,9 @@ CI_FUNCTION_fde_chan := lock,design,bench
 ci: ci-quick
 	$(MAKE) -j 2 ci-long
 
-ci-quick: unit reset-check
+# The partition testbench counts in the partition's mutant draw, which CI
+# does not run, so its runs are made here.
+ci-quick: unit reset-check bench-chan bench-chan-sim
 
 ci-long: ci-function ci-place
 

@@ -7,10 +7,23 @@ module fde_top_tb;
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam int LANES       = 8;
-  localparam int FRAME       = 768;
-  localparam int FRAME_CYCLES = 1024;
-  localparam int MAX_PRINTED = 20;
+  import fde_pkg::N;
+
+  // Frame sizes from the transform length
+  localparam int LANES            = 8;
+  localparam int LOG2N            = $clog2(N);
+  localparam int NEW              = 3 * N / 4;
+  localparam int BLOCKS_PER_FRAME = 16;
+  localparam int FRAME            = BLOCKS_PER_FRAME * NEW;
+  localparam int FRAME_CYCLES     = BLOCKS_PER_FRAME * N;
+  localparam int MAX_PRINTED      = 20;
+
+  // Partition timing, in cycles from the coef_first of a partition's block 0
+  // to llr_block_start when that partition is the lagging member. It adds
+  // the transform latency, the path through the equalizer, the frame
+  // position of llr_first at the inverse output and the deskew.
+  localparam int TRANSFORM_LATENCY = N + LOG2N + 3 * ((LOG2N - 1) / 2) + 1;
+  localparam int START_LEAD        = 6 + TRANSFORM_LATENCY + 6 + 3 * N / 8 + 13;
 
   localparam logic [3:0] TOP = 4'd0;
 
@@ -453,7 +466,7 @@ module fde_top_tb;
     int ahead;
     for (int lane = 0; lane < LANES; lane++)
       if (active[lane] && !traffic[lane]) begin
-        ahead = FRAME - 48 - frame_position(lane, lane_index[lane] + 4);
+        ahead = FRAME - NEW - frame_position(lane, lane_index[lane] + 4);
         traffic_from[lane] = lane_index[lane] + 4 + (ahead < 0 ? ahead + FRAME : ahead);
         traffic[lane]      = 1'b1;
       end
@@ -752,7 +765,7 @@ module fde_top_tb;
     // fall on frame position 0.
     u_check.resync_allowed = 1'b1;
     u_check.skip[1]        = 1'b1;
-    wait_lane_position(1, 120);
+    wait_lane_position(1, 2 * NEW + NEW / 2);
     lane_running[1] = 1'b0;
     repeat (100) @(negedge core_clk);
     lane_running[1] = 1'b1;
@@ -926,7 +939,7 @@ module fde_top_tb;
     u_check.decisions = 1'b1;
     start_up("leading", 8'h0F, 1, 1'b0);
     wait_frames(2);
-    for (int k = 0; k < 48; k++)
+    for (int k = 0; k < NEW; k++)
       if (u_check.kept_errors[k] != 0)
         report($sformatf("leading path: %0d wrong decisions at kept index %0d", u_check.kept_errors[k], k));
     check_status(8'h0F, 1'b0);
@@ -1140,19 +1153,26 @@ module fde_top_tb;
   endtask
 
   // Bank swaps of lane 2 alone, which is trained in every frame. Its block 2
-  // makes the swap, 7 cycles after llr_block_start. The training of a frame
-  // is taken 119 cycles before that frame's llr_block_start and writes the
-  // shadow bank from 105 to 42 cycles before it.
+  // makes the swap, and starts 2N - START_LEAD cycles after llr_block_start
+  // (2 at N = 64). The training of a frame is taken START_LEAD - 3 cycles
+  // before that frame's llr_block_start (123), and its shadow writes run from
+  // START_LEAD - 20 (106) to START_LEAD - 19 - N (43) cycles before it.
   task automatic run_coefficient();
     real sent_ns;
     real off_ns;
     real frame_start_ns;
     real frame_ns;
+    real swap_block_ns;
+    real take_ns;
+    real writes_ns;
     lane_skew[2] = 30;
     start_up("static", 8'h04, 2, 1'b0);
     u_check.bank_check     = 1'b1;
     u_check.resync_allowed = 1'b1;
-    frame_ns = FRAME_CYCLES * core_period_ns;
+    frame_ns      = FRAME_CYCLES * core_period_ns;
+    swap_block_ns = (2 * N - START_LEAD) * core_period_ns;
+    take_ns       = (START_LEAD - 3) * core_period_ns;
+    writes_ns     = (START_LEAD - 20) * core_period_ns;
 
     // Short lane soft reset, which also gives the write latency. The output
     // falls about five cycles after the reset takes effect.
@@ -1179,7 +1199,7 @@ module fde_top_tb;
 
     // Short lane soft reset in the block that made the swap
     wait_block_start(frame_start_ns);
-    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + frame_ns + 8.0 * core_period_ns);
+    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + frame_ns + swap_block_ns + 6.0 * core_period_ns);
     u_ring.write(hop(2), LANE_CTRL, 8'h00);
     u_ring.check(TOP, READY, 8'h00, 8'hFF);
     u_ring.wait_idle();
@@ -1193,9 +1213,9 @@ module fde_top_tb;
     // set up to the reset, and no swap may follow until a later training is
     // complete.
     wait_block_start(frame_start_ns);
-    write_landing(TOP, EST_NOISE + 8'd2, case_settings[11][7:0], frame_start_ns + frame_ns - 119.0 * core_period_ns
+    write_landing(TOP, EST_NOISE + 8'd2, case_settings[11][7:0], frame_start_ns + frame_ns - take_ns
                   + 300.0 * core_period_ns);
-    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + 2.0 * frame_ns - 100.0 * core_period_ns);
+    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + 2.0 * frame_ns - writes_ns + 6.0 * core_period_ns);
     u_ring.write(hop(2), LANE_CTRL, 8'h00);
     u_ring.check(TOP, READY, 8'h00, 8'hFF);
     u_ring.wait_idle();

@@ -12,9 +12,11 @@ module llr_checker (
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam int FRAME       = 768;
-  localparam int NEW         = 48;
-  localparam int DLY         = 8;
+  import fde_pkg::N;
+
+  localparam int NEW         = 3 * N / 4;
+  localparam int DLY         = N / 8;
+  localparam int FRAME       = 16 * NEW;
   localparam int SLOTS       = 8;
   localparam int MAX_PRINTED = 20;
 

@@ -175,6 +175,19 @@ module capture_fifo_hazard_tb;
     end
   end
 
+  // A fill that reaches the limit during the replay reads, while P is ahead
+  // of R, is the only one that tells a fullness test against P from one
+  // against R. A steadily fast lane reaches it at the block start, where
+  // the two agree, so the lane runs at twice its rate in that part of each
+  // block instead.
+  bit burst = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (burst) begin
+      lane_half = (position >= NEW - 4 && position < N - 6) ? LANE_HALF / 2.0 : LANE_HALF;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
@@ -220,6 +233,15 @@ module capture_fifo_hazard_tb;
   int fast_percent;
   int stop_cycle;
   int restart_seq;
+
+  // Watchdog
+  initial begin
+    #(40 * FRAME * 2.0 * CORE_HALF);
+    fail("watchdog: cases still running");
+    $display("capture_fifo_hazard_tb seed %0d: 0 passed, 1 failed (watchdog)", seed);
+    $error("capture FIFO hazard cases did not finish");
+    $finish;
+  end
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -297,6 +319,27 @@ module capture_fifo_hazard_tb;
     wait_blocks(10, "M3");
     if (overflow || reacquire) begin
       fail("M3: status set after recovery");
+    end
+
+    // M3, second part: the FIFO fills during the replay reads
+    check_contiguous = 1'b0;
+    burst            = 1'b1;
+    stop_cycle       = cycle;
+    while (!overflow && cycle - stop_cycle < 4 * FRAME) begin
+      @(negedge core_clk);
+    end
+    if (!overflow) begin
+      fail("M3: no overflow with the lane fast during the replay reads");
+    end
+    wait_cycles(2 * N);
+    burst     = 1'b0;
+    lane_half = LANE_HALF;
+    wait_cycles(2 * FRAME);
+    check_contiguous = 1'b1;
+    clear_status();
+    wait_blocks(10, "M3");
+    if (overflow || reacquire) begin
+      fail("M3: status set after recovery from the replay fill");
     end
 
     if (errors == 0) begin
