@@ -11,9 +11,11 @@ BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.s
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
 .PHONY: cases bench bench-sim bench-chan bench-chan-sim bench-chan-misses
+# The main generator writes every case before it reports a case over its
+# criterion, so it runs last.
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
 	$(PYTHON) model/partition_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --out tests/cases
 
 $(BENCH_BUILD)/files.f: design.json $(BENCH_FILES)
 	@mkdir -p $(@D)
