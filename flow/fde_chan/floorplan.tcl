@@ -62,14 +62,6 @@ foreach entry $south {
   set x [expr {$x + $pitch}]
 }
 
-set north [read_pin_order $::env(PIN_ORDER_NORTH)]
-set pitch $::env(PIN_PITCH_NORTH)
-set x [expr {($width - ([llength $north] - 1) * $pitch) / 2.0}]
-foreach entry $north {
-  lassign $entry pin layer
-  place_pin -pin_name $pin -layer $layer -location [list $x $height] -force_to_die_boundary
-  set x [expr {$x + $pitch}]
-}
 
 # ----------------------------------------------------------------------------
 # Lane domain band
@@ -131,6 +123,73 @@ tapcell \
   -endcap_master  $::env(TAP_CELL_NAME)
 
 source flow/fde_chan/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# North pins
+# ----------------------------------------------------------------------------
+
+# The north pins share M5 with the grid's straps, and a pin on or next to a
+# strap's track leaves the router a spacing fault at the edge. The pins keep
+# their order on the free tracks of their pitch, centred on the edge.
+set north [read_pin_order $::env(PIN_ORDER_NORTH)]
+set pitch $::env(PIN_PITCH_NORTH)
+set clearance $::env(PIN_STRAP_CLEARANCE)
+
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$sbox yMax] - [$sbox yMin] > [$sbox xMax] - [$sbox xMin]} {
+        lappend straps [list [expr {double([$sbox xMin]) / $dbu}] [expr {double([$sbox xMax]) / $dbu}]]
+      }
+    }
+  }
+}
+set straps [lsort -unique $straps]
+
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_origin [expr {double([lindex [$track_grid getGridX] 0]) / $dbu}]
+set free {}
+for {set x $track_origin} {$x < $width - $pitch / 2.0} {set x [expr {$x + $pitch}]} {
+  if {$x < $pitch / 2.0} {
+    continue
+  }
+  set blocked 0
+  foreach strap $straps {
+    lassign $strap strap_low strap_high
+    if {$x > $strap_low - $clearance && $x < $strap_high + $clearance} {
+      set blocked 1
+      break
+    }
+  }
+  if {!$blocked} {
+    lappend free $x
+  }
+}
+
+set count [llength $north]
+if {[llength $free] < $count} {
+  error "floorplan: [llength $free] free M5 tracks on the north edge for $count pins"
+}
+set best 0
+set best_offset $width
+for {set first 0} {$first + $count <= [llength $free]} {incr first} {
+  set middle [expr {([lindex $free $first] + [lindex $free [expr {$first + $count - 1}]]) / 2.0}]
+  if {abs($middle - $width / 2.0) < $best_offset} {
+    set best $first
+    set best_offset [expr {abs($middle - $width / 2.0)}]
+  }
+}
+puts [format "floorplan: %d north pins on %d free tracks of %d M5 straps, %.3f to %.3f um" \
+  $count [llength $free] [llength $straps] [lindex $free $best] [lindex $free [expr {$best + $count - 1}]]]
+
+foreach entry $north x [lrange $free $best [expr {$best + $count - 1}]] {
+  lassign $entry pin layer
+  place_pin -pin_name $pin -layer $layer -location [list $x $height] -force_to_die_boundary
+}
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -13,16 +13,18 @@ set ::env(CORNER)                 ss
 # Width is set by the SRAM pair above each partition at the top, height by
 # the cell area of the scan-ready netlist.
 set ::env(CORE_UTILIZATION)       58
-set ::env(CHAN_WIDTH)             38.016
+set ::env(CHAN_WIDTH)             36.288
 set ::env(CORE_MARGIN)            0.270
 
 set ::env(PIN_PITCH_NORTH)        0.192
 set ::env(PIN_PITCH_SOUTH)        0.960
+set ::env(PIN_STRAP_CLEARANCE)    0.120
 set ::env(PIN_ORDER_NORTH)        flow/pins/fde_chan_north.pins
 set ::env(PIN_ORDER_SOUTH)        flow/pins/fde_chan_south.pins
 
-# Lane domain band at the south edge, sized at this density
-set ::env(LANE_REGION_DENSITY)    0.50
+# Lane domain band at the south edge, sized at this density. The FIFO's 672
+# storage outputs leave it through its north edge, which needs the room.
+set ::env(LANE_REGION_DENSITY)    0.45
 
 set ::env(TAP_CELL_NAME)          TAPCELL_ASAP7_75t_R
 set ::env(TAPCELL_DISTANCE)       25
