@@ -10,7 +10,7 @@ BENCH_RUNS  := $(call bench_json,print(" ".join(p.split()[0].split("=")[1] for p
 BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
-.PHONY: cases bench bench-sim bench-chan bench-chan-sim bench-chan-misses
+.PHONY: cases bench bench-sim bench-misses bench-chan bench-chan-sim bench-chan-misses
 # The main generator writes every case before it reports a case over its
 # criterion, so it runs last.
 cases:
@@ -49,6 +49,17 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_BUILD)/files.f
 	  || { tail -n 20 $(BENCH_BUILD)/sim_$*.log; exit 1; }
 	@tail -n 1 $(BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-sim $*: pass"
+
+# Runs that fail on the present RTL and stay listed as misses: the training
+# estimator waiting for ever on a lane without frame markers, and 256 symbols
+# of skew at the pins with the worst pair of lane phases
+BENCH_MISSES          := dead_lane skew_range
+BENCH_MISS_dead_lane  := +test=dead_lane +verilator+error+limit+100
+BENCH_MISS_skew_range := +test=skew_range +verilator+error+limit+100
+
+bench-misses: $(BENCH_BUILD)/obj/sim
+	@$(foreach run,$(BENCH_MISSES),$< $(BENCH_MISS_$(run)) > $(BENCH_BUILD)/miss_$(run).log 2>&1; \
+	  echo "bench $(run): $$(grep -v '^- ' $(BENCH_BUILD)/miss_$(run).log | tail -n 1)";)
 
 # ----------------------------------------------------------------------------
 # Partition testbench, with the runs of the partition's sign-off

@@ -26,7 +26,8 @@ BLOCKS_PER_FRAME = fde_model.BLOCKS_PER_FRAME
 # ----------------------------------------------------------------------------
 
 # The testbench drives the phase of block b of frame f from entry
-# 16 (f mod FRAMES) + b, with the loop open, so every result is exact.
+# BLOCKS_PER_FRAME (f mod FRAMES) + b, with the loop open, so every result is
+# exact.
 FRAMES = 4
 
 TAPS      = [0.82, -0.12 + 0.18j, 0.07]

@@ -47,3 +47,5 @@ final_chan,2026-12-20 20:25,79ca28a,fde_chan,signoff,0,0,7.8,0,0,6479,58.0,whole
 final_top,2026-12-20 20:45,79ca28a,fde_top,signoff,43.0,0,-397.6,0,0,5960,48.7,whole sign-off with --record: 24 passed; failed gatesim (RTL assertions at time zero; fixed after) ir (2.62%) slack (shift hold) electrical (5 slew pins) levels; func hold +4.6 ps at FF
 checks_final,2026-12-20 20:46,79ca28a,both,6_final,,,,,,,,make checks STAGE=6_final: lane table met (setup 215.7 ps hold 161.4 ps spread 19.2 ps insertion 118.6 ps at SS); core_clk skew 40.9 ps and insertion 480 ps at SS; flat func met; flat shift hold -655 ps; SLVT 8.2% and 5.0%; summed drop at most 4.78 mV
 top_gatesim,2026-12-20 21:23,7d9cc09,fde_top,signoff --only gatesim,,,,,,,,gate-level runs on the top's netlist from three random starts and all ones: 24 of 24 pass after the time-zero assertion fix
+bench_n32_chan,2026-12-20 23:39,17a8f0e + local changes,fde_chan,signoff --only lock design bench,,,,,,,,12 of 12 runs of the top's testbench pass at N = 32; rtl_simulation_s 19.9; partition testbench 4 of 4 by make
+bench_n32_top,2026-12-20 23:40,17a8f0e + local changes,fde_top,signoff --only lock design bench,,,,,,,,12 of 12 runs pass at N = 32; rtl_simulation_s 18.1; throughput 6000; misses dead_lane skew_range frame_edge core_reset +strict_reset fail

@@ -15,7 +15,7 @@ module fde_chan_tb;
   localparam int OVL    = N / 4;
   localparam int DLY    = N / 8;
   localparam int UW_LEN = N / 8;
-  localparam int BLOCKS = 16;
+  localparam int BLOCKS = 1024 / N;
   localparam int FRAME  = BLOCKS * NEW;
   localparam int MARKER = OVL + DLY;
 
@@ -28,6 +28,13 @@ module fde_chan_tb;
   localparam int LLR_LAG           = INVERSE_LAG + 6;
   localparam int PILOT_LAG         = INVERSE_LAG + MARKER + UW_LEN - 1 + 29;
   localparam int RECORD_SPAN       = LLR_LAG + N + PILOT_LAG;
+
+  // A block start off the grid discards what the transforms hold. Counted
+  // from the new block's coef_first, coef_ren falls FETCH_CUT cycles before
+  // it, and llr_valid LLR_CUT cycles after it (inverse input, its output a
+  // cycle later, then the demapper).
+  localparam int FETCH_CUT = TRANSFORM_LATENCY - 1;
+  localparam int LLR_CUT   = 7 + 6;
 
   localparam int MAX_FRAMES  = 8;
   localparam int MAX_PRINTED = 30;
@@ -285,11 +292,15 @@ module fde_chan_tb;
   // in the case.
   typedef struct {
     longint first;
+    longint fetch_end;
+    longint llr_end;
     int     frame;
     int     block;
     int     slot;
     bit     ready;
     bit     dirty;
+    bit     cut;
+    bit     pilot_free;
   } block_record;
 
   block_record records [$];
@@ -305,6 +316,7 @@ module fde_chan_tb;
   // start off the grid, and blocks read around the fault are not compared.
   bit     disturbed    = 1'b0;
   bit     dirty_blocks = 1'b0;
+  longint cut_cycle    = -1;
 
   // Counters
   int blocks_seen      = 0;
@@ -513,6 +525,7 @@ module fde_chan_tb;
       records.delete();
       grid_first.delete();
       have_grid     = 1'b0;
+      cut_cycle     = -1;
       quiet_checked = quiet_checked + 1;
       train_expect  = '0;
       train_known   = 1'b1;
@@ -545,12 +558,12 @@ module fde_chan_tb;
     llr_index   = -1;
     pilot_index = -1;
     for (int index = 0; index < records.size(); index++) begin
-      if (cycle >= records[index].first && cycle < records[index].first + N)
+      if (cycle >= records[index].first && cycle < records[index].fetch_end)
         fetch_index = index;
       if (records[index].block == 0 && cycle >= records[index].first + TRAIN_LAG
-          && cycle < records[index].first + TRAIN_LAG + N)
+          && cycle < records[index].fetch_end + TRAIN_LAG)
         train_index = index;
-      if (cycle >= records[index].first + LLR_LAG && cycle < records[index].first + LLR_LAG + N)
+      if (cycle >= records[index].first + LLR_LAG && cycle < records[index].llr_end)
         llr_index = index;
       if (records[index].block != 0 && cycle == records[index].first + PILOT_LAG)
         pilot_index = index;
@@ -558,7 +571,14 @@ module fde_chan_tb;
         frame_marker();
     end
 
-    // Coefficient fetch in the forward transform's bin order
+    // Coefficient fetch in the forward transform's bin order. During a lane
+    // fault the fetch may stop inside a block, which a block start off the
+    // grid must then explain.
+    if (fetch_index >= 0 && disturbed && cycle > records[fetch_index].first
+        && coef_ren === 1'b0 && coef_first === 1'b0) begin
+      cut_block(fetch_index);
+      fetch_index = -1;
+    end
     if (fetch_index >= 0) begin
       record = records[fetch_index];
       n = int'(cycle - record.first);
@@ -568,6 +588,10 @@ module fde_chan_tb;
     end
     else if (coef_ren !== 1'b0 || coef_first !== 1'b0)
       report($sformatf("fetch: ren %b first %b outside a block", coef_ren, coef_first));
+    if (cut_cycle >= 0 && cycle > cut_cycle + FETCH_CUT) begin
+      report($sformatf("fetch: stopped in cycle %0d without a block start off the grid", cut_cycle));
+      cut_cycle = -1;
+    end
 
     // Training tap, and train_data held between training blocks
     if (train_index >= 0) begin
@@ -586,12 +610,19 @@ module fde_chan_tb;
       report($sformatf("train: data %08h with valid %b, expected %08h", train_data, train_valid, train_expect));
 
     // LLR symbols, their valid from the block's ready state and the
-    // registered coef_ready, and the demapped word in every kept cycle
+    // registered coef_ready, and the demapped word in every kept cycle. A
+    // block cut short in the forward transform may leave its first outputs,
+    // ready or not, but never a frame marker.
     if (llr_index >= 0) begin
       record = records[llr_index];
       n = int'(cycle - record.first - LLR_LAG);
       expect_valid = n >= OVL && record.ready && ready_pin[(cycle - 2) % 8] === 1'b1;
-      if (llr_valid !== expect_valid || llr_first !== (expect_valid && record.block == 0 && n == MARKER))
+      if (record.cut) begin
+        if (llr_first !== 1'b0 || (llr_valid === 1'b1 && n < OVL))
+          report($sformatf("llr: block %0d cut short, output %0d: valid %b first %b", record.block, n, llr_valid,
+                           llr_first));
+      end
+      else if (llr_valid !== expect_valid || llr_first !== (expect_valid && record.block == 0 && n == MARKER))
         report($sformatf("llr: block %0d output %0d: valid %b first %b, expected valid %b", record.block, n,
                          llr_valid, llr_first, expect_valid));
       if (!record.dirty) begin
@@ -603,7 +634,8 @@ module fde_chan_tb;
                            record.frame, record.block, n, llr_data, expected_llr, settings_mod[settings],
                            settings_noise[settings]));
       end
-      llr_settled = cycle + 1;
+      if (llr_settled <= cycle)
+        llr_settled = cycle + 1;
     end
     else begin
       if (llr_valid !== 1'b0 || llr_first !== 1'b0)
@@ -616,15 +648,15 @@ module fde_chan_tb;
       end
     end
 
-    // One pilot error per block of blocks 1 to 15, loaded for a block that
+    // One pilot error per block but block 0, loaded for a block that
     // is not ready too, and held until the next
     if (pilot_index >= 0) begin
       record = records[pilot_index];
       expect_valid = record.ready && ready_pin[(cycle - 2) % 8] === 1'b1;
-      if (pilot_valid !== expect_valid)
+      if (pilot_valid !== expect_valid && !record.pilot_free)
         report($sformatf("pilot: block %0d: valid %b, expected %b", record.block, pilot_valid, expect_valid));
       pilot_expect = pilot_words[record.slot];
-      pilot_known  = !record.dirty;
+      pilot_known  = !record.dirty && !record.pilot_free;
       if (pilot_known)
         pilots_checked = pilots_checked + 1;
     end
@@ -689,7 +721,7 @@ module fde_chan_tb;
     bit          on_grid;
     on_grid = have_grid && cycle == last_first + N;
     foreach (records[index])
-      if (cycle > records[index].first && cycle < records[index].first + N)
+      if (cycle > records[index].first && cycle < records[index].fetch_end)
         report($sformatf("fetch: coef_first %0d cycles into block %0d", cycle - records[index].first,
                          records[index].block));
     if (have_grid && !on_grid && !disturbed)
@@ -705,14 +737,19 @@ module fde_chan_tb;
       dirty_blocks = 1'b0;
       acquisitions = acquisitions + 1;
       $display("cycle %0d: block 0 of a new acquisition", cycle);
+      discard_blocks();
     end
     if (record.block == 0)
       frame_count = frame_count + 1;
     grid_first.push_back(cycle);
-    record.first = cycle;
-    record.frame = frame_count;
-    record.slot  = slot_of(frame_count, record.block);
-    record.ready = 1'b0;
+    record.first      = cycle;
+    record.fetch_end  = cycle + N;
+    record.llr_end    = cycle + LLR_LAG + N;
+    record.cut        = 1'b0;
+    record.pilot_free = 1'b0;
+    record.frame      = frame_count;
+    record.slot       = slot_of(frame_count, record.block);
+    record.ready      = 1'b0;
     if (!record.dirty)
       quadrant_blocks[phase_words[record.slot][11:10]] += 1;
     records.push_back(record);
@@ -720,6 +757,40 @@ module fde_chan_tb;
     have_grid   = 1'b1;
     last_first  = cycle;
     last_block  = record.block;
+  endtask
+
+  // Block whose bins stop at the forward transform's output
+  task automatic cut_block(input int index);
+    records[index].cut       = 1'b1;
+    records[index].dirty     = 1'b1;
+    records[index].fetch_end = cycle;
+    if (cut_cycle < 0)
+      cut_cycle = cycle;
+    $display("cycle %0d: block %0d stops after %0d bins", cycle, records[index].block, cycle - records[index].first);
+  endtask
+
+  // A block start off the grid. Every earlier block still in the forward
+  // transform must have stopped FETCH_CUT cycles before it, and every output
+  // of the inverse transform stops LLR_CUT cycles after it. A block whose
+  // pilot error is due after the discard may give it or not.
+  task automatic discard_blocks();
+    if (cut_cycle >= 0 && cut_cycle != cycle - FETCH_CUT)
+      report($sformatf("fetch: stopped in cycle %0d, %0d cycles before a block start off the grid", cut_cycle,
+                       cycle - cut_cycle));
+    cut_cycle = -1;
+    foreach (records[index]) begin
+      if (records[index].fetch_end > cycle - FETCH_CUT)
+        report($sformatf("fetch: block %0d runs past cycle %0d, where a block start off the grid stops it",
+                         records[index].block, cycle - FETCH_CUT));
+      if (records[index].llr_end > cycle + LLR_CUT) begin
+        records[index].llr_end = cycle + LLR_CUT;
+        records[index].cut     = 1'b1;
+        records[index].dirty   = 1'b1;
+      end
+      if (records[index].first + PILOT_LAG > cycle - FETCH_CUT)
+        records[index].pilot_free = 1'b1;
+    end
+    llr_settled = cycle + LLR_LAG;
   endtask
 
   // The symbol of frame position 0 enters the demapper and loads a pending commit
@@ -1099,28 +1170,34 @@ module fde_chan_tb;
   endtask
 
   // Lane clock stopped briefly in the new samples of block b, so that the
-  // acquisition after the underrun starts soon after the missed slot and the
-  // transforms drop the starved block while it is in flight
+  // acquisition after the underrun starts soon after the missed slot. A
+  // pause of 12 cycles drops block 31 inside the forward transform, and one
+  // of 8 cuts block 30 short in both transforms.
   task automatic run_frame_edge();
     longint first;
     int     block;
     int     position;
+    int     pauses [$];
     int     pause;
     if (!$value$plusargs("edge_block=%d", block))
       block = BLOCKS - 1;
     if (!$value$plusargs("edge_position=%d", position))
       position = NEW / 2;
-    if (!$value$plusargs("edge_pause=%d", pause))
-      pause = 12;
+    if ($value$plusargs("edge_pause=%d", pause))
+      pauses.push_back(pause);
+    else
+      pauses = '{12, 8};
     start_up(1);
-    wait_block(1, 2, first);
-    while (lane_position(lane_index) != block * NEW + position)
-      @(posedge core_clk);
-    stop_lane();
-    wait_cycles(pause);
-    lane_running = 1'b1;
-    wait_block(frame_count + 1, 0, first);
-    disturbed = 1'b0;
+    foreach (pauses[index]) begin
+      wait_block(frame_count + 1, 2, first);
+      while (lane_position(lane_index) != block * NEW + position)
+        @(posedge core_clk);
+      stop_lane();
+      wait_cycles(pauses[index]);
+      lane_running = 1'b1;
+      wait_block(frame_count + 1, 0, first);
+      disturbed = 1'b0;
+    end
     wait_block(frame_count + 1, 3, first);
   endtask
 

@@ -13,7 +13,7 @@ module fde_top_tb;
   localparam int LANES            = 8;
   localparam int LOG2N            = $clog2(N);
   localparam int NEW              = 3 * N / 4;
-  localparam int BLOCKS_PER_FRAME = 16;
+  localparam int BLOCKS_PER_FRAME = 1024 / N;
   localparam int FRAME            = BLOCKS_PER_FRAME * NEW;
   localparam int FRAME_CYCLES     = BLOCKS_PER_FRAME * N;
   localparam int MAX_PRINTED      = 20;
@@ -183,6 +183,7 @@ module fde_top_tb;
   // ----------------------------------------------------------------------------
 
   logic             lane_running [LANES] = '{default: 1'b1};
+  logic             lane_framed  [LANES] = '{default: 1'b1};
   logic             traffic      [LANES] = '{default: 1'b0};
   int               traffic_from [LANES] = '{default: 0};
   real              lane_phase   [LANES] = '{0.0, 0.15, 0.3, 0.45, 0.6, 0.75, 0.9, 1.05};
@@ -191,6 +192,7 @@ module fde_top_tb;
   int               lane_index   [LANES];
   logic [19:0]      lane_sample  [LANES];
   logic             lane_frame   [LANES];
+  real              last_fall_ns [LANES] = '{default: 0.0};
 
   function automatic int frame_position(input int lane, input int index);
     int at;
@@ -234,8 +236,11 @@ module fde_top_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     always_comb lane_sample[lane] = lane_word(lane, lane_index[lane]);
-    always_comb lane_frame[lane]  = traffic[lane] && lane_index[lane] >= traffic_from[lane]
+    always_comb lane_frame[lane]  = traffic[lane] && lane_framed[lane] && lane_index[lane] >= traffic_from[lane]
                                     && frame_position(lane, lane_index[lane]) == 0;
+
+    always @(negedge rx_fclk[lane])
+      last_fall_ns[lane] = $realtime;
 
     lane_source u_lane (
       .core_period_ns (core_period_ns),
@@ -420,17 +425,20 @@ module fde_top_tb;
       report($sformatf("no block start for %0.0f ns", $realtime - start_ns));
   endtask
 
-  // Steady state of every active channel and of the top
-  task automatic check_status(input logic [7:0] active, input logic overflow);
+  // Steady state of every active channel and of the top. A dead lane runs
+  // its clock out of reset but never acquires.
+  task automatic check_status(input logic [7:0] active, input logic overflow, input logic [7:0] dead = 8'h00);
     for (int lane = 0; lane < LANES; lane++) begin
       if (active[lane])
         u_ring.check(hop(lane), CHAN_STATUS, 8'h03, 8'h1F);
+      else if (dead[lane])
+        u_ring.check(hop(lane), CHAN_STATUS, 8'h01, 8'h1F);
       else
         u_ring.check(hop(lane), CHAN_STATUS, 8'h04, 8'h06);
     end
     u_ring.check(TOP, TOP_STATUS, {6'h0, 1'b1, overflow}, 8'h03);
     u_ring.check(TOP, READY, active, 8'hFF);
-    u_ring.check(TOP, CLEAR, ~active, 8'hFF);
+    u_ring.check(TOP, CLEAR, ~(active | dead), 8'hFF);
     u_ring.wait_idle();
   endtask
 
@@ -528,19 +536,23 @@ module fde_top_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("test %s", test);
+    if (test == "dead_lane")
+      time_limit_ns = 150000.0;
     case (test)
       "workload":        run_workload();
       "core_reset":      run_core_reset();
       "ring_reset":      run_ring_reset();
       "lane_reset":      run_lane_reset();
       "late_lane_clock": run_late_lane_clock();
-      "skew_256":        run_skew(256);
-      "skew_257":        run_skew(257);
+      "skew_256":        run_skew_aligned($test$plusargs("pin_worst"));
+      "skew_257":        run_skew_over(257);
+      "skew_range":      run_skew_range();
       "commit":          run_commit();
       "offset":          run_offset();
       "leading_path":    run_leading_path();
       "lane_clock":      run_lane_clock();
       "coefficient":     run_coefficient();
+      "dead_lane":       run_dead_lane();
       default:           report($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -788,6 +800,27 @@ module fde_top_tb;
     while (frame_position(lane, lane_index[lane]) != position);
   endtask
 
+  // A lane stops after its next falling edge, within three sample periods
+  task automatic stop_lane_clock(input int lane);
+    lane_running[lane] = 1'b0;
+    #(4.0 * core_period_ns);
+  endtask
+
+  // Restart a stopped lane so that its samples come exactly delay sample
+  // periods later than without the stop, plus whole frames until not_before_ns
+  // has passed. The lane's next edge is half a sample and its phase after the
+  // restart.
+  task automatic restart_lane_clock(input int lane, input int delay, input real not_before_ns);
+    real sample_ns;
+    real restart_ns;
+    sample_ns  = core_period_ns * 4.0 / 3.0;
+    restart_ns = last_fall_ns[lane] + sample_ns / 2.0 - lane_phase[lane] + real'(delay) * sample_ns;
+    while (restart_ns < not_before_ns || restart_ns < $realtime)
+      restart_ns = restart_ns + real'(FRAME) * sample_ns;
+    #(restart_ns - $realtime);
+    lane_running[lane] = 1'b1;
+  endtask
+
   // Lane clocks start after the core reset, lane 5's last; channels become ready in turn
   task automatic run_late_lane_clock();
     for (int lane = 0; lane < LANES; lane++)
@@ -827,26 +860,41 @@ module fde_top_tb;
     check_status(8'hFF, 1'b0);
   endtask
 
-  // Skew of 256 symbols at the pins must pass untouched, 257 must set the overflow status.
-  // Lanes 0 and 7 run at one clock phase and their frame samples sit on edges of the
-  // same kind at 256 and of the other kind at 257, which puts the skew at the deskew
-  // inputs at 341 or 342 cycles for 256 and at about 344 for 257.
-  task automatic run_skew(input int skew);
-    lane_phase[0] = 0.2;
-    lane_phase[7] = 0.2;
-    if (skew <= 256) begin
-      lane_skew[0] = 0;
-      lane_skew[3] = skew / 2;
-      lane_skew[7] = skew;
-      start_up("static", 8'h89, 2, 1'b0);
-      measure_throughput(1, 8'h89, 1'b0);
-      check_status(8'h89, 1'b0);
-      return;
-    end
+  // Skew at the pins
+  // Lane 7 lags lane 0 by exactly skew sample periods at the pins, and lane 3
+  // lies half way. A skew of S symbols reaches the deskew as 4S/3 cycles plus
+  // the difference of the two lanes' latencies from the pins, which depends
+  // on the edge that carries each frame sample and on the lane's phase
+  // against the core clock. With both frame samples on rising edges at one
+  // phase, 256 symbols give 341 or 342 cycles. The worst pair puts lane 0's
+  // frame sample on a falling edge and lane 7's on a rising one, with lane 7
+  // one sample period later in phase where the sample count differs by one
+  // less, and gives 342 or 343 cycles at 256 symbols and 344 at 257. Lane
+  // 0's phase of 0.2 ns gives the larger figure of each pair.
+  task automatic place_skew(input int skew, input bit worst);
+    real sample_ns;
+    real lead_ns;
+    sample_ns = core_period_ns * 4.0 / 3.0;
+    if (!$value$plusargs("lead_phase_ns=%f", lead_ns))
+      lead_ns = 0.2;
+    lane_phase[0] = lead_ns;
+    lane_skew[0]  = worst ? 1 : 0;
+    lane_skew[3]  = skew / 2;
+    lane_skew[7]  = 2 * ((lane_skew[0] + skew) / 2);
+    lane_phase[7] = lead_ns + real'(skew - lane_skew[7] + lane_skew[0]) * sample_ns;
+  endtask
 
-    lane_skew[0] = 1;
-    lane_skew[3] = skew / 2;
-    lane_skew[7] = skew + 1;
+  // 256 symbols: exact LLRs, whole throughput and no overflow
+  task automatic run_skew_aligned(input bit worst);
+    place_skew(256, worst);
+    start_up("static", 8'h89, 2, 1'b0);
+    measure_throughput(1, 8'h89, 1'b0);
+    check_status(8'h89, 1'b0);
+  endtask
+
+  // A skew beyond the range from the start
+  task automatic run_skew_over(input int skew);
+    place_skew(skew, 1'b1);
     load_case("static");
     reset_all();
     configure(8'h89, 2, 1'b0);
@@ -854,8 +902,34 @@ module fde_top_tb;
     u_check.resync_allowed = 1'b1;
     start_traffic(8'hFF);
     wait_ready(8'h89, 8.0 * FRAME_CYCLES * core_period_ns);
+    expect_overflow();
+  endtask
 
-    // Out of range: overflow set and the output off while the skew lasts
+  // The worst pair at 256 symbols, then lane 7 leaves, comes back
+  // over_skew - 256 samples later and trains again
+  task automatic run_skew_range();
+    int over_skew;
+    if (!$value$plusargs("over_skew=%d", over_skew))
+      over_skew = 257;
+    run_skew_aligned(1'b1);
+
+    u_check.resync_allowed = 1'b1;
+    u_ring.write(hop(7), LANE_CTRL, 8'h01);
+    u_ring.wait_idle();
+    stop_lane_clock(7);
+    restart_lane_clock(7, over_skew - 256, $realtime);
+    repeat (2 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.check(TOP, TOP_STATUS, 8'h02, 8'h03);
+    u_ring.write(hop(7), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    first_valid_ns[7] = -1.0;
+    wait_ready(8'h89, 8.0 * FRAME_CYCLES * core_period_ns);
+    expect_overflow();
+  endtask
+
+  // Out of range: overflow set and the output off while the skew lasts. Lane
+  // 7 out: the others realign, and the cleared status stays clear.
+  task automatic expect_overflow();
     repeat (3 * FRAME_CYCLES) @(negedge core_clk);
     u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h03);
     u_ring.wait_idle();
@@ -865,7 +939,6 @@ module fde_top_tb;
     for (int s = 0; s < LANES; s++)
       valid_expected[s] = 1'b1;
 
-    // Lane 7 out: the others realign, and the cleared status stays clear
     u_ring.write(hop(7), LANE_CTRL, 8'h01);
     u_ring.wait_idle();
     repeat (3 * FRAME_CYCLES) @(negedge core_clk);
@@ -943,6 +1016,99 @@ module fde_top_tb;
       if (u_check.kept_errors[k] != 0)
         report($sformatf("leading path: %0d wrong decisions at kept index %0d", u_check.kept_errors[k], k));
     check_status(8'h0F, 1'b0);
+  endtask
+
+  // Lane 0 runs its clock from the reset but sends no frame marker, and all
+  // eight channels are configured. Channels 1 to 7 must become ready, and a
+  // lane soft reset of channel 3 must recover while lane 0 stays dead. Lane
+  // 0 then joins once its markers come. Last, its clock stops after
+  // acquisition, and a lane soft reset of channel 5 must recover while it is
+  // stopped. Each wait allows the eight channels' training twice over.
+  task automatic run_dead_lane();
+    real limit_ns;
+    limit_ns = 2.0 * (1.0 + LANES) * FRAME_CYCLES * core_period_ns;
+    lane_framed[0]    = 1'b0;
+    valid_expected[0] = 1'b0;
+    lane_skew[2] = 60;
+    lane_skew[5] = 140;
+    lane_skew[6] = 25;
+    load_case("static");
+    reset_all();
+    configure(8'hFF, 2, 1'b0);
+    enable_checks();
+    u_check.resync_allowed = 1'b1;
+    start_traffic(8'hFF);
+
+    // A failed wait ends the run, because every later step needs the channels
+    wait_ready(8'hFE, limit_ns);
+    if (errors != 0)
+      finish_run();
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
+    check_status(8'hFE, 1'b0, 8'h01);
+
+    // Lane soft reset of channel 3
+    u_check.resync_allowed = 1'b1;
+    u_ring.write(hop(3), LANE_CTRL, 8'h01);
+    u_ring.wait_idle();
+    u_ring.check(TOP, READY, 8'hF6, 8'hFF);
+    u_ring.wait_idle();
+    repeat (200) @(negedge core_clk);
+    valid_expected[3] = 1'b0;
+    repeat (500) @(negedge core_clk);
+    valid_expected[3] = 1'b1;
+    first_valid_ns[3] = -1.0;
+    u_ring.write(hop(3), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    wait_ready(8'hFE, limit_ns);
+    if (errors != 0)
+      finish_run();
+    wait_frames(3);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(2);
+    check_status(8'hFE, 1'b0, 8'h01);
+
+    // Lane 0's markers come, and it joins
+    u_check.resync_allowed = 1'b1;
+    lane_framed[0]    = 1'b1;
+    valid_expected[0] = 1'b1;
+    wait_ready(8'hFF, limit_ns);
+    if (errors != 0)
+      finish_run();
+    wait_frames(3);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
+    check_status(8'hFF, 1'b0);
+
+    // Lane 0's clock stops and channel 5 is reset. Channel 0 stays ready
+    // without data, so the deskew keeps the output off. The lane restarts
+    // whole frames later, at its old frame position.
+    u_check.resync_allowed = 1'b1;
+    u_check.skip[0]        = 1'b1;
+    stop_lane_clock(0);
+    u_ring.write(hop(5), LANE_CTRL, 8'h01);
+    u_ring.wait_idle();
+    u_ring.check(TOP, READY, 8'hDF, 8'hFF);
+    u_ring.write(hop(5), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    for (int s = 0; s < LANES; s++)
+      first_valid_ns[s] = -1.0;
+    wait_ready(8'hFF, limit_ns);
+    u_ring.check(hop(0), CHAN_STATUS, 8'h02, 8'h07);
+    u_ring.wait_idle();
+    if (errors != 0)
+      finish_run();
+    restart_lane_clock(0, 0, $realtime);
+    u_check.skip_ends[0] = 1'b1;
+    repeat (3 * FRAME_CYCLES) @(negedge core_clk);
+    u_ring.write(hop(0), CHAN_STATUS, 8'h18);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.wait_idle();
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(2);
+    check_status(8'hFF, 1'b0);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1153,10 +1319,10 @@ module fde_top_tb;
   endtask
 
   // Bank swaps of lane 2 alone, which is trained in every frame. Its block 2
-  // makes the swap, and starts 2N - START_LEAD cycles after llr_block_start
-  // (2 at N = 64). The training of a frame is taken START_LEAD - 3 cycles
-  // before that frame's llr_block_start (123), and its shadow writes run from
-  // START_LEAD - 20 (106) to START_LEAD - 19 - N (43) cycles before it.
+  // makes the swap, and starts START_LEAD - 2N cycles before llr_block_start
+  // (17 at N = 32). The training of a frame is taken START_LEAD - 3 cycles
+  // before that frame's llr_block_start (78), and its shadow writes run from
+  // START_LEAD - 20 (61) to START_LEAD - 19 - N (30) cycles before it.
   task automatic run_coefficient();
     real sent_ns;
     real off_ns;

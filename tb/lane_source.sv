@@ -20,6 +20,7 @@ module lane_source (
 
   real half_period_ns;
   real next_edge_ns;
+  real start_ns;
 
   // Clock and data
   // Every edge time is computed from the first, so the lane stays locked at
@@ -32,10 +33,17 @@ module lane_source (
     rx_frame = 1'b0;
     forever begin
       wait (running && rate > 0.0);
-      half_period_ns = core_period_ns * 4.0 / 3.0 / rate;
-      next_edge_ns   = $realtime + half_period_ns / 2.0 + phase_ns;
+      start_ns = $realtime;
 
-      #(next_edge_ns - half_period_ns / 2.0 - $realtime);
+      // A lane that runs from time zero reads its phase a little later, so
+      // that a run can still set it
+      if (start_ns == 0.0)
+        #0.1;
+      half_period_ns = core_period_ns * 4.0 / 3.0 / rate;
+      next_edge_ns   = start_ns + half_period_ns / 2.0 + phase_ns;
+
+      if (next_edge_ns - half_period_ns / 2.0 > $realtime)
+        #(next_edge_ns - half_period_ns / 2.0 - $realtime);
       rx_data  = sample;
       rx_frame = frame;
       while (running || rx_fclk) begin

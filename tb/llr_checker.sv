@@ -16,7 +16,7 @@ module llr_checker (
 
   localparam int NEW         = 3 * N / 4;
   localparam int DLY         = N / 8;
-  localparam int FRAME       = 16 * NEW;
+  localparam int FRAME       = 1024 / N * NEW;
   localparam int SLOTS       = 8;
   localparam int MAX_PRINTED = 20;
 
