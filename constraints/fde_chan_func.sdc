@@ -77,7 +77,7 @@ set core_reference [at_mean_arrival core_clk]
 set core_outside   [expr {0.60 * $core_period}]
 
 set core_inputs [get_ports {coef_rdata[*] coef_rvalid coef_ready phase[*]
-                            ring_in_data[*] ring_in_valid ring_commit scan_in[*]}]
+                            ring_in_data[*] ring_in_valid ring_commit}]
 set_input_delay {*}$core_reference -max $core_outside $core_inputs
 set_input_delay {*}$core_reference -min 0.0           $core_inputs
 
@@ -90,9 +90,19 @@ set_input_delay {*}$core_reference -min 0.0            [get_ports rst_n]
 set core_outputs [get_ports {coef_raddr[*] coef_ren coef_first coef_clear
                              train_data[*] train_valid train_first
                              pilot_err[*] pilot_valid llr_data[*] llr_valid llr_first
-                             ring_out_data[*] ring_out_valid scan_out[*]}]
+                             ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$core_reference -max $core_outside $core_outputs
 set_output_delay {*}$core_reference -min 0.0           $core_outputs
+
+# The scan ports carry no data here. scan_out feeds only the next chain
+# segment's scan_in, which reaches scan inputs that scan_en holds off, so both
+# keep only the wire across the plain channel outside. The chain's end needs
+# hold buffers for shift, which a 60% share outside would not leave room for.
+set scan_outside [expr {0.20 * $core_period}]
+set_input_delay  {*}$core_reference -max $scan_outside [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_reference -min 0.0           [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference -max $scan_outside [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0.0           [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Crossings between rx_fclk and core_clk

@@ -57,10 +57,18 @@ input_ns = [0.0, 0.2823]
 
 # Core ports, registered at the pin, with 60% of the period outside
 [[timing.port]]
-name      = ["coef_*", "train_*", "pilot_*", "phase*", "llr_*", "ring_*", "scan_in*", "scan_out*"]
+name      = ["coef_*", "train_*", "pilot_*", "phase*", "llr_*", "ring_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.5647]
 output_ns = [0.0, 0.5647]
+
+# Scan ports in func, which carry no data: scan_out reaches only the next
+# segment's scan_in, held off by scan_en, across the 5 um plain channel
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.1882]
+output_ns = [0.0, 0.1882]
 
 # Functional inputs in shift, held by the tester for 1 ns after the edge
 [[timing.port]]
