@@ -817,6 +817,16 @@ given in the following table. Cycles are core cycles.
    * - Estimator turn of a channel whose lane is in reset
      - The channel is skipped, one channel per cycle, and is served at its
        next turn.
+   * - Estimator turn of a channel that sends no training block, with
+       ``coef_clear`` low (a lane clocked without frame markers, or whose
+       clock stopped after acquisition)
+     - The turn ends after 1,152 idle cycles and the pointer moves on. A
+       block whose ``train_first`` comes in the last of them is taken.
+   * - Training block cut short, ``train_valid`` falling before the Nth bin
+       (an off-grid block start in the partition)
+     - The estimator abandons the block and moves on, as for a lane reset
+       during training. No complete flag is set, and the partial writes to
+       the shadow half are overwritten by the channel's next training.
    * - Write to ``EST_NOISE[c]`` while a block of channel c is taken
      - The value sampled when the block was taken is used for the whole
        block. The new value is used at the channel's next training.

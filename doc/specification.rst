@@ -75,9 +75,9 @@ The following table lists them, with the values at N = 64 beside.
      - 1024/N x N
 
 The frame keeps 1,024 cycles at every N because the deskew aligns the
-channels on their frame markers, and its range of 342 cycles (section 5.5.3)
+channels on their frame markers, and its range of 346 cycles (section 5.5.3)
 must stay below half a frame. With 16 blocks at N = 32 the frame would last
-512 cycles. A skew of 170 to 342 cycles would then also read as the opposite
+512 cycles. A skew of 166 to 346 cycles would then also read as the opposite
 skew of 512 cycles less that, which is within the range, so channels could be
 aligned one frame apart, and a skew beyond the range would be aligned instead
 of setting the overflow status.
@@ -784,7 +784,18 @@ following table.
 The position counter restarts at every ``in_first`` and otherwise runs freely
 modulo N. An ``in_first`` off the grid of the previous block (at acquisition)
 discards every block still in the pipeline, so ``out_valid`` falls in the next
-cycle and stays low until the new block leaves.
+cycle and stays low until the new block leaves. A block whose results have
+started to leave is cut short, and its first results are already out.
+
+A block whose ``in_valid`` falls before its Nth sample is dropped whole and
+never leaves. In the partition this happens only at the inverse transform,
+to a block that the forward transform cut short, because the capture FIFO
+keeps every block that it starts for N cycles (section 4.4.2). The inverse
+transform sees the new block's ``in_first`` one transform latency and the
+equalizer's 7 cycles after the forward transform (51 cycles at N = 32).
+Both transforms have the same latency, so by then every block that left the
+forward transform complete has left the inverse transform, and its own
+discard never cuts a complete block.
 
 4.5.2 Structure
 ~~~~~~~~~~~~~~~
@@ -1011,7 +1022,9 @@ bit-reversed bin order, with ``train_valid`` high. ``train_first`` is high
 with the first of them, which is bin 0. ``train_valid`` is low in every other
 cycle, and ``train_data`` then holds its last value. The training tap is not
 gated by readiness, because the channel must train before it can become
-ready.
+ready. A training block that an off-grid block start cuts short (section
+4.5.1) leaves with fewer than N bins, and the estimator abandons it (section
+5.2.1).
 
 4.6.5 Block readiness
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1142,8 +1155,32 @@ transform's first output of the block. The second is written at the block's
 last bin into the inverse transform, with the block's ready flag (section
 4.6.5), and read at the inverse transform's first output. The pipeline reset
 empties both queues, so the first block after a lane reset is block 0 of a
-frame. At the inverse output the framer marks the positions in the following
-table (output n of block b).
+frame.
+
+A block start off the grid empties the first queue in the same cycle,
+because the tags left in it belong to the blocks that the forward transform
+discards (section 4.5.1). The framer's position counter runs freely like the
+transform's, so that both find the same block starts off the grid. A block
+that the discard cuts short has already read its tag. It never reaches its
+last bin at the inverse transform's input, so it writes no entry in the
+second queue, and the inverse transform drops it whole, so it reads none.
+Every block that has written the second queue left the forward transform
+complete and leaves the inverse transform before the new block reaches it.
+The second queue is therefore left as it is, since emptying it would lose
+the tag of such a block. The equalizer loads its per-block state (block
+number, ready state, phase) at each block's first bin, and the pilot
+detector sees only blocks that leave the inverse transform, so neither keeps
+state of a discarded block. Carrying the tags beside the data through both
+transforms was not chosen, because it needs a tag register for every block
+in flight, and a block cut short must still be dropped.
+
+For example, block 31 starts at cycle s and a re-acquisition starts block 0
+at s + 40. The first queue holds tag 31 and is emptied at s + 40, block 30
+leaves the forward transform with 29 of its 32 bins and is dropped by the
+inverse transform, and block 0 reads tag 0 at s + 84.
+
+At the inverse output the framer marks the positions in the following table
+(output n of block b).
 
 .. list-table::
    :header-rows: 1
@@ -1319,16 +1356,50 @@ write address.
 ~~~~~~~~~~~~~~
 
 The estimator serves one channel at a time in round-robin order. A pointer
-names the channel it waits for. When that channel's ``train_first`` and
+names the channel whose turn it is. When that channel's ``train_first`` and
 ``train_valid`` are high at the port in a cycle in which the estimator is
 idle and the channel is free, the estimator takes that training block, which
-is the next N (32) cycles with ``train_valid`` high of that channel, counting
-the first. After the Nth bin the pointer moves to the next channel, and the
-estimator is idle again in the following cycle, so a block that starts while
-another channel's block is being taken is missed and that channel is served
-at its next frame. With all channels running, every channel is trained once
-in eight frames. The model class ``Scheduler`` in ``model/estimator.py``
-gives the channel order cycle by cycle.
+is the N (32) consecutive cycles with ``train_valid`` high that start there.
+After the Nth bin the pointer moves to the next channel, and the estimator
+is idle again in the following cycle, so a block that starts while another
+channel's block is being taken is missed and that channel is served at its
+next frame. The model class ``Scheduler`` in ``model/estimator.py`` gives the
+channel order cycle by cycle.
+
+A turn also ends after 1,152 idle cycles (one frame and 128 cycles), counted
+from the first idle cycle with the pointer on the channel, and the pointer
+then moves on. A block whose ``train_first`` comes in the last of these
+cycles is still taken. A lane that is clocked without frame markers, or
+whose clock stopped after acquisition, stays in acquisition with
+``coef_clear`` low (sections 4.4.2 and 4.12) and costs one turn in each
+round. Without the limit the pointer would wait on such a channel
+indefinitely, and no other channel would be trained. A running channel
+presents a training block in every frame of 1,024 cycles. The longest wait
+is for a channel that is still in acquisition when its turn begins, after a
+reset, a lane reset or a re-acquisition. Its frame sample can reach the pins
+up to 767 samples (1,023 cycles) after the first sample that the write side
+accepts, which is about 3 cycles after ``coef_clear`` falls. The sample is
+read up to 26 cycles later (section 4.3.4), and ``train_first`` follows that
+read by 40 cycles, so the wait is at most about 1,095 cycles. A simulation
+of the partition whose first frame sample fell in the reset shows 1,061
+cycles from the fall of ``coef_clear`` to the first ``train_first``. A limit
+of one frame and one block (1,056 cycles) would pass over such a channel
+once, and 1,152 cycles leave a margin of about 57 cycles. Taking the first
+channel that presents a block, searched from the pointer, was not chosen.
+That rule serves whichever channel's block comes first after the estimator
+becomes idle, so when the training blocks of all channels lie within one
+block of each other, the same channel is taken in every frame and the others
+never are.
+
+A running channel is trained again after one to eight frames, also when
+other channels are silent, because each turn lasts at most 1,152 cycles, and
+seven turns and one block (8,096 cycles) end before the channel's eighth
+next training block (8,192 cycles). When the training blocks reach the port
+in channel order from the pointer, each at least 32 cycles after the one
+before, all eight channels are trained within one frame, because the next
+block can be taken in the cycle after the last bin. When all training blocks
+lie within 32 cycles of each other, one channel is trained per frame, and
+each channel once in eight frames, the slowest case.
 
 A channel is free when its complete flag (section 5.3) is 0 and no write of
 its previous block is left in the estimator's pipeline. A block of a channel
@@ -1344,7 +1415,10 @@ apart.
 
 While the pointer names a channel whose ``coef_clear`` is high, the pointer
 moves on by one channel per cycle. If ``coef_clear`` of the channel being
-taken rises, the block is abandoned and the pointer moves on. A
+taken rises, or its ``train_valid`` falls before the Nth bin, the block is
+abandoned and the pointer moves on. The second case is a training block cut
+short by an off-grid block start in the partition (section 4.6.4). Its
+partial writes go to the shadow half only and set no complete flag. A
 ``train_first`` in the middle of a block is ignored.
 
 5.2.2 Arithmetic
@@ -1557,9 +1631,9 @@ value, which is exact.
 The accumulator A holds the phase with 24 fraction bits (4096 = 2 pi in its
 upper 12 bits), and F is the frequency in 2^-24 phase units per cycle, 26-bit
 signed, so it holds up to 2 phase units per cycle. A common frequency offset
-of 20 kHz is 0.0771 phase units per cycle (F = 1,293,000) and the resolution
-is 0.06 Hz. ``phase`` is A[35:24] without rounding, and the loop removes the
-bias.
+of 20 kHz is 0.0771 phase units per cycle (F = 1,293,543), and the
+resolution is 1.0625 GHz / 2^36 = 0.0155 Hz, since one turn is 2^36 steps of
+F. ``phase`` is A[35:24] without rounding, and the loop removes the bias.
 
 kp and ki come from the active ``LOOP`` register. When ``LOOP_CTRL`` bit 0 is
 0, S, P, I, F, A and the central register are held at 0 and every ``phase``
@@ -1663,15 +1737,17 @@ during the gap. The lagging channel's buffer must also hold the start
 reserve of 2 words (section 5.5.3), and the last word written is one edge
 ahead of its read.
 
-The skew range of 256 symbols (321 ns) is D = 342 cycles (256.5 symbols),
-which gives 256.5 + 6 + 4 symbols plus the word granularity. The cycle model
-in ``model/deskew.py`` gives a largest content of 133 words (266 symbols) over
-all burst phases for D = 0 to 342. The SRAM holds 128 words, so the holding
-buffer needs 5 words. It holds 8 words (16 symbols), the next size that its
-ring of power-of-two pointers allows, which leaves 3 words of margin and
-keeps the full 256 symbols usable. The model sweep shows no holding-buffer
-overflow and no underflow for D up to 342 with 8 words or with 5, and
-holding-buffer overflows at D = 340 to 342 with 4.
+The alignment accepts D up to 346 cycles (259.5 symbols), which holds a
+skew of 256 symbols (321 ns) at the lane pins with the partitions' latency
+spread (section 5.5.5). That gives 259.5 + 6 + 4 symbols plus the word
+granularity. The cycle model in ``model/deskew.py`` gives a largest content
+of 135 words (270 symbols) over all burst phases for D = 0 to 346, and 133
+words at D = 342. The SRAM holds 128 words, so the holding buffer needs 7
+words. It holds 8 words (16 symbols), the next size that its ring of
+power-of-two pointers allows. The model sweep shows no holding-buffer
+overflow and no underflow for D up to 350 with 8 words, which leaves 4
+cycles of margin above the window, and holding-buffer overflows from D = 351
+with 8 words, from D = 348 with 7 and from D = 345 with 6.
 
 5.5.3 Alignment and lockstep read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1679,16 +1755,16 @@ holding-buffer overflows at D = 340 to 342 with 4.
 The control aligns the channels that are ready when the alignment starts,
 called the members. All writers are flushed (empty, word 0 next), and each
 member's writer starts at that channel's next frame marker. The first start
-opens a window. If the last member starts at most 342 cycles after the first
-(marker distance D of at most 342 cycles at the partitions' ports), the
+opens a window. If the last member starts at most 346 cycles after the first
+(marker distance D of at most 346 cycles at the partitions' ports), the
 members are aligned. The control then waits until every member has written 2
 words into its SRAM and starts the lockstep read.
 
 If the window closes before every member has started, the writers are flushed
 and the alignment starts again at the next marker. Because the markers of
-channels within the range lie within 342 cycles of one frame period, the
+channels within the range lie within 346 cycles of one frame period, the
 second window always opens on the leading channel's marker. This needs a
-frame of more than twice 342 cycles, which the frame of 1,024 cycles gives at
+frame of more than twice 346 cycles, which the frame of 1,024 cycles gives at
 every N (section 1). A second consecutive window that closes sets the deskew
 overflow status, and the control keeps trying, so the output stays off while
 the skew exceeds the range.
@@ -1765,12 +1841,29 @@ cycle 0 are given in the following table.
      - LLR output register, ``llr_block_start``
 
 The range is stated at the deskew's inputs, in core cycles between the
-partitions' ``llr_first`` pulses. A skew of S symbols at the lane pins
-reaches the deskew as about 4S/3 cycles, plus the difference of the two
-partitions' latencies from the lane pins to ``llr_first``. That difference
-depends on the lane clock's phase at acquisition (the capture FIFO's word and
-synchronizer steps, a few cycles), and a lane-level test near the limit must
-allow for it.
+partitions' ``llr_first`` pulses, and is set so that a skew of 256 symbols
+at the lane pins is aligned at every lane phase. A skew of S symbols at the
+pins reaches the deskew as 4S/3 cycles (341.33 for 256 symbols) plus the
+difference of the two partitions' latencies from the pins to ``llr_first``.
+That latency is the capture FIFO's residency of the frame sample and the
+fixed 105 cycles from its read to ``llr_first`` (section 4.13). The frame
+sample is always the first new sample of block 0 (window position OVL), so
+only the lane phase and the fill at acquisition move its residency. The
+residency of a new sample spans 14.9 ns to 24.3 ns (9.99 cycles, section
+4.3.4), of which the position in the block accounts for 23/3 = 7.67 cycles,
+because the 24 new samples of a block arrive over 32 cycles and are read in
+24 cycles. The latency difference of two partitions is therefore at most
+2.32 cycles, and the bound B = 4 cycles adds a margin for the simulation's
+phase steps and for edge jitter, which it left out. The window is 342 cycles
+(256 symbols in whole cycles) plus B, 346 cycles, while a skew of 256
+symbols reaches at most 343.7 cycles with the simulated spread and 345.3
+cycles with B.
+
+Near the limit the outcome depends on the lane phases. A skew of S symbols
+is sure to set the overflow status only when 4S/3 - B exceeds 346 cycles,
+that is from 263 symbols, and skews of 257 to 262 symbols are aligned or
+not depending on the phases. A lane-level test of the overflow therefore
+uses a skew of 263 symbols or more.
 
 5.6 Remapper and LLR output
 ---------------------------

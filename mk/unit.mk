@@ -42,6 +42,14 @@ equalizer_ready_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_
 equalizer_ready_RUNS  := +run
 equalizer_ready_EXTRA := --timescale 1ps/1fs
 
+UNIT_TESTS += reacquire
+reacquire_TOP   := reacquire_tb
+reacquire_FILES := rtl/fde_pkg.sv $(filter-out rtl/common/sram_%.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                   $(sort $(wildcard rtl/chan/*.sv)) $(wildcard tb/cells/*.sv) tests/unit/chan/reacquire_tb.sv
+reacquire_RUNS  := +pause_edges=0 +pause_at=0,+pause_edges=6,+gap_min=33,+gap_max=43 \
+                   +pause_at=0,+pause_edges=10,+gap_min=44,+gap_max=75
+reacquire_EXTRA := --timescale 1ps/1fs
+
 UNIT_TESTS += ring
 ring_TOP   := ring_tb
 ring_FILES := rtl/fde_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
@@ -66,6 +74,11 @@ estimator_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_
                    rtl/top/training_estimator.sv tests/unit/top/estimator_tb.sv
 estimator_RUNS  := +run
 
+UNIT_TESTS += estimator_turn
+estimator_turn_TOP   := estimator_turn_tb
+estimator_turn_FILES := $(estimator_FILES:tests/unit/top/estimator_tb.sv=tests/unit/top/estimator_turn_tb.sv)
+estimator_turn_RUNS  := $(foreach case,silent edge cut order,+case=$(case))
+
 UNIT_TESTS += phase_loop
 phase_loop_TOP   := phase_loop_tb
 phase_loop_FILES := rtl/fde_pkg.sv rtl/top/phase_loop.sv tests/unit/top/phase_loop_tb.sv
@@ -89,7 +102,7 @@ deskew_TOP   := deskew_tb
 deskew_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/common/sram_deskew.sv \
                 tb/models/fakeregfile_128x64.sv rtl/top/deskew_writer.sv rtl/top/deskew_control.sv \
                 rtl/top/remapper.sv tests/unit/top/deskew_tb.sv
-deskew_RUNS  := $(foreach case,aligned skew change slip,+case=$(case))
+deskew_RUNS  := $(foreach case,aligned pins skew change slip,+case=$(case))
 
 # ----------------------------------------------------------------------------
 # Rules

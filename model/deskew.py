@@ -10,8 +10,8 @@ WORDS      = 128
 HOLD_WORDS = 8
 FILL_WORDS = 2
 
-# Window length, the last member may start up to 342 cycles after the first
-SKEW_LIMIT = 343
+# Window length, the last member may start up to 346 cycles after the first
+SKEW_LIMIT = 347
 
 IDLE  = 0
 ALIGN = 1

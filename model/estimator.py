@@ -22,6 +22,9 @@ RECIP_BITS = 10
 # Latency from the estimator's input register to the write register of the SRAM
 LATENCY = 17
 
+# Idle cycles after which a channel's turn ends, one frame and 128 cycles
+TURN_CYCLES = 1024 + 128
+
 
 # ----------------------------------------------------------------------------
 # Arithmetic
@@ -176,22 +179,29 @@ class Scheduler:
         self.channel = 0
         self.busy = False
         self.count = 0
+        self.waited = 0
 
     def step(self, first, valid, clear):
         started = None
+        cleared = (clear >> self.channel) & 1
         if self.busy:
-            if (clear >> self.channel) & 1:
+            self.waited = 0
+            if cleared or not (valid >> self.channel) & 1:
                 self.busy = False
                 self.channel = (self.channel + 1) % CHANNELS
-            elif (valid >> self.channel) & 1:
+            else:
                 self.count += 1
                 if self.count == N:
                     self.busy = False
                     self.channel = (self.channel + 1) % CHANNELS
-        elif (clear >> self.channel) & 1:
-            self.channel = (self.channel + 1) % CHANNELS
-        elif (first >> self.channel) & 1 and (valid >> self.channel) & 1:
+        elif not cleared and (first >> self.channel) & 1 and (valid >> self.channel) & 1:
             self.busy = True
             self.count = 1
+            self.waited = 0
             started = self.channel
+        elif cleared or self.waited == TURN_CYCLES - 1:
+            self.waited = 0
+            self.channel = (self.channel + 1) % CHANNELS
+        else:
+            self.waited += 1
         return started

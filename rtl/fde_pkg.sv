@@ -11,7 +11,7 @@ package fde_pkg;
   localparam int OVL              = N / 4;
   localparam int DLY              = N / 8;
   // The frame stays 1024 cycles for every N, because the deskew's range of
-  // 342 cycles must stay below half a frame to find the leading marker.
+  // 346 cycles must stay below half a frame to find the leading marker.
   localparam int BLOCKS_PER_FRAME = 1024 / N;
   localparam int BLOCK_W          = $clog2(BLOCKS_PER_FRAME);
   localparam int FRAME            = BLOCKS_PER_FRAME * NEW;

@@ -48,7 +48,9 @@ module fft_control #(
 
   // Block history
   // A block start off the old grid drops every block in flight, because the
-  // butterflies mix the old and new positions from then on.
+  // butterflies mix the old and new positions from then on. A block whose
+  // input ends early is dropped too. That is a block that the forward
+  // transform cut short, and its result would be wrong.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history <= '0;
@@ -56,6 +58,8 @@ module fft_control #(
       history <= {{AGE{1'b0}}, in_valid};
     end else if (block_start) begin
       history <= {history[AGE-1:0], in_valid && in_first};
+    end else if (!in_valid) begin
+      history[0] <= 1'b0;
     end
   end
 

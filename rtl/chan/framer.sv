@@ -46,10 +46,14 @@ module framer
 
   logic [LOG2N-1:0]   capture_position;
   logic               decide;
+  logic               restart;
   logic [BLOCK_W-1:0] last_block;
   logic [BLOCK_W-1:0] next_block;
 
+  // The position runs freely like the forward transform's, so restart marks
+  // exactly the off-grid block starts at which the transform drops its blocks.
   assign decide     = capture_valid & ~capture_first & (capture_position == LOG2N'(OVL));
+  assign restart    = capture_first & (capture_position != '0);
   assign next_block = capture_frame ? '0 : last_block + 1'b1;
 
   always_ff @(posedge clk) begin
@@ -57,9 +61,7 @@ module framer
       capture_position <= '0;
       last_block       <= BLOCK_W'(BLOCKS_PER_FRAME - 1);
     end else begin
-      if (capture_valid) begin
-        capture_position <= capture_first ? LOG2N'(1) : capture_position + 1'b1;
-      end
+      capture_position <= capture_first ? LOG2N'(1) : capture_position + 1'b1;
       if (decide) begin
         last_block <= next_block;
       end
@@ -70,6 +72,10 @@ module framer
   // Tag queue to the forward transform output
   // ----------------------------------------------------------------------------
 
+  // A restart empties the queue, because the tags left in it belong to the
+  // blocks that the transform drops. A block cut short by the restart has
+  // already taken its tag. The second queue needs no such step, since every
+  // block that reaches it also leaves the inverse transform.
   logic [BLOCK_W-1:0] forward_queue [4];
   logic [1:0]         forward_write;
   logic [1:0]         forward_read;
@@ -88,10 +94,15 @@ module framer
       if (decide) begin
         forward_write <= forward_write + 1'b1;
       end
-      if (forward_pop) begin
-        forward_read <= forward_read + 1'b1;
+      if (restart) begin
+        forward_read  <= forward_write;
+        forward_count <= '0;
+      end else begin
+        if (forward_pop) begin
+          forward_read <= forward_read + 1'b1;
+        end
+        forward_count <= forward_count + 3'(decide) - 3'(forward_pop);
       end
-      forward_count <= forward_count + 3'(decide) - 3'(forward_pop);
     end
   end
 

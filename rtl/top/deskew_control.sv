@@ -28,9 +28,10 @@ module deskew_control
   output logic                               marker_event
 );
 
-  // The window closes in the 343rd cycle after the first start, so the last
-  // member may start up to 342 cycles (256.5 symbols) after the first
-  localparam int SKEW_LIMIT = 343;
+  // The window closes in the 347th cycle after the first start, so the last
+  // member may start up to 346 cycles after the first. That is 256 symbols
+  // at the lane pins plus the spread of the partitions' latency from the pins.
+  localparam int SKEW_LIMIT = 347;
   localparam int FILL_WORDS = 2;
   localparam int POSITION_W = $clog2(FRAME);
 

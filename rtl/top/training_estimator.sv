@@ -25,6 +25,12 @@ module training_estimator
   localparam int STAGES = 17;
   localparam int CHAN_W = $clog2(CHANNELS);
 
+  // A turn ends after one frame and 128 cycles without a block taken, so
+  // that a lane without frame markers never holds the pointer. The 128
+  // cycles cover a channel still in acquisition when its turn begins.
+  localparam int TURN_CYCLES = 1024 + 128;
+  localparam int TURN_W      = $clog2(TURN_CYCLES);
+
   // ---------------------------------------------------------------------------
   // Round-robin schedule
   // ---------------------------------------------------------------------------
@@ -32,6 +38,8 @@ module training_estimator
   logic [CHAN_W-1:0] pointer;
   logic              busy;
   logic [LOG2N-1:0]  count;
+  logic [TURN_W-1:0] wait_count;
+  logic              turn_over;
   logic              selected_first;
   logic              selected_valid;
   logic              selected_clear;
@@ -51,6 +59,7 @@ module training_estimator
   assign selected_clear = coef_clear[pointer];
   assign start          = !busy && !selected_clear && !held && selected_first && selected_valid;
   assign accept         = start || (busy && !selected_clear && selected_valid);
+  assign turn_over      = wait_count == TURN_W'(TURN_CYCLES - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,27 +69,38 @@ module training_estimator
     end
   end
 
+  // A block cut short by an off-grid block start in the partition has a gap
+  // in train_valid, and is abandoned like a block that saw coef_clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
       busy    <= 1'b0;
       count   <= '0;
     end else if (busy) begin
-      if (selected_clear) begin
+      if (selected_clear || !selected_valid) begin
         busy    <= 1'b0;
         pointer <= pointer + 1'b1;
-      end else if (selected_valid) begin
+      end else begin
         count <= count + 1'b1;
         if (count == LOG2N'(N - 1)) begin
           busy    <= 1'b0;
           pointer <= pointer + 1'b1;
         end
       end
-    end else if (selected_clear) begin
+    end else if (selected_clear || (turn_over && !start)) begin
       pointer <= pointer + 1'b1;
     end else if (start) begin
       busy  <= 1'b1;
       count <= LOG2N'(1);
+    end
+  end
+
+  // Idle cycles of the current turn
+  always_ff @(posedge clk) begin
+    if (!rst_n || busy || start || selected_clear || turn_over) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + 1'b1;
     end
   end
 

@@ -34,7 +34,8 @@ NOISE = [4, 1, 32, 0, 8, 2, 16, 64]
 # and a slip of one block in one channel's stream (channel, cycle)
 DESKEW_CASES = [
     ("aligned", [0, 342, 171, 50, 300, 10, 200, 100], 3600, None, None),
-    ("skew",    [0, 343, 171, 50, 300, 10, 200, 100], 3600, None, None),
+    ("pins",    [0, 346, 171, 50, 300, 10, 200, 100], 3600, None, None),
+    ("skew",    [0, 347, 171, 50, 300, 10, 200, 100], 3600, None, None),
     ("change",  [40, 0, 250, 17, 333, 128, 90, 5], 5200, (5, 1700), None),
     ("slip",    [40, 0, 250, 17, 333, 128, 90, 5], 5200, None, (2, 1500)),
 ]
