@@ -139,8 +139,8 @@
       "+test=ring_reset +verilator+error+limit+100",
       "+test=lane_reset +verilator+error+limit+100",
       "+test=late_lane_clock +verilator+error+limit+100",
-      "+test=skew_256 +verilator+error+limit+100",
-      "+test=skew_257 +verilator+error+limit+100",
+      "+test=skew_range +over_skew=263 +verilator+error+limit+100",
+      "+test=dead_lane +verilator+error+limit+100",
       "+test=commit +verilator+error+limit+100",
       "+test=offset +verilator+error+limit+100",
       "+test=leading_path +verilator+error+limit+100",

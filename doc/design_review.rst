@@ -81,7 +81,8 @@ The findings of the first review are listed in the following table.
      - Each deskew writer has a holding buffer sized for the full 256
        symbols, and skew beyond the range sets a sticky overflow and
        realigns.
-     - ``skew_256`` and ``skew_257`` runs
+     - ``skew_range`` run (256 symbols at the pins with the worst pair of
+       lane phases, then 263 symbols with overflow)
    * - R7
      - A channel map change takes several ring writes and mixes slots for
        about 16 symbols.
@@ -182,3 +183,65 @@ outcome.
      - sign-off IR run at the top, a miss (3.22% on VDD at the coefficient
        SRAMs against the top's 2%); summed IR check, not yet run on that
        result
+
+3 Review of the change to N = 32
+================================
+
+The specification derived again for N = 32 was reviewed in the same way, by a
+reviewer who had only the statement of work and the changed specification.
+One fault (N1) was found earlier, while the frame was derived, by testbench
+runs in a scratch copy. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With 16 blocks per frame at N = 32 a frame lasts 512 cycles, less than
+       twice the deskew range of 342 cycles, so a skew of 170 to 342 cycles
+       also reads as the opposite skew, and ``skew_257`` saw no overflow.
+     - high
+     - A frame is 1024/N blocks, so it keeps 768 symbols and 1,024 cycles at
+       every N.
+     - ``skew_range``, ``commit`` and ``leading_path`` runs
+   * - V1
+     - A lane that is clocked but carries no frame marker never sends a
+       training block, and the estimator's pointer waits on it for ever, so
+       no channel becomes ready after a core reset.
+     - high
+     - The estimator ends a turn after 1,152 idle cycles and moves on, and
+       abandons a training block that is cut short.
+     - ``dead_lane`` run; unit test ``estimator_turn`` (cases ``silent``,
+       ``edge``, ``cut`` and ``order``)
+   * - V2
+     - A re-acquisition that starts block 0 off the grid while the forward
+       transform holds block 31 leaves the stale tag in the framer's queue,
+       so every later block carries the previous block's number.
+     - high
+     - An off-grid block start empties the framer's first tag queue, and a
+       transform drops a block whose valid falls before its last sample.
+     - ``frame_edge`` run of the partition testbench; unit test
+       ``reacquire``
+   * - V3
+     - In the leading-path case (h proportional to [0.5, 1] at 30 dB) the
+       error at kept index 23 is 3.3 dB above the mean, against the 3 dB
+       criterion, because a delay of N/8 leaves the equalizer four taps on
+       each side of its main tap.
+     - medium
+     - None. N/8 is the delay that the plan fixes, and a delay of 5 or 6
+       gives wrong 64-QAM decisions in the static case. The miss is listed.
+     - model case ``leading`` (a listed miss); ``leading_path`` run passes
+       with no wrong decision
+   * - V4
+     - Two lanes 256 symbols apart at the pins can reach the deskew up to
+       344 cycles apart, beyond the 342-cycle window, because the FIFO
+       residency differs between lanes by up to 2.3 cycles.
+     - medium
+     - The alignment window widens by 4 cycles to 346. The 8-word holding
+       buffer covers up to 350. Overflow is certain from 263 symbols.
+     - ``skew_range`` run; deskew unit test case ``pins``

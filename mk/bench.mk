@@ -50,12 +50,8 @@ $(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(BENCH_BUILD)/files.f
 	@tail -n 1 $(BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-sim $*: pass"
 
-# Runs that fail on the present RTL and stay listed as misses: the training
-# estimator waiting for ever on a lane without frame markers, and 256 symbols
-# of skew at the pins with the worst pair of lane phases
-BENCH_MISSES          := dead_lane skew_range
-BENCH_MISS_dead_lane  := +test=dead_lane +verilator+error+limit+100
-BENCH_MISS_skew_range := +test=skew_range +verilator+error+limit+100
+# Runs that fail on the present RTL and stay listed as misses (none)
+BENCH_MISSES :=
 
 bench-misses: $(BENCH_BUILD)/obj/sim
 	@$(foreach run,$(BENCH_MISSES),$< $(BENCH_MISS_$(run)) > $(BENCH_BUILD)/miss_$(run).log 2>&1; \
@@ -96,17 +92,14 @@ $(addprefix bench-chan-sim-,$(CHAN_RUNS)): bench-chan-sim-%: $(CHAN_BENCH_BUILD)
 	@tail -n 1 $(CHAN_BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(CHAN_BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-chan-sim $*: pass"
 
-# Runs that fail on the present RTL and stay listed as misses: a
-# re-acquisition that starts while the transforms still hold the starved
-# block, and the outputs in the first cycle of coef_clear after rst_n
-CHAN_MISSES          := frame_edge reset_order
-CHAN_MISS_frame_edge  := +test=frame_edge +verilator+error+limit+100
+# Runs that fail on the present RTL and stay listed as misses: the outputs
+# in the first cycle of coef_clear after rst_n
+CHAN_MISSES          := reset_order
 CHAN_MISS_reset_order := +test=core_reset +strict_reset +verilator+error+limit+100
 
 bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
 	@for run in $(CHAN_MISSES); do \
 	  case $$run in \
-	    frame_edge) args="$(CHAN_MISS_frame_edge)" ;; \
 	    reset_order) args="$(CHAN_MISS_reset_order)" ;; \
 	  esac; \
 	  $< $$args > $(CHAN_BENCH_BUILD)/miss_$$run.log 2>&1; \
