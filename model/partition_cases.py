@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import cmath
+import math
 import os
+import random
+import sys
 
 import channel
 import demapper
@@ -38,9 +42,50 @@ EST_NOISE = 8
 # quadrant and the fold at the middle of each
 EDGE_PHASES = [0, 511, 512, 1023, 1024, 1535, 1536, 2047, 2048, 2560, 3071, 3072, 3584, 4095]
 
-# The bench's demapper is checked against the model at one setting
-CHECK_MOD   = demapper.MOD_QAM64
-CHECK_NOISE = 44
+# The bench's demapper is checked against the model at these settings
+CHECKS = [(demapper.MOD_QAM64, 44)]
+
+
+# ----------------------------------------------------------------------------
+# Saturation case settings
+# ----------------------------------------------------------------------------
+
+# Lane samples at full scale through coefficients at the corners of their
+# range, a gain of 11.3. Blocks 1 to 15 read one repeated period, and the
+# coefficients add its bins in phase at inverse output PEAK of a window that
+# starts with the period, so that the peak moves by N/4 from block to block
+# and lies in the unique word of every fourth one. The period is the best of
+# a few random ones.
+SATURATE_FRAMES     = 2
+SATURATE_SEED       = 29
+SATURATE_CANDIDATES = 200
+PERIODIC_BLOCKS     = 16
+PEAK                = OVL + DLY + 1
+
+# The window of this block holds the most negative sample (-512 - 512j)
+# throughout, whose bin 0 is the only input that reaches the equalizer's
+# positive limit, and only at phase 0 through a coefficient with real part
+# -32768.
+CONSTANT_BLOCK = 20
+
+# Phases of the periodic blocks turn the peak towards each axis in turn,
+# within 30 degrees (341 steps). The demapper's metrics clamp long before
+# the inverse output's limit, so only the pilot error can show the limit's
+# exact value. A block with its peak in the unique word therefore takes the
+# phase nearest the axis at which the pilot error changes when a limit moves
+# one LSB inside.
+PEAK_JITTER = 341
+
+# Settings of the run saturate, both 64-QAM: a noise factor of 1 keeps every
+# metric inside the LLR range, and 255 takes the products to their limit
+SATURATE_CHECKS = [(demapper.MOD_QAM64, 1), (3, 255)]
+
+COEF_HIGH  = (1 << 15) - 1
+COEF_LOW   = -(1 << 15)
+CORNERS    = [complex(re, im) for re in (COEF_HIGH, COEF_LOW) for im in (COEF_HIGH, COEF_LOW)]
+OUT_HIGH   = COEF_HIGH
+OUT_LOW    = COEF_LOW
+OUT_LIMITS = ["I at +32767", "I at -32768", "Q at +32767", "Q at -32768"]
 
 
 def phase_sequence():
@@ -76,22 +121,16 @@ def block_outputs(samples, block, phase, coefficients):
     return training, transform.fft_inverse(equalized)
 
 
-def generate(directory):
-    sent, _, _ = channel.transmit_frame(demapper.MOD_QAM64, SEED)
-    samples = channel.convert(channel.multipath(sent, TAPS))
-    coefficients = fde_model.train(samples, 0, 0, EST_NOISE)
-    phases = phase_sequence()
-
-    symbol_words = []
+def write_case(folder, samples, coefficients, phases, frames, checks):
+    """Expected outputs of a repeating frame, block by block, with one phase per slot."""
+    symbols = []
     train_words = []
     pilot_words = []
-    llr_words = []
-    for frame in range(FRAMES):
+    for frame in range(frames):
         for block in range(BLOCKS_PER_FRAME):
             phase = phases[frame * BLOCKS_PER_FRAME + block]
             training, outputs = block_outputs(samples, block, phase, coefficients)
-            symbol_words += [pack(value) for value in outputs]
-            llr_words += [demapper.demap_word(value, CHECK_MOD, CHECK_NOISE) for value in outputs]
+            symbols += outputs
             if block == 0:
                 train_words += [pack(value) for value in transform.stream_order(training)]
                 pilot_words.append(0)
@@ -99,33 +138,191 @@ def generate(directory):
                 word = outputs[OVL + DLY:OVL + DLY + channel.UW_LEN]
                 pilot_words.append(pilot.pilot_error(word) & 0xFFF)
 
+    llr_words = []
+    for mod, noise in checks:
+        llr_words += [demapper.demap_word(value, mod, noise) for value in symbols]
+
     settings = [0] * 32
     settings[0] = N
-    settings[1] = FRAMES
-    settings[2] = CHECK_MOD
-    settings[3] = CHECK_NOISE
+    settings[1] = frames
+    settings[2] = len(checks)
+    for index, (mod, noise) in enumerate(checks):
+        settings[3 + 2 * index] = mod
+        settings[4 + 2 * index] = noise
 
-    folder = os.path.join(directory, "partition")
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "case.hex"), settings, 8)
     write_hex(os.path.join(folder, "lane.hex"), [channel.pack_sample(value) for value in samples], 5)
     write_hex(os.path.join(folder, "coef.hex"), [equalizer.pack_coef(value) for value in coefficients], 8)
     write_hex(os.path.join(folder, "phase.hex"), phases, 3)
-    write_hex(os.path.join(folder, "symbols.hex"), symbol_words, 8)
+    write_hex(os.path.join(folder, "symbols.hex"), [pack(value) for value in symbols], 8)
     write_hex(os.path.join(folder, "train.hex"), train_words, 8)
     write_hex(os.path.join(folder, "pilot.hex"), pilot_words, 3)
     write_hex(os.path.join(folder, "llr.hex"), llr_words, 6)
+    return symbols, [word if word < 2048 else word - 4096 for word in pilot_words]
 
-    errors = [word if word < 2048 else word - 4096 for word in pilot_words]
+
+def stream_case(directory):
+    sent, _, _ = channel.transmit_frame(demapper.MOD_QAM64, SEED)
+    samples = channel.convert(channel.multipath(sent, TAPS))
+    coefficients = fde_model.train(samples, 0, 0, EST_NOISE)
+    phases = phase_sequence()
+    _, errors = write_case(os.path.join(directory, "partition"), samples, coefficients, phases, FRAMES, CHECKS)
     print(f"partition: {FRAMES} frames of N = {N}, pilot errors {min(errors)} to {max(errors)}, "
           f"phases {min(phases)} to {max(phases)}")
+
+
+# ----------------------------------------------------------------------------
+# Saturation case
+# ----------------------------------------------------------------------------
+
+def corner_sample(rng):
+    return complex(rng.choice((channel.SAMPLE_MAX, channel.SAMPLE_MIN)),
+                   rng.choice((channel.SAMPLE_MAX, channel.SAMPLE_MIN)))
+
+
+def peak_coefficients(period):
+    """Corner coefficient of each bin that adds most to the real part at output PEAK."""
+    bins = transform.fft_forward(period)
+    coefficients = []
+    for k in range(N):
+        turn = cmath.exp(2j * math.pi * k * PEAK / N)
+        choices = [w for w in CORNERS if w.real == COEF_LOW] if k == 0 else CORNERS
+        coefficients.append(max(choices, key=lambda w: (bins[k] * w * turn).real))
+    return coefficients
+
+
+def peak_value(period, coefficients):
+    _, equalized = equalizer.equalize_block(transform.fft_forward(period), 0, coefficients)
+    return transform.fft_inverse(equalized)[PEAK].real
+
+
+def saturation_lane(rng):
+    best = None
+    for _ in range(SATURATE_CANDIDATES):
+        period = [corner_sample(rng) for _ in range(N)]
+        coefficients = peak_coefficients(period)
+        peak = peak_value(period, coefficients)
+        if best is None or peak > best[0]:
+            best = (peak, period, coefficients)
+    _, period, coefficients = best
+
+    constant_from = CONSTANT_BLOCK * fde_model.NEW - OVL
+    samples = []
+    for position in range(FRAME):
+        if position < PERIODIC_BLOCKS * fde_model.NEW:
+            samples.append(period[position % N])
+        elif constant_from <= position < constant_from + N:
+            samples.append(complex(channel.SAMPLE_MIN, channel.SAMPLE_MIN))
+        else:
+            samples.append(corner_sample(rng))
+    return samples, coefficients
+
+
+def peak_index(block):
+    """Inverse output that carries the peak in a block of the repeated period."""
+    return (PEAK - (block * fde_model.NEW - OVL)) % N
+
+
+def limits_told(outputs):
+    """Output limits in the unique word whose neighbour one LSB inside gives another pilot error."""
+    word = outputs[OVL + DLY:OVL + DLY + channel.UW_LEN]
+    error = pilot.pilot_error(word)
+    told = set()
+    for index, value in enumerate(word):
+        for name, part in (("I", value.real), ("Q", value.imag)):
+            if part not in (OUT_HIGH, OUT_LOW):
+                continue
+            inside = part - 1 if part == OUT_HIGH else part + 1
+            moved = list(word)
+            moved[index] = complex(inside, value.imag) if name == "I" else complex(value.real, inside)
+            if pilot.pilot_error(moved) != error:
+                told.add(f"{name} at {int(part):+d}")
+    return told
+
+
+def telling_phase(samples, block, centre, coefficients, told, outward):
+    """Phase near the centre at which the pilot error tells a limit not yet told, or None."""
+    bins = transform.fft_forward(fde_model.block_window(samples, 0, block))
+    offsets = sorted(range(-PEAK_JITTER, PEAK_JITTER + 1), key=abs, reverse=not outward)
+    for offset in offsets:
+        phase = (centre + offset) % 4096
+        _, equalized = equalizer.equalize_block(bins, phase, coefficients)
+        new = limits_told(transform.fft_inverse(equalized)) - told
+        if new:
+            told |= new
+            return phase
+    return None
+
+
+def saturation_phases(rng, samples, coefficients):
+    """Phase of every slot, and the output limits that the pilot errors tell apart."""
+    phases = []
+    told_in_case = set()
+    for frame in range(SATURATE_FRAMES):
+        told = set()
+        for block in range(BLOCKS_PER_FRAME):
+            index = frame * BLOCKS_PER_FRAME + block
+            centre = 1024 * ((index // 4) % 4)
+            phase = rng.randrange(4096)
+            if index == CONSTANT_BLOCK:
+                phase = 0
+            elif 0 < block < PERIODIC_BLOCKS:
+                phase = (centre + rng.randint(-PEAK_JITTER, PEAK_JITTER)) % 4096
+                if peak_index(block) in range(OVL + DLY, OVL + DLY + channel.UW_LEN):
+                    found = telling_phase(samples, block, centre, coefficients, told, frame % 2 == 0)
+                    phase = phase if found is None else found
+            phases.append(phase)
+        told_in_case |= told
+    return phases, told_in_case
+
+
+def coefficient_overflows(training, coefficients):
+    count = 0
+    for value, coef in zip(training, coefficients):
+        re = (int(value.real * coef.real - value.imag * coef.imag) + 2048) >> 12
+        im = (int(value.real * coef.imag + value.imag * coef.real) + 2048) >> 12
+        count += sum(1 for part in (re, im) if not COEF_LOW <= part <= COEF_HIGH)
+    return count
+
+
+def saturation_case(directory):
+    rng = random.Random(SATURATE_SEED)
+    samples, coefficients = saturation_lane(rng)
+    phases, told = saturation_phases(rng, samples, coefficients)
+    symbols, errors = write_case(os.path.join(directory, "saturate"), samples, coefficients, phases,
+                                 SATURATE_FRAMES, SATURATE_CHECKS)
+
+    # Limits reached
+    limits = {name: 0 for name in OUT_LIMITS}
+    beyond_metric = 0
+    for value in symbols:
+        for name, part in (("I", value.real), ("Q", value.imag)):
+            if part in (OUT_HIGH, OUT_LOW):
+                limits[f"{name} at {int(part):+d}"] += 1
+            elif abs(part) > -demapper.METRIC_MIN:
+                beyond_metric += 1
+    overflows = 0
+    for index, phase in enumerate(phases):
+        training, _ = block_outputs(samples, index % BLOCKS_PER_FRAME, phase, coefficients)
+        overflows += coefficient_overflows(training, coefficients)
+
+    print(f"saturate: {SATURATE_FRAMES} frames of N = {N}, inverse outputs at their limits "
+          + ", ".join(f"{name} {count}" for name, count in limits.items())
+          + f", {beyond_metric} more beyond the metric range, {overflows} equalizer products limited, "
+          f"pilot errors {min(errors)} to {max(errors)}, limits told by a pilot error {len(told)} of 4")
+    if min(limits.values()) == 0 or overflows == 0:
+        sys.exit("saturate: a limit is not reached")
+    if len(told) < len(OUT_LIMITS):
+        sys.exit("saturate: a pilot error does not tell every output limit from its neighbour")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     arguments = parser.parse_args()
-    generate(arguments.out)
+    stream_case(arguments.out)
+    saturation_case(arguments.out)
 
 
 if __name__ == "__main__":

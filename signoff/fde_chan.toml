@@ -141,4 +141,5 @@ plusargs = [
   "+test=lane_reset +verilator+error+limit+100",
   "+test=core_reset +verilator+error+limit+100",
   "+test=lane_clock +verilator+error+limit+100",
+  "+test=saturate +verilator+error+limit+100",
 ]

@@ -37,6 +37,7 @@ module fde_chan_tb;
   localparam int LLR_CUT   = 7 + 6;
 
   localparam int MAX_FRAMES  = 8;
+  localparam int MAX_CHECKS  = 2;
   localparam int MAX_PRINTED = 30;
 
   localparam logic [7:0] LANE_CTRL    = 8'h00;
@@ -152,13 +153,18 @@ module fde_chan_tb;
   logic [31:0] symbol_words  [MAX_FRAMES * BLOCKS * N];
   logic [31:0] train_words   [MAX_FRAMES * N];
   logic [11:0] pilot_words   [MAX_FRAMES * BLOCKS];
-  logic [23:0] llr_words     [MAX_FRAMES * BLOCKS * N];
+  logic [23:0] llr_words     [MAX_CHECKS * MAX_FRAMES * BLOCKS * N];
   int          case_frames = 1;
+  string       case_name   = "partition";
 
   task automatic load_case();
     string directory;
+    int    checks;
+    int    count;
+    int    mod;
+    int    noise;
     int    wrong;
-    directory = "tests/cases/partition";
+    directory = {"tests/cases/", case_name};
     $readmemh({directory, "/case.hex"}, case_settings);
     $readmemh({directory, "/lane.hex"}, lane_words);
     $readmemh({directory, "/coef.hex"}, coef_words);
@@ -168,17 +174,25 @@ module fde_chan_tb;
     $readmemh({directory, "/pilot.hex"}, pilot_words);
     $readmemh({directory, "/llr.hex"}, llr_words);
     case_frames = case_settings[1];
-    if (case_settings[0] != N || case_frames < 1 || case_frames > MAX_FRAMES)
-      report($sformatf("case: made for N = %0d with %0d frames, bench has N = %0d", case_settings[0], case_frames, N));
+    checks      = case_settings[2];
+    if (case_settings[0] != N || case_frames < 1 || case_frames > MAX_FRAMES || checks < 1 || checks > MAX_CHECKS)
+      report($sformatf("case: made for N = %0d with %0d frames and %0d demapper settings, bench has N = %0d",
+                       case_settings[0], case_frames, checks, N));
 
-    // The demapper below must reproduce the model's words
-    wrong = 0;
-    for (int index = 0; index < case_frames * BLOCKS * N; index++)
-      if (demap(symbol_words[index], case_settings[2], case_settings[3]) !== llr_words[index])
-        wrong = wrong + 1;
-    if (wrong != 0)
-      report($sformatf("case: expected demapper differs from the model in %0d words", wrong));
-    $display("case partition: N = %0d, %0d frames of phases", N, case_frames);
+    // The demapper below must reproduce the model's words at every setting
+    count = case_frames * BLOCKS * N;
+    for (int check = 0; check < checks && check < MAX_CHECKS; check++) begin
+      mod   = case_settings[3 + 2 * check];
+      noise = case_settings[4 + 2 * check];
+      wrong = 0;
+      for (int index = 0; index < count; index++)
+        if (demap(symbol_words[index], mod, noise) !== llr_words[check * count + index])
+          wrong = wrong + 1;
+      if (wrong != 0)
+        report($sformatf("case: expected demapper differs from the model in %0d words at MOD %0d, NOISE %0d", wrong,
+                         mod, noise));
+    end
+    $display("case %s: N = %0d, %0d frames of phases", case_name, N, case_frames);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -960,8 +974,8 @@ module fde_chan_tb;
     ring_wait();
   endtask
 
-  // Reset, register settings, traffic and the first ready block
-  task automatic start_up(input int ready_block, input int late = 0);
+  // Reset and register settings
+  task automatic reset_up();
     load_case();
     reset_settings(0);
     wait_cycles(4);
@@ -978,7 +992,11 @@ module fde_chan_tb;
     ring_check(8'h06, 8'h00, 8'hFF);
     ring_check(8'hFF, 8'h00, 8'hFF);
     ring_wait();
+  endtask
 
+  // Reset, register settings, traffic and the first ready block
+  task automatic start_up(input int ready_block, input int late = 0);
+    reset_up();
     start_traffic();
     ready_from(0, ready_block, late);
   endtask
@@ -998,6 +1016,7 @@ module fde_chan_tb;
       "core_reset": run_core_reset();
       "lane_clock": run_lane_clock();
       "frame_edge": run_frame_edge();
+      "saturate":   run_saturate();
       default:      report($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1199,6 +1218,35 @@ module fde_chan_tb;
       disturbed = 1'b0;
     end
     wait_block(frame_count + 1, 3, first);
+  endtask
+
+  // Lane samples at full scale through coefficients at the corners of their
+  // range, from the case saturate. The inverse output reaches both limits in
+  // both parts, also in the unique word, many other outputs lie beyond the
+  // demapper's metric range, and one bin reaches the equalizer's limit. The
+  // first setting is committed before traffic, so that it loads at the first
+  // frame marker.
+  task automatic run_saturate();
+    longint first;
+    case_name = "saturate";
+    reset_up();
+    ring_write(MOD, 8'h02);
+    ring_write(NOISE, 8'h01);
+    ring_wait();
+    commit();
+    start_traffic();
+    ready_from(0, 1, 0);
+
+    // Products at their limit from frame 2
+    wait_block(1, BLOCKS / 2, first);
+    ring_write(MOD, 8'h03);
+    ring_write(NOISE, 8'hFF);
+    ring_wait();
+    commit();
+    wait_block(3, BLOCKS - 1, first);
+    ring_check(MOD_ACTIVE, 8'h03, 8'hFF);
+    ring_check(NOISE_ACTIVE, 8'hFF, 8'hFF);
+    check_status(8'h03, 8'h1F);
   endtask
 
 endmodule
