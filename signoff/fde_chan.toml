@@ -142,4 +142,5 @@ plusargs = [
   "+test=core_reset +verilator+error+limit+100",
   "+test=lane_clock +verilator+error+limit+100",
   "+test=frame_edge +verilator+error+limit+100",
+  "+test=saturate +verilator+error+limit+100",
 ]
