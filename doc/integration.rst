@@ -76,13 +76,13 @@ order, with its pins alternating between M5 and M7.
 4 Power
 =======
 
-Supply is brought in by an area bump array over the block on M9. The static
-IR-drop budget of 3% per rail is split as 2% for the top (bump to partition
-pin) and 1% inside each partition. The SRAMs are counted at 4 mW per deskew
-macro and 3 mW per coefficient macro. The top's own analysis carries no
-partition current, so the levels' drops are summed as the specification
-states in section 7.6. The top's sign-off run misses its share with 3.22% on
-VDD at the coefficient SRAMs.
+Supply is brought in by an area bump array over the block on M9. The M9
+straps stand in pairs of VDD and VSS, one pair centred over each SRAM and
+two pairs in every 43.2 um column, and the bumps must land on them. The
+static IR-drop budget of 3% per rail is split as 2% for the top (bump to
+partition pin) and 1% inside each partition. The SRAMs are counted at 4 mW
+per deskew macro and 3 mW per coefficient macro, and the levels' drops are
+summed as the specification states in its static IR drop section.
 
 5 Views
 =======

@@ -2032,9 +2032,13 @@ rows, and so does their continuation between the SRAMs of adjacent columns.
 The column above its foot is closed the same way except for the repeater
 band, so it carries only the LLR bus on M3, M5 and M7. The bus nets run
 about 270 um from the SRAM strip to the foot, and no layer keeps them within
-the slew limit without a repeater, which is what the band is for. The foot
-holds the LLR port buffers. The LLR output registers are placed in the foot
-and in the band.
+the slew limit without a repeater, which is what the band is for. A soft
+placement blockage keeps the placer's own cells out of the band and leaves
+it to the repeaters that the electrical repair adds, because output
+registers placed there took their clock down the column up to 70 ps after
+the foot's and broke the port skew limit. The foot holds the LLR port
+buffers and most of the LLR output registers, and the rest stand in the
+strip beside the remapper.
 
 The column's rows start 0.216 um east of ``u_chan7``, because a partition's
 rails reach 23 nm past its outline and rows that start at its edge leave
@@ -2142,15 +2146,35 @@ pitch holds one VDD and one VSS strap.
    * - top
      - M9
      - 1.600
-     - 21.600
+     - 43.200
      - vertical
-     - block pins, bumps
+     - block pins, bumps, a pair 2 um apart centred over each SRAM
    * - SRAMs
      - M5
      - 0.120
      - 1.080
      - vertical
      - reinforced, on the SRAMs' M4 supply bars
+   * - SRAMs
+     - M7
+     - 0.544
+     - 4.320
+     - vertical
+     - both rails over every SRAM
+   * - SRAMs
+     - M8
+     - 1.600
+     - 5.400
+     - horizontal
+     - joined to the M9 pair above
+
+The M9 pitch is the column pitch, and each column holds two pairs, one over
+its coefficient SRAM and one over its deskew SRAM, so that both rails land
+directly above every SRAM. A uniform M9 pitch of 21.6 um left each SRAM
+under one rail alone, which then came along M8 and M6 from the next strap,
+10 um away and from the east side only at the die's west edge. The SRAMs'
+own M8 straps shorten the run along M7 from the core grid's M8, 21.6 um
+apart. M8 and M9 carry no signals, so neither costs routing tracks.
 
 Vias from M6 to M7 and from M7 to M8 are set at a cut pitch of 0.078 um, and
 those from M8 to M9 at 0.114 um, because the default arrays break the kit's
@@ -2219,17 +2243,21 @@ partition's figures come from its run before the port buffers were added.
      - ``u_fft_inv`` butterfly of stage 6
    * - top
      - VDD
-     - 3.22% (22.5 mV), miss
+     - 1.09% (7.63 mV)
      - 2%
-     - ``u_coef_ram0``
+     - clock buffer of ``u_coef_ram4``
    * - top
      - VSS
-     - 2.99% (20.9 mV), miss
+     - 1.01% (7.08 mV)
      - 2%
-     - ``u_coef_ram3``
+     - hold buffer at the east end of the strip
 
-Both of the top's worst drops lie at coefficient SRAMs. The summed check has
-not been run on the top's present result.
+The top's run counted the partitions without power, since their own run no
+longer matches their GDS and RTL. With each partition at 24.55 mW, the
+project's own analysis of the same layout reads 0.74% on VDD and 0.87% on
+VSS, both at coefficient SRAMs, and the top's drop at the partitions' pins
+stays within 3.8 mV. The summed check has not been run with the partitions'
+current in the top's result.
 
 8 Clock trees
 =============
@@ -2351,6 +2379,27 @@ following table.
 ``ring_clk`` serves only the ring side of the ring bridge. ``scan_clk``
 reaches every register through the clock multiplexers at the roots and is
 used in shift mode only.
+
+In shift mode every root passes ``scan_clk``, so the ring side, the
+partitions and the top's own registers form one domain, and their trees
+must be balanced with each other. Only the top's core root takes
+``scan_clk`` from its port. Each partition's ``scan_clk`` pin is fed from
+the top's muxed core clock, on the leaf that drives the same partition's
+``core_clk`` pin, so both pins of a partition see one arrival and the tree
+that balances the partitions with the top's registers serves both modes.
+In func the partition's own multiplexer ignores the pin, and its timing
+model has no arc from it.
+
+The ring root's scan input is fed from the core tree as well. It joins the
+lowest net of the core tree that is shared by every core register of the
+ring bridge and arrives early enough, through a buffer of its own and as
+many delay buffers as bring the ring registers to the mean arrival of the
+bridge's core registers in shift mode. The bridge's crossings then share
+the core tree's path down to that net, which carries no on-chip variation
+between the two sides, and their hold and removal checks see only the
+difference below it. In func the ring root passes ``ring_clk`` and the
+ring tree keeps its own insertion. Both the net and the number of delay
+buffers are found by the clock tree step from the built tree.
 
 8.4 Clock targets
 -----------------

@@ -47,3 +47,11 @@ final_chan,2026-12-20 20:25,79ca28a,fde_chan,signoff,0,0,7.8,0,0,6479,58.0,whole
 final_top,2026-12-20 20:45,79ca28a,fde_top,signoff,43.0,0,-397.6,0,0,5960,48.7,whole sign-off with --record: 24 passed; failed gatesim (RTL assertions at time zero; fixed after) ir (2.62%) slack (shift hold) electrical (5 slew pins) levels; func hold +4.6 ps at FF
 checks_final,2026-12-20 20:46,79ca28a,both,6_final,,,,,,,,make checks STAGE=6_final: lane table met (setup 215.7 ps hold 161.4 ps spread 19.2 ps insertion 118.6 ps at SS); core_clk skew 40.9 ps and insertion 480 ps at SS; flat func met; flat shift hold -655 ps; SLVT 8.2% and 5.0%; summed drop at most 4.78 mV
 top_gatesim,2026-12-20 21:23,7d9cc09,fde_top,signoff --only gatesim,,,,,,,,gate-level runs on the top's netlist from three random starts and all ones: 24 of 24 pass after the time-zero assertion fix
+pd_route_stuck,2026-12-20 22:36,fe6f2c9 + local changes,fde_top,5_route (failed),30.4,0,8.4,0,15,,,partitions' scan_clk pins on the core tree beside their core_clk pins and a first ring root chain; figures from global route; detailed route left 15 violations under u_deskew_ram5 and extraction stopped on their shorts; the route stage now calls the router again when violations remain
+pd_ring_chain,2026-12-20 22:58,fe6f2c9 + local changes,fde_top,6_final,41.4,0,10.6,0,0,,,M9 pairs over each SRAM and SRAM M8 straps; ring root delayed by 8 RVT BUFx2 at its output sized from a probe clock on scan_clk
+so_pd_1,2026-12-20 23:10,fe6f2c9 + local changes,fde_top,signoff --only slack electrical clocks,51.4,0,-76.5,0,0,,,hold/shift/SS -40.8 ps on 30 core to ring crossings; removal/shift/SS -76.5 ps; hold/shift/FF -11.2 ps ring to core; output hold in shift met; 11 slew pins (test_mode 342 ps and scan_en 338 ps); port skew of core_clk 84.2 ps at LLR registers in the repeater band
+pd_ring_tap_late,2026-12-20 23:26,fe6f2c9 + local changes,fde_top,6_final,52.3,0,10.0,0,0,,,ring root's scan input on the core tree at clknet_6_0_0 with one delay buffer too many (ring 26 ps after the bridge's core registers in shift); soft blockage on the band; test_mode and scan_clk freed for repair; ECO slew margin 10%; not signed off
+pd_ring_tap,2026-12-20 23:35,fe6f2c9 + local changes,fde_top,6_final,41.9,0,10.4,0,0,5849,48.7,tap buffer alone; in shift at SS ring registers 396.9 ps and the bridge's core registers 400.3 ps; LLR output registers 114 in the foot and 87 in the strip
+so_pd_2,2026-12-20 23:47,fe6f2c9 + local changes,fde_top,signoff --only slack electrical clocks,39.5,0,1.7,0,0,5849,48.7,all slack electrical and clock items pass; hold/shift/SS +28.3 ps; removal/shift/FF +1.7 ps; no slew pin over (worst 272.9 ps on a column net); port skew of core_clk 25.0 ps
+checks_pd,2026-12-20 23:56,fe6f2c9 + local changes,both,6_final,,,,,,,,make flat-timing clock-skew lane-table slvt-share STAGE=6_final: flat hold in shift +18.1 ps SS and +3.0 ps FF and in func +29.0 and +10.4 ps; core_clk skew 42.6 and 38.5 ps; insertion 492.7 ps; lanes met with 118.6 ps insertion and 20.2 ps spread; SLVT 8.24% and 7.39%
+so_pd_ir,2026-12-21 00:22,fe6f2c9 + local changes,fde_top,signoff --only power ir,,,,,,,,drop 1.09% VDD at a clock buffer and 1.01% VSS at a hold buffer; the partitions drew no power because their own run no longer matches their GDS and RTL; SRAM pins 5.2 mV and 6.1 mV; own analysis with the partitions at 24.55 mW each 0.74% and 0.87% at the SRAMs

@@ -24,10 +24,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The scan enable is held by case analysis in both modes, which hides its
-# tree from the electrical repair, so it is freed for the whole pass.
+# tree from the electrical repair, so it is freed for the whole pass. A
+# level can free more held ports for the electrical repair alone, and keep
+# a slew margin where sign-off's extraction reads slower than the flow's.
 global_route -start_incremental
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-repair_design
+set free_ports [expr {[info exists ::env(REPAIR_FREE_PORTS)] ? $::env(REPAIR_FREE_PORTS) : {}}]
+set design_options [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? [list -slew_margin $::env(ECO_SLEW_MARGIN)] : {}}]
+foreach port $free_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design {*}$design_options
+foreach port $free_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

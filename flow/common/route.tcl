@@ -20,6 +20,16 @@ detailed_route \
   -output_drc           $report_dir/5_route_drc.rpt \
   -verbose              1
 
+# The router can stop with a few violations left in a crowded spot, where
+# their count falls too slowly. A second call goes on from its wires.
+if {[report_router_violations $report_dir/5_route_drc.rpt] > 0} {
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+    -output_drc           $report_dir/5_route_drc.rpt \
+    -verbose              1
+}
+
 # ASAP7's technology LEF holds no antenna rules, so the check finds nothing
 # there. It stays in the stage for a kit that has them.
 set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]

@@ -95,6 +95,11 @@ proc scan_net_of {iterm} {
 # Clock domains
 # ----------------------------------------------------------------------------
 
+proc scan_carries {iterm clock} {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [expr {[get_name $clock] in [lmap carried [get_property [get_pins $name] clocks] {get_name $carried}]}]
+}
+
 # Every functional clock is followed from its port through buffers,
 # inverters, multiplexers and clock gates to the registers it clocks. A
 # domain is the root port and the active edge at the register.
@@ -148,9 +153,11 @@ proc scan_trace_domains {} {
             set scan_domain($name) "$root:$edge"
             continue
           }
+          # A multiplexer whose select is held by the mode passes one clock
+          # alone, which the timer knows.
           set flips [regexp {^(INV|NAND|NOR|AOI|OAI|XNOR)} [$master getName]]
           foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_carries $output $clock]} {
               lappend pending [list [$output getNet] [expr {$inverted ^ $flips}]]
             }
           }

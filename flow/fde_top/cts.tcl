@@ -5,16 +5,165 @@
 source flow/fde_top/setup.tcl
 source flow/common/open_stage.tcl
 
-set ::env(CLOCK_TREE_BUILT) 0
-open_stage 3_place
+# ----------------------------------------------------------------------------
+# Root multiplexers and arrivals
+# ----------------------------------------------------------------------------
+
+# The first cell behind a clock port and its port buffers, with the input
+# pin that the port reaches
+proc clock_root_cell {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "clock tree: $port_name fans out before its root cell"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [list $inst [lindex $loads 0]]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Nets from a pin's own net up through the clock buffers and gates that
+# drive it, to the net of the first other cell
+proc clock_nets_above {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $nets
+}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc tree_register_pins {root_net} {
+  set sinks [dict create]
+  set visited [dict create]
+  set nets [list $root_net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+        dict set sinks [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $sinks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock tree: no arrival at [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+proc sta_pin {iterm} {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+  return [get_pins $name/[[$iterm getMTerm] getName]]
+}
+
+proc iterm_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
+set ::env(CLOCK_TREE_BUILT) 0
+open_stage 3_place
+
 set sram_masters [list $::env(COEF_SRAM_MASTER) $::env(DESKEW_SRAM_MASTER)]
 set sram_clocks [detach_macro_clocks $sram_masters $::env(SRAM_CLOCK_PINS)]
 puts "clock tree: [llength $sram_clocks] SRAM clock pins taken off before the tree"
+
+# The partitions' scan_clk pins carry the core tree in shift mode but have
+# no insertion in their models, so the tree would balance them with the
+# top's registers, a partition's insertion after its core_clk pin. They are
+# taken off here and join their own core_clk pin's leaf after the tree.
+set partition_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $::env(PARTITION_PATTERN) [$inst getName]]} {
+    lappend partition_masters [[$inst getMaster] getName]
+  }
+}
+set partition_scan_clocks [detach_macro_clocks [lsort -unique $partition_masters] $::env(PARTITION_SCAN_PIN)]
+
+# The ring root's scan input hangs on the core root's output. It is taken
+# off, so that the tree builder leaves it alone, and joins the core tree
+# after it is built.
+set core_root [lindex [clock_root_cell core_clk] 0]
+lassign [clock_root_cell ring_clk] ring_root ring_func_pin
+set core_root_net [[$core_root findITerm Y] getNet]
+set ring_scan_pin ""
+foreach iterm [$ring_root getITerms] {
+  if {[$iterm getNet] eq $core_root_net} {
+    set ring_scan_pin $iterm
+  }
+}
+if {$ring_scan_pin eq ""} {
+  error "clock tree: [$ring_root getName] takes nothing from [$core_root getName]"
+}
+$ring_scan_pin disconnect
 
 # The partitions' models carry their own tree's insertion, so the tree
 # reaches each partition's core_clk pin that much ahead of the top's
@@ -30,6 +179,13 @@ clock_tree_synthesis \
   -apply_ndr                    none
 
 attach_macro_clocks $sram_clocks core_clk $::env(SRAM_CLOCK_BUFFER)
+
+foreach entry $partition_scan_clocks {
+  lassign $entry inst pin_name
+  set leaf [[$inst findITerm $::env(PARTITION_CLOCK_PIN)] getNet]
+  [$inst findITerm $pin_name] connect $leaf
+  puts "clock tree: [$inst getName]/$pin_name on [$leaf getName] beside $::env(PARTITION_CLOCK_PIN)"
+}
 
 # The lane clocks' tree buffers are placed outside the fenced south strip,
 # far from their partitions. They join the strip under their lane's clock
@@ -56,6 +212,106 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set ::env(CLOCK_TREE_BUILT) 1
 read_stage_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Ring root in shift mode
+# ----------------------------------------------------------------------------
+
+# In shift mode the ring root takes the core clock, so the ring bridge's
+# crossings are timed across the ring and core trees. Its scan input joins
+# the core tree where that tree branches to the bridge's core registers, so
+# that the paths above the branch are shared and carry no OCV between the
+# two sides, through delay cells that bring the ring registers to the
+# bridge's core registers. In func the root passes ring_clk as before.
+set ring_pins [tree_register_pins [[$ring_root findITerm Y] getNet]]
+set ring_names [dict create]
+foreach pin $ring_pins {
+  dict set ring_names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set bridge [lindex [split [lindex [dict keys $ring_names] 0] .] 0]
+set bridge_pins {}
+foreach pin [tree_register_pins $core_root_net] {
+  set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  if {[string match $bridge.* $name] && ![dict exists $ring_names $name]} {
+    lappend bridge_pins $pin
+  }
+}
+
+# The ring tree's own delay, from its root's input to its registers, and the
+# arrival that the scan input needs to match the bridge's core registers
+set ring_tree [expr {[mean_arrival $ring_pins] - [iterm_arrival $ring_func_pin]}]
+set target [expr {[mean_arrival $bridge_pins] - $ring_tree}]
+
+# The branch is the lowest net shared by every bridge register's way up,
+# or a net above it where that one is already later than the target.
+set shared ""
+foreach pin $bridge_pins {
+  set nets [clock_nets_above [sta::sta_to_db_pin $pin]]
+  if {$shared eq ""} {
+    set shared $nets
+  } else {
+    set kept {}
+    foreach net $shared {
+      if {$net in $nets} {
+        lappend kept $net
+      }
+    }
+    set shared $kept
+  }
+}
+set branch ""
+foreach net $shared {
+  if {[iterm_arrival [$net getFirstOutput]] < $target} {
+    set branch $net
+    break
+  }
+}
+if {$branch eq ""} {
+  error "clock tree: no net of the core tree above the ring bridge arrives before [format %.1f $target] ps"
+}
+
+$ring_scan_pin connect $branch
+set tap [insert_buffer -buffer_cell $::env(RING_DELAY_BUFFER) -load_pins [sta_pin $ring_scan_pin] \
+  -location [location_of [[$branch getFirstOutput] getInst]] -buffer_name ring_tap -net_name ring_tap_net]
+estimate_parasitics -placement
+set scan_arrival [iterm_arrival $ring_scan_pin]
+
+# The tap's own cell and its wire to the ring root come on top of the
+# branch, so where they overshoot, the tap takes a net further up.
+set tap_delay [expr {$scan_arrival - [iterm_arrival [$branch getFirstOutput]]}]
+foreach net [lrange $shared [expr {[lsearch $shared $branch] + 1}] end] {
+  if {$scan_arrival <= $target} {
+    break
+  }
+  if {[iterm_arrival [$net getFirstOutput]] + $tap_delay <= $target} {
+    set tap_input [[sta::sta_to_db_inst $tap] findITerm A]
+    $tap_input disconnect
+    $tap_input connect $net
+    set branch $net
+    estimate_parasitics -placement
+    set scan_arrival [iterm_arrival $ring_scan_pin]
+  }
+}
+set delay_cells [list $tap]
+set tap_cell [sta::sta_to_db_inst $tap]
+set stage_delay [expr {[iterm_arrival [$tap_cell findITerm Y]] - [iterm_arrival [$tap_cell findITerm A]]}]
+while {$scan_arrival + $stage_delay / 2.0 < $target} {
+  lappend delay_cells [insert_buffer -buffer_cell $::env(RING_DELAY_BUFFER) -load_pins [sta_pin $ring_scan_pin] \
+    -location [location_of $ring_root] -buffer_name ring_delay -net_name ring_delay_net]
+  estimate_parasitics -placement
+  set previous $scan_arrival
+  set scan_arrival [iterm_arrival $ring_scan_pin]
+  set stage_delay [expr {$scan_arrival - $previous}]
+  if {$stage_delay <= 0.0} {
+    error "clock tree: a delay cell before the ring root adds no delay"
+  }
+}
+set_dont_touch $delay_cells
+puts [format "clock tree: ring root's scan input on %s at %.1f ps, through %d cells at %.1f ps against %.1f ps" \
+  [$branch getName] [iterm_arrival [$branch getFirstOutput]] [llength $delay_cells] $scan_arrival $target]
+puts [format "clock tree: ring registers in shift mode %.1f ps after the branch, bridge core registers %.1f ps" \
+  [expr {$scan_arrival + $ring_tree - [iterm_arrival [$branch getFirstOutput]]}] \
+  [expr {[mean_arrival $bridge_pins] - [iterm_arrival [$branch getFirstOutput]]}]]
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 

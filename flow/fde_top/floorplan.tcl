@@ -203,6 +203,14 @@ create_blockage -region [list $column_x $foot_top $die_width $band_bottom]
 create_blockage -region [list $column_x $band_top $die_width $row_top]
 puts [format "floorplan: LLR repeater band y = %.3f to %.3f um" $band_bottom $band_top]
 
+# The band is for the repeaters that the electrical repair puts on the
+# column's nets. A soft blockage keeps the placer's own cells out of it,
+# because LLR output registers placed there took their clock down the column
+# 70 ps after the foot's and broke the port skew limit.
+set band_blockage [odb::dbBlockage_create $block [expr {round($column_x * $dbu)}] \
+  [expr {round($band_bottom * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($band_top * $dbu)}]]
+$band_blockage setSoft
+
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {

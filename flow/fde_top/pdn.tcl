@@ -20,7 +20,19 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PD
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -pitch $::env(PDN_M6_PITCH) -offset 1.350
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) -offset 2.400
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) -offset 5.400
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PDN_M9_PITCH) -offset 5.400
+
+# The bumps land on M9 in one pair of both rails over each SRAM, repeated
+# every column. With a uniform pitch each SRAM had one rail alone above it
+# and drew the other along M8 and M6 from 10 um away, from one side only at
+# the die's west edge.
+set core_x [microns [[$block getCoreArea] xMin]]
+set pair_width [expr {2 * $::env(PDN_M9_WIDTH) + $::env(PDN_M9_PAIR_SPACING)}]
+foreach inst [list $coef_sram(0) $deskew_sram(0)] {
+  set box [$inst getBBox]
+  set pair_offset [expr {([microns [$box xMin]] + [microns [$box xMax]] - $pair_width) / 2.0 - $core_x}]
+  add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_PAIR_SPACING) \
+    -pitch $column_pitch -offset $pair_offset
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -54,9 +66,16 @@ add_pdn_stripe -grid srams -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(P
 # the global route over the strip.
 add_pdn_stripe -grid srams -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_SRAM_M7_PITCH) -offset 0.900
 
+# The M7 straps over an SRAM meet the core grid's M8 only every 21.6 um,
+# and the run between held most of the drop left. M8 carries no signals,
+# so each SRAM gets M8 straps of its own at the M6 pitch, joined to the M9
+# pair above it.
+add_pdn_stripe -grid srams -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_SRAM_M8_PITCH) -offset 0.500
+
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

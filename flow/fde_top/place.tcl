@@ -25,12 +25,18 @@ set_routing_layers \
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# Case analysis holds scan_en at 0, so its net is freed for the electrical
-# repair alone, which then builds its buffer tree.
+# Case analysis holds scan_en, test_mode and scan_clk at 0, so their nets
+# are freed for the electrical repair alone, which then builds their buffer
+# trees.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+set held_ports [concat $::env(SCAN_ENABLE_PORT) $::env(REPAIR_FREE_PORTS)]
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin 0
 
 # Timing repair removes and moves buffers on long nets, which can leave

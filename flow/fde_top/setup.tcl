@@ -42,6 +42,7 @@ set ::env(PIN_PITCH_NORTH)        0.480
 set ::env(TAP_CELL_NAME)          TAPCELL_ASAP7_75t_R
 set ::env(TAPCELL_DISTANCE)       25
 set ::env(SCAN_ENABLE_PORT)       scan_en
+set ::env(REPAIR_FREE_PORTS)      {test_mode scan_clk}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -57,9 +58,10 @@ set ::env(PDN_M7_PITCH)           10.512
 set ::env(PDN_M8_WIDTH)           1.600
 set ::env(PDN_M8_PITCH)           21.600
 set ::env(PDN_M9_WIDTH)           1.600
-set ::env(PDN_M9_PITCH)           21.600
+set ::env(PDN_M9_PAIR_SPACING)    2.000
 set ::env(PDN_SRAM_M5_PITCH)      1.080
 set ::env(PDN_SRAM_M7_PITCH)      4.320
+set ::env(PDN_SRAM_M8_PITCH)      5.400
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -83,6 +85,9 @@ set ::env(CTS_CLUSTER_DIAMETER)   20
 set ::env(CTS_SETUP_MARGIN)       0
 set ::env(SRAM_CLOCK_PINS)        {rclk wclk}
 set ::env(SRAM_CLOCK_BUFFER)      BUFx6f_ASAP7_75t_L
+set ::env(PARTITION_CLOCK_PIN)    core_clk
+set ::env(PARTITION_SCAN_PIN)     scan_clk
+set ::env(RING_DELAY_BUFFER)      BUFx4_ASAP7_75t_L
 set ::env(LANE_INSERTION_LIMIT)   150
 set ::env(HOLD_MARGIN)            5
 
@@ -98,6 +103,10 @@ set ::env(ROUTE_SETUP_MARGIN)     0
 # ----------------------------------------------------------------------------
 
 set ::env(ECO_SETUP_MARGIN)       0
+
+# Sign-off read scan_en pins in the foot 6% over the slew limit that the
+# ECO's repair had met, so the repair keeps 10% of the limit in hand.
+set ::env(ECO_SLEW_MARGIN)        10
 
 # Flat timing takes the port budgets from a register inside a partition and
 # reads hold at the scan outputs 13 ps worse than the top alone, so the ECO

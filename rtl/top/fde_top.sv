@@ -63,9 +63,11 @@ module fde_top
     .clk_out   (clk)
   );
 
+  // In shift mode the ring root takes scan_clk from the core root, so that
+  // the ring tree shares the core tree's path down to the ring bridge.
   clock_mux u_ring_clock (
     .func_clk  (ring_clk),
-    .scan_clk  (scan_clk),
+    .scan_clk  (clk),
     .test_mode (test_mode),
     .clk_out   (ring_clock)
   );
@@ -106,13 +108,16 @@ module fde_top
   // Chains are stitched after placement, the top segment ends each chain
   assign scan_out = '0;
 
+  // Each partition's scan_clk pin takes the muxed core clock, so that in
+  // shift mode it arrives with the partition's core_clk pin on the balanced
+  // tree. In func the partition's own multiplexer ignores it.
   fde_chan u_chan0 (
     .rx_fclk        (rx_fclk_0),
     .rx_data        (rx_data_0),
     .rx_frame       (rx_frame_0),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[0]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[0], scan_in[0]}),
@@ -146,7 +151,7 @@ module fde_top
     .rx_frame       (rx_frame_1),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[1]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[1], scan_in[1]}),
@@ -180,7 +185,7 @@ module fde_top
     .rx_frame       (rx_frame_2),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[2]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[2], scan_in[2]}),
@@ -214,7 +219,7 @@ module fde_top
     .rx_frame       (rx_frame_3),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[3]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[3], scan_in[3]}),
@@ -248,7 +253,7 @@ module fde_top
     .rx_frame       (rx_frame_4),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[4]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[4], scan_in[4]}),
@@ -282,7 +287,7 @@ module fde_top
     .rx_frame       (rx_frame_5),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[5]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[5], scan_in[5]}),
@@ -316,7 +321,7 @@ module fde_top
     .rx_frame       (rx_frame_6),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[6]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[6], scan_in[6]}),
@@ -350,7 +355,7 @@ module fde_top
     .rx_frame       (rx_frame_7),
     .core_clk       (clk),
     .rst_n          (chan_rst_n[7]),
-    .scan_clk       (scan_clk),
+    .scan_clk       (clk),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        ({chain_link[7], scan_in[7]}),

@@ -43,9 +43,16 @@ foreach group {top partitions srams} {
   set latency($group) {}
   set insertion($group) 0.0
 }
+# all_registers follows a clock through multiplexers whose select the mode
+# holds, so the ring registers and the lane registers behind the scan
+# inputs of their roots come back too. Only pins that the clock reaches are
+# kept.
 foreach edge {rise fall} {
   set offset [expr {$edge eq "fall" ? $period / 2.0 : 0.0}]
   foreach pin [all_registers -${edge}_clock core_clk -edge_triggered -clock_pins] {
+    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
     set cell [get_cells -of_objects $pin]
     if {[string match fakeregfile_* [get_property $cell ref_name]]} {
       set group srams
