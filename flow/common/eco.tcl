@@ -113,6 +113,12 @@ if {$changed + $removed > 0} {
     }
     route_eco $report_dir
   }
+
+  # As in the route stage, a second call goes on from the wires where a
+  # crowded spot leaves a few violations.
+  if {[report_router_violations $report_dir/6_eco_drc.rpt] > 0} {
+    route_eco $report_dir
+  }
   report_router_violations $report_dir/6_eco_drc.rpt
   save_stage 6_eco
 } else {
