@@ -110,31 +110,31 @@ following table.
      - Cause of the difference
    * - Inverse transform
      - 7,000
-     - 10,647
+     - 10,662
      - 18-bit words with saturation in every stage after the first halving,
        three-multiplier twiddles over three cycles, and an inverter behind
        every stored bit, since the only plain flop has an inverted output
    * - Forward transform
      - 8,000
-     - 7,498
+     - 7,488
      - within the plan
    * - Equalizer
      - 6,000
-     - 7,378
+     - 7,382
      - two pipelined complex products (derotation and coefficient), the
        training tap and the cosine and sine table
    * - Capture FIFO
      - 2,000
-     - 2,819
+     - 2,830
      - 16 words of 42 bits in flops and a 16-to-1 read multiplexer, which
        the depth of section 4.3.3 fixes
    * - Soft demapper
      - 2,000
-     - 2,830
+     - 2,845
      - noise scaling of six LLRs per symbol over four pipeline stages
    * - Pilot phase detector
      - 1,500
-     - 1,527
+     - 1,556
      - within the plan
    * - Lane capture, framer, registers, ring node and clock logic
      - 1,500
@@ -142,8 +142,8 @@ following table.
      - below the plan
    * - **fde_chan**
      - **28,000**
-     - **33,422**
-     - 19% above the plan
+     - **33,486**
+     - 20% above the plan
 
 The top's own units are listed in the following table.
 
@@ -157,41 +157,41 @@ The top's own units are listed in the following table.
      - Cause of the difference
    * - Training estimator
      - 7,000
-     - 8,196
+     - 8,244
      - the per-bin division over 17 pipeline stages
    * - Deskew writers and control
      - 4,000
-     - 9,231
+     - 9,285
      - each writer's holding buffer of 8 words of 64 bits in flops (4,096
        flops over eight channels), which keeps the full 256 symbols of skew
        usable (section 5.5.2)
    * - Remapper
      - 2,000
-     - 2,227
+     - 2,223
      - input and output registers of 201 bits each
    * - Common phase loop
      - 1,000
-     - 1,564
+     - 1,577
      - sum and accumulator held as sum and carry words, and one broadcast
        register of 12 bits for each channel column
    * - Coefficient control
      - 1,000
-     - 961
+     - 966
      - within the plan
    * - Ring bridge, ring node and top registers
      - 1,000
-     - 1,996
+     - 2,006
      - two asynchronous FIFOs and the shadow registers with their commit
    * - Clock, reset and port logic
      - 1,000
-     - 73
+     - 80
      - below the plan
    * - **fde_top**
      - **17,000**
-     - **24,256**
+     - **24,381**
      - 43% above the plan
 
-The whole design holds 8 x 33,422 + 24,256 = 291,632 cells after synthesis,
+The whole design holds 8 x 33,486 + 24,381 = 292,269 cells after synthesis,
 against about 241,000 planned instances, with the 16 SRAMs apart. Section
 7.3 gives the instances placed at the final stage.
 
