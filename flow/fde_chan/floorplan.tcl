@@ -95,21 +95,62 @@ while {[llength $nets] > 0} {
   }
 }
 
-set lane_area 0.0
+# The FIFO's 672 storage flops feed the read multiplexer of the core side.
+# With the multiplexer outside the band every storage output crossed its
+# north edge, which left router faults there, so the multiplexer's cells (the
+# logic between the storage and the next registers) join the band and only
+# the selected word leaves it.
+set read_cells {}
+set seen [dict create]
+set nets {}
 foreach inst $lane_flops {
+  if {[string match "u_capture_fifo.u_write.storage*" [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [dict exists $seen inst:[$inst getName]]} {
+      continue
+    }
+    dict set seen inst:[$inst getName] 1
+    lappend read_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
+set lane_area 0.0
+foreach inst [concat $lane_flops $read_cells] {
   set master [$inst getMaster]
   set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set lane_rows [expr {int(ceil($lane_area / $::env(LANE_REGION_DENSITY) / $width / $row_height))}]
 set lane_top  [expr {$lane_rows * $row_height}]
-puts [format "floorplan: lane domain %d registers, %.1f um2, band of %d rows" \
-  [llength $lane_flops] $lane_area $lane_rows]
+puts [format "floorplan: lane domain %d registers and %d read multiplexer cells, %.1f um2, band of %d rows" \
+  [llength $lane_flops] [llength $read_cells] $lane_area $lane_rows]
 
 set lane_region [odb::dbRegion_create $block lane_domain]
 odb::dbBox_create $lane_region 0 [expr {round($margin * $dbu)}] \
   [expr {round($width * $dbu)}] [expr {round(($margin + $lane_top) * $dbu)}]
 set lane_group [odb::dbGroup_create $lane_region lane_domain]
-foreach inst $lane_flops {
+foreach inst [concat $lane_flops $read_cells] {
   $lane_group addInst $inst
 }
 

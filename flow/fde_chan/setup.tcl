@@ -22,10 +22,9 @@ set ::env(PIN_STRAP_CLEARANCE)    0.120
 set ::env(PIN_ORDER_NORTH)        flow/pins/fde_chan_north.pins
 set ::env(PIN_ORDER_SOUTH)        flow/pins/fde_chan_south.pins
 
-# Lane domain band at the south edge, sized at this density. The FIFO's 672
-# storage outputs leave it through its north edge, and the ECO's hold
-# buffers land beside them, which needs the room.
-set ::env(LANE_REGION_DENSITY)    0.40
+# Lane domain band at the south edge, with the FIFO's read multiplexer,
+# sized at this density
+set ::env(LANE_REGION_DENSITY)    0.45
 
 set ::env(TAP_CELL_NAME)          TAPCELL_ASAP7_75t_R
 set ::env(TAPCELL_DISTANCE)       25
