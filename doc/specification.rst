@@ -2089,39 +2089,41 @@ the following table.
      - Value
      - Source
    * - Synthesized cell area
-     - 5,571.7 um2
-     - 38,738 cells, 8,365 flops
+     - 4,747.8 um2
+     - 33,486 cells, 6,303 flops
    * - Scan flop area added
-     - 609.6 um2
-     - 8,363 flops swapped for scan flops
+     - 459.3 um2
+     - 6,301 flops swapped for scan flops
    * - Scan-ready cell area
-     - 6,181.3 um2
+     - 5,207.1 um2
      -
    * - Core area at 58%
-     - 10,657 um2
+     - 8,978 um2
      - least area
    * - Width
-     - 38.016 um
+     - 36.288 um
      - section 7.3
    * - Core height
-     - 280.53 um
-     - 1,039 rows, core area 10,665 um2
+     - 247.59 um
+     - 917 rows, core area 8,984.5 um2
    * - Outline
-     - 38.016 x 281.07 um
+     - 36.288 x 248.13 um
      - core one row inside the outline at each end
-   * - Placed utilization
-     - 59.5%
-     - 6,342 um2, taps and port and repair buffers included
-   * - Final utilization
-     - 61.1%
-     - 6,511 um2, clock tree and hold buffers included
+   * - Area
+     - 9,004 um2
+     - outline
 
 The lane clock domain holds the capture flops and the write side of the
 capture FIFO. Its registers are found by following the ``rx_fclk`` net
 through the clock multiplexer and are bound to a band along the south edge,
-sized for their area at 50% density (761 registers, 277 um2, 55 rows or
-14.85 um). This keeps the 21 capture paths and the forwarded-clock tree short,
-as the insertion limit of section 8.2 requires.
+together with the core side's read multiplexer of the FIFO, which is found as
+the logic between the storage flops and the next registers. The band is sized
+for their area at 45% density (761 registers and 1,741 multiplexer cells,
+439 um2, 100 rows or 27.0 um). This keeps the 21 capture paths and the
+forwarded-clock tree short, as the insertion limit of section 8.2 requires.
+The multiplexer stands in the band because otherwise all 672 storage outputs
+cross the band's north edge, where the router left faults at 40% to 50%
+density.
 
 7.2 Partition pins
 ------------------
@@ -2197,27 +2199,22 @@ following table shows.
      - 29.95 um
      - 156 x 0.192
    * - Wide die (die width at least its height)
-     - 36.2 um
-     - 8w + 47.81 >= 10,657 / w + 42.9
+     - 33.2 um
+     - 8w + 47.81 >= 8,978 / w + 42.9
    * - Top utilization at most 52%
-     - 33.3 um
+     - 35.7 um
      - see below
    * - Built
-     - 38.016 um
-     - 22 x 1.728
-
-The smallest width on the grid that meets every bound is 36.288 um
-(21 x 1.728), with a die only 1.7 um wider than high. The partition is built
-at 38.016 um, which the same bounds gave with plain channels of 4.032 um
-(off the site grid), and which leaves the die 28.5 um wider than high.
+     - 36.288 um
+     - 21 x 1.728, the smallest width on the grid that meets every bound
 
 The top's free area is the core less the partitions and the plain channels,
 with halos and the column in it. With a partition of width w and a core area
-of 10,657 um2 it is about 334.8 w + 2,007 + 122,770 / w um2, whose least value
-over all w is about 14,830 um2. The top's netlist enters placement with
-4,634 um2 of cells, which with the SRAMs' 4,120 um2 needs at least
-16,835 um2 of free area, so w must be at least 33.3 um. The bound must be
-checked again whenever either level's area changes.
+of 8,978 um2 it is about 334.8 w + 2,007 + 103,430 / w um2. The top's netlist
+enters placement with 4,638.8 um2 of cells, which with the SRAMs' 4,119.8 um2
+needs at least 16,843 um2 of free area at 52%, so w must be at least 35.7 um.
+The next width down on the grid, 34.56 um, would put the top at about 52.8%.
+The bound must be checked again whenever either level's area changes.
 
 The die then follows from the partition, as the following table shows.
 
@@ -2229,41 +2226,44 @@ The die then follows from the partition, as the following table shows.
      - Value
      - Derivation
    * - Partition
-     - 38.016 x 281.07 um
+     - 36.288 x 248.13 um
      - section 7.1
    * - Plain channels
      - 5.184 um, 7 of them
      - 3 x 1.728, within the 12 um limit
    * - Column pitch
-     - 43.2 um
-     - 25 x 1.728
+     - 41.472 um
+     - 24 x 1.728
    * - LLR column
      - 11.52 um
      - 201 pins at 0.056 um, within the 12 um limit
    * - Die width
-     - 351.936 um
-     - 8 x 38.016 + 7 x 5.184 + 11.52
+     - 338.112 um
+     - 8 x 36.288 + 7 x 5.184 + 11.52
    * - South strip
      - 4 rows, 1.08 um
      - plus one empty row and the 0.27 um margin
    * - Partition row
-     - y = 1.62 to 282.69 um
+     - y = 1.62 to 249.75 um
      -
    * - Deskew SRAMs
-     - y = 289.44 to 323.04 um
-     - 282.69 + 6.48 rounded up to the 2.16 um grid
+     - y = 257.04 to 290.64 um
+     - 249.75 + 6.48 rounded up to the 2.16 um grid
    * - Coefficient SRAMs
-     - y = 293.76 to 321.76 um
+     - y = 261.36 to 289.36 um
      - core top less 28.0 rounded down to the 2.16 um grid
    * - Die height
-     - 323.46 um
-     - core top at 323.19 um, a whole row above the SRAMs, plus the 0.27 um
+     - 291.06 um
+     - core top at 290.79 um, a whole row above the SRAMs, plus the 0.27 um
        margin
+   * - Die
+     - 338.112 x 291.06 um, 98,411 um2
+     - a wide rectangle, width 1.16 times the height
    * - LLR foot
      - 11.52 x 20.25 um
      - south-east corner, 75 rows
    * - LLR repeater band
-     - y = 149.58 to 153.36 um
+     - y = 133.11 to 136.89 um
      - 14 rows, halfway between the foot and the top of the partition row
    * - Gap to ``u_chan7``
      - 0.216 um
@@ -2273,7 +2273,7 @@ The plain channels hold no cells. They carry hard placement blockages and no
 rows, and so does their continuation between the SRAMs of adjacent columns.
 The column above its foot is closed the same way except for the repeater
 band, so it carries only the LLR bus on M3, M5 and M7. The bus nets run
-about 270 um from the SRAM strip to the foot, and no layer keeps them within
+about 240 um from the SRAM strip to the foot, and no layer keeps them within
 the slew limit without a repeater, which is what the band is for. A soft
 placement blockage keeps the placer's own cells out of the band and leaves
 it to the repeaters that the electrical repair adds, because output
@@ -2289,10 +2289,9 @@ lets the placer move all the output registers into the foot, whose clock
 comes down the column, and with 20 rows the core clock skew across the
 hierarchy reached 175 ps at SS.
 
-The top's utilization is 48.7% (4,634 um2 of cells and 4,120 um2 of SRAMs
-over 17,966 um2 of free core), within the 52% limit. With every buffer that
-placement, the clock tree and the ECO add, its standard cells take
-5,884 um2 at the final stage, which is 55.7% of the free core.
+The top's utilization is 50.9% (4,638.8 um2 of cells and 4,119.8 um2 of
+SRAMs over 17,191 um2 of free core), below its 52% target because the
+partition width steps by 1.728 um and the next step down would exceed 52%.
 
 7.4 Top-level pins
 ------------------

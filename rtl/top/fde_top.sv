@@ -604,10 +604,19 @@ module fde_top
   // SRAMs, two above each partition
   // ---------------------------------------------------------------------------
 
+  // Words above the last bin are never read, so the coefficient SRAM's upper
+  // address bits are tied here rather than taken from the partition's port,
+  // whose timing model has no arc for a constant.
+  logic [CHANNELS-1:0][COEF_ADDR_W-1:0] coef_read_addr;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_coef_address
+    assign coef_read_addr[channel] = COEF_ADDR_W'(coef_raddr[channel][LOG2N-1:0]);
+  end
+
   sram_coef u_coef_ram0 (
     .clk          (clk),
     .read_enable  (coef_ren[0]),
-    .read_addr    (coef_raddr[0]),
+    .read_addr    (coef_read_addr[0]),
     .read_data    (coef_sram_rdata[0]),
     .write_enable (coef_wen[0]),
     .write_addr   (coef_waddr),
@@ -629,7 +638,7 @@ module fde_top
   sram_coef u_coef_ram1 (
     .clk          (clk),
     .read_enable  (coef_ren[1]),
-    .read_addr    (coef_raddr[1]),
+    .read_addr    (coef_read_addr[1]),
     .read_data    (coef_sram_rdata[1]),
     .write_enable (coef_wen[1]),
     .write_addr   (coef_waddr),
@@ -651,7 +660,7 @@ module fde_top
   sram_coef u_coef_ram2 (
     .clk          (clk),
     .read_enable  (coef_ren[2]),
-    .read_addr    (coef_raddr[2]),
+    .read_addr    (coef_read_addr[2]),
     .read_data    (coef_sram_rdata[2]),
     .write_enable (coef_wen[2]),
     .write_addr   (coef_waddr),
@@ -673,7 +682,7 @@ module fde_top
   sram_coef u_coef_ram3 (
     .clk          (clk),
     .read_enable  (coef_ren[3]),
-    .read_addr    (coef_raddr[3]),
+    .read_addr    (coef_read_addr[3]),
     .read_data    (coef_sram_rdata[3]),
     .write_enable (coef_wen[3]),
     .write_addr   (coef_waddr),
@@ -695,7 +704,7 @@ module fde_top
   sram_coef u_coef_ram4 (
     .clk          (clk),
     .read_enable  (coef_ren[4]),
-    .read_addr    (coef_raddr[4]),
+    .read_addr    (coef_read_addr[4]),
     .read_data    (coef_sram_rdata[4]),
     .write_enable (coef_wen[4]),
     .write_addr   (coef_waddr),
@@ -717,7 +726,7 @@ module fde_top
   sram_coef u_coef_ram5 (
     .clk          (clk),
     .read_enable  (coef_ren[5]),
-    .read_addr    (coef_raddr[5]),
+    .read_addr    (coef_read_addr[5]),
     .read_data    (coef_sram_rdata[5]),
     .write_enable (coef_wen[5]),
     .write_addr   (coef_waddr),
@@ -739,7 +748,7 @@ module fde_top
   sram_coef u_coef_ram6 (
     .clk          (clk),
     .read_enable  (coef_ren[6]),
-    .read_addr    (coef_raddr[6]),
+    .read_addr    (coef_read_addr[6]),
     .read_data    (coef_sram_rdata[6]),
     .write_enable (coef_wen[6]),
     .write_addr   (coef_waddr),
@@ -761,7 +770,7 @@ module fde_top
   sram_coef u_coef_ram7 (
     .clk          (clk),
     .read_enable  (coef_ren[7]),
-    .read_addr    (coef_raddr[7]),
+    .read_addr    (coef_read_addr[7]),
     .read_data    (coef_sram_rdata[7]),
     .write_enable (coef_wen[7]),
     .write_addr   (coef_waddr),
