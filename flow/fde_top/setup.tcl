@@ -22,7 +22,10 @@ set ::env(LLR_FOOT_HEIGHT)        20.250
 set ::env(LLR_REPEATER_ROWS)      14
 set ::env(PARTITION_EDGE_GAP)     0.216
 set ::env(SOUTH_STRIP_ROWS)       4
-set ::env(NORTH_STRIP_CLEARANCE)  6.480
+# Rows between the partitions and the SRAMs. The deskew read buses run east
+# to the remapper here and over the SRAMs, where only M6 runs east and west,
+# so the band is two grid steps high.
+set ::env(NORTH_STRIP_CLEARANCE)  8.640
 
 # SRAMs by master, and their channel from the wrapper's name
 set ::env(COEF_SRAM_MASTER)       fakeregfile_64x64
@@ -95,7 +98,10 @@ set ::env(HOLD_MARGIN)            5
 # Routing
 # ----------------------------------------------------------------------------
 
-set ::env(ROUTING_ADJUSTMENT)     0.0
+# Global routing plans with a tenth of each layer held back, because it left
+# gcells at capacity over the SRAM strip that detailed routing could not
+# clear.
+set ::env(ROUTING_ADJUSTMENT)     0.1
 set ::env(ROUTE_SETUP_MARGIN)     0
 
 # ----------------------------------------------------------------------------
