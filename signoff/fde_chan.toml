@@ -25,6 +25,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock tree or edge to another (core_clk, rx_fclk rising, rx_fclk falling)"
 
+[[allow]]
+what   = "constant_output"
+names  = ["coef_raddr[5]"]
+reason = "the coefficient address keeps the six bits of the 64-word SRAM, and at N = 32 its top bit is 0; the top ties that SRAM address bit itself"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

@@ -232,6 +232,14 @@ foreach entry $north x [lrange $free $best [expr {$best + $count - 1}]] {
   place_pin -pin_name $pin -layer $layer -location [list $x $height] -force_to_die_boundary
 }
 
+# The top reaches these pins with a via to M6 right at the edge, which
+# shorted to the partition's own M6 wires there, so the partition keeps M6
+# clear along its north edge.
+set keep_out [expr {round($::env(NORTH_M6_KEEP_OUT) * $dbu)}]
+set die_top  [[$block getDieArea] yMax]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  0 [expr {$die_top - $keep_out}] [[$block getDieArea] xMax] $die_top
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -19,6 +19,7 @@ set ::env(CORE_MARGIN)            0.270
 set ::env(PIN_PITCH_NORTH)        0.192
 set ::env(PIN_PITCH_SOUTH)        0.960
 set ::env(PIN_STRAP_CLEARANCE)    0.120
+set ::env(NORTH_M6_KEEP_OUT)      0.500
 set ::env(PIN_ORDER_NORTH)        flow/pins/fde_chan_north.pins
 set ::env(PIN_ORDER_SOUTH)        flow/pins/fde_chan_south.pins
 
