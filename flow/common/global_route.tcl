@@ -16,6 +16,11 @@ file mkdir $report_dir
 
 set_global_routing_layer_adjustment \
   $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # The router accepts overflow against the adjusted capacity where real
 # tracks are free. Any overflow stops the stage all the same, because the
