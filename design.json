@@ -129,6 +129,7 @@
     "inc": [],
     "data": [
       "tests/cases/static",
+      "tests/cases/rounding",
       "tests/cases/leading",
       "tests/cases/offset"
     ],

@@ -15,6 +15,7 @@ BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"]
 # criterion, so it runs last.
 cases:
 	$(PYTHON) model/partition_cases.py --out tests/cases
+	$(PYTHON) model/rounding_case.py --out tests/cases
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 $(BENCH_BUILD)/files.f: design.json $(BENCH_FILES)

@@ -171,7 +171,7 @@ module fde_top_tb;
       u_check.load_symbols(case_directory);
     if (case_settings[20] != 0)
       u_check.load_other(case_directory);
-    if (name == "static")
+    if (name == "static" || name == "rounding")
       u_check.self_check(case_directory, case_settings[17]);
     u_check.load_bits(case_directory);
     $display("case %s: kind %0d, fraction bits %0d, phase step %0d", name, case_kind, case_fraction,
@@ -577,12 +577,14 @@ module fde_top_tb;
     u_ring.wait_idle();
   endtask
 
-  // Sustained traffic on all lanes with the skew spread over them
+  // Sustained traffic on all lanes with the skew spread over them. The case
+  // puts twiddle products of every lane's inverse transform at their rounding
+  // points, and its noise factor of 255 gives the LLRs their finest step.
   task automatic run_workload();
     int skews [LANES] = '{120, 0, 200, 60, 170, 30, 90, 150};
     for (int lane = 0; lane < LANES; lane++)
       lane_skew[lane] = skews[lane];
-    start_up("static", 8'hFF, 2, 1'b0);
+    start_up("rounding", 8'hFF, 2, 1'b0);
     measure_throughput(2, 8'hFF, 1'b1);
     check_status(8'hFF, 1'b0);
   endtask
