@@ -82,7 +82,8 @@
     "data": [
       "tests/cases/static",
       "tests/cases/leading",
-      "tests/cases/offset"
+      "tests/cases/offset",
+      "tests/cases/rounding"
     ],
     "seconds": 40,
     "instance": "dut.u_chan0",
