@@ -37,7 +37,10 @@ set ::env(SCAN_ENABLE_PORT)       scan_en
 
 set ::env(PDN_PIN_LAYER)          M6
 set ::env(PDN_M5_WIDTH)           0.120
-set ::env(PDN_M5_PITCH)           5.400
+# M5 straps at an eighth of the top's column pitch and at the top's offset,
+# so that the top's straps above every copy stand on the partition's own
+# and the north pins, which keep clear of these, keep clear of both.
+set ::env(PDN_M5_PITCH)           5.184
 set ::env(PDN_M6_WIDTH)           0.288
 set ::env(PDN_M6_PITCH)           5.400
 

@@ -53,7 +53,10 @@ set ::env(REPAIR_FREE_PORTS)      {test_mode scan_clk}
 
 set ::env(PDN_PIN_LAYER)          M9
 set ::env(PDN_M5_WIDTH)           0.120
-set ::env(PDN_M5_PITCH)           5.400
+# M5 straps at an eighth of the column pitch and at the partition's offset,
+# so that they stand on the partitions' own straps above every copy, where
+# the partitions' north pins keep clear of them.
+set ::env(PDN_M5_PITCH)           5.184
 set ::env(PDN_M6_WIDTH)           0.288
 set ::env(PDN_M6_PITCH)           5.400
 set ::env(PDN_M7_WIDTH)           0.544
