@@ -57,3 +57,13 @@ pd_ring_tap,2026-12-20 23:35,fe6f2c9 + local changes,fde_top,6_final,41.9,0,10.4
 so_pd_2,2026-12-20 23:47,fe6f2c9 + local changes,fde_top,signoff --only slack electrical clocks,39.5,0,1.7,0,0,5849,48.7,all slack electrical and clock items pass; hold/shift/SS +28.3 ps; removal/shift/FF +1.7 ps; no slew pin over (worst 272.9 ps on a column net); port skew of core_clk 25.0 ps
 checks_pd,2026-12-20 23:56,fe6f2c9 + local changes,both,6_final,,,,,,,,make flat-timing clock-skew lane-table slvt-share STAGE=6_final: flat hold in shift +18.1 ps SS and +3.0 ps FF and in func +29.0 and +10.4 ps; core_clk skew 42.6 and 38.5 ps; insertion 492.7 ps; lanes met with 118.6 ps insertion and 20.2 ps spread; SLVT 8.24% and 7.39%
 so_pd_ir,2026-12-21 00:22,fe6f2c9 + local changes,fde_top,signoff --only power ir,,,,,,,,drop 1.09% VDD at a clock buffer and 1.01% VSS at a hold buffer; the partitions drew no power because their own run no longer matches their GDS and RTL; SRAM pins 5.2 mV and 6.1 mV; own analysis with the partitions at 24.55 mW each 0.74% and 0.87% at the SRAMs
+n32_chan_width,2026-12-20 23:05,154f9e1 + local changes,fde_chan,5_route (failed),,,,0,70,5196,58.0,first route at N = 32 and 36.288 um: 13 faults at north pins on M5 straps and 57 at the lane band's north edge; extraction stopped
+n32_chan_pins,2026-12-20 23:35,50c5484,fde_chan,6_final,515.0,0,12.4,0,0,5196,58.0,pins on free M5 tracks and band at 45%: route clean; signoff --only slack electrical clocks: output_setup/func/SS -25.6 ps at scan_out[1] only
+n32_chan_eco,2026-12-21 00:43,5e8a67a,fde_chan,6_eco (failed),,,,0,12,5207,58.0,review fixes in; ECO's 864 hold buffers left 12 faults at the lane band's north edge
+n32_chan_band40,2026-12-21 01:08,da8b70c,fde_chan,5_route (failed),,,,0,2,5207,58.0,band at 40%: 16 faults then 2 after a second call at the band's north edge
+n32_chan_readmux,2026-12-21 01:13,084042e,fde_chan,6_final,515.0,0,12.4,0,0,5207,58.0,FIFO read multiplexer (1741 cells) in the band at 45%: route and ECO clean at the first call; rx_fclk insertion 110.6 ps at global route; signoff --only slack electrical: all pass
+n32_top_addr,2026-12-21 01:20,084042e,fde_top,3_1_global_place (failed),,,,,,,50.9,eight unconstrained endpoints at the coefficient SRAMs' raddr_in[5]
+n32_top_first,2026-12-21 01:35,9ad06c6,fde_top,5_route (failed),,,,0,149,,50.9,105 faults then 149 after a second call; M6 shorts over u_deskew_ram5 where the deskew read buses run east
+n32_top_strip,2026-12-21 01:47,1caf972,fde_top,6_final,,,,0,99,,48.8,band under the SRAMs 8.64 um and a tenth of every layer held back: 93 faults; 48 M6 shorts between the top's vias and the partition's M6 wires at its north pins
+n32_top_keepout,2026-12-21 02:04,a23f10b,fde_top,5_1_global_route (failed),,,,1,,,48.8,partition keeps M6 clear along its north edge; a tenth of every layer held back left one track of overflow in the band
+n32_top_m6adj,2026-12-21 02:12,46489eb,fde_top,6_final,,,,0,95,,48.8,a tenth of M6 alone held back: 90 faults after route and 95 after ECO; 62 where the top's M5 straps at 5.4 um ran onto partition pins
