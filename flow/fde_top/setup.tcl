@@ -101,12 +101,7 @@ set ::env(HOLD_MARGIN)            5
 # Routing
 # ----------------------------------------------------------------------------
 
-# Global routing holds back a tenth of M6, the only layer that runs east and
-# west over the SRAMs, because it left gcells there at capacity that detailed
-# routing could not clear. A tenth of every layer overflowed the band under
-# the SRAMs by one track.
-set ::env(ROUTING_ADJUSTMENT)        0.0
-set ::env(ROUTING_LAYER_ADJUSTMENTS) {M6 0.1}
+set ::env(ROUTING_ADJUSTMENT)     0.0
 set ::env(ROUTE_SETUP_MARGIN)     0
 
 # ----------------------------------------------------------------------------
