@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": 0.941176,
       "target_ns": 10.0
     }
   ],
