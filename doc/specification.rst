@@ -2165,7 +2165,10 @@ end and the remapper at the east end. The LLR routing column runs east of
 
 The SRAM strip is set by the deskew SRAM (33.6 um), a halo of 1 um and a band
 of rows for the top's own logic and trunks between the partition row and the
-SRAMs. The band is at least 6.48 um high. The deskew SRAMs' lower edge is
+SRAMs. The band is at least 8.64 um high, because the deskew read buses run
+east through it to the remapper and M6 is the only layer that runs east and
+west over the SRAMs; at 6.48 um the route left 105 faults over the SRAM
+strip. The deskew SRAMs' lower edge is
 then rounded up to a multiple of 2.16 um, which puts their M4 pins on tracks
 and their edges on rows, and the core's top edge is rounded up to a whole row
 above them. The coefficient SRAMs hang from the core's top edge, rounded down
@@ -2195,26 +2198,29 @@ following table shows.
    * - SRAM pair with the logic between
      - 32.72 um
      - 2 x 8.36 + 2 x 1.0 halo + 14.0 of rows with taps
-   * - North pins at four M5 tracks
-     - 29.95 um
-     - 156 x 0.192
+   * - North pins on free M5 tracks
+     - 35.0 um
+     - 156 pins at 0.192 um on the tracks that keep 0.12 um clear of the M5
+       straps, about 4.47 free tracks per um
    * - Wide die (die width at least its height)
-     - 33.2 um
-     - 8w + 47.81 >= 8,978 / w + 42.9
+     - 33.3 um
+     - 8w + 47.81 >= 8,978 / w + 45.1
    * - Top utilization at most 52%
-     - 35.7 um
+     - 32.9 um
      - see below
    * - Built
      - 36.288 um
      - 21 x 1.728, the smallest width on the grid that meets every bound
 
 The top's free area is the core less the partitions and the plain channels,
-with halos and the column in it. With a partition of width w and a core area
-of 8,978 um2 it is about 334.8 w + 2,007 + 103,430 / w um2. The top's netlist
-enters placement with 4,638.8 um2 of cells, which with the SRAMs' 4,119.8 um2
-needs at least 16,843 um2 of free area at 52%, so w must be at least 35.7 um.
-The next width down on the grid, 34.56 um, would put the top at about 52.8%.
-The bound must be checked again whenever either level's area changes.
+with halos and the column in it. With a partition of width w, a core area of
+8,978 um2 and the band of section 7.3 under the SRAMs it is about
+352.1 w + 2,110 + 103,430 / w um2. The top's netlist enters placement with
+4,634.4 um2 of cells, which with the SRAMs' 4,119.8 um2 needs at least
+16,835 um2 of free area at 52%, so w must be at least 32.9 um. The north pins
+bind first: the next width down on the grid, 34.56 um, leaves about 154 free
+tracks for the 156 pins. The bounds must be checked again whenever either
+level's area changes.
 
 The die then follows from the partition, as the following table shows.
 
@@ -2247,18 +2253,18 @@ The die then follows from the partition, as the following table shows.
      - y = 1.62 to 249.75 um
      -
    * - Deskew SRAMs
-     - y = 257.04 to 290.64 um
-     - 249.75 + 6.48 rounded up to the 2.16 um grid
+     - y = 259.20 to 292.80 um
+     - 249.75 + 8.64 rounded up to the 2.16 um grid
    * - Coefficient SRAMs
-     - y = 261.36 to 289.36 um
+     - y = 263.52 to 291.52 um
      - core top less 28.0 rounded down to the 2.16 um grid
    * - Die height
-     - 291.06 um
-     - core top at 290.79 um, a whole row above the SRAMs, plus the 0.27 um
+     - 293.22 um
+     - core top at 292.95 um, a whole row above the SRAMs, plus the 0.27 um
        margin
    * - Die
-     - 338.112 x 291.06 um, 98,411 um2
-     - a wide rectangle, width 1.16 times the height
+     - 338.112 x 293.22 um, 99,143 um2
+     - a wide rectangle, width 1.15 times the height
    * - LLR foot
      - 11.52 x 20.25 um
      - south-east corner, 75 rows
@@ -2289,9 +2295,11 @@ lets the placer move all the output registers into the foot, whose clock
 comes down the column, and with 20 rows the core clock skew across the
 hierarchy reached 175 ps at SS.
 
-The top's utilization is 50.9% (4,638.8 um2 of cells and 4,119.8 um2 of
-SRAMs over 17,191 um2 of free core), below its 52% target because the
-partition width steps by 1.728 um and the next step down would exceed 52%.
+The top's utilization is 48.8% (4,634.4 um2 of cells and 4,119.8 um2 of
+SRAMs over 17,921 um2 of free core), below its 52% target. The partition
+width steps by 1.728 um and the next step down would exceed 52%, and the
+band under the SRAMs needs 8.64 um rather than 6.48 um for routing, which
+adds 732 um2 of free core.
 
 7.4 Top-level pins
 ------------------
@@ -2363,9 +2371,10 @@ pitch holds one VDD and one VSS strap.
    * - both
      - M5
      - 0.120
-     - 5.400
+     - 5.184
      - vertical
-     -
+     - an eighth of the column pitch at the same offset on both levels, so
+       the top's straps over each partition stand on the partition's own
    * - both
      - M6
      - 0.288
@@ -2387,7 +2396,7 @@ pitch holds one VDD and one VSS strap.
    * - top
      - M9
      - 1.600
-     - 43.200
+     - 41.472
      - vertical
      - block pins, bumps, a pair 2 um apart centred over each SRAM
    * - SRAMs

@@ -73,7 +73,15 @@ fix and the test that covers it:
 Two text errors were corrected with them (the frequency register's
 resolution, and how often a channel is trained).
 
-5 Unchecked
+5 Model checking
+================
+
+The Murphi models hold the capture FIFO and the coefficient swap at a scale
+that N divides out, so their sizes do not change at N = 32. ``make model``
+passed both again (26,084 and 1,571,700 states, about 90 s); only a comment
+changed.
+
+6 Unchecked
 ===========
 
 The reviewer's own floating-point model found wrong 64-QAM decisions at kept
