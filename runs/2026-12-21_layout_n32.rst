@@ -72,4 +72,31 @@ its pins keep clear of.
 4 Results
 =========
 
-RESULTS
+The last layout of both levels (commit ``b7823b6``) routed clean at the
+first call of the router, route and ECO alike. The figures are given in the
+following table.
+
+==================================  =====================  =====================
+Item                                fde_chan               fde_top
+==================================  =====================  =====================
+Outline                             36.288 x 248.13 um     338.112 x 293.22 um
+Utilization at placement            58.0%                  48.8%
+Router faults, route and ECO        0 and 0                0 and 0
+Flow's setup slack at SS, final     +515 ps                +461 ps
+Flow's hold slack, final            +12.4 ps               +10.3 ps
+Standard cells placed, taps incl.   38,022                 41,025
+==================================  =====================  =====================
+
+The project's checks on this layout (``make checks STAGE=6_final``) met every
+item but the summed drop, which had no partition result: lanes within their
+window (setup 194.1 ps and hold 159.9 ps at SS, spread 14.8 ps, insertion
+126.7 ps), ``core_clk`` skew 56.9 ps and insertion 489 ps at SS, flat timing
+in both modes (shift hold +0.7 ps at FF), SLVT 7.6% and 5.9%.
+
+5 Unchecked
+===========
+
+The partition's whole sign-off run failed its power and drop checks on the
+partition's ``scan_clk`` period (see ``signoff/pending``), so the top's drop
+was computed without partition current and the summed drop was not measured.
+The top's whole run was still in DRC when this record was written.

@@ -67,3 +67,7 @@ n32_top_first,2026-12-21 01:35,9ad06c6,fde_top,5_route (failed),,,,0,149,,50.9,1
 n32_top_strip,2026-12-21 01:47,1caf972,fde_top,6_final,,,,0,99,,48.8,band under the SRAMs 8.64 um and a tenth of every layer held back: 93 faults; 48 M6 shorts between the top's vias and the partition's M6 wires at its north pins
 n32_top_keepout,2026-12-21 02:04,a23f10b,fde_top,5_1_global_route (failed),,,,1,,,48.8,partition keeps M6 clear along its north edge; a tenth of every layer held back left one track of overflow in the band
 n32_top_m6adj,2026-12-21 02:12,46489eb,fde_top,6_final,,,,0,95,,48.8,a tenth of M6 alone held back: 90 faults after route and 95 after ECO; 62 where the top's M5 straps at 5.4 um ran onto partition pins
+n32_top_final,2026-12-21 02:31,b7823b6,fde_top,6_final,461.1,0,10.3,0,0,,48.8,route and ECO clean at the first call; pictures and lane table from this layout
+n32_checks,2026-12-21 02:36,b7823b6,both,6_final,,,,,,,,make checks STAGE=6_final: lanes met (setup 194.1 ps hold 159.9 ps spread 14.8 ps insertion 126.7 ps at SS); core_clk skew 56.9 ps insertion 489 ps at SS; flat func and shift met (shift hold +0.7 ps at FF); SLVT 7.6% and 5.9%; 345201 instances placed; ir-sum not run (no partition drop result)
+n32_final_chan,2026-12-21 03:13,b7823b6 layout with 0c06f0e configuration,fde_chan,signoff,0,0,8.5,0,0,5435,58.0,whole sign-off with --record: 24 passed; failed power (workload runs scan_clk at 0.941 ns against the func mode's 10 ns) and ir (no power); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; gatesim 24 of 24; DRC and LVS clean
+n32_final_top,2026-12-21 03:45,b7823b6 layout with 0c06f0e configuration,fde_top,signoff (DRC running),461.1,0,10.3,0,,,48.8,whole sign-off with --record: every check finished passed (slack 45 of 45 both modes; electrical; clocks; crossings; equiv; bench; coverage; gatesim; power; ir 1.22% and 1.24% without partition current; lvs; mutants 26 of 30); DRC still running when recorded; levels cannot pass while the partition's run fails
