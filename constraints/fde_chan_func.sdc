@@ -8,8 +8,19 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The top feeds scan_clk from its own core clock multiplexer, which passes
+# core_clk in this mode, so the pin carries the core clock as a second
+# source. test_mode holds every multiplexer here on core_clk, so that source
+# reaches no register. Until the tree stands the pin is held at 0 instead:
+# the tree builder would take it as the root of the lane tree, whose
+# multiplexer it also reaches, and leave rx_fclk one sink.
 set core_period 941.176
-create_clock -name core_clk -period $core_period [get_ports core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_clock -name core_clk -period $core_period [get_ports {core_clk scan_clk}]
+} else {
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
+    set_case_analysis 0 [get_ports scan_clk]
+}
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 
@@ -30,8 +41,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 # Scan multiplexers and the clock gates' test enables stay closed.
 set_case_analysis 0 [get_ports scan_en]
-# The scan clock is held low outside shift.
-set_case_analysis 0 [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -102,7 +102,8 @@ proc scan_carries {iterm clock} {
 
 # Every functional clock is followed from its port through buffers,
 # inverters, multiplexers and clock gates to the registers it clocks. A
-# domain is the root port and the active edge at the register.
+# domain is the clock and the active edge at the register, so that a clock
+# with two source ports is one domain.
 proc scan_trace_domains {} {
   global scan_domain
   array unset scan_domain
@@ -114,7 +115,7 @@ proc scan_trace_domains {} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         continue
       }
-      set root    [$bterm getName]
+      set root    [get_name $clock]
       set visited [dict create]
       set pending [list [list [$bterm getNet] 0]]
       while {[llength $pending] > 0} {
