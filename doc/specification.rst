@@ -357,8 +357,9 @@ interface document, section 2.2.
      - 0 in every cycle in which ``coef_clear`` is high
    * - partition ``coef_clear``
      - ``rst_n`` or lane soft reset
-     - 1 during ``rst_n``, and two cycles after the capture FIFO's in-reset
-       level, so it stays 1 until two cycles after the read side is released
+     - the pipeline reset one cycle late: 1 from the second cycle of
+       ``rst_n``, and two cycles after the capture FIFO's in-reset level, so
+       it stays 1 until two cycles after the read side is released
    * - partition ``ring_out_data``, ``ring_out_valid``
      - ``rst_n``
      - 0, and incoming bytes are dropped
@@ -1230,8 +1231,9 @@ channel that is not ready out of the phase sum and the deskew alignment.
 ``coef_clear`` carries the lane reset from the partition to the top. It is
 high while the lane is held in reset, that is during a core reset, a lane
 soft reset, or while the read side of the capture FIFO waits for its write
-side. It follows the pipeline reset by one cycle, so every valid output is
-low while it is high (section 2.5). The pipeline reset clears every valid
+side. It follows the pipeline reset by one cycle, during ``rst_n`` as well,
+so every valid output is low while it is high (section 2.5). In the first
+cycle of ``rst_n`` it still shows the cycle before, as the valids do. The pipeline reset clears every valid
 flag, the framer's counters and queues and the pilot detector, so a lane soft
 reset empties the channel within one cycle.
 

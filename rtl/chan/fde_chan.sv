@@ -84,19 +84,22 @@ module fde_chan
   logic lane_in_reset;
   logic pipe_rst_n;
 
-  // coef_clear follows the pipeline reset by one cycle, so that no output is valid while it is high.
+  // coef_clear follows the pipeline reset by one cycle, during rst_n too, so that no output is valid while it
+  // is high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_ready_q  <= 1'b0;
       ring_commit_q <= 1'b0;
-      coef_clear    <= 1'b1;
       pipe_rst_n    <= 1'b0;
     end else begin
       coef_ready_q  <= coef_ready;
       ring_commit_q <= ring_commit;
-      coef_clear    <= ~pipe_rst_n;
       pipe_rst_n    <= ~lane_in_reset;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_clear <= ~pipe_rst_n;
   end
 
   // ----------------------------------------------------------------------------
