@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.tcl : constraint, macro and supply checks that stop the flow
+# checks.tcl : flow checks on constraints, macros, supplies and routes
 # ----------------------------------------------------------------------------
 
 proc check_failed {name faults} {
@@ -161,4 +161,27 @@ proc check_supplies {power_net ground_net {cells_on_rows 1}} {
     check_failed "supplies" $faults
   }
   check_passed "supplies" "$pins supply pins on $power_net and $ground_net, grid connected"
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Markers that the router left in its report, one "violation type" entry each
+proc check_router_violations {drc_file} {
+  if {![file exists $drc_file]} {
+    check_failed "router violations" [list "no router report $drc_file"]
+  }
+  set faults {}
+  set channel [open $drc_file r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      lappend faults [string trim $line]
+    }
+  }
+  close $channel
+  if {[llength $faults] > 0} {
+    check_failed "router violations ($drc_file)" $faults
+  }
+  check_passed "router violations" "none in $drc_file"
 }

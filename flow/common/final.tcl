@@ -7,6 +7,9 @@ source flow/common/open_stage.tcl
 
 open_stage 6_eco
 
+# A layout that the router left with faults goes no further.
+check_router_violations $::env(BUILD_DIR)/reports/6_eco_drc.rpt
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
