@@ -62,16 +62,49 @@ the run is left out of sign-off as a listed miss.
 2.2 Outputs in the first cycle of a core reset
 ----------------------------------------------
 
-With ``rst_n`` low, ``coef_clear`` is set at the first edge, but the
+With ``rst_n`` low, ``coef_clear`` was set at the first edge, but the
 datapath is cleared by the pipeline reset one edge later. In that cycle
-``coef_ren``, ``llr_valid`` and the held data still show the block in
-flight, against the specification's table of ports in reset::
+``coef_ren``, ``llr_valid`` and the held data still showed the block in
+flight while ``coef_clear`` was high (N = 64)::
 
     cycle 1554: valid output while coef_clear is high: ren 1 first 0 train 0 0 pilot 0 llr 1 0
     cycle 1554: llr: data f0b474 while coef_clear is high
 
-The run ``core_reset`` allows that one cycle and passes. With
-``+strict_reset`` it fails and stays as a listed miss.
+Commit ad04705 registers ``coef_clear`` from the pipeline reset alone, so it
+is the pipeline reset one cycle late during ``rst_n`` too. It rises at the
+second edge of ``rst_n``, together with the cleared valids, and in the first
+cycle every output still continues the cycle before. The specification's
+table of ports in reset was changed to match.
+
+The testbench follows the new rule. It keeps its block records and the
+demapper settings in use until it sees ``coef_clear`` high, so the first
+cycle of ``rst_n`` is judged against the blocks in flight. ``coef_clear``
+must keep its level in that cycle while the lane is steady and must be 1
+from the second cycle on. No cycle is exempt from the rule that every valid
+is 0 while ``coef_clear`` is high, so ``+strict_reset`` and the listed miss
+were removed. The run ``core_reset`` now has a second core reset whose first
+cycle falls on a pilot error inside the training tap (N = 32)::
+
+    cycle 1329: first cycle of rst_n, coef_clear 0, ren 1, train 0, pilot 0, llr 1
+    cycle 5285: first cycle of rst_n, coef_clear 0, ren 1, train 1, pilot 1, llr 0
+
+The run passes in both simulators. Three scratch copies of ``fde_chan.sv``,
+which are not kept, were run through ``core_reset`` to see the checks fail.
+The following table gives the errors, the same in both simulators.
+
+==========================================  ======  ===================================================================
+RTL of ``fde_chan.sv``                      Errors  First report
+==========================================  ======  ===================================================================
+before ad04705                              17      ``coef_clear 1 in the first cycle of rst_n, 0 in the cycle before``
+``coef_clear`` rising at the third edge     8       ``coef_clear low from the second cycle of rst_n``
+datapath cleared at the first edge          11      ``fetch: bin 10 of block 5: ren 0 first 0``
+ad04705                                     0
+==========================================  ======  ===================================================================
+
+With the new testbench the sign-off command's coverage and mutants of the
+partition give the same figures as the last whole sign-off at N = 32: lines
+98.7% (777 of 787), branches 98.7% (379 of 384), and 26 of 30 mutants with
+20 of 20 in the control logic caught. The survivors are 1, 3, 26 and 29.
 
 2.3 Address between blocks
 --------------------------

@@ -387,13 +387,13 @@ module fde_chan_tb;
   int     settings_mod   [$];
   int     settings_noise [$];
 
+  // The settings in use before a reset stay listed, because the symbols
+  // already past the demapper input still reach llr_data in the first
+  // cycle of rst_n.
   task automatic reset_settings(input longint from);
     mod_shadow     = '0;
     noise_shadow   = NOISE_RESET;
     commit_pending = 1'b0;
-    settings_from.delete();
-    settings_mod.delete();
-    settings_noise.delete();
     settings_from.push_back(from);
     settings_mod.push_back(0);
     settings_noise.push_back(NOISE_RESET);
@@ -408,13 +408,9 @@ module fde_chan_tb;
     return index;
   endfunction
 
-  // Reset requests from the runs, applied on the next falling edge. With
-  // rst_n, coef_clear rises a cycle before the pipeline reset clears the
-  // outputs, and a run may allow that one cycle.
-  bit     reset_request     = 1'b0;
-  bit     reset_value       = 1'b0;
-  bit     reset_lag_allowed = 1'b0;
-  longint reset_low_cycle   = -10;
+  // Reset requests from the runs, applied on the next falling edge
+  bit reset_request = 1'b0;
+  bit reset_value   = 1'b0;
 
   // ----------------------------------------------------------------------------
   // Ring
@@ -490,6 +486,7 @@ module fde_chan_tb;
   longint      llr_settled = 0;
   logic        clear_last  = 1'b1;
   logic        reset_last  = 1'b0;
+  logic        reset_older = 1'b0;
 
   // coef_raddr counts on between blocks in the grid of the next block,
   // which it takes N - 1 cycles before that block's coef_first. From the
@@ -500,7 +497,6 @@ module fde_chan_tb;
 
   logic [LOG2N-1:0] address_seen [HISTORY];
   logic             clear_seen   [HISTORY];
-  bit               exempt_seen  [HISTORY];
   longint           grid_first   [$];
   longint           transient_to = 0;
 
@@ -511,8 +507,9 @@ module fde_chan_tb;
       check_ring();
     end
     drive_cycle();
-    clear_last = coef_clear;
-    reset_last = rst_n;
+    clear_last  = coef_clear;
+    reset_older = reset_last;
+    reset_last  = rst_n;
   end
 
   task automatic check_cycle();
@@ -531,8 +528,18 @@ module fde_chan_tb;
       report("unknown control output");
     if (scan_out !== 2'b00)
       report($sformatf("scan_out %b, expected 0 in RTL", scan_out));
-    if (reset_last === 1'b0 && coef_clear !== 1'b1)
-      report("coef_clear low in rst_n");
+    // coef_clear is the pipeline reset one cycle late. In the first cycle of
+    // rst_n the outputs continue the cycle before and are judged with the
+    // blocks in flight. With the lane steady, coef_clear must keep its level.
+    if (reset_last === 1'b0 && reset_older === 1'b1) begin
+      $display("cycle %0d: first cycle of rst_n, coef_clear %b, ren %b, train %b, pilot %b, llr %b", cycle,
+               coef_clear, coef_ren, train_valid, pilot_valid, llr_valid);
+      if (!disturbed && coef_clear !== clear_last)
+        report($sformatf("coef_clear %b in the first cycle of rst_n, %b in the cycle before", coef_clear,
+                         clear_last));
+    end
+    if (reset_older === 1'b0 && coef_clear !== 1'b1)
+      report("coef_clear low from the second cycle of rst_n");
 
     // A lane reset or core reset empties the channel
     if (coef_clear === 1'b1) begin
@@ -546,11 +553,6 @@ module fde_chan_tb;
       pilot_expect  = '0;
       pilot_known   = 1'b1;
       llr_settled   = cycle + LLR_LAG + N;
-      if (reset_lag_allowed && cycle == reset_low_cycle + 1) begin
-        exempt_seen[cycle % HISTORY] = 1'b1;
-        check_address();
-        return;
-      end
       if ({coef_ren, coef_first, train_valid, train_first, pilot_valid, llr_valid, llr_first} !== 7'b0)
         report($sformatf("valid output while coef_clear is high: ren %b first %b train %b %b pilot %b llr %b %b",
                          coef_ren, coef_first, train_valid, train_first, pilot_valid, llr_valid, llr_first));
@@ -708,10 +710,8 @@ module fde_chan_tb;
     longint first;
     address_seen[cycle % HISTORY] = coef_raddr;
     clear_seen[cycle % HISTORY]   = coef_clear;
-    if (!(reset_lag_allowed && cycle == reset_low_cycle + 1))
-      exempt_seen[cycle % HISTORY] = 1'b0;
     at = cycle - N;
-    if (at < judged_from || exempt_seen[at % HISTORY])
+    if (at < judged_from)
       return;
     while (grid_first.size() > 1 && grid_first[1] - N + 1 <= at)
       void'(grid_first.pop_front());
@@ -823,20 +823,17 @@ module fde_chan_tb;
     int     next_block;
     int     next_frame;
 
-    // Reset
+    // Reset. The block records stay until coef_clear is seen high.
     if (reset_request) begin
       reset_request = 1'b0;
       rst_n         = reset_value;
       if (!reset_value) begin
-        reset_low_cycle = cycle;
         ring_send.delete();
         ring_send_expect.delete();
         ring_send_mask.delete();
         ring_due.delete();
         ring_due_data.delete();
         ring_due_mask.delete();
-        records.delete();
-        have_grid = 1'b0;
         reset_settings(cycle + 1);
       end
     end
@@ -1128,26 +1125,17 @@ module fde_chan_tb;
     check_status(8'h03, 8'h1F);
   endtask
 
-  // Core reset in mid-traffic: registers return to their reset values and
-  // bytes offered during the reset are dropped
-  task automatic run_core_reset();
+  // Core reset with its first cycle of rst_n in cycle at. The lane counts as
+  // disturbed only after that cycle, in which the blocks in flight continue.
+  task automatic core_reset_at(input longint at);
     longint first;
-    reset_lag_allowed = !$test$plusargs("strict_reset");
-    start_up(1);
-    ring_write(MOD, 8'h02);
-    ring_wait();
-    commit();
-    wait_block(1, 5, first);
-    ring_write(NOISE, 8'h11);
-    ring_wait();
-    commit();
-
-    @(posedge core_clk);
+    while (cycle < at - 2)
+      @(posedge core_clk);
     reset_request = 1'b1;
     reset_value   = 1'b0;
     plan_ready(cycle + 1, 1'b0);
-    disturbed = 1'b1;
     wait_cycles(2);
+    disturbed = 1'b1;
     ring_drop.push_back(8'h80);
     ring_drop.push_back(LANE_CTRL);
     ring_drop.push_back(8'h01);
@@ -1167,6 +1155,30 @@ module fde_chan_tb;
     ring_check(MOD_ACTIVE, 8'h00, 8'hFF);
     ring_check(NOISE_ACTIVE, NOISE_RESET, 8'hFF);
     check_status(8'h03, 8'h1F);
+  endtask
+
+  // Core reset in mid-traffic: registers return to their reset values and
+  // bytes offered during the reset are dropped. The first reset comes with
+  // LLR symbols in flight. The second comes in the cycle of a pilot error
+  // inside the training tap, so that coef_ren, train_valid and pilot_valid
+  // are all high in its first cycle.
+  task automatic run_core_reset();
+    longint first;
+    start_up(1);
+    ring_write(MOD, 8'h02);
+    ring_wait();
+    commit();
+    wait_block(1, 5, first);
+    ring_write(NOISE, 8'h11);
+    ring_wait();
+    commit();
+    core_reset_at(cycle + 3);
+
+    ring_write(MOD, 8'h01);
+    ring_wait();
+    commit();
+    wait_block(frame_count + 1, 0, first);
+    core_reset_at(first + TRAIN_LAG + (PILOT_LAG - TRAIN_LAG) % N);
   endtask
 
   // Lane clock stopped inside a block: the block in flight reads zeros, the
