@@ -110,40 +110,40 @@ following table.
      - Cause of the difference
    * - Inverse transform
      - 7,000
-     - 10,662
+     - 10,593
      - 18-bit words with saturation in every stage after the first halving,
        three-multiplier twiddles over three cycles, and an inverter behind
        every stored bit, since the only plain flop has an inverted output
    * - Forward transform
      - 8,000
-     - 7,488
+     - 7,426
      - within the plan
    * - Equalizer
      - 6,000
-     - 7,382
+     - 7,329
      - two pipelined complex products (derotation and coefficient), the
        training tap and the cosine and sine table
    * - Capture FIFO
      - 2,000
-     - 2,830
+     - 2,813
      - 16 words of 42 bits in flops and a 16-to-1 read multiplexer, which
        the depth of section 4.3.3 fixes
    * - Soft demapper
      - 2,000
-     - 2,845
+     - 2,831
      - noise scaling of six LLRs per symbol over four pipeline stages
    * - Pilot phase detector
      - 1,500
-     - 1,556
+     - 1,530
      - within the plan
    * - Lane capture, framer, registers, ring node and clock logic
      - 1,500
-     - 723
+     - 716
      - below the plan
    * - **fde_chan**
      - **28,000**
-     - **33,486**
-     - 20% above the plan
+     - **33,238**
+     - 19% above the plan
 
 The top's own units are listed in the following table.
 
@@ -157,41 +157,41 @@ The top's own units are listed in the following table.
      - Cause of the difference
    * - Training estimator
      - 7,000
-     - 8,244
+     - 8,177
      - the per-bin division over 17 pipeline stages
    * - Deskew writers and control
      - 4,000
-     - 9,285
+     - 9,254
      - each writer's holding buffer of 8 words of 64 bits in flops (4,096
        flops over eight channels), which keeps the full 256 symbols of skew
        usable (section 5.5.2)
    * - Remapper
      - 2,000
-     - 2,223
+     - 2,219
      - input and output registers of 201 bits each
    * - Common phase loop
      - 1,000
-     - 1,577
+     - 1,566
      - sum and accumulator held as sum and carry words, and one broadcast
        register of 12 bits for each channel column
    * - Coefficient control
      - 1,000
-     - 966
+     - 960
      - within the plan
    * - Ring bridge, ring node and top registers
      - 1,000
-     - 2,006
+     - 2,016
      - two asynchronous FIFOs and the shadow registers with their commit
    * - Clock, reset and port logic
      - 1,000
-     - 80
+     - 75
      - below the plan
    * - **fde_top**
      - **17,000**
-     - **24,381**
+     - **24,267**
      - 43% above the plan
 
-The whole design holds 8 x 33,486 + 24,381 = 292,269 cells after synthesis,
+The whole design holds 8 x 33,238 + 24,267 = 290,171 cells after synthesis,
 against about 241,000 planned instances, with the 16 SRAMs apart. Section
 7.3 gives the instances placed at the final stage.
 
@@ -2091,16 +2091,16 @@ the following table.
      - Value
      - Source
    * - Synthesized cell area
-     - 4,747.8 um2
-     - 33,486 cells, 6,303 flops
+     - 4,746.4 um2
+     - 33,238 cells, 6,303 flops
    * - Scan flop area added
      - 459.3 um2
      - 6,301 flops swapped for scan flops
    * - Scan-ready cell area
-     - 5,207.1 um2
+     - 5,205.7 um2
      -
    * - Core area at 58%
-     - 8,978 um2
+     - 8,975 um2
      - least area
    * - Width
      - 36.288 um
@@ -2120,8 +2120,8 @@ capture FIFO. Its registers are found by following the ``rx_fclk`` net
 through the clock multiplexer and are bound to a band along the south edge,
 together with the core side's read multiplexer of the FIFO, which is found as
 the logic between the storage flops and the next registers. The band is sized
-for their area at 45% density (761 registers and 1,741 multiplexer cells,
-439 um2, 100 rows or 27.0 um). This keeps the 21 capture paths and the
+for their area at 45% density (761 registers and 1,723 multiplexer cells,
+440 um2, 100 rows or 27.0 um). This keeps the 21 capture paths and the
 forwarded-clock tree short, as the insertion limit of section 8.2 requires.
 The multiplexer stands in the band because otherwise all 672 storage outputs
 cross the band's north edge, where the router left faults at 40% to 50%
@@ -2206,7 +2206,7 @@ following table shows.
        straps, about 4.47 free tracks per um
    * - Wide die (die width at least its height)
      - 33.3 um
-     - 8w + 47.81 >= 8,978 / w + 45.1
+     - 8w + 47.81 >= 8,975 / w + 45.1
    * - Top utilization at most 52%
      - 32.9 um
      - see below
@@ -2216,7 +2216,7 @@ following table shows.
 
 The top's free area is the core less the partitions and the plain channels,
 with halos and the column in it. With a partition of width w, a core area of
-8,978 um2 and the band of section 7.3 under the SRAMs it is about
+8,975 um2 and the band of section 7.3 under the SRAMs it is about
 352.1 w + 2,110 + 103,430 / w um2. The top's netlist enters placement with
 4,634.4 um2 of cells, which with the SRAMs' 4,119.8 um2 needs at least
 16,835 um2 of free area at 52%, so w must be at least 32.9 um. The north pins

@@ -71,3 +71,9 @@ n32_top_final,2026-12-21 02:31,b7823b6,fde_top,6_final,461.1,0,10.3,0,0,,48.8,ro
 n32_checks,2026-12-21 02:36,b7823b6,both,6_final,,,,,,,,make checks STAGE=6_final: lanes met (setup 194.1 ps hold 159.9 ps spread 14.8 ps insertion 126.7 ps at SS); core_clk skew 56.9 ps insertion 489 ps at SS; flat func and shift met (shift hold +0.7 ps at FF); SLVT 7.6% and 5.9%; 345201 instances placed; ir-sum not run (no partition drop result)
 n32_final_chan,2026-12-21 03:13,b7823b6 layout with 0c06f0e configuration,fde_chan,signoff,0,0,8.5,0,0,5435,58.0,whole sign-off with --record: 24 passed; failed power (workload runs scan_clk at 0.941 ns against the func mode's 10 ns) and ir (no power); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; gatesim 24 of 24; DRC and LVS clean
 n32_final_top,2026-12-21 03:45,b7823b6 layout with 0c06f0e configuration,fde_top,signoff (DRC running),461.1,0,10.3,0,,,48.8,whole sign-off with --record: every check finished passed (slack 45 of 45 both modes; electrical; clocks; crossings; equiv; bench; coverage; gatesim; power; ir 1.22% and 1.24% without partition current; lvs; mutants 26 of 30); DRC still running when recorded; levels cannot pass while the partition's run fails
+s3_scanclk_cts,2026-12-21 04:12,1017790 + local changes,fde_chan,6_final,0.0,0,10.0,0,0,,58.0,scan_clk a second source of core_clk from the start: the tree builder built the lane tree from scan_clk (764 sinks) and left rx_fclk one sink; rx_fclk insertion 320.9 ps after the tree
+s3_scanclk_chan,2026-12-21 04:14,1017790,fde_chan,6_final,0.0,0,10.5,0,0,,58.0,second source created once the tree stands: rx_fclk insertion 112.2 ps; whole sign-off stopped after power and ir passed apart from their stale pending rows
+s3_scanclk_top,2026-12-21 04:20,1017790,fde_top,6_final,38.2,0,7.6,0,0,,48.8,top on the new partition views; signoff --only timing power ir clocks crossings levels: all pass but levels (open); shift hold +3.2 ps and removal +2.6 ps at FF at the ring bridge
+s3_layout,2026-12-21 04:56,830b046,both,6_final,0.0 and 38.5,0,10.5 and 10.2,0,0,,58.0 and 48.8,coef_clear RTL change and router check in; partition synthesis 33238 cells; both levels route clean at the first call
+s3_checks,2026-12-21 05:08,830b046,both,6_final,,,,,,,,lanes met (setup 189.4 ps hold 169.2 ps spread 15.1 ps insertion 116.1 ps at SS); core_clk skew 75.2 ps insertion 493.7 ps at SS; flat func hold +26.5 ps SS +8.5 ps FF and shift +16.9 ps SS +2.3 ps FF; SLVT 6.87% and 5.01%; 344769 instances placed
+s3_pass_chan,2026-12-21 05:28,830b046,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,whole sign-off with --record: SIGNOFF PASS (26 passed); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; IR 0.32% VDD and 0.28% VSS; power 19.85 mW at TT

@@ -1,17 +1,18 @@
 name,figure,value
 fde_chan,bench_llr_slots_per_kcycle,6000
-fde_chan,cell_area_um2,5434.96
+fde_chan,cell_area_um2,5425.19
 fde_chan,core_area_um2,8984.55
 fde_chan,die_area_um2,9004.14
 fde_chan,excepted_endpoints,124
-fde_chan,exceptions,10
-fde_chan,hold_slack_ns,0.008523
+fde_chan,exceptions,9
+fde_chan,hold_slack_ns,0.009531
 fde_chan,max_delays_ns,0.85
 fde_chan,period_ns,0.941176
+fde_chan,power_mw,19.8535
 fde_chan,setup_slack_ns,0
-fde_chan,synth_cells,33486
+fde_chan,synth_cells,33238
 fde_chan,timed_endpoints,25344
-fde_chan,wire_length_um,129791
+fde_chan,wire_length_um,130008
 fde_top,bench_llr_slots_per_kcycle,6000
 fde_top,cell_area_um2,5960.48
 fde_top,core_area_um2,113641
