@@ -77,3 +77,4 @@ s3_scanclk_top,2026-12-21 04:20,1017790,fde_top,6_final,38.2,0,7.6,0,0,,48.8,top
 s3_layout,2026-12-21 04:56,830b046,both,6_final,0.0 and 38.5,0,10.5 and 10.2,0,0,,58.0 and 48.8,coef_clear RTL change and router check in; partition synthesis 33238 cells; both levels route clean at the first call
 s3_checks,2026-12-21 05:08,830b046,both,6_final,,,,,,,,lanes met (setup 189.4 ps hold 169.2 ps spread 15.1 ps insertion 116.1 ps at SS); core_clk skew 75.2 ps insertion 493.7 ps at SS; flat func hold +26.5 ps SS +8.5 ps FF and shift +16.9 ps SS +2.3 ps FF; SLVT 6.87% and 5.01%; 344769 instances placed
 s3_pass_chan,2026-12-21 05:28,830b046,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,whole sign-off with --record: SIGNOFF PASS (26 passed); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; IR 0.32% VDD and 0.28% VSS; power 19.85 mW at TT
+s3_top_drc,2026-12-21 06:17,830b046,fde_top,signoff,49.1,0,1.9,0,8,5932,48.8,whole sign-off with --record: 28 passed; DRC failed on M8.S.5 (8 markers where supply slivers 100 nm wide lie 60 nm apart at the north edge); levels passes against the partition run s3_pass_chan; mutants and coverage pass; power 320.99 mW with each partition at its own 19.85 mW
