@@ -131,7 +131,8 @@
       "tests/cases/static",
       "tests/cases/rounding",
       "tests/cases/leading",
-      "tests/cases/offset"
+      "tests/cases/offset",
+      "tests/cases/loop"
     ],
     "seconds": 40,
     "plusargs": [

@@ -83,7 +83,8 @@
       "tests/cases/static",
       "tests/cases/leading",
       "tests/cases/offset",
-      "tests/cases/rounding"
+      "tests/cases/rounding",
+      "tests/cases/loop"
     ],
     "seconds": 40,
     "instance": "dut.u_chan0",

@@ -16,6 +16,7 @@ BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"]
 cases:
 	$(PYTHON) model/partition_cases.py --out tests/cases
 	$(PYTHON) model/rounding_case.py --out tests/cases
+	$(PYTHON) model/loop_case.py --out tests/cases
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 $(BENCH_BUILD)/files.f: design.json $(BENCH_FILES)

@@ -592,13 +592,23 @@ module fde_top_tb;
   // Core reset alone; a packet in the first ring cycle after it is dropped whole.
   // Every register returns to its reset value, the lane soft resets included,
   // so all eight lanes train again under the reset settings until the host
-  // programs the run once more.
+  // programs the run once more. Before the reset lane 0 runs alone with the
+  // loop on, and its words follow the model's closed loop exactly for three
+  // frames from its first block start.
   task automatic run_core_reset();
     reset_all();
     short_core_reset();
 
     lane_skew[1] = 40;
-    start_up("static", 8'h03, 1, 1'b0);
+    u_check.load_loop("tests/cases/loop");
+    u_check.loop_slot = 0;
+    start_up("static", 8'h01, 2, 1'b1);
+    while (u_check.slot_frames[0] < u_check.LOOP_FRAMES)
+      wait_frames(1);
+    if (u_check.loop_checked != u_check.LOOP_FRAMES * FRAME)
+      report($sformatf("closed loop: %0d words compared, expected %0d", u_check.loop_checked,
+                       u_check.LOOP_FRAMES * FRAME));
+    u_check.loop_slot = -1;
 
     @(negedge core_clk);
     #0.2;
@@ -1390,6 +1400,17 @@ module fde_top_tb;
     u_check.bank[2]      = 0;
     u_check.bank_next[2] = 0;
     first_valid_ns[2]    = -1.0;
+    wait_ready(8'h04, 6.0 * frame_ns);
+    wait_frames(3);
+
+    // Short lane soft reset while the estimator takes the training block,
+    // which it abandons. The channel trains again on the same set.
+    wait_block_start(frame_start_ns);
+    write_landing(hop(2), LANE_CTRL, 8'h01, frame_start_ns + frame_ns - take_ns + 4.0 * core_period_ns);
+    u_ring.write(hop(2), LANE_CTRL, 8'h00);
+    u_ring.check(TOP, READY, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+    first_valid_ns[2] = -1.0;
     wait_ready(8'h04, 6.0 * frame_ns);
     wait_frames(3);
     u_check.resync_allowed = 1'b0;

@@ -19,6 +19,7 @@ module llr_checker (
   localparam int FRAME       = 1024 / N * NEW;
   localparam int SLOTS       = 8;
   localparam int MAX_PRINTED = 20;
+  localparam int LOOP_FRAMES = 3;
 
   // ----------------------------------------------------------------------------
   // Expected values and settings
@@ -28,6 +29,7 @@ module llr_checker (
   logic [31:0] other_symbols    [SLOTS * FRAME];
   logic [23:0] expected_llr     [SLOTS * FRAME];
   logic [7:0]  expected_bits    [SLOTS * FRAME];
+  logic [31:0] loop_symbols     [LOOP_FRAMES * FRAME];
 
   bit enabled        = 1'b0;
   bit exact          = 1'b0;
@@ -36,6 +38,7 @@ module llr_checker (
   bit resync_allowed = 1'b0;
   bit check_known    = 1'b0;
   bit bank_check     = 1'b0;
+  int loop_slot      = -1;
   int settle_frames  = 0;
   int map_now     [SLOTS];
   int map_next    [SLOTS];
@@ -55,6 +58,7 @@ module llr_checker (
 
   int     position       [SLOTS];
   int     frame_index    [SLOTS];
+  int     slot_frames    [SLOTS];
   bit     frame_now_ok   [SLOTS];
   bit     frame_next_ok  [SLOTS];
   bit     switched       [SLOTS];
@@ -69,6 +73,7 @@ module llr_checker (
   int     decision_errors;
   int     symbols_checked;
   int     frames_checked;
+  int     loop_checked;
   longint cycles;
   longint filled;
   longint marker_cycle;
@@ -95,6 +100,7 @@ module llr_checker (
     for (int s = 0; s < SLOTS; s++) begin
       position[s]     = -1;
       frame_index[s]  = -1;
+      slot_frames[s]  = 0;
       frame_now_ok[s] = 1'b1;
       frame_next_ok[s] = 1'b1;
       switched[s]     = 1'b0;
@@ -110,6 +116,7 @@ module llr_checker (
     decision_errors   = 0;
     symbols_checked   = 0;
     frames_checked    = 0;
+    loop_checked      = 0;
     cycles            = 0;
     filled            = 0;
     marker_cycle      = -1;
@@ -132,6 +139,10 @@ module llr_checker (
 
   task automatic load_other(input string directory);
     $readmemh({directory, "/symbols_other.hex"}, other_symbols);
+  endtask
+
+  task automatic load_loop(input string directory);
+    $readmemh({directory, "/symbols.hex"}, loop_symbols);
   endtask
 
   task automatic load_bits(input string directory);
@@ -238,6 +249,8 @@ module llr_checker (
           skip[s]      = 1'b0;
           skip_ends[s] = 1'b0;
         end
+        if (position[s] >= 0)
+          slot_frames[s] = slot_frames[s] + 1;
         position[s]    = 0;
         frame_index[s] = frames;
       end
@@ -269,7 +282,17 @@ module llr_checker (
     int          at;
     at = position[s];
 
-    if (exact && bank_check) begin
+    // Closed-loop frames of one slot, from its first block start
+    if (s == loop_slot) begin
+      if (slot_frames[s] < LOOP_FRAMES) begin
+        now_word = demap(loop_symbols[slot_frames[s] * FRAME + at], mod_now[map_now[s]], noise_now[map_now[s]]);
+        loop_checked = loop_checked + 1;
+        if (word != now_word)
+          report($sformatf("llr: slot %0d closed-loop frame %0d position %0d: %06h, expected %06h", s,
+                           slot_frames[s], at, word, now_word));
+      end
+    end
+    else if (exact && bank_check) begin
       now_word  = expected_word(mod_now[map_now[s]], noise_now[map_now[s]], map_now[s], at);
       next_word = other_word(mod_now[map_now[s]], noise_now[map_now[s]], map_now[s], at);
       symbols_checked = symbols_checked + 1;
