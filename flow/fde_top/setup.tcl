@@ -119,8 +119,9 @@ set ::env(ECO_SLEW_MARGIN)        10
 # keeps 10 ps in hand.
 set ::env(ECO_HOLD_MARGIN)        10
 
-# The ring bridge's shift hold misses lie on functional paths, where the
-# shift pass's buffers cost 742 ps of functional setup, so the top has none.
-set ::env(ECO_SHIFT_HOLD)         0
+# With the ring and partition scan clocks on the core tree, the shift pass
+# needs few buffers. It took shift hold at FF from 3.2 to 9.7 ps and removal
+# at the ring bridge from 2.6 to 28.4 ps, for 5 ps of functional setup.
+set ::env(ECO_SHIFT_HOLD)         1
 
 set ::env(FILL_CELLS)             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
