@@ -129,8 +129,7 @@ reason = "capture FIFO words, read only at addresses that the synchronized write
 
 # The partition alone, with the top's coefficient return, readiness and ring
 # played by the bench and the phase chosen by it, so that every output is
-# compared exactly in every cycle. The run frame_edge is left out: it fails
-# on the tag queues of the framer (a known miss).
+# compared exactly in every cycle.
 [[extra_bench]]
 top      = "fde_chan_tb"
 files    = [
