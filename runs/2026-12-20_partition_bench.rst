@@ -56,8 +56,11 @@ the forward queue keeps the tag of a block dropped before its first output.
 Every later block then carries the tag of the one before it until the next
 pipeline reset. The new block 0 gives no training bins, and its frame marker
 and unique word come a block late. A lane stop or an overflow that ends in
-the last one or two blocks of a frame is enough. The RTL is unchanged, and
-the run is left out of sign-off as a listed miss.
+the last one or two blocks of a frame is enough. The RTL was left unchanged
+then, and the run left out of sign-off as a listed miss. The review at
+N = 32 found the same fault (design review V2): an off-grid block start now
+empties the framer's first tag queue, and ``frame_edge`` runs in sign-off
+and passes.
 
 2.2 Outputs in the first cycle of a core reset
 ----------------------------------------------

@@ -123,8 +123,8 @@ the top's pins cannot show them.
   reset has emptied the channel, and every block that follows samples 0
   until the swap, so the term never removes a symbol.
 * Mutant 3 moves the equalizer's position count by two, which shows only
-  when a block is cut after its 29th bin, the case of the framer's listed
-  tag-queue miss.
+  when a block is cut after its 29th bin, which no run of the top
+  testbench does.
 * Mutants 1, 26 and 29 change no output, as section 4 of the run record
   "Saturation run of the partition testbench" explains.
 * In control logic, mutant 97 changes ``train_data`` only while
@@ -134,20 +134,28 @@ the top's pins cannot show them.
   entry and a frame bit restarts the count at 0 right after it.
 
 The bar can then be met at a release only by a bench that counts there and
-sees the partition's ports, which would need the partition testbench as the
-main bench of ``designs/fde_chan.json``.
+sees the partition's ports. Making the partition testbench the main bench
+of ``designs/fde_chan.json`` was tried in a scratch configuration (``--only
+design,bench,coverage,mutants``). It does not serve: alone it catches 24 of
+30 as well, missing mutants 12 (a coefficient product bit, which only the
+top's leading-path run shows) and 24 (the lane multiplexer's select, which
+only the top's late lane clock run shows), and its runs drive ``scan_clk``
+at the scan period, which the bench check refuses against the core period
+that the partition's functional mode signs off::
+
+    fail clock/scan_clk: period_ns is 0.941176; the runs applied 10.0 ns
+    fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+The top testbench stays the partition's main bench, and the release bar
+for the partition's draw stays one mutant short.
 
 5 Not checked
 =============
 
-No gate-level run was made. The partition's draw and coverage with both
-benches could not be judged, because the partition testbench's run
-``core_reset`` fails on the present RTL, unchanged by this work::
-
-    cycle 1329: coef_clear low in rst_n
-    cycle 1329: llr: valid 1 first 0 outside a block
-
-The partition testbench and the RTL are the same as in the commit before
-this change, which makes ``coef_clear`` follow the pipeline reset during
-``rst_n`` too, so the failure came with that commit and is not addressed
-here.
+No gate-level run was made with this change alone. The partition's draw
+and coverage with both benches could not be judged on this change alone,
+because it was made beside the partition testbench's update for the new
+``coef_clear`` rule (section 2.2 of the run record "Partition testbench
+and mutant draw"), without which ``core_reset`` fails on the present RTL.
+Both changes are judged together by the whole sign-off runs of both levels
+listed in ``runs/runs.csv``.
