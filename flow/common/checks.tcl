@@ -164,6 +164,41 @@ proc check_supplies {power_net ground_net {cells_on_rows 1}} {
 }
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Supply shapes on M5 and above narrower than their layer's strap width are
+# pieces that the grid generator cut at a macro grid's edge.
+proc check_grid_slivers {widths} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {![dict exists $widths $layer]} {
+          continue
+        }
+        set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+        if {$width < round([dict get $widths $layer] * [$block getDbUnitsPerMicron])} {
+          lappend faults "[$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    check_failed "grid slivers" $faults
+  }
+  check_passed "grid slivers" "none on [dict keys $widths]"
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -115,10 +115,13 @@ set column_x       [expr {7 * $column_pitch + $partition_width}]
 set die_width      [expr {$column_x + $::env(LLR_COLUMN_WIDTH)}]
 set halo           $::env(MACRO_PLACE_HALO)
 
-# The strip holds the SRAMs flush with the north edge, a halo and a band of
-# rows above the partitions for the top's own logic and trunks.
+# The strip holds the SRAMs at the north edge, a halo and a band of rows
+# above the partitions for the top's own logic and trunks. The halo stays
+# inside the core: where it passed the core's edge, the grid generator cut
+# the core's M6 and M8 straps there into slivers, 60 nm apart on M8
+# (M8.S.5).
 set sram_y         [snap_up [expr {$row_top + $::env(NORTH_STRIP_CLEARANCE)}] $::env(MACRO_Y_GRID)]
-set core_top       [expr {$margin + [snap_up [expr {$sram_y + $deskew_height - $margin}] $row_height]}]
+set core_top       [expr {$margin + [snap_up [expr {$sram_y + $deskew_height + $halo - $margin}] $row_height]}]
 set die_height     [expr {$core_top + $margin}]
 set foot_top       [expr {$margin + [snap_up $::env(LLR_FOOT_HEIGHT) $row_height]}]
 

@@ -79,3 +79,6 @@ add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+check_grid_slivers [dict create M6 $::env(PDN_M6_WIDTH) M7 $::env(PDN_M7_WIDTH) \
+                                M8 $::env(PDN_M8_WIDTH) M9 $::env(PDN_M9_WIDTH)]
