@@ -12,7 +12,10 @@ EQUIV    ?= eqcheck
 # Libraries
 # ----------------------------------------------------------------------------
 
+# The synthesis script reads the kit's path from the environment, so the
+# default is exported too.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS   := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
                $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
