@@ -42,6 +42,32 @@ repair_timing -setup -setup_margin 0
 # Timing repair removes and moves buffers on long nets, which can leave
 # slews over the limit, so the electrical repair runs once more.
 repair_design
+
+# The soft blockage over the LLR column's repeater band holds only for
+# global placement, and legalization moved an LLR output register into the
+# band, whose clock comes down the column 65 ps late. The repeaters that the
+# repair put there become a group of the band, which legalization then keeps
+# every other cell out of.
+set block [ord::get_db_block]
+set column_x [[[$block findInst u_chan7] getBBox] xMax]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [[$blockage getBBox] xMin] >= $column_x} {
+    set band [$blockage getBBox]
+  }
+}
+set band_region [odb::dbRegion_create $block llr_band]
+odb::dbBox_create $band_region [$band xMin] [$band yMin] [$band xMax] [$band yMax]
+set band_group [odb::dbGroup_create $band_region llr_band]
+set band_count 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {$x >= [$band xMin] && $x < [$band xMax] && $y >= [$band yMin] && $y < [$band yMax]
+      && ![[$inst getMaster] isSequential] && [string match BUF* [[$inst getMaster] getName]]} {
+    $band_group addInst $inst
+    incr band_count
+  }
+}
+puts "place: $band_count repeaters hold the LLR band"
 detailed_placement
 check_placement -verbose
 check_supplies VDD VSS
