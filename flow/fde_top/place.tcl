@@ -42,12 +42,13 @@ repair_timing -setup -setup_margin 0
 # Timing repair removes and moves buffers on long nets, which can leave
 # slews over the limit, so the electrical repair runs once more.
 repair_design
+detailed_placement
 
 # The soft blockage over the LLR column's repeater band holds only for
-# global placement, and legalization moved an LLR output register into the
-# band, whose clock comes down the column 65 ps late. The repeaters that the
-# repair put there become a group of the band, which legalization then keeps
-# every other cell out of.
+# global placement, and legalization after the repair moved an LLR output
+# register into the band, whose clock comes down the column 65 ps late.
+# Registers found there go to the top row of the foot at their own x and
+# are legalized again.
 set block [ord::get_db_block]
 set column_x [[[$block findInst u_chan7] getBBox] xMax]
 foreach blockage [$block getBlockages] {
@@ -55,20 +56,26 @@ foreach blockage [$block getBlockages] {
     set band [$blockage getBBox]
   }
 }
-set band_region [odb::dbRegion_create $block llr_band]
-odb::dbBox_create $band_region [$band xMin] [$band yMin] [$band xMax] [$band yMax]
-set band_group [odb::dbGroup_create $band_region llr_band]
-set band_count 0
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if {$x >= [$band xMin] && $x < [$band xMax] && $y >= [$band yMin] && $y < [$band yMax]
-      && ![[$inst getMaster] isSequential] && [string match BUF* [[$inst getMaster] getName]]} {
-    $band_group addInst $inst
-    incr band_count
+set foot_y 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [$band xMin] && [$box yMax] <= [$band yMin]} {
+    set foot_y [expr {max($foot_y, [$box yMin])}]
   }
 }
-puts "place: $band_count repeaters hold the LLR band"
-detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isSequential] && $x >= [$band xMin] && $x < [$band xMax]
+      && $y >= [$band yMin] && $y < [$band yMax]} {
+    $inst setLocation $x $foot_y
+    incr moved
+  }
+}
+puts "place: $moved registers moved from the LLR band to the foot"
+if {$moved > 0} {
+  detailed_placement
+}
 check_placement -verbose
 check_supplies VDD VSS
 
