@@ -2205,10 +2205,10 @@ following table shows.
      - 156 pins at 0.192 um on the tracks that keep 0.12 um clear of the M5
        straps, about 4.47 free tracks per um
    * - Wide die (die width at least its height)
-     - 33.3 um
-     - 8w + 47.81 >= 8,975 / w + 45.1
+     - 33.4 um
+     - 8w + 47.81 >= 8,975 / w + 46.2
    * - Top utilization at most 52%
-     - 32.9 um
+     - 31.6 um
      - see below
    * - Built
      - 36.288 um
@@ -2217,9 +2217,9 @@ following table shows.
 The top's free area is the core less the partitions and the plain channels,
 with halos and the column in it. With a partition of width w, a core area of
 8,975 um2 and the band of section 7.3 under the SRAMs it is about
-352.1 w + 2,110 + 103,430 / w um2. The top's netlist enters placement with
+360.7 w + 2,162 + 103,430 / w um2. The top's netlist enters placement with
 4,634.4 um2 of cells, which with the SRAMs' 4,119.8 um2 needs at least
-16,835 um2 of free area at 52%, so w must be at least 32.9 um. The north pins
+16,835 um2 of free area at 52%, so w must be at least 31.6 um. The north pins
 bind first: the next width down on the grid, 34.56 um, leaves about 154 free
 tracks for the 156 pins. The bounds must be checked again whenever either
 level's area changes.
@@ -2261,11 +2261,11 @@ The die then follows from the partition, as the following table shows.
      - y = 263.52 to 291.52 um
      - core top less 28.0 rounded down to the 2.16 um grid
    * - Die height
-     - 293.22 um
-     - core top at 292.95 um, a whole row above the SRAMs, plus the 0.27 um
-       margin
+     - 294.30 um
+     - core top at 294.03 um, the SRAMs' 1.0 um halo and the next row edge
+       above them, plus the 0.27 um margin
    * - Die
-     - 338.112 x 293.22 um, 99,143 um2
+     - 338.112 x 294.30 um, 99,506 um2
      - a wide rectangle, width 1.15 times the height
    * - LLR foot
      - 11.52 x 20.25 um
@@ -2297,11 +2297,19 @@ lets the placer move all the output registers into the foot, whose clock
 comes down the column, and with 20 rows the core clock skew across the
 hierarchy reached 175 ps at SS.
 
-The top's utilization is 48.8% (4,634.4 um2 of cells and 4,119.8 um2 of
-SRAMs over 17,921 um2 of free core), below its 52% target. The partition
-width steps by 1.728 um and the next step down would exceed 52%, and the
-band under the SRAMs needs 8.64 um rather than 6.48 um for routing, which
-adds 732 um2 of free core.
+The top's utilization is 47.9% (4,634.4 um2 of cells and 4,119.8 um2 of
+SRAMs over 18,287 um2 of free core), below its 52% target. The partition
+width is bound by its north pins, so the next step down of 1.728 um is not
+possible, the band under the SRAMs needs 8.64 um rather than 6.48 um for
+routing, which adds 732 um2 of free core, and the core ends above the SRAMs'
+halo, which adds 365 um2. The halo stays inside the core because where it passed the core's
+edge the grid generator cut the core's M6 and M8 straps into slivers that
+broke the M8 spacing rule.
+
+At the final stage the layout holds 344,126 standard-cell instances without
+fill cells: 8 x 37,883 in the partitions and 41,062 of the top's own, taps
+included (run ``s5_checks``), against the statement of work's figure of
+about 241,000.
 
 7.4 Top-level pins
 ------------------

@@ -78,3 +78,11 @@ s3_layout,2026-12-21 04:56,830b046,both,6_final,0.0 and 38.5,0,10.5 and 10.2,0,0
 s3_checks,2026-12-21 05:08,830b046,both,6_final,,,,,,,,lanes met (setup 189.4 ps hold 169.2 ps spread 15.1 ps insertion 116.1 ps at SS); core_clk skew 75.2 ps insertion 493.7 ps at SS; flat func hold +26.5 ps SS +8.5 ps FF and shift +16.9 ps SS +2.3 ps FF; SLVT 6.87% and 5.01%; 344769 instances placed
 s3_pass_chan,2026-12-21 05:28,830b046,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,whole sign-off with --record: SIGNOFF PASS (26 passed); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; IR 0.32% VDD and 0.28% VSS; power 19.85 mW at TT
 s3_top_drc,2026-12-21 06:17,830b046,fde_top,signoff,49.1,0,1.9,0,8,5932,48.8,whole sign-off with --record: 28 passed; DRC failed on M8.S.5 (8 markers where supply slivers 100 nm wide lie 60 nm apart at the north edge); levels passes against the partition run s3_pass_chan; mutants and coverage pass; power 320.99 mW with each partition at its own 19.85 mW
+s4_layout,2026-12-21 06:30,89ed274,both,6_final,0.0 and 38.5,0,10.5 and 10.2,0,0,,58.0 and 47.9,core ends above the SRAMs' halo (die 338.112 x 294.30 um); floorplan check passes with no grid slivers; top ECO with the shift hold pass
+s4_final_chan,2026-12-21 06:55,89ed274,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,make signoff with --record: SIGNOFF PASS (26 passed) with the closed-loop top testbench; figures equal to s3_pass_chan; partition sources and layout unchanged at c769fcc
+s4_top_portskew,2026-12-21 07:26,89ed274,fde_top,signoff (stopped in DRC),38.5,0,10.2,0,,,47.9,make signoff: every finished check passed but clocks (port skew 65 ps against 47 ps at u_remapper.llr_data[68]: legalization put the register in the LLR repeater band); stopped with 135 of 204 DRC windows done
+s5_layout_bandgroup,2026-12-21 07:30,c769fcc,fde_top,6_final,52.6,0,10.2,0,0,,47.9,the repair's 182 repeaters in the LLR band form a group of the band's region; no register stands in the column between the foot and the strip
+s5_top_bandgroup,2026-12-21 07:45,c769fcc,fde_top,signoff (stopped in DRC),52.6,0,10.2,0,,,47.9,band group in place: clocks failed port skew on 102 of 209 port registers (118.7 ps at SS) and electrical failed clock slew on 2 pins (347.8 ps against 320 ps): the group kept the tree builder's buffer out of the band; stopped in DRC
+s5_layout,2026-12-21 07:55,3f5d1f3,fde_top,6_final,38.9,0,10.0,0,0,,47.9,registers that legalization put in the LLR band (3) move to the foot's top row; the foot's clock passes a BUFx12f in the band again; the partition's GDS was written again from an unchanged database
+s5_checks,2026-12-21 08:10,3f5d1f3,both,6_final,,,,,,,,lanes met (setup 189.7 ps hold 169.2 ps spread 15.0 ps insertion 116.0 ps at SS); core_clk skew 60.5 ps insertion 467.3 ps at SS; flat func hold +20.3 ps SS +1.8 ps FF and shift +28.9 ps SS +10.0 ps FF; SLVT 6.87% and 6.26%; 344126 instances placed; scan shift 2048 bits and floorplan check pass
+s5_final_chan,2026-12-21 08:42,3f5d1f3,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,whole sign-off with --record on the rebuilt GDS: SIGNOFF PASS (26 passed); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; IR 0.32% VDD and 0.28% VSS; power 19.85 mW at TT
