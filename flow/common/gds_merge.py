@@ -88,8 +88,11 @@ for name in sorted(empty):
 # Output
 # ----------------------------------------------------------------------------
 
+# No timestamps, so that the same layout always gives the same bytes and a
+# rebuilt GDS matches the one that sign-off read before.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(args.out, save)
 print(f"gds_merge: wrote {args.out}, {len(list(top.each_inst()))} instances in {args.top}")
