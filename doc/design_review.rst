@@ -233,10 +233,13 @@ runs in a scratch copy. The findings are listed in the following table.
        criterion, because a delay of N/8 leaves the equalizer four taps on
        each side of its main tap.
      - medium
-     - None. N/8 is the delay that the plan fixes, and a delay of 5 or 6
-       gives wrong 64-QAM decisions in the static case. The miss is listed.
+     - None. N/8 is the delay that the plan fixes. A delay of 5 or 6
+       gives wrong 64-QAM decisions in the static case, and the estimator's
+       noise term from the specification's rule changes the excess by
+       0.04 dB. The miss is listed.
      - model case ``leading`` (a listed miss); ``leading_path`` run passes
-       with no wrong decision
+       with no wrong 16-QAM decision; run record "Leading-path case at
+       N = 32"
    * - V4
      - Two lanes 256 symbols apart at the pins can reach the deskew up to
        344 cycles apart, beyond the 342-cycle window, because the FIFO

@@ -498,9 +498,12 @@ its main tap before it wraps into the kept outputs, half of the span at
 N = 64. The model case with a leading weaker path (h proportional to
 [0.5, 1] at 30 dB) therefore ends with a larger error at the last kept index
 (23) than elsewhere, 3.3 dB above the mean of -22.2 dB against a limit of
-3 dB, and gives no wrong decision. A delay of 5 or 6 would even out that
-case but gives wrong 64-QAM decisions in the static model case, whose taps
-reach up to 3 symbols after the main one.
+3 dB. Its 8 frames give no wrong 16-QAM decision, and 1,000 frames give 2
+wrong symbols in 30,000 at that index and none elsewhere. A delay of 5 or 6
+would even out that case but gives wrong 64-QAM decisions in the static
+model case, whose taps reach up to 3 symbols after the main one. At 30 dB,
+64-QAM gives wrong decisions at every kept position whatever the delay,
+because the coefficients come from one noisy training block.
 
 4 Channel partition
 ===================
