@@ -55,52 +55,31 @@
     "sync": true
   },
   "bench": {
-    "top": "fde_top_tb",
+    "top": "fde_chan_tb",
     "files": [
-      "rtl/top/coef_control.sv",
-      "rtl/top/deskew_control.sv",
-      "rtl/top/deskew_writer.sv",
-      "rtl/top/fde_top.sv",
-      "rtl/top/phase_loop.sv",
-      "rtl/top/remapper.sv",
-      "rtl/top/reset_control.sv",
-      "rtl/top/ring_bridge.sv",
-      "rtl/top/top_regs.sv",
-      "rtl/top/training_estimator.sv",
       "tb/cells/AO22x2_ASAP7_75t_L.sv",
       "tb/cells/DFFASRHQNx1_ASAP7_75t_L.sv",
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
       "tb/cells/INVx2_ASAP7_75t_L.sv",
-      "tb/models/fakeregfile_128x64.sv",
-      "tb/models/fakeregfile_64x64.sv",
       "tb/lane_source.sv",
-      "tb/ring_master.sv",
-      "tb/llr_checker.sv",
-      "tb/fde_top_tb.sv"
+      "tb/fde_chan_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/static",
+      "tests/cases/partition",
       "tests/cases/leading",
-      "tests/cases/offset",
-      "tests/cases/rounding",
-      "tests/cases/loop"
+      "tests/cases/saturate"
     ],
-    "seconds": 40,
-    "instance": "dut.u_chan0",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +verilator+error+limit+100",
-      "+test=core_reset +verilator+error+limit+100",
-      "+test=ring_reset +verilator+error+limit+100",
+      "+test=stream +verilator+error+limit+100",
       "+test=lane_reset +verilator+error+limit+100",
-      "+test=late_lane_clock +verilator+error+limit+100",
-      "+test=skew_range +over_skew=263 +verilator+error+limit+100",
-      "+test=dead_lane +verilator+error+limit+100",
-      "+test=commit +verilator+error+limit+100",
-      "+test=offset +verilator+error+limit+100",
-      "+test=leading_path +verilator+error+limit+100",
+      "+test=core_reset +verilator+error+limit+100",
       "+test=lane_clock +verilator+error+limit+100",
-      "+test=coefficient +verilator+error+limit+100"
+      "+test=late_lane_clock +verilator+error+limit+100",
+      "+test=frame_edge +verilator+error+limit+100",
+      "+test=leading_path +verilator+error+limit+100",
+      "+test=saturate +verilator+error+limit+100"
     ]
   },
   "spec": "doc/specification.rst",

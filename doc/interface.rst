@@ -207,7 +207,13 @@ N = 32, bit 5 of ``coef_raddr``, which is tied to 0.
      - ``core_clk``
      - reset, active low, asserted at once by ``core_rst_n`` and released
        on ``core_clk``, used as a synchronous reset
-   * - ``scan_clk``, ``test_mode``, ``scan_en``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - the top's muxed core clock, so ``core_clk`` in func and the top's
+       ``scan_clk`` in shift
+   * - ``test_mode``, ``scan_en``
      - in
      - 1 each
      -

@@ -60,17 +60,17 @@ bench-misses: $(BENCH_BUILD)/obj/sim
 	  echo "bench $(run): $$(grep -v '^- ' $(BENCH_BUILD)/miss_$(run).log | tail -n 1)";)
 
 # ----------------------------------------------------------------------------
-# Partition testbench, with the runs of the partition's sign-off
+# Partition testbench, the partition's own bench in designs/fde_chan.json
 # ----------------------------------------------------------------------------
 
 CHAN_BENCH_BUILD := $(BUILD)/bench_chan
 
-chan_toml       = $(shell $(PYTHON) -c 'import json, tomllib; b = tomllib.load(open("signoff/fde_chan.toml", "rb"))["extra_bench"][0]; d = json.load(open("designs/fde_chan.json")); $(1)')
-CHAN_RUNS      := $(call chan_toml,print(" ".join(p.split()[0].split("=")[1] for p in b["plusargs"])))
-CHAN_ARGS       = $(call chan_toml,print([p for p in b["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
-CHAN_FILES     := $(call chan_toml,print(" ".join(d["files"] + b["files"])))
+chan_json       = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/fde_chan.json")); b = d["bench"]; $(1)')
+CHAN_RUNS      := $(call chan_json,print(" ".join(p.split()[0].split("=")[1] for p in b["plusargs"])))
+CHAN_ARGS       = $(call chan_json,print([p for p in b["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
+CHAN_FILES     := $(call chan_json,print(" ".join(d["files"] + b["files"])))
 
-$(CHAN_BENCH_BUILD)/files.f: signoff/fde_chan.toml designs/fde_chan.json $(CHAN_FILES)
+$(CHAN_BENCH_BUILD)/files.f: designs/fde_chan.json $(CHAN_FILES)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(CHAN_FILES) > $@
 

@@ -34,6 +34,8 @@ STATIC_TAPS = [
 # Leading weaker path, h proportional to [0.5, 1]
 LEADING_TAPS = [0.3, 0.6]
 LEADING_SNR_DB = 30.0
+LEADING_MOD = demapper.MOD_QAM16
+LEADING_SEED = 31
 
 LANE_NOISE = [20, 24, 28, 32, 36, 40, 44, 48]
 STATIC_EST_NOISE = [4, 6, 8, 10, 12, 14, 16, 2]
@@ -112,6 +114,16 @@ def blocks_told_apart(words, other_words):
 # Cases
 # ----------------------------------------------------------------------------
 
+def lane_samples(mod, taps, snr_db, seed, lane):
+    """Sent symbols, their bits and kinds, and the converter samples of one lane."""
+    sent, bits, kinds = channel.transmit_frame(mod, seed + lane)
+    received = channel.multipath(sent, taps)
+    if snr_db is not None:
+        power = channel.mean_power(received)
+        received = channel.add_noise(received, snr_db, seed + 100 + lane, power)
+    return sent, bits, kinds, channel.convert(received)
+
+
 def exact_case(directory, name, mod, taps_of_lane, snr_db, est_noise, seed, self_check=False, other_est_noise=0):
     """Repeating frames through static channels with the loop off: exact LLRs."""
     lane_words = []
@@ -121,12 +133,7 @@ def exact_case(directory, name, mod, taps_of_lane, snr_db, est_noise, seed, self
     bit_words = []
     errors = []
     for lane in range(LANES):
-        sent, bits, kinds = channel.transmit_frame(mod, seed + lane)
-        received = channel.multipath(sent, taps_of_lane(lane))
-        if snr_db is not None:
-            power = channel.mean_power(received)
-            received = channel.add_noise(received, snr_db, seed + 100 + lane, power)
-        samples = channel.convert(received)
+        sent, bits, kinds, samples = lane_samples(mod, taps_of_lane(lane), snr_db, seed, lane)
         symbols = fde_model.static_lane(samples, est_noise[lane])
         words = fde_model.llr_words(symbols, mod, LANE_NOISE[lane])
 
@@ -222,8 +229,8 @@ def main():
     print_errors("static", errors)
 
     # Every kept position must stay within 3 dB of the block's mean error
-    errors = exact_case(arguments.out, "leading", demapper.MOD_QAM16, lambda lane: LEADING_TAPS,
-                        LEADING_SNR_DB, LEADING_EST_NOISE, 31)
+    errors = exact_case(arguments.out, "leading", LEADING_MOD, lambda lane: LEADING_TAPS,
+                        LEADING_SNR_DB, LEADING_EST_NOISE, LEADING_SEED)
     overall, spread = print_errors("leading", errors)
     print(f"leading: mean {overall:.1f} dB, worst kept index {spread:.1f} dB above it")
 

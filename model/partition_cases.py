@@ -14,6 +14,7 @@ import channel
 import demapper
 import equalizer
 import fde_model
+import gen_cases
 import pilot
 import transform
 
@@ -44,6 +45,16 @@ EDGE_PHASES = [0, 511, 512, 1023, 1024, 1535, 1536, 2047, 2048, 2560, 3071, 3072
 
 # The bench's demapper is checked against the model at these settings
 CHECKS = [(demapper.MOD_QAM64, 44)]
+
+
+# ----------------------------------------------------------------------------
+# Leading-path case settings
+# ----------------------------------------------------------------------------
+
+# One lane of the top's leading-path case, with the loop open at phase 0 as
+# the top runs it. Its coefficients reach a gain of about 3.5 in the bins
+# that the leading path weakens.
+LEADING_LANE = 6
 
 
 # ----------------------------------------------------------------------------
@@ -170,6 +181,19 @@ def stream_case(directory):
     _, errors = write_case(os.path.join(directory, "partition"), samples, coefficients, phases, FRAMES, CHECKS)
     print(f"partition: {FRAMES} frames of N = {N}, pilot errors {min(errors)} to {max(errors)}, "
           f"phases {min(phases)} to {max(phases)}")
+
+
+def leading_case(directory):
+    lane = LEADING_LANE
+    mod = gen_cases.LEADING_MOD
+    _, _, _, samples = gen_cases.lane_samples(mod, gen_cases.LEADING_TAPS, gen_cases.LEADING_SNR_DB,
+                                              gen_cases.LEADING_SEED, lane)
+    coefficients = fde_model.train(samples, 0, 0, gen_cases.LEADING_EST_NOISE[lane])
+    phases = [0] * BLOCKS_PER_FRAME
+    folder = os.path.join(directory, "leading", f"lane{lane}")
+    _, errors = write_case(folder, samples, coefficients, phases, 1, [(mod, gen_cases.LANE_NOISE[lane])])
+    gain = max(abs(value) for value in coefficients) / (1 << equalizer.COEF_FRAC)
+    print(f"leading: lane {lane}, largest coefficient gain {gain:.2f}, pilot errors {min(errors)} to {max(errors)}")
 
 
 # ----------------------------------------------------------------------------
@@ -322,6 +346,7 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     arguments = parser.parse_args()
     stream_case(arguments.out)
+    leading_case(arguments.out)
     saturation_case(arguments.out)
 
 

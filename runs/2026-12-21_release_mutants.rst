@@ -159,3 +159,170 @@ because it was made beside the partition testbench's update for the new
 and mutant draw"), without which ``core_reset`` fails on the present RTL.
 Both changes are judged together by the whole sign-off runs of both levels
 listed in ``runs/runs.csv``.
+
+6 Partition testbench as the main bench
+=======================================
+
+6.1 Cause
+---------
+
+Section 4 leaves the release one mutant short. The partition testbench as
+the main bench had failed for two reasons. Its runs drove ``scan_clk`` at
+the scan period, while the design file gives the pin the core period::
+
+    fail clock/scan_clk: period_ns is 0.941176; the runs applied 10.0 ns
+
+The design file is right. The top feeds each partition's ``scan_clk`` pin
+from its muxed core clock (specification, section 8.3), so in ``func`` the
+pin carries ``core_clk``, and the partition's functional constraints give
+``core_clk`` that port as a second source. With the pin driven from the core
+clock alone, the partition testbench still caught only 24 of 30 and 19 of 20
+in the draw. Two of its survivors are caught by the top testbench::
+
+    note: survivor 12 (all): rtl/chan/cmult.sv:53: u_equalizer.u_coefficient.ri_low[2] stuck at 1 (Yosys's $dff, pin Q, bit 2 of 25)
+    note: survivor 24 (all): rtl/common/clock_mux.sv:17: u_core_clock.test_mode stuck at 0 at pin A of u_lane_clock.u_select_inv
+
+Mutant 12 adds 4 to one partial product of the coefficient multiplier
+whenever its bit 2 is 0, so it moves a product only next to a rounding
+point. The model shows that in no word of the case ``partition``, in one LLR
+word per frame of lane 1 of the leading-path case, which the top's
+``leading_path`` run has active, and in two LLR words and one pilot error
+per frame of lane 6. Mutant 24 holds the lane multiplexer's functional
+select on, so in test mode the lane clock still reaches the capture flops
+and the FIFO write side. The top shows it only in the frame in test mode at
+the end of its ``late_lane_clock`` run, and every partition run held
+``test_mode`` at 0.
+
+6.2 Change
+----------
+
+The partition testbench drives ``scan_clk`` from ``core_clk`` as the top
+does, drives ``test_mode`` from a variable, and can stop its core clock low.
+Two runs are added.
+
+* ``leading_path`` runs lane 6 of the leading-path case at phase 0 with the
+  loop open, as the top runs it. ``model/partition_cases.py`` writes the
+  lane in the partition testbench's format to ``tests/cases/leading/lane6``,
+  from the same samples as the top's case and with the coefficients of the
+  model's estimator. The run commits 16-QAM with the case's noise factor of
+  44 before traffic and compares every output exactly, as the other runs
+  do. It also checks the decisions of every valid data symbol (1,862 in the
+  run) against the case's sent bits, because the specification states that
+  the case gives no wrong decision although it misses its 3 dB limit
+  (section 3.3).
+* ``late_lane_clock`` keeps the lane clock stopped through the core reset
+  and for 128 cycles after it. ``coef_clear`` must stay high and ``STATUS``
+  must show the lane in reset and not running. The channel then acquires,
+  trains and becomes ready. Last, the core clock, and with it ``scan_clk``,
+  stops low, ``test_mode`` rises and the lane sends a whole frame. No output
+  may change, and once both clocks run again in ``func`` every output must
+  be exact and ``STATUS`` must read 0x03.
+
+The benches are swapped. The bench of ``designs/fde_chan.json`` is the
+partition testbench with its eight runs, the case folders ``partition``,
+``leading`` and ``saturate`` and a budget of 10 s. The top testbench, with
+the top's RTL and the twelve runs of the top's design file, is the extra
+bench of ``signoff/fde_chan.toml``. The partition targets of
+``mk/bench.mk`` now read the runs from the design file. The generator
+prints the following.
+
+.. code-block:: text
+
+    leading: lane 6, largest coefficient gain 3.46, pilot errors -36 to 44
+
+6.3 Runs
+--------
+
+The runs below were made on this worktree at N = 32 with 3 threads.
+
+.. code-block:: text
+
+    make cases                                  fails at its end on the listed leading-path miss
+    make bench-chan bench-chan-sim              8 runs in each simulator
+    make bench                                  12 runs
+    signoff run signoff/fde_chan.toml --only design,bench,coverage,mutants -j 3 --out <folder>
+    signoff run <scratch copy without the extra bench> --only mutants,coverage -j 3 --out <folder>
+    signoff run <scratch copy without the extra bench> --only mutants -j 3 --out <folder>
+
+The last command was run with only the ``scan_clk`` change, for the middle
+column of the table below. Every run passes, and ``make cases`` leaves every
+earlier case unchanged. Scratch copies of the RTL with each fault built in
+failed one run alone of the eight, and the mutant check gave the same first
+errors, which the following table lists.
+
+=======  ===================  ======================================================================
+Mutant   Run                  First error
+=======  ===================  ======================================================================
+12       ``leading_path``     ``llr: frame 0 block 2 output 5: 006cb8, expected 006bb8 (mod 1, noise 44)``
+24       ``late_lane_clock``  ``grid: block 928 cycles after the previous one``
+=======  ===================  ======================================================================
+
+The new checks were each seen to fail on a scratch copy of the testbench.
+The decision check failed with the bits of lane 5
+(``decision: frame position 28, LLR 0 is -8, sent bit 0``), the check of
+``coef_clear`` with the lane clock running from the start
+(``coef_clear low in 128 cycles with the lane clock not started``), and the
+hold check with the core clock running in test mode
+(``test mode: outputs changed in 9631 steps with scan_clk stopped``).
+
+The following table gives the figures. The first column is the partition's
+configuration before this change, with the top testbench as the main bench,
+from section 3 and the last whole sign-off run. The second has the partition
+testbench as the main bench with its six earlier runs and ``scan_clk`` from
+the core clock.
+
+============================================  ============  ============  ============
+Figure                                        Before        Swap alone    After
+============================================  ============  ============  ============
+Main bench                                    top           partition     partition
+``clock/scan_clk`` of the bench check         pass          pass          pass
+Partition testbench runs                      6             6             8
+Mutants, all, main bench alone                25 of 30      24 of 30      26 of 30
+Mutants, control, main bench alone            18 of 20      19 of 20      19 of 20
+Mutants, all, both benches                    26 of 30      not run       26 of 30
+Mutants, control, both benches                20 of 20      not run       20 of 20
+Coverage, main bench alone, lines             97.59 %       not run       97.65 %
+Coverage, main bench alone, branches          97.92 %       not run       97.59 %
+Coverage, both benches, lines                 98.7 %        not run       98.69 %
+Coverage, both benches, branches              98.7 %        not run       98.66 %
+============================================  ============  ============  ============
+
+The partition testbench alone leaves the survivors 1, 3, 26 and 29 of
+section 4, and mutant 99 in control logic, which inverts the capture FIFO's
+overflow toggle. No partition run overflows the FIFO, and the top's
+``lane_clock`` run catches it with a lane 2% fast.
+
+6.4 Netlists and power
+----------------------
+
+With the partition testbench as the main bench, the gate-level check runs
+it on both netlists. Its check that ``scan_out`` is 0 failed there, because
+the stitched chain drives the pin from its last register, which the
+specification's reset table allows (0 in RTL, chain output after
+stitching)::
+
+    error run: the workload +test=stream +verilator+error+limit+100 fails on the final netlist: BENCH FAIL, after: [4000000] %Error: fde_chan_tb.sv:296: Assertion failed in fde_chan_tb.report: cycle 4: scan_out 11, expected 0 in RTL
+
+The testbench now judges only that ``scan_out`` is known. No drawn mutant
+changes ``scan_out``, so the draw's figures above stand. The power check
+now names the ``stream`` run as its workload. On the layout of commit
+``3f5d1f3`` the following ran in the main checkout with 3 threads.
+
+.. code-block:: text
+
+    make bench-chan                                                     8 of 8 pass
+    signoff run signoff/fde_chan.toml --only lock,design,bench -j 3     PASS  bench 13 of 13
+    signoff run signoff/fde_chan.toml --only gatesim,power -j 3         PASS  gatesim 16 of 16, power 5 of 5
+
+The partition's power rises from 19.85 mW with the top testbench's
+``workload`` run to 23.69 mW with ``stream``. The clock power stays at
+3.1 mW, and the combinational and sequential power rise by 2.5 and 1.4 mW,
+because the stream's data toggles more. The top's static drop takes each
+partition at the figure of the partition's run, so it rises with it.
+
+6.5 Not checked
+---------------
+
+The release run itself was not made with this change alone, since it runs
+every check. The whole sign-off runs of both levels that follow it are
+listed in ``runs/runs.csv``.

@@ -124,27 +124,56 @@ from   = ["u_capture_fifo.u_write.storage"]
 reason = "capture FIFO words, read only at addresses that the synchronized write pointer shows as written"
 
 # ----------------------------------------------------------------------------
-# Partition testbench
+# Top testbench
 # ----------------------------------------------------------------------------
 
-# The partition alone, with the top's coefficient return, readiness and ring
-# played by the bench and the phase chosen by it, so that every output is
-# compared exactly in every cycle.
+# The top with its eight partitions, as the top's sign-off runs it. An extra
+# bench counts for the mutant and coverage checks but not at a release, so
+# the partition testbench of the design file must meet their bars alone.
 [[extra_bench]]
-top      = "fde_chan_tb"
+top      = "fde_top_tb"
 files    = [
+  "rtl/top/coef_control.sv",
+  "rtl/top/deskew_control.sv",
+  "rtl/top/deskew_writer.sv",
+  "rtl/top/fde_top.sv",
+  "rtl/top/phase_loop.sv",
+  "rtl/top/remapper.sv",
+  "rtl/top/reset_control.sv",
+  "rtl/top/ring_bridge.sv",
+  "rtl/top/top_regs.sv",
+  "rtl/top/training_estimator.sv",
   "tb/cells/AO22x2_ASAP7_75t_L.sv",
   "tb/cells/DFFASRHQNx1_ASAP7_75t_L.sv",
   "tb/cells/ICGx1_ASAP7_75t_L.sv",
   "tb/cells/INVx2_ASAP7_75t_L.sv",
+  "tb/models/fakeregfile_128x64.sv",
+  "tb/models/fakeregfile_64x64.sv",
   "tb/lane_source.sv",
-  "tb/fde_chan_tb.sv",
+  "tb/ring_master.sv",
+  "tb/llr_checker.sv",
+  "tb/fde_top_tb.sv",
 ]
 plusargs = [
-  "+test=stream +verilator+error+limit+100",
-  "+test=lane_reset +verilator+error+limit+100",
+  "+test=workload +verilator+error+limit+100",
   "+test=core_reset +verilator+error+limit+100",
+  "+test=ring_reset +verilator+error+limit+100",
+  "+test=lane_reset +verilator+error+limit+100",
+  "+test=late_lane_clock +verilator+error+limit+100",
+  "+test=skew_range +over_skew=263 +verilator+error+limit+100",
+  "+test=dead_lane +verilator+error+limit+100",
+  "+test=commit +verilator+error+limit+100",
+  "+test=offset +verilator+error+limit+100",
+  "+test=leading_path +verilator+error+limit+100",
   "+test=lane_clock +verilator+error+limit+100",
-  "+test=frame_edge +verilator+error+limit+100",
-  "+test=saturate +verilator+error+limit+100",
+  "+test=coefficient +verilator+error+limit+100",
 ]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The stream run carries frames at the full lane rate with every block
+# equalized, apart from the few blocks that its readiness steps leave out.
+[power]
+workload = "+test=stream +verilator+error+limit+100"

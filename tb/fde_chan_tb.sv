@@ -55,23 +55,23 @@ module fde_chan_tb;
 
   real  core_period_ns = 0.941176;
   logic core_clk       = 1'b0;
-  logic scan_clk       = 1'b0;
+  logic scan_clk;
+  bit   core_running   = 1'b1;
 
+  // A stopped clock finishes its high phase and stays low
   initial begin
     if ($value$plusargs("period_ns=%f", core_period_ns))
       $display("core clock period %0.6f ns", core_period_ns);
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_running || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
-  initial begin
-    forever begin
-      #5.0;
-      scan_clk = ~scan_clk;
-    end
-  end
+  // The top feeds scan_clk from its muxed core clock, so in func the pin
+  // carries core_clk
+  assign scan_clk = core_clk;
 
   // ----------------------------------------------------------------------------
   // Design
@@ -81,6 +81,7 @@ module fde_chan_tb;
   // variables, and every variable that a clocked process reads is set in
   // its declaration.
   logic             rst_n         = 1'b0;
+  logic             test_mode     = 1'b0;
   logic [31:0]      coef_rdata    = '0;
   logic             coef_rvalid   = 1'b0;
   logic             coef_ready    = 1'b0;
@@ -115,7 +116,7 @@ module fde_chan_tb;
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .scan_clk       (scan_clk),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (2'b00),
     .scan_out       (scan_out),
@@ -156,6 +157,13 @@ module fde_chan_tb;
   logic [23:0] llr_words     [MAX_CHECKS * MAX_FRAMES * BLOCKS * N];
   int          case_frames = 1;
   string       case_name   = "partition";
+
+  // Sent bits of a top case, eight lanes of one frame, and the lane whose
+  // decisions are judged (none if negative)
+  localparam int CASE_LANES = 8;
+
+  logic [7:0] bit_words [CASE_LANES * FRAME];
+  int         decision_lane = -1;
 
   task automatic load_case();
     string directory;
@@ -342,6 +350,7 @@ module fde_chan_tb;
   int quiet_checked    = 0;
   int ring_bytes       = 0;
   int acquisitions     = 0;
+  int decisions        = 0;
   int quadrant_blocks  [4] = '{default: 0};
 
   function automatic int slot_of(input int frame, input int block);
@@ -523,11 +532,11 @@ module fde_chan_tb;
     bit          expect_valid;
     logic [23:0] expected_llr;
 
+    // scan_out is 0 in RTL and the last register of its chain once stitched,
+    // so only its being known is judged
     if ($isunknown({coef_ren, coef_first, coef_clear, train_valid, train_first, pilot_valid, llr_valid, llr_first,
                     ring_out_valid, scan_out}))
       report("unknown control output");
-    if (scan_out !== 2'b00)
-      report($sformatf("scan_out %b, expected 0 in RTL", scan_out));
     // coef_clear is the pipeline reset one cycle late. In the first cycle of
     // rst_n the outputs continue the cycle before and are judged with the
     // blocks in flight. With the lane steady, coef_clear must keep its level.
@@ -649,6 +658,8 @@ module fde_chan_tb;
           report($sformatf("llr: frame %0d block %0d output %0d: %06h, expected %06h (mod %0d, noise %0d)",
                            record.frame, record.block, n, llr_data, expected_llr, settings_mod[settings],
                            settings_noise[settings]));
+        if (decision_lane >= 0 && llr_valid === 1'b1)
+          check_decision(record.block, n, settings_mod[settings]);
       end
       if (llr_settled <= cycle)
         llr_settled = cycle + 1;
@@ -701,6 +712,25 @@ module fde_chan_tb;
     end
     else if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
       report($sformatf("ring: valid %b byte %02h out of turn", ring_out_valid, ring_out_data));
+  endtask
+
+  // Every LLR in use of a data symbol must be nonzero with the sent bit's sign
+  task automatic check_decision(input int block, input int n, input int mod);
+    int         position;
+    int         used;
+    logic [7:0] sent;
+    position = (block * NEW + n - OVL - DLY + FRAME) % FRAME;
+    sent     = bit_words[decision_lane * FRAME + position];
+    if (!sent[7])
+      return;
+    used      = mod == 0 ? 2 : (mod == 1 ? 4 : 6);
+    decisions = decisions + 1;
+    for (int index = 0; index < used; index++)
+      if (llr_data[4 * index +: 4] == 4'h0 || llr_data[4 * index + 3] != sent[index]) begin
+        report($sformatf("decision: frame position %0d, LLR %0d is %0d, sent bit %b", position, index,
+                         $signed(llr_data[4 * index +: 4]), sent[index]));
+        break;
+      end
   endtask
 
   // coef_raddr in every cycle, judged N cycles late, when the grid that
@@ -1008,13 +1038,15 @@ module fde_chan_tb;
       test = "stream";
     $display("test %s", test);
     case (test)
-      "stream":     run_stream();
-      "lane_reset": run_lane_reset();
-      "core_reset": run_core_reset();
-      "lane_clock": run_lane_clock();
-      "frame_edge": run_frame_edge();
-      "saturate":   run_saturate();
-      default:      report($sformatf("unknown test %s", test));
+      "stream":          run_stream();
+      "lane_reset":      run_lane_reset();
+      "core_reset":      run_core_reset();
+      "lane_clock":      run_lane_clock();
+      "late_lane_clock": run_late_lane_clock();
+      "frame_edge":      run_frame_edge();
+      "leading_path":    run_leading_path();
+      "saturate":        run_saturate();
+      default:           report($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
@@ -1028,6 +1060,8 @@ module fde_chan_tb;
     $display("ring bytes %0d, cycles with coef_clear %0d", ring_bytes, quiet_checked);
     $display("blocks compared by phase quadrant: %0d, %0d, %0d, %0d", quadrant_blocks[0], quadrant_blocks[1],
              quadrant_blocks[2], quadrant_blocks[3]);
+    if (decision_lane >= 0)
+      $display("data symbols with their decisions checked %0d", decisions);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1200,6 +1234,80 @@ module fde_chan_tb;
     wait_block(frame_count + 1, 2, first);
   endtask
 
+  // Lane clock started only after the core reset has ended. The write side
+  // stays in reset until two edges of its own clock, and the read side waits
+  // for it, so coef_clear stays high and STATUS shows the lane in reset. The
+  // channel then acquires and trains as after any reset. Last, a frame in
+  // test mode leaves no trace.
+  task automatic run_late_lane_clock();
+    longint first;
+    int     low_cycles;
+    lane_running = 1'b0;
+    reset_up();
+    start_traffic();
+    check_status(8'h04, 8'h07);
+    low_cycles = 0;
+    repeat (4 * N) begin
+      @(posedge core_clk);
+      if (coef_clear !== 1'b1)
+        low_cycles = low_cycles + 1;
+    end
+    if (low_cycles != 0)
+      report($sformatf("coef_clear low in %0d cycles with the lane clock not started", low_cycles));
+    check_status(8'h04, 8'h07);
+
+    lane_running = 1'b1;
+    ready_from(0, 1, 0);
+    wait_block(1, 2, first);
+    check_status(8'h03, 8'h1F);
+    hold_in_test_mode();
+    wait_block(frame_count + 1, 2, first);
+    check_status(8'h03, 8'h1F);
+  endtask
+
+  function automatic logic [127:0] output_word();
+    return {coef_raddr, coef_ren, coef_first, coef_clear, train_data, train_valid, train_first, pilot_err, pilot_valid,
+            llr_data, llr_valid, llr_first, ring_out_data, ring_out_valid, scan_out};
+  endfunction
+
+  // Test mode with the core clock, and so scan_clk, stopped: every clock
+  // root selects scan_clk, so no register may change while the lane sends a
+  // whole frame. Its stream then goes on at the same frame position, and
+  // every later output must be exact.
+  task automatic hold_in_test_mode();
+    logic [127:0] held;
+    int           target;
+    int           changes;
+    ring_wait();
+    core_running = 1'b0;
+    lane_running = 1'b0;
+    wait (core_clk === 1'b0 && rx_fclk === 1'b0);
+    test_mode = 1'b1;
+    #1.0;
+    held = output_word();
+
+    // The lane stops after a falling edge, so it is told one edge early
+    target       = lane_index + FRAME;
+    changes      = 0;
+    lane_running = 1'b1;
+    while (lane_index < target) begin
+      #0.1;
+      if (lane_index >= target - 1)
+        lane_running = 1'b0;
+      if (output_word() !== held)
+        changes = changes + 1;
+    end
+    wait (rx_fclk === 1'b0);
+    $display("cycle %0d: %0d lane samples sent in test mode", cycle, FRAME);
+    if (changes != 0)
+      report($sformatf("test mode: outputs changed in %0d steps with scan_clk stopped", changes));
+
+    test_mode = 1'b0;
+    #1.0;
+    core_running = 1'b1;
+    lane_running = 1'b1;
+  endtask
+
   // Lane clock stopped briefly in the new samples of block b, so that the
   // acquisition after the underrun starts soon after the missed slot. A
   // pause of 12 cycles drops block 31 inside the forward transform, and one
@@ -1230,6 +1338,31 @@ module fde_chan_tb;
       disturbed = 1'b0;
     end
     wait_block(frame_count + 1, 3, first);
+  endtask
+
+  // Lane 6 of the top's leading-path case (h proportional to [0.5, 1] at
+  // 30 dB), with the loop open at phase 0 as the top runs it. The model
+  // follows every output exactly, and every data symbol must be decided
+  // right. Its coefficients reach a gain of about 3.5 in the bins that the
+  // leading path weakens.
+  task automatic run_leading_path();
+    longint first;
+    case_name     = "leading/lane6";
+    decision_lane = 6;
+    $readmemh("tests/cases/leading/bits.hex", bit_words);
+    reset_up();
+    ring_write(MOD, case_settings[3][7:0]);
+    ring_write(NOISE, case_settings[4][7:0]);
+    ring_wait();
+    commit();
+    start_traffic();
+    ready_from(0, 1, 0);
+    wait_block(2, BLOCKS - 1, first);
+    ring_check(MOD_ACTIVE, case_settings[3][7:0], 8'hFF);
+    ring_check(NOISE_ACTIVE, case_settings[4][7:0], 8'hFF);
+    check_status(8'h03, 8'h1F);
+    if (decisions == 0)
+      report("leading path: no decision checked");
   endtask
 
   // Lane samples at full scale through coefficients at the corners of their
