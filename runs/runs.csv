@@ -87,3 +87,6 @@ s5_layout,2026-12-21 07:55,3f5d1f3,fde_top,6_final,38.9,0,10.0,0,0,,47.9,registe
 s5_checks,2026-12-21 08:10,3f5d1f3,both,6_final,,,,,,,,lanes met (setup 189.7 ps hold 169.2 ps spread 15.0 ps insertion 116.0 ps at SS); core_clk skew 60.5 ps insertion 467.3 ps at SS; flat func hold +20.3 ps SS +1.8 ps FF and shift +28.9 ps SS +10.0 ps FF; SLVT 6.87% and 6.26%; 344126 instances placed; scan shift 2048 bits and floorplan check pass
 s5_final_chan,2026-12-21 08:42,3f5d1f3,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,whole sign-off with --record on the rebuilt GDS: SIGNOFF PASS (26 passed); mutants 26 of 30 and 20 of 20; coverage 98.7% and 98.7%; IR 0.32% VDD and 0.28% VSS; power 19.85 mW at TT
 s5_final_top,2026-12-21 09:30,3f5d1f3,fde_top,signoff,43.2,0,2.7,0,0,5859,47.9,whole sign-off with --record: SIGNOFF PASS (29 passed); levels passes against s5_final_chan; DRC clean on 204 of 1020 windows; IR 1.20% VDD and 0.99% VSS with each partition at its 19.85 mW; mutants 26 of 30 and 16 of 20; coverage 97.8% and 97.9%; hold +2.7 ps at FF on the remapper; ir-sum after it: 4.86 mV worst of 18.9 mV
+s6_clean_chan,2026-12-21 10:22,3596dd6,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"first make signoff from a clean checkout (SIGNOFF_FLAGS=-j 12 --record), every level rebuilt from synthesis: SIGNOFF PASS (26 passed); synthesis, DEF and netlist equal those of s5_layout byte for byte, GDS without timestamps; figures as s5_final_chan"
+s6_clean_top,2026-12-21 10:50,3596dd6,fde_top,signoff,43.2,0,2.7,0,0,5859,47.9,"same make signoff: SIGNOFF PASS (29 passed); levels passes against s6_clean_chan; figures as s5_final_top"
+s6_clean_checks,2026-12-21 10:54,3596dd6,both,6_final,,,,,,,,"same make signoff, own checks: lanes, clock skew, flat timing, SLVT share, IR sum, scan shift, reset check and floorplan check pass with the figures of s5_checks; make signoff ends 'every level and check passed' after 69 min"
