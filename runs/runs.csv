@@ -90,3 +90,6 @@ s5_final_top,2026-12-21 09:30,3f5d1f3,fde_top,signoff,43.2,0,2.7,0,0,5859,47.9,w
 s6_clean_chan,2026-12-21 10:22,3596dd6,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"first make signoff from a clean checkout (SIGNOFF_FLAGS=-j 12 --record), every level rebuilt from synthesis: SIGNOFF PASS (26 passed); synthesis, DEF and netlist equal those of s5_layout byte for byte, GDS without timestamps; figures as s5_final_chan"
 s6_clean_top,2026-12-21 10:50,3596dd6,fde_top,signoff,43.2,0,2.7,0,0,5859,47.9,"same make signoff: SIGNOFF PASS (29 passed); levels passes against s6_clean_chan; figures as s5_final_top"
 s6_clean_checks,2026-12-21 10:54,3596dd6,both,6_final,,,,,,,,"same make signoff, own checks: lanes, clock skew, flat timing, SLVT share, IR sum, scan shift, reset check and floorplan check pass with the figures of s5_checks; make signoff ends 'every level and check passed' after 69 min"
+s7_record_chan,2026-12-21 11:27,bf5bc18,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"make signoff from a clean checkout on a new machine (SIGNOFF_FLAGS=-j 12 --record), every level rebuilt from synthesis: SIGNOFF PASS (25 passed; lock not applicable, since the checkout stood where the locked copies are not found); partition testbench as the main bench: mutants 26 of 30 and 20 of 20 with both benches, 26 of 30 and 19 of 20 with the main bench alone; coverage 98.7% and 98.7% (97.6% and 97.6% alone); power 23.69 mW at TT on the stream run; IR 0.35% VDD and 0.30% VSS"
+s7_record_top,2026-12-21 11:45,bf5bc18,fde_top,signoff,43.2,0,2.7,0,0,5859,47.9,"same make signoff: SIGNOFF PASS (28 passed; lock not applicable as above); levels passes against s7_record_chan; power 351.58 mW with each partition at its 23.69 mW; IR 1.20% VDD and 0.99% VSS; mutants 26 of 30 and 16 of 20; coverage 97.8% and 97.9%; timing figures as s6_clean_top"
+s7_record_checks,2026-12-21 11:58,bf5bc18,both,6_final,,,,,,,,"same make signoff, own checks: lanes, clock skew, flat timing, SLVT share, scan shift, reset check and floorplan check pass with the figures of s5_checks; IR sum 5.65 mV on VDD at u_chan3 (3.26 top + 2.39 own) and 5.35 mV on VSS at u_chan5, of 18.9 mV; make signoff ended 'every level and check passed' after 41 min"

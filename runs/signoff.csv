@@ -1,5 +1,4 @@
 name,figure,value
-fde_chan,bench_llr_slots_per_kcycle,6000
 fde_chan,cell_area_um2,5425.19
 fde_chan,core_area_um2,8984.55
 fde_chan,die_area_um2,9004.14
@@ -8,7 +7,7 @@ fde_chan,exceptions,9
 fde_chan,hold_slack_ns,0.009531
 fde_chan,max_delays_ns,0.85
 fde_chan,period_ns,0.941176
-fde_chan,power_mw,19.8535
+fde_chan,power_mw,23.6865
 fde_chan,setup_slack_ns,0
 fde_chan,synth_cells,33238
 fde_chan,timed_endpoints,25344
@@ -22,7 +21,7 @@ fde_top,exceptions,14
 fde_top,hold_slack_ns,0.002716
 fde_top,max_delays_ns,0.85
 fde_top,period_ns,0.941176
-fde_top,power_mw,320.919
+fde_top,power_mw,351.583
 fde_top,setup_slack_ns,0.043242
 fde_top,synth_cells,24267
 fde_top,timed_endpoints,36936
