@@ -11,6 +11,51 @@ set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+
+# A level can route its clock trunks, the nets between tree buffers, at
+# double spacing. A trunk beside long signal wires otherwise takes most of
+# its capacitance as coupling, whose place along the wire the flow's
+# extraction and sign-off's read differently. Leaf nets to the registers
+# keep the default rule.
+proc clock_trunk_nets {} {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr sinks
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        incr buffers
+      }
+    }
+    if {$sinks > 0 && $sinks == $buffers} {
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}
+
+if {[info exists ::env(CLOCK_TRUNK_SPACING)]} {
+  create_ndr -name clock_trunk -spacing $::env(CLOCK_TRUNK_SPACING)
+  set trunks [clock_trunk_nets]
+  if {[llength $trunks] == 0} {
+    check_failed "clock trunk rule" [list "no net between clock tree buffers was found"]
+  }
+  foreach name $trunks {
+    assign_ndr -ndr clock_trunk -net $name
+  }
+  puts "clock trunks: [llength $trunks] nets at spacing $::env(CLOCK_TRUNK_SPACING)"
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

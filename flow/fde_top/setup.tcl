@@ -104,6 +104,14 @@ set ::env(HOLD_MARGIN)            5
 set ::env(ROUTING_ADJUSTMENT)     0.0
 set ::env(ROUTE_SETUP_MARGIN)     0
 
+# The core tree's trunk beside the remapper ran along two of its long
+# rebuffered nets, which gave it 19 of its 31 fF as coupling. Sign-off's
+# extraction puts a long wire's coupling at the far end of its resistance,
+# the flow's along the wire, so sign-off read that trunk 15 ps slower and
+# the remapper's hold 24 ps thinner than the flow did. The trunks are
+# routed at twice the spacing.
+set ::env(CLOCK_TRUNK_SPACING)    *2
+
 # ----------------------------------------------------------------------------
 # ECO and fill
 # ----------------------------------------------------------------------------
