@@ -89,8 +89,10 @@ summed as the specification states in its static IR drop section.
 
 The hand-off contains, for ``fde_top`` and for ``fde_chan``: GDS, LEF, Liberty
 for the slow, typical and fast corners, the netlist, SPEF and the SDC of both
-modes, together with the pin-order files and the lane capture table. The
-partition's LEF, Liberty and SPEF are written from its final routed database,
-one corner per session, from the SDC without driving cells. The flow does not
-yet write the top's LEF and Liberty. Timing through the SRAMs rests on their
-typical-only Liberty with a 10% derate and is an estimate.
+modes, together with the pin-order files and the lane capture table. Each
+level's LEF, Liberty and SPEF are written from its final routed database, one
+corner per session, from the functional SDC without driving cells. The top's
+Liberty is timed through the partitions' own Liberty and leaves out the path
+exceptions that name intermediate or end points, so it can be tighter than
+the top's own timing. Timing through the SRAMs rests on their typical-only
+Liberty with a 10% derate and is an estimate.

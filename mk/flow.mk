@@ -168,7 +168,24 @@ $(eval $(call layout_stage,fde_top,6_eco,5_route,flow/common/eco.tcl,$(TOP_VIEWS
 $(eval $(call layout_stage,fde_top,6_final,6_eco,flow/common/final.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_gds,fde_top,$(CHAN_DIR)/6_final.gds,$(CHAN_DIR)/fde_chan.lef))
 
-layout-top: $(TOP_DIR)/6_final.gds
+# The top's hand-off views, one session a corner as for the partition
+$(TOP_DIR)/abstract.stamp: FORCE $(TOP_DIR)/6_final.def $(TOP_VIEWS) $(CHAN_DIR)/fde_chan_TT.lib \
+    $(FLOW_COMMON) flow/fde_top/setup.tcl flow/fde_top/abstract.tcl constraints/fde_top_func.sdc
+	$(update_stamp)
+
+$(TOP_DIR)/fde_top.lef $(TOP_DIR)/fde_top_SS.lib &: $(TOP_DIR)/abstract.stamp
+	$(TOP_ENV) ABSTRACT_CORNER=ss $(PNR) -exit flow/fde_top/abstract.tcl > $(TOP_DIR)/abstract_ss.log 2>&1
+
+$(TOP_DIR)/fde_top_TT.lib: $(TOP_DIR)/abstract.stamp
+	$(TOP_ENV) ABSTRACT_CORNER=tt $(PNR) -exit flow/fde_top/abstract.tcl > $(TOP_DIR)/abstract_tt.log 2>&1
+
+$(TOP_DIR)/fde_top_FF.lib: $(TOP_DIR)/abstract.stamp
+	$(TOP_ENV) ABSTRACT_CORNER=ff $(PNR) -exit flow/fde_top/abstract.tcl > $(TOP_DIR)/abstract_ff.log 2>&1
+
+TOP_ABSTRACTS := $(TOP_DIR)/fde_top.lef $(TOP_DIR)/fde_top_SS.lib \
+                 $(TOP_DIR)/fde_top_TT.lib $(TOP_DIR)/fde_top_FF.lib
+
+layout-top: $(TOP_DIR)/6_final.gds $(TOP_ABSTRACTS)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
