@@ -4,10 +4,8 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# The partition is tested where it stands, by the top's testbench, so the
-# mutants drawn at the top cover its RTL too.
 CI_FUNCTION_fde_top  := lock,design,bench,coverage,mutants
-CI_FUNCTION_fde_chan := lock,design,bench
+CI_FUNCTION_fde_chan := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-quick ci-long ci-function ci-function-fde_chan ci-function-fde_top
 
@@ -15,9 +13,9 @@ CI_FUNCTION_fde_chan := lock,design,bench
 ci: ci-quick
 	$(MAKE) -j 2 ci-long
 
-# The partition testbench counts in the partition's mutant draw, which CI
-# does not run, so its runs are made here.
-ci-quick: unit reset-check bench-chan bench-chan-sim
+# Sign-off's bench check runs the partition testbench in two states, so the
+# four-state runs are made here.
+ci-quick: unit reset-check bench-chan-sim
 
 ci-long: ci-function ci-place
 
