@@ -98,3 +98,8 @@ s8_ndr_slack,2026-12-21 12:08,bf5bc18 + trunk rule,fde_top,signoff --only slack,
 s8_ndr_clocks,2026-12-21 12:14,bf5bc18 + trunk rule,fde_top,"signoff --only clocks,electrical,routing",,,,,0,,47.9,"clocks 13 of 13, electrical 13 of 13, routing 5 of 5 passed"
 s8_ndr_checks,2026-12-21 12:19,bf5bc18 + trunk rule,both,6_final,,,,,,,,"own checks: lanes as before; core_clk skew 67.6 ps SS and 49.2 ps FF, insertion 458.1 ps SS; flat hold func +29.0 ps SS +9.8 ps FF, shift +28.9 ps SS +9.8 ps FF; SLVT 6.87% and 5.80%; 344222 instances placed; IR sum failed for want of sign-off drop maps, which this run did not make"
 s7_release_chan,2026-12-21 12:13,2ddfb0d,fde_chan,signoff --release,0,0,9.5,0,0,5425,58.0,"release run on the layout of s7_record_chan, in a checkout beside the locked copies: SIGNOFF PASS (27 passed, lock and record among them); release bars met by the partition testbench alone: mutants 26 of 30 and 19 of 20, coverage 97.6% and 97.6%; the project's own pending row for the leading-path case does not hold a release"
+ci_f7e473f,2026-12-21 12:35,f7e473f,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2: 4 passed, 0 failed, in 11 min (before the partition's coverage, mutants and four-state runs joined CI)"
+s8_bench_sim,2026-12-21 12:47,f7e473f,both,simulation,,,,,,,,"four-state runs in the simulator: make bench-chan-sim 8 of 8 pass, make bench-sim 12 of 12 pass"
+s8_record_chan,2026-12-21 12:31,ab7c673,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"make signoff from a clean checkout beside the locked copies (SIGNOFF_FLAGS=-j 12 --record): SIGNOFF PASS (26 passed, lock among them); partition GDS equal to that of s7_record_chan byte for byte; figures as s7_record_chan"
+s8_record_top,2026-12-21 12:50,ab7c673,fde_top,signoff,50.6,0,9.1,0,0,5858,47.9,"same make signoff: SIGNOFF PASS (29 passed); top DEF equal to that of s8_ndr_layout; hold +9.1 ps at FF on a deskew writer's scan input; setup +50.6 ps at SS; IR 1.20% VDD and 1.01% VSS with each partition at its 23.69 mW; power 351.56 mW; mutants 26 of 30 and 16 of 20; coverage 97.8% and 97.9%; levels passes against s8_record_chan"
+s8_record_checks,2026-12-21 12:59,ab7c673,both,6_final,,,,,,,,"same make signoff, own checks as s8_ndr_checks, and IR sum 5.65 mV on VDD at u_chan3 (3.26 top + 2.39 own) and 5.35 mV on VSS at u_chan5 of 18.9 mV; scan shift 512 and 2048 bits, reset check and floorplan check pass; make signoff ended 'every level and check passed' after 39 min"

@@ -13,16 +13,16 @@ fde_chan,synth_cells,33238
 fde_chan,timed_endpoints,25344
 fde_chan,wire_length_um,130008
 fde_top,bench_llr_slots_per_kcycle,6000
-fde_top,cell_area_um2,5858.74
+fde_top,cell_area_um2,5858.26
 fde_top,core_area_um2,99318.5
 fde_top,die_area_um2,99506.4
 fde_top,excepted_endpoints,260
 fde_top,exceptions,14
-fde_top,hold_slack_ns,0.002716
+fde_top,hold_slack_ns,0.009055
 fde_top,max_delays_ns,0.85
 fde_top,period_ns,0.941176
-fde_top,power_mw,351.583
-fde_top,setup_slack_ns,0.043242
+fde_top,power_mw,351.558
+fde_top,setup_slack_ns,0.050565
 fde_top,synth_cells,24267
 fde_top,timed_endpoints,36936
-fde_top,wire_length_um,340553
+fde_top,wire_length_um,341456
