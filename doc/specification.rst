@@ -2541,11 +2541,15 @@ by tracing from the ``core_clk`` port through buffers, inverters and the
 multiplexer, and every SRAM has a clock buffer of its own on the nearest
 leaf, because two SRAMs on one leaf left it at 355 ps of clock slew.
 
-The trees as built are given in the following table, timed flat across both
-levels at the final stage with extracted parasitics. A sink's latency is
-taken midway between its early and late arrival, and the insertion is the
-latest late arrival with derates. The figures at the SRAM clock pins rest on
-the SRAMs' typical-only models and are estimates.
+The trees as built are given in the following table. The latencies, skew
+and insertions come from the project's clock skew check, timed flat across
+both levels at the final stage with extracted parasitics, and the port
+registers' arrivals from the sign-off command's clock check, both on the
+layout of commit ``ab7c673`` (runs ``s8_record_checks`` and
+``s8_record_top``). A sink's latency is taken midway between its early and
+late arrival, and the insertion is the latest late arrival with derates. The
+figures at the SRAM clock pins rest on the SRAMs' typical-only models and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -2556,48 +2560,50 @@ the SRAMs' typical-only models and are estimates.
      - FF
      - Limit
    * - Partition registers, latency
-     - 446.8 to 476.9 ps
-     - 271.2 to 304.4 ps
+     - 391.5 to 424.0 ps
+     - 237.4 to 264.7 ps
      -
    * - Top registers, latency
-     - 432.6 to 518.8 ps
-     - 263.6 to 320.1 ps
+     - 356.4 to 389.4 ps
+     - 215.6 to 242.5 ps
      -
-   * - Top registers, mean latency
-     - 451.2 ps
-     - 276.5 ps
+   * - Top port registers, mean arrival
+     - 386.9 ps
+     - 238.5 ps
      -
-   * - LLR output registers, latency
-     - 438.4 to 518.8 ps
-     - 266.5 to 320.1 ps
+   * - Latest LLR output register, arrival
+     - 409.4 ps
+     - 266.3 ps
      -
    * - SRAM clock pins, latency (estimate)
-     - 497.5 to 521.8 ps
-     - 299.7 to 315.9 ps
+     - 427.4 to 450.2 ps
+     - 252.2 to 266.3 ps
      -
    * - Skew across the hierarchy
-     - 86.3 ps
-     - 56.5 ps
+     - 67.6 ps
+     - 49.2 ps
      - 100 ps
    * - Insertion
-     - 551.0 ps
-     - 339.7 ps
+     - 458.1 ps
+     - 284.9 ps
      - 600 ps
    * - SRAM clock insertion (estimate)
-     - 557.1 ps
-     - 336.8 ps
+     - 481.0 ps
+     - 284.0 ps
      - 600 ps
-   * - Partition's own tree, pin to registers, with derates
-     - 199.8 to 254.6 ps
-     - 122.2 to 159.3 ps
-     -
+
+The top's clock trunks, the nets between tree buffers, are routed at twice
+the layers' spacing. One trunk beside the remapper otherwise took two thirds
+of its capacitance as coupling to long signal wires, and sign-off read it
+15 ps slower than the flow did (run record "Top hold margin and the clock
+trunk rule"). The leaf nets to the registers keep the default rule.
 
 Port budgets of the core domain count from the mean clock arrival at the
 top's registers, not from the ``core_clk`` pin. Against that reference the
 420 ps LLR output delay leaves about 490 ps for clock-to-output, the wire to
 the pin and the port buffer. The LLR output registers are on the balanced
-tree, and their latest one is clocked 67.6 ps after the mean at SS, which
-comes out of that budget. The integration notes state the reference so that
+tree, and their latest one is clocked 22.5 ps after the mean at SS and
+27.7 ps after it at FF, which comes out of that budget. The integration notes state the reference so that
 the decoder's clock is balanced to it.
 
 8.2 Forwarded clocks
