@@ -103,3 +103,6 @@ s8_bench_sim,2026-12-21 12:47,f7e473f,both,simulation,,,,,,,,"four-state runs in
 s8_record_chan,2026-12-21 12:31,ab7c673,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"make signoff from a clean checkout beside the locked copies (SIGNOFF_FLAGS=-j 12 --record): SIGNOFF PASS (26 passed, lock among them); partition GDS equal to that of s7_record_chan byte for byte; figures as s7_record_chan"
 s8_record_top,2026-12-21 12:50,ab7c673,fde_top,signoff,50.6,0,9.1,0,0,5858,47.9,"same make signoff: SIGNOFF PASS (29 passed); top DEF equal to that of s8_ndr_layout; hold +9.1 ps at FF on a deskew writer's scan input; setup +50.6 ps at SS; IR 1.20% VDD and 1.01% VSS with each partition at its 23.69 mW; power 351.56 mW; mutants 26 of 30 and 16 of 20; coverage 97.8% and 97.9%; levels passes against s8_record_chan"
 s8_record_checks,2026-12-21 12:59,ab7c673,both,6_final,,,,,,,,"same make signoff, own checks as s8_ndr_checks, and IR sum 5.65 mV on VDD at u_chan3 (3.26 top + 2.39 own) and 5.35 mV on VSS at u_chan5 of 18.9 mV; scan shift 512 and 2048 bits, reset check and floorplan check pass; make signoff ended 'every level and check passed' after 39 min"
+ci_6311b97,2026-12-21 13:17,6311b97,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2, with the partition's coverage, mutants and four-state runs: 5 passed, 0 failed, in 13 min beside the partition's release run"
+s8_views,2026-12-21 13:04,6311b97,fde_top,views,,,,,,,,"make layout in the checkout of s8_record_top, brought to 6311b97: wrote the top's LEF and its Liberty at SS, TT and FF in 50 s and ran no other stage; top DEF unchanged"
+s8_release_chan,2026-12-21 13:17,6311b97,fde_chan,signoff --release,0,0,9.5,0,0,5425,58.0,"release run on the layout of s8_record_chan: SIGNOFF PASS (27 passed, lock and record among them); mutants 26 of 30 and 19 of 20 and coverage 97.6% and 97.6% by the partition testbench alone"
