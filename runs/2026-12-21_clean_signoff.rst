@@ -51,7 +51,10 @@ coverage bars, which is what a release counts::
 
 The project's own pending row for the leading-path case does not hold a
 release, since the sign-off command judges no item under that key. The top's
-release is run ``s8_release_top``.
+release (run ``s8_release_top``, same commit) passed with 30 checks, and its
+levels check read the partition's release run::
+
+    levels    fde_chan: build/release_chan/report.json says PASS
 
 3 Not checked
 =============

@@ -106,3 +106,4 @@ s8_record_checks,2026-12-21 12:59,ab7c673,both,6_final,,,,,,,,"same make signoff
 ci_6311b97,2026-12-21 13:17,6311b97,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2, with the partition's coverage, mutants and four-state runs: 5 passed, 0 failed, in 13 min beside the partition's release run"
 s8_views,2026-12-21 13:04,6311b97,fde_top,views,,,,,,,,"make layout in the checkout of s8_record_top, brought to 6311b97: wrote the top's LEF and its Liberty at SS, TT and FF in 50 s and ran no other stage; top DEF unchanged"
 s8_release_chan,2026-12-21 13:17,6311b97,fde_chan,signoff --release,0,0,9.5,0,0,5425,58.0,"release run on the layout of s8_record_chan: SIGNOFF PASS (27 passed, lock and record among them); mutants 26 of 30 and 19 of 20 and coverage 97.6% and 97.6% by the partition testbench alone"
+s8_release_top,2026-12-21 13:42,6311b97,fde_top,signoff --release,50.6,0,9.1,0,0,5858,47.9,"release run on the layout of s8_record_top with the top's views in place: SIGNOFF PASS (30 passed, lock and record among them); levels passes against the partition's release s8_release_chan; mutants 26 of 30 and 16 of 20, coverage 97.8% and 97.9% by the top testbench"

@@ -31,7 +31,11 @@ if "/build/" in report_path:
     replacements = [(report_path.split("/build/")[0] + "/", "")]
 else:
     folder = arguments.folder or f"build/signoff/{report['name']}"
-    replacements = [(os.path.dirname(os.path.realpath(report_path)), folder)]
+    run_folder = os.path.dirname(os.path.realpath(report_path))
+    build_folder = run_folder
+    for _ in folder.split("/")[1:]:
+        build_folder = os.path.dirname(build_folder)
+    replacements = [(run_folder, folder), (build_folder + "/", "build/")]
 
 
 def clean(text):
