@@ -2305,14 +2305,14 @@ SRAMs over 18,287 um2 of free core), below its 52% target. The partition
 width is bound by its north pins, so the next step down of 1.728 um is not
 possible, the band under the SRAMs needs 8.64 um rather than 6.48 um for
 routing, which adds 732 um2 of free core, and the core ends above the SRAMs'
-halo, which adds 365 um2. The halo stays inside the core because where it passed the core's
-edge the grid generator cut the core's M6 and M8 straps into slivers that
+halo, which adds 365 um2. The halo stays inside the core because where it
+passed the core's edge the grid generator cut the core's M6 and M8 straps into slivers that
 broke the M8 spacing rule.
 
-At the final stage the layout holds 344,126 standard-cell instances without
-fill cells: 8 x 37,883 in the partitions and 41,062 of the top's own, taps
-included (run ``s5_checks``), against the statement of work's figure of
-about 241,000.
+At the final stage the layout holds 344,222 standard-cell instances without
+fill cells: 8 x 37,883 in the partitions and 41,158 of the top's own, taps
+included (run ``s8_record_checks``, commit ``ab7c673``), against the
+statement of work's figure of about 241,000.
 
 7.4 Top-level pins
 ------------------
@@ -2452,15 +2452,17 @@ their drops add. The top (bump to partition pin) takes 2% and the partition
 macro (56 mW in all).
 
 The top's sign-off analysis counts every partition copy with the power of
-the partition's own sign-off run, beside the SRAMs' fixed figures, so the
-partitions' current flows through the top's grid (149.6 mW of macro power
-out of 162 mW in the top's run at TT). The project's summed check then adds,
+the partition's own sign-off run, beside the SRAMs, so the partitions'
+current flows through the top's grid. The project's summed check then adds,
 for every partition instance and rail, the partition's own worst drop to the
 top's drop at that partition's pins, and holds the sum to 3% of the SS
 supply (18.9 mV).
 
-The loads are given in the following table, at TT with the activity of the
-sustained workload.
+The loads are given in the following table, at TT, from the sign-off runs
+``s8_record_chan`` and ``s8_record_top`` (commit ``ab7c673``). The partition
+runs its testbench's stream run and the top its sustained workload. The
+SRAMs' share is the top's macro power less the partitions', and it holds
+what the SRAMs' Liberty states beside the fixed figures above.
 
 .. list-table::
    :header-rows: 1
@@ -2470,20 +2472,22 @@ sustained workload.
      - Power
      - Note
    * - Partition, each
-     - 24.5 mW
+     - 23.69 mW
      - partition's sign-off power
    * - Partitions, all
-     - 196 mW
-     - not in the top's analysis
+     - 189.5 mW
+     - counted in the top's analysis
    * - SRAMs
-     - 56 mW
-     - 8 x 4 mW plus 8 x 3 mW
+     - 149.6 mW
+     - by difference, 56 mW of it the fixed figures
+   * - Top's own cells
+     - 12.4 mW
+     -
    * - Top's analysis, all
-     - 162 mW
-     - SRAMs and the top's own cells
+     - 351.6 mW
+     -
 
-The drops found by the sign-off runs are given in the following table. The
-partition's figures come from its run before the port buffers were added.
+The drops found by the same runs are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -2496,31 +2500,29 @@ partition's figures come from its run before the port buffers were added.
      - Worst node
    * - partition
      - VDD
-     - 0.34% (2.37 mV)
+     - 0.35% (2.43 mV)
      - 1%
-     - ``u_fft_inv`` butterfly of stage 4
+     - ``u_fft_inv`` butterfly of stage 5
    * - partition
      - VSS
-     - 0.35% (2.44 mV)
+     - 0.30% (2.10 mV)
      - 1%
-     - ``u_fft_inv`` butterfly of stage 6
+     - clock leaf buffer in the north part of the block
    * - top
      - VDD
-     - 1.09% (7.63 mV)
+     - 1.20% (8.40 mV)
      - 2%
-     - clock buffer of ``u_coef_ram4``
+     - clock buffer of ``u_coef_ram2``
    * - top
      - VSS
-     - 1.01% (7.08 mV)
+     - 1.01% (7.04 mV)
      - 2%
-     - hold buffer at the east end of the strip
+     - repair buffer at the east end of the north strip
 
-The top's run counted the partitions without power, since their own run no
-longer matches their GDS and RTL. With each partition at 24.55 mW, the
-project's own analysis of the same layout reads 0.74% on VDD and 0.87% on
-VSS, both at coefficient SRAMs, and the top's drop at the partitions' pins
-stays within 3.8 mV. The summed check has not been run with the partitions'
-current in the top's result.
+The summed check on the same layout (run ``s8_record_checks``) reads at most
+5.65 mV on VDD at ``u_chan3`` (3.26 mV of the top and 2.39 mV of the
+partition) and 5.35 mV on VSS at ``u_chan5`` (3.28 mV and 2.07 mV), against
+18.9 mV.
 
 8 Clock trees
 =============
