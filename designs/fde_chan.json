@@ -79,7 +79,8 @@
       "+test=late_lane_clock +verilator+error+limit+100",
       "+test=frame_edge +verilator+error+limit+100",
       "+test=leading_path +verilator+error+limit+100",
-      "+test=saturate +verilator+error+limit+100"
+      "+test=saturate +verilator+error+limit+100",
+      "+test=lane_core_reset +verilator+error+limit+100"
     ]
   },
   "spec": "doc/specification.rst",

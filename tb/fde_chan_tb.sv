@@ -340,6 +340,20 @@ module fde_chan_tb;
   bit     dirty_blocks = 1'b0;
   longint cut_cycle    = -1;
 
+  // Lane held in reset by a run, and its release after the last reset. The
+  // write side leaves reset two rising lane edges after the request ends, at
+  // least one lane period (2.7 cycles), and its release then passes a
+  // two-stage synchronizer, the read side's register, the pipeline reset and
+  // the coef_clear register. coef_clear therefore falls no earlier than
+  // CLEAR_MIN cycles after the last cycle of the reset, and once low stays
+  // low for a frame.
+  localparam int CLEAR_MIN = 8;
+  localparam int CLEAR_MAX = 24;
+
+  bit     hold_clear   = 1'b0;
+  longint release_from = -1;
+  longint low_until    = 0;
+
   // Counters
   int blocks_seen      = 0;
   int fetches_checked  = 0;
@@ -549,6 +563,7 @@ module fde_chan_tb;
     end
     if (reset_older === 1'b0 && coef_clear !== 1'b1)
       report("coef_clear low from the second cycle of rst_n");
+    check_release();
 
     // A lane reset or core reset empties the channel
     if (coef_clear === 1'b1) begin
@@ -696,6 +711,29 @@ module fde_chan_tb;
     // Records that have finished
     while (records.size() > 0 && cycle > records[0].first + RECORD_SPAN)
       void'(records.pop_front());
+  endtask
+
+  task automatic check_release();
+    if (hold_clear && coef_clear !== 1'b1)
+      report("coef_clear low while the lane is held in reset");
+    if (release_from >= 0) begin
+      if (coef_clear !== 1'b1) begin
+        $display("cycle %0d: coef_clear falls %0d cycles after the reset ends", cycle, cycle - release_from);
+        if (cycle - release_from < CLEAR_MIN)
+          report($sformatf("coef_clear fell %0d cycles after the reset ended, before the write side can be out of reset",
+                           cycle - release_from));
+        low_until    = cycle + FRAME;
+        release_from = -1;
+      end
+      else if (cycle - release_from > CLEAR_MAX) begin
+        report($sformatf("coef_clear still high %0d cycles after the reset ended", cycle - release_from));
+        release_from = -1;
+      end
+    end
+    else if (cycle < low_until && coef_clear !== 1'b0) begin
+      report("coef_clear high again after the release, with no reset");
+      low_until = 0;
+    end
   endtask
 
   // Ring bytes come back two cycles after they are sent, and the output is
@@ -995,6 +1033,18 @@ module fde_chan_tb;
     dirty_blocks = 1'b1;
   endtask
 
+  // coef_clear watch around the runs' resets
+  task automatic hold_lane();
+    hold_clear   = 1'b1;
+    release_from = -1;
+    low_until    = 0;
+  endtask
+
+  task automatic release_lane(input longint from);
+    hold_clear   = 1'b0;
+    release_from = from;
+  endtask
+
   // Check of the status bits under a mask
   task automatic check_status(input logic [7:0] value, input logic [7:0] mask);
     ring_check(STATUS, value, mask);
@@ -1046,6 +1096,7 @@ module fde_chan_tb;
       "frame_edge":      run_frame_edge();
       "leading_path":    run_leading_path();
       "saturate":        run_saturate();
+      "lane_core_reset": run_lane_core_reset();
       default:           report($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1338,6 +1389,114 @@ module fde_chan_tb;
       disturbed = 1'b0;
     end
     wait_block(frame_count + 1, 3, first);
+  endtask
+
+  // Lane soft reset held, then LANE_CTRL checked and the lane watched
+  task automatic hold_soft_reset();
+    disturbed = 1'b1;
+    ring_write(LANE_CTRL, 8'h01);
+    ring_check(LANE_CTRL, 8'h01, 8'hFF);
+    ring_wait();
+    plan_ready(cycle + 1, 1'b0);
+    check_status(8'h04, 8'h06);
+    hold_lane();
+    wait_cycles(2 * N);
+    check_status(8'h04, 8'h07);
+  endtask
+
+  // rst_n low for N cycles while the soft reset is held, with a write of 1
+  // to LANE_CTRL offered and dropped. rst_n clears LANE_CTRL, so the soft
+  // reset ends in its first cycle and the lane is released when rst_n ends,
+  // unless the host sets the soft reset again in the first cycle after it.
+  task automatic held_core_reset(input bit again);
+    @(posedge core_clk);
+    reset_request = 1'b1;
+    reset_value   = 1'b0;
+    ring_drop.push_back(8'h80);
+    ring_drop.push_back(LANE_CTRL);
+    ring_drop.push_back(8'h01);
+    wait_cycles(N);
+    reset_request = 1'b1;
+    reset_value   = 1'b1;
+
+    // Access in the first cycle after the reset
+    if (again) begin
+      ring_write(LANE_CTRL, 8'h01);
+      ring_check(STATUS, 8'h04, 8'h06);
+    end
+    else begin
+      ring_check(STATUS, 8'h04, 8'h1E);
+      ring_check(LANE_CTRL, 8'h00, 8'hFF);
+    end
+    ring_check(MOD, 8'h00, 8'hFF);
+    ring_check(NOISE, NOISE_RESET, 8'hFF);
+    ring_check(MOD_ACTIVE, 8'h00, 8'hFF);
+    ring_check(NOISE_ACTIVE, NOISE_RESET, 8'hFF);
+    @(posedge core_clk);
+    if (!again)
+      release_lane(cycle);
+    ring_wait();
+  endtask
+
+  // The channel acquires, trains from block 2 and is ready again
+  task automatic acquire_again();
+    longint first;
+    int     compared;
+    wait_block(frame_count + 1, 0, first);
+    disturbed = 1'b0;
+    ready_from(frame_count, 2, 0);
+    compared = symbols_checked;
+    wait_block(frame_count + 1, 3, first);
+    if (symbols_checked == compared)
+      report("no LLR word compared after the reset");
+    check_status(8'h03, 8'h1F);
+  endtask
+
+  // Core reset while a lane soft reset is held, in both release orders. A
+  // commit pending across the soft reset is cleared by rst_n, so shadows
+  // written after rst_n do not load until the next commit.
+  task automatic run_lane_core_reset();
+    longint first;
+    start_up(1);
+    ring_write(MOD, 8'h02);
+    ring_write(NOISE, 8'h3A);
+    ring_wait();
+    commit();
+    wait_block(1, 7, first);
+    ring_write(NOISE, 8'h45);
+    ring_wait();
+    commit();
+    hold_soft_reset();
+
+    // Soft reset ending first, inside the core reset
+    held_core_reset(1'b0);
+    ring_write(MOD, 8'h03);
+    ring_write(NOISE, 8'h51);
+    ring_wait();
+    acquire_again();
+    ring_check(MOD_ACTIVE, 8'h00, 8'hFF);
+    ring_check(NOISE_ACTIVE, NOISE_RESET, 8'hFF);
+    ring_wait();
+    commit();
+    wait_block(frame_count + 1, 2, first);
+    ring_check(MOD_ACTIVE, 8'h03, 8'hFF);
+    ring_check(NOISE_ACTIVE, 8'h51, 8'hFF);
+
+    // Core reset ending first, with the soft reset set again after it
+    hold_soft_reset();
+    held_core_reset(1'b1);
+    wait_cycles(3 * N);
+    check_status(8'h04, 8'h07);
+    ring_check(LANE_CTRL, 8'h01, 8'hFF);
+
+    // Access in the first cycle after the soft reset ends, which is the
+    // cycle after the data byte of the write
+    ring_write(LANE_CTRL, 8'h00);
+    release_lane(cycle + ring_send.size());
+    ring_check(LANE_CTRL, 8'h00, 8'hFF);
+    ring_check(MOD_ACTIVE, 8'h00, 8'hFF);
+    ring_wait();
+    acquire_again();
   endtask
 
   // Lane 6 of the top's leading-path case (h proportional to [0.5, 1] at
