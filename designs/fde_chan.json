@@ -80,7 +80,8 @@
       "+test=frame_edge +verilator+error+limit+100",
       "+test=leading_path +verilator+error+limit+100",
       "+test=saturate +verilator+error+limit+100",
-      "+test=lane_core_reset +verilator+error+limit+100"
+      "+test=lane_core_reset +verilator+error+limit+100",
+      "+test=reset_pulse +verilator+error+limit+100"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1097,6 +1097,7 @@ module fde_chan_tb;
       "leading_path":    run_leading_path();
       "saturate":        run_saturate();
       "lane_core_reset": run_lane_core_reset();
+      "reset_pulse":     run_reset_pulse();
       default:           report($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1496,6 +1497,55 @@ module fde_chan_tb;
     ring_check(LANE_CTRL, 8'h00, 8'hFF);
     ring_check(MOD_ACTIVE, 8'h00, 8'hFF);
     ring_wait();
+    acquire_again();
+  endtask
+
+  // rst_n low for exactly one cycle, at. The request that it raises must be
+  // held until the write side is seen in reset, so the channel comes out as
+  // from any core reset. A header offered in that cycle is dropped, and the
+  // node takes the next byte as a header.
+  task automatic reset_pulse_at(input longint at);
+    while (cycle < at - 2)
+      @(posedge core_clk);
+    reset_request = 1'b1;
+    reset_value   = 1'b0;
+    plan_ready(cycle + 1, 1'b0);
+    ring_drop.push_back(8'h80);
+    @(posedge core_clk);
+    reset_request = 1'b1;
+    reset_value   = 1'b1;
+
+    // Access in the first cycle after the reset
+    ring_check(STATUS, 8'h04, 8'h1E);
+    ring_check(LANE_CTRL, 8'h00, 8'hFF);
+    ring_check(MOD, 8'h00, 8'hFF);
+    ring_check(NOISE, NOISE_RESET, 8'hFF);
+    ring_check(MOD_ACTIVE, 8'h00, 8'hFF);
+    ring_check(NOISE_ACTIVE, NOISE_RESET, 8'hFF);
+    @(posedge core_clk);
+    disturbed = 1'b1;
+    release_lane(cycle);
+    ring_wait();
+  endtask
+
+  // One-cycle core reset in mid-traffic, first with LLR symbols in flight,
+  // then in the cycle of a pilot error inside the training tap
+  task automatic run_reset_pulse();
+    longint first;
+    start_up(1);
+    ring_write(MOD, 8'h02);
+    ring_write(NOISE, 8'h3A);
+    ring_wait();
+    commit();
+    wait_block(1, 4, first);
+    reset_pulse_at(first + LLR_LAG + OVL + 7);
+    acquire_again();
+
+    ring_write(MOD, 8'h01);
+    ring_wait();
+    commit();
+    wait_block(frame_count + 1, 0, first);
+    reset_pulse_at(first + TRAIN_LAG + (PILOT_LAG - TRAIN_LAG) % N);
     acquire_again();
   endtask
 
