@@ -339,6 +339,7 @@ module fde_chan_tb;
   bit     disturbed    = 1'b0;
   bit     dirty_blocks = 1'b0;
   longint cut_cycle    = -1;
+  int     cut_bins     [$];
 
   // Lane held in reset by a run, and its release after the last reset. The
   // write side leaves reset two rising lane edges after the request ends, at
@@ -848,6 +849,7 @@ module fde_chan_tb;
     records[index].fetch_end = cycle;
     if (cut_cycle < 0)
       cut_cycle = cycle;
+    cut_bins.push_back(int'(cycle - records[index].first));
     $display("cycle %0d: block %0d stops after %0d bins", cycle, records[index].block, cycle - records[index].first);
   endtask
 
@@ -1362,32 +1364,50 @@ module fde_chan_tb;
 
   // Lane clock stopped briefly in the new samples of block b, so that the
   // acquisition after the underrun starts soon after the missed slot. A
-  // pause of 12 cycles drops block 31 inside the forward transform, and one
-  // of 8 cuts block 30 short in both transforms.
+  // pause of 12 cycles drops block 31 inside the forward transform, one of
+  // 8 cuts block 30 short in both transforms after 28 bins, and one of 10
+  // after 30 bins. The last lets the equalizer count past bin 29 in a block
+  // that never leaves the inverse transform. Each pause must cut the bins
+  // that it is chosen for (0 for none, -1 unchecked).
   task automatic run_frame_edge();
     longint first;
     int     block;
     int     position;
     int     pauses [$];
+    int     cuts   [$];
     int     pause;
+    int     length;
     if (!$value$plusargs("edge_block=%d", block))
       block = BLOCKS - 1;
     if (!$value$plusargs("edge_position=%d", position))
       position = NEW / 2;
-    if ($value$plusargs("edge_pause=%d", pause))
+    if ($value$plusargs("edge_pause=%d", pause)) begin
+      if (!$value$plusargs("edge_bins=%d", length))
+        length = -1;
       pauses.push_back(pause);
-    else
-      pauses = '{12, 8};
+      cuts.push_back(length);
+    end
+    else begin
+      pauses = '{12, 8, 10};
+      cuts   = '{0, 28, 30};
+    end
     start_up(1);
     foreach (pauses[index]) begin
       wait_block(frame_count + 1, 2, first);
       while (lane_position(lane_index) != block * NEW + position)
         @(posedge core_clk);
+      cut_bins.delete();
       stop_lane();
       wait_cycles(pauses[index]);
       lane_running = 1'b1;
       wait_block(frame_count + 1, 0, first);
       disturbed = 1'b0;
+      if (cuts[index] == 0 && cut_bins.size() != 0)
+        report($sformatf("frame edge: pause of %0d cut a block after %0d bins, expected none", pauses[index],
+                         cut_bins[0]));
+      if (cuts[index] > 0 && (cut_bins.size() != 1 || cut_bins[0] != cuts[index]))
+        report($sformatf("frame edge: pause of %0d cut %0d blocks, expected one after %0d bins", pauses[index],
+                         cut_bins.size(), cuts[index]));
     end
     wait_block(frame_count + 1, 3, first);
   endtask
