@@ -81,7 +81,8 @@
       "+test=leading_path +verilator+error+limit+100",
       "+test=saturate +verilator+error+limit+100",
       "+test=lane_core_reset +verilator+error+limit+100",
-      "+test=reset_pulse +verilator+error+limit+100"
+      "+test=reset_pulse +verilator+error+limit+100",
+      "+test=overflow +verilator+error+limit+100"
     ]
   },
   "spec": "doc/specification.rst",

@@ -339,6 +339,7 @@ module fde_chan_tb;
   bit     disturbed    = 1'b0;
   bit     dirty_blocks = 1'b0;
   longint cut_cycle    = -1;
+  bit     lane_fault   = 1'b0;
   int     cut_bins     [$];
 
   // Lane held in reset by a run, and its release after the last reset. The
@@ -816,8 +817,8 @@ module fde_chan_tb;
     end
     else begin
       record.block = 0;
-      record.dirty = 1'b0;
-      dirty_blocks = 1'b0;
+      record.dirty = lane_fault;
+      dirty_blocks = lane_fault;
       acquisitions = acquisitions + 1;
       $display("cycle %0d: block 0 of a new acquisition", cycle);
       discard_blocks();
@@ -1027,8 +1028,12 @@ module fde_chan_tb;
   // Lane clock stopped. Every block whose window is read after this cycle
   // may hold zeros, until the next acquisition.
   task automatic stop_lane();
-    disturbed    = 1'b1;
     lane_running = 1'b0;
+    disturb_lane();
+  endtask
+
+  task automatic disturb_lane();
+    disturbed = 1'b1;
     foreach (records[index])
       if (records[index].first > cycle + TRANSFORM_LATENCY - N)
         records[index].dirty = 1'b1;
@@ -1100,6 +1105,7 @@ module fde_chan_tb;
       "saturate":        run_saturate();
       "lane_core_reset": run_lane_core_reset();
       "reset_pulse":     run_reset_pulse();
+      "overflow":        run_overflow();
       default:           report($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1567,6 +1573,40 @@ module fde_chan_tb;
     wait_block(frame_count + 1, 0, first);
     reset_pulse_at(first + TRAIN_LAG + (PILOT_LAG - TRAIN_LAG) % N);
     acquire_again();
+  endtask
+
+  // Lane clock 25% fast. The capture FIFO fills until the write side drops
+  // a word, the read side then starts no block at the next slot, and both
+  // sticky bits are set until each is cleared by its own write of 1. The
+  // lane returns to its rate while the channel acquires again.
+  task automatic run_overflow();
+    longint first;
+    int     waited;
+    start_up(1);
+    wait_block(1, 2, first);
+    check_status(8'h03, 8'h1F);
+    lane_fault = 1'b1;
+    lane_rate  = 1.25;
+    disturb_lane();
+    waited = 0;
+    while (cycle <= last_first + N && waited < 16 * N) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (cycle <= last_first + N)
+      report("overflow: every slot started a block with the lane 25% fast");
+    lane_rate  = 1.0;
+    lane_fault = 1'b0;
+    $display("cycle %0d: slot missed %0d cycles after the lane became fast", cycle, waited);
+    check_status(8'h1B, 8'h1F);
+    ring_write(STATUS, 8'h08);
+    check_status(8'h13, 8'h1F);
+    ring_write(STATUS, 8'h10);
+    check_status(8'h03, 8'h1F);
+    wait_block(frame_count + 1, 0, first);
+    disturbed = 1'b0;
+    wait_block(frame_count + 1, 3, first);
+    check_status(8'h03, 8'h1F);
   endtask
 
   // Lane 6 of the top's leading-path case (h proportional to [0.5, 1] at
