@@ -612,8 +612,13 @@ writes, and a shadow register reads back its shadow value.
 A write of 1 to ``STATUS`` bit 3 or 4 clears that bit. The sticky bits are
 also cleared while the lane is held in reset, by ``rst_n`` or by a lane soft
 reset. ``STATUS`` bit 1 is the registered ``coef_ready``, and bit 2 is the
-level behind ``coef_clear`` before its register. Bit 0 reads 0 while a lane
-soft reset is held.
+level behind ``coef_clear`` before its register. Bit 0 is set when the core
+domain sees a change of a register that toggles at every rising lane clock
+edge, through a two-stage synchronizer, and falls after 16 core cycles
+without one. A core reset clears it at once. The register stands still
+while the capture domain is in reset, so bit 0 reads 0 from at most 20 core
+cycles after a lane soft reset or a core reset has taken that domain into
+reset until the domain leaves it and its clock runs.
 
 6 Top registers
 ===============
