@@ -193,6 +193,10 @@ module fde_top_tb;
   logic [19:0]      lane_sample  [LANES];
   logic             lane_frame   [LANES];
   real              last_fall_ns [LANES] = '{default: 0.0};
+  int               stop_position [LANES] = '{default: -1};
+  int               stop_delay    [LANES] = '{default: 0};
+  int               stop_missing  [LANES] = '{default: 0};
+  bit               stop_done     [LANES] = '{default: 1'b0};
 
   function automatic int frame_position(input int lane, input int index);
     int at;
@@ -241,6 +245,27 @@ module fde_top_tb;
 
     always @(negedge rx_fclk[lane])
       last_fall_ns[lane] = $realtime;
+
+    // Short stop at a frame position, for a run that asks for one. The lane
+    // stops after its next falling edge. The sample of that edge and the pair
+    // before it are written only at later rising edges, so the first missing
+    // sample is three before the edge count.
+    initial begin
+      forever begin
+        wait (stop_position[lane] >= 0);
+        wait_lane_position(lane, stop_position[lane]);
+        stop_lane_clock(lane);
+        stop_missing[lane]       = frame_position(lane, lane_index[lane]) - 3;
+        u_check.skip[lane]       = 1'b1;
+        u_check.tail_from[lane]  = stop_missing[lane] + 6;
+        u_check.tail_to[lane]    = (stop_missing[lane] / NEW) * NEW + NEW - 1 - N / 8;
+        u_check.tail_seen[lane]  = 0;
+        u_check.tail_armed[lane] = 1'b1;
+        restart_lane_clock(lane, stop_delay[lane], $realtime);
+        stop_position[lane] = -1;
+        stop_done[lane]     = 1'b1;
+      end
+    end
 
     lane_source u_lane (
       .core_period_ns (core_period_ns),
@@ -803,6 +828,7 @@ module fde_top_tb;
     u_check.resync_allowed = 1'b0;
     wait_frames(2);
     check_status(8'h07, 1'b0);
+
   endtask
 
   // First core cycle with a given frame position on a lane's pins
@@ -869,6 +895,50 @@ module fde_top_tb;
     // A frame in test mode leaves no trace: no status bit, exact LLRs on
     hold_in_test_mode(FRAME);
     wait_frames(2);
+    check_status(8'hFF, 1'b0);
+
+    stop_inside_block(10, 19);
+  endtask
+
+  // Every lane clock stops early in block `block` of a frame and runs again
+  // `delay` sample periods later. The read of the first missing sample gives
+  // zeros for the rest of the block, so from six positions after it to the
+  // block's last kept position the symbols carry no energy. The lanes then
+  // re-acquire at their next frame marker and keep their skew, and the
+  // deskew underflows and realigns. With 19 samples (25 cycles) and the write
+  // and synchronizer cycles, the missing sample comes later than the FIFO's
+  // latency of 16 to 26 cycles, so the read misses it, and the lane runs
+  // again well before the block's last read.
+  task automatic stop_inside_block(input int block, input int delay);
+    u_check.resync_allowed = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stop_done[lane]     = 1'b0;
+      stop_delay[lane]    = delay;
+      stop_position[lane] = block * NEW + 7;
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      wait (stop_done[lane]);
+    for (int lane = 0; lane < LANES; lane++)
+      if (stop_missing[lane] < block * NEW + 4 || stop_missing[lane] > block * NEW + 5)
+        report($sformatf("lane %0d: first missing sample at frame position %0d", lane, stop_missing[lane]));
+
+    // Re-acquisition of every lane and a deskew underflow, then a clean restart
+    repeat (4 * FRAME_CYCLES) @(negedge core_clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_check.tail_armed[lane] || u_check.tail_seen[lane] != u_check.tail_to[lane] - u_check.tail_from[lane] + 1)
+        report($sformatf("slot %0d: %0d symbols of the stopped block seen, expected %0d", lane,
+                         u_check.tail_seen[lane], u_check.tail_to[lane] - u_check.tail_from[lane] + 1));
+      u_check.tail_armed[lane] = 1'b0;
+      u_ring.check(hop(lane), CHAN_STATUS, 8'h13, 8'h1F);
+      u_ring.write(hop(lane), CHAN_STATUS, 8'h18);
+      u_check.skip_ends[lane] = 1'b1;
+    end
+    u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h01);
+    u_ring.write(TOP, TOP_STATUS, 8'h01);
+    u_ring.wait_idle();
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
     check_status(8'hFF, 1'b0);
   endtask
 

@@ -52,6 +52,12 @@ module llr_checker (
   bit skip        [SLOTS];
   bit skip_ends   [SLOTS];
 
+  // Frame positions whose symbols come from zero samples only
+  bit tail_armed  [SLOTS];
+  int tail_from   [SLOTS];
+  int tail_to     [SLOTS];
+  int tail_seen   [SLOTS];
+
   // ----------------------------------------------------------------------------
   // State and counters
   // ----------------------------------------------------------------------------
@@ -92,6 +98,8 @@ module llr_checker (
       bank_next[s]  = 0;
       skip[s]       = 1'b0;
       skip_ends[s]  = 1'b0;
+      tail_armed[s] = 1'b0;
+      tail_seen[s]  = 0;
     end
     clear();
   end
@@ -267,6 +275,8 @@ module llr_checker (
         report($sformatf("llr: slot %0d unknown data %h at frame position %0d", s, word, position[s]));
       else if (!skip[s])
         compare(s, word);
+      if (tail_armed[s] && position[s] >= tail_from[s] && position[s] <= tail_to[s])
+        check_tail(s, word);
 
       position[s] = position[s] + 1;
       if (position[s] == FRAME) begin
@@ -323,6 +333,21 @@ module llr_checker (
 
     if (decisions)
       compare_bits(s, word, at);
+  endtask
+
+  // A symbol equalized from zero samples carries no energy, so its first I
+  // and Q LLRs are within one step of 0
+  task automatic check_tail(input int s, input logic [23:0] word);
+    int level;
+    tail_seen[s] = tail_seen[s] + 1;
+    for (int component = 0; component < 2; component++) begin
+      level = int'($signed(word[4 * component +: 4]));
+      if (level > 1 || level < -1)
+        report($sformatf("llr: slot %0d frame position %0d: %06h, expected a symbol of zero samples", s,
+                         position[s], word));
+    end
+    if (position[s] == tail_to[s])
+      tail_armed[s] = 1'b0;
   endtask
 
   // Hard decisions against the sent bits, data positions only
