@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# loop_case.py : one channel's symbols with the phase loop closed
+# loop_case.py : eight channels' symbols with the phase loop closed
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -21,13 +21,25 @@ NEW   = fde_model.NEW
 FRAME = fde_model.FRAME
 BLOCKS_PER_FRAME = fde_model.BLOCKS_PER_FRAME
 
-# Lane 0 of the static case, alone and ready from its first training, with
-# the loop at its reset setting
-LANE      = 0
+# The eight lanes of the static case with equal timing and the loop at its
+# reset setting. Their training blocks meet the estimator in the same cycle,
+# so it takes one channel per frame in channel order, FIRST in frame 0. The
+# deskew realigns at each new ready channel and reads from frame LANES on,
+# the first after the last channel became ready.
+LANES     = 8
 SEED      = 11
-EST_NOISE = gen_cases.STATIC_EST_NOISE[LANE]
+EST_NOISE = gen_cases.STATIC_EST_NOISE
 LOOP      = phase_loop.LOOP_RESET
-FRAMES    = 5
+COMPARED  = 3
+
+# The bench's settings writes take about three turns of the estimator, each
+# of 1,152 cycles on a lane that has no frame marker yet, so its pointer
+# stands on channel 3 when the first training blocks come. The bench checks
+# that channel 3 is the first to become ready.
+FIRST = 3
+
+# The last positions of a frame come from block 0 of the next one
+FRAMES = LANES + COMPARED + 1
 
 # Block timing in cycles. A block uses the phase at the pin PHASE_LEAD
 # cycles before its bin 0 leaves the forward transform, and its pilot error
@@ -66,42 +78,53 @@ def pack_symbol(value):
 # Closed loop
 # ----------------------------------------------------------------------------
 
-def run(samples, frames):
-    """Equalized symbols by global frame position, and the phase and pilot error of each block."""
+def run(samples, frames, silent=None):
+    """Equalized symbols of each lane by global frame position, and the phase of each block.
+
+    A lane named by silent equalizes as the others but sends no pilot error.
+    """
     loop = phase_loop.PhaseLoop()
     blocks = frames * BLOCKS_PER_FRAME
     due = {}
     phases = {}
-    errors = {}
-    symbols = {}
-    coefficients = None
-    pending = None
+    symbols = [{} for _ in range(LANES)]
+    coefficients = [None] * LANES
+    pending = [None] * LANES
     for cycle in range(-PHASE_LEAD, blocks * N + PILOT_DELAY + N):
-        error = due.pop(cycle, None)
-        outputs = loop.step([error or 0] + [0] * 7, [error is not None] + [0] * 7, 1, LOOP, 1)
+        arrived = due.pop(cycle, {})
+        errors = [arrived.get(lane, 0) for lane in range(LANES)]
+        valids = [int(lane in arrived) for lane in range(LANES)]
+        outputs = loop.step(errors, valids, (1 << LANES) - 1, LOOP, 1)
         if (cycle + PHASE_LEAD) % N or (cycle + PHASE_LEAD) // N >= blocks:
             continue
 
-        # Bin 0 of this block leaves the forward transform PHASE_LEAD cycles later
+        # Bin 0 of this block leaves every forward transform PHASE_LEAD cycles later
         index = (cycle + PHASE_LEAD) // N
+        frame = index // BLOCKS_PER_FRAME
         block = index % BLOCKS_PER_FRAME
-        phase = outputs[LANE]
+        phase = outputs[0]
+        if any(value != phase for value in outputs):
+            sys.exit("loop: the broadcast differs between channels")
         phases[index] = phase
-        if block == 0:
-            pending = fde_model.train(samples, 0, phase, EST_NOISE)
-        if block == SWAP_BLOCK and pending is not None:
-            coefficients = pending
-            pending = None
-        if coefficients is None:
-            continue
-        kept = fde_model.equalize(samples, 0, block, phase, coefficients)
-        for position, value in kept:
-            symbols[index // BLOCKS_PER_FRAME * FRAME + position] = value
-        if block != 0:
-            word = [value for _, value in kept[fde_model.DLY:fde_model.DLY + channel.UW_LEN]]
-            errors[index] = pilot.pilot_error(word)
-            due[cycle + PILOT_DELAY] = errors[index] & 0xFFF
-    return symbols, phases, errors
+        for lane in range(LANES):
+            if block == 0 and frame % LANES == (lane - FIRST) % LANES:
+                pending[lane] = fde_model.train(samples[lane], 0, phase, EST_NOISE[lane])
+            if block == SWAP_BLOCK and pending[lane] is not None:
+                coefficients[lane] = pending[lane]
+                pending[lane] = None
+            if coefficients[lane] is None:
+                continue
+            kept = fde_model.equalize(samples[lane], 0, block, phase, coefficients[lane])
+            for position, value in kept:
+                symbols[lane][frame * FRAME + position] = value
+            if block != 0 and lane != silent:
+                word = [value for _, value in kept[fde_model.DLY:fde_model.DLY + channel.UW_LEN]]
+                due.setdefault(cycle + PILOT_DELAY, {})[lane] = pilot.pilot_error(word) & 0xFFF
+    return symbols, phases
+
+
+def compared_words(symbols, lane):
+    return [symbols[lane][LANES * FRAME + at] for at in range(COMPARED * FRAME)]
 
 
 def main():
@@ -109,26 +132,32 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     arguments = parser.parse_args()
 
-    samples = static_samples(LANE)
-    symbols, phases, errors = run(samples, FRAMES)
+    samples = [static_samples(lane) for lane in range(LANES)]
+    symbols, phases = run(samples, FRAMES)
 
-    # Output starts at the frame marker of frame 1, the first after the swap
-    compared = [symbols[FRAME + at] for at in range((FRAMES - 2) * FRAME)]
+    # Lane by lane, from the first frame that the deskew reads with all eight
+    words = []
+    for lane in range(LANES):
+        words += [pack_symbol(value) for value in compared_words(symbols, lane)]
     folder = os.path.join(arguments.out, "loop")
     os.makedirs(folder, exist_ok=True)
-    write_hex(os.path.join(folder, "symbols.hex"), [pack_symbol(value) for value in compared], 8)
+    write_hex(os.path.join(folder, "symbols.hex"), words, 8)
 
-    # The loop must move the words of the bench's setting away from phase 0
-    static = fde_model.static_lane(samples, EST_NOISE)
-    noise = gen_cases.LANE_NOISE[LANE]
-    moved = sum(1 for at, value in enumerate(compared)
-                if demapper.demap_word(value, demapper.MOD_QAM64, noise)
-                != demapper.demap_word(static[at % FRAME], demapper.MOD_QAM64, noise))
-    print(f"loop: lane {LANE}, {FRAMES - 2} frames, phases {sorted(set(phases.values()))}, "
-          f"pilot errors {min(errors.values())} to {max(errors.values())}, "
-          f"{moved} words away from phase 0")
-    if moved == 0:
-        sys.exit("loop: no word tells the closed loop from phase 0")
+    # A lane whose pilot errors are missing from the sum must change some word
+    noise = gen_cases.LANE_NOISE
+    shown = []
+    for silent in range(LANES):
+        other, _ = run(samples, FRAMES, silent)
+        moved = sum(1 for lane in range(LANES)
+                    for a, b in zip(compared_words(symbols, lane), compared_words(other, lane))
+                    if demapper.demap_word(a, demapper.MOD_QAM64, noise[lane])
+                    != demapper.demap_word(b, demapper.MOD_QAM64, noise[lane]))
+        shown.append(moved)
+    print(f"loop: {LANES} lanes, frames {LANES} to {LANES + COMPARED - 1}, phases {min(phases.values())} "
+          f"to {max(phases.values())}, words changed by one lane's missing pilot errors: "
+          + ", ".join(str(count) for count in shown))
+    if min(shown) == 0:
+        sys.exit("loop: a lane's pilot errors change no compared word")
 
 
 if __name__ == "__main__":

@@ -285,6 +285,11 @@ module fde_top_tb;
   // Ring and LLR checks
   // ----------------------------------------------------------------------------
 
+  // Frame that lane 0's pins are sending, counted from its first frame marker
+  always @(posedge core_clk)
+    if (traffic[0] && lane_index[0] >= traffic_from[0] + NEW)
+      u_check.pin_frame = (lane_index[0] - traffic_from[0] - NEW) / FRAME;
+
   ring_master u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
@@ -413,6 +418,8 @@ module fde_top_tb;
   endtask
 
   // Poll READY until the mask is set; a slot must not be valid before its channel is ready
+  logic [7:0] first_ready = 8'h00;
+
   task automatic wait_ready(input logic [7:0] mask, input real limit_ns);
     logic [7:0] ready;
     logic [7:0] seen;
@@ -428,6 +435,8 @@ module fde_top_tb;
         report($sformatf("READY fell from %b to %b without a reset", seen, ready));
       if (ready != seen)
         $display("%0.0f ns: READY %b", $realtime, ready);
+      if (seen == 8'h00)
+        first_ready = ready;
       seen = seen | ready;
       for (int s = 0; s < LANES; s++)
         if (!ready[u_check.map_now[s]] && first_valid_ns[s] >= 0.0 && first_valid_ns[s] < asked_ns)
@@ -617,23 +626,28 @@ module fde_top_tb;
   // Core reset alone; a packet in the first ring cycle after it is dropped whole.
   // Every register returns to its reset value, the lane soft resets included,
   // so all eight lanes train again under the reset settings until the host
-  // programs the run once more. Before the reset lane 0 runs alone with the
-  // loop on, and its words follow the model's closed loop exactly for three
-  // frames from its first block start.
+  // programs the run once more. Before the reset the eight lanes run with
+  // equal timing and the loop on. They become ready one per frame, and every
+  // slot's words follow the model's closed loop exactly for three frames from
+  // the first that the deskew reads with all eight.
   task automatic run_core_reset();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_phase[lane] = 0.0;
     reset_all();
     short_core_reset();
 
-    lane_skew[1] = 40;
     u_check.load_loop("tests/cases/loop");
-    u_check.loop_slot = 0;
-    start_up("static", 8'h01, 2, 1'b1);
-    while (u_check.slot_frames[0] < u_check.LOOP_FRAMES)
+    u_check.loop_first = LANES;
+    u_check.loop_on    = 1'b1;
+    start_up("static", 8'hFF, 2, 1'b1);
+    if (first_ready != 8'h08)
+      report($sformatf("closed loop: READY first %b, the case expects channel 3 first", first_ready));
+    while (u_check.pin_frame < LANES + u_check.LOOP_FRAMES + 1)
       wait_frames(1);
-    if (u_check.loop_checked != u_check.LOOP_FRAMES * FRAME)
+    if (u_check.loop_checked != LANES * u_check.LOOP_FRAMES * FRAME)
       report($sformatf("closed loop: %0d words compared, expected %0d", u_check.loop_checked,
-                       u_check.LOOP_FRAMES * FRAME));
-    u_check.loop_slot = -1;
+                       LANES * u_check.LOOP_FRAMES * FRAME));
+    u_check.loop_on = 1'b0;
 
     @(negedge core_clk);
     #0.2;

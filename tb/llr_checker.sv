@@ -29,7 +29,7 @@ module llr_checker (
   logic [31:0] other_symbols    [SLOTS * FRAME];
   logic [23:0] expected_llr     [SLOTS * FRAME];
   logic [7:0]  expected_bits    [SLOTS * FRAME];
-  logic [31:0] loop_symbols     [LOOP_FRAMES * FRAME];
+  logic [31:0] loop_symbols     [SLOTS * LOOP_FRAMES * FRAME];
 
   bit enabled        = 1'b0;
   bit exact          = 1'b0;
@@ -38,7 +38,9 @@ module llr_checker (
   bit resync_allowed = 1'b0;
   bit check_known    = 1'b0;
   bit bank_check     = 1'b0;
-  int loop_slot      = -1;
+  bit loop_on        = 1'b0;
+  int loop_first     = 0;
+  int pin_frame      = 0;
   int settle_frames  = 0;
   int map_now     [SLOTS];
   int map_next    [SLOTS];
@@ -65,6 +67,7 @@ module llr_checker (
   int     position       [SLOTS];
   int     frame_index    [SLOTS];
   int     slot_frames    [SLOTS];
+  int     loop_frame     [SLOTS];
   bit     frame_now_ok   [SLOTS];
   bit     frame_next_ok  [SLOTS];
   bit     switched       [SLOTS];
@@ -261,6 +264,7 @@ module llr_checker (
           slot_frames[s] = slot_frames[s] + 1;
         position[s]    = 0;
         frame_index[s] = frames;
+        loop_frame[s]  = pin_frame;
       end
       else if (position[s] < 0) begin
         report($sformatf("llr: slot %0d valid before its first block start", s));
@@ -292,14 +296,16 @@ module llr_checker (
     int          at;
     at = position[s];
 
-    // Closed-loop frames of one slot, from its first block start
-    if (s == loop_slot) begin
-      if (slot_frames[s] < LOOP_FRAMES) begin
-        now_word = demap(loop_symbols[slot_frames[s] * FRAME + at], mod_now[map_now[s]], noise_now[map_now[s]]);
+    // Closed-loop frames of every slot, by the frame that the lanes' pins
+    // were sending at the slot's block start
+    if (loop_on) begin
+      if (loop_frame[s] >= loop_first && loop_frame[s] < loop_first + LOOP_FRAMES) begin
+        now_word = demap(loop_symbols[(s * LOOP_FRAMES + loop_frame[s] - loop_first) * FRAME + at],
+                         mod_now[map_now[s]], noise_now[map_now[s]]);
         loop_checked = loop_checked + 1;
         if (word != now_word)
           report($sformatf("llr: slot %0d closed-loop frame %0d position %0d: %06h, expected %06h", s,
-                           slot_frames[s], at, word, now_word));
+                           loop_frame[s], at, word, now_word));
       end
     end
     else if (exact && bank_check) begin
