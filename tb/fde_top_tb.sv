@@ -570,7 +570,7 @@ module fde_top_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("test %s", test);
-    if (test == "dead_lane")
+    if (test == "dead_lane" || test == "lane_reset")
       time_limit_ns = 150000.0;
     case (test)
       "workload":        run_workload();
@@ -799,7 +799,9 @@ module fde_top_tb;
 
   // Lane soft reset alone; the lane keeps sending through and after it
   task automatic run_lane_reset();
-    lane_skew[2] = 100;
+    int skews [LANES] = '{0, 0, 100, 130, 160, 190, 220, 250};
+    for (int lane = 0; lane < LANES; lane++)
+      lane_skew[lane] = skews[lane];
     start_up("static", 8'h07, 2, 1'b0);
 
     u_check.resync_allowed = 1'b1;
@@ -843,6 +845,43 @@ module fde_top_tb;
     wait_frames(2);
     check_status(8'h07, 1'b0);
 
+    // Lanes 3 to 7 join, and all eight are reset in turn while the deskew
+    // reads aligned
+    for (int lane = 3; lane < LANES; lane++)
+      u_ring.write(hop(lane), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    wait_ready(8'hFF, 12.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(2);
+    check_status(8'hFF, 1'b0);
+    for (int round = 0; round < 4; round++)
+      reset_every_lane(round);
+  endtask
+
+  // Lane soft resets of all eight channels, one packet after another and in
+  // reverse order in odd rounds, from `delay` ring cycles after an output
+  // block start. A channel that leaves the ready state is dropped from the
+  // output at once, and the deskew reads on to the frame boundary without an
+  // overflow, wherever the reset cuts the channel's burst of LLR symbols. A
+  // cut after an odd number of symbols leaves the writer with half a word.
+  task automatic reset_every_lane(input int delay);
+    real at_ns;
+    u_check.resync_allowed = 1'b1;
+    wait_block_start(at_ns);
+    repeat (delay) @(negedge ring_clk);
+    for (int count = 0; count < LANES; count++)
+      u_ring.write(hop(delay % 2 ? LANES - 1 - count : count), LANE_CTRL, 8'h01);
+    u_ring.check(TOP, READY, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+
+    clear_first_valid();
+    for (int lane = 0; lane < LANES; lane++)
+      u_ring.write(hop(lane), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    wait_ready(8'hFF, 12.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(1);
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
+    check_status(8'hFF, 1'b0);
   endtask
 
   // First core cycle with a given frame position on a lane's pins
