@@ -29,9 +29,10 @@ samples into the block. Re-acquisition starts at the same frame marker in
 both cases. Every stop in the testbench lasted 100 cycles or more, longer
 than a block, and the LLRs of the cut block were not compared.
 
-Mutant 106 sends the pilot detector's state machine from STEP back to STEP,
-so after the first unique word channel 2 never raises ``pilot_valid`` and
-its errors are missing from the common phase sum. Only the phase loop reads
+Mutant 106 gives the pilot detector's state register the next state of
+SHIFT, which is STEP, in every state after ROTATE. The machine then stays
+in STEP after the first unique word, channel 2 never raises
+``pilot_valid``, and its errors are missing from the common phase sum. Only the phase loop reads
 the pilot error. The one exact closed-loop comparison ran lane 0 alone, and
 the eight-lane runs with the loop on compared decisions, which hold with
 seven channels in the sum.
