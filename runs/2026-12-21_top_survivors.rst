@@ -144,6 +144,12 @@ and the survivors are 1, 11, 12, 15 and 98.
     all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
     control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
+The top testbench is also the partition's extra bench. With the partition
+testbench of this commit, ``signoff run signoff/fde_chan.toml --only
+coverage,mutants -j 6 --out build/so_chan_func`` passes with 26 of 30 over
+all modules and 20 of 20 in control logic, and 98.69 % of lines and 98.66 %
+of branches. No figure of the partition before the change was taken here.
+
 The following table gives the figures. Those before come from the draw
 and the bench check of the commit before the change, and the coverage from
 the release record of commit 6311b97, whose testbench was the same.
