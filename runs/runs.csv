@@ -107,3 +107,13 @@ ci_6311b97,2026-12-21 13:17,6311b97,both,CI,,,,,,,,"bash .ci/run in a fresh clon
 s8_views,2026-12-21 13:04,6311b97,fde_top,views,,,,,,,,"make layout in the checkout of s8_record_top, brought to 6311b97: wrote the top's LEF and its Liberty at SS, TT and FF in 50 s and ran no other stage; top DEF unchanged"
 s8_release_chan,2026-12-21 13:17,6311b97,fde_chan,signoff --release,0,0,9.5,0,0,5425,58.0,"release run on the layout of s8_record_chan: SIGNOFF PASS (27 passed, lock and record among them); mutants 26 of 30 and 19 of 20 and coverage 97.6% and 97.6% by the partition testbench alone"
 s8_release_top,2026-12-21 13:42,6311b97,fde_top,signoff --release,50.6,0,9.1,0,0,5858,47.9,"release run on the layout of s8_record_top with the top's views in place: SIGNOFF PASS (30 passed, lock and record among them); levels passes against the partition's release s8_release_chan; mutants 26 of 30 and 16 of 20, coverage 97.8% and 97.9% by the top testbench"
+s9_chan_resets,2026-12-21 14:35,6ffd210,fde_chan,simulation,,,,,,,,"partition testbench with lane_core_reset, reset_pulse, overflow and a third frame_edge pause: 11 of 11 runs in two and four states; --only lock,design,bench,coverage,mutants passes, mutants 27 of 30 and 20 of 20 by the partition testbench alone; seven faulted RTL copies each fail one new run (run record ""Reset runs and two survivors of the partition testbench"")"
+s9_top_survivors,2026-12-21 15:15,6accb68,fde_top,simulation,,,,,,,,"top testbench with the eight-lane closed-loop comparison, a short stop of every lane clock and lane soft resets of every channel in aligned reading: 12 of 12 runs in two and four states; --only lock,design,bench,coverage,mutants passes, mutants 26 of 30 and 19 of 20 (run record ""Control survivors of the top's mutant draw"")"
+s9_gatesim,2026-12-21 15:25,6accb68,both,gate level,,,,,,,,"on the layout of 8995893, equal byte for byte to that of s8_record: --only lock,design,bench,gatesim passes at both levels, partition 22 of 22 and top 24 of 24 gate-level items"
+s9_pre_chan,2026-12-21 14:59,caede65,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"whole sign-off run of the partition on the layout of 8995893 with the new partition runs and the earlier top testbench: SIGNOFF PASS (27 passed); mutants 27 of 30 and 20 of 20 by the partition testbench alone, coverage 98.7% and 98.7%"
+s9_record_chan,2026-12-21 15:41,dd94c86,fde_chan,signoff,0,0,9.5,0,0,5425,58.0,"make signoff from a clean checkout beside the locked copies (SIGNOFF_FLAGS=-j 12 --record): SIGNOFF PASS (26 passed, lock among them); partition and top GDS and DEF equal to those of s8_record byte for byte; mutants 28 of 30 and 20 of 20 with both testbenches and by the partition testbench alone; coverage 98.7% and 98.7%; the record wrote the same figures as s8_record"
+s9_record_top,2026-12-21 16:00,dd94c86,fde_top,signoff,50.6,0,9.1,0,0,5858,47.9,"same make signoff: SIGNOFF PASS (29 passed); figures as s8_record_top; mutants 26 of 30 and 19 of 20 (survivors 1, 11, 12, 15 and 98); coverage 97.8% and 97.9%; 12 runs take 24.3 s of the 40 s budget; levels passes against s9_record_chan"
+s9_record_checks,2026-12-21 16:05,dd94c86,both,6_final,,,,,,,,"same make signoff, own checks as s8_record_checks with the same figures; make signoff ended 'every level and check passed' after 35 min"
+s9_release_chan,2026-12-21 16:27,dd94c86,fde_chan,signoff --release,0,0,9.5,0,0,5425,58.0,"release run on the layout of s9_record_chan: SIGNOFF PASS (27 passed, lock and record among them); mutants 27 of 30 (mutant 29 undecided in time, a survivor) and 20 of 20, coverage 98.7% and 98.7% by the partition testbench alone"
+s9_release_top,2026-12-21 16:46,dd94c86,fde_top,signoff --release,50.6,0,9.1,0,0,5858,47.9,"release run on the layout of s9_record_top: SIGNOFF PASS (30 passed, lock and record among them); levels passes against s9_release_chan; mutants 26 of 30 and 19 of 20, coverage 97.8% and 97.9% by the top testbench"
+ci_dd94c86,2026-12-21 16:36,dd94c86,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2: 5 passed, 0 failed, in 13.4 min beside the top's release run"
