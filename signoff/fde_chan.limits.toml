@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.100]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# The partition outline that its utilization target gives at the RTL freeze:
+# 36.288 um x 248.13 um (specification, floorplan section)
+[[goal]]
+figure = "die_area_um2"
+max = 9005

@@ -69,3 +69,9 @@ load_ff = 5.0
 figure = "bench_llr_slots_per_kcycle"
 min = 6000
 max = 6000
+
+# The outline that the utilization targets give at the RTL freeze:
+# 338.112 um x 294.30 um (specification, floorplan section)
+[[goal]]
+figure = "die_area_um2"
+max = 99507
