@@ -13,7 +13,8 @@ CHAN_DIR := $(BUILD)/fde_chan
 TOP_DIR  := $(BUILD)/fde_top
 
 FLOW_COMMON := flow/common/read_kit.tcl flow/common/read_views.tcl flow/common/pin_order.tcl \
-               flow/common/scan_swap.tcl flow/common/save_stage.tcl flow/common/checks.tcl
+               flow/common/scan_swap.tcl flow/common/save_stage.tcl flow/common/checks.tcl \
+               flow/common/spare_cells.tcl
 SCAN_STITCH := flow/common/scan_stitch.tcl
 STAGE_COMMON := flow/common/open_stage.tcl flow/common/clock_tree.tcl
 
@@ -199,6 +200,12 @@ doc/images/%_place.png: $(BUILD)/%/3_place.def flow/common/image.tcl
 	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) CHAN_BUILD_DIR=$(CHAN_DIR) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1
 
+# Spare cells highlighted on the placed view
+doc/images/%_spares.png: $(BUILD)/%/3_place.def flow/common/image.tcl
+	DESIGN_NAME=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) IMAGE_SPARES=1 \
+	  IMAGE_SPARES_PATTERN='spare_*' CHAN_BUILD_DIR=$(CHAN_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/$*/image_spares.log 2>&1
+
 # Routed pictures show the metal, so each level gets its own scale to stay
 # small.
 ROUTE_RESOLUTION_fde_chan ?= 0.30
@@ -209,7 +216,8 @@ doc/images/%_route.png: $(BUILD)/%/6_final.def flow/common/image.tcl
 	  CHAN_BUILD_DIR=$(CHAN_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl \
 	  > $(BUILD)/$*/image_route.log 2>&1
 
-images: doc/images/fde_chan_place.png doc/images/fde_top_place.png
+images: doc/images/fde_chan_place.png doc/images/fde_top_place.png \
+        doc/images/fde_chan_spares.png doc/images/fde_top_spares.png
 route-images: doc/images/fde_chan_route.png doc/images/fde_top_route.png
 
 # Constraints and taps of each level on its placed DEF

@@ -61,13 +61,24 @@ proc is_physical {master} {
 # partitions and the plain channels between them.
 read_kit_libs $::env(CORNER)
 read_db $build_dir/2_floorplan.odb
+# Spare cells are counted apart: the outline was sized without them, and
+# they stand on top of the target as taps do.
 set netlist_area 0.0
+set cell_area 0.0
+set spare_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "fde_chan" || [is_physical $master]} {
     continue
   }
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+    continue
+  }
   set netlist_area [expr {$netlist_area + [box_area [$inst getBBox]]}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [box_area [$inst getBBox]]}]
+  }
 }
 ord::clear
 
@@ -167,6 +178,11 @@ set utilization [expr {100.0 * $netlist_area / $free_area}]
 set limit $utilization_limit($level)
 item "utilization" [expr {$utilization <= $limit + 0.05}] \
   [format "%.1f%% (%.0f of %.0f um2), limit %.0f%%" $utilization $netlist_area $free_area $limit]
+puts [format "INFO  %-34s %.1f%% (%.1f um2 of spare cells)" "utilization with spare cells" \
+  [expr {100.0 * ($netlist_area + $spare_area) / $free_area}] $spare_area]
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+item "spare cells" [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+  [format "%.1f um2, %.2f%% of the standard-cell area, target 1%% to 2%%" $spare_area $spare_share]
 item "utilization setting" [expr {$::env(CORE_UTILIZATION) <= $limit}] "$::env(CORE_UTILIZATION)%"
 puts [format "INFO  %-34s %.1f%% with taps and repair buffers" "placed utilization" \
   [expr {100.0 * $placed_area / $free_area}]]
@@ -334,15 +350,21 @@ item "signals at or below $max_layer" [expr {$high_pins == 0 && $high_wires == 0
 # ----------------------------------------------------------------------------
 
 # Every flip-flop is a scan flop but those with an asynchronous set or
-# reset, which have no scan twin and stand only in reset synchronizers.
+# reset, which have no scan twin and stand only in reset synchronizers, and
+# the spare flops, which carry no logic and stay out of the chains.
 set flops 0
 set scan_flops 0
 set asynchronous 0
+set spare_flops 0
 set open_enables 0
 set plain {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $name]} {
+    continue
+  }
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -359,7 +381,8 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$flops > 0 ? 100.0 * $scan_flops / $flops : 0.0}]
 item "scan flop share" [expr {$flops > 0 && [llength $plain] == 0}] \
-  [format "%.2f%% (%d of %d, %d with asynchronous set or reset)" $share $scan_flops $flops $asynchronous]
+  [format "%.2f%% (%d of %d, %d with asynchronous set or reset, %d spare flops apart)" \
+    $share $scan_flops $flops $asynchronous $spare_flops]
 if {[llength $plain] > 0} {
   puts "      plain flops: [lrange $plain 0 4]"
 }

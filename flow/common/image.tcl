@@ -30,6 +30,16 @@ if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
     -display_option {Misc/Instances/Names true} \
     $::env(IMAGE_FILE)
 } else {
+  # Spare-cell pictures keep only the spare groups among the standard
+  # cells, since the viewer has no highlight without a window. The
+  # database is not written back.
+  if {[info exists ::env(IMAGE_SPARES)] && $::env(IMAGE_SPARES)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock] && ![string match $::env(IMAGE_SPARES_PATTERN) [$inst getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
   save_image \
     -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Layers/* false} \

@@ -8,6 +8,7 @@ source flow/common/pin_order.tcl
 source flow/common/scan_swap.tcl
 source flow/common/checks.tcl
 source flow/common/save_stage.tcl
+source flow/common/spare_cells.tcl
 
 read_kit_lefs
 read_kit_libs $::env(CORNER)
@@ -164,6 +165,12 @@ tapcell \
   -endcap_master  $::env(TAP_CELL_NAME)
 
 source flow/fde_chan/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+insert_spare_cells
 
 # ----------------------------------------------------------------------------
 # North pins

@@ -45,6 +45,33 @@ set ::env(PDN_M6_WIDTH)           0.288
 set ::env(PDN_M6_PITCH)           5.400
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A group holds the cells of the likely fixes, a flop of the design's own
+# kind, a spare tie-high and the tie-low that holds every input. ASAP7 has
+# no 2:1 multiplexer, so the AO22 with one of the inverters stands in.
+set ::env(SPARE_PREFIX)           spare_
+set ::env(SPARE_CELLS)            {INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+                                   NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+                                   AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_R}
+set ::env(SPARE_TIE_LOW)          TIELOx1_ASAP7_75t_R
+set ::env(SPARE_REACH)            6.0
+
+# Three columns of groups every 56 rows, and more at the framer, the
+# equalizer's control and the capture FIFO's status, where the placement
+# of run s9_record put them.
+set ::env(SPARE_PITCH)            {12.096 15.120}
+set ::env(SPARE_SPOTS)            {
+  {framer            3.5  81.0} {framer            3.5  88.0}
+  {framer            9.0  81.0} {framer            9.0  88.0}
+  {equalizer_control 12.0 90.0} {equalizer_control 26.0 90.0}
+  {equalizer_control 12.0 138.0} {equalizer_control 26.0 138.0}
+  {fifo_status       8.0  29.0} {fifo_status       20.0 29.0}
+  {fifo_status       14.0 33.0} {fifo_status       28.0 25.0}
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

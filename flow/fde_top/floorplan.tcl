@@ -9,6 +9,7 @@ source flow/common/pin_order.tcl
 source flow/common/scan_swap.tcl
 source flow/common/checks.tcl
 source flow/common/save_stage.tcl
+source flow/common/spare_cells.tcl
 
 read_kit_lefs
 read_sram_lefs
@@ -300,6 +301,12 @@ tapcell \
   -halo_width_y   0
 
 source flow/fde_top/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+insert_spare_cells
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -48,6 +48,38 @@ set ::env(SCAN_ENABLE_PORT)       scan_en
 set ::env(REPAIR_FREE_PORTS)      {test_mode scan_clk}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A group holds the cells of the likely fixes, a flop of the design's own
+# kind, a spare tie-high and the tie-low that holds every input. ASAP7 has
+# no 2:1 multiplexer, so the AO22 with one of the inverters stands in.
+set ::env(SPARE_PREFIX)           spare_
+set ::env(SPARE_CELLS)            {INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+                                   NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+                                   AO22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_R}
+set ::env(SPARE_TIE_LOW)          TIELOx1_ASAP7_75t_R
+set ::env(SPARE_REACH)            6.0
+
+# An even grid over the core, of which only the points in the logic strip
+# find rows, and more at the coefficient control beside each coefficient
+# SRAM, the phase loop, the deskew control, the ring bridge and the LLR
+# output registers in the column's foot, where the placement of run
+# s9_record put them.
+set ::env(SPARE_PITCH)            {20.736 10.800}
+set ::env(SPARE_SPOTS)            {
+  {coef_control   10.0 260.0} {coef_control   51.5 260.0} {coef_control   92.9 260.0}
+  {coef_control  134.4 260.0} {coef_control  175.9 260.0} {coef_control  217.4 260.0}
+  {coef_control  258.8 260.0} {coef_control  300.3 260.0}
+  {phase_loop     60.0 255.0} {phase_loop    100.0 255.0} {phase_loop    140.0 255.0}
+  {phase_loop    170.0 255.0}
+  {deskew_control 90.0 262.0} {deskew_control 150.0 262.0} {deskew_control 210.0 262.0}
+  {deskew_control 270.0 262.0}
+  {ring_bridge     8.0 255.0} {ring_bridge    18.0 260.0}
+  {llr_foot      327.0  12.0}
+}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
