@@ -2524,6 +2524,96 @@ The summed check on the same layout (run ``s8_record_checks``) reads at most
 partition) and 5.35 mV on VSS at ``u_chan5`` (3.28 mV and 2.07 mV), against
 18.9 mV.
 
+7.7 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a fix after tape-out can
+be made in the metal layers alone. A group stands in one row and holds the
+cells that the units' likely fixes need, listed in the following table.
+Every input is tied low through the group's own tie-low cell, every output
+is left open, and the tie-high cell is a spare of its own. ASAP7 has no 2:1
+multiplexer, so the AO22 with one of the inverters stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Cell
+     - Width
+     - Use
+   * - ``INVx2_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - 0.216, 0.324 um
+     - inversion, select of the multiplexer
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 0.270, 0.378 um
+     - delay and drive
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 0.324 um each
+     - gating and enables
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 0.432 um each
+     - next-state terms
+   * - ``AO22x1_ASAP7_75t_R``
+     - 0.486 um
+     - two-input multiplexer with an inverter
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1.080 um
+     - a register, of the design's own flop
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 0.162 um each
+     - tie-offs, the tie-low holding the group's inputs
+
+A group is 4.59 um wide (1.24 um2). The groups are spread in two ways: on
+an even grid over the core, where a grid point finds rows within 6 um, and
+at named spots, where the logic that a late fix most likely touches was
+placed in run ``s9_record``. The spots are the partition's framer, the
+equalizer's control and the capture FIFO's status, and the top's
+coefficient control beside each coefficient SRAM, the phase loop, the
+deskew control, the ring bridge and the LLR output registers in the
+column's foot. The groups of each level are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Partition
+     - Top
+   * - Grid pitch
+     - 12.096 x 15.120 um
+     - 20.736 x 10.800 um
+   * - Groups on the grid
+     - 48
+     - 40 (the rest of the points fall on partitions and SRAMs)
+   * - Groups at spots
+     - 4 framer, 4 equalizer control, 4 FIFO status
+     - 8 coefficient control, 4 phase loop, 4 deskew control,
+       2 ring bridge, 1 LLR foot
+   * - Groups in all
+     - 60 (720 cells)
+     - 59 (708 cells)
+   * - Spare cell area
+     - 74.4 um2, 1.43% of the cell area
+     - 73.1 um2, 1.58% of the cell area
+   * - Utilization without spares
+     - 57.9%
+     - 47.9%
+   * - Utilization with spares
+     - 58.8%
+     - 48.3%
+
+The outlines were sized without the spares and are frozen, so the spares
+stand on top of the utilization targets, as taps do. The groups are
+inserted at the floorplan stage, after the taps and the grid and before
+global placement, by ``flow/common/spare_cells.tcl`` from the settings of
+each level's ``setup.tcl``. They are placed fixed and marked don't-touch,
+so placement, timing repair and buffering leave them, and they are added
+after the scan flops are swapped, so they stay out of the chains. Every
+instance is named ``spare_<group>_<cell>`` (``spare_12_nand2x1``, say) and
+every tie net ``spare_<group>_tie_low``. The pictures
+``doc/images/fde_chan_spares.png`` and ``doc/images/fde_top_spares.png``
+show the groups alone on each level's placed view.
+
 8 Clock trees
 =============
 
