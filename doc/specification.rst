@@ -96,8 +96,11 @@ The statement of work plans about 28,000 instances for each partition and
 that plan, which the trial synthesis gave as N = 32 (32,057 partition cells
 against 37,087 at N = 64). The plan of each unit is corrected below to the
 synthesized counts at N = 32, standard cells with scan-ready flops mapped,
-before placement. The layout adds taps, port and repair buffers, the clock
-trees and hold buffers on top. The partition's units are listed in the
+before placement. The layout adds taps and row end cells, port buffers,
+repeaters, the clock trees, tie cells and hold buffers on top. Hold buffers
+are the largest of these at the top, and more than half of them delay the
+scan input of a flop, because a shift path from one flop to the next has
+almost no delay of its own. The partition's units are listed in the
 following table.
 
 .. list-table::
@@ -2311,8 +2314,15 @@ broke the M8 spacing rule.
 
 At the final stage the layout holds 344,222 standard-cell instances without
 fill cells: 8 x 37,883 in the partitions and 41,158 of the top's own, taps
-included (run ``s8_record_checks``, commit ``ab7c673``), against the
-statement of work's figure of about 241,000.
+included (run ``s9_record`` at commit ``dd94c86``, the same layout as run
+``s8_record`` at ``ab7c673``), against the statement of work's figure of
+about 241,000. The top's layout adds 16,891 cells to its 24,267 after
+synthesis. Of these, 9,291 are hold buffers, of which 5,034 delay a scan
+input and 877 an SRAM input, 2,977 are taps and row end cells, 2,973 are
+repeaters and 674 are tie cells, 640 of them on the SRAMs' constant inputs.
+The partition's layout adds 4,645 cells, of which 2,293 are taps and row end
+cells and 1,377 are hold buffers, 1,164 of them on scan inputs. The
+Hambo-FDE integration figures document, section 5, counts every kind.
 
 7.4 Top-level pins
 ------------------
