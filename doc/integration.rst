@@ -206,10 +206,8 @@ clock into the block is low. The steps are given in the following table.
      - Start the functional clocks and apply ``core_rst_n`` and
        ``ring_rst_n``, since every register holds shifted data.
 
-``core_rst_n`` and ``ring_rst_n`` should be held high during the shift. The
-reset flops outside the chains would otherwise hold the registers behind
-them in reset, which does not disturb the shift but changes what a later
-capture would see.
+The resets do not act on the shift, because every scan flop takes its scan
+input while ``scan_en`` is 1 and the reset flops are outside the chains.
 
 4.3 Registers outside the chains
 --------------------------------
