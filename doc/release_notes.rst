@@ -1,0 +1,429 @@
+.. ----------------------------------------------------------------------------
+.. release_notes.rst : release 1.0 of the equalizer block
+.. ----------------------------------------------------------------------------
+
+===========================
+Hambo-FDE release notes
+===========================
+
+1 Release contents
+==================
+
+Release 1.0 of Hambo-FDE is the eight-channel bonded single-carrier
+frequency-domain equalizer in ASAP7 at a core clock of 1.0625 GHz. The
+channel partition ``fde_chan`` is placed eight times under the top
+``fde_top``. The release is built from commit ``RELEASE_COMMIT`` and is
+recorded in the table of runs as run ``RELEASE_RUN``.
+
+The design is not signed off. Both levels passed the sign-off command in
+run ``s9_record``, but the leading-path model case stays missed after three
+attempts (section 3.1).
+
+The release contains the items listed in the following table. Layouts and
+hand-off views are built from the checkout and are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Item
+     - Location
+     - Contents
+   * - RTL
+     - ``rtl/``
+     - SystemVerilog of both levels as frozen at commit ``ad04705``, which
+       no later commit has changed
+   * - Layouts
+     - built by ``make signoff``
+     - both levels from synthesis to GDS, with their sign-off runs and the
+       project's checks
+   * - Hand-off set
+     - built by ``make handoff``
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both
+       modes for each level, with the pin-order files and the lane capture
+       table, as the Hambo-FDE integration notes list them in section 5
+   * - Testbenches
+     - ``tb/``, ``tests/``
+     - the self-checking testbenches of the top and the partition with
+       their SRAM and cell models, the unit testbenches and the generated
+       cases
+   * - Models
+     - ``model/``
+     - the bit-exact reference model with its case generators, and the
+       Murphi models
+   * - Constraints
+     - ``constraints/``
+     - SDC of both levels in ``func`` and ``shift``
+   * - Flow
+     - ``flow/``, ``mk/``, ``Makefile``, ``tools/``
+     - the layout scripts of both levels, the pin orders and the make
+       targets, with the synthesis script and everything that names the
+       team's tools kept in ``tools/``
+   * - Sign-off configuration
+     - ``signoff/``, ``scripts/``
+     - the configuration and locked limits of each level, the open items in
+       ``signoff/pending``, and the project's sign-off scripts (the
+       four-state start-up check and scan shift among them)
+   * - Documents
+     - ``doc/``
+     - specification, interface, integration notes, design review, lane
+       capture table and these notes
+   * - Run records
+     - ``runs/``
+     - the table of runs, a record of each run that decided something, and
+       excerpts of the sign-off reports
+
+2 Changes since the RTL freeze
+==============================
+
+The RTL was frozen at commit ``ad04705``. No file of the RTL or of the
+constraints has changed since. The later commits changed the flow, the
+testbenches and models, the sign-off configuration, CI and the documents.
+The three merge commits (``76e4428``, ``50ecad7`` and ``89ed274``) add no
+change.
+
+The following table lists each change or group of commits in ``git log
+ad04705..HEAD``, grouped by kind, with the report, run or failing test that
+called for it and what it gained. Runs are named as in the table of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 30
+
+   * - Change
+     - Commits
+     - Called for by
+     - Gained
+   * - **Flow**
+     -
+     -
+     -
+   * - The final stage stops when the ECO route's fault report lists a
+       router fault or is missing.
+     - ``83bef07``
+     - The flow wrote GDS and views from a database that the router had left
+       with faults, which only the DRC of the sign-off command would find.
+       The ECO route of run ``n32_chan_eco`` had left 12 such faults (run
+       record "Layout of both levels at N = 32", section 2).
+     - A layout with router faults goes no further. The check was seen to
+       pass on an empty report and to fail on one fault and on a missing
+       report, and the layouts since ``s3_layout`` have passed it.
+   * - The top's ECO repairs hold in ``shift`` mode as well.
+     - ``dba4613``
+     - The top's whole run on ``830b046`` passed with shift hold at +3.2 ps
+       and removal at +2.6 ps at FF in the ring bridge (run record "Top
+       shift hold pass and LLR band", section 1).
+     - Shift hold at FF rose to +9.7 ps and removal to +28.4 ps, for 5.4 ps
+       of functional setup at SS (+54.5 to +49.1 ps) and 120 more changed
+       cells.
+   * - The top's core ends above the SRAMs' halo, and the floorplan stage
+       stops on supply shapes narrower than their layer's strap width.
+     - ``6062e85``
+     - Run ``s3_top_drc`` failed DRC on rule M8.S.5 with 8 markers, where
+       the grid generator had cut straps into supply slivers at the north
+       edge (run record "Supply slivers at the top's north edge",
+       section 1).
+     - The slivers are gone and the top is DRC clean from ``s5_final_top``
+       on. The new check finds 49 slivers on the old floorplan and none on
+       the new. The die is 1.08 um taller (294.30 um), and the top's
+       utilization falls from 48.8% to 47.9%.
+   * - Registers that legalization puts in the LLR repeater band move to the
+       foot's top row. A group of the band's region was tried first and
+       replaced.
+     - ``c769fcc``, ``3f5d1f3``
+     - Run ``s4_top_portskew`` failed port skew at
+       ``u_remapper.llr_data[68]`` (65 ps against 47 ps). The band group
+       then failed port skew on 102 of 209 port registers and clock slew on
+       two pins in run ``s5_top_bandgroup`` (run record "Top shift hold
+       pass and LLR band", section 2).
+     - No register stands in the column between the foot and the strip, and
+       the clock tree keeps its buffer in the band. The top passed the
+       sign-off command in run ``s5_final_top``.
+   * - The top's clock trunks are routed at twice the layers' spacing.
+     - ``ab7c673``
+     - Sign-off read the top's hold at FF as +2.7 ps on the remapper where
+       the flow read +26.4 ps, because the sign-off extraction places the
+       coupling of the core trunk at the far end of the wire (run record "Top hold
+       margin and the clock trunk rule", sections 1 and 3). A wider ECO
+       margin of 20 ps was tried and not adopted (section 2).
+     - Hold at FF rose from +2.7 to +9.1 ps and setup at SS from +43.2 to
+       +50.6 ps. Flat ``func`` hold at FF rose from +1.8 to +9.8 ps. Flow
+       and sign-off now agree within a picosecond at the worst endpoint.
+   * - The GDS merge writes no timestamps.
+     - ``3596dd6``
+     - A layout rebuilt from a clean checkout must give the GDS that the
+       sign-off command read. No failing run is recorded for it.
+     - Rebuilt layouts are equal byte for byte. The partition GDS of
+       ``s8_record`` equals that of ``s7_record``, and both levels of
+       ``s9_record`` equal those of ``s8_record`` (run record "Sign-off
+       from clean checkouts and releases", section 1).
+   * - The flow writes the top's hand-off views (LEF, Liberty at SS, TT and
+       FF, SPEF and netlist) from its final routed database, one corner a
+       session. The integration notes describe the views.
+     - ``f7e473f``
+     - The statement of work asks for LEF and timing models of the top,
+       which the flow had not written.
+     - Run ``s8_views`` wrote the top's LEF and Liberty in 50 s, and the
+       top's release run ``s8_release_top`` passed with the views in place.
+   * - Synthesis receives the kit path from the make include when the
+       environment sets none.
+     - ``a22d323``
+     - The CI placement step, run with an emptied environment, stopped in
+       synthesis on the unset path. No run record holds this failure.
+     - CI passed from fresh clones with an empty ``HOME`` (runs
+       ``ci_f7e473f``, ``ci_6311b97`` and ``ci_dd94c86``).
+   * - The tools' README lists the ECO, fill and both levels' views among
+       the layout tool's steps.
+     - ``bcabe4c``
+     - The top's views joined the flow in ``f7e473f``.
+     - The README in ``tools/`` names the tool of each step that the flow
+       runs.
+   * - **Testbenches and models**
+     -
+     -
+     -
+   * - The partition testbench judges the first cycle of ``rst_n`` against
+       the blocks in flight, requires ``coef_clear`` from the second cycle,
+       and ``core_reset`` gains a reset that starts on a pilot error inside
+       the training tap.
+     - ``39ce798``
+     - The freeze commit makes ``coef_clear`` follow the pipeline reset one
+       cycle late during ``rst_n`` too, and the old testbench failed
+       ``core_reset`` on it (run record "Partition testbench and mutant
+       draw", section 2.2).
+     - The listed miss ``reset_order`` is gone. The RTL before the freeze
+       fails ``core_reset`` with 17 errors, and two other faulted copies
+       fail it too. Coverage and mutant figures are unchanged.
+   * - The top testbench compares lane 0's closed phase loop word for word
+       with a model case (``model/loop_case.py``, ``tests/cases/loop``),
+       and ``coefficient`` ends with a short lane soft reset.
+     - ``fb5f4c6``
+     - The top testbench alone caught 24 of the partition's 30 mutants
+       against the release bar of 26. Mutant 10 shows at the top's pins
+       only through the closed loop (run record "Partition mutants with the
+       top testbench alone", sections 1 and 2).
+     - The top testbench alone catches 25 of 30, mutant 10 among them. The
+       coverage of both levels is unchanged.
+   * - The partition testbench becomes the partition's main bench. It drives
+       ``scan_clk`` from the core clock as the top does, gains the runs
+       ``leading_path`` and ``late_lane_clock``, and gives the power
+       workload with its ``stream`` run. The interface lists the
+       partition's ``scan_clk`` pin in a row of its own.
+     - ``e555df0``
+     - The release bar stayed one mutant short with the top testbench
+       alone, and the partition testbench had failed as main bench on the
+       ``scan_clk`` period and at 24 of 30 (run record "Partition mutants
+       with the top testbench alone", section 6.1).
+     - The partition testbench alone catches 26 of 30 and 19 of 20, which
+       meets the release bar (run ``s7_release_chan``). The partition's
+       power reads 23.69 mW at TT on the stream run.
+   * - The leading-path case gets a settled noise definition, a model script
+       (``model/leading_path.py``) that measures any attempt, and three
+       recorded attempts. The pending row and design review finding V3 were
+       updated.
+     - ``0161913``
+     - The case generator fails on the leading-path case (``cases_leading``
+       in ``signoff/pending``), and a miss may stand only after three
+       attempts (run record "Leading-path case at N = 32", sections 1
+       to 3).
+     - Delays of 5 and 6 and the estimator's noise term were measured over
+       1,000 frames. None closes the case, and the miss stays listed with
+       its cause.
+   * - The partition testbench gains the runs ``lane_core_reset``,
+       ``reset_pulse`` and ``overflow``, a third ``frame_edge`` pause and a
+       watch on the release of ``coef_clear``. The interface states how
+       ``STATUS`` bit 0 is set and cleared.
+     - ``38c0b70``, ``29d3de3``, ``92c8503``, ``0b24cae``, ``6ffd210``,
+       ``caede65``
+     - No run applied a core reset during a lane soft reset or an ``rst_n``
+       of one cycle (Hambo-FDE specification, section 4.3.5), and
+       mutants 3 and 99 survived the partition testbench (run record "Reset
+       runs and two survivors of the partition testbench", section 1).
+     - Seven faulted RTL copies each fail one new run. The partition
+       testbench alone catches 27 of 30 (26 before) and 20 of 20 (19
+       before), and its coverage rose from 97.65% and 97.59% to 98.69% and
+       98.66% (section 4).
+   * - The top testbench stops all eight lane clocks for 19 samples inside a
+       block, compares all eight lanes with the closed loop, and resets all
+       eight lanes in aligned reading.
+     - ``a742c3a``, ``5c4dd2f``, ``884c5d0``, ``9042e02``, ``5da3539``,
+       ``6accb68``
+     - The top's draw caught 16 of 20 in control logic, with survivors 91,
+       98, 106 and 108 (run record "Control survivors of the top's mutant
+       draw", section 1).
+     - Mutants 91, 106 and 108 fail on every lane. Control rose to 19 of
+       20, all stays at 26 of 30, and coverage is unchanged. Mutant 98 is
+       argued to change no port (section 4).
+   * - **Sign-off configuration and CI**
+     -
+     -
+     -
+   * - The partition's power and drop rows and the top's levels row leave
+       ``signoff/pending``. The specification's planned sizes take the
+       synthesis after the ``coef_clear`` change.
+     - ``830b046``, ``d295c90``
+     - Run ``n32_final_chan`` failed power on the ``scan_clk`` period and
+       the drop for want of power. The functional constraints fixed this
+       before the freeze (run record "Partition scan_clk in func mode",
+       sections 1 and 3).
+     - The partition passed the sign-off command with 26 checks (run
+       ``s3_pass_chan``), with a static drop of 0.32% on VDD and 0.28% on
+       VSS.
+   * - A stale note that ``frame_edge`` is left out was removed from the
+       partition's configuration, and two run records were corrected.
+     - ``fc71e8c``, ``c142398``
+     - ``frame_edge`` passes since the framer fix of design review finding
+       V2 (run record "Partition testbench and mutant draw", section 2.1).
+       The trial of the partition testbench as main bench was not yet
+       recorded.
+     - The configuration and the records state what runs. The trial's
+       result (24 of 30) is kept in the run record "Partition mutants with
+       the top testbench alone", section 4.
+   * - CI runs the partition's coverage and mutant checks and the partition
+       testbench's four-state runs.
+     - ``65d6d27``
+     - The partition testbench had become the partition's main bench, and
+       its four-state runs ran only under ``make ci``.
+     - CI passed 5 of 5 steps in 13 min (run ``ci_6311b97``), against 4 of
+       4 in 11 min before (run ``ci_f7e473f``).
+   * - The excerpt script writes the sign-off report's lines for the run
+       records, and names no folder outside the checkout.
+     - ``bf5bc18``, ``2585f1d``
+     - Run records must quote the sign-off report, and ``make signoff`` from
+       a clean checkout is the run that signs off.
+     - Runs ``s6_clean`` to ``s9_record`` and the releases are recorded with
+       excerpts (run record "Sign-off from clean checkouts and releases").
+   * - The limits hold outline goals on die area, 9,005 um2 for the
+       partition and 99,507 um2 for the top.
+     - ``c7b106a``
+     - The outlines that the utilization targets give at the freeze
+       (Hambo-FDE specification, section 7) were not yet in the limits.
+     - The die area is held to the outline. The areas of ``s9_record``
+       (9,004.14 um2 and 99,506.4 um2) lie within the goals, but no
+       sign-off run has read them yet.
+   * - **Documents and run records**
+     -
+     -
+     -
+   * - Records of the top's closure runs, the specification's outline
+       (338.112 um x 294.30 um, 47.9%), and the README status after both
+       levels passed.
+     - ``ae6d3fc``, ``0ef120e``, ``e53e597``
+     - Runs ``s3_top_drc`` to ``s5_final_top``.
+     - The documents match the layout of ``3f5d1f3``.
+   * - Records of the clean-checkout and release runs, and the README status
+       and targets from them.
+     - ``2ddfb0d``, ``b57d5b4``, ``6311b97``, ``65ae121``, ``d31d92d``
+     - Runs ``s7_record``, ``s7_release_chan``, ``s8_record``,
+       ``s8_release_chan``, ``s8_release_top``, ``s9_record``,
+       ``s9_release_chan`` and ``s9_release_top``.
+     - The README's targets and status rest on ``s9_record``, which rebuilt
+       the layout of ``ab7c673`` byte for byte, and on its release runs.
+   * - The specification's clock tree figures, loads, static drops and
+       routed picture are those of ``ab7c673``.
+     - ``f2c21bb``, ``d5bc729``
+     - The clock trunk rule changed the layout of the top.
+     - The specification gives the figures of the layout of ``ab7c673``,
+       which ``s9_record`` rebuilt.
+   * - The README names the top's survivor 11 as bit 16 of a signed test,
+       and lists the weaknesses left after the new reset and survivor runs.
+     - ``8995893``, ``dd94c86``
+     - Run record "Rounding case of the top's workload", section 4, and
+       runs ``s9_chan_resets`` and ``s9_top_survivors``.
+     - The README's known weaknesses are current (section 3 below).
+   * - **This release**
+     -
+     -
+     -
+   * - SPARE_AND_HANDOFF_ROWS
+     -
+     -
+     -
+
+3 Known limits
+==============
+
+The limits below stand as the README lists them. Their figures come from the
+sign-off run ``s9_record`` at commit ``dd94c86``.
+
+3.1 Leading-path model case
+---------------------------
+
+At N = 32 the leading-path model case ends 3.3 dB above its mean error at
+kept index 23, against its 3 dB criterion. The coefficient delay of N/8
+leaves the equalizer four taps on each side of its main tap (design review
+finding V3). A delay of 5 or 6 evens the case out but gives wrong decisions
+in the static case, and the noise term that the specification's rule gives
+moves the excess by 0.04 dB (run record "Leading-path case at N = 32"). The
+case generator writes every case and then fails. The miss is kept in
+``signoff/pending`` as ``cases_leading``, and it is the reason that the
+design is not signed off.
+
+3.2 Top utilization
+-------------------
+
+The top's utilization is 47.9%, below its target of 52%. The partition width
+is bound by its north pins, the band under the SRAMs needs 8.64 um for
+routing, and the core ends above the SRAMs' halo to avoid supply slivers
+(Hambo-FDE specification, section 7.3).
+
+3.3 Timing
+----------
+
+The worst hold at FF is +9.1 ps at the top (a scan input in a deskew
+writer), +9.5 ps in the partition and +9.8 ps flat, close to the flow's
+repair margin of 10 ps. The flow's extraction still reads a long wire with
+much coupling faster than sign-off's, and the clock trunk rule removes most
+of that coupling on the top's trunks only (run record "Top hold margin and
+the clock trunk rule").
+
+Timing through the 16 register-file macros rests on their typical-only
+models with a 10% derate, so those figures are estimates.
+
+The partition's setup slack reads 0 at the scan lockup latches, because
+they borrow time. The partition's worst setup figure therefore shows the
+latches and not the margin of its other paths.
+
+The top's Liberty view leaves out the path exceptions that name
+intermediate or end points. Timing of the top through that view can
+therefore be tighter than the timing of the top itself (Hambo-FDE
+integration notes, section 5).
+
+3.4 Verification
+----------------
+
+The sign-off command's equivalence leaves 449 of the top's 27,205 compare
+points (in the training estimator's divider) and 1,140 of the partition's
+19,000 (in the demapper's products) resting on 20,000 random cycles, not on
+a proof.
+
+Several tests rest on the timing of their runs. The top's eight-lane loop
+comparison relies on the estimator taking channel 3 first, which the run
+checks but the model does not derive. The tests that catch the top's mutants
+91 and 108 rest on the FIFO latency and on where the resets land, which
+follow from the clock phases of the run. A later change of those timings can
+leave a lane untested without a failure. The partition testbench masks
+``STATUS`` bit 0 in its first accesses after ``rst_n``, bounds the release
+of ``coef_clear`` at one lane phase only, and overflows the capture FIFO
+with a lane clock 25% fast, off the 3/8 ratio of the design.
+
+The training estimator's interlock checks only the channel of the last run.
+If a channel restarts while its writes are still in the pipeline, after an
+abandoned one-bin run of another channel, it could set the complete flag of
+a block that saw ``coef_clear``. The partitions' timing prevents this at the
+top, because ``train_first`` follows the fall of ``coef_clear`` by at least
+about 43 cycles. The argument for the top's survivor 15 rests on the same timing
+(run record "Rounding case of the top's workload", section 4).
+
+The remaining mutant survivors (1, 26 and 29 in the partition, and 1, 11,
+12, 15 and 98 at the top) are argued in the run records to change no port,
+from the RTL and from checks of the operators. The sign-off command proved
+none of them, apart from mutant 29 in runs where its proof finished in
+time.
+
+3.5 Physical verification
+-------------------------
+
+The sign-off command checks DRC on a sample of windows, 204 of the top's
+1,020 in each run, so a fault in a window that no run drew stays unseen. LVS
+treats the SRAMs as black boxes.
