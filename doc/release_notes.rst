@@ -143,9 +143,9 @@ called for it and what it gained. Runs are named as in the table of runs.
      - ``ab7c673``
      - Sign-off read the top's hold at FF as +2.7 ps on the remapper where
        the flow read +26.4 ps, because the sign-off extraction places the
-       coupling of the core trunk at the far end of the wire (run record "Top hold
-       margin and the clock trunk rule", sections 1 and 3). A wider ECO
-       margin of 20 ps was tried and not adopted (section 2).
+       coupling of the core trunk at the far end of the wire (run record
+       "Top hold margin and the clock trunk rule", sections 1 and 3). A
+       wider ECO margin of 20 ps was tried and not adopted (section 2).
      - Hold at FF rose from +2.7 to +9.1 ps and setup at SS from +43.2 to
        +50.6 ps. Flat ``func`` hold at FF rose from +1.8 to +9.8 ps. Flow
        and sign-off now agree within a picosecond at the worst endpoint.
