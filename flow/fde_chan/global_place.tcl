@@ -29,8 +29,16 @@ set_routing_layers \
 # ----------------------------------------------------------------------------
 
 # Every switching port gets a buffer of its own. Clock ports and ports held
-# by case analysis are left as they are.
+# by case analysis are left as they are, so scan_clk, which feeds both clock
+# multiplexers, gets its buffer by name beside its pin.
 buffer_ports
+
+set scan_clock_box [[[ord::get_db_block] findBTerm scan_clk] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net scan_clk -buffer_cell $::env(CTS_ROOT_BUFFER) \
+  -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered \
+  -location [list [expr {double([$scan_clock_box xMin]) / $dbu}] \
+                  [expr {double([$scan_clock_box yMin]) / $dbu - 1.0}]]
 
 # ----------------------------------------------------------------------------
 # Global placement
