@@ -8,6 +8,9 @@ SIM      ?= poppy sim
 VERILATE ?= poppy verilate
 EQUIV    ?= eqcheck
 
+# One version line a tool, as each prints it, for the hand-off manifest
+TOOL_VERSIONS ?= $(SYNTH) --version; $(PNR) --version; poppy --version; $(EQUIV) --version
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
