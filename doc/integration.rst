@@ -87,12 +87,31 @@ summed as the specification states in its static IR drop section.
 5 Views
 =======
 
-The hand-off contains, for ``fde_top`` and for ``fde_chan``: GDS, LEF, Liberty
-for the slow, typical and fast corners, the netlist, SPEF and the SDC of both
-modes, together with the pin-order files and the lane capture table. Each
-level's LEF, Liberty and SPEF are written from its final routed database, one
-corner per session, from the functional SDC without driving cells. The top's
-Liberty is timed through the partitions' own Liberty and leaves out the path
-exceptions that name intermediate or end points, so it can be tighter than
-the top's own timing. Timing through the SRAMs rests on their typical-only
-Liberty with a 10% derate and is an estimate.
+``make handoff`` writes the hand-off of each level from its final database
+into ``build/handoff/fde_top`` and ``build/handoff/fde_chan``. Each folder
+contains the GDS, DEF, LEF and netlist, the Liberty and SPEF of the slow,
+typical and fast corners, the SDC of both modes, the pin-order files, the
+lane capture table, the scan chain description and a manifest. The manifest
+gives the SHA-256 and size of every file, the commit, whether the tree was
+clean, and the tool versions. Each level's LEF, Liberty and SPEF are written
+from its final routed database, one corner per session, from the functional
+SDC without driving cells. Timing through the SRAMs rests on their
+typical-only Liberty with a 10% derate and is an estimate.
+
+The hand-off SDC is generated from the project's own SDC and reads without
+any other file. Its port budgets count from the mean clock arrival at the
+level's own registers, as sign-off takes them, and the final layout puts
+that mean nearest a different register at each corner. The file names the
+register of each corner, and ``timing_corner`` must be set to ``SS``, ``TT``
+or ``FF`` before it is read (``all`` selects one register for a session that
+holds every corner). Port slack follows the register taken, by tens of
+picoseconds at some ports, because the clock path that a port's register
+shares with the reference changes with it.
+
+The top's Liberty holds no timing exception and describes the functional
+mode only. Its reset pins ``core_rst_n`` and ``ring_rst_n`` carry a setup arc
+against their clock, while the top's own constraints bound them by a maximum
+delay that ignores clock latency, so the view reads those pins looser than
+the top's own timing. The file ``fde_top_view_exceptions.txt`` of the
+hand-off lists every exception of the top with the port arcs that it covers
+and the slack of both readings at each corner.
