@@ -25,3 +25,4 @@ help:
 	@echo "make place       floorplan and place both levels"
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every level from a clean checkout to sign-off"
+	@echo "make handoff     hand-off views, constraints and manifest of both levels"
