@@ -355,6 +355,21 @@ module fde_chan_tb;
   bit     hold_clear   = 1'b0;
   longint release_from = -1;
   longint low_until    = 0;
+  int     releases     = 0;
+  int     falls_seen   = 0;
+
+  // STATUS bit 0 in a lane reset. The interface lets it read 1 for up to
+  // BIT0_OPEN cycles after the lane domain enters reset, and gives 0 from
+  // then on until the domain is released. The domain enters reset in the
+  // cycle before coef_clear rises.
+  localparam int BIT0_OPEN  = 20;
+  localparam int BIT0_FREE  = 0;
+  localparam int BIT0_MASK  = 1;
+  localparam int BIT0_ZERO  = 2;
+
+  longint clear_rose   = -1;
+  int     bit0_masked  = 0;
+  int     bit0_checked = 0;
 
   // Counters
   int blocks_seen      = 0;
@@ -449,6 +464,8 @@ module fde_chan_tb;
   longint     ring_due         [$];
   logic [7:0] ring_due_data    [$];
   logic [7:0] ring_due_mask    [$];
+  int         ring_send_bit0   [$];
+  int         ring_due_bit0    [$];
 
   task automatic ring_packet(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data,
                              input logic [7:0] header_back, input logic [7:0] data_back, input logic [7:0] mask);
@@ -461,6 +478,9 @@ module fde_chan_tb;
     ring_send.push_back(data);
     ring_send_expect.push_back(data_back);
     ring_send_mask.push_back(mask);
+    ring_send_bit0.push_back(BIT0_FREE);
+    ring_send_bit0.push_back(BIT0_FREE);
+    ring_send_bit0.push_back(BIT0_FREE);
   endtask
 
   // Access of this node (hop 0), which comes back with done set. A run
@@ -476,6 +496,12 @@ module fde_chan_tb;
 
   task automatic ring_check(input logic [7:0] address, input logic [7:0] value, input logic [7:0] mask);
     ring_packet({1'b0, 1'b0, 6'h00}, address, 8'h5A, {1'b0, 1'b1, 6'h00}, value, mask);
+  endtask
+
+  // STATUS read in a lane reset, with bit 0 judged by check_running_bit
+  task automatic ring_check_reset_status(input logic [7:0] value, input logic [7:0] mask, input int bit0);
+    ring_check(STATUS, value, mask & 8'hFE);
+    ring_send_bit0[ring_send_bit0.size() - 1] = bit0;
   endtask
 
   // Packets for later nodes and returning packets pass unchanged but for the hop
@@ -566,6 +592,8 @@ module fde_chan_tb;
     if (reset_older === 1'b0 && coef_clear !== 1'b1)
       report("coef_clear low from the second cycle of rst_n");
     check_release();
+    if (coef_clear === 1'b1 && clear_last !== 1'b1)
+      clear_rose = cycle;
 
     // A lane reset or core reset empties the channel
     if (coef_clear === 1'b1) begin
@@ -721,6 +749,7 @@ module fde_chan_tb;
     if (release_from >= 0) begin
       if (coef_clear !== 1'b1) begin
         $display("cycle %0d: coef_clear falls %0d cycles after the reset ends", cycle, cycle - release_from);
+        falls_seen = falls_seen + 1;
         if (cycle - release_from < CLEAR_MIN)
           report($sformatf("coef_clear fell %0d cycles after the reset ended, before the write side can be out of reset",
                            cycle - release_from));
@@ -738,6 +767,35 @@ module fde_chan_tb;
     end
   endtask
 
+  // A read masked in bit 0 must lie inside the open window, and a read
+  // after it must give 0. Both need the lane domain still in reset, with
+  // coef_clear high since it rose. The read is taken in the cycle in which
+  // the data byte is offered, two before it returns.
+  task automatic check_running_bit(input logic value, input int kind);
+    longint since;
+    string  judged;
+    since  = cycle - 2 - (clear_rose - 1);
+    judged = "checked";
+    if (kind == BIT0_MASK)
+      judged = "masked";
+    $display("cycle %0d: STATUS bit 0 %b read %0d cycles after the lane domain entered reset, %s", cycle, value,
+             since, judged);
+    if (clear_rose < 0 || coef_clear !== 1'b1)
+      report("STATUS bit 0: lane domain out of reset at the read, where neither its mask nor its check applies");
+    else if (kind == BIT0_MASK && since >= BIT0_OPEN)
+      report($sformatf("STATUS bit 0 masked %0d cycles after the lane domain entered reset, past the %0d cycles in which it may read 1",
+                       since, BIT0_OPEN));
+    else if (kind == BIT0_ZERO && since < BIT0_OPEN)
+      report($sformatf("STATUS bit 0 checked %0d cycles after the lane domain entered reset, inside the %0d cycles in which it may read 1",
+                       since, BIT0_OPEN));
+    else if (kind == BIT0_ZERO && value !== 1'b0)
+      report($sformatf("STATUS bit 0 reads %b %0d cycles after the lane domain entered reset, expected 0", value, since));
+    if (kind == BIT0_MASK)
+      bit0_masked = bit0_masked + 1;
+    else
+      bit0_checked = bit0_checked + 1;
+  endtask
+
   // Ring bytes come back two cycles after they are sent, and the output is
   // 0 in every other cycle
   task automatic check_ring();
@@ -746,9 +804,12 @@ module fde_chan_tb;
       if (ring_out_valid !== 1'b1 || ((ring_out_data ^ ring_due_data[0]) & ring_due_mask[0]) != 8'h00)
         report($sformatf("ring: valid %b byte %02h, expected %02h (mask %02h)", ring_out_valid, ring_out_data,
                          ring_due_data[0], ring_due_mask[0]));
+      if (ring_due_bit0[0] != BIT0_FREE)
+        check_running_bit(ring_out_data[0], ring_due_bit0[0]);
       void'(ring_due.pop_front());
       void'(ring_due_data.pop_front());
       void'(ring_due_mask.pop_front());
+      void'(ring_due_bit0.pop_front());
     end
     else if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
       report($sformatf("ring: valid %b byte %02h out of turn", ring_out_valid, ring_out_data));
@@ -905,6 +966,8 @@ module fde_chan_tb;
         ring_due.delete();
         ring_due_data.delete();
         ring_due_mask.delete();
+        ring_send_bit0.delete();
+        ring_due_bit0.delete();
         reset_settings(cycle + 1);
       end
     end
@@ -962,6 +1025,7 @@ module fde_chan_tb;
       ring_due.push_back(cycle + 2);
       ring_due_data.push_back(ring_send_expect.pop_front());
       ring_due_mask.push_back(ring_send_mask.pop_front());
+      ring_due_bit0.push_back(ring_send_bit0.pop_front());
     end
     else begin
       ring_in_data  = 8'h00;
@@ -1050,6 +1114,7 @@ module fde_chan_tb;
   task automatic release_lane(input longint from);
     hold_clear   = 1'b0;
     release_from = from;
+    releases     = releases + 1;
   endtask
 
   // Check of the status bits under a mask
@@ -1089,11 +1154,18 @@ module fde_chan_tb;
   // Runs
   // ----------------------------------------------------------------------------
 
+  // The lane phase repeats every 313.7 ps against the core clock (8 lane
+  // periods are 21 core periods), so +lane_phase_ps from 0 to 313 covers it.
   initial begin
+    int phase_ps;
     #0.001;
     if (!$value$plusargs("test=%s", test))
       test = "stream";
     $display("test %s", test);
+    if ($value$plusargs("lane_phase_ps=%d", phase_ps)) begin
+      lane_phase_ns = real'(phase_ps) / 1000.0;
+      $display("lane phase %0d ps", phase_ps);
+    end
     case (test)
       "stream":          run_stream();
       "lane_reset":      run_lane_reset();
@@ -1118,6 +1190,10 @@ module fde_chan_tb;
              blocks_seen, ready_blocks, acquisitions, fetches_checked, train_checked, symbols_checked,
              pilots_checked);
     $display("ring bytes %0d, cycles with coef_clear %0d", ring_bytes, quiet_checked);
+    $display("releases %0d with %0d falls of coef_clear, STATUS bit 0 masked %0d and checked %0d times in resets",
+             releases, falls_seen, bit0_masked, bit0_checked);
+    if (falls_seen != releases)
+      report($sformatf("coef_clear: %0d releases watched, %0d falls measured", releases, falls_seen));
     $display("blocks compared by phase quadrant: %0d, %0d, %0d, %0d", quadrant_blocks[0], quadrant_blocks[1],
              quadrant_blocks[2], quadrant_blocks[3]);
     if (decision_lane >= 0)
@@ -1203,7 +1279,8 @@ module fde_chan_tb;
     ring_check(LANE_CTRL, 8'h01, 8'hFF);
     ring_wait();
     plan_ready(cycle + 1, 1'b0);
-    check_status(8'h04, 8'h06);
+    ring_check_reset_status(8'h04, 8'h06, BIT0_MASK);
+    ring_wait();
     wait_cycles(3 * N);
     check_status(8'h04, 8'h07);
 
@@ -1425,7 +1502,8 @@ module fde_chan_tb;
     ring_check(LANE_CTRL, 8'h01, 8'hFF);
     ring_wait();
     plan_ready(cycle + 1, 1'b0);
-    check_status(8'h04, 8'h06);
+    ring_check_reset_status(8'h04, 8'h06, BIT0_MASK);
+    ring_wait();
     hold_lane();
     wait_cycles(2 * N);
     check_status(8'h04, 8'h07);
@@ -1449,10 +1527,10 @@ module fde_chan_tb;
     // Access in the first cycle after the reset
     if (again) begin
       ring_write(LANE_CTRL, 8'h01);
-      ring_check(STATUS, 8'h04, 8'h06);
+      ring_check_reset_status(8'h04, 8'h06, BIT0_ZERO);
     end
     else begin
-      ring_check(STATUS, 8'h04, 8'h1E);
+      ring_check_reset_status(8'h04, 8'h1E, BIT0_ZERO);
       ring_check(LANE_CTRL, 8'h00, 8'hFF);
     end
     ring_check(MOD, 8'h00, 8'hFF);
@@ -1542,7 +1620,7 @@ module fde_chan_tb;
     reset_value   = 1'b1;
 
     // Access in the first cycle after the reset
-    ring_check(STATUS, 8'h04, 8'h1E);
+    ring_check_reset_status(8'h04, 8'h1E, BIT0_MASK);
     ring_check(LANE_CTRL, 8'h00, 8'hFF);
     ring_check(MOD, 8'h00, 8'hFF);
     ring_check(NOISE, NOISE_RESET, 8'hFF);
