@@ -10,7 +10,7 @@ BENCH_RUNS  := $(call bench_json,print(" ".join(p.split()[0].split("=")[1] for p
 BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
-.PHONY: cases bench bench-sim bench-misses bench-chan bench-chan-sim bench-chan-misses
+.PHONY: cases bench bench-sim bench-misses bench-phases bench-chan bench-chan-sim bench-chan-misses bench-chan-phases
 # The main generator writes every case before it reports a case over its
 # criterion, so it runs last.
 cases:
@@ -100,3 +100,25 @@ CHAN_MISSES :=
 bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
 	@$(foreach run,$(CHAN_MISSES),$< $(CHAN_MISS_$(run)) > $(CHAN_BENCH_BUILD)/miss_$(run).log 2>&1; \
 	  echo "bench-chan $(run): $$(grep -v '^- ' $(CHAN_BENCH_BUILD)/miss_$(run).log | tail -n 1)";)
+
+# ----------------------------------------------------------------------------
+# Partition runs over every lane phase, outside sign-off
+# ----------------------------------------------------------------------------
+
+# The lane's edges repeat against the core clock every 313.7 ps, so the
+# integer phases 0 to 313 ps cover every position that the bench can set.
+CHAN_PHASE_RUNS := lane_reset lane_core_reset reset_pulse
+CHAN_PHASES     := $(shell seq 0 313)
+
+bench-chan-phases: $(CHAN_BENCH_BUILD)/obj/sim
+	@mkdir -p $(CHAN_BENCH_BUILD)/phases
+	@for run in $(CHAN_PHASE_RUNS); do for phase in $(CHAN_PHASES); do echo $$run $$phase; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=$$0 +lane_phase_ps=$$1 +verilator+error+limit+100 \
+	      > $(CHAN_BENCH_BUILD)/phases/$$0_$$1.log 2>&1; true'
+	@failed=$$(grep -L -x 'BENCH PASS' $(CHAN_BENCH_BUILD)/phases/*.log | wc -l); \
+	  echo "bench-chan-phases: $$(ls $(CHAN_BENCH_BUILD)/phases/*.log | wc -l) runs, $$failed failed"; \
+	  grep -h 'coef_clear falls' $(CHAN_BENCH_BUILD)/phases/*.log | awk '{print $$5}' | sort -n | uniq -c \
+	    | awk '{printf "coef_clear falls %s cycles after the reset ends: %s times\n", $$2, $$1}'; \
+	  grep -h 'STATUS bit 0 [01] read' $(CHAN_BENCH_BUILD)/phases/*.log | awk '{print $$NF, $$6, $$8}' | sort | uniq -c \
+	    | awk '{printf "STATUS bit 0 %s, read %s cycles into the reset, %s: %s times\n", $$2, $$4, $$3 == 1 ? "reads 1" : "reads 0", $$1}'; \
+	  test $$failed -eq 0
