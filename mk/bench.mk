@@ -94,8 +94,12 @@ $(addprefix bench-chan-sim-,$(CHAN_RUNS)): bench-chan-sim-%: $(CHAN_BENCH_BUILD)
 	@tail -n 1 $(CHAN_BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(CHAN_BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-chan-sim $*: pass"
 
-# Runs that fail on the present RTL and stay listed as misses (none)
-CHAN_MISSES :=
+# Runs that fail on the present RTL and stay listed as misses. The last new
+# sample of a block leaves the capture FIFO 14.60 ns after its capture edge
+# at the bench's lane phase, below the 14.9 ns of the specification's FIFO
+# latency section.
+CHAN_MISSES         := residency
+CHAN_MISS_residency := +test=stream +residency +verilator+error+limit+100
 
 bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
 	@$(foreach run,$(CHAN_MISSES),$< $(CHAN_MISS_$(run)) > $(CHAN_BENCH_BUILD)/miss_$(run).log 2>&1; \
@@ -121,4 +125,7 @@ bench-chan-phases: $(CHAN_BENCH_BUILD)/obj/sim
 	    | awk '{printf "coef_clear falls %s cycles after the reset ends: %s times\n", $$2, $$1}'; \
 	  grep -h 'STATUS bit 0 [01] read' $(CHAN_BENCH_BUILD)/phases/*.log | awk '{print $$NF, $$6, $$8}' | sort | uniq -c \
 	    | awk '{printf "STATUS bit 0 %s, read %s cycles into the reset, %s: %s times\n", $$2, $$4, $$3 == 1 ? "reads 1" : "reads 0", $$1}'; \
+	  grep -h 'FIFO residency from' $(CHAN_BENCH_BUILD)/phases/*.log \
+	    | awk 'NR == 1 || $$4 < low {low = $$4} NR == 1 || $$10 > high {high = $$10} \
+	        END {printf "FIFO residency from %s ns (last new sample) to %s ns (frame sample)\n", low, high}'; \
 	  test $$failed -eq 0

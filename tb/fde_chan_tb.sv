@@ -1117,6 +1117,60 @@ module fde_chan_tb;
     releases     = releases + 1;
   endtask
 
+  // ----------------------------------------------------------------------------
+  // FIFO residency
+  // ----------------------------------------------------------------------------
+
+  // The frame sample leaves the FIFO FIRST_LAG cycles before the llr_first
+  // register holds it, and the block's last new sample leaves 23/3 cycles
+  // sooner after its capture edge. Every run measures both. With +residency
+  // a run also requires them inside the specification's range, which the
+  // present design misses at the low end, so that check runs as a listed miss.
+  localparam real RESIDENCY_MIN_NS = 14.9;
+  localparam real RESIDENCY_MAX_NS = 24.3;
+  localparam int  FIRST_LAG        = 105;
+
+  real frame_edges [$];
+  bit  residency_check = 1'b0;
+  real residency_low  = 1.0e9;
+  real residency_high = 0.0;
+  int  residencies    = 0;
+
+  always @(lane_index)
+    if (traffic && lane_index > traffic_from && lane_position(lane_index - 1) == 0) begin
+      frame_edges.push_back($realtime);
+      if (frame_edges.size() > 4)
+        void'(frame_edges.pop_front());
+    end
+
+  always @(negedge core_clk)
+    if (judging && llr_first === 1'b1 && !disturbed && lane_rate == 1.0)
+      check_residency();
+
+  task automatic check_residency();
+    real read_ns;
+    real first_ns;
+    real last_ns;
+    read_ns  = $realtime - core_period_ns / 2.0 - real'(FIRST_LAG) * core_period_ns;
+    first_ns = -1.0;
+    foreach (frame_edges[index])
+      if (frame_edges[index] < read_ns)
+        first_ns = read_ns - frame_edges[index];
+    if (first_ns < 0.0) begin
+      report("residency: no frame sample captured before the read of llr_first");
+      return;
+    end
+    last_ns = first_ns - real'(NEW - 1) / 3.0 * core_period_ns;
+    residencies = residencies + 1;
+    if (first_ns > residency_high)
+      residency_high = first_ns;
+    if (last_ns < residency_low)
+      residency_low = last_ns;
+    if (residency_check && (first_ns > RESIDENCY_MAX_NS || last_ns < RESIDENCY_MIN_NS))
+      report($sformatf("residency: frame sample %0.2f ns and last new sample %0.2f ns after capture, outside %0.1f to %0.1f ns",
+                       first_ns, last_ns, RESIDENCY_MIN_NS, RESIDENCY_MAX_NS));
+  endtask
+
   // Check of the status bits under a mask
   task automatic check_status(input logic [7:0] value, input logic [7:0] mask);
     ring_check(STATUS, value, mask);
@@ -1162,6 +1216,7 @@ module fde_chan_tb;
     if (!$value$plusargs("test=%s", test))
       test = "stream";
     $display("test %s", test);
+    residency_check = $test$plusargs("residency");
     if ($value$plusargs("lane_phase_ps=%d", phase_ps)) begin
       lane_phase_ns = real'(phase_ps) / 1000.0;
       $display("lane phase %0d ps", phase_ps);
@@ -1192,6 +1247,9 @@ module fde_chan_tb;
     $display("ring bytes %0d, cycles with coef_clear %0d", ring_bytes, quiet_checked);
     $display("releases %0d with %0d falls of coef_clear, STATUS bit 0 masked %0d and checked %0d times in resets",
              releases, falls_seen, bit0_masked, bit0_checked);
+    if (residencies > 0)
+      $display("FIFO residency from %0.2f ns (last new sample) to %0.2f ns (frame sample) at %0d frame markers",
+               residency_low, residency_high, residencies);
     if (falls_seen != releases)
       report($sformatf("coef_clear: %0d releases watched, %0d falls measured", releases, falls_seen));
     $display("blocks compared by phase quadrant: %0d, %0d, %0d, %0d", quadrant_blocks[0], quadrant_blocks[1],
