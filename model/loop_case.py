@@ -9,6 +9,7 @@ import sys
 
 import channel
 import demapper
+import estimator
 import fde_model
 import gen_cases
 import phase_loop
@@ -23,23 +24,27 @@ BLOCKS_PER_FRAME = fde_model.BLOCKS_PER_FRAME
 
 # The eight lanes of the static case with equal timing and the loop at its
 # reset setting. Their training blocks meet the estimator in the same cycle,
-# so it takes one channel per frame in channel order, FIRST in frame 0. The
-# deskew realigns at each new ready channel and reads from frame LANES on,
-# the first after the last channel became ready.
+# so it takes one channel per frame, in the order that training_order()
+# gives. The deskew realigns at each new ready channel and reads from frame
+# LANES on, the first after the last channel became ready.
 LANES     = 8
 SEED      = 11
 EST_NOISE = gen_cases.STATIC_EST_NOISE
 LOOP      = phase_loop.LOOP_RESET
 COMPARED  = 3
 
-# The bench's settings writes take about three turns of the estimator, each
-# of 1,152 cycles on a lane that has no frame marker yet, so its pointer
-# stands on channel 3 when the first training blocks come. The bench checks
-# that channel 3 is the first to become ready.
-FIRST = 3
-
 # The last positions of a frame come from block 0 of the next one
 FRAMES = LANES + COMPARED + 1
+FRAME_CYCLES = BLOCKS_PER_FRAME * N
+
+# Estimator timing of the bench's run, in cycles from the first cycle after
+# the estimator's last reset. Every coef_clear is still high in the first
+# CLEAR_CYCLES cycles, in which the pointer steps once a cycle, and the eight
+# training blocks first reach the estimator together in cycle TRAIN_CYCLE,
+# after the bench's settings writes, and then once a frame. Both figures
+# were read from the run at lane phase 0.
+CLEAR_CYCLES = 9
+TRAIN_CYCLE  = 3293
 
 # Block timing in cycles. A block uses the phase at the pin PHASE_LEAD
 # cycles before its bin 0 leaves the forward transform, and its pilot error
@@ -75,10 +80,33 @@ def pack_symbol(value):
 
 
 # ----------------------------------------------------------------------------
+# Training order
+# ----------------------------------------------------------------------------
+
+def training_order():
+    """Channel taken in each frame, and the idle cycles of its turn before the take."""
+    scheduler = estimator.Scheduler()
+    every = (1 << LANES) - 1
+    order = []
+    for cycle in range(TRAIN_CYCLE + FRAMES * FRAME_CYCLES):
+        since = cycle - TRAIN_CYCLE
+        clear = every if cycle < CLEAR_CYCLES else 0
+        first = every if since >= 0 and since % FRAME_CYCLES == 0 else 0
+        valid = every if since >= 0 and since % FRAME_CYCLES < N else 0
+        waited = scheduler.waited
+        taken = scheduler.step(first, valid, clear)
+        if taken is not None:
+            order.append((since // FRAME_CYCLES, taken, waited))
+    if [frame for frame, _, _ in order] != list(range(FRAMES)):
+        sys.exit("loop: the estimator does not take one channel in every frame")
+    return order
+
+
+# ----------------------------------------------------------------------------
 # Closed loop
 # ----------------------------------------------------------------------------
 
-def run(samples, frames, silent=None):
+def run(samples, frames, order, silent=None):
     """Equalized symbols of each lane by global frame position, and the phase of each block.
 
     A lane named by silent equalizes as the others but sends no pilot error.
@@ -107,7 +135,7 @@ def run(samples, frames, silent=None):
             sys.exit("loop: the broadcast differs between channels")
         phases[index] = phase
         for lane in range(LANES):
-            if block == 0 and frame % LANES == (lane - FIRST) % LANES:
+            if block == 0 and order[frame] == lane:
                 pending[lane] = fde_model.train(samples[lane], 0, phase, EST_NOISE[lane])
             if block == SWAP_BLOCK and pending[lane] is not None:
                 coefficients[lane] = pending[lane]
@@ -132,8 +160,18 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     arguments = parser.parse_args()
 
+    # The first take falls inside one turn of the pointer, and the pointer
+    # reaches that turn after CLEAR_CYCLES steps and the turns that end before
+    takes = training_order()
+    order = [channel_taken for _, channel_taken, _ in takes]
+    waited = takes[0][2]
+    print(f"estimator: pointer on channel {CLEAR_CYCLES % LANES} after {CLEAR_CYCLES} cycles of coef_clear and on "
+          f"{order[0]} after {(TRAIN_CYCLE - CLEAR_CYCLES) // estimator.TURN_CYCLES} turns, channel {order[0]} "
+          f"taken {waited} cycles into its turn and {estimator.TURN_CYCLES - 1 - waited} before it ends, order "
+          + ", ".join(str(lane) for lane in order[:LANES]))
+
     samples = [static_samples(lane) for lane in range(LANES)]
-    symbols, phases = run(samples, FRAMES)
+    symbols, phases = run(samples, FRAMES, order)
 
     # Lane by lane, from the first frame that the deskew reads with all eight
     words = []
@@ -143,11 +181,19 @@ def main():
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "symbols.hex"), words, 8)
 
+    # READY after each of the first LANES takes, for the bench's order check
+    ready = []
+    mask = 0
+    for lane in order[:LANES]:
+        mask |= 1 << lane
+        ready.append(mask)
+    write_hex(os.path.join(folder, "ready.hex"), ready, 2)
+
     # A lane whose pilot errors are missing from the sum must change some word
     noise = gen_cases.LANE_NOISE
     shown = []
     for silent in range(LANES):
-        other, _ = run(samples, FRAMES, silent)
+        other, _ = run(samples, FRAMES, order, silent)
         moved = sum(1 for lane in range(LANES)
                     for a, b in zip(compared_words(symbols, lane), compared_words(other, lane))
                     if demapper.demap_word(a, demapper.MOD_QAM64, noise[lane])
