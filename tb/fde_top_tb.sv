@@ -193,10 +193,13 @@ module fde_top_tb;
   logic [19:0]      lane_sample  [LANES];
   logic             lane_frame   [LANES];
   real              last_fall_ns [LANES] = '{default: 0.0};
+  real              phase_shift_ns        = 0.0;
+  real              lane_at_pins  [LANES];
   int               stop_position [LANES] = '{default: -1};
   int               stop_delay    [LANES] = '{default: 0};
   int               stop_missing  [LANES] = '{default: 0};
   bit               stop_done     [LANES] = '{default: 1'b0};
+  real              stop_margin   [LANES] = '{default: 0.0};
 
   function automatic int frame_position(input int lane, input int index);
     int at;
@@ -238,7 +241,32 @@ module fde_top_tb;
     return {q_part[9:0], i_part[9:0]};
   endfunction
 
+  // The stopped block's last read comes at least the FIFO's shortest
+  // residency after the capture edge of its last new sample. The word of the
+  // first missing sample is written at the first rising edge after the
+  // restart, and the core sees it within two cycles. The result is the time
+  // between the two, in core cycles, and must be positive for the read side
+  // to meet the late samples inside the block. The partition testbench
+  // measures 14.59 ns as the shortest residency over every lane phase, below
+  // the specification's 14.9 ns, so 14.5 ns is taken here.
+  localparam real RESIDENCY_MIN_NS = 14.5;
+
+  function automatic real restart_margin(input int lane);
+    real sample_ns;
+    real last_read_ns;
+    real seen_ns;
+    int  edge_at;
+    int  block_end;
+    sample_ns    = core_period_ns * 4.0 / 3.0;
+    edge_at      = frame_position(lane, lane_index[lane]);
+    block_end    = (stop_missing[lane] / NEW) * NEW + NEW - 1;
+    last_read_ns = last_fall_ns[lane] + real'(block_end - edge_at + 1) * sample_ns + RESIDENCY_MIN_NS;
+    seen_ns      = last_fall_ns[lane] + real'(1 + stop_delay[lane]) * sample_ns + 2.0 * core_period_ns;
+    return (last_read_ns - seen_ns) / core_period_ns;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    always_comb lane_at_pins[lane] = lane_phase[lane] + phase_shift_ns;
     always_comb lane_sample[lane] = lane_word(lane, lane_index[lane]);
     always_comb lane_frame[lane]  = traffic[lane] && lane_framed[lane] && lane_index[lane] >= traffic_from[lane]
                                     && frame_position(lane, lane_index[lane]) == 0;
@@ -256,6 +284,7 @@ module fde_top_tb;
         wait_lane_position(lane, stop_position[lane]);
         stop_lane_clock(lane);
         stop_missing[lane]       = frame_position(lane, lane_index[lane]) - 3;
+        stop_margin[lane]        = restart_margin(lane);
         u_check.skip[lane]       = 1'b1;
         u_check.tail_from[lane]  = stop_missing[lane] + 6;
         u_check.tail_to[lane]    = (stop_missing[lane] / NEW) * NEW + NEW - 1 - N / 8;
@@ -271,7 +300,7 @@ module fde_top_tb;
       .core_period_ns (core_period_ns),
       .rate           (lane_rate[lane]),
       .running        (lane_running[lane]),
-      .phase_ns       (lane_phase[lane]),
+      .phase_ns       (lane_at_pins[lane]),
       .sample         (lane_sample[lane]),
       .frame          (lane_frame[lane]),
       .index          (lane_index[lane]),
@@ -419,6 +448,7 @@ module fde_top_tb;
 
   // Poll READY until the mask is set; a slot must not be valid before its channel is ready
   logic [7:0] first_ready = 8'h00;
+  logic [7:0] ready_steps [$];
 
   task automatic wait_ready(input logic [7:0] mask, input real limit_ns);
     logic [7:0] ready;
@@ -433,8 +463,10 @@ module fde_top_tb;
       u_ring.read(TOP, READY, ready);
       if ((seen & ~ready) != 8'h00)
         report($sformatf("READY fell from %b to %b without a reset", seen, ready));
-      if (ready != seen)
+      if (ready != seen) begin
         $display("%0.0f ns: READY %b", $realtime, ready);
+        ready_steps.push_back(ready);
+      end
       if (seen == 8'h00)
         first_ready = ready;
       seen = seen | ready;
@@ -446,6 +478,28 @@ module fde_top_tb;
     end
     if ((ready & mask) != mask)
       report($sformatf("READY %b after %0.0f ns, expected %b set", ready, limit_ns, mask));
+  endtask
+
+  // READY must grow along the model's training order. A poll may miss a
+  // step but never sees one out of order.
+  task automatic check_ready_order(input logic [7:0] order [LANES]);
+    int step;
+    int at;
+    if (first_ready != order[0])
+      report($sformatf("closed loop: READY first %b, the model's training order starts with %b", first_ready,
+                       order[0]));
+    step = 0;
+    foreach (ready_steps[index]) begin
+      at = -1;
+      for (int k = LANES - 1; k >= step; k--)
+        if (ready_steps[index] == order[k])
+          at = k;
+      if (at < 0)
+        report($sformatf("closed loop: READY %b after %b, not a later step of the model's training order",
+                         ready_steps[index], order[step]));
+      else
+        step = at;
+    end
   endtask
 
   task automatic wait_frames(input int count);
@@ -564,12 +618,17 @@ module fde_top_tb;
   // ----------------------------------------------------------------------------
 
   initial begin
+    int shift_ps;
     // Start after the time-zero settings of the other processes, which would
     // otherwise overwrite a run's own settings in some simulators
     #0.001;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("test %s", test);
+    if ($value$plusargs("lane_phase_ps=%d", shift_ps)) begin
+      phase_shift_ns = real'(shift_ps) / 1000.0;
+      $display("every lane phase moved by %0d ps", shift_ps);
+    end
     if (test == "dead_lane" || test == "lane_reset")
       time_limit_ns = 150000.0;
     case (test)
@@ -631,17 +690,19 @@ module fde_top_tb;
   // slot's words follow the model's closed loop exactly for three frames from
   // the first that the deskew reads with all eight.
   task automatic run_core_reset();
+    logic [7:0] ready_order [LANES];
     for (int lane = 0; lane < LANES; lane++)
       lane_phase[lane] = 0.0;
     reset_all();
     short_core_reset();
 
     u_check.load_loop("tests/cases/loop");
+    $readmemh("tests/cases/loop/ready.hex", ready_order);
     u_check.loop_first = LANES;
     u_check.loop_on    = 1'b1;
+    ready_steps.delete();
     start_up("static", 8'hFF, 2, 1'b1);
-    if (first_ready != 8'h08)
-      report($sformatf("closed loop: READY first %b, the case expects channel 3 first", first_ready));
+    check_ready_order(ready_order);
     while (u_check.pin_frame < LANES + u_check.LOOP_FRAMES + 1)
       wait_frames(1);
     if (u_check.loop_checked != LANES * u_check.LOOP_FRAMES * FRAME)
@@ -864,14 +925,38 @@ module fde_top_tb;
   // overflow, wherever the reset cuts the channel's burst of LLR symbols. A
   // cut after an odd number of symbols leaves the writer with half a word.
   task automatic reset_every_lane(input int delay);
-    real at_ns;
+    real   at_ns;
+    int    extra;
+    int    waited;
+    string offsets;
+    if (!$value$plusargs("round_delay=%d", extra))
+      extra = 0;
     u_check.resync_allowed = 1'b1;
     wait_block_start(at_ns);
-    repeat (delay) @(negedge ring_clk);
+    watch_round();
+    repeat (delay + extra) @(negedge ring_clk);
     for (int count = 0; count < LANES; count++)
       u_ring.write(hop(delay % 2 ? LANES - 1 - count : count), LANE_CTRL, 8'h01);
     u_ring.check(TOP, READY, 8'h00, 8'hFF);
     u_ring.wait_idle();
+
+    // Every slot must have gone off inside the aligned frame
+    waited = 0;
+    while (slots_on() != 0 && waited < FRAME_CYCLES) begin
+      @(negedge core_clk);
+      waited = waited + 1;
+    end
+    round_watch = 1'b0;
+    offsets     = "";
+    for (int s = 0; s < LANES; s++) begin
+      offsets = {offsets, $sformatf(" %0d", slot_off[s] < 0 ? -1 : slot_off[s] - round_marker)};
+      if (slot_off[s] < 0)
+        report($sformatf("lane reset round %0d: slot %0d never went off", delay, s));
+      else if (slot_off[s] - round_marker >= FRAME_CYCLES - 4)
+        report($sformatf("lane reset round %0d: slot %0d went off %0d cycles after the aligned frame marker, where the read stops, so its reset did not land in aligned reading",
+                         delay, s, slot_off[s] - round_marker));
+    end
+    $display("lane reset round %0d: slots off at%s cycles after the aligned frame marker", delay, offsets);
 
     clear_first_valid();
     for (int lane = 0; lane < LANES; lane++)
@@ -883,6 +968,51 @@ module fde_top_tb;
     wait_frames(1);
     check_status(8'hFF, 1'b0);
   endtask
+
+  // Slots going off during a round of lane soft resets, in cycles. A slot is
+  // off at its first cycle of two without valid, which the 3-in-4 read
+  // pattern never gives while the slot is read.
+  bit     round_watch  = 1'b0;
+  longint round_cycle  = 0;
+  longint round_marker = -1;
+  bit     slot_on   [LANES] = '{default: 1'b0};
+  int     slot_idle [LANES] = '{default: 0};
+  longint slot_off  [LANES] = '{default: -1};
+
+  function automatic int slots_on();
+    int count;
+    count = 0;
+    for (int s = 0; s < LANES; s++)
+      if (slot_off[s] < 0)
+        count = count + 1;
+    return count;
+  endfunction
+
+  task automatic watch_round();
+    round_marker = round_cycle;
+    for (int s = 0; s < LANES; s++) begin
+      slot_on[s]   = 1'b0;
+      slot_idle[s] = 0;
+      slot_off[s]  = -1;
+    end
+    round_watch = 1'b1;
+  endtask
+
+  always @(negedge core_clk) begin
+    round_cycle = round_cycle + 1;
+    if (round_watch)
+      for (int s = 0; s < LANES; s++) begin
+        if (llr_valid[s] === 1'b1) begin
+          slot_on[s]   = 1'b1;
+          slot_idle[s] = 0;
+        end
+        else if (slot_on[s] && slot_off[s] < 0) begin
+          slot_idle[s] = slot_idle[s] + 1;
+          if (slot_idle[s] == 2)
+            slot_off[s] = round_cycle - 1;
+        end
+      end
+  end
 
   // First core cycle with a given frame position on a lane's pins
   task automatic wait_lane_position(input int lane, input int position);
@@ -905,7 +1035,7 @@ module fde_top_tb;
     real sample_ns;
     real restart_ns;
     sample_ns  = core_period_ns * 4.0 / 3.0;
-    restart_ns = last_fall_ns[lane] + sample_ns / 2.0 - lane_phase[lane] + real'(delay) * sample_ns;
+    restart_ns = last_fall_ns[lane] + sample_ns / 2.0 - lane_at_pins[lane] + real'(delay) * sample_ns;
     while (restart_ns < not_before_ns || restart_ns < $realtime)
       restart_ns = restart_ns + real'(FRAME) * sample_ns;
     #(restart_ns - $realtime);
@@ -914,6 +1044,7 @@ module fde_top_tb;
 
   // Lane clocks start after the core reset, lane 5's last; channels become ready in turn
   task automatic run_late_lane_clock();
+    int stop_samples;
     for (int lane = 0; lane < LANES; lane++)
       lane_running[lane] = 1'b0;
     load_case("static");
@@ -950,7 +1081,9 @@ module fde_top_tb;
     wait_frames(2);
     check_status(8'hFF, 1'b0);
 
-    stop_inside_block(10, 19);
+    if (!$value$plusargs("stop_samples=%d", stop_samples))
+      stop_samples = 19;
+    stop_inside_block(10, stop_samples);
   endtask
 
   // Every lane clock stops early in block `block` of a frame and runs again
@@ -971,9 +1104,15 @@ module fde_top_tb;
     end
     for (int lane = 0; lane < LANES; lane++)
       wait (stop_done[lane]);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       if (stop_missing[lane] < block * NEW + 4 || stop_missing[lane] > block * NEW + 5)
         report($sformatf("lane %0d: first missing sample at frame position %0d", lane, stop_missing[lane]));
+      $display("lane %0d: first missing sample at frame position %0d, restart seen %0.1f cycles before the block's last read at the earliest",
+               lane, stop_missing[lane], stop_margin[lane]);
+      if (stop_margin[lane] <= 0.0)
+        report($sformatf("lane %0d: stop of %0d samples ends %0.1f cycles after block %0d's last read can come, so a read side that goes on after a missing sample is not tested",
+                         lane, delay, -stop_margin[lane], block));
+    end
 
     // Re-acquisition of every lane and a deskew underflow, then a clean restart
     repeat (4 * FRAME_CYCLES) @(negedge core_clk);
