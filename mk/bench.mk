@@ -60,6 +60,27 @@ bench-misses: $(BENCH_BUILD)/obj/sim
 	  echo "bench $(run): $$(grep -v '^- ' $(BENCH_BUILD)/miss_$(run).log | tail -n 1)";)
 
 # ----------------------------------------------------------------------------
+# Runs at two more lane phases, outside sign-off
+# ----------------------------------------------------------------------------
+
+# The twelve runs of the sign-off list take about 24 of their 40 s, so the
+# runs whose tests rest on the lane timing run again here, with every lane
+# phase moved by each shift.
+PHASE_RUNS   := core_reset lane_reset late_lane_clock
+PHASE_SHIFTS := 100 200
+
+bench-phases: $(BENCH_BUILD)/obj/sim
+	@mkdir -p $(BENCH_BUILD)/phases
+	@for run in $(PHASE_RUNS); do for shift in $(PHASE_SHIFTS); do echo $$run $$shift; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=$$0 +lane_phase_ps=$$1 +verilator+error+limit+100 \
+	      > $(BENCH_BUILD)/phases/$$0_$$1.log 2>&1; true'
+	@failed=0; for log in $(BENCH_BUILD)/phases/*.log; do \
+	  result=$$(grep -v '^- ' $$log | tail -n 1); echo "$$(basename $$log .log): $$result"; \
+	  test "$$result" = "BENCH PASS" || failed=$$((failed + 1)); done; \
+	  grep -h 'restart seen\|lane reset round' $(BENCH_BUILD)/phases/*.log | sort | uniq -c; \
+	  test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Partition testbench, the partition's own bench in designs/fde_chan.json
 # ----------------------------------------------------------------------------
 
