@@ -918,6 +918,51 @@ module fde_top_tb;
       reset_every_lane(round);
   endtask
 
+  // Slots going off during a round of lane soft resets, in cycles. A slot is
+  // off at its first cycle of two without valid, which the 3-in-4 read
+  // pattern never gives while the slot is read.
+  bit     round_watch  = 1'b0;
+  longint round_cycle  = 0;
+  longint round_marker = -1;
+  bit     slot_on   [LANES] = '{default: 1'b0};
+  int     slot_idle [LANES] = '{default: 0};
+  longint slot_off  [LANES] = '{default: -1};
+
+  function automatic int slots_on();
+    int count;
+    count = 0;
+    for (int s = 0; s < LANES; s++)
+      if (slot_off[s] < 0)
+        count = count + 1;
+    return count;
+  endfunction
+
+  task automatic watch_round();
+    round_marker = round_cycle;
+    for (int s = 0; s < LANES; s++) begin
+      slot_on[s]   = 1'b0;
+      slot_idle[s] = 0;
+      slot_off[s]  = -1;
+    end
+    round_watch = 1'b1;
+  endtask
+
+  always @(negedge core_clk) begin
+    round_cycle = round_cycle + 1;
+    if (round_watch)
+      for (int s = 0; s < LANES; s++) begin
+        if (llr_valid[s] === 1'b1) begin
+          slot_on[s]   = 1'b1;
+          slot_idle[s] = 0;
+        end
+        else if (slot_on[s] && slot_off[s] < 0) begin
+          slot_idle[s] = slot_idle[s] + 1;
+          if (slot_idle[s] == 2)
+            slot_off[s] = round_cycle - 1;
+        end
+      end
+  end
+
   // Lane soft resets of all eight channels, one packet after another and in
   // reverse order in odd rounds, from `delay` ring cycles after an output
   // block start. A channel that leaves the ready state is dropped from the
@@ -968,51 +1013,6 @@ module fde_top_tb;
     wait_frames(1);
     check_status(8'hFF, 1'b0);
   endtask
-
-  // Slots going off during a round of lane soft resets, in cycles. A slot is
-  // off at its first cycle of two without valid, which the 3-in-4 read
-  // pattern never gives while the slot is read.
-  bit     round_watch  = 1'b0;
-  longint round_cycle  = 0;
-  longint round_marker = -1;
-  bit     slot_on   [LANES] = '{default: 1'b0};
-  int     slot_idle [LANES] = '{default: 0};
-  longint slot_off  [LANES] = '{default: -1};
-
-  function automatic int slots_on();
-    int count;
-    count = 0;
-    for (int s = 0; s < LANES; s++)
-      if (slot_off[s] < 0)
-        count = count + 1;
-    return count;
-  endfunction
-
-  task automatic watch_round();
-    round_marker = round_cycle;
-    for (int s = 0; s < LANES; s++) begin
-      slot_on[s]   = 1'b0;
-      slot_idle[s] = 0;
-      slot_off[s]  = -1;
-    end
-    round_watch = 1'b1;
-  endtask
-
-  always @(negedge core_clk) begin
-    round_cycle = round_cycle + 1;
-    if (round_watch)
-      for (int s = 0; s < LANES; s++) begin
-        if (llr_valid[s] === 1'b1) begin
-          slot_on[s]   = 1'b1;
-          slot_idle[s] = 0;
-        end
-        else if (slot_on[s] && slot_off[s] < 0) begin
-          slot_idle[s] = slot_idle[s] + 1;
-          if (slot_idle[s] == 2)
-            slot_off[s] = round_cycle - 1;
-        end
-      end
-  end
 
   // First core cycle with a given frame position on a lane's pins
   task automatic wait_lane_position(input int lane, input int position);
