@@ -1208,8 +1208,9 @@ module fde_chan_tb;
   // Runs
   // ----------------------------------------------------------------------------
 
-  // The lane phase repeats every 313.7 ps against the core clock (8 lane
-  // periods are 21 core periods), so +lane_phase_ps from 0 to 313 covers it.
+  // A lane's edges take the same places against the core clock every
+  // 313.7 ps of phase, by which 8 lane periods exceed 21 core periods, so
+  // +lane_phase_ps from 0 to 313 covers every phase.
   initial begin
     int phase_ps;
     #0.001;
