@@ -10,7 +10,7 @@ BENCH_RUNS  := $(call bench_json,print(" ".join(p.split()[0].split("=")[1] for p
 BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
-.PHONY: cases bench bench-sim bench-misses bench-chan bench-chan-sim bench-chan-misses
+.PHONY: cases bench bench-sim bench-misses bench-phases bench-chan bench-chan-sim bench-chan-misses bench-chan-phases
 # The main generator writes every case before it reports a case over its
 # criterion, so it runs last.
 cases:
@@ -60,6 +60,27 @@ bench-misses: $(BENCH_BUILD)/obj/sim
 	  echo "bench $(run): $$(grep -v '^- ' $(BENCH_BUILD)/miss_$(run).log | tail -n 1)";)
 
 # ----------------------------------------------------------------------------
+# Runs at two more lane phases, outside sign-off
+# ----------------------------------------------------------------------------
+
+# The twelve runs of the sign-off list take about 24 of their 40 s, so the
+# runs whose tests rest on the lane timing run again here, with every lane
+# phase moved by each shift.
+PHASE_RUNS   := core_reset lane_reset late_lane_clock
+PHASE_SHIFTS := 100 200
+
+bench-phases: $(BENCH_BUILD)/obj/sim
+	@mkdir -p $(BENCH_BUILD)/phases
+	@for run in $(PHASE_RUNS); do for shift in $(PHASE_SHIFTS); do echo $$run $$shift; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=$$0 +lane_phase_ps=$$1 +verilator+error+limit+100 \
+	      > $(BENCH_BUILD)/phases/$$0_$$1.log 2>&1; true'
+	@failed=0; for log in $(BENCH_BUILD)/phases/*.log; do \
+	  result=$$(grep -v '^- ' $$log | tail -n 1); echo "$$(basename $$log .log): $$result"; \
+	  test "$$result" = "BENCH PASS" || failed=$$((failed + 1)); done; \
+	  grep -h 'restart seen\|lane reset round' $(BENCH_BUILD)/phases/*.log | sort | uniq -c; \
+	  test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Partition testbench, the partition's own bench in designs/fde_chan.json
 # ----------------------------------------------------------------------------
 
@@ -94,9 +115,38 @@ $(addprefix bench-chan-sim-,$(CHAN_RUNS)): bench-chan-sim-%: $(CHAN_BENCH_BUILD)
 	@tail -n 1 $(CHAN_BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(CHAN_BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-chan-sim $*: pass"
 
-# Runs that fail on the present RTL and stay listed as misses (none)
-CHAN_MISSES :=
+# Runs that fail on the present RTL and stay listed as misses. The last new
+# sample of a block leaves the capture FIFO 14.60 ns after its capture edge
+# at the bench's lane phase, below the 14.9 ns of the specification's FIFO
+# latency section.
+CHAN_MISSES         := residency
+CHAN_MISS_residency := +test=stream +residency +verilator+error+limit+100
 
 bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
 	@$(foreach run,$(CHAN_MISSES),$< $(CHAN_MISS_$(run)) > $(CHAN_BENCH_BUILD)/miss_$(run).log 2>&1; \
 	  echo "bench-chan $(run): $$(grep -v '^- ' $(CHAN_BENCH_BUILD)/miss_$(run).log | tail -n 1)";)
+
+# ----------------------------------------------------------------------------
+# Partition runs over every lane phase, outside sign-off
+# ----------------------------------------------------------------------------
+
+# The lane's edges repeat against the core clock every 313.7 ps, so the
+# integer phases 0 to 313 ps cover every position that the bench can set.
+CHAN_PHASE_RUNS := lane_reset lane_core_reset reset_pulse
+CHAN_PHASES     := $(shell seq 0 313)
+
+bench-chan-phases: $(CHAN_BENCH_BUILD)/obj/sim
+	@mkdir -p $(CHAN_BENCH_BUILD)/phases
+	@for run in $(CHAN_PHASE_RUNS); do for phase in $(CHAN_PHASES); do echo $$run $$phase; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=$$0 +lane_phase_ps=$$1 +verilator+error+limit+100 \
+	      > $(CHAN_BENCH_BUILD)/phases/$$0_$$1.log 2>&1; true'
+	@failed=$$(grep -L -x 'BENCH PASS' $(CHAN_BENCH_BUILD)/phases/*.log | wc -l); \
+	  echo "bench-chan-phases: $$(ls $(CHAN_BENCH_BUILD)/phases/*.log | wc -l) runs, $$failed failed"; \
+	  grep -h 'coef_clear falls' $(CHAN_BENCH_BUILD)/phases/*.log | awk '{print $$5}' | sort -n | uniq -c \
+	    | awk '{printf "coef_clear falls %s cycles after the reset ends: %s times\n", $$2, $$1}'; \
+	  grep -h 'STATUS bit 0 [01] read' $(CHAN_BENCH_BUILD)/phases/*.log | awk '{print $$NF, $$6, $$8}' | sort | uniq -c \
+	    | awk '{printf "STATUS bit 0 %s, read %s cycles into the reset, %s: %s times\n", $$2, $$4, $$3 == 1 ? "reads 1" : "reads 0", $$1}'; \
+	  grep -h 'FIFO residency from' $(CHAN_BENCH_BUILD)/phases/*.log \
+	    | awk 'NR == 1 || $$4 < low {low = $$4} NR == 1 || $$10 > high {high = $$10} \
+	        END {printf "FIFO residency from %s ns (last new sample) to %s ns (frame sample)\n", low, high}'; \
+	  test $$failed -eq 0
