@@ -215,8 +215,9 @@ input while ``scan_en`` is 1 and the reset flops are outside the chains.
 The asynchronous set and reset flops of the reset synchronizers and of the
 core reset pipeline have no scan twin in ASAP7 and stay outside the chains.
 They are listed in the Hambo-FDE integration figures document, section 2.4,
-which counts every register whose scan input is open by name, so the spare
-flops that will be added under the prefix ``spare_`` will appear there too.
+which counts every register whose scan input is open by name. The spare
+flops (prefix ``spare_``) are plain flops with their clock and data tied low
+and stand outside the chains as well.
 The faults of these registers cannot be observed through the chains.
 
 4.4 Clock gates
@@ -423,39 +424,11 @@ wherever the two flops' clocks differ by more than the flop's clock to
 output less the margin. Further hold buffers sit at the SRAM inputs, whose
 typical-only model carries the 10% derate. Row end cells, repeaters, tie
 cells, most of them on the SRAMs' constant inputs, clock tree buffers and port buffers make
-up the rest. Spare cells will be counted in their own row.
+up the rest. Spare cells are counted in their own row.
 
 9 Views
 =======
 
-
-The following limits apply to the hand-off of run ``s9_record``.
-
-* Timing through the 16 register-file macros rests on their typical-only
-  Liberty with a 10% derate at every corner and is an estimate. This covers
-  the SRAM clock arrivals, the paths into and out of the SRAMs and the hold
-  buffers at their inputs.
-* The sign-off DRC check runs on a sample of windows, 204 of the top's
-  1,020 and 36 of the partition's 100 in this run, so a fault in a window
-  that no run drew stays unseen.
-* The sign-off equivalence check leaves 449 of the top's 27,205 compare
-  points (in the training estimator's divider) and 1,140 of the partition's
-  19,000 (in the demapper's products) resting on 20,000 random cycles, not
-  on a proof. Both levels are compared with ``scan_en`` at 0 only.
-* The leading-path model case misses its criterion (3.3 dB at one kept
-  position against 3 dB), after three recorded attempts. The README lists it
-  with the design's other weaknesses, and the design is not signed off.
-* No test-pattern generation has been run, and no capture mode is
-  constrained (section 4.5).
-* Power is measured at TT only, on one workload run per level.
-* The clock arrivals and the partition's setup between flops come from the
-  flow's parasitics, not the sign-off extraction, which reads the same
-  partition path at 27.8 ps rather than 21.4 ps at SS.
-* Items that this guide could not establish: the decoder's LLR pin order
-  (section 3), an output value of ``llr_data`` in reset that a test asserts
-  (section 5.4), and the rail current as a measured figure rather than power
-  over supply (section 6.1).
-=======
 ``make handoff`` writes the hand-off of each level from its final database
 into ``build/handoff/fde_top`` and ``build/handoff/fde_chan``. Each folder
 contains the GDS, DEF, LEF and netlist, the Liberty and SPEF of the slow,
@@ -486,4 +459,31 @@ hand-off lists every exception of the top with the port arcs that it covers
 and the slack of both readings at each corner.
 
 10 Known limits
-========
+===============
+
+The following limits apply to the hand-off of run ``s9_record``.
+
+* Timing through the 16 register-file macros rests on their typical-only
+  Liberty with a 10% derate at every corner and is an estimate. This covers
+  the SRAM clock arrivals, the paths into and out of the SRAMs and the hold
+  buffers at their inputs.
+* The sign-off DRC check runs on a sample of windows, 204 of the top's
+  1,020 and 36 of the partition's 100 in this run, so a fault in a window
+  that no run drew stays unseen.
+* The sign-off equivalence check leaves 449 of the top's 27,205 compare
+  points (in the training estimator's divider) and 1,140 of the partition's
+  19,000 (in the demapper's products) resting on 20,000 random cycles, not
+  on a proof. Both levels are compared with ``scan_en`` at 0 only.
+* The leading-path model case misses its criterion (3.3 dB at one kept
+  position against 3 dB), after three recorded attempts. The README lists it
+  with the design's other weaknesses, and the design is not signed off.
+* No test-pattern generation has been run, and no capture mode is
+  constrained (section 4.5).
+* Power is measured at TT only, on one workload run per level.
+* The clock arrivals and the partition's setup between flops come from the
+  flow's parasitics, not the sign-off extraction, which reads the same
+  partition path at 27.8 ps rather than 21.4 ps at SS.
+* Items that this guide could not establish: the decoder's LLR pin order
+  (section 3), an output value of ``llr_data`` in reset that a test asserts
+  (section 5.4), and the rail current as a measured figure rather than power
+  over supply (section 6.1).

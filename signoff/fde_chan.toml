@@ -31,6 +31,20 @@ names  = ["coef_raddr[5]"]
 reason = "the coefficient address keeps the six bits of the 64-word SRAM, and at N = 32 its top bit is 0; the top ties that SRAM address bit itself"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The 60 spare groups (spare_<group>_<cell>, floorplan section of the
+# specification) hold every input low through their own tie-low cell and
+# leave every output open. Each output is a constant that reaches no port,
+# register or other net: INVx2, INVx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and
+# the spare TIEHIx1 at 1, BUFx2, BUFx4 and AO22x1 at 0, and the flop's QN at
+# its power-up value, since its clock and data are tied low. No check
+# reports them, so nothing is listed for them here: structure, equiv, rtl,
+# lvs, gatesim, constrained and electrical pass on the layout that holds
+# them. The spare flops stand outside the scan chains.
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
