@@ -34,7 +34,7 @@ and it leaves the gap itself in place. It was not adopted.
 3 Cause
 =======
 
-Three probes on the routed top of ``bf5bc18`` (laypnr sessions on
+Three probes on the routed top of ``bf5bc18`` (layout-tool sessions on
 ``6_final.odb``) located the gap.
 
 * A session with the fast corner alone gives the same +26.4 ps as the
