@@ -149,7 +149,10 @@ release run. The outline goals pass at both levels. The partition's mutant
 figure is 27 of 30 because the proof of mutant 29 did not finish in time, as
 in the release run of ``s9``. The partition's worst VDD drop moved to a clock
 buffer at its west edge (4.24 mV), and the summed drop across both levels
-is at most 5.85 mV against 18.9 mV. The top's hold slack at FF fell from
+is at most 7.53 mV on VDD at ``u_chan3`` against 18.9 mV. The forwarded
+clocks' insertion rose from 116.0 ps to 132.5 ps at SS (limit 150 ps), and
+the ``core_clk`` skew across the hierarchy fell from 67.6 ps to 42.0 ps at
+SS. The top's hold slack at FF fell from
 9.1 ps to 6.7 ps, which is 3.3 ps under the flow's 10 ps repair margin, as
 sign-off's extraction reads the fast corner a few picoseconds worse than
 the flow.

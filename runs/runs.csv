@@ -117,3 +117,15 @@ s9_record_checks,2026-12-21 16:05,dd94c86,both,6_final,,,,,,,,"same make signoff
 s9_release_chan,2026-12-21 16:27,dd94c86,fde_chan,signoff --release,0,0,9.5,0,0,5425,58.0,"release run on the layout of s9_record_chan: SIGNOFF PASS (27 passed, lock and record among them); mutants 27 of 30 (mutant 29 undecided in time, a survivor) and 20 of 20, coverage 98.7% and 98.7% by the partition testbench alone"
 s9_release_top,2026-12-21 16:46,dd94c86,fde_top,signoff --release,50.6,0,9.1,0,0,5858,47.9,"release run on the layout of s9_record_top: SIGNOFF PASS (30 passed, lock and record among them); levels passes against s9_release_chan; mutants 26 of 30 and 19 of 20, coverage 97.8% and 97.9% by the top testbench"
 ci_dd94c86,2026-12-21 16:36,dd94c86,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2: 5 passed, 0 failed, in 13.4 min beside the top's release run"
+s10_spares_first_chan,2026-12-21 17:36,365c95b,fde_chan,signoff (stopped),0,0,,0,0,5493,57.9,"first whole sign-off of the layout with 60 spare groups: electrical failed one item (port_buffers: scan_clk met both clock multiplexers with no buffer, run record ""Spare-cell groups at both levels"", section 2); stopped before the top"
+s10_spares_chan,2026-12-21 17:53,2243112,fde_chan,signoff,0,0,9.8,0,0,5493,57.9,"whole sign-off with the spare cells and the scan_clk port buffer: SIGNOFF PASS (28 passed, the outline goal among them); mutants 27 of 30 (proof of 29 unfinished) and 20 of 20; utilization 58.8% with the spares"
+s10_spares_top,2026-12-21 18:17,2243112,fde_top,signoff,73.0,0,6.7,0,0,6023,47.9,"same make signoff: SIGNOFF FAIL on the record check alone (cell area 6023.5 against 5858.3 um2 and setup 73.0 against 50.6 ps, both moved by the layout); every other check passes, outline goal among them; 59 spare groups, utilization 48.3% with them; own checks all pass"
+handoff_sdc_dd94c86,2026-12-21 17:31,7249e00,both,hand-off,,,,,,,,"make handoff on a copy of the s9_record build (layout of dd94c86): hand-off SDC and sign-off SDC agree to 0.0 ps in every path group and port at SS, TT and FF in func and shift at both levels; the comparison failed as it must with the LLR output budget changed (605 mismatches); run record ""Hand-off constraints, views and manifest"""
+timing_tests_ef12c28,2026-12-21 18:22,ef12c28,both,simulation,,,,,,,,"situation checks of the tests that rest on run timing, each seen to fail with its timing moved; make bench-phases 6 of 6 and make bench-chan-phases 942 of 942 pass; new partition miss residency (14.60 ns against 14.9 ns); --only bench,mutants,coverage: top 26 of 30 and 19 of 20, partition 27 of 30 and 20 of 20 (run record ""Tests that rest on the run's timing"")"
+s10_record_chan,2026-12-21 18:59,2cdf2e8,fde_chan,signoff,0,0,9.8,0,0,5493,57.9,"release 1.0: make signoff from a clean checkout beside the locked copies (SIGNOFF_FLAGS=-j 12 --record): SIGNOFF PASS (27 passed, lock and the outline goal among them); GDS and DEF equal byte for byte to those of s10_spares; mutants 27 of 30 (proof of 29 unfinished) and 20 of 20 by the partition testbench alone, coverage 98.7% and 98.7%; the record wrote the new figures"
+s10_record_top,2026-12-21 19:07,2cdf2e8,fde_top,signoff,73.0,0,6.7,0,0,6023,47.9,"same make signoff: SIGNOFF PASS (29 passed, the outline goals among them); setup +73.0 ps at SS, hold +6.7 ps at FF; mutants 26 of 30 and 19 of 20 (survivors 1, 11, 12, 15 and 98); coverage 97.8% and 97.9%; levels passes against s10_record_chan"
+s10_record_checks,2026-12-21 19:10,2cdf2e8,both,6_final,,,8.0,,,,,"same make signoff, own checks: core_clk skew 42.0 ps (SS) and 40.9 ps (FF), lane insertion 132.5 ps at SS, flat hold +8.0 ps at FF, SLVT 6.5% and 7.8%, summed drop 7.53 mV of 18.9, scan shift 512 and 2048 bits, start-up check and floorplan check with the spare-cell item pass; make signoff ended 'every level and check passed' after 42 min"
+s10_release_chan,2026-12-21 19:24,2cdf2e8,fde_chan,signoff --release,0,0,9.8,0,0,5493,57.9,"release run on the layout of s10_record_chan: SIGNOFF PASS (28 passed, lock, goals and record among them); mutants 27 of 30 and 20 of 20, coverage 98.7% and 98.7% by the partition testbench alone"
+s10_release_top,2026-12-21 19:50,2cdf2e8,fde_top,signoff --release,73.0,0,6.7,0,0,6023,47.9,"release run on the layout of s10_record_top: SIGNOFF PASS (30 passed, lock, goals and record among them); levels passes against s10_release_chan; mutants 26 of 30 and 19 of 20, coverage 97.8% and 97.9%"
+ci_2cdf2e8,2026-12-21 19:25,2cdf2e8,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2: 5 passed, 0 failed, in 13.9 min beside the partition's release run"
+s10_handoff,2026-12-21 19:51,2cdf2e8,both,hand-off,,,,,,,,"make -j3 handoff in the clean release checkout: both folders and manifests written from the release layout (tree clean), hand-off SDC against sign-off SDC 0.0 ps in all 120 group rows and every port at SS, TT and FF in both modes (SDC COMPARISON PASS); manifests in tools/manifests/"
