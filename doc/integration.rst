@@ -19,9 +19,9 @@ their protocols are given in the Hambo-FDE interface document and the
 function in the Hambo-FDE specification. This guide states what the parent
 design must provide and what it can rely on.
 
-Measured figures come from the build of run ``s9_record`` at commit
-``dd94c86`` (sign-off runs ``s9_record_chan`` and ``s9_record_top``, own
-checks ``s9_record_checks``). The tables stand in the Hambo-FDE integration
+Measured figures come from the build of release 1.0, run ``s10_record`` at
+commit ``2cdf2e8`` (sign-off runs ``s10_record_chan`` and
+``s10_record_top``, own checks ``s10_record_checks``). The tables stand in the Hambo-FDE integration
 figures document, which ``make integration-figures`` writes from a build
 folder and its sign-off reports, so that they can be regenerated on the
 release build. This guide refers to that document by section and keeps its
@@ -86,8 +86,8 @@ from the mean clock arrival at the top's port registers, not from the
 0 ps (hold) before the next edge at that reference, and the decoder's clock
 must be balanced to the reference. Its latency behind the pin grows from FF
 to SS, so the parent's tree must match it at each corner it signs off, not
-at one. In run ``s9_record`` the reference lies 386.9 ps behind the pin at
-SS and 238.5 ps at FF.
+at one. In run ``s10_record`` the reference lies 391.8 ps behind the pin at
+SS and 239.8 ps at FF.
 
 In ``shift`` the partitions' ``scan_clk`` pins take the top's multiplexed core
 clock, so the same tree serves both modes. The parent only drives the top's
@@ -168,7 +168,7 @@ scan-out pins and lockup latches, the whole chains from pin to pin and the
 registers outside the chains are given in the Hambo-FDE integration figures
 document, sections 2.1 to 2.4. Every scan flop passes its inverted output
 on, so a chain with an odd number of flops (chains 0, 2, 4 and 6 in run
-``s9_record``) inverts the data between its pins.
+``s10_record``) inverts the data between its pins.
 
 The shift clock is ``scan_clk`` at 100 MHz. ``shift`` is the only test mode
 that the constraints time.
@@ -236,7 +236,7 @@ given in the Hambo-FDE integration figures document, section 2.5.
 No test-pattern generation has been run on either level, so the stuck-at
 coverage is not measured. What is verified is the shift alone: the project's
 scan shift simulation passes a pattern through every chain of both routed
-netlists (run ``s9_record_checks``). A capture with ``test_mode`` at 1 and
+netlists (run ``s10_record_checks``). A capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not a mode of the constraints, so its timing is not
 checked. Pattern generation would need such a mode first.
 
@@ -289,7 +289,7 @@ interface, section 4.4). The top's testbench sends its first packet eight
 channel becomes ready only after its first bank swap following a complete
 training, and the channels are trained one per training period, so the LLR
 slots start one by one. In the four-state start-up check (run
-``s9_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
+``s10_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
 release and the last channel became ready after 6,284 cycles.
 
 5.3 Lane soft resets
@@ -398,10 +398,10 @@ given in the Hambo-FDE integration figures document, sections 4.1 and 4.2.
 The partition's setup slack reads 0 in sign-off, because its lockup latches
 borrow time. Its worst setup between edge-triggered flops, which borrows
 nothing, is given in the Hambo-FDE integration figures document,
-section 4.3. In run ``s9_record`` that path, in the inverse transform's
-twiddle multiplier, has 21.4 ps at SS with the flow's parasitics, and the
-top's sign-off reads the same 21 ps as the minimum-period slack at the
-partitions' ``core_clk`` pins (run ``s9_record_top``). This is the
+section 4.3. In run ``s10_record`` that path, into the inverse transform's
+twiddle multiplier, has 21.8 ps at SS with the flow's parasitics, and the
+top's sign-off reads the same 21.8 ps as the minimum-period slack at the
+partitions' ``core_clk`` pins (run ``s10_record_top``). This is the
 partition's real setup margin at SS, and an integrator who runs the block
 faster or with more clock uncertainty loses it first.
 
@@ -415,10 +415,10 @@ Liberty with a 10% derate and is an estimate.
 
 The standard-cell instances of both levels' final databases, by kind, and
 the hold buffers by the pin that they delay are given in the Hambo-FDE
-integration figures document, sections 5.1 and 5.2. In run ``s9_record`` the
-top places 41,158 instances of its own against 24,267 after synthesis. Of
-the 16,891 added by the layout, hold buffers make up more than half, and
-more than half of those delay the scan input of a flop. The shift path from
+integration figures document, sections 5.1 and 5.2. In run ``s10_record``
+the top places 42,621 instances of its own against 24,267 after synthesis.
+Of the 18,354 added by the layout, 10,443 are hold buffers, and more than
+half of those delay the scan input of a flop. The shift path from
 one flop to the next has almost no delay of its own, so it fails hold
 wherever the two flops' clocks differ by more than the flop's clock to
 output less the margin. Further hold buffers sit at the SRAM inputs, whose
@@ -461,17 +461,19 @@ and the slack of both readings at each corner.
 10 Known limits
 ===============
 
-The following limits apply to the hand-off of run ``s9_record``.
+The following limits apply to the hand-off of run ``s10_record``.
 
 * Timing through the 16 register-file macros rests on their typical-only
   Liberty with a 10% derate at every corner and is an estimate. This covers
   the SRAM clock arrivals, the paths into and out of the SRAMs and the hold
   buffers at their inputs.
 * The sign-off DRC check runs on a sample of windows, 204 of the top's
-  1,020 and 36 of the partition's 100 in this run, so a fault in a window
-  that no run drew stays unseen.
-* The sign-off equivalence check leaves 449 of the top's 27,205 compare
-  points (in the training estimator's divider) and 1,140 of the partition's
+  1,020 and 36 of the partition's 100 in each run. The further draws on the
+  release layout and the windows that they cover are given in the run
+  record "DRC draws on the release layout", and a fault in a window that no
+  run drew stays unseen.
+* The sign-off equivalence check leaves 442 of the top's 27,205 compare
+  points (in the training estimator's divider) and 1,142 of the partition's
   19,000 (in the demapper's products) resting on 20,000 random cycles, not
   on a proof. Both levels are compared with ``scan_en`` at 0 only.
 * The leading-path model case misses its criterion (3.3 dB at one kept
@@ -480,9 +482,14 @@ The following limits apply to the hand-off of run ``s9_record``.
 * No test-pattern generation has been run, and no capture mode is
   constrained (section 4.5).
 * Power is measured at TT only, on one workload run per level.
+* The partition's capture FIFO lets a block's last new sample leave 14.59 ns
+  after its capture edge at the worst lane phase, 0.31 ns sooner than the
+  specification states. The frame sample, on which the deskew's range
+  rests, stays inside the stated range.
 * The clock arrivals and the partition's setup between flops come from the
-  flow's parasitics, not the sign-off extraction, which reads the same
-  partition path at 27.8 ps rather than 21.4 ps at SS.
+  flow's parasitics, not the sign-off extraction, which reads the
+  partition's worst path between flops at 30.8 ps rather than 21.8 ps at
+  SS.
 * Items that this guide could not establish: the decoder's LLR pin order
   (section 3), an output value of ``llr_data`` in reset that a test asserts
   (section 5.4), and the rail current as a measured figure rather than power

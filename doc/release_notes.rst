@@ -12,12 +12,16 @@ Hambo-FDE release notes
 Release 1.0 of Hambo-FDE is the eight-channel bonded single-carrier
 frequency-domain equalizer in ASAP7 at a core clock of 1.0625 GHz. The
 channel partition ``fde_chan`` is placed eight times under the top
-``fde_top``. The release is built from commit ``RELEASE_COMMIT`` and is
-recorded in the table of runs as run ``RELEASE_RUN``.
+``fde_top``. The release is built from commit ``2cdf2e8`` and is recorded
+in the table of runs as run ``s10_record`` (``s10_record_chan``,
+``s10_record_top`` and ``s10_record_checks``), with its release runs
+``s10_release_chan`` and ``s10_release_top``.
 
-The design is not signed off. Both levels passed the sign-off command in
-run ``s9_record``, but the leading-path model case stays missed after three
-attempts (section 3.1).
+The design is not signed off. Both levels passed the sign-off command with
+their outline goals in run ``s10_record`` and in the release runs, but the
+leading-path model case stays missed after three attempts (section 3.1), and
+the capture FIFO's shortest residency is 0.31 ns below the specification's
+figure (section 3.4).
 
 The release contains the items listed in the following table. Layouts and
 hand-off views are built from the checkout and are not committed.
@@ -39,9 +43,11 @@ hand-off views are built from the checkout and are not committed.
        project's checks
    * - Hand-off set
      - built by ``make handoff``
-     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both
-       modes for each level, with the pin-order files and the lane capture
-       table, as the Hambo-FDE integration notes list them in section 5
+     - GDS, DEF, LEF, Liberty and SPEF at SS, TT and FF, netlist and the
+       hand-off SDC of both modes for each level, with the pin-order files,
+       the lane capture table, the scan chains, the top's list of exceptions
+       that its Liberty view leaves out, and a manifest, as the Hambo-FDE
+       integration guide lists them in section 9
    * - Testbenches
      - ``tb/``, ``tests/``
      - the self-checking testbenches of the top and the partition with
@@ -66,8 +72,8 @@ hand-off views are built from the checkout and are not committed.
        four-state start-up check and scan shift among them)
    * - Documents
      - ``doc/``
-     - specification, interface, integration notes, design review, lane
-       capture table and these notes
+     - specification, interface, integration guide and its generated
+       figures, design review, lane capture table and these notes
    * - Run records
      - ``runs/``
      - the table of runs, a record of each run that decided something, and
@@ -335,16 +341,79 @@ called for it and what it gained. Runs are named as in the table of runs.
      -
      -
      -
-   * - SPARE_AND_HANDOFF_ROWS
-     -
-     -
-     -
+   * - The die area of each level is held by a goal of the locked limits
+       (9,005 um2 and 99,507 um2).
+     - ``c7b106a``
+     - The specification's outlines at the RTL freeze, which the hand-off
+       must keep.
+     - Every whole run from here on judges the outlines, and the release
+       run passes both goals.
+   * - Spare-cell groups at both levels, 60 in the partition and 59 at the
+       top, on an even grid and at the units that a late fix most likely
+       touches, fixed, tied low and kept from repair; the floorplan check
+       counts them apart from utilization and the scan share.
+     - ``365c95b``, ``9cdbfe8``
+     - A metal-only change after tape-out needs cells that already stand in
+       the layout, and ``s9_record`` had none (run record "Spare-cell
+       groups at both levels", section 1).
+     - 74.4 um2 (1.43%) and 73.1 um2 (1.58%) of spare cells inside the
+       frozen outlines. The new check item was seen to fail on the layout
+       of ``s9_record``.
+   * - The partition's ``scan_clk`` gets a port buffer by name at global
+       placement.
+     - ``da5c141``
+     - The first sign-off of the layout with spares failed the electrical
+       check's port buffer item on ``scan_clk`` (run record "Spare-cell
+       groups at both levels", section 2).
+     - The electrical check passes without relying on a buffer that the
+       clock-tree stage happened to insert.
+   * - Hand-off SDC written from the sign-off SDC on the final layout, with
+       the budget reference registers resolved per corner, a comparison of
+       both SDCs in every path group and port, and ``make handoff`` with a
+       manifest of checksums, commit and tool versions.
+     - ``cfed436``, ``a8aa59c``, ``ee090ad``, ``2903431``, ``7249e00``
+     - The sign-off SDC sources the sign-off command's helper, which an
+       integrator does not have, and the hand-off set was not one folder.
+     - Both SDCs agree to 0.0 ps at SS, TT and FF in both modes, and the
+       comparison was seen to fail on an SDC with one budget changed (run
+       record "Hand-off constraints, views and manifest").
+   * - The top's Liberty view is compared with the top's own timing at the
+       exceptions that it leaves out.
+     - ``ee090ad``
+     - The README listed the left-out exceptions as a weakness without a
+       figure.
+     - The view reads the reset pins 57 to 346 ps looser than the top's own
+       timing, and the other exceptions cover no port arc.
+   * - The integration notes grow into the integration guide, with a
+       generated figures document.
+     - ``9a30c87``, ``9084f78``, ``d94526b``, ``9f162cf``, ``1184db8``
+     - An integrator needs clocks, pin order, test, reset, power, timing and
+       instances without reading the RTL.
+     - ``make integration-figures`` regenerates the tables from any build.
+       The instance breakdown named hold buffers on scan inputs as the main
+       cause of the top's added cells, which the specification now states.
+   * - Tests that rest on the run's timing check that their situation was
+       reached, and run at more lane phases outside sign-off.
+     - ``4f5233d``, ``be3bc71``, ``5ada346``, ``f21a785``, ``5289f8a``,
+       ``2ffc48f``, ``4b6e012``, ``ef12c28``
+     - The README listed the tests of the top's mutants 91 and 108, the
+       loop case's training order and the partition's ``STATUS`` mask as
+       resting on run timing.
+     - Each situation check was seen to fail with its timing moved. The loop
+       case derives the training order in the model. The partition's new
+       residency check fails on the present RTL (14.60 ns against the
+       specification's 14.9 ns) and stays listed as the miss
+       ``residency``.
+   * - DRC window cover over several sign-off DRC draws.
+     - ``7de61a7``
+     - Sign-off's DRC runs on a sample of windows.
+     - The record of the DRC draws states how many windows were drawn.
 
 3 Known limits
 ==============
 
 The limits below stand as the README lists them. Their figures come from the
-sign-off run ``s9_record`` at commit ``dd94c86``.
+release run ``s10_record`` at commit ``2cdf2e8``.
 
 3.1 Leading-path model case
 ---------------------------
@@ -356,56 +425,62 @@ finding V3). A delay of 5 or 6 evens the case out but gives wrong decisions
 in the static case, and the noise term that the specification's rule gives
 moves the excess by 0.04 dB (run record "Leading-path case at N = 32"). The
 case generator writes every case and then fails. The miss is kept in
-``signoff/pending`` as ``cases_leading``, and it is the reason that the
+``signoff/pending`` as ``cases_leading``, and it is one reason that the
 design is not signed off.
 
 3.2 Top utilization
 -------------------
 
-The top's utilization is 47.9%, below its target of 52%. The partition width
-is bound by its north pins, the band under the SRAMs needs 8.64 um for
-routing, and the core ends above the SRAMs' halo to avoid supply slivers
-(Hambo-FDE specification, section 7.3).
+The top's utilization is 47.9% without its spare cells and 48.3% with them,
+below its target of 52%. The partition width is bound by its north pins, the
+band under the SRAMs needs 8.64 um for routing, and the core ends above the
+SRAMs' halo to avoid supply slivers (Hambo-FDE specification, section 7.3).
 
 3.3 Timing
 ----------
 
-The worst hold at FF is +9.1 ps at the top (a scan input in a deskew
-writer), +9.5 ps in the partition and +9.8 ps flat, close to the flow's
-repair margin of 10 ps. The flow's extraction still reads a long wire with
-much coupling faster than sign-off's, and the clock trunk rule removes most
-of that coupling on the top's trunks only (run record "Top hold margin and
-the clock trunk rule").
+The worst hold at FF is +6.7 ps at the top, +9.8 ps in the partition and
++8.0 ps flat, below or close to the flow's repair margin of 10 ps. The
+flow's extraction reads a long wire with much coupling faster than
+sign-off's, and the clock trunk rule removes most of that coupling on the
+top's trunks only (run record "Top hold margin and the clock trunk rule").
 
 Timing through the 16 register-file macros rests on their typical-only
 models with a 10% derate, so those figures are estimates.
 
 The partition's setup slack reads 0 at the scan lockup latches, because
-they borrow time. The partition's worst setup figure therefore shows the
-latches and not the margin of its other paths.
+they borrow time. Its worst setup between flops is 21.8 ps at SS with the
+flow's parasitics, which the top reads as the minimum-period slack at the
+partitions' clock pins (Hambo-FDE integration guide, section 7).
 
 The top's Liberty view leaves out the path exceptions that name
-intermediate or end points. Timing of the top through that view can
-therefore be tighter than the timing of the top itself (Hambo-FDE
-integration notes, section 5).
+intermediate or end points. It reads the reset pins 57 ps to 346 ps looser
+than the top's own timing, and the other exceptions cover no port arc
+(Hambo-FDE integration guide, section 9). The hand-off SDC names a
+different budget reference register at each corner, so the corner must be
+selected before the file is read.
 
 3.4 Verification
 ----------------
 
-The sign-off command's equivalence leaves 449 of the top's 27,205 compare
-points (in the training estimator's divider) and 1,140 of the partition's
+The sign-off command's equivalence leaves 442 of the top's 27,205 compare
+points (in the training estimator's divider) and 1,142 of the partition's
 19,000 (in the demapper's products) resting on 20,000 random cycles, not on
 a proof.
 
-Several tests rest on the timing of their runs. The top's eight-lane loop
-comparison relies on the estimator taking channel 3 first, which the run
-checks but the model does not derive. The tests that catch the top's mutants
-91 and 108 rest on the FIFO latency and on where the resets land, which
-follow from the clock phases of the run. A later change of those timings can
-leave a lane untested without a failure. The partition testbench masks
-``STATUS`` bit 0 in its first accesses after ``rst_n``, bounds the release
-of ``coef_clear`` at one lane phase only, and overflows the capture FIFO
-with a lane clock 25% fast, off the 3/8 ratio of the design.
+The partition's residency check fails on the present RTL and is listed as
+the miss ``residency``. A block's last new sample leaves the capture FIFO
+14.59 ns after its capture edge at the worst lane phase, against the
+specification's 14.9 ns, which came from a simulation in 13 ps phase steps.
+The frame sample, on which the deskew's range rests, stays inside the
+stated range (run record "Tests that rest on the run's timing").
+
+The tests that rest on the run's timing check that their situation was
+reached, but the top's short-stop check takes its residency bound from the
+partition testbench, the loop case's training order uses two estimator
+timings read at one lane phase, and the top's phase runs move all lanes
+together. The partition testbench overflows the capture FIFO with a lane
+clock 25% fast, off the 3/8 ratio of the design.
 
 The training estimator's interlock checks only the channel of the last run.
 If a channel restarts while its writes are still in the pipeline, after an
@@ -418,12 +493,14 @@ about 43 cycles. The argument for the top's survivor 15 rests on the same timing
 The remaining mutant survivors (1, 26 and 29 in the partition, and 1, 11,
 12, 15 and 98 at the top) are argued in the run records to change no port,
 from the RTL and from checks of the operators. The sign-off command proved
-none of them, apart from mutant 29 in runs where its proof finished in
-time.
+none of them in the runs of this release.
 
 3.5 Physical verification
 -------------------------
 
 The sign-off command checks DRC on a sample of windows, 204 of the top's
-1,020 in each run, so a fault in a window that no run drew stays unseen. LVS
-treats the SRAMs as black boxes.
+1,020 and 36 of the partition's 100 in each run. The further draws on the
+release layout and the windows that they cover are given in the run record
+"DRC draws on the release layout", and a fault in a window that no run drew
+stays unseen. LVS treats the SRAMs as black boxes. No metal-only change has
+been tried on a spare group.

@@ -97,7 +97,7 @@ that plan, which the trial synthesis gave as N = 32 (32,057 partition cells
 against 37,087 at N = 64). The plan of each unit is corrected below to the
 synthesized counts at N = 32, standard cells with scan-ready flops mapped,
 before placement. The layout adds taps and row end cells, port buffers,
-repeaters, the clock trees, tie cells and hold buffers on top. Hold buffers
+repeaters, the clock trees, tie cells, spare cells and hold buffers on top. Hold buffers
 are the largest of these at the top, and more than half of them delay the
 scan input of a flop, because a shift path from one flop to the next has
 almost no delay of its own. The partition's units are listed in the
@@ -2312,16 +2312,16 @@ halo, which adds 365 um2. The halo stays inside the core because where it
 passed the core's edge the grid generator cut the core's M6 and M8 straps into slivers that
 broke the M8 spacing rule.
 
-At the final stage the layout holds 344,222 standard-cell instances without
-fill cells: 8 x 37,883 in the partitions and 41,158 of the top's own, taps
-included (run ``s9_record`` at commit ``dd94c86``, the same layout as run
-``s8_record`` at ``ab7c673``), against the statement of work's figure of
-about 241,000. The top's layout adds 16,891 cells to its 24,267 after
-synthesis. Of these, 9,291 are hold buffers, of which 5,034 delay a scan
-input and 877 an SRAM input, 2,977 are taps and row end cells, 2,973 are
-repeaters and 674 are tie cells, 640 of them on the SRAMs' constant inputs.
-The partition's layout adds 4,645 cells, of which 2,293 are taps and row end
-cells and 1,377 are hold buffers, 1,164 of them on scan inputs. The
+At the final stage the layout holds 349,533 standard-cell instances without
+fill cells: 8 x 38,364 in the partitions and 42,621 of the top's own, taps
+and spare cells included (run ``s10_record`` at commit ``2cdf2e8``), against
+the statement of work's figure of about 241,000. The top's layout adds
+18,354 cells to its 24,267 after synthesis. Of these, 10,443 are hold
+buffers, of which 5,896 delay a scan input and 995 an SRAM input, 2,977 are
+taps and row end cells, 2,531 are repeaters, 708 are spare cells and 674 are
+tie cells, most of them on the SRAMs' constant inputs. The partition's
+layout adds 5,126 cells, of which 2,293 are taps and row end cells, 1,199
+are hold buffers, 981 of them on scan inputs, and 720 are spare cells. The
 Hambo-FDE integration figures document, section 5, counts every kind.
 
 7.4 Top-level pins
