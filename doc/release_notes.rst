@@ -304,9 +304,8 @@ called for it and what it gained. Runs are named as in the table of runs.
      - ``c7b106a``
      - The outlines that the utilization targets give at the freeze
        (Hambo-FDE specification, section 7) were not yet in the limits.
-     - The die area is held to the outline. The areas of ``s9_record``
-       (9,004.14 um2 and 99,506.4 um2) lie within the goals, but no
-       sign-off run has read them yet.
+     - The die area is held to the outline in every whole run. The release
+       runs pass both goals (9,004.1 um2 and 99,506.4 um2).
    * - **Documents and run records**
      -
      -
@@ -323,8 +322,9 @@ called for it and what it gained. Runs are named as in the table of runs.
      - Runs ``s7_record``, ``s7_release_chan``, ``s8_record``,
        ``s8_release_chan``, ``s8_release_top``, ``s9_record``,
        ``s9_release_chan`` and ``s9_release_top``.
-     - The README's targets and status rest on ``s9_record``, which rebuilt
-       the layout of ``ab7c673`` byte for byte, and on its release runs.
+     - The README's targets and status rested on ``s9_record``, which
+       rebuilt the layout of ``ab7c673`` byte for byte, and on its release
+       runs, until release 1.0.
    * - The specification's clock tree figures, loads, static drops and
        routed picture are those of ``ab7c673``.
      - ``f2c21bb``, ``d5bc729``
@@ -341,13 +341,6 @@ called for it and what it gained. Runs are named as in the table of runs.
      -
      -
      -
-   * - The die area of each level is held by a goal of the locked limits
-       (9,005 um2 and 99,507 um2).
-     - ``c7b106a``
-     - The specification's outlines at the RTL freeze, which the hand-off
-       must keep.
-     - Every whole run from here on judges the outlines, and the release
-       run passes both goals.
    * - Spare-cell groups at both levels, 60 in the partition and 59 at the
        top, on an even grid and at the units that a late fix most likely
        touches, fixed, tied low and kept from repair; the floorplan check
