@@ -468,10 +468,10 @@ The following limits apply to the hand-off of run ``s10_record``.
   the SRAM clock arrivals, the paths into and out of the SRAMs and the hold
   buffers at their inputs.
 * The sign-off DRC check runs on a sample of windows, 204 of the top's
-  1,020 and 36 of the partition's 100 in each run. The further draws on the
-  release layout and the windows that they cover are given in the run
-  record "DRC draws on the release layout", and a fault in a window that no
-  run drew stays unseen.
+  1,020 and 36 of the partition's 100 in each run. Further draws on the
+  release layout ran at least 99 of the partition's windows and 553 of the
+  top's, with no marker (run record "DRC draws on the release layout"), and
+  a fault in a window that no run drew stays unseen.
 * The sign-off equivalence check leaves 442 of the top's 27,205 compare
   points (in the training estimator's divider) and 1,142 of the partition's
   19,000 (in the demapper's products) resting on 20,000 random cycles, not

@@ -492,8 +492,8 @@ none of them in the runs of this release.
 -------------------------
 
 The sign-off command checks DRC on a sample of windows, 204 of the top's
-1,020 and 36 of the partition's 100 in each run. The further draws on the
-release layout and the windows that they cover are given in the run record
-"DRC draws on the release layout", and a fault in a window that no run drew
-stays unseen. LVS treats the SRAMs as black boxes. No metal-only change has
+1,020 and 36 of the partition's 100 in each run. Further draws on the
+release layout ran at least 99 of the partition's windows in 15 draws and
+553 of the top's in 7, with no marker (run record "DRC draws on the release
+layout"), and a fault in a window that no run drew stays unseen. LVS treats the SRAMs as black boxes. No metal-only change has
 been tried on a spare group.

@@ -129,3 +129,5 @@ s10_release_chan,2026-12-21 19:24,2cdf2e8,fde_chan,signoff --release,0,0,9.8,0,0
 s10_release_top,2026-12-21 19:50,2cdf2e8,fde_top,signoff --release,73.0,0,6.7,0,0,6023,47.9,"release run on the layout of s10_record_top: SIGNOFF PASS (30 passed, lock, goals and record among them); levels passes against s10_release_chan; mutants 26 of 30 and 19 of 20, coverage 97.8% and 97.9%"
 ci_2cdf2e8,2026-12-21 19:25,2cdf2e8,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2: 5 passed, 0 failed, in 13.9 min beside the partition's release run"
 s10_handoff,2026-12-21 19:51,2cdf2e8,both,hand-off,,,,,,,,"make -j3 handoff in the clean release checkout: both folders and manifests written from the release layout (tree clean), hand-off SDC against sign-off SDC 0.0 ps in all 120 group rows and every port at SS, TT and FF in both modes (SDC COMPARISON PASS); manifests in tools/manifests/"
+s10_drc_chan,2026-12-21 21:00,2cdf2e8,fde_chan,drc draws,,,,,0,,,"drc check alone with --seed 1 to 14 on the release layout in the clean checkout of s10_record: every draw passes with no marker in a judged rule; with the sign-off draw at least 99 of the 100 windows ran (scripts/drc_windows/window_cover.py; run record ""DRC draws on the release layout"")"
+s10_drc_top,2026-12-21 21:34,2cdf2e8,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1 to 5 and 7 on the release layout: every draw passes with no marker in a judged rule; with the sign-off draw at least 553 of the 1,020 windows ran (54.2%), 15 to 22 min a draw"
