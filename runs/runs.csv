@@ -131,3 +131,4 @@ ci_2cdf2e8,2026-12-21 19:25,2cdf2e8,both,CI,,,,,,,,"bash .ci/run in a fresh clon
 s10_handoff,2026-12-21 19:51,2cdf2e8,both,hand-off,,,,,,,,"make -j3 handoff in the clean release checkout: both folders and manifests written from the release layout (tree clean), hand-off SDC against sign-off SDC 0.0 ps in all 120 group rows and every port at SS, TT and FF in both modes (SDC COMPARISON PASS); manifests in tools/manifests/"
 s10_drc_chan,2026-12-21 21:00,2cdf2e8,fde_chan,drc draws,,,,,0,,,"drc check alone with --seed 1 to 14 on the release layout in the clean checkout of s10_record: every draw passes with no marker in a judged rule; with the sign-off draw at least 99 of the 100 windows ran (scripts/drc_windows/window_cover.py; run record ""DRC draws on the release layout"")"
 s10_drc_top,2026-12-21 21:34,2cdf2e8,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1 to 5 and 7 on the release layout: every draw passes with no marker in a judged rule; with the sign-off draw at least 553 of the 1,020 windows ran (54.2%), 15 to 22 min a draw"
+ci_5f6293b,2026-12-21 21:49,5f6293b,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=4, after the residency row joined signoff/pending and the release records: 5 passed, 0 failed, in 7.9 min"
