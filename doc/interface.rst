@@ -709,6 +709,14 @@ not readable.
      - no
      -
      - bit c ``coef_clear`` of channel c, registered
+   * - 0x13
+     - ``REVISION``
+     - RO
+     - 0x11
+     - no
+     -
+     - 7:4 major and 3:0 minor release number, 0x11 in release 1.1 (release
+       1.0 reads 0x00)
 
 The channel map gives each output slot s its physical lane in bits 3s + 2 to
 3s, so that slot s carries logical channel s. The reset map is the identity

@@ -1929,6 +1929,68 @@ marker and then passes to every partition as a ``ring_commit`` pulse. The
 registers, the commit steps and the cases in which a commit meets other
 requests are given in the Hambo-FDE interface document, sections 6 to 8.
 
+The register ``REVISION`` at address 0x13 gives the release of the layout,
+the major number in bits 7:4 and the minor number in bits 3:0. It reads
+0x11 in release 1.1 and ignores writes. Release 1.0 has no such register,
+so it reads 0x00 there as at every unused address, and software can tell
+the two releases apart.
+
+Release 1.1 adds the register in the metal layers alone, on the top's
+spare cells (section 7.7). Three spare gates decode the address from the
+ring node's address register and the top's existing address terms. Each
+bit then passes through the AO22 of one spare group, which adds the
+decoded address ANDed with the bit's value to the read data of release
+1.0. The value of a bit is the output of a tie cell in the same group, the
+group's ``TIEHIx1`` for a 1 and its tie-low net (the ``TIELOx1`` that holds
+the group's spare inputs) for a 0. The cells of each bit are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 34 20
+
+   * - Bit
+     - AO22
+     - Tie cell on A2 in release 1.1
+     - Value
+   * - 0
+     - ``spare_50_ao22x1``
+     - ``spare_50_tiehix1``
+     - 1
+   * - 1
+     - ``spare_6_ao22x1``
+     - ``spare_6_tielox1``
+     - 0
+   * - 2
+     - ``spare_7_ao22x1``
+     - ``spare_7_tielox1``
+     - 0
+   * - 3
+     - ``spare_53_ao22x1``
+     - ``spare_53_tielox1``
+     - 0
+   * - 4
+     - ``spare_43_ao22x1``
+     - ``spare_43_tiehix1``
+     - 1
+   * - 5
+     - ``spare_51_ao22x1``
+     - ``spare_51_tielox1``
+     - 0
+   * - 6
+     - ``spare_19_ao22x1``
+     - ``spare_19_tielox1``
+     - 0
+   * - 7
+     - ``spare_27_ao22x1``
+     - ``spare_27_tielox1``
+     - 0
+
+The next metal revision changes the value by moving the A2 pin of each
+changed bit between the two tie outputs of its group, in the metal layers
+alone. Release 1.2 (0x12), for example, moves bit 0 to ``spare_50_tielox1``
+and bit 1 to ``spare_6_tiehix1``. The patch itself is given in section 7.8.
+
 5.9 Reset pipeline
 ------------------
 
@@ -2623,6 +2685,52 @@ instance is named ``spare_<group>_<cell>`` (``spare_12_nand2x1``, say) and
 every tie net ``spare_<group>_tie_low``. The pictures
 ``doc/images/fde_chan_spares.png`` and ``doc/images/fde_top_spares.png``
 show the groups alone on each level's placed view.
+
+7.8 Metal-only change of release 1.1
+------------------------------------
+
+Release 1.1 changes the top in the metal layers alone, on release 1.0's
+routed database, and leaves the partition as released. The change adds
+the ``REVISION`` register (section 5.8). Its patch is read from the fan-in
+of the only registers whose next state changes, the ring node's output
+byte ``u_ring_node.ring_out_data[7:0]``. In the RTL that fan-in gains one
+term, the read data ``reg_rdata`` at address 0x13. In the release 1.0
+netlist each read data bit is one net from the top registers' read
+multiplexer to the ring node's forward multiplexer, with no other load,
+so the patch breaks those eight nets and adds the term ahead of the ring
+node. The gates of the patch are given in the following table, where a0
+to a7 are the bits of the address register and the existing terms are
+nets of the release 1.0 netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Gate
+     - Spare cell
+     - Function
+   * - high terms
+     - ``spare_53_nand2x1``
+     - NAND of the existing terms for a4 and not a5 to a7, and for not
+       a2 and not a3
+   * - low bits
+     - ``spare_7_nand2x1``
+     - NAND of a0 and a1
+   * - address match
+     - ``spare_53_nor2x1``
+     - NOR of the two NANDs, high at address 0x13
+   * - bit i
+     - AO22 of section 5.8
+     - match AND value, OR the release 1.0 read data bit
+
+The patch uses 11 spare cells in 8 of the 59 groups. Every group lies
+within 25 um of the ring node's forward multiplexer, and no cell is added,
+removed, resized or moved. The gates, the spare cells, the nets they join
+and the nets they break are kept in ``flow/fde_top/metal_patch.map``, which
+a scripted stage applies to the routed database. That stage takes the
+wires off only the nets that the map touches and routes them again. The
+patched layout is compared with release 1.0's by the sign-off command's
+frozen check.
 
 8 Clock trees
 =============

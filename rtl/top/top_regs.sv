@@ -35,11 +35,15 @@ module top_regs
   localparam logic [7:0] ADDR_STATUS    = 8'h10;
   localparam logic [7:0] ADDR_READY     = 8'h11;
   localparam logic [7:0] ADDR_CLEAR     = 8'h12;
+  localparam logic [7:0] ADDR_REVISION  = 8'h13;
 
   localparam logic [23:0] CHMAP_RESET     = 24'hFAC688;
   localparam logic [7:0]  LOOP_RESET      = 8'h75;
   localparam logic        LOOP_CTRL_RESET = 1'b1;
   localparam logic [7:0]  NOISE_RESET     = 8'h04;
+
+  // Release 1.1, major in 7:4 and minor in 3:0
+  localparam logic [7:0]  REVISION        = 8'h11;
 
   // ---------------------------------------------------------------------------
   // Writable registers
@@ -146,6 +150,7 @@ module top_regs
       ADDR_STATUS:    reg_rdata = {6'd0, aligned, overflow};
       ADDR_READY:     reg_rdata = ready;
       ADDR_CLEAR:     reg_rdata = coef_clear;
+      ADDR_REVISION:  reg_rdata = REVISION;
       default: begin
         if (reg_addr[7:3] == ADDR_NOISE[7:3]) begin
           reg_rdata = est_noise[reg_addr[2:0]];
