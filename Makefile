@@ -21,6 +21,7 @@ help:
 	@echo "make cases       regenerate the testbench cases from the reference model"
 	@echo "make bench       run every testbench run in the simulator"
 	@echo "make model       run the Murphi models (outside CI)"
+	@echo "make base        rebuild release 1.0's layouts and compare them with its manifests"
 	@echo "make synth       synthesize both levels"
 	@echo "make place       floorplan and place both levels"
 	@echo "make ci          what CI runs"

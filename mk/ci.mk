@@ -15,7 +15,7 @@ ci: ci-quick
 
 # Sign-off's bench check runs the partition testbench in two states, so the
 # four-state runs are made here.
-ci-quick: unit reset-check bench-chan-sim
+ci-quick: unit script-tests reset-check bench-chan-sim
 
 ci-long: ci-function ci-place
 
