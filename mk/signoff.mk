@@ -20,4 +20,6 @@ signoff: signoff-layout
 	if [ -n "$$failed" ]; then echo "signoff: misses:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-signoff-layout: layout-chan layout-top
+# files.synth of the top is this tree's synthesis, against which equiv
+# proves the patched layout.
+signoff-layout: layout-chan layout-top $(TOP_DIR)/synth.v $(PATCH_REPORTS)
