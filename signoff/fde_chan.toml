@@ -11,6 +11,20 @@ def   = "build/fde_chan/6_final.def"
 gds   = "build/fde_chan/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Release 1.0's partition
+# ----------------------------------------------------------------------------
+
+# Release 1.1 changes the top alone, and its partition is release 1.0's,
+# rebuilt from its own commit. The check refuses a DEF start that equals
+# the final layout, as an unchanged partition's does, so the start is
+# release 1.0's final netlist and the kinds that a netlist gives are held.
+# The layout kinds rest on the partition's byte comparison with the release
+# 1.0 manifest (signoff/pending, frozen_partition_layout).
+[frozen]
+start = "build/base_1.0/source/build/fde_chan/6_final.v"
+keep  = ["ports", "netlist", "clock_tree", "logic"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

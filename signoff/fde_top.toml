@@ -79,13 +79,26 @@ reason = "ring bridge FIFO words, read only at addresses that the synchronized w
 
 # The 59 spare groups (spare_<group>_<cell>, floorplan section of the
 # specification) hold every input low through their own tie-low cell and
-# leave every output open. Each output is a constant that reaches no port,
-# register or other net: INVx2, INVx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and
-# the spare TIEHIx1 at 1, BUFx2, BUFx4 and AO22x1 at 0, and the flop's QN at
-# its power-up value, since its clock and data are tied low. No check
-# reports them, so nothing is listed for them here: structure, equiv, rtl,
-# lvs, gatesim, constrained and electrical pass on the layout that holds
-# them. The spare flops stand outside the scan chains.
+# leave every output open. Each unused output is a constant that reaches no
+# port, register or other net: INVx2, INVx4, NAND2x1, NOR2x1, AOI21x1,
+# OAI21x1 and the spare TIEHIx1 at 1, BUFx2, BUFx4 and AO22x1 at 0, and the
+# flop's QN at its power-up value, since its clock and data are tied low. No
+# check reports them, so nothing is listed for them here: structure, equiv,
+# rtl, lvs, gatesim, constrained and electrical pass on the layout that
+# holds them. The spare flops stand outside the scan chains. The 19 cells
+# that the metal patch of release 1.1 uses are logic of the design.
+
+# ----------------------------------------------------------------------------
+# Metal-only change on release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.1 adds the REVISION register on spare cells of release 1.0's
+# routed top, rebuilt from its own commit (specification, metal-only change
+# of release 1.1). Netlist and logic are left out of the kinds kept.
+[frozen]
+start  = "build/base_1.0/source/build/fde_top/6_final.def"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the change is functional: the patch joins 19 spare cells into the read path of the top's ring node, so the netlist and its logic differ from release 1.0 by design, and equiv proves the result against the synthesized RTL of release 1.1"
 
 # ----------------------------------------------------------------------------
 # Modes
