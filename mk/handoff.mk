@@ -32,7 +32,18 @@ handoff_layout = $(BUILD)/$(1)/6_final.odb \
                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
                  $(if $(filter fde_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(CHAN_DIR)/fde_chan_$(corner).spef))
 
-HANDOFF_STAGES := 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_route 6_eco 6_final abstract
+HANDOFF_STAGES_fde_chan := 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_route 6_eco 6_final abstract
+HANDOFF_STAGES_fde_top  := $(HANDOFF_STAGES_fde_chan)
+
+# With a base release the kept stages were judged by the base's comparison,
+# so the stamps followed here are the seeding's and the patch's, and each
+# manifest also compares its files with the base release's.
+ifneq ($(LAYOUT_BASE),)
+HANDOFF_STAGES_fde_chan := base
+HANDOFF_STAGES_fde_top  := base 6_final abstract
+HANDOFF_PREVIOUS_fde_chan := tools/manifests/release_$(LAYOUT_BASE)_fde_chan.txt
+HANDOFF_PREVIOUS_fde_top  := tools/manifests/release_$(LAYOUT_BASE)_fde_top.txt
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints
@@ -155,14 +166,15 @@ $(call handoff_copy,$(HANDOFF_DIR)/$(1)/scan_chains.rpt,$(BUILD)/$(1)/reports/sc
 # tree's state are part of it.
 $(HANDOFF_DIR)/$(1)/manifest.txt: FORCE $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_FILES_$(1))) \
     $(HANDOFF_WORK)/sdc_compare.txt scripts/handoff/write_manifest.tcl
-	@for stamp in $(foreach stage,$(HANDOFF_STAGES),$(BUILD)/$(1)/$(stage).stamp); do \
+	@for stamp in $(foreach stage,$(HANDOFF_STAGES_$(1)),$(BUILD)/$(1)/$(stage).stamp); do \
 	  sha256sum --quiet -c $$$$stamp > /dev/null 2>&1 \
 	    || { echo "$$$$stamp: inputs changed since the stage ran, run make layout first"; exit 1; }; \
 	done
 	{ $$(TOOL_VERSIONS); } > $(HANDOFF_WORK)/$(1).versions 2>&1
 	$$(KLAYOUT_PYTHON) -c 'import klayout; print("klayout (Python module, GDS merge)", klayout.__version__)' \
 	  >> $(HANDOFF_WORK)/$(1).versions
-	$(TCLSH) scripts/handoff/write_manifest.tcl $(1) $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1).versions $$@ \
+	HANDOFF_PREVIOUS=$(HANDOFF_PREVIOUS_$(1)) HANDOFF_PREVIOUS_NAME="release $(LAYOUT_BASE)" \
+	  $(TCLSH) scripts/handoff/write_manifest.tcl $(1) $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1).versions $$@ \
 	  $$(HANDOFF_FILES_$(1))
 endef
 
