@@ -42,6 +42,10 @@ module fde_top_tb;
   localparam logic [7:0] TOP_STATUS   = 8'h10;
   localparam logic [7:0] READY        = 8'h11;
   localparam logic [7:0] CLEAR        = 8'h12;
+  localparam logic [7:0] REVISION     = 8'h13;
+
+  // Release 1.1, major number in bits 7:4 and minor in 3:0
+  localparam logic [7:0] RELEASE_NUMBER = 8'h11;
 
   // ----------------------------------------------------------------------------
   // Clocks and resets
@@ -786,18 +790,7 @@ module fde_top_tb;
   // ready about 250 cycles after the reset, so READY and the aligned bit are
   // left to the later checks.
   task automatic check_reset_values();
-    u_ring.check(TOP, TOP_STATUS, 8'h00, 8'hFD);
-    u_ring.check(TOP, COMMIT, 8'h00, 8'hFF);
-    u_ring.check(TOP, CHMAP, 8'h88, 8'hFF);
-    u_ring.check(TOP, CHMAP + 8'd1, 8'hC6, 8'hFF);
-    u_ring.check(TOP, CHMAP + 8'd2, 8'hFA, 8'hFF);
-    u_ring.check(TOP, LOOP, 8'h75, 8'hFF);
-    u_ring.check(TOP, LOOP_CTRL, 8'h01, 8'hFF);
-    u_ring.check(TOP, 8'h06, 8'h00, 8'hFF);
-    for (int lane = 0; lane < LANES; lane++)
-      u_ring.check(TOP, EST_NOISE + 8'(lane), 8'h04, 8'hFF);
-    u_ring.check(TOP, 8'h13, 8'h00, 8'hFF);
-    u_ring.check(TOP, CLEAR, 8'h00, 8'hFF);
+    check_top_values();
     for (int lane = 0; lane < LANES; lane++)
       u_ring.check(hop(lane), LANE_CTRL, 8'h00, 8'hFF);
     u_ring.check(hop(5), MOD, 8'h00, 8'hFF);
@@ -812,7 +805,29 @@ module fde_top_tb;
     u_ring.write(TOP, CLEAR, 8'hFF);
     u_ring.check(hop(5), MOD_ACTIVE, 8'h00, 8'hFF);
     u_ring.check(TOP, CLEAR, 8'h00, 8'hFF);
+
+    // REVISION ignores a write of its complement, which differs in every
+    // bit, and the write reaches no other top register
+    u_ring.write(TOP, REVISION, ~RELEASE_NUMBER);
+    check_top_values();
     u_ring.wait_idle();
+  endtask
+
+  // Top registers after a core reset, with every lane running
+  task automatic check_top_values();
+    u_ring.check(TOP, TOP_STATUS, 8'h00, 8'hFD);
+    u_ring.check(TOP, COMMIT, 8'h00, 8'hFF);
+    u_ring.check(TOP, CHMAP, 8'h88, 8'hFF);
+    u_ring.check(TOP, CHMAP + 8'd1, 8'hC6, 8'hFF);
+    u_ring.check(TOP, CHMAP + 8'd2, 8'hFA, 8'hFF);
+    u_ring.check(TOP, LOOP, 8'h75, 8'hFF);
+    u_ring.check(TOP, LOOP_CTRL, 8'h01, 8'hFF);
+    u_ring.check(TOP, 8'h06, 8'h00, 8'hFF);
+    for (int lane = 0; lane < LANES; lane++)
+      u_ring.check(TOP, EST_NOISE + 8'(lane), 8'h04, 8'hFF);
+    u_ring.check(TOP, CLEAR, 8'h00, 8'hFF);
+    u_ring.check(TOP, REVISION, RELEASE_NUMBER, 8'hFF);
+    u_ring.check(TOP, 8'h14, 8'h00, 8'hFF);
   endtask
 
   // The first packet taken after a reset must come back whole
@@ -1537,13 +1552,14 @@ module fde_top_tb;
     // channel's STATUS, leave the sticky bits set
     u_ring.write(TOP, 8'h06, 8'hFF);
     u_ring.write(TOP, READY, 8'hFF);
-    u_ring.write(TOP, 8'h13, 8'hFF);
+    u_ring.write(TOP, REVISION, 8'hFF);
     u_ring.write(hop(4), MOD_ACTIVE, 8'hFF);
     u_ring.write(hop(4), 8'h06, 8'hFF);
     u_ring.write(hop(5), CHAN_STATUS, 8'h18);
     u_ring.check(hop(4), CHAN_STATUS, 8'h13, 8'h1F);
     u_ring.check(TOP, TOP_STATUS, 8'h01, 8'h01);
     u_ring.check(hop(4), MOD_ACTIVE, 8'h03, 8'hFF);
+    u_ring.check(TOP, REVISION, RELEASE_NUMBER, 8'hFF);
     u_ring.write(hop(4), CHAN_STATUS, 8'h18);
     u_ring.write(TOP, TOP_STATUS, 8'h01);
     u_ring.check(hop(4), CHAN_STATUS, 8'h03, 8'h1F);
