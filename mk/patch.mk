@@ -37,6 +37,15 @@ $(TOP_DIR)/reports/patched_paths.rpt: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_base.d
 	   for case in $(PATCH_CASES); do cat $(TOP_DIR)/reports/patched_paths/$$(echo $$case | tr : .).txt || exit 1; done; } > $@
 	@cat $@
 
+# The patch's wires alone over its corner of the top, with cell names
+PATCH_IMAGE_AREA ?= 126 248 178 280
+
+doc/images/fde_top_patch.png: $(TOP_DIR)/6_final.def $(TOP_DIR)/reports/metal_patch.rpt flow/common/image.tcl
+	DESIGN_NAME=fde_top IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.025 IMAGE_ROUTED=1 \
+	  IMAGE_AREA="$(PATCH_IMAGE_AREA)" IMAGE_NETS_FILE=$(TOP_DIR)/reports/metal_patch_boxes.tsv \
+	  CHAN_BUILD_DIR=$(CHAN_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/image.tcl \
+	  > $(TOP_DIR)/image_patch.log 2>&1
+
 # The cells that the map names as spares
 PATCH_CELLS = $(shell awk '!/^\#/ && NF == 5 && $$2 ~ /^spare_/ {print $$2}' flow/fde_top/metal_patch.map | sort -u | tr '\n' ' ')
 

@@ -16,8 +16,34 @@ read_def $::env(IMAGE_DEF)
 # signal layers without the M8 and M9 supply mesh. The viewer leaves out
 # cells that are smaller than a few pixels, so the scale is fixed in um per
 # pixel.
+# A patch picture keeps the wires of the listed nets alone, over a window
+# of the die. The database is not written back.
+set area_options {}
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area_options [list -area $::env(IMAGE_AREA)]
+}
+if {[info exists ::env(IMAGE_NETS_FILE)]} {
+  set channel [open $::env(IMAGE_NETS_FILE) r]
+  set kept [dict create]
+  foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+    dict set kept [lindex $line 0] 1
+  }
+  close $channel
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $kept [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# The supply nets are hidden there, so that the patch's wires show.
+if {[info exists ::env(IMAGE_NETS_FILE)]} {
+  lappend area_options -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M1 false} -display_option {Layers/V0 false}
+}
+
 if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
-  save_image \
+  save_image {*}$area_options \
     -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Layers/* true} \
     -display_option {Layers/M1 false} \

@@ -60,8 +60,9 @@ def read_def(path):
     return units, components, nets
 
 
-def wire_geometry(wiring):
-    """Length and bounding box of a net's routed wires, in DEF units."""
+def wire_geometry(wiring, segments=None):
+    """Length and bounding box of a net's routed wires, in DEF units. Each
+    segment and via point is added to segments where a list is given."""
     length = 0
     xs, ys = [], []
     for path in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\+ NOSHIELD|\bNEW\b", wiring):
@@ -75,6 +76,10 @@ def wire_geometry(wiring):
             else:
                 point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
                 length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            if segments is not None:
+                start = point if last is None else last
+                segments.append((min(start[0], point[0]), min(start[1], point[1]),
+                                 max(start[0], point[0]), max(start[1], point[1])))
             xs.append(point[0])
             ys.append(point[1])
             last = point
@@ -88,7 +93,7 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--map", required=True, help="the patch map, for the nets that it touches")
     parser.add_argument("--out", required=True, help="report")
-    parser.add_argument("--boxes", required=True, help="bounding box of each rerouted net's wires, in um")
+    parser.add_argument("--boxes", required=True, help="every wire segment and via point of the rerouted nets, in um")
     args = parser.parse_args()
 
     base_units, base_cells, base_nets = read_def(args.base)
@@ -120,10 +125,12 @@ def main():
     unrouted = [name for name in sorted(mapped) if name in nets and len(nets[name][0]) > 1 and not nets[name][1]]
 
     rows = []
+    segments = {}
     added_length = 0
     for name in rerouted:
         before, _ = wire_geometry(base_nets[name][1]) if name in base_nets else (0, None)
-        after, box = wire_geometry(nets[name][1])
+        segments[name] = []
+        after, box = wire_geometry(nets[name][1], segments[name])
         added_length += after - before
         rows.append((name, before / units, after / units, box))
 
@@ -148,8 +155,8 @@ def main():
         handle.write(text)
     with open(args.boxes, "w") as handle:
         handle.write("net\tx1\ty1\tx2\ty2\n")
-        for name, _, _, box in rows:
-            if box is not None:
+        for name in rerouted:
+            for box in sorted(set(segments[name])):
                 handle.write(name + "\t" + "\t".join(f"{value / units:.3f}" for value in box) + "\n")
     sys.stdout.write(text)
     return 1 if (added or removed or resized or moved or unrouted) else 0
