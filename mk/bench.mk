@@ -10,7 +10,8 @@ BENCH_RUNS  := $(call bench_json,print(" ".join(p.split()[0].split("=")[1] for p
 BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
-.PHONY: cases bench bench-sim bench-misses bench-phases bench-chan bench-chan-sim bench-chan-misses bench-chan-phases
+.PHONY: cases bench bench-sim bench-misses bench-phases bench-chan bench-chan-sim bench-chan-misses bench-chan-phases \
+        bench-chan-residency
 # The main generator writes every case before it reports a case over its
 # criterion, so it runs last.
 cases:
@@ -131,7 +132,9 @@ bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
 # ----------------------------------------------------------------------------
 
 # The lane's edges repeat against the core clock every 313.7 ps, so the
-# integer phases 0 to 313 ps cover every position that the bench can set.
+# integer phases 0 to 313 ps cover every place of the edges that the bench
+# can set. The frame sample takes only a third of its places in that span,
+# so the residency has a target of its own below.
 CHAN_PHASE_RUNS := lane_reset lane_core_reset reset_pulse
 CHAN_PHASES     := $(shell seq 0 313)
 
@@ -149,4 +152,33 @@ bench-chan-phases: $(CHAN_BENCH_BUILD)/obj/sim
 	  grep -h 'FIFO residency from' $(CHAN_BENCH_BUILD)/phases/*.log \
 	    | awk 'NR == 1 || $$4 < low {low = $$4} NR == 1 || $$10 > high {high = $$10} \
 	        END {printf "FIFO residency from %s ns (last new sample) to %s ns (frame sample)\n", low, high}'; \
+	  test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Partition FIFO residency over every lane phase, outside sign-off
+# ----------------------------------------------------------------------------
+
+# The frame sample's place against the core clock repeats every core period
+# (941 ps) on each kind of edge, so the stream runs at every integer phase
+# of one period with the frame sample on rising and on falling edges.
+RESIDENCY_EDGES  := rising falling
+RESIDENCY_PHASES := $(shell seq 0 940)
+
+bench-chan-residency: $(CHAN_BENCH_BUILD)/obj/sim
+	@rm -rf $(CHAN_BENCH_BUILD)/residency
+	@mkdir -p $(CHAN_BENCH_BUILD)/residency
+	@for edge in $(RESIDENCY_EDGES); do for phase in $(RESIDENCY_PHASES); do echo $$edge $$phase; done; done \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=stream +frame_edge=$$0 +lane_phase_ps=$$1 \
+	      +verilator+error+limit+100 > $(CHAN_BENCH_BUILD)/residency/$$0_$$1.log 2>&1; true'
+	@failed=$$(grep -L -x 'BENCH PASS' $(CHAN_BENCH_BUILD)/residency/*.log | wc -l); \
+	  echo "bench-chan-residency: $$(ls $(CHAN_BENCH_BUILD)/residency/*.log | wc -l) runs, $$failed failed"; \
+	  for log in $(CHAN_BENCH_BUILD)/residency/*.log; do \
+	    echo "$$(basename $$log .log | tr _ ' ') $$(grep -h 'FIFO residency from' $$log | awk '{print $$4, $$10}')"; done \
+	    | awk 'NF == 4 && (n == 0 || $$3 < low) {low = $$3; low_at = $$1 " " $$2} \
+	           NF == 4 && (n == 0 || $$4 > high) {high = $$4; high_at = $$1 " " $$2} \
+	           NF == 4 && (n == 0 || $$4 < frame_low) {frame_low = $$4; frame_low_at = $$1 " " $$2} \
+	           NF == 4 {n++} \
+	           END {printf "last new sample: shortest %s ns (%s ps)\n", low, low_at; \
+	                printf "frame sample: shortest %s ns (%s ps), longest %s ns (%s ps)\n", frame_low, frame_low_at, high, high_at; \
+	                printf "residency figures read from %d runs\n", n}'; \
 	  test $$failed -eq 0

@@ -256,6 +256,7 @@ module fde_chan_tb;
   logic        lane_running  = 1'b1;
   real         lane_rate     = 1.0;
   real         lane_phase_ns = 0.3;
+  string       frame_edge    = "";
   bit          traffic       = 1'b0;
   int          traffic_from  = 0;
   int          lane_index;
@@ -1069,9 +1070,14 @@ module fde_chan_tb;
     @(posedge core_clk);
   endtask
 
+  // Sample i is captured on edge i + 1 of rx_fclk, a rising edge for even
+  // i. A run that names the frame edge moves the start by one sample where
+  // needed, so that frame position 0 falls on that edge.
   task automatic start_traffic();
     traffic_from = lane_index + 4;
-    traffic      = 1'b1;
+    if (frame_edge != "" && (frame_edge == "falling") == ((traffic_from + NEW) % 2 == 0))
+      traffic_from = traffic_from + 1;
+    traffic = 1'b1;
   endtask
 
   task automatic commit();
@@ -1132,15 +1138,23 @@ module fde_chan_tb;
 
   real frame_edges [$];
   bit  residency_check = 1'b0;
-  real residency_low  = 1.0e9;
-  real residency_high = 0.0;
-  int  residencies    = 0;
+  real residency_low   = 1.0e9;
+  real residency_high  = 0.0;
+  int  residencies     = 0;
+  real core_rise_ns    = 0.0;
+  real frame_offset_ns = -1.0;
+  bit  frame_rising    = 1'b0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
 
   always @(lane_index)
     if (traffic && lane_index > traffic_from && lane_position(lane_index - 1) == 0) begin
       frame_edges.push_back($realtime);
       if (frame_edges.size() > 4)
         void'(frame_edges.pop_front());
+      frame_offset_ns = $realtime - core_rise_ns;
+      frame_rising    = rx_fclk;
     end
 
   always @(negedge core_clk)
@@ -1210,7 +1224,10 @@ module fde_chan_tb;
 
   // A lane's edges take the same places against the core clock every
   // 313.7 ps of phase, by which 8 lane periods exceed 21 core periods, so
-  // +lane_phase_ps from 0 to 313 covers every phase.
+  // +lane_phase_ps from 0 to 313 covers every place of the edges. Each such
+  // step moves the frame sample to a neighbouring edge, so its own place
+  // against the core clock repeats only after a whole core period, on each
+  // kind of edge.
   initial begin
     int phase_ps;
     #0.001;
@@ -1222,6 +1239,8 @@ module fde_chan_tb;
       lane_phase_ns = real'(phase_ps) / 1000.0;
       $display("lane phase %0d ps", phase_ps);
     end
+    if ($value$plusargs("frame_edge=%s", frame_edge) && frame_edge != "rising" && frame_edge != "falling")
+      report($sformatf("frame_edge=%s, expected rising or falling", frame_edge));
     case (test)
       "stream":          run_stream();
       "lane_reset":      run_lane_reset();
@@ -1240,6 +1259,7 @@ module fde_chan_tb;
   end
 
   task automatic finish_run();
+    string edge_kind;
     wait_cycles(RECORD_SPAN);
     ring_wait();
     $display("blocks %0d (%0d ready, %0d acquisitions), fetches %0d, training bins %0d, LLR words %0d, pilot errors %0d",
@@ -1248,9 +1268,15 @@ module fde_chan_tb;
     $display("ring bytes %0d, cycles with coef_clear %0d", ring_bytes, quiet_checked);
     $display("releases %0d with %0d falls of coef_clear, STATUS bit 0 masked %0d and checked %0d times in resets",
              releases, falls_seen, bit0_masked, bit0_checked);
-    if (residencies > 0)
-      $display("FIFO residency from %0.2f ns (last new sample) to %0.2f ns (frame sample) at %0d frame markers",
+    if (residencies > 0) begin
+      edge_kind = "falling";
+      if (frame_rising)
+        edge_kind = "rising";
+      $display("FIFO residency from %0.3f ns (last new sample) to %0.3f ns (frame sample) at %0d frame markers",
                residency_low, residency_high, residencies);
+      $display("frame sample captured on %s edges of rx_fclk, %0.1f ps after a rising edge of core_clk",
+               edge_kind, 1000.0 * frame_offset_ns);
+    end
     if (falls_seen != releases)
       report($sformatf("coef_clear: %0d releases watched, %0d falls measured", releases, falls_seen));
     $display("blocks compared by phase quadrant: %0d, %0d, %0d, %0d", quadrant_blocks[0], quadrant_blocks[1],
