@@ -633,11 +633,60 @@ the bound.
 4.3.4 FIFO latency
 ~~~~~~~~~~~~~~~~~~
 
-A new sample (window position OVL or later) leaves the FIFO between 14.9 ns
-and 24.3 ns after the lane edge that captured it (16 to 26 core cycles),
-depending on the lane phase and on its position in the block, over the same
-1,000 combinations without jitter. The replayed copy of a sample leaves
-N - NEW (8) cycles after its first read.
+A new sample (window position OVL or later) leaves the FIFO between
+14.43 ns and 23.85 ns after the lane edge that captured it (15.33 to 25.34
+core cycles). Its residency depends on its position in the block and on the
+place of the block's capture edges against the core clock. The NEW new
+samples of a block arrive over N cycles and are read on NEW consecutive
+cycles, so the first new sample stays longest and the last shortest, 23/3 =
+7.67 cycles apart. The frame sample is the first new sample of block 0 and
+leaves between 21.64 ns and 23.85 ns (22.99 to 25.34 cycles). The replayed
+copy of a sample leaves N - NEW (8) cycles after its first read.
+
+The range was measured without jitter in run ``s11_residency_phases``
+(``make bench-chan-residency``). It runs the partition testbench's stream at
+every integer lane phase from 0 to 940 ps, one core period, once with the
+frame sample on rising edges of ``rx_fclk`` and once on falling edges, 1,882
+runs in all. The residency falls by 1 ps for every picosecond of phase and
+rises by one core period where the read moves to the next cycle, at 470.5 ps
+with the frame sample on falling edges and at 784.4 ps on rising edges. The
+extremes therefore lie next to these steps, and the stated range rounds them
+outward to 10 ps. They are given in the following table, with the place of
+the frame sample's capture edge after a rising edge of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 14 22
+
+   * - Figure
+     - Residency
+     - Edge
+     - Lane phase
+     - Place after core_clk
+   * - last new sample, shortest
+     - 14.432 ns
+     - falling
+     - 470 ps
+     - 940.6 ps
+   * - frame sample, shortest
+     - 21.648 ns
+     - falling
+     - 470 ps
+     - 940.6 ps
+   * - frame sample and every new sample, longest
+     - 23.842 ns
+     - rising
+     - 785 ps
+     - 628.1 ps
+
+Two users depend on the range. The deskew window rests on the spread of the
+frame sample's residency (section 5.5.5). The top testbench's short stop of
+a lane clock takes the low end as the shortest residency when it checks that
+the restarted lane is seen before the block's last read, so the low end must
+not lie above any measured residency. With the stop of 19 samples the
+restart is seen 6.90 ns (7.33 cycles) after the nominal capture edge of the
+block's last new sample, four sample periods and two core cycles, so the
+check holds while the shortest residency exceeds that.
 
 4.3.5 Reset order
 ~~~~~~~~~~~~~~~~~
@@ -1857,15 +1906,20 @@ That latency is the capture FIFO's residency of the frame sample and the
 fixed 105 cycles from its read to ``llr_first`` (section 4.13). The frame
 sample is always the first new sample of block 0 (window position OVL), so
 only the lane phase and the fill at acquisition move its residency. The
-residency of a new sample spans 14.9 ns to 24.3 ns (9.99 cycles, section
+residency of a new sample spans 14.43 ns to 23.85 ns (10.01 cycles, section
 4.3.4), of which the position in the block accounts for 23/3 = 7.67 cycles,
 because the 24 new samples of a block arrive over 32 cycles and are read in
-24 cycles. The latency difference of two partitions is therefore at most
-2.32 cycles, and the bound B = 4 cycles adds a margin for the simulation's
-phase steps and for edge jitter, which it left out. The window is 342 cycles
-(256 symbols in whole cycles) plus B, 346 cycles, while a skew of 256
-symbols reaches at most 343.7 cycles with the simulated spread and 345.3
-cycles with B.
+24 cycles. The frame sample's residency spans 21.64 ns to 23.85 ns, 2.35
+cycles (2.33 cycles between the measured extremes), and the latency
+difference of two partitions is at most that.
+
+The window is 342 cycles (256 symbols in whole cycles) plus a bound B = 4
+cycles on that difference, 346 cycles. A skew of 256 symbols is aligned at
+every lane phase while the spread of the frame sample's residency stays
+within 346 - 341.33 = 4.67 cycles (4.39 ns). The measured spread of 2.33
+cycles leaves 2.34 cycles (2.20 ns) for edge jitter, which the measurement
+left out. A skew of 256 symbols reaches at most 343.67 cycles with the
+measured spread, 343 in whole cycles, and 345.3 cycles with B.
 
 Near the limit the outcome depends on the lane phases. A skew of S symbols
 is sure to set the overflow status only when 4S/3 - B exceeds 346 cycles,

@@ -116,12 +116,8 @@ $(addprefix bench-chan-sim-,$(CHAN_RUNS)): bench-chan-sim-%: $(CHAN_BENCH_BUILD)
 	@tail -n 1 $(CHAN_BENCH_BUILD)/sim_$*.log | grep -qx 'BENCH PASS' || { tail -n 20 $(CHAN_BENCH_BUILD)/sim_$*.log; exit 1; }
 	@echo "bench-chan-sim $*: pass"
 
-# Runs that fail on the present RTL and stay listed as misses. The last new
-# sample of a block leaves the capture FIFO 14.60 ns after its capture edge
-# at the bench's lane phase, below the 14.9 ns of the specification's FIFO
-# latency section.
-CHAN_MISSES         := residency
-CHAN_MISS_residency := +test=stream +residency +verilator+error+limit+100
+# Runs that fail on the present RTL and stay listed as misses (none)
+CHAN_MISSES :=
 
 bench-chan-misses: $(CHAN_BENCH_BUILD)/obj/sim
 	@$(foreach run,$(CHAN_MISSES),$< $(CHAN_MISS_$(run)) > $(CHAN_BENCH_BUILD)/miss_$(run).log 2>&1; \
@@ -168,7 +164,7 @@ bench-chan-residency: $(CHAN_BENCH_BUILD)/obj/sim
 	@rm -rf $(CHAN_BENCH_BUILD)/residency
 	@mkdir -p $(CHAN_BENCH_BUILD)/residency
 	@for edge in $(RESIDENCY_EDGES); do for phase in $(RESIDENCY_PHASES); do echo $$edge $$phase; done; done \
-	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=stream +frame_edge=$$0 +lane_phase_ps=$$1 \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=stream +residency +frame_edge=$$0 +lane_phase_ps=$$1 \
 	      +verilator+error+limit+100 > $(CHAN_BENCH_BUILD)/residency/$$0_$$1.log 2>&1; true'
 	@failed=$$(grep -L -x 'BENCH PASS' $(CHAN_BENCH_BUILD)/residency/*.log | wc -l); \
 	  echo "bench-chan-residency: $$(ls $(CHAN_BENCH_BUILD)/residency/*.log | wc -l) runs, $$failed failed"; \
