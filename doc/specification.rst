@@ -1919,7 +1919,11 @@ every lane phase while the spread of the frame sample's residency stays
 within 346 - 341.33 = 4.67 cycles (4.39 ns). The measured spread of 2.33
 cycles leaves 2.34 cycles (2.20 ns) for edge jitter, which the measurement
 left out. A skew of 256 symbols reaches at most 343.67 cycles with the
-measured spread, 343 in whole cycles, and 345.3 cycles with B.
+measured spread, 343 in whole cycles, and 345.3 cycles with B. The top
+testbench aligns a skew of 256 symbols with the leading lane's frame sample
+at the place of the shortest residency, and again with the lagging lane's
+at the place of the longest (``make bench-deskew-phases``). Both cases reach
+343 cycles at the deskew's inputs.
 
 Near the limit the outcome depends on the lane phases. A skew of S symbols
 is sure to set the overflow status only when 4S/3 - B exceeds 346 cycles,

@@ -10,8 +10,8 @@ BENCH_RUNS  := $(call bench_json,print(" ".join(p.split()[0].split("=")[1] for p
 BENCH_ARGS   = $(call bench_json,print([p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"][0]))
 BENCH_FILES := $(call bench_json,print(" ".join(d["files"] + d["bench"]["files"])))
 
-.PHONY: cases bench bench-sim bench-misses bench-phases bench-chan bench-chan-sim bench-chan-misses bench-chan-phases \
-        bench-chan-residency
+.PHONY: cases bench bench-sim bench-misses bench-phases bench-deskew-phases bench-chan bench-chan-sim bench-chan-misses \
+        bench-chan-phases bench-chan-residency
 # The main generator writes every case before it reports a case over its
 # criterion, so it runs last.
 cases:
@@ -177,4 +177,31 @@ bench-chan-residency: $(CHAN_BENCH_BUILD)/obj/sim
 	           END {printf "last new sample: shortest %s ns (%s ps)\n", low, low_at; \
 	                printf "frame sample: shortest %s ns (%s ps), longest %s ns (%s ps)\n", frame_low, frame_low_at, high, high_at; \
 	                printf "residency figures read from %d runs\n", n}'; \
+	  test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Deskew at 256 symbols at the residency's extreme phases, outside sign-off
+# ----------------------------------------------------------------------------
+
+# Lane 0 leads with its frame sample on falling edges and lane 7 lags by
+# exactly 256 symbols on rising ones (+pin_worst). The first run puts lane
+# 0's frame sample where the partition's frame-sample residency is shortest
+# (940.6 ps after a core_clk rising edge), the second puts lane 7's where it
+# is longest (628.1 ps after one). A case is given as name, plusarg, lane,
+# edge and place, and the run must print that place for that lane.
+DESKEW_PHASE_CASES := shortest:+lead_phase_ns=0.470:0:falling:940.6 longest:+lag_phase_ns=2.039901:7:rising:628.1
+
+bench-deskew-phases: $(BENCH_BUILD)/obj/sim
+	@mkdir -p $(BENCH_BUILD)/deskew_phases
+	@echo $(DESKEW_PHASE_CASES) | tr ' ' '\n' | cut -d: -f1,2 | tr ':' ' ' \
+	  | xargs -P $(THREADS) -n 2 sh -c '$< +test=skew_256 +pin_worst $$1 +verilator+error+limit+100 \
+	      > $(BENCH_BUILD)/deskew_phases/$$0.log 2>&1; true'
+	@failed=0; for case in $(DESKEW_PHASE_CASES); do \
+	  name=$${case%%:*}; lane=$$(echo $$case | cut -d: -f3); edge=$$(echo $$case | cut -d: -f4); \
+	  place=$$(echo $$case | cut -d: -f5); log=$(BENCH_BUILD)/deskew_phases/$$name.log; \
+	  result=$$(grep -v '^- ' $$log | tail -n 1); echo "skew 256, $$name frame-sample residency: $$result"; \
+	  grep -h '^lane [07]:' $$log; \
+	  grep -q "^lane $$lane: .* on $$edge edges of rx_fclk, $$place ps after" $$log \
+	    || { echo "$$name: lane $$lane's frame sample is not on $$edge edges $$place ps after core_clk"; failed=$$((failed + 1)); }; \
+	  test "$$result" = "BENCH PASS" || failed=$$((failed + 1)); done; \
 	  test $$failed -eq 0

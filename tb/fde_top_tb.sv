@@ -195,6 +195,9 @@ module fde_top_tb;
   real              last_fall_ns [LANES] = '{default: 0.0};
   real              phase_shift_ns        = 0.0;
   real              lane_at_pins  [LANES];
+  real              frame_offset_ns [LANES] = '{default: -1.0};
+  bit               frame_rising    [LANES] = '{default: 1'b0};
+  real              core_rise_ns          = 0.0;
   int               stop_position [LANES] = '{default: -1};
   int               stop_delay    [LANES] = '{default: 0};
   int               stop_missing  [LANES] = '{default: 0};
@@ -246,10 +249,10 @@ module fde_top_tb;
   // first missing sample is written at the first rising edge after the
   // restart, and the core sees it within two cycles. The result is the time
   // between the two, in core cycles, and must be positive for the read side
-  // to meet the late samples inside the block. The partition testbench
-  // measures 14.59 ns as the shortest residency over every lane phase, below
-  // the specification's 14.9 ns, so 14.5 ns is taken here.
-  localparam real RESIDENCY_MIN_NS = 14.5;
+  // to meet the late samples inside the block. The bound is the low end of
+  // the specification's FIFO latency, which the partition testbench holds
+  // over every lane phase.
+  localparam real RESIDENCY_MIN_NS = 14.43;
 
   function automatic real restart_margin(input int lane);
     real sample_ns;
@@ -265,6 +268,9 @@ module fde_top_tb;
     return (last_read_ns - seen_ns) / core_period_ns;
   endfunction
 
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     always_comb lane_at_pins[lane] = lane_phase[lane] + phase_shift_ns;
     always_comb lane_sample[lane] = lane_word(lane, lane_index[lane]);
@@ -273,6 +279,12 @@ module fde_top_tb;
 
     always @(negedge rx_fclk[lane])
       last_fall_ns[lane] = $realtime;
+
+    always @(rx_fclk[lane])
+      if (rx_frame[lane] === 1'b1) begin
+        frame_offset_ns[lane] = $realtime - core_rise_ns;
+        frame_rising[lane]    = rx_fclk[lane];
+      end
 
     // Short stop at a frame position, for a run that asks for one. The lane
     // stops after its next falling edge. The sample of that edge and the pair
@@ -1093,7 +1105,7 @@ module fde_top_tb;
   // re-acquire at their next frame marker and keep their skew, and the
   // deskew underflows and realigns. With 19 samples (25 cycles) and the write
   // and synchronizer cycles, the missing sample comes later than the FIFO's
-  // latency of 16 to 26 cycles, so the read misses it, and the lane runs
+  // latency of at most 25.3 cycles, so the read misses it, and the lane runs
   // again well before the block's last read.
   task automatic stop_inside_block(input int block, input int delay);
     u_check.resync_allowed = 1'b1;
@@ -1145,17 +1157,40 @@ module fde_top_tb;
   // one sample period later in phase where the sample count differs by one
   // less, and gives 342 or 343 cycles at 256 symbols and 344 at 257. Lane
   // 0's phase of 0.2 ns gives the larger figure of each pair.
+  // A run can place lane 0's phase (+lead_phase_ns) or lane 7's
+  // (+lag_phase_ns), and the other lane follows at exactly the skew.
   task automatic place_skew(input int skew, input bit worst);
     real sample_ns;
     real lead_ns;
+    real lag_ns;
+    real apart_ns;
     sample_ns = core_period_ns * 4.0 / 3.0;
+    lane_skew[0] = worst ? 1 : 0;
+    lane_skew[3] = skew / 2;
+    lane_skew[7] = 2 * ((lane_skew[0] + skew) / 2);
+    apart_ns     = real'(skew - lane_skew[7] + lane_skew[0]) * sample_ns;
     if (!$value$plusargs("lead_phase_ns=%f", lead_ns))
       lead_ns = 0.2;
+    if ($value$plusargs("lag_phase_ns=%f", lag_ns))
+      lead_ns = lag_ns - apart_ns;
+    if (lead_ns < 0.0)
+      report($sformatf("lane 0 phase %0.4f ns, below 0", lead_ns));
     lane_phase[0] = lead_ns;
-    lane_skew[0]  = worst ? 1 : 0;
-    lane_skew[3]  = skew / 2;
-    lane_skew[7]  = 2 * ((lane_skew[0] + skew) / 2);
-    lane_phase[7] = lead_ns + real'(skew - lane_skew[7] + lane_skew[0]) * sample_ns;
+    lane_phase[7] = lead_ns + apart_ns;
+  endtask
+
+  // Place of each active lane's frame sample against the core clock
+  task automatic show_frame_phases(input logic [7:0] active);
+    string edge_kind;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!active[lane])
+        continue;
+      edge_kind = "falling";
+      if (frame_rising[lane])
+        edge_kind = "rising";
+      $display("lane %0d: phase %0.4f ns, frame sample captured on %s edges of rx_fclk, %0.1f ps after a rising edge of core_clk",
+               lane, lane_at_pins[lane], edge_kind, 1000.0 * frame_offset_ns[lane]);
+    end
   endtask
 
   // 256 symbols: exact LLRs, whole throughput and no overflow
@@ -1164,6 +1199,7 @@ module fde_top_tb;
     start_up("static", 8'h89, 2, 1'b0);
     measure_throughput(1, 8'h89, 1'b0);
     check_status(8'h89, 1'b0);
+    show_frame_phases(8'h89);
   endtask
 
   // A skew beyond the range from the start
