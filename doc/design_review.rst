@@ -247,4 +247,7 @@ runs in a scratch copy. The findings are listed in the following table.
      - medium
      - The alignment window widens by 4 cycles to 346. The 8-word holding
        buffer covers up to 350. Overflow is certain from 263 symbols.
-     - ``skew_range`` run; deskew unit test case ``pins``
+     - ``skew_range`` run; deskew unit test case ``pins``; the residency
+       over every lane phase (``make bench-chan-residency``, 2.33 cycles)
+       and 256 symbols at its extreme places (``make bench-deskew-phases``,
+       343 cycles)

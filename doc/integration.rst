@@ -482,10 +482,6 @@ The following limits apply to the hand-off of run ``s10_record``.
 * No test-pattern generation has been run, and no capture mode is
   constrained (section 4.5).
 * Power is measured at TT only, on one workload run per level.
-* The partition's capture FIFO lets a block's last new sample leave 14.59 ns
-  after its capture edge at the worst lane phase, 0.31 ns sooner than the
-  specification states. The frame sample, on which the deskew's range
-  rests, stays inside the stated range.
 * The clock arrivals and the partition's setup between flops come from the
   flow's parasitics, not the sign-off extraction, which reads the
   partition's worst path between flops at 30.8 ps rather than 21.8 ps at

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst : release 1.0 of the equalizer block
+.. release_notes.rst : releases of the equalizer block
 .. ----------------------------------------------------------------------------
 
 ===========================
@@ -466,7 +466,8 @@ the miss ``residency``. A block's last new sample leaves the capture FIFO
 14.59 ns after its capture edge at the worst lane phase, against the
 specification's 14.9 ns, which came from a simulation in 13 ps phase steps.
 The frame sample, on which the deskew's range rests, stays inside the
-stated range (run record "Tests that rest on the run's timing").
+stated range (run record "Tests that rest on the run's timing"). Release 1.1
+corrects the range and closes the miss (section 4.1).
 
 The tests that rest on the run's timing check that their situation was
 reached, but the top's short-stop check takes its residency bound from the
@@ -497,3 +498,58 @@ release layout ran at least 99 of the partition's windows in 15 draws and
 553 of the top's in 7, with no marker (run record "DRC draws on the release
 layout"), and a fault in a window that no run drew stays unseen. LVS treats the SRAMs as black boxes. No metal-only change has
 been tried on a spare group.
+
+4 Release 1.1
+=============
+
+4.1 Capture FIFO residency
+--------------------------
+
+Release 1.1 corrects the capture FIFO latency of the Hambo-FDE
+specification (section 4.3.4) and closes the partition miss ``residency``.
+The RTL is unchanged. Release 1.0 stated that a new sample leaves the FIFO
+between 14.9 ns and 24.3 ns after its capture edge. That range came from a
+simulation in 13 ps steps across 314 ps of lane phase, and it was a
+measurement that no user of the figure had set.
+
+The release 1.0 runs saw only part of the range. The 314 ps hold every place
+of the lane's edges against the core clock, but every step of 313.7 ps
+moves the frame sample to a neighbouring edge, so those phases give the
+frame sample a third of its places and one kind of edge. Over one core
+period of phase, with the frame sample on rising and on falling edges, a
+new sample leaves between 14.43 ns and 23.85 ns, so both ends of the 1.0
+figure lay about 0.46 ns too high. The frame sample alone spans 21.64 ns to
+23.85 ns.
+
+The range was then held to what its two users need of it, as the following
+table shows (run record "Capture FIFO residency over every lane phase").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Check
+     - Need
+     - Result
+   * - Spread of the frame sample's residency, for the deskew window of
+       346 cycles at 256 symbols (specification, section 5.5.5)
+     - at most 4.67 cycles
+     - 2.33 cycles
+   * - Shortest residency taken by the top testbench's short stop
+     - at most the shortest measured, above 6.90 ns
+     - 14.43 ns, in place of 14.5 ns, which lay above the 14.432 ns
+       measured
+   * - Residency over every lane phase, 1,882 partition runs
+       (``make bench-chan-residency``)
+     - inside the stated range
+     - 14.432 ns to 23.842 ns, every run passes
+   * - 256 symbols of skew with the leading lane at the place of the
+       shortest frame-sample residency and with the lagging lane at that of
+       the longest (``make bench-deskew-phases``)
+     - aligned, exact LLRs
+     - both pass, with the markers 343 cycles apart at the deskew
+
+The partition testbench now holds every ``+residency`` run to the stated
+range and checks that the range meets both needs. Its sign-off list carries
+``+residency`` on the stream and two runs next to the longest and the
+shortest residency (``residency_long`` and ``residency_short``).

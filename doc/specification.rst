@@ -1436,7 +1436,7 @@ is for a channel that is still in acquisition when its turn begins, after a
 reset, a lane reset or a re-acquisition. Its frame sample can reach the pins
 up to 767 samples (1,023 cycles) after the first sample that the write side
 accepts, which is about 3 cycles after ``coef_clear`` falls. The sample is
-read up to 26 cycles later (section 4.3.4), and ``train_first`` follows that
+read up to 25.3 cycles later (section 4.3.4), and ``train_first`` follows that
 read by 40 cycles, so the wait is at most about 1,095 cycles. A simulation
 of the partition whose first frame sample fell in the reset shows 1,061
 cycles from the fall of ``coef_clear`` to the first ``train_first``. A limit
