@@ -256,6 +256,7 @@ module fde_chan_tb;
   logic        lane_running  = 1'b1;
   real         lane_rate     = 1.0;
   real         lane_phase_ns = 0.3;
+  string       frame_edge    = "";
   bit          traffic       = 1'b0;
   int          traffic_from  = 0;
   int          lane_index;
@@ -1069,9 +1070,14 @@ module fde_chan_tb;
     @(posedge core_clk);
   endtask
 
+  // Sample i is captured on edge i + 1 of rx_fclk, a rising edge for even
+  // i. A run that names the frame edge moves the start by one sample where
+  // needed, so that frame position 0 falls on that edge.
   task automatic start_traffic();
     traffic_from = lane_index + 4;
-    traffic      = 1'b1;
+    if (frame_edge != "" && (frame_edge == "falling") == ((traffic_from + NEW) % 2 == 0))
+      traffic_from = traffic_from + 1;
+    traffic = 1'b1;
   endtask
 
   task automatic commit();
@@ -1124,28 +1130,55 @@ module fde_chan_tb;
   // The frame sample leaves the FIFO FIRST_LAG cycles before the llr_first
   // register holds it, and the block's last new sample leaves 23/3 cycles
   // sooner after its capture edge. Every run measures both. With +residency
-  // a run also requires them inside the specification's range, which the
-  // present design misses at the low end, so that check runs as a listed miss.
-  localparam real RESIDENCY_MIN_NS = 14.9;
-  localparam real RESIDENCY_MAX_NS = 24.3;
+  // a run also requires them inside the specification's range for new
+  // samples, and the range must meet what its two users need of it.
+  localparam real RESIDENCY_MIN_NS = 14.43;
+  localparam real RESIDENCY_MAX_NS = 23.85;
   localparam int  FIRST_LAG        = 105;
+
+  // The deskew window of 346 cycles leaves 346 - 4 * 256 / 3 = 4.67 cycles
+  // for the spread of frame-sample residency between two lanes 256 symbols
+  // apart. The top testbench's short stop assumes that no new sample leaves
+  // sooner than 14.43 ns.
+  localparam real DESKEW_WINDOW     = 346.0;
+  localparam real SKEW_256_CYCLES   = 4.0 * 256.0 / 3.0;
+  localparam real SHORT_STOP_MIN_NS = 14.43;
 
   real frame_edges [$];
   bit  residency_check = 1'b0;
-  real residency_low  = 1.0e9;
-  real residency_high = 0.0;
-  int  residencies    = 0;
+  real residency_low   = 1.0e9;
+  real residency_high  = 0.0;
+  int  residencies     = 0;
+  real core_rise_ns    = 0.0;
+  real frame_offset_ns = -1.0;
+  bit  frame_rising    = 1'b0;
+
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
 
   always @(lane_index)
     if (traffic && lane_index > traffic_from && lane_position(lane_index - 1) == 0) begin
       frame_edges.push_back($realtime);
       if (frame_edges.size() > 4)
         void'(frame_edges.pop_front());
+      frame_offset_ns = $realtime - core_rise_ns;
+      frame_rising    = rx_fclk;
     end
 
   always @(negedge core_clk)
     if (judging && llr_first === 1'b1 && !disturbed && lane_rate == 1.0)
       check_residency();
+
+  task automatic check_residency_range();
+    real spread_cycles;
+    spread_cycles = (RESIDENCY_MAX_NS - RESIDENCY_MIN_NS) / core_period_ns - real'(NEW - 1) / 3.0;
+    if (spread_cycles > DESKEW_WINDOW - SKEW_256_CYCLES)
+      report($sformatf("residency: the range lets frame samples spread by %0.2f cycles, beyond the %0.2f that the deskew window leaves at 256 symbols",
+                       spread_cycles, DESKEW_WINDOW - SKEW_256_CYCLES));
+    if (RESIDENCY_MIN_NS < SHORT_STOP_MIN_NS)
+      report($sformatf("residency: the range starts at %0.2f ns, below the %0.2f ns that the top's short stop assumes",
+                       RESIDENCY_MIN_NS, SHORT_STOP_MIN_NS));
+  endtask
 
   task automatic check_residency();
     real read_ns;
@@ -1166,9 +1199,14 @@ module fde_chan_tb;
       residency_high = first_ns;
     if (last_ns < residency_low)
       residency_low = last_ns;
-    if (residency_check && (first_ns > RESIDENCY_MAX_NS || last_ns < RESIDENCY_MIN_NS))
-      report($sformatf("residency: frame sample %0.2f ns and last new sample %0.2f ns after capture, outside %0.1f to %0.1f ns",
+    if (!residency_check)
+      return;
+    if (first_ns > RESIDENCY_MAX_NS || last_ns < RESIDENCY_MIN_NS)
+      report($sformatf("residency: frame sample %0.3f ns and last new sample %0.3f ns after capture, outside %0.2f to %0.2f ns",
                        first_ns, last_ns, RESIDENCY_MIN_NS, RESIDENCY_MAX_NS));
+    if (last_ns < SHORT_STOP_MIN_NS)
+      report($sformatf("residency: last new sample %0.3f ns after capture, sooner than the %0.2f ns that the top's short stop assumes",
+                       last_ns, SHORT_STOP_MIN_NS));
   endtask
 
   // Check of the status bits under a mask
@@ -1210,7 +1248,10 @@ module fde_chan_tb;
 
   // A lane's edges take the same places against the core clock every
   // 313.7 ps of phase, by which 8 lane periods exceed 21 core periods, so
-  // +lane_phase_ps from 0 to 313 covers every phase.
+  // +lane_phase_ps from 0 to 313 covers every place of the edges. Each such
+  // step moves the frame sample to a neighbouring edge, so its own place
+  // against the core clock repeats only after a whole core period, on each
+  // kind of edge.
   initial begin
     int phase_ps;
     #0.001;
@@ -1222,8 +1263,14 @@ module fde_chan_tb;
       lane_phase_ns = real'(phase_ps) / 1000.0;
       $display("lane phase %0d ps", phase_ps);
     end
+    if ($value$plusargs("frame_edge=%s", frame_edge) && frame_edge != "rising" && frame_edge != "falling")
+      report($sformatf("frame_edge=%s, expected rising or falling", frame_edge));
+    if (residency_check)
+      check_residency_range();
     case (test)
       "stream":          run_stream();
+      "residency_long":  run_residency("rising", 790);
+      "residency_short": run_residency("falling", 465);
       "lane_reset":      run_lane_reset();
       "core_reset":      run_core_reset();
       "lane_clock":      run_lane_clock();
@@ -1240,6 +1287,7 @@ module fde_chan_tb;
   end
 
   task automatic finish_run();
+    string edge_kind;
     wait_cycles(RECORD_SPAN);
     ring_wait();
     $display("blocks %0d (%0d ready, %0d acquisitions), fetches %0d, training bins %0d, LLR words %0d, pilot errors %0d",
@@ -1248,9 +1296,15 @@ module fde_chan_tb;
     $display("ring bytes %0d, cycles with coef_clear %0d", ring_bytes, quiet_checked);
     $display("releases %0d with %0d falls of coef_clear, STATUS bit 0 masked %0d and checked %0d times in resets",
              releases, falls_seen, bit0_masked, bit0_checked);
-    if (residencies > 0)
-      $display("FIFO residency from %0.2f ns (last new sample) to %0.2f ns (frame sample) at %0d frame markers",
+    if (residencies > 0) begin
+      edge_kind = "falling";
+      if (frame_rising)
+        edge_kind = "rising";
+      $display("FIFO residency from %0.3f ns (last new sample) to %0.3f ns (frame sample) at %0d frame markers",
                residency_low, residency_high, residencies);
+      $display("frame sample captured on %s edges of rx_fclk, %0.1f ps after a rising edge of core_clk",
+               edge_kind, 1000.0 * frame_offset_ns);
+    end
     if (falls_seen != releases)
       report($sformatf("coef_clear: %0d releases watched, %0d falls measured", releases, falls_seen));
     $display("blocks compared by phase quadrant: %0d, %0d, %0d, %0d", quadrant_blocks[0], quadrant_blocks[1],
@@ -1266,6 +1320,19 @@ module fde_chan_tb;
 
   // Steady traffic with the phase stepped through every quadrant, the
   // readiness boundary, a commit, and coef_ready dropped in mid-block
+  // The stream next to the longest and the shortest residency over every
+  // lane phase, with the range checked. The steps of the residency lie at
+  // 784.4 ps on rising edges and 470.5 ps on falling ones, and each run
+  // stands 5.5 ps inside its step, so that a small change of the lane timing
+  // keeps it on the same side.
+  task automatic run_residency(input string edge_name, input int phase_ps);
+    frame_edge      = edge_name;
+    lane_phase_ns   = real'(phase_ps) / 1000.0;
+    residency_check = 1'b1;
+    check_residency_range();
+    run_stream();
+  endtask
+
   task automatic run_stream();
     longint first;
 
