@@ -458,6 +458,24 @@ the top's own timing. The file ``fde_top_view_exceptions.txt`` of the
 hand-off lists every exception of the top with the port arcs that it covers
 and the slack of both readings at each corner.
 
+9.1 Release 1.1
+---------------
+
+Release 1.1 changes the top in the metal layers alone and leaves the
+partition as released (Hambo-FDE specification, section 7.8). The
+partition's hand-off folder equals release 1.0's file for file, as its
+manifest states against the release 1.0 manifest. In the top's folder the
+LEF, the pin-order files, the lane table and the scan chain description are
+unchanged, so the top's pins, outline and blockages stand where release 1.0
+put them and a parent floorplan made for release 1.0 needs no change. The
+GDS, DEF, netlist, Liberty and SPEF of the top are new, and the parent's
+timing must be read again from them. The two SDC files differ from release
+1.0's only in the register that each corner names as its reference.
+
+Software can tell the releases apart by the register ``REVISION`` at the
+top's address 0x13, which reads 0x11 in release 1.1 and 0x00 in release 1.0
+(Hambo-FDE interface document, section 6).
+
 10 Known limits
 ===============
 
