@@ -72,7 +72,6 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=stream +residency +verilator+error+limit+100",
       "+test=residency_long +verilator+error+limit+100",
       "+test=residency_short +verilator+error+limit+100",
       "+test=lane_reset +verilator+error+limit+100",

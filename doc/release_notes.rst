@@ -550,6 +550,7 @@ table shows (run record "Capture FIFO residency over every lane phase").
      - both pass, with the markers 343 cycles apart at the deskew
 
 The partition testbench now holds every ``+residency`` run to the stated
-range and checks that the range meets both needs. Its sign-off list carries
-``+residency`` on the stream and two runs next to the longest and the
-shortest residency (``residency_long`` and ``residency_short``).
+range and checks that the range meets both needs. Its sign-off list runs
+the stream next to the longest and the shortest residency
+(``residency_long`` and ``residency_short``) in place of the stream at the
+default phase, since the sign-off command allows 12 runs.

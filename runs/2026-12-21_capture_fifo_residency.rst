@@ -96,9 +96,13 @@ The RTL is unchanged.
 * With ``+residency`` a run is held to 14.43 ns to 23.85 ns, and the range
   itself must leave the frame sample at most 4.67 cycles of spread and must
   not start below the top's short-stop bound. The sign-off list of the
-  partition now carries ``+residency`` on ``stream`` and two runs,
-  ``residency_long`` (rising edges, 790 ps) and ``residency_short``
-  (falling edges, 465 ps), each 5.5 ps inside the step next to its extreme.
+  partition now carries two stream runs, ``residency_long`` (rising edges,
+  790 ps) and ``residency_short`` (falling edges, 465 ps), each 5.5 ps
+  inside the step next to its extreme, in place of the stream run at the
+  default phase, because the sign-off command's design check allows 12
+  runs and fails 13 (``bench/runs: 13 runs (at most 12)``, seen in the first
+  release 1.1 run). The stream at the default phase stays the power
+  workload.
 * ``make bench-chan-residency`` runs ``+test=stream +residency`` at every
   integer phase from 0 to 940 ps on both edges, 1,882 runs, and prints the
   extremes with their phases.
