@@ -132,3 +132,17 @@ s10_handoff,2026-12-21 19:51,2cdf2e8,both,hand-off,,,,,,,,"make -j3 handoff in t
 s10_drc_chan,2026-12-21 21:00,2cdf2e8,fde_chan,drc draws,,,,,0,,,"drc check alone with --seed 1 to 14 on the release layout in the clean checkout of s10_record: every draw passes with no marker in a judged rule; with the sign-off draw at least 99 of the 100 windows ran (scripts/drc_windows/window_cover.py; run record ""DRC draws on the release layout"")"
 s10_drc_top,2026-12-21 21:34,2cdf2e8,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1 to 5 and 7 on the release layout: every draw passes with no marker in a judged rule; with the sign-off draw at least 553 of the 1,020 windows ran (54.2%), 15 to 22 min a draw"
 ci_5f6293b,2026-12-21 21:49,5f6293b,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=4, after the residency row joined signoff/pending and the release records: 5 passed, 0 failed, in 7.9 min"
+revision_tests_249f975,2026-12-21 23:00,249f975,fde_top,bench,,,,,,,,"REVISION reads in the top testbench's core_reset (after reset, after a write of 0xEE, beside 0x12 and 0x14) and lane_clock (after a write of 0xFF) runs: 12 of 12 in two and four states, sign-off bench 25 of 25, gatesim on the synthesized netlist 12 of 12 from four starts; fails on release 1.0's top registers and on four other scratch faults (run record ""Testbench reads of the REVISION register"")"
+s11_patch,2026-12-21 22:49,4837f5d,fde_top,6_final (metal patch),61.1,0,10.8,0,0,6023,47.9,"metal patch on release 1.0's final database, flow figures: 19 spare cells in 8 groups, 59 pins moved, 39 nets touched, 41 with other wires (2 neighbours the map does not name), 278 um of wire added, no cell added, removed, resized or moved, 0 router violations after two passes; patched registers' setup +81.4 ps at SS against +178.6 ps in release 1.0 (run record ""REVISION register on spare cells"")"
+s11_frozen_chan_def,2026-12-21 22:53,ec17aca,fde_chan,signoff --only frozen,,,,,,,,"frozen check at the partition with release 1.0's final DEF as start and every kind held: ERROR frozen.start is the final layout itself, since the unchanged partition's DEF equals it byte for byte; with release 1.0's final netlist as start, ports, netlist, clock_tree and logic pass 4 of 4; tool row frozen_partition_layout"
+s11_residency_phases,2026-12-21 23:05,83432c4,fde_chan,bench sweep,,,,,,,,"make bench-chan-residency at three threads: the stream at every integer lane phase from 0 to 940 ps on rising and falling frame edges, 1,882 of 1,882 pass; a new sample leaves 14.432 ns to 23.842 ns after its capture edge, the frame sample 21.648 ns to 23.842 ns (run record ""Capture FIFO residency over every lane phase"")"
+s11_release_try,2026-12-21 23:34,8837918,fde_chan,signoff,,,,,,,,"first release 1.1 attempt in a clean checkout: base rebuilt and matched to the release 1.0 manifests, then the partition's design check failed (bench/runs: 13 runs, at most 12) after the residency runs joined the list; stopped, and ea68545 drops the stream run at the default phase"
+s11_base_rebuild,2026-12-21 23:39,ea68545,both,base,,,,,,,,"make signoff's base step in the clean checkout of ea68545: git archive of 2cdf2e8 and its own make layout at THREADS=4 and NUM_CORES=8, 3 min 13 s; GDS and DEF of both levels equal to the release 1.0 manifests, 4 of 4; a copy of the top's manifest with one sum changed stopped make layout (run record ""Release 1.0 rebuilt as the 1.1 base"")"
+s11_record_chan,2026-12-21 23:52,ea68545,fde_chan,signoff,0,0,9.8,0,0,5493,57.9,"release 1.1: make signoff from a clean checkout (SIGNOFF_FLAGS=-j 12 --record), partition taken from the rebuilt base: SIGNOFF PASS (28 passed); frozen 4 of 4 against release 1.0's final netlist, 0 cells added, removed or resized; mutants 28 of 30 and 20 of 20 (survivors 1 and 26), coverage 98.7% and 98.7%"
+s11_record_top,2026-12-22 00:03,ea68545,fde_top,signoff,73.0,0,6.7,0,0,6023,47.9,"same make signoff, patched top: SIGNOFF PASS (30 passed, frozen and the outline goals among them); frozen 7 of 7 against release 1.0's final DEF with cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 41; equiv 6 of 6 against the synthesized RTL of release 1.1; mutants 26 of 30 and 19 of 20; coverage 97.8% and 97.9%; levels passes against s11_record_chan; the record wrote hold 6.689 ps, 24,292 synthesized cells and 337,417 um of wire"
+s11_record_checks,2026-12-22 00:04,ea68545,both,6_final,,,8.0,,,,,"same make signoff, own checks: core_clk skew 42.0 ps (SS) and 40.9 ps (FF), lane insertion 132.5 ps at SS, flat hold +8.0 ps at FF, SLVT 6.5% and 7.8%, summed drop 7.53 mV of 18.9, scan shift, start-up check and floorplan check pass; make signoff ended 'every level and check passed' after 28 min"
+s11_release_chan,2026-12-22 00:10,ea68545,fde_chan,signoff --release,0,0,9.8,0,0,5493,57.9,"release run on the layout of s11_record_chan: SIGNOFF PASS (29 passed, lock, frozen, goals and record among them), 5 min 50 s"
+s11_release_top,2026-12-22 00:27,ea68545,fde_top,signoff --release,73.0,0,6.7,0,0,6023,47.9,"release run on the layout of s11_record_top: SIGNOFF PASS (31 passed, lock, frozen, levels, goals and record among them); levels passes against s11_release_chan; 17 min"
+ci_ea68545,2026-12-22 00:15,ea68545,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2, beside the release runs: 6 passed (unit, script-tests, reset-check, bench-chan-sim, ci-function, ci-place), 0 failed, in 10.1 min"
+s11_handoff,2026-12-22 00:31,ea68545,both,hand-off,,,,,,,,"make -j3 handoff in the clean release checkout from a clean tree (a first run with runs/signoff.csv changed by the record said not clean): SDC COMPARISON PASS within 1.0 ps; the partition's 16 files equal release 1.0's, the top's LEF, pin files, lane table and scan chains equal and the rest changed; manifests in tools/manifests/release_1.1_*.txt"
+s11_drc_top,2026-12-22 00:09,ea68545,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1 on release 1.1's top (same GDS as s11_record_top), 33 min at three threads: no marker in a judged rule; with the sign-off draw all 14 windows that hold rerouted wires were drawn (scripts/drc_windows/patch_windows.py; run record ""DRC draws on the patch"")"

@@ -18,11 +18,11 @@ fde_top,core_area_um2,99318.5
 fde_top,die_area_um2,99506.4
 fde_top,excepted_endpoints,260
 fde_top,exceptions,14
-fde_top,hold_slack_ns,0.006686
+fde_top,hold_slack_ns,0.006689
 fde_top,max_delays_ns,0.85
 fde_top,period_ns,0.941176
 fde_top,power_mw,353.136
 fde_top,setup_slack_ns,0.073029
-fde_top,synth_cells,24267
+fde_top,synth_cells,24292
 fde_top,timed_endpoints,36936
-fde_top,wire_length_um,337139
+fde_top,wire_length_um,337417
