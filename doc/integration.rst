@@ -19,9 +19,9 @@ their protocols are given in the Hambo-FDE interface document and the
 function in the Hambo-FDE specification. This guide states what the parent
 design must provide and what it can rely on.
 
-Measured figures come from the build of release 1.0, run ``s10_record`` at
-commit ``2cdf2e8`` (sign-off runs ``s10_record_chan`` and
-``s10_record_top``, own checks ``s10_record_checks``). The tables stand in the Hambo-FDE integration
+Measured figures come from the build of release 1.1, run ``s11_record`` at
+commit ``ea68545`` (sign-off runs ``s11_record_chan`` and
+``s11_record_top``, own checks ``s11_record_checks``). The tables stand in the Hambo-FDE integration
 figures document, which ``make integration-figures`` writes from a build
 folder and its sign-off reports, so that they can be regenerated on the
 release build. This guide refers to that document by section and keeps its
@@ -86,7 +86,7 @@ from the mean clock arrival at the top's port registers, not from the
 0 ps (hold) before the next edge at that reference, and the decoder's clock
 must be balanced to the reference. Its latency behind the pin grows from FF
 to SS, so the parent's tree must match it at each corner it signs off, not
-at one. In run ``s10_record`` the reference lies 391.8 ps behind the pin at
+at one. In run ``s11_record`` the reference lies 391.8 ps behind the pin at
 SS and 239.8 ps at FF.
 
 In ``shift`` the partitions' ``scan_clk`` pins take the top's multiplexed core
@@ -168,7 +168,7 @@ scan-out pins and lockup latches, the whole chains from pin to pin and the
 registers outside the chains are given in the Hambo-FDE integration figures
 document, sections 2.1 to 2.4. Every scan flop passes its inverted output
 on, so a chain with an odd number of flops (chains 0, 2, 4 and 6 in run
-``s10_record``) inverts the data between its pins.
+``s11_record``) inverts the data between its pins.
 
 The shift clock is ``scan_clk`` at 100 MHz. ``shift`` is the only test mode
 that the constraints time.
@@ -236,7 +236,7 @@ given in the Hambo-FDE integration figures document, section 2.5.
 No test-pattern generation has been run on either level, so the stuck-at
 coverage is not measured. What is verified is the shift alone: the project's
 scan shift simulation passes a pattern through every chain of both routed
-netlists (run ``s10_record_checks``). A capture with ``test_mode`` at 1 and
+netlists (run ``s11_record_checks``). A capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not a mode of the constraints, so its timing is not
 checked. Pattern generation would need such a mode first.
 
@@ -289,7 +289,7 @@ interface, section 4.4). The top's testbench sends its first packet eight
 channel becomes ready only after its first bank swap following a complete
 training, and the channels are trained one per training period, so the LLR
 slots start one by one. In the four-state start-up check (run
-``s10_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
+``s11_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
 release and the last channel became ready after 6,284 cycles.
 
 5.3 Lane soft resets
@@ -398,10 +398,10 @@ given in the Hambo-FDE integration figures document, sections 4.1 and 4.2.
 The partition's setup slack reads 0 in sign-off, because its lockup latches
 borrow time. Its worst setup between edge-triggered flops, which borrows
 nothing, is given in the Hambo-FDE integration figures document,
-section 4.3. In run ``s10_record`` that path, into the inverse transform's
+section 4.3. In run ``s11_record`` that path, into the inverse transform's
 twiddle multiplier, has 21.8 ps at SS with the flow's parasitics, and the
 top's sign-off reads the same 21.8 ps as the minimum-period slack at the
-partitions' ``core_clk`` pins (run ``s10_record_top``). This is the
+partitions' ``core_clk`` pins (run ``s11_record_top``). This is the
 partition's real setup margin at SS, and an integrator who runs the block
 faster or with more clock uncertainty loses it first.
 
@@ -415,8 +415,9 @@ Liberty with a 10% derate and is an estimate.
 
 The standard-cell instances of both levels' final databases, by kind, and
 the hold buffers by the pin that they delay are given in the Hambo-FDE
-integration figures document, sections 5.1 and 5.2. In run ``s10_record``
-the top places 42,621 instances of its own against 24,267 after synthesis.
+integration figures document, sections 5.1 and 5.2. In run ``s11_record``
+the top places 42,621 instances of its own, as in release 1.0, against
+24,267 after synthesis of release 1.0's RTL.
 Of the 18,354 added by the layout, 10,443 are hold buffers, and more than
 half of those delay the scan input of a flop. The shift path from
 one flop to the next has almost no delay of its own, so it fails hold
@@ -479,18 +480,20 @@ top's address 0x13, which reads 0x11 in release 1.1 and 0x00 in release 1.0
 10 Known limits
 ===============
 
-The following limits apply to the hand-off of run ``s10_record``.
+The following limits apply to the hand-off of run ``s11_record``.
 
 * Timing through the 16 register-file macros rests on their typical-only
   Liberty with a 10% derate at every corner and is an estimate. This covers
   the SRAM clock arrivals, the paths into and out of the SRAMs and the hold
   buffers at their inputs.
 * The sign-off DRC check runs on a sample of windows, 204 of the top's
-  1,020 and 36 of the partition's 100 in each run. Further draws on the
-  release layout ran at least 99 of the partition's windows and 553 of the
-  top's, with no marker (run record "DRC draws on the release layout"), and
-  a fault in a window that no run drew stays unseen.
-* The sign-off equivalence check leaves 442 of the top's 27,205 compare
+  1,020 and 36 of the partition's 100 in each run. Further draws on release
+  1.0's layout ran at least 99 of the partition's windows and 553 of the
+  top's, with no marker (run record "DRC draws on the release layout"). On
+  release 1.1's top every window that holds a rerouted wire was drawn, with
+  no marker (run record "DRC draws on the patch"). A fault in a window that
+  no run drew stays unseen.
+* The sign-off equivalence check leaves 445 of the top's 27,205 compare
   points (in the training estimator's divider) and 1,142 of the partition's
   19,000 (in the demapper's products) resting on 20,000 random cycles, not
   on a proof. Both levels are compared with ``scan_en`` at 0 only.

@@ -467,7 +467,7 @@ the miss ``residency``. A block's last new sample leaves the capture FIFO
 specification's 14.9 ns, which came from a simulation in 13 ps phase steps.
 The frame sample, on which the deskew's range rests, stays inside the
 stated range (run record "Tests that rest on the run's timing"). Release 1.1
-corrects the range and closes the miss (section 4.1).
+corrects the range and closes the miss (section 4.3).
 
 The tests that rest on the run's timing check that their situation was
 reached, but the top's short-stop check takes its residency bound from the
@@ -502,7 +502,46 @@ been tried on a spare group.
 4 Release 1.1
 =============
 
-4.1 Capture FIFO residency
+4.1 Contents
+------------
+
+Release 1.1 is a metal-only revision of the top on the layout of release
+1.0. It adds the register ``REVISION`` at the top's address 0x13, which
+reads 0x11, because a metal-only release cannot otherwise be told apart
+from the release it revises: software reads the same registers, and a
+parent design sees the same pins and outline. Release 1.0 reads 0x00 at
+that address. This is the only change of the RTL since the freeze, in
+``rtl/top/top_regs.sv``. The partition is release 1.0's, file for file.
+
+The release corrects the capture FIFO's residency range of the
+specification (section 4.3) and closes the partition miss ``residency``,
+with no change of the RTL. The leading-path model case stays missed
+(section 3.1).
+
+4.2 Base and patch
+------------------
+
+``make`` rebuilds release 1.0's layouts of both levels from commit
+``2cdf2e8``, with that commit's own RTL and flow, and compares their GDS
+and DEF with the SHA-256 sums of the release 1.0 manifests before any later
+stage reads them (run record "Release 1.0 rebuilt as the 1.1 base"). The
+partition's files are then taken from that base, and the top's final stage
+applies the patch to release 1.0's final database.
+
+The patch was derived by hand from the fan-in of the only registers whose
+next state changes, the ring node's output byte, and maps onto 19 spare
+cells in the eight spare groups nearest the ring node: three gates for the
+address match, an AO22 a bit that adds the match ANDed with the bit's value
+to release 1.0's read data, and each group's tie-high cell (Hambo-FDE
+specification, sections 5.8 and 7.8). The map
+``flow/fde_top/metal_patch.map`` lists every pin with the net that it joins
+and the net that it leaves. The stage takes the wires off the 39 nets that
+the map touches, routes them again and writes the final views as the flow
+does. The router also moved the wires of two neighbouring nets. No cell was
+added, removed, resized or moved (run record "REVISION register on spare
+cells").
+
+4.3 Capture FIFO residency
 --------------------------
 
 Release 1.1 corrects the capture FIFO latency of the Hambo-FDE
@@ -554,3 +593,60 @@ range and checks that the range meets both needs. Its sign-off list runs
 the stream next to the longest and the shortest residency
 (``residency_long`` and ``residency_short``) in place of the stream at the
 default phase, since the sign-off command allows 12 runs.
+
+4.4 Sign-off
+------------
+
+One ``make signoff`` from a clean checkout of ``ea68545`` rebuilt the base,
+applied the patch and gave SIGNOFF PASS at both levels (runs
+``s11_record_chan`` and ``s11_record_top``), and every own check passed
+(``s11_record_checks``). The frozen figures of the sign-off command are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Partition
+     - Top
+   * - Start
+     - release 1.0's final netlist
+     - release 1.0's final DEF
+   * - Kinds held
+     - ports, netlist, clock_tree, logic
+     - ports, clock_tree, placement, base_layers, pins, pin_order, outline
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, not counted
+     - 8, 0, 0, 0
+   * - Nets rerouted
+     - not counted
+     - 41
+
+The check refuses a DEF start that equals the final layout, which the
+unchanged partition's is, so its layout kinds rest on the byte equality of
+its files with release 1.0's, listed as the ``tool:`` row
+``frozen_partition_layout``. The top's count of 8 added cells comes from
+the check; the database holds the same 155,523 instances before and after
+the patch. The top's setup and hold are those of release 1.0 within
+0.01 ps (+73.0 ps at SS, +6.7 ps at FF), and the patched paths have
++81.4 ps of setup at SS, 97 ps less than release 1.0 had on the same
+registers. Mutants are 26 of 30 and 19 of 20 at the top, 28 of 30 and 20 of
+20 in the partition. Every window of the top that holds a rerouted wire
+was drawn by the DRC check, with no marker (run record "DRC draws on the
+patch").
+
+4.5 Known limits of release 1.1
+-------------------------------
+
+The limits of section 3 stand, apart from the residency of section 3.4,
+which release 1.1 closes, and the spare-cell sentence of section 3.5. The
+address match of the patch rests on two terms of the release 1.0 netlist,
+proved only as part of the patched netlist by the sign-off command's equiv
+and rtl checks. The router moved the wires of two nets that the map does
+not name. The top's view files other than its LEF change, so a parent
+design reads its timing again. The top testbench's ``core_reset`` run
+failed on the RTL commit that added the register (``3fe8c06``), since it
+still expected 0x00 at address 0x13, until its reads were changed
+(``249f975``).
+

@@ -2783,9 +2783,9 @@ nets of the release 1.0 netlist.
 
 The patch uses 19 spare cells in 8 of the 59 groups: the three gates of the
 address match, eight AO22 and the eight groups' tie-high cells, which give
-each AO22 its B2 input and the 1 bits their value. Every group lies
-within 25 um of the ring node's forward multiplexer, and no cell is added,
-removed, resized or moved. The gates, the spare cells, the nets they join
+each AO22 its B2 input and the 1 bits their value. Every group lies within
+23 um of the ring node's address register, and no cell is added, removed,
+resized or moved. The gates, the spare cells, the nets they join
 and the nets they break are kept in ``flow/fde_top/metal_patch.map``, which
 a scripted stage applies to the routed database. That stage takes the
 wires off only the nets that the map touches and routes them again. The
