@@ -38,7 +38,7 @@ $(TOP_DIR)/reports/patched_paths.rpt: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_base.d
 	@cat $@
 
 # The patch's wires alone over its corner of the top, with cell names
-PATCH_IMAGE_AREA ?= 126 248 178 280
+PATCH_IMAGE_AREA ?= 128 250 176 278
 
 doc/images/fde_top_patch.png: $(TOP_DIR)/6_final.def $(TOP_DIR)/reports/metal_patch.rpt flow/common/image.tcl
 	DESIGN_NAME=fde_top IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.025 IMAGE_ROUTED=1 \

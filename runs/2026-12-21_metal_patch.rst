@@ -105,6 +105,10 @@ name. The longest new nets are ``patch_match`` (72.2 um to the eight AO22)
 and ``patch_rdata_5`` (35.7 um, from group 51 at x = 170 um back to the
 ring node at x = 139 um).
 
+The picture ``doc/images/fde_top_patch.png`` (``make
+doc/images/fde_top_patch.png``) shows the rerouted nets alone over the
+patch's corner of the top.
+
 The spares used, with their places, are given in the following table, from
 ``build/fde_top/reports/6_final_spares.rpt``.
 
