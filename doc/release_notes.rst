@@ -623,8 +623,9 @@ given in the following table.
      - not counted
      - 41
 
-The check refuses a DEF start that equals the final layout, which the
-unchanged partition's is, so its layout kinds rest on the byte equality of
+The top's configuration needs no ``except`` entry, since no kept kind
+changed. The check refuses a DEF start that equals the final layout, which
+the unchanged partition's is, so its layout kinds rest on the byte equality of
 its files with release 1.0's, listed as the ``tool:`` row
 ``frozen_partition_layout``. The top's count of 8 added cells comes from
 the check; the database holds the same 155,523 instances before and after
