@@ -146,3 +146,4 @@ s11_release_top,2026-12-22 00:27,ea68545,fde_top,signoff --release,73.0,0,6.7,0,
 ci_ea68545,2026-12-22 00:15,ea68545,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2, beside the release runs: 6 passed (unit, script-tests, reset-check, bench-chan-sim, ci-function, ci-place), 0 failed, in 10.1 min"
 s11_handoff,2026-12-22 00:31,ea68545,both,hand-off,,,,,,,,"make -j3 handoff in the clean release checkout from a clean tree (a first run with runs/signoff.csv changed by the record said not clean): SDC COMPARISON PASS within 1.0 ps; the partition's 16 files equal release 1.0's, the top's LEF, pin files, lane table and scan chains equal and the rest changed; manifests in tools/manifests/release_1.1_*.txt"
 s11_drc_top,2026-12-22 00:09,ea68545,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1 on release 1.1's top (same GDS as s11_record_top), 33 min at three threads: no marker in a judged rule; with the sign-off draw all 14 windows that hold rerouted wires were drawn (scripts/drc_windows/patch_windows.py; run record ""DRC draws on the patch"")"
+ci_ffcf6e8,2026-12-22 00:45,ffcf6e8,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=4, after the release 1.1 manifests, records and documents: 6 passed, 0 failed, in 8.0 min"
