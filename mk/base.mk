@@ -2,12 +2,11 @@
 # base.mk : release 1.0's layouts, rebuilt from its own commit
 # ----------------------------------------------------------------------------
 
-# Release 1.1 is a metal-only change on release 1.0's routed top, and its
-# partition is release 1.0's. Both layouts are rebuilt here from the
-# release commit's own RTL and flow, in a folder of their own, and must
-# match the release manifests byte for byte before anything uses them.
-# An empty LAYOUT_BASE runs the whole flow from this tree's RTL instead.
-LAYOUT_BASE        ?= 1.0
+# Both levels keep release 1.0's footprint, which the frozen check compares
+# with release 1.0's final layouts. These are rebuilt here from the release
+# commit's own RTL and flow, in a folder of their own, and must match the
+# release manifests byte for byte before anything uses them.
+FROZEN_BASE        ?= 1.0
 BASE_COMMIT_1.0    := 2cdf2e888acfafd00e29233ff0e7f76babeeb4bf
 BASE_MANIFESTS_1.0 := tools/manifests/release_1.0_fde_chan.txt tools/manifests/release_1.0_fde_top.txt
 
@@ -16,7 +15,7 @@ BASE_MANIFESTS_1.0 := tools/manifests/release_1.0_fde_chan.txt tools/manifests/r
 BASE_THREADS   := 4
 BASE_NUM_CORES := 8
 
-BASE_DIR   := $(BUILD)/base_$(LAYOUT_BASE)
+BASE_DIR   := $(BUILD)/base_$(FROZEN_BASE)
 BASE_BUILD := $(BASE_DIR)/source/build
 
 BASE_COMPARED := $(BASE_DIR)/compared.txt
@@ -37,12 +36,12 @@ script-tests:
 # commit stops here.
 $(BASE_DIR)/source.stamp: FORCE
 	@mkdir -p $(BASE_DIR)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT_$(LAYOUT_BASE))" ]; then \
-	  git cat-file -e "$(BASE_COMMIT_$(LAYOUT_BASE))^{commit}" \
-	    || { echo "base: commit $(BASE_COMMIT_$(LAYOUT_BASE)) is not in this clone"; exit 1; }; \
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT_$(FROZEN_BASE))" ]; then \
+	  git cat-file -e "$(BASE_COMMIT_$(FROZEN_BASE))^{commit}" \
+	    || { echo "base: commit $(BASE_COMMIT_$(FROZEN_BASE)) is not in this clone"; exit 1; }; \
 	  rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source; \
-	  git archive "$(BASE_COMMIT_$(LAYOUT_BASE))" | tar -x -C $(BASE_DIR)/source || exit 1; \
-	  echo "$(BASE_COMMIT_$(LAYOUT_BASE))" > $@; \
+	  git archive "$(BASE_COMMIT_$(FROZEN_BASE))" | tar -x -C $(BASE_DIR)/source || exit 1; \
+	  echo "$(BASE_COMMIT_$(FROZEN_BASE))" > $@; \
 	fi
 
 # The release's own make builds both levels in its own build folder. The
@@ -61,9 +60,40 @@ BASE_FILES := fde_chan.def=$(BASE_BUILD)/fde_chan/6_final.def fde_chan.gds=$(BAS
 
 # The result keeps its date while the sums stay the same, so the stages
 # that read the base run again only when it changes.
-$(BASE_COMPARED): base-layout scripts/release/compare_manifest.py $(BASE_MANIFESTS_$(LAYOUT_BASE))
-	$(PYTHON) scripts/release/compare_manifest.py $(addprefix --manifest ,$(BASE_MANIFESTS_$(LAYOUT_BASE))) \
+$(BASE_COMPARED): base-layout scripts/release/compare_manifest.py $(BASE_MANIFESTS_$(FROZEN_BASE))
+	$(PYTHON) scripts/release/compare_manifest.py $(addprefix --manifest ,$(BASE_MANIFESTS_$(FROZEN_BASE))) \
 	  $(addprefix --file ,$(BASE_FILES)) --out $@.new > $(BASE_DIR)/compare.log 2>&1 \
 	  || { cat $(BASE_DIR)/compare.log; rm -f $@.new; exit 1; }
 	@tail -n 1 $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Release 1.1's synthesized netlists
+# ----------------------------------------------------------------------------
+
+# The candidate's final netlists are proved against release 1.1's function,
+# synthesized by that commit's own make from its RTL, without the base
+# release that its layout flow starts from, at the release's thread count.
+REFERENCE_RELEASE     ?= 1.1
+REFERENCE_COMMIT_1.1  := ea685451c26bfd01b69d23e096e8e596a3379f1f
+REFERENCE_DIR         := $(BUILD)/reference_$(REFERENCE_RELEASE)
+REFERENCE_NETLISTS    := $(REFERENCE_DIR)/source/build/fde_chan/synth.v $(REFERENCE_DIR)/source/build/fde_top/synth.v
+
+.PHONY: reference-synth
+reference-synth: $(REFERENCE_DIR)/synth.stamp
+
+$(REFERENCE_DIR)/source.stamp: FORCE
+	@mkdir -p $(REFERENCE_DIR)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))" ]; then \
+	  git cat-file -e "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))^{commit}" \
+	    || { echo "reference: commit $(REFERENCE_COMMIT_$(REFERENCE_RELEASE)) is not in this clone"; exit 1; }; \
+	  rm -rf $(REFERENCE_DIR)/source && mkdir -p $(REFERENCE_DIR)/source; \
+	  git archive "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))" | tar -x -C $(REFERENCE_DIR)/source || exit 1; \
+	  echo "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))" > $@; \
+	fi
+
+$(REFERENCE_DIR)/synth.stamp: $(REFERENCE_DIR)/source.stamp
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(REFERENCE_DIR)/source \
+	  build/fde_chan/synth.v build/fde_top/synth.v LAYOUT_BASE= THREADS=$(BASE_THREADS) SYNTH_THREADS=$(BASE_THREADS) \
+	  > $(REFERENCE_DIR)/synth.log 2>&1 || { tail -n 30 $(REFERENCE_DIR)/synth.log; exit 1; }
+	sha256sum $(REFERENCE_NETLISTS) > $@

@@ -61,10 +61,7 @@ endef
 CHAN_ENV := BUILD_DIR=$(CHAN_DIR) SYNTH_NETLIST=$(CHAN_DIR)/synth.v \
             SDC_FILE=constraints/fde_chan_func.sdc
 
-# The partition's own flow runs only without a base release.
 CHAN_VIEW_STAGE ?= 6_final
-
-ifeq ($(LAYOUT_BASE),)
 
 $(CHAN_DIR)/2_floorplan.stamp: FORCE $(CHAN_DIR)/synth.v $(FLOW_COMMON) \
     flow/fde_chan/setup.tcl flow/fde_chan/floorplan.tcl flow/fde_chan/pdn.tcl \
@@ -77,7 +74,7 @@ $(CHAN_DIR)/2_floorplan.def: $(CHAN_DIR)/2_floorplan.stamp
 
 $(CHAN_DIR)/3_1_global_place.stamp: FORCE $(CHAN_DIR)/2_floorplan.def $(FLOW_COMMON) \
     flow/fde_chan/setup.tcl flow/fde_chan/global_place.tcl constraints/fde_chan_func.sdc \
-    $(wildcard $(SCAN_STITCH))
+    $(SCAN_STITCH) flow/common/clock_tree.tcl
 	$(update_stamp)
 
 $(CHAN_DIR)/3_1_global_place.def: $(CHAN_DIR)/3_1_global_place.stamp
@@ -94,7 +91,7 @@ $(CHAN_DIR)/3_place.def: $(CHAN_DIR)/3_place.stamp
 
 LAYOUT_ENV_fde_chan := $(CHAN_ENV)
 
-$(eval $(call layout_stage,fde_chan,4_cts,3_place,flow/fde_chan/cts.tcl))
+$(eval $(call layout_stage,fde_chan,4_cts,3_place,flow/fde_chan/cts.tcl,$(SCAN_STITCH)))
 $(eval $(call layout_stage,fde_chan,5_1_global_route,4_cts,flow/common/global_route.tcl))
 $(eval $(call layout_stage,fde_chan,5_route,5_1_global_route,flow/common/route.tcl))
 $(eval $(call layout_stage,fde_chan,6_eco,5_route,flow/common/eco.tcl,constraints/fde_chan_shift.sdc))
@@ -121,23 +118,6 @@ $(CHAN_DIR)/fde_chan_FF.lib: $(CHAN_DIR)/abstract.stamp
 	$(CHAN_ENV) ABSTRACT_CORNER=ff ABSTRACT_STAGE=$(CHAN_VIEW_STAGE) \
 	  $(PNR) -exit flow/fde_chan/abstract.tcl > $(CHAN_DIR)/abstract_ff.log 2>&1
 
-else
-
-# With a base release the partition is that release's, every file taken
-# from the rebuilt base once its sums have matched.
-CHAN_FROM_BASE := synth.v 2_floorplan.def 3_1_global_place.def 3_place.def 3_place.odb \
-                  6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.gds \
-                  fde_chan.lef fde_chan_SS.lib fde_chan_TT.lib fde_chan_FF.lib
-
-$(CHAN_DIR)/base.stamp: FORCE $(BASE_COMPARED)
-	@mkdir -p $(@D)
-	rsync -rl --checksum $(BASE_BUILD)/fde_chan/ $(CHAN_DIR)/
-	$(update_stamp)
-
-$(addprefix $(CHAN_DIR)/,$(CHAN_FROM_BASE)): $(CHAN_DIR)/base.stamp ;
-
-endif
-
 CHAN_VIEWS := $(CHAN_DIR)/fde_chan.lef $(CHAN_DIR)/fde_chan_SS.lib \
               $(CHAN_DIR)/fde_chan_TT.lib $(CHAN_DIR)/fde_chan_FF.lib
 
@@ -152,8 +132,6 @@ TOP_ENV := BUILD_DIR=$(TOP_DIR) CHAN_BUILD_DIR=$(CHAN_DIR) SYNTH_NETLIST=$(TOP_D
            SDC_FILE=constraints/fde_top_func.sdc
 TOP_VIEWS := $(CHAN_DIR)/fde_chan_SS.lib $(CHAN_DIR)/fde_chan_FF.lib
 
-ifeq ($(LAYOUT_BASE),)
-
 $(TOP_DIR)/2_floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(CHAN_DIR)/fde_chan.lef \
     $(CHAN_DIR)/fde_chan_SS.lib $(FLOW_COMMON) \
     flow/fde_top/setup.tcl flow/fde_top/floorplan.tcl flow/fde_top/pdn.tcl \
@@ -166,7 +144,7 @@ $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/2_floorplan.stamp
 
 $(TOP_DIR)/3_1_global_place.stamp: FORCE $(TOP_DIR)/2_floorplan.def $(CHAN_DIR)/fde_chan_SS.lib \
     $(FLOW_COMMON) flow/fde_top/setup.tcl flow/fde_top/global_place.tcl constraints/fde_top_func.sdc \
-    $(wildcard $(SCAN_STITCH))
+    $(SCAN_STITCH) flow/common/clock_tree.tcl
 	$(update_stamp)
 
 $(TOP_DIR)/3_1_global_place.def: $(TOP_DIR)/3_1_global_place.stamp
@@ -183,47 +161,11 @@ $(TOP_DIR)/3_place.def: $(TOP_DIR)/3_place.stamp
 
 LAYOUT_ENV_fde_top := $(TOP_ENV)
 
-$(eval $(call layout_stage,fde_top,4_cts,3_place,flow/fde_top/cts.tcl,$(TOP_VIEWS)))
+$(eval $(call layout_stage,fde_top,4_cts,3_place,flow/fde_top/cts.tcl,$(TOP_VIEWS) $(SCAN_STITCH)))
 $(eval $(call layout_stage,fde_top,5_1_global_route,4_cts,flow/common/global_route.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_stage,fde_top,5_route,5_1_global_route,flow/common/route.tcl,$(TOP_VIEWS)))
 $(eval $(call layout_stage,fde_top,6_eco,5_route,flow/common/eco.tcl,$(TOP_VIEWS) constraints/fde_top_shift.sdc))
 $(eval $(call layout_stage,fde_top,6_final,6_eco,flow/common/final.tcl,$(TOP_VIEWS)))
-
-else
-
-# With a base release the top keeps that release's stages up to its final
-# database, saved here as 6_base, and its final stage is the metal patch.
-# Synthesis of this tree's RTL writes its own files beside them.
-TOP_BASE_KEPT := --exclude '/synth.*' --exclude /rtl.f --exclude /stages/ --exclude '/*.rpt' \
-                 --exclude '/6_final*' --exclude '/abstract*' --exclude '/fde_top*' --exclude '/reports/6_final*'
-TOP_FROM_BASE := 2_floorplan.def 3_1_global_place.def 3_place.def 3_place.odb 4_cts.def 5_route.def \
-                 6_eco.def 6_eco.odb 6_base.def 6_base.odb 6_base.v 6_base.spef
-
-$(TOP_DIR)/base.stamp: FORCE $(BASE_COMPARED)
-	@mkdir -p $(@D)
-	rsync -rl --checksum $(TOP_BASE_KEPT) $(BASE_BUILD)/fde_top/ $(TOP_DIR)/
-	@for suffix in def odb v spef; do \
-	  cmp -s $(BASE_BUILD)/fde_top/6_final.$$suffix $(TOP_DIR)/6_base.$$suffix \
-	    || cp $(BASE_BUILD)/fde_top/6_final.$$suffix $(TOP_DIR)/6_base.$$suffix; \
-	done
-	$(update_stamp)
-
-$(addprefix $(TOP_DIR)/,$(TOP_FROM_BASE)): $(TOP_DIR)/base.stamp ;
-
-PATCH_MAP := flow/fde_top/metal_patch.map
-
-$(TOP_DIR)/6_final.stamp: FORCE $(TOP_DIR)/6_base.odb $(PATCH_MAP) flow/common/metal_patch.tcl \
-    $(FLOW_COMMON) $(STAGE_COMMON) flow/fde_top/setup.tcl constraints/fde_top_func.sdc $(TOP_VIEWS)
-	$(update_stamp)
-
-$(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.stamp
-	$(TOP_ENV) LEVEL=fde_top PATCH_MAP=$(PATCH_MAP) PATCH_BASE_STAGE=6_base \
-	  $(PNR) -exit flow/common/metal_patch.tcl > $(TOP_DIR)/6_final.log 2>&1 \
-	  || { grep -h -B 20 "CHECK FAILED\|Error" $(TOP_DIR)/6_final.log | tail -n 30; exit 1; }
-
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.def ;
-
-endif
 
 $(eval $(call layout_gds,fde_top,$(CHAN_DIR)/6_final.gds,$(CHAN_DIR)/fde_chan.lef))
 
@@ -304,9 +246,6 @@ equivalence-place-fde_chan: $(CHAN_DIR)/$(CHAN_LAST_STAGE).def
 	sed -e '0,/);/s/,$$/, /' $(CHAN_DIR)/$(CHAN_LAST_STAGE).v > $(CHAN_DIR)/$(CHAN_LAST_STAGE).equiv.v
 	$(MAKE) equivalence-fde_chan EQUIV_NETLIST_fde_chan=$(CHAN_DIR)/$(CHAN_LAST_STAGE).equiv.v
 
-# The partition's flow is release 1.0's, so CI runs it from this tree's
-# RTL without rebuilding the base.
-ifeq ($(LAYOUT_BASE),)
 ci-place: CHAN_LAST_STAGE = 3_1_global_place
 ci-place: $(CHAN_DIR)/3_1_global_place.def $(TOP_DIR)/synth.v
 	LEVEL=fde_chan BUILD_DIR=$(CHAN_DIR) PLACE_STAGE=$(CHAN_LAST_STAGE) $(PNR) -exit scripts/check_floorplan.tcl
@@ -314,7 +253,3 @@ ci-place: $(CHAN_DIR)/3_1_global_place.def $(TOP_DIR)/synth.v
 	signoff run signoff/fde_chan.toml --early $(CHAN_DIR)/$(CHAN_LAST_STAGE).def --out $(BUILD)/signoff/fde_chan.early
 	$(MAKE) $(CHAN_VIEWS) CHAN_VIEW_STAGE=$(CHAN_LAST_STAGE)
 	signoff run signoff/fde_top.toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/fde_top.early
-else
-ci-place:
-	$(MAKE) ci-place LAYOUT_BASE=
-endif

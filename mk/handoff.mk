@@ -35,15 +35,11 @@ handoff_layout = $(BUILD)/$(1)/6_final.odb \
 HANDOFF_STAGES_fde_chan := 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_route 6_eco 6_final abstract
 HANDOFF_STAGES_fde_top  := $(HANDOFF_STAGES_fde_chan)
 
-# With a base release the kept stages were judged by the base's comparison,
-# so the stamps followed here are the seeding's and the patch's, and each
-# manifest also compares its files with the base release's.
-ifneq ($(LAYOUT_BASE),)
-HANDOFF_STAGES_fde_chan := base
-HANDOFF_STAGES_fde_top  := base 6_final abstract
-HANDOFF_PREVIOUS_fde_chan := tools/manifests/release_$(LAYOUT_BASE)_fde_chan.txt
-HANDOFF_PREVIOUS_fde_top  := tools/manifests/release_$(LAYOUT_BASE)_fde_top.txt
-endif
+# Each manifest also compares its files with the previous release's, whose
+# LEF and pin files the candidate keeps.
+HANDOFF_PREVIOUS_RELEASE  ?= 1.1
+HANDOFF_PREVIOUS_fde_chan := tools/manifests/release_$(HANDOFF_PREVIOUS_RELEASE)_fde_chan.txt
+HANDOFF_PREVIOUS_fde_top  := tools/manifests/release_$(HANDOFF_PREVIOUS_RELEASE)_fde_top.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off constraints
@@ -173,7 +169,7 @@ $(HANDOFF_DIR)/$(1)/manifest.txt: FORCE $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HAN
 	{ $$(TOOL_VERSIONS); } > $(HANDOFF_WORK)/$(1).versions 2>&1
 	$$(KLAYOUT_PYTHON) -c 'import klayout; print("klayout (Python module, GDS merge)", klayout.__version__)' \
 	  >> $(HANDOFF_WORK)/$(1).versions
-	HANDOFF_PREVIOUS=$(HANDOFF_PREVIOUS_$(1)) HANDOFF_PREVIOUS_NAME="release $(LAYOUT_BASE)" \
+	HANDOFF_PREVIOUS=$(HANDOFF_PREVIOUS_$(1)) HANDOFF_PREVIOUS_NAME="release $(HANDOFF_PREVIOUS_RELEASE)" \
 	  $(TCLSH) scripts/handoff/write_manifest.tcl $(1) $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1).versions $$@ \
 	  $$(HANDOFF_FILES_$(1))
 endef

@@ -11,18 +11,16 @@ def   = "build/fde_chan/6_final.def"
 gds   = "build/fde_chan/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.0's partition
+# Footprint of release 1.0
 # ----------------------------------------------------------------------------
 
-# Release 1.1 changes the top alone, and its partition is release 1.0's,
-# rebuilt from its own commit. The check refuses a DEF start that equals
-# the final layout, as an unchanged partition's does, so the start is
-# release 1.0's final netlist and the kinds that a netlist gives are held.
-# The layout kinds rest on the partition's byte comparison with the release
-# 1.0 manifest (signoff/pending, frozen_partition_layout).
+# The release 1.2 candidate is a full-layer implementation that keeps the
+# partition's footprint, which release 1.1 kept byte for byte from release
+# 1.0, rebuilt here from its own commit.
 [frozen]
-start = "build/base_1.0/source/build/fde_chan/6_final.v"
-keep  = ["ports", "netlist", "clock_tree", "logic"]
+start  = "build/base_1.0/source/build/fde_chan/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the clock gating of every register bank, the scan chains stitched along the clock trees and the hold repair at its causes change the netlist, its logic, the clock tree, the placement and every layer, so only the footprint is held; the release 1.1 configuration of the level proves the final netlist against release 1.1's synthesized netlist"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -32,7 +30,7 @@ keep  = ["ports", "netlist", "clock_tree", "logic"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan, and the two chains and their lockup latches are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, and the two chains and their lockup latches are stitched by location after global placement and again along the clock trees once these are built"
 
 [[allow]]
 what   = "latch"

@@ -36,7 +36,7 @@ lib  = { slow = "build/fde_chan/fde_chan_SS.lib", typical = "build/fde_chan/fde_
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan, and the eight chains and their lockup latches are stitched through the partitions by location after global placement"
+reason = "scan flops are swapped in after the floorplan, and the eight chains and their lockup latches are stitched through the partitions by location after global placement and again along the clock trees once these are built"
 
 [[allow]]
 what   = "latch"
@@ -85,20 +85,19 @@ reason = "ring bridge FIFO words, read only at addresses that the synchronized w
 # flop's QN at its power-up value, since its clock and data are tied low. No
 # check reports them, so nothing is listed for them here: structure, equiv,
 # rtl, lvs, gatesim, constrained and electrical pass on the layout that
-# holds them. The spare flops stand outside the scan chains. The 19 cells
-# that the metal patch of release 1.1 uses are logic of the design.
+# holds them. The spare flops stand outside the scan chains.
 
 # ----------------------------------------------------------------------------
-# Metal-only change on release 1.0
+# Footprint of release 1.0
 # ----------------------------------------------------------------------------
 
-# Release 1.1 adds the REVISION register on spare cells of release 1.0's
-# routed top, rebuilt from its own commit (specification, metal-only change
-# of release 1.1). Netlist and logic are left out of the kinds kept.
+# The release 1.2 candidate is a full-layer implementation that keeps the
+# top's footprint, which release 1.1 kept in these kinds, from release 1.0's
+# final layout rebuilt from its own commit.
 [frozen]
 start  = "build/base_1.0/source/build/fde_top/6_final.def"
-keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the change is functional: the patch joins 19 spare cells into the read path of the top's ring node, so the netlist and its logic differ from release 1.0 by design, and equiv proves the result against the synthesized RTL of release 1.1"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the clock gating of every register bank, the scan chains stitched along the clock trees and the hold repair at its causes change the netlist, its logic, the clock tree, the placement and every layer, so only the footprint is held; the release 1.1 configuration of the level proves the final netlist against release 1.1's synthesized netlist"
 
 # ----------------------------------------------------------------------------
 # Modes
