@@ -72,6 +72,44 @@ proc report_clock_insertion {clock_name limit} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate goes to the middle of the registers that its output clocks and
+# is locked there. The caller sets it free again after placement.
+proc hold_clock_gates_at_sinks {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x / $sinks - [$master getWidth] / 2.0)}] \
+                      [expr {round($y / $sinks - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus LOCKED
+    lappend gates $inst
+  }
+  return $gates
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# scan_stitch.tcl : scan chains stitched by placement
+# scan_stitch.tcl : scan chains by placement and by clock tree
 # ----------------------------------------------------------------------------
 
 # Lockup latches by the edge of the flop that follows them
@@ -348,6 +348,257 @@ proc scan_mend_run_ends {chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Ordering along the clock trees
+# ----------------------------------------------------------------------------
+
+# The net one level up the tree: the input of the buffer or inverter that
+# drives a clock net, or the clock input of the gate. The root multiplexer
+# and the ports end the walk.
+proc scan_clock_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    return [[$inst findITerm CLK] getNet]
+  }
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return [[scan_input_iterm $inst] getNet]
+  }
+  return ""
+}
+
+proc scan_net_xy {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [scan_inst_xy [$driver getInst]]
+}
+
+# Flops in the order of a walk over their clock tree. The walk enters the
+# nearest unvisited branch each time, and within a leaf goes from flop to
+# nearest flop, so that neighbours share a leaf wherever they can and the
+# branches they do not share are as short as the tree allows.
+proc scan_tree_order {insts start_xy} {
+  global scan_tree_children scan_tree_flops scan_tree_order scan_tree_here
+  array unset scan_tree_children
+  array unset scan_tree_flops
+  set scan_tree_order {}
+  set scan_tree_here  $start_xy
+
+  set nets [dict create]
+  foreach inst $insts {
+    set leaf [[$inst findITerm CLK] getNet]
+    lappend scan_tree_flops([$leaf getName]) $inst
+    dict set nets [$leaf getName] $leaf
+  }
+  set has_parent [dict create]
+  foreach name [dict keys $nets] {
+    set child [dict get $nets $name]
+    set parent [scan_clock_parent $child]
+    while {$parent ne ""} {
+      dict set has_parent [$child getName] 1
+      set known [dict exists $nets [$parent getName]]
+      if {![info exists scan_tree_children([$parent getName])]
+          || [$child getName] ni [lmap net $scan_tree_children([$parent getName]) {$net getName}]} {
+        lappend scan_tree_children([$parent getName]) $child
+      }
+      dict set nets [$parent getName] $parent
+      if {$known} {
+        break
+      }
+      set child  $parent
+      set parent [scan_clock_parent $child]
+    }
+  }
+  set roots {}
+  foreach name [dict keys $nets] {
+    if {![dict exists $has_parent $name]} {
+      lappend roots [dict get $nets $name]
+    }
+  }
+  scan_tree_visit_nearest $roots
+  if {[llength $scan_tree_order] != [llength $insts]} {
+    error "scan stitch: the tree walk reached [llength $scan_tree_order] of [llength $insts] flops"
+  }
+  return $scan_tree_order
+}
+
+proc scan_tree_visit_nearest {nets} {
+  global scan_tree_here
+  while {[llength $nets] > 0} {
+    set best 0
+    set best_distance 1e12
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set xy [scan_net_xy [lindex $nets $index]]
+      if {$xy ne "" && [scan_distance $scan_tree_here $xy] < $best_distance} {
+        set best $index
+        set best_distance [scan_distance $scan_tree_here $xy]
+      }
+    }
+    set net [lindex $nets $best]
+    set nets [lreplace $nets $best $best]
+    scan_tree_visit $net
+  }
+}
+
+proc scan_tree_visit {net} {
+  global scan_tree_children scan_tree_flops scan_tree_order scan_tree_here
+  set name [$net getName]
+  if {[info exists scan_tree_flops($name)]} {
+    set left $scan_tree_flops($name)
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance 1e12
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set distance [scan_distance $scan_tree_here [scan_inst_xy [lindex $left $index]]]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend scan_tree_order $inst
+      set scan_tree_here [scan_inst_xy $inst]
+    }
+  }
+  if {[info exists scan_tree_children($name)]} {
+    scan_tree_visit_nearest $scan_tree_children($name)
+  }
+}
+
+# A segment runs from its start to its end in whichever direction needs
+# the shorter wire at both ends.
+proc scan_orient {ordered start end} {
+  set first [scan_inst_xy [lindex $ordered 0]]
+  set last  [scan_inst_xy [lindex $ordered end]]
+  if {[scan_distance $start $last] + [scan_distance $first $end]
+      < [scan_distance $start $first] + [scan_distance $last $end]} {
+    return [lreverse $ordered]
+  }
+  return $ordered
+}
+
+# Each other clock joins the main order as one run, rising edges ahead of
+# falling and each in its own tree's order, beside the main flop nearest to
+# the run's first flop, and never first or last.
+proc scan_insert_domains {main runs} {
+  foreach run $runs {
+    set first [scan_inst_xy [lindex $run 0]]
+    set at 1
+    set best_distance 1e12
+    for {set index 1} {$index < [llength $main]} {incr index} {
+      set distance [scan_distance $first [scan_inst_xy [lindex $main $index]]]
+      if {$distance < $best_distance} {
+        set at $index
+        set best_distance $distance
+      }
+    }
+    set main [concat [lrange $main 0 [expr {$at - 1}]] $run [lrange $main $at end]]
+  }
+  return $main
+}
+
+# ----------------------------------------------------------------------------
+# Unstitching
+# ----------------------------------------------------------------------------
+
+proc scan_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
+# Takes every chain apart for a new order: the scan inputs, the lockup
+# latches, the buffers that served the chains alone, and each scan output's
+# link to the chain's last cell, which is kept to be joined again.
+proc unstitch_scan_chains {} {
+  global scan_chain_sink
+  array unset scan_chain_sink
+  set block [ord::get_db_block]
+  set loose {}
+
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+      error "scan stitch: [$bterm getName] has no port buffer"
+    }
+    set sink [scan_input_iterm [$driver getInst]]
+    while {1} {
+      set net [$sink getNet]
+      set source [$net getFirstOutput]
+      if {$source eq "NULL"} {
+        error "scan stitch: the chain of [$bterm getName] has no driver"
+      }
+      if {![scan_is_buffer [$source getInst]] || [scan_load_count $net] != 1} {
+        break
+      }
+      set sink [scan_input_iterm [$source getInst]]
+    }
+    lappend loose [[$sink getNet] getName]
+    $sink disconnect
+    set scan_chain_sink($index) $sink
+  }
+
+  foreach inst [$block getInsts] {
+    if {[scan_is_flop $inst]} {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend loose [[$si getNet] getName]
+        $si disconnect
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Q] getNet]
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $output
+    lappend loose [[[$inst findITerm D] getNet] getName]
+    odb::dbInst_destroy $inst
+  }
+
+  # Buffers left with no load go, back to the first cell that still
+  # drives something.
+  set removed 0
+  while {[llength $loose] > 0} {
+    set loose [lassign $loose name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [scan_load_count $net] > 0} {
+      continue
+    }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set inst [$source getInst]
+    if {![scan_is_buffer $inst] || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+      continue
+    }
+    set input_net [[scan_input_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend loose [$input_net getName]
+    }
+  }
+  puts "scan stitch: [array size scan_chain_sink] chains taken apart, $removed buffers of theirs removed"
+}
+
+# ----------------------------------------------------------------------------
 # Chain ends
 # ----------------------------------------------------------------------------
 
@@ -388,8 +639,13 @@ proc scan_segment_source {bterm} {
 # The scan output is tied low before stitching. The tie is found behind the
 # port's buffers and the chain's last net takes its place.
 proc scan_drive_output {bterm net} {
-  global scan_port_buffer
+  global scan_port_buffer scan_chain_sink
   set block [ord::get_db_block]
+  regexp {\[([0-9]+)\]$} [$bterm getName] -> index
+  if {[info exists scan_chain_sink($index)]} {
+    $scan_chain_sink($index) connect $net
+    return
+  }
   set load_net [$bterm getNet]
   while {1} {
     set driver [$load_net getFirstOutput]
@@ -490,7 +746,7 @@ proc scan_midpoint {first second} {
 # Stitching
 # ----------------------------------------------------------------------------
 
-proc stitch_scan_chains {} {
+proc stitch_scan_chains {{order location}} {
   global scan_domain scan_lockups
   set block [ord::get_db_block]
 
@@ -532,59 +788,121 @@ proc stitch_scan_chains {} {
     error "scan stitch: no scan_out ports"
   }
 
-  # Segments of equal length by location. Each other clock goes whole to the
-  # segment that holds the middle of its flops, and the main clock's flops
-  # fill the segments from west to east.
-  set by_x {}
-  foreach inst $flops {
-    lappend by_x [list [lindex [scan_inst_xy $inst] 0] $inst]
-  }
-  set by_x [lsort -real -index 0 $by_x]
-  set total [llength $flops]
-  set share [expr {double($total) / $chain_count}]
-  for {set segment 0} {$segment < $chain_count} {incr segment} {
-    set quota($segment) [expr {int(round(($segment + 1) * $share)) - int(round($segment * $share))}]
-    set segment_flops($segment) {}
-  }
-  foreach root_domain [array names members] {
-    set root [lindex [split $root_domain :] 0]
-    if {$root eq [lindex [split $main_domain :] 0]} {
-      continue
+  if {$order eq "tree"} {
+    # Segments of equal length along the main clock's tree, from the west
+    # end of the chains on. Each other clock goes whole to the segment of the
+    # main flop nearest the middle of its flops.
+    set first_chain_start [lindex [scan_segment_source \
+      [$block findBTerm "scan_in\[[lindex [lindex $chains 0] 0]\]"]] 1]
+    set walk [scan_tree_order $members($main_domain) $first_chain_start]
+    set total [llength $flops]
+    set share [expr {double($total) / $chain_count}]
+    for {set segment 0} {$segment < $chain_count} {incr segment} {
+      set quota($segment) [expr {int(round(($segment + 1) * $share)) - int(round($segment * $share))}]
+      set segment_flops($segment) {}
     }
-    lappend roots($root) $root_domain
-  }
-  foreach root [array names roots] {
-    set xs {}
-    foreach domain $roots($root) {
-      foreach inst $members($domain) {
-        lappend xs [lindex [scan_inst_xy $inst] 0]
+    set main_share [expr {double([llength $walk]) / $chain_count}]
+    foreach root_domain [array names members] {
+      set root [lindex [split $root_domain :] 0]
+      if {$root ne [lindex [split $main_domain :] 0]} {
+        lappend roots($root) $root_domain
       }
     }
-    set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
-    set rank 0
+    foreach root [array names roots] {
+      set x 0.0
+      set y 0.0
+      set count 0
+      foreach domain $roots($root) {
+        foreach inst $members($domain) {
+          lassign [scan_inst_xy $inst] flop_x flop_y
+          set x [expr {$x + $flop_x}]
+          set y [expr {$y + $flop_y}]
+          incr count
+        }
+      }
+      set middle [list [expr {$x / $count}] [expr {$y / $count}]]
+      set rank 0
+      set best_distance 1e12
+      for {set index 0} {$index < [llength $walk]} {incr index} {
+        set distance [scan_distance $middle [scan_inst_xy [lindex $walk $index]]]
+        if {$distance < $best_distance} {
+          set rank $index
+          set best_distance $distance
+        }
+      }
+      set segment [expr {min($chain_count - 1, int($rank / $main_share))}]
+      set run {}
+      foreach edge {rise fall} {
+        if {[info exists members($root:$edge)]} {
+          set run [concat $run [scan_tree_order $members($root:$edge) $middle]]
+        }
+      }
+      lappend segment_runs($segment) $run
+      incr quota($segment) [expr {-[llength $run]}]
+    }
+    set segment 0
+    foreach inst $walk {
+      while {$segment < $chain_count - 1 && $quota($segment) <= 0} {
+        incr segment
+      }
+      lappend segment_flops($segment) $inst
+      incr quota($segment) -1
+    }
+  } else {
+    # Segments of equal length by location. Each other clock goes whole to the
+    # segment that holds the middle of its flops, and the main clock's flops
+    # fill the segments from west to east.
+    set by_x {}
+    foreach inst $flops {
+      lappend by_x [list [lindex [scan_inst_xy $inst] 0] $inst]
+    }
+    set by_x [lsort -real -index 0 $by_x]
+    set total [llength $flops]
+    set share [expr {double($total) / $chain_count}]
+    for {set segment 0} {$segment < $chain_count} {incr segment} {
+      set quota($segment) [expr {int(round(($segment + 1) * $share)) - int(round($segment * $share))}]
+      set segment_flops($segment) {}
+    }
+    foreach root_domain [array names members] {
+      set root [lindex [split $root_domain :] 0]
+      if {$root eq [lindex [split $main_domain :] 0]} {
+        continue
+      }
+      lappend roots($root) $root_domain
+    }
+    foreach root [array names roots] {
+      set xs {}
+      foreach domain $roots($root) {
+        foreach inst $members($domain) {
+          lappend xs [lindex [scan_inst_xy $inst] 0]
+        }
+      }
+      set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+      set rank 0
+      foreach entry $by_x {
+        if {[lindex $entry 0] >= $middle} {
+          break
+        }
+        incr rank
+      }
+      set segment [expr {min($chain_count - 1, int($rank / $share))}]
+      foreach domain $roots($root) {
+        set segment_flops($segment) [concat $segment_flops($segment) $members($domain)]
+        incr quota($segment) [expr {-[llength $members($domain)]}]
+      }
+    }
+    set segment 0
     foreach entry $by_x {
-      if {[lindex $entry 0] >= $middle} {
-        break
+      set inst [lindex $entry 1]
+      if {$scan_domain([$inst getName]) ne $main_domain} {
+        continue
       }
-      incr rank
+      while {$segment < $chain_count - 1 && $quota($segment) <= 0} {
+        incr segment
+      }
+      lappend segment_flops($segment) $inst
+      incr quota($segment) -1
     }
-    set segment [expr {min($chain_count - 1, int($rank / $share))}]
-    foreach domain $roots($root) {
-      set segment_flops($segment) [concat $segment_flops($segment) $members($domain)]
-      incr quota($segment) [expr {-[llength $members($domain)]}]
-    }
-  }
-  set segment 0
-  foreach entry $by_x {
-    set inst [lindex $entry 1]
-    if {$scan_domain([$inst getName]) ne $main_domain} {
-      continue
-    }
-    while {$segment < $chain_count - 1 && $quota($segment) <= 0} {
-      incr segment
-    }
-    lappend segment_flops($segment) $inst
-    incr quota($segment) -1
   }
 
   # Report
@@ -605,8 +923,17 @@ proc stitch_scan_chains {} {
     set out_port [$block findBTerm "scan_out\[$chain_index\]"]
     lassign [scan_segment_source $in_port] net start_xy from_block
 
-    set ordered [scan_path_order $segment_flops($segment) $start_xy [scan_bterm_xy $out_port]]
-    set ordered [scan_group_domains $ordered $main_domain]
+    if {$order eq "tree"} {
+      set ordered [scan_orient $segment_flops($segment) $start_xy [scan_bterm_xy $out_port]]
+      set runs {}
+      if {[info exists segment_runs($segment)]} {
+        set runs $segment_runs($segment)
+      }
+      set ordered [scan_insert_domains $ordered $runs]
+    } else {
+      set ordered [scan_path_order $segment_flops($segment) $start_xy [scan_bterm_xy $out_port]]
+      set ordered [scan_group_domains $ordered $main_domain]
+    }
     set ordered [scan_mend_run_ends $ordered]
     if {$scan_domain([[lindex $ordered 0] getName]) ne $main_domain
         || $scan_domain([[lindex $ordered end] getName]) ne $main_domain} {

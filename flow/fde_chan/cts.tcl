@@ -29,6 +29,18 @@ swap_vt $lane_cells SL
 puts "clock tree: [llength $lane_cells] cells of the rx_fclk tree in SLVT"
 
 # ----------------------------------------------------------------------------
+# Scan chains along the trees
+# ----------------------------------------------------------------------------
+
+# The chains stitched by location at placement join flops of different
+# branches, whose shift paths then miss hold by the skew and derate of the
+# branches they do not share. They are stitched again leaf by leaf.
+source flow/common/scan_stitch.tcl
+unstitch_scan_chains
+stitch_scan_chains tree
+global_connect
+
+# ----------------------------------------------------------------------------
 # Timing and hold repair
 # ----------------------------------------------------------------------------
 

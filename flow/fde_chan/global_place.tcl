@@ -6,6 +6,7 @@ source flow/fde_chan/setup.tcl
 source flow/common/read_kit.tcl
 source flow/common/checks.tcl
 source flow/common/save_stage.tcl
+source flow/common/clock_tree.tcl
 
 set_thread_count $::env(NUM_CORES)
 read_kit_libs $::env(CORNER)
@@ -50,14 +51,20 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Chains are stitched by location, then any cell that the stitching added
-# is placed among the others.
-if {[file exists flow/common/scan_stitch.tcl]} {
-  source flow/common/scan_stitch.tcl
-  stitch_scan_chains
-  global_connect
-  global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+# Chains are stitched by location, to be stitched again along the clock
+# trees once these are built. The placer takes no account of clock nets, so
+# each clock gate is held at the middle of its registers while any cell
+# that the stitching added is placed among the others.
+source flow/common/scan_stitch.tcl
+stitch_scan_chains
+global_connect
+
+set gates [hold_clock_gates_at_sinks]
+global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+foreach gate $gates {
+  $gate setPlacementStatus PLACED
 }
+puts "clock gates: [llength $gates] set down at the middle of their registers"
 
 # ----------------------------------------------------------------------------
 # Checks

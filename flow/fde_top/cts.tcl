@@ -206,6 +206,18 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains along the trees
+# ----------------------------------------------------------------------------
+
+# The chains stitched by location at placement join flops of different
+# branches, whose shift paths then miss hold by the skew and derate of the
+# branches they do not share. They are stitched again leaf by leaf.
+source flow/common/scan_stitch.tcl
+unstitch_scan_chains
+stitch_scan_chains tree
+global_connect
+
+# ----------------------------------------------------------------------------
 # Timing and hold repair
 # ----------------------------------------------------------------------------
 
@@ -312,6 +324,91 @@ puts [format "clock tree: ring root's scan input on %s at %.1f ps, through %d ce
 puts [format "clock tree: ring registers in shift mode %.1f ps after the branch, bridge core registers %.1f ps" \
   [expr {$scan_arrival + $ring_tree - [iterm_arrival [$branch getFirstOutput]]}] \
   [expr {[mean_arrival $bridge_pins] - [iterm_arrival [$branch getFirstOutput]]}]]
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+
+# The SRAMs' models ask 50 ps of hold on every input at every corner. Each
+# SRAM's clock buffer therefore taps the core tree where the clock runs the
+# advance ahead of the top registers that launch into it, at the first net
+# up from its leaf that is early enough. It stands halfway between that
+# net's driver and the SRAM, which halves the wire's delay against either
+# end.
+proc macro_launch_arrival {inst} {
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} {
+      continue
+    }
+    set db_inst [$db_pin getInst]
+    if {[[$db_inst getMaster] isSequential] && ![[$db_inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "clock tree: no register of the top launches into [$inst getName]"
+  }
+  return [list [mean_arrival $pins] [llength $pins]]
+}
+
+proc sram_tap_place {buffer net clock_pin} {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set clock_pin [$inst findITerm [lindex $::env(SRAM_CLOCK_PINS) 0]]
+  set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  lassign [macro_launch_arrival $inst] launch launchers
+  set target [expr {$launch - $::env(SRAM_CLOCK_ADVANCE)}]
+  set before [iterm_arrival $clock_pin]
+
+  # Each net up the tree is tried in turn until the SRAM's clock is early
+  # enough. Otherwise the earliest net tried is kept.
+  set buffer_input [$buffer findITerm A]
+  set leaf [$buffer_input getNet]
+  set chosen $leaf
+  set earliest $before
+  foreach net [lrange [clock_nets_above $buffer_input] 1 $::env(SRAM_CLOCK_LEVELS)] {
+    $buffer_input disconnect
+    $buffer_input connect $net
+    sram_tap_place $buffer $net $clock_pin
+    estimate_parasitics -placement
+    set arrival [iterm_arrival $clock_pin]
+    if {$arrival < $earliest} {
+      set chosen $net
+      set earliest $arrival
+    }
+    if {$arrival <= $target} {
+      break
+    }
+  }
+  if {[$buffer_input getNet] ne $chosen} {
+    $buffer_input disconnect
+    $buffer_input connect $chosen
+    sram_tap_place $buffer $chosen $clock_pin
+  }
+  estimate_parasitics -placement
+  puts [format "clock tree: %s clocked on %s at %.1f ps, %.1f ps before, target %.1f ps (%d launching registers at %.1f ps)" \
+    [$inst getName] [$chosen getName] [iterm_arrival $clock_pin] $before $target $launchers $launch]
+}
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 
