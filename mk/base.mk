@@ -24,10 +24,9 @@ BASE_COMPARED := $(BASE_DIR)/compared.txt
 .PHONY: base base-layout script-tests
 base: $(BASE_COMPARED)
 
-# The comparison on a good manifest, a changed sum, a missing entry and a
-# stray line
+# The project's own scripts on the small inputs of tests/cases
 script-tests:
-	$(PYTHON) tests/scripts/test_compare_manifest.py
+	$(PYTHON) -m unittest discover -s tests/scripts -p 'test_*.py'
 
 # ----------------------------------------------------------------------------
 # Source and layout
