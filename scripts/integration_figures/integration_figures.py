@@ -100,6 +100,7 @@ def read_paths(path):
             body = lines[current.get("first", index):current.get("arrival", index)]
             for key in ("start", "end"):
                 current[key] = pin_of(current[key], body, key == "end")
+            current["end_cell"] = cell_of(current["end"], body)
             paths.append(current)
             current = None
         if current is not None and "first" not in current:
@@ -118,6 +119,15 @@ def pin_of(name, body, last):
     if not pins:
         return name
     return pins[-1] if last else pins[0]
+
+
+# The master that the path's last line gives its end pin
+def cell_of(pin, body):
+    for line in reversed(body):
+        match = re.search(re.escape(pin) + r" \((\S+)\)", line)
+        if match:
+            return match.group(1)
+    return None
 
 
 def worst_by_group(paths):
