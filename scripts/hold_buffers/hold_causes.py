@@ -11,8 +11,8 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "netlist"))
-from verilog_netlist import (NetlistError, fold_indices, is_clock_gate, is_flop, is_inverter,  # noqa: E402
-                             is_latch, is_repeater, read_lefs, read_netlist, register_name)
+from verilog_netlist import (NetlistError, is_clock_gate, is_flop, is_inverter, is_latch,  # noqa: E402
+                             is_repeater, read_lefs, read_netlist, register_name)
 
 HOLD_NAME = re.compile(r"hold[0-9]+")
 PASSED_NAME = re.compile(r"(rebuffer|load_slew|wire|split|input|output)[0-9]+")

@@ -30,7 +30,7 @@ def read_lefs(paths):
     for path in paths:
         master = None
         pin = None
-        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
