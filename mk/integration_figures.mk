@@ -7,6 +7,12 @@ FIGURES_DOC     ?= doc/integration_figures.rst
 FIGURES_THREADS ?= 2
 FIGURES_SCRIPTS := scripts/integration_figures
 
+# Release 1.1's figures stand beside the candidate's. FIGURES_SAVE with
+# FIGURES_RELEASE keeps a build's own figures for a later comparison.
+FIGURES_REFERENCE ?= doc/figures/release_1.1.json
+FIGURES_SAVE      ?=
+FIGURES_RELEASE   ?=
+
 FIGURES_ENV := BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 FIGURES_RUN := $(PNR) -threads $(FIGURES_THREADS) -exit
 
@@ -33,4 +39,6 @@ integration-figures:
 	    || { tail -n 20 $$stem.log; exit 1; }; \
 	done
 	$(PYTHON) $(FIGURES_SCRIPTS)/integration_figures.py --build $(BUILD) --figures $(FIGURES_DIR) \
-	  --run-name $(RUN_NAME) --run-commit $(RUN_COMMIT) --output $(FIGURES_DOC)
+	  --run-name $(RUN_NAME) --run-commit $(RUN_COMMIT) --output $(FIGURES_DOC) \
+	  $(if $(FIGURES_REFERENCE),--reference $(FIGURES_REFERENCE)) \
+	  $(if $(FIGURES_SAVE),--save-figures $(FIGURES_SAVE) --release $(FIGURES_RELEASE))

@@ -285,7 +285,7 @@ def section_clocks(reports, arrivals):
     return text
 
 
-def section_test(build, layouts):
+def section_test(build, layouts, figures, reference):
     text = ["2 Test", "======", ""]
     text += ["2.1 Scan chains", "---------------", ""]
     text.append("The chains of each level, as the stitch step wrote them, are given in the "
@@ -367,64 +367,90 @@ def section_test(build, layouts):
     text += ["2.5 Clock gating", "----------------", ""]
     text.append("The registers behind a clock gate, found by following every gate's output "
                 "through the clock tree, are given in the following table, with the gates "
-                "whose test enable traces back to the ``scan_en`` pin.")
+                "whose test enable traces back to the ``scan_en`` pin." + reference_sentence(reference))
     text.append("")
     rows = []
     for level in LEVELS:
-        registers, gated, gates, on_scan_en = layouts[level]["gating"]
-        share = 100.0 * gated / registers if registers else 0.0
-        rows.append([LEVEL_TITLES[level], registers, gated, f"{share:.1f}", gates, on_scan_en])
-    text.append(simple_table(["Level", "Registers", "Gated", "Share (%)", "Gates",
-                              "Test enable on scan_en"], rows))
+        gating = figures["gating"][level]
+        row = [LEVEL_TITLES[level], gating["registers"], gating["gated"], share(gating), gating["gates"],
+               gating["gates_on_scan_en"]]
+        if reference is not None:
+            before = reference["gating"].get(level)
+            row += [before["gated"], share(before)] if before else ["-", "-"]
+        rows.append(row)
+    header = ["Level", "Registers", "Gated", "Share (%)", "Gates", "Test enable on scan_en"]
+    if reference is not None:
+        header += [f"Gated, {reference_name(reference)}", f"Share, {reference_name(reference)} (%)"]
+    text.append(simple_table(header, rows))
     text.append("")
     return text
 
 
-def section_power(build, reports):
+def share(gating):
+    return f"{100.0 * gating['gated'] / gating['registers'] if gating['registers'] else 0.0:.1f}"
+
+
+# Key, label, decimals of the power and of the share (none for no share)
+POWER_LOADS = (
+    ("partitions",    "partitions, 8 copies",       1, 1),
+    ("srams",         "SRAMs",                      1, 1),
+    ("srams_liberty", "SRAMs, Liberty power alone", 1, None),
+    ("cells",         "top's own cells",            1, 1),
+    ("clock",         "top's own clock network",    1, 1),
+    ("leakage",       "top's own leakage",          2, 2),
+    ("all",           "all",                        1, 1),
+)
+
+
+def section_power(build, reports, figures, reference):
     text = ["3 Power", "=======", ""]
     text += ["3.1 Power and current", "---------------------", ""]
     text.append("The power of each level at TT on its workload run, as the sign-off command's "
                 f"power check reads it, is given in the following table. The current of each "
                 f"rail is the power over the TT supply of {TT_SUPPLY_V} V. The top's figure "
-                "holds every partition copy at the partition's own power and the SRAMs.")
+                "holds every partition copy at the partition's own power and the SRAMs."
+                + reference_sentence(reference))
     text.append("")
     rows = []
     for level in LEVELS:
-        figures = reports[level]["figures"]
-        total = figures["power_mw"]
-        run = check_items(reports[level], "power")["total"]
-        workload = re.search(r"on the run (.+?), mode", run)
-        if not workload:
-            raise MissingInput(f"no workload run named in the power check of {level}")
-        workload = workload.group(1).split()[0].split(",")[0].lstrip("+")
-        rows.append([LEVEL_TITLES[level], literal(workload), f"{total:.2f}",
-                     f"{total / TT_SUPPLY_V:.1f}",
-                     f"{100.0 * figures['clock_power_mw'] / total:.1f}",
-                     f"{100.0 * figures['macro_power_mw'] / total:.1f}",
-                     f"{100.0 * figures['leakage_power_mw'] / total:.2f}"])
-    text.append(simple_table(["Level", "Run", "Power (mW)", "VDD and VSS current (mA)",
-                              "Clock (%)", "Macros (%)", "Leakage (%)"], rows))
+        power = figures["power"][level]
+        total = power["power_mw"]
+        row = [LEVEL_TITLES[level], literal(power["run"]), f"{total:.2f}"]
+        if reference is not None:
+            before = reference["power"].get(level)
+            row.append(f"{before['power_mw']:.2f}" if before else "-")
+        row += [f"{total / TT_SUPPLY_V:.1f}",
+                f"{100.0 * power['clock_power_mw'] / total:.1f}",
+                f"{100.0 * power['macro_power_mw'] / total:.1f}",
+                f"{100.0 * power['leakage_power_mw'] / total:.2f}"]
+        rows.append(row)
+    header = ["Level", "Run", "Power (mW)"]
+    if reference is not None:
+        header.append(f"Power, {reference_name(reference)} (mW)")
+    header += ["VDD and VSS current (mA)", "Clock (%)", "Macros (%)", "Leakage (%)"]
+    text.append(simple_table(header, rows))
     text.append("")
 
-    groups = read_power_groups(build / "signoff" / "fde_top" / "power" / "instances.tsv")
-    top = reports["fde_top"]["figures"]
-    partitions = 8 * reports["fde_chan"]["figures"]["power_mw"]
-    srams = top["macro_power_mw"] - partitions
+    loads = figures["power_by_load"]
+    total = loads["all"]
     text += ["3.2 Power of the top by load", "----------------------------", ""]
     text.append("The top's power is divided by load in the following table. The partitions "
                 "count at their own sign-off power, the SRAMs take the rest of the macro "
-                "power, and the SRAMs' Liberty power is given beside for comparison.")
+                "power, and the SRAMs' Liberty power is given beside for comparison."
+                + reference_sentence(reference))
     text.append("")
-    rows = [["partitions, 8 copies", f"{partitions:.1f}", f"{100.0 * partitions / top['power_mw']:.1f}"],
-            ["SRAMs", f"{srams:.1f}", f"{100.0 * srams / top['power_mw']:.1f}"],
-            ["SRAMs, Liberty power alone", f"{groups['srams']:.1f}", "-"],
-            ["top's own cells", f"{groups['cells']:.1f}", f"{100.0 * groups['cells'] / top['power_mw']:.1f}"],
-            ["top's own clock network", f"{top['clock_power_mw']:.1f}",
-             f"{100.0 * top['clock_power_mw'] / top['power_mw']:.1f}"],
-            ["top's own leakage", f"{top['leakage_power_mw']:.2f}",
-             f"{100.0 * top['leakage_power_mw'] / top['power_mw']:.2f}"],
-            ["all", f"{top['power_mw']:.1f}", "100.0"]]
-    text.append(simple_table(["Load", "Power (mW)", "Share (%)"], rows))
+    rows = []
+    for key, label, digits, shared in POWER_LOADS:
+        value = loads[key]
+        row = [label, f"{value:.{digits}f}", "-" if shared is None else f"{100.0 * value / total:.{shared}f}"]
+        if reference is not None:
+            before = reference["power_by_load"].get(key)
+            row.append(f"{before:.{digits}f}" if before is not None else "-")
+        rows.append(row)
+    header = ["Load", "Power (mW)", "Share (%)"]
+    if reference is not None:
+        header.append(f"{reference_name(reference).capitalize()} (mW)")
+    text.append(simple_table(header, rows))
     text.append("")
 
     text += ["3.3 Static drop", "---------------", ""]
@@ -537,52 +563,150 @@ HOLD_ROWS = (
 )
 
 
-def section_instances(reports, layouts):
+def level_columns(reference):
+    header = []
+    for level in LEVELS:
+        header.append(LEVEL_TITLES[level].capitalize())
+        if reference is not None:
+            header.append(f"{LEVEL_TITLES[level].capitalize()}, {reference_name(reference)}")
+    return header
+
+
+def count_cells(figures, reference, table, key, text=str):
+    cells = []
+    for level in LEVELS:
+        cells.append(text(figures[table][level].get(key, 0)))
+        if reference is not None:
+            before = reference[table].get(level)
+            cells.append(text(before.get(key, 0)) if before is not None else "-")
+    return cells
+
+
+def section_instances(figures, reference):
     text = ["5 Instances", "===========", ""]
     text += ["5.1 Instances by kind", "---------------------", ""]
     text.append("The standard-cell instances of each level's final database, without fill, "
                 "are counted by kind in the following table, from the names that each flow "
                 "step gives its cells and from their masters. The top's counts leave out the "
-                "partitions' own instances.")
+                "partitions' own instances." + reference_sentence(reference))
     text.append("")
-    known = {kind for kind, _ in KIND_ROWS} | {"fill", "macro"}
-    rows = []
-    for kind, label in KIND_ROWS:
-        counts = [layouts[level]["kind"].get(kind, 0) for level in LEVELS]
-        if kind == "spare" or any(counts):
-            rows.append([label] + counts)
+    known = {kind for kind, _ in KIND_ROWS} | {"fill", "macro", "placed", "synth_cells"}
     for level in LEVELS:
-        for kind in layouts[level]["kind"]:
+        for kind in figures["instances"][level]:
             if kind not in known:
                 raise MissingInput(f"instance kind {kind} has no row")
-    totals = [sum(count for kind, count in layouts[level]["kind"].items() if kind not in ("fill", "macro"))
-              for level in LEVELS]
-    rows.append(["**placed, without fill**"] + [f"**{total:,}**" for total in totals])
-    rows.append(["cells after synthesis"] + [f"{reports[level]['figures']['synth_cells']:,}"
-                                             for level in LEVELS])
-    rows.append(["added by the layout"] + [f"{total - reports[level]['figures']['synth_cells']:+,}"
-                                           for total, level in zip(totals, LEVELS)])
-    rows.append(["fill cells"] + [f"{layouts[level]['kind'].get('fill', 0):,}" for level in LEVELS])
-    text.append(simple_table(["Kind", "Partition", "Top"], rows))
+    sources = [figures] + ([reference] if reference is not None else [])
+    rows = []
+    for kind, label in KIND_ROWS:
+        counts = [source["instances"].get(level, {}).get(kind, 0) for source in sources for level in LEVELS]
+        if kind == "spare" or any(counts):
+            rows.append([label] + count_cells(figures, reference, "instances", kind))
+    rows.append(["**placed, without fill**"] +
+                count_cells(figures, reference, "instances", "placed", lambda value: f"**{value:,}**"))
+    rows.append(["cells after synthesis"] +
+                count_cells(figures, reference, "instances", "synth_cells", lambda value: f"{value:,}"))
+    added = []
+    for level in LEVELS:
+        for source in sources:
+            counts = source["instances"].get(level)
+            added.append(f"{counts['placed'] - counts['synth_cells']:+,}" if counts else "-")
+    rows.append(["added by the layout"] + added)
+    rows.append(["fill cells"] + count_cells(figures, reference, "instances", "fill", lambda value: f"{value:,}"))
+    text.append(simple_table(["Kind"] + level_columns(reference), rows))
     text.append("")
-    macros = layouts["fde_top"]["macro"]
+    macros = figures["macros"]
     text.append("The top also places " + ", ".join(f"{count} x {literal(master)}"
                                                   for master, count in sorted(macros.items())) + ".")
     text.append("")
 
     text += ["5.2 Hold buffers", "----------------", ""]
     text.append("Each hold buffer is followed through further buffers to the first pin that "
-                "it delays. The buffers are counted by that pin in the following table.")
+                "it delays. The buffers are counted by that pin in the following table."
+                + reference_sentence(reference))
     text.append("")
     rows = []
     for target, label in HOLD_ROWS:
-        counts = [layouts[level]["hold_target"].get(target, 0) for level in LEVELS]
+        counts = [source["hold_buffers"].get(level, {}).get(target, 0) for source in sources for level in LEVELS]
         if any(counts):
-            rows.append([label] + counts)
-    rows.append(["all"] + [sum(layouts[level]["hold_target"].values()) for level in LEVELS])
-    text.append(simple_table(["Delayed pin", "Partition", "Top"], rows))
+            rows.append([label] + count_cells(figures, reference, "hold_buffers", target))
+    totals = []
+    for level in LEVELS:
+        for source in sources:
+            counts = source["hold_buffers"].get(level)
+            totals.append(sum(counts.values()) if counts is not None else "-")
+    rows.append(["all"] + totals)
+    text.append(simple_table(["Delayed pin"] + level_columns(reference), rows))
     text.append("")
     return text
+
+
+# ----------------------------------------------------------------------------
+# Figures kept for a later comparison
+# ----------------------------------------------------------------------------
+
+# The figures of the tables that a later release shows its own beside
+def collect_figures(build, reports, layouts):
+    figures = {"gating": {}, "power": {}, "instances": {}, "hold_buffers": {}}
+    for level in LEVELS:
+        registers, gated, gates, on_scan_en = layouts[level]["gating"]
+        figures["gating"][level] = {"registers": registers, "gated": gated, "gates": gates,
+                                    "gates_on_scan_en": on_scan_en}
+
+        report_figures = reports[level]["figures"]
+        run = check_items(reports[level], "power")["total"]
+        workload = re.search(r"on the run (.+?), mode", run)
+        if not workload:
+            raise MissingInput(f"no workload run named in the power check of {level}")
+        figures["power"][level] = {
+            "run": workload.group(1).split()[0].split(",")[0].lstrip("+"),
+            "power_mw": report_figures["power_mw"],
+            "clock_power_mw": report_figures["clock_power_mw"],
+            "macro_power_mw": report_figures["macro_power_mw"],
+            "leakage_power_mw": report_figures["leakage_power_mw"],
+        }
+
+        kinds = dict(layouts[level]["kind"])
+        kinds["placed"] = sum(count for kind, count in kinds.items() if kind not in ("fill", "macro"))
+        kinds["synth_cells"] = report_figures["synth_cells"]
+        kinds.setdefault("fill", 0)
+        kinds.pop("macro", None)
+        figures["instances"][level] = kinds
+        figures["hold_buffers"][level] = dict(layouts[level]["hold_target"])
+    figures["macros"] = dict(layouts["fde_top"]["macro"])
+
+    groups = read_power_groups(build / "signoff" / "fde_top" / "power" / "instances.tsv")
+    top = reports["fde_top"]["figures"]
+    partitions = 8 * reports["fde_chan"]["figures"]["power_mw"]
+    figures["power_by_load"] = {
+        "partitions": partitions,
+        "srams": top["macro_power_mw"] - partitions,
+        "srams_liberty": groups["srams"],
+        "cells": groups["cells"],
+        "clock": top["clock_power_mw"],
+        "leakage": top["leakage_power_mw"],
+        "all": top["power_mw"],
+    }
+    return figures
+
+
+def read_reference(path):
+    reference = json.loads(need(path).read_text())
+    for key in ("generated_by", "release", "gating", "power", "power_by_load", "instances", "hold_buffers"):
+        if key not in reference:
+            raise MissingInput(f"no {key} in {path}")
+    return reference
+
+
+def reference_name(reference):
+    return f"release {reference['release']}"
+
+
+def reference_sentence(reference):
+    if reference is None:
+        return ""
+    source = reference["generated_by"]
+    return (f" The columns marked {reference_name(reference)} hold the figures of run ``{source['run']}`` "
+            f"at commit ``{source['commit']}``.")
 
 
 # ----------------------------------------------------------------------------
@@ -602,7 +726,12 @@ def main():
     parser.add_argument("--run-name", required=True)
     parser.add_argument("--run-commit", required=True)
     parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--reference", type=Path, help="figures of an earlier release, shown beside")
+    parser.add_argument("--save-figures", type=Path, help="write the compared tables' figures as JSON")
+    parser.add_argument("--release", help="release that the saved figures belong to")
     arguments = parser.parse_args()
+    if arguments.save_figures is not None and not arguments.release:
+        parser.error("--save-figures needs --release")
 
     build = arguments.build
     reports = {level: read_report(build, level) for level in LEVELS}
@@ -611,6 +740,8 @@ def main():
             print(f"integration figures: note, {level} sign-off verdict is {reports[level]['verdict']}")
     layouts = {level: read_layout(arguments.figures / f"layout_{level}.tsv") for level in LEVELS}
     arrivals, flop_setup = read_clock_sessions(arguments.figures)
+    figures = collect_figures(build, reports, layouts)
+    reference = read_reference(arguments.reference) if arguments.reference is not None else None
 
     run = f"``{arguments.run_name}`` at commit ``{arguments.run_commit}``"
     title = "Hambo-FDE integration figures"
@@ -630,13 +761,22 @@ def main():
             "typical-only models with a 10% derate and is an estimate.",
             ""]
     text += section_clocks(reports, arrivals)
-    text += section_test(build, layouts)
-    text += section_power(build, reports)
+    text += section_test(build, layouts, figures, reference)
+    text += section_power(build, reports, figures, reference)
     text += section_timing(build, reports, flop_setup)
-    text += section_instances(reports, layouts)
+    text += section_instances(figures, reference)
 
     arguments.output.write_text("\n".join(wrap(line) for line in text).rstrip() + "\n")
     print(f"integration figures: {arguments.output} written from run {arguments.run_name}")
+
+    if arguments.save_figures is not None:
+        saved = {"generated_by": {"generator": "scripts/integration_figures/integration_figures.py",
+                                  "run": arguments.run_name, "commit": arguments.run_commit},
+                 "release": arguments.release}
+        saved.update(figures)
+        arguments.save_figures.parent.mkdir(parents=True, exist_ok=True)
+        arguments.save_figures.write_text(json.dumps(saved, indent=2, sort_keys=False) + "\n")
+        print(f"integration figures: figures of release {arguments.release} saved in {arguments.save_figures}")
 
 
 if __name__ == "__main__":
