@@ -27,3 +27,6 @@ help:
 	@echo "make ci          what CI runs"
 	@echo "make signoff     every level from a clean checkout to sign-off"
 	@echo "make handoff     hand-off views, constraints and manifest of both levels"
+	@echo "make gating-check    flops behind clock gates against the ungated lists"
+	@echo "make hold-causes     hold buffer chains by delayed pin and launch"
+	@echo "make targets         release 1.2 area and power targets of the build"
