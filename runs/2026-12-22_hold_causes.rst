@@ -182,7 +182,7 @@ flops of ``write_word``, ``sram_waddr`` and ``sram_wen`` are all
 ``SDFHx1``, which has a ``QN`` output only, so synthesis put an inverter
 between each flop and its SRAM pin. The hold buffers sit between the
 flop's ``QN`` and that inverter, not behind the inverter. Of the 3,243 top
-buffers in chains that end at logic, 2,777 lead through that inverter to an
+buffers in chains that end at logic, 2,777 pass through that inverter to an
 SRAM pin (2,746 of them to the deskew SRAMs), and 2,712 of these are on the
 deskew writers' three registers. They are SRAM input hold fixes, as are the
 991 counted directly as SRAM input, which come mainly from the training

@@ -204,7 +204,7 @@ def analyse(netlist):
     counted = sum(chain["buffers"] for chain in chains)
     holds = sum(1 for cell in netlist.cells.values() if is_hold(cell))
     if counted != holds:
-        raise NetlistError(f"{holds} hold buffers, but {counted} in chains (a loop or a shared buffer)")
+        raise NetlistError(f"{holds} hold buffers, but {counted} in chains (a loop, or a buffer in two chains)")
     return chains, holds
 
 

@@ -440,9 +440,9 @@ def section_power(build, reports, figures, reference):
                 + reference_sentence(reference))
     text.append("")
     rows = []
-    for key, label, digits, shared in POWER_LOADS:
+    for key, label, digits, share_digits in POWER_LOADS:
         value = loads[key]
-        row = [label, f"{value:.{digits}f}", "-" if shared is None else f"{100.0 * value / total:.{shared}f}"]
+        row = [label, f"{value:.{digits}f}", "-" if share_digits is None else f"{100.0 * value / total:.{share_digits}f}"]
         if reference is not None:
             before = reference["power_by_load"].get(key)
             row.append(f"{before:.{digits}f}" if before is not None else "-")
