@@ -23,6 +23,7 @@ signoff: signoff-layout
 	$(MAKE) scan-shift SCAN_STAGE=6_final || failed="$$failed scan-shift"; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
 	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
+	$(MAKE) targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "signoff: misses:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 

@@ -102,6 +102,27 @@ the top's timing figures move by at most 0.3 ps (TT setup). Excerpts stand
 in ``runs/2026-12-22_signoff_s11_record_*.txt`` and
 ``runs/2026-12-22_signoff_s11_release_*.txt``.
 
+3.1 Cells that the frozen check counts as added
+-----------------------------------------------
+
+The 8 cells that the top's frozen check counts as added are the 8 spare
+tie-high cells that the patch joined (``spare_6_tiehix1``,
+``spare_7_tiehix1``, ``spare_19_tiehix1``, ``spare_27_tiehix1``,
+``spare_43_tiehix1``, ``spare_50_tiehix1``, ``spare_51_tiehix1`` and
+``spare_53_tiehix1``). They were found by comparing the two DEFs: both hold
+the same 155,523 components, and these 8 are the only cells that stand on no
+net in release 1.0's final DEF and on one in release 1.1's. A spare tie-high
+has no input and its output is left open, so before the patch none of its
+pins is connected. The other 11 spare cells of the patch had their inputs on
+their groups' tie-low nets already and are not counted. The comparison was
+made with a scratch script on ``build/base_1.0/source/build/fde_top/6_final.def``
+and the release build's ``build/fde_top/6_final.def``.
+
+The partition's refusal ("frozen.start is the final layout itself") was
+tried again with the sign-off command's version 1.6d, on release 1.1's
+partition against release 1.0's rebuilt final DEF with every kind kept. It
+still refuses, so the byte comparison stays the stand-in for release 1.1.
+
 4 Not checked
 =============
 
