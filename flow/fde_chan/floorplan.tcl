@@ -35,10 +35,10 @@ set cell_area [expr {$cell_area / ($dbu * $dbu)}]
 # core sits one row inside the outline.
 set width  $::env(CHAN_WIDTH)
 set margin $::env(CORE_MARGIN)
-set rows   [expr {int(ceil($cell_area / ($::env(CORE_UTILIZATION) / 100.0) / $width / $row_height))}]
+set rows   $::env(CHAN_ROWS)
 set height [expr {$rows * $row_height + 2 * $margin}]
-puts [format "floorplan: cell area %.1f um2, outline %.3f x %.3f um, %d rows" \
-  $cell_area $width $height $rows]
+puts [format "floorplan: cell area %.1f um2, outline %.3f x %.3f um, %d rows, %.1f%% of the core" \
+  $cell_area $width $height $rows [expr {100.0 * $cell_area / ($width * $rows * $row_height)}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $width $height] \

@@ -10,10 +10,12 @@ set ::env(CORNER)                 ss
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Width is set by the SRAM pair above each partition at the top, height by
-# the cell area of the scan-ready netlist.
+# Width is set by the SRAM pair above each partition at the top. The height
+# is release 1.0's, which the 58% target gave for the scan-ready netlist at
+# the RTL freeze, and which the outline goal and the frozen footprint hold.
 set ::env(CORE_UTILIZATION)       58
 set ::env(CHAN_WIDTH)             36.288
+set ::env(CHAN_ROWS)              917
 set ::env(CORE_MARGIN)            0.270
 
 set ::env(PIN_PITCH_NORTH)        0.192
