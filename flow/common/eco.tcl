@@ -52,6 +52,35 @@ if {$::env(ECO_SHIFT_HOLD)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   report_worst_slack -min -digits 1
 }
+
+# Output hold
+# Flat timing takes the output ports' budgets from the mean arrival over the
+# port registers of both levels, and reads hold there up to 30 ps worse than
+# the level alone in shift mode. A level can keep a margin of its own at its
+# outputs, through delay cells between the port buffer and the pin, named
+# and counted as hold buffers.
+if {[info exists ::env(OUTPUT_HOLD_MARGIN)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set padded 0
+  set cells 0
+  foreach port [all_outputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set added 0
+    while {[get_property $port slack_min] < $::env(OUTPUT_HOLD_MARGIN) && $added < 8} {
+      lassign [$bterm getFirstPinLocation] found x y
+      insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(OUTPUT_DELAY_CELL) \
+        -buffer_name hold -net_name hold_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
+    if {$added > 0} {
+      incr padded
+      incr cells $added
+    }
+  }
+  puts "eco: $cells delay cells at $padded outputs for $::env(OUTPUT_HOLD_MARGIN) ps of hold"
+}
 detailed_placement
 
 # Nets on any pin of a new, resized or moved cell lose their wires, and are

@@ -96,8 +96,9 @@ set ::env(CTS_SETUP_MARGIN)       0
 set ::env(LANE_INSERTION_LIMIT)   150
 
 # Flat timing reads hold 4 to 6 ps worse than the partition alone, so the
-# partition keeps 10 ps in hand at both corners.
-set ::env(HOLD_MARGIN)            10
+# partition keeps 6 ps in hand at both corners. Each ps above that pads the
+# delay lines and registered ports that meet hold narrowly.
+set ::env(HOLD_MARGIN)            6
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -111,7 +112,7 @@ set ::env(ROUTE_SETUP_MARGIN)     0
 # ----------------------------------------------------------------------------
 
 set ::env(ECO_SETUP_MARGIN)       0
-set ::env(ECO_HOLD_MARGIN)        10
+set ::env(ECO_HOLD_MARGIN)        6
 set ::env(ECO_SHIFT_HOLD)         1
 
 # Decaps are left out, since cells with metal of their own can break the

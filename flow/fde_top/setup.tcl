@@ -169,4 +169,11 @@ set ::env(ECO_HOLD_MARGIN)        10
 # at the ring bridge from 2.6 to 28.4 ps, for 5 ps of functional setup.
 set ::env(ECO_SHIFT_HOLD)         1
 
+# With the chains restitched along the trees, flat timing read hold at the
+# output ports in shift mode 30 ps worse than the top alone, against a
+# partition register as the budgets' reference. Only the outputs keep that
+# much in hand.
+set ::env(OUTPUT_HOLD_MARGIN)     40
+set ::env(OUTPUT_DELAY_CELL)      BUFx2_ASAP7_75t_R
+
 set ::env(FILL_CELLS)             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
