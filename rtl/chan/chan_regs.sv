@@ -5,6 +5,7 @@
 module chan_regs (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // Ring node access
   input  logic       reg_write,
@@ -46,20 +47,37 @@ module chan_regs (
   logic [7:0] noise_active;
   logic       pending;
   logic       load;
+  logic       noise_write;
+  logic       noise_clk;
 
   // Writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      soft_reset   <= 1'b0;
-      mod_shadow   <= '0;
-      noise_shadow <= NOISE_RESET;
+      soft_reset <= 1'b0;
+      mod_shadow <= '0;
     end else if (reg_write) begin
       case (reg_addr)
         ADDR_LANE_CTRL : soft_reset <= reg_wdata[0];
         ADDR_MOD       : mod_shadow <= reg_wdata[1:0];
-        ADDR_NOISE     : noise_shadow <= reg_wdata;
         default        : ;
       endcase
+    end
+  end
+
+  assign noise_write = reg_write && reg_addr == ADDR_NOISE;
+
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (noise_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    if (!rst_n) begin
+      noise_shadow <= NOISE_RESET;
+    end else begin
+      noise_shadow <= reg_wdata;
     end
   end
 

@@ -70,7 +70,7 @@ module equalizer
   end
 
   // ----------------------------------------------------------------------------
-  // Stage valids and block numbers
+  // Stage valids
   // ----------------------------------------------------------------------------
 
   logic [7:1]         valid_pipe;
@@ -89,28 +89,15 @@ module equalizer
       valid_pipe <= '0;
       first_pipe <= '0;
       last_pipe  <= '0;
-      block_1    <= '0;
-      block_3    <= '0;
-      block_7    <= '0;
       position_5 <= '0;
       issued     <= '0;
       ready_4    <= 1'b0;
-      ready_7    <= 1'b0;
     end else begin
       valid_pipe <= {valid_pipe[6:1], bin_valid};
       first_pipe <= {first_pipe[6:1], bin_valid & bin_first};
       last_pipe  <= {last_pipe[6], valid_pipe[5] & (&position_5)};
 
-      if (bin_valid & bin_first) begin
-        block_1 <= bin_block;
-      end
-      if (first_pipe[2]) begin
-        block_3 <= block_1;
-      end
-      if (first_pipe[6]) begin
-        block_7 <= block_3;
-      end
-
+      // The bin position loads in nearly every cycle and has no gate
       if (first_pipe[4]) begin
         position_5 <= '0;
       end else if (valid_pipe[5]) begin
@@ -126,9 +113,64 @@ module equalizer
       if (first_pipe[3]) begin
         ready_4 <= coef_ready;
       end
-      if (first_pipe[6]) begin
-        ready_7 <= ready_4;
-      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Block numbers and readiness
+  // ----------------------------------------------------------------------------
+
+  logic block_load;
+  logic block_clk;
+  logic block_3_clk;
+  logic block_7_clk;
+
+  assign block_load = bin_valid & bin_first;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  clock_gate u_block_3_gate (
+    .clk         (clk),
+    .enable      (first_pipe[2] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_3_clk)
+  );
+
+  clock_gate u_block_7_gate (
+    .clk         (clk),
+    .enable      (first_pipe[6] | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_7_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    if (!rst_n) begin
+      block_1 <= '0;
+    end else begin
+      block_1 <= bin_block;
+    end
+  end
+
+  always_ff @(posedge block_3_clk) begin
+    if (!rst_n) begin
+      block_3 <= '0;
+    end else begin
+      block_3 <= block_1;
+    end
+  end
+
+  always_ff @(posedge block_7_clk) begin
+    if (!rst_n) begin
+      block_7 <= '0;
+      ready_7 <= 1'b0;
+    end else begin
+      block_7 <= block_3;
+      ready_7 <= ready_4;
     end
   end
 
@@ -152,11 +194,11 @@ module equalizer
   );
 
   // The block's phase is taken at its first bin and held for all its bins.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge block_clk) begin
     if (!rst_n) begin
       cosine_q <= 14'sd4096;
       sine_q   <= '0;
-    end else if (bin_valid & bin_first) begin
+    end else begin
       cosine_q <= cosine;
       sine_q   <= sine;
     end

@@ -229,6 +229,7 @@ module fde_chan
   framer u_framer (
     .clk             (clk),
     .rst_n           (pipe_rst_n),
+    .scan_en         (scan_en),
     .capture_valid   (capture_valid),
     .capture_first   (capture_first),
     .capture_frame   (capture_sample[LANE_W-1]),
@@ -319,6 +320,7 @@ module fde_chan
   ring_node u_ring_node (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
@@ -333,6 +335,7 @@ module fde_chan
   chan_regs u_chan_regs (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),

@@ -7,6 +7,7 @@ module framer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Capture FIFO read side
   input  logic               capture_valid,
@@ -56,15 +57,28 @@ module framer
   assign restart    = capture_first & (capture_position != '0);
   assign next_block = capture_frame ? '0 : last_block + 1'b1;
 
+  logic decide_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_position <= '0;
-      last_block       <= BLOCK_W'(BLOCKS_PER_FRAME - 1);
     end else begin
       capture_position <= capture_first ? LOG2N'(1) : capture_position + 1'b1;
-      if (decide) begin
-        last_block <= next_block;
-      end
+    end
+  end
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (decide | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    if (!rst_n) begin
+      last_block <= BLOCK_W'(BLOCKS_PER_FRAME - 1);
+    end else begin
+      last_block <= next_block;
     end
   end
 
@@ -106,12 +120,27 @@ module framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_queue <= '{default: '0};
-    end else if (decide) begin
-      forward_queue[forward_write] <= next_block;
+  // One gate per entry
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_forward
+    logic               entry_clk;
+    logic [BLOCK_W-1:0] tag;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((decide && forward_write == 2'(entry)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        tag <= '0;
+      end else begin
+        tag <= next_block;
+      end
     end
+
+    assign forward_queue[entry] = tag;
   end
 
   // ----------------------------------------------------------------------------
@@ -149,12 +178,26 @@ module framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inverse_queue <= '{default: '0};
-    end else if (inverse_push) begin
-      inverse_queue[inverse_write] <= {equalized_ready, equalized_block};
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_inverse
+    logic             entry_clk;
+    logic [BLOCK_W:0] tag;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((inverse_push && inverse_write == 2'(entry)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        tag <= '0;
+      end else begin
+        tag <= {equalized_ready, equalized_block};
+      end
     end
+
+    assign inverse_queue[entry] = tag;
   end
 
   // ----------------------------------------------------------------------------

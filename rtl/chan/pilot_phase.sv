@@ -54,26 +54,13 @@ module pilot_phase
     if (!rst_n) begin
       state        <= IDLE;
       symbol_valid <= 1'b0;
-      symbol_index <= '0;
-      symbol_ready <= 1'b0;
       term_valid   <= 1'b0;
-      term_index   <= '0;
-      term_ready   <= 1'b0;
       block_ready  <= 1'b0;
-      iteration    <= '0;
       pilot_valid  <= 1'b0;
     end else begin
       symbol_valid <= uw_valid;
       term_valid   <= symbol_valid;
       pilot_valid  <= 1'b0;
-      if (uw_valid) begin
-        symbol_index <= uw_index;
-        symbol_ready <= uw_ready;
-      end
-      if (symbol_valid) begin
-        term_index <= symbol_index;
-        term_ready <= symbol_ready;
-      end
 
       // Each CORDIC step takes two cycles, a shift and an add, to keep the
       // variable shift and the adder out of one cycle.
@@ -85,14 +72,12 @@ module pilot_phase
           end
         end
         ROTATE : begin
-          state     <= SHIFT;
-          iteration <= '0;
+          state <= SHIFT;
         end
         SHIFT : begin
           state <= STEP;
         end
         STEP : begin
-          iteration <= iteration + 1'b1;
           if (iteration == 4'(ITERATIONS - 1)) begin
             state <= DONE;
           end else begin
@@ -106,22 +91,6 @@ module pilot_phase
       endcase
     end
   end
-
-  // ----------------------------------------------------------------------------
-  // Gated clock
-  // ----------------------------------------------------------------------------
-
-  logic work_enable;
-  logic work_clk;
-
-  assign work_enable = uw_valid | symbol_valid | term_valid | (state != IDLE) | ~rst_n;
-
-  clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (work_enable),
-    .test_enable (scan_en),
-    .gated_clk   (work_clk)
-  );
 
   // ----------------------------------------------------------------------------
   // Correlation terms
@@ -177,69 +146,152 @@ module pilot_phase
   end
 
   // ----------------------------------------------------------------------------
+  // Gated clocks
+  // ----------------------------------------------------------------------------
+
+  logic rotate;
+  logic shift;
+  logic step;
+  logic done;
+  logic symbol_clk;
+  logic term_clk;
+  logic vector_clk;
+  logic angle_clk;
+  logic shift_clk;
+  logic error_clk;
+
+  assign rotate = state == ROTATE;
+  assign shift  = state == SHIFT;
+  assign step   = state == STEP;
+  assign done   = state == DONE;
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (uw_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (symbol_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (term_valid | (rotate & x[ACC_W-1]) | step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (rotate | step | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (angle_clk)
+  );
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (done | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  // ----------------------------------------------------------------------------
   // Gated registers
   // ----------------------------------------------------------------------------
 
-  always_ff @(posedge work_clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (!rst_n) begin
-      symbol_re  <= '0;
-      symbol_im  <= '0;
+      symbol_index <= '0;
+      symbol_ready <= 1'b0;
+      symbol_re    <= '0;
+      symbol_im    <= '0;
+    end else begin
+      symbol_index <= uw_index;
+      symbol_ready <= uw_ready;
+      symbol_re    <= uw_data[15:0];
+      symbol_im    <= uw_data[31:16];
+    end
+  end
+
+  always_ff @(posedge term_clk) begin
+    if (!rst_n) begin
+      term_index <= '0;
+      term_ready <= 1'b0;
       term_re_q  <= '0;
       term_im_q  <= '0;
-      x          <= '0;
-      y          <= '0;
-      z          <= '0;
+    end else begin
+      term_index <= symbol_index;
+      term_ready <= symbol_ready;
+      term_re_q  <= term_re;
+      term_im_q  <= term_im;
+    end
+  end
+
+  // A CORDIC step or a negation takes priority over an accumulation in the
+  // same cycle, as it did when all these registers shared one gate.
+  always_ff @(posedge vector_clk) begin
+    if (!rst_n) begin
+      x <= '0;
+      y <= '0;
+    end else if (step) begin
+      if (y >= 0) begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+      end else begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+      end
+    end else if (rotate && x < 0) begin
+      x <= -x;
+      y <= -y;
+    end else begin
+      x <= (term_index == '0 ? '0 : x) + ACC_W'(term_re_q);
+      y <= (term_index == '0 ? '0 : y) + ACC_W'(term_im_q);
+    end
+  end
+
+  always_ff @(posedge angle_clk) begin
+    if (!rst_n) begin
+      z         <= '0;
+      iteration <= '0;
+    end else if (step) begin
+      z         <= (y >= 0) ? z + arctangent : z - arctangent;
+      iteration <= iteration + 1'b1;
+    end else begin
+      z         <= (x < 0) ? 16'h8000 : 16'h0000;
+      iteration <= '0;
+    end
+  end
+
+  always_ff @(posedge shift_clk) begin
+    if (!rst_n) begin
       x_shifted  <= '0;
       y_shifted  <= '0;
       arctangent <= '0;
-      pilot_err  <= '0;
     end else begin
-      if (uw_valid) begin
-        symbol_re <= uw_data[15:0];
-        symbol_im <= uw_data[31:16];
-      end
+      x_shifted  <= x >>> iteration;
+      y_shifted  <= y >>> iteration;
+      arctangent <= arctangent_next;
+    end
+  end
 
-      if (symbol_valid) begin
-        term_re_q <= term_re;
-        term_im_q <= term_im;
-      end
-
-      if (term_valid) begin
-        x <= (term_index == '0 ? '0 : x) + ACC_W'(term_re_q);
-        y <= (term_index == '0 ? '0 : y) + ACC_W'(term_im_q);
-      end
-
-      if (state == ROTATE) begin
-        if (x < 0) begin
-          x <= -x;
-          y <= -y;
-          z <= 16'h8000;
-        end else begin
-          z <= 16'h0000;
-        end
-      end
-
-      if (state == SHIFT) begin
-        x_shifted  <= x >>> iteration;
-        y_shifted  <= y >>> iteration;
-        arctangent <= arctangent_next;
-      end
-
-      if (state == STEP) begin
-        if (y >= 0) begin
-          x <= x + y_shifted;
-          y <= y - x_shifted;
-          z <= z + arctangent;
-        end else begin
-          x <= x - y_shifted;
-          y <= y + x_shifted;
-          z <= z - arctangent;
-        end
-      end
-
-      if (state == DONE) begin
-        pilot_err <= 12'((z + 16'd8) >> 4);
-      end
+  always_ff @(posedge error_clk) begin
+    if (!rst_n) begin
+      pilot_err <= '0;
+    end else begin
+      pilot_err <= 12'((z + 16'd8) >> 4);
     end
   end
 

@@ -7,6 +7,7 @@ module ring_node
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [RING_W-1:0] ring_in_data,
   input  logic              ring_in_valid,
   output logic [RING_W-1:0] ring_out_data,
@@ -55,16 +56,30 @@ module ring_node
       byte_index   <= 2'd0;
       access       <= 1'b0;
       access_write <= 1'b0;
-      reg_addr     <= '0;
     end else if (in_valid) begin
       byte_index <= (byte_index == 2'd2) ? 2'd0 : byte_index + 2'd1;
       if (header) begin
         access       <= target;
         access_write <= in_data[WRITE_BIT];
       end
-      if (address) begin
-        reg_addr <= in_data;
-      end
+    end
+  end
+
+  // Address register
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n) begin
+      reg_addr <= '0;
+    end else begin
+      reg_addr <= in_data;
     end
   end
 

@@ -421,6 +421,7 @@ module fde_top
   ring_node u_ring_node (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
     .ring_in_data   (bridge_data),
     .ring_in_valid  (bridge_valid),
     .ring_out_data  (ring_data[0]),
