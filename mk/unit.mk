@@ -52,7 +52,7 @@ reacquire_EXTRA := --timescale 1ps/1fs
 
 UNIT_TESTS += ring
 ring_TOP   := ring_tb
-ring_FILES := rtl/fde_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
+ring_FILES := rtl/fde_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv rtl/common/async_fifo.sv \
               rtl/common/ring_node.sv rtl/top/ring_bridge.sv $(wildcard tb/cells/*.sv) tests/unit/infra/ring_tb.sv
 ring_RUNS  := $(foreach seed,1 2 3 4,+seed=$(seed),+jitter_ps=100)
 ring_EXTRA := --timescale 1ps/1fs

@@ -9,6 +9,7 @@ module async_fifo #(
   localparam int PTR_W  = ADDR_W + 1
 ) (
   input  logic             write_clk,
+  input  logic             scan_en,
   input  logic             write_rst_n,
   input  logic             write_open,
   input  logic             write_valid,
@@ -60,10 +61,24 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_rst_n && accept) begin
-      storage[write_binary[ADDR_W-1:0]] <= write_data;
+  // One gate per entry. The entries have no reset, so the gate stays
+  // closed in reset.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_entry_gate (
+      .clk         (write_clk),
+      .enable      (write_rst_n && accept && write_binary[ADDR_W-1:0] == ADDR_W'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_data;
     end
+
+    assign storage[entry] = word;
   end
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module deskew_control
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic [CHANNELS-1:0]                ready,
   input  logic [CHANNELS-1:0]                start,
   input  logic [CHANNELS-1:0]                started,
@@ -157,23 +158,15 @@ module deskew_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= IDLE;
-      members        <= '0;
       change_pending <= 1'b0;
       window_open    <= 1'b0;
-      window_count   <= '0;
       timed_out      <= 1'b0;
-      read_pointer   <= '0;
-      position       <= '0;
       pattern        <= '0;
     end else if (flush) begin
       state          <= (ready != '0) ? ALIGN : IDLE;
-      members        <= ready;
       change_pending <= 1'b0;
       window_open    <= 1'b0;
-      window_count   <= '0;
       timed_out      <= state == ALIGN && !set_changed && !overflow_seen;
-      read_pointer   <= '0;
-      position       <= '0;
       pattern        <= '0;
     end else begin
       case (state)
@@ -182,18 +175,14 @@ module deskew_control
             state       <= FILL;
             timed_out   <= 1'b0;
             window_open <= 1'b0;
-          end else if (window_open) begin
-            window_count <= window_count + 1'b1;
-          end else if (start != '0) begin
-            window_open  <= 1'b1;
-            window_count <= 9'd1;
+          end else if (!window_open && start != '0) begin
+            window_open <= 1'b1;
           end
         end
         FILL: begin
           if (filled) begin
-            state    <= RUN;
-            position <= '0;
-            pattern  <= '0;
+            state   <= RUN;
+            pattern <= '0;
           end
         end
         RUN: begin
@@ -203,16 +192,90 @@ module deskew_control
           if (pattern == 2'd3) begin
             pattern <= '0;
           end else begin
-            pattern  <= pattern + 1'b1;
-            position <= (position == POSITION_W'(FRAME - 1)) ? '0 : position + 1'b1;
-            if (position[0]) begin
-              read_pointer <= read_pointer + 1'b1;
-            end
+            pattern <= pattern + 1'b1;
           end
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Members, window count, frame position and read pointer
+  // ---------------------------------------------------------------------------
+
+  // Each bank is loaded by a flush, by the reset, or in its own states. A
+  // flush takes priority over every state.
+  logic counting;
+  logic advancing;
+  logic members_clk;
+  logic window_clk;
+  logic position_clk;
+  logic pointer_clk;
+
+  assign counting  = state == ALIGN && !all_started && (window_open || start != '0);
+  assign advancing = state == RUN && pattern != 2'd3;
+
+  clock_gate u_members_gate (
+    .clk         (clk),
+    .enable      (flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (members_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (counting || flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      ((state == FILL && filled) || advancing || flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      ((advancing && position[0]) || flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge members_clk) begin
+    if (!rst_n) begin
+      members <= '0;
+    end else begin
+      members <= ready;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n || flush) begin
+      window_count <= '0;
+    end else if (window_open) begin
+      window_count <= window_count + 1'b1;
+    end else begin
+      window_count <= 9'd1;
+    end
+  end
+
+  always_ff @(posedge position_clk) begin
+    if (!rst_n || flush || state == FILL) begin
+      position <= '0;
+    end else begin
+      position <= (position == POSITION_W'(FRAME - 1)) ? '0 : position + 1'b1;
+    end
+  end
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n || flush) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 1'b1;
     end
   end
 

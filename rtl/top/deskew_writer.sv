@@ -70,10 +70,22 @@ module deskew_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((started || start) && in_valid && (!half || start)) begin
-      symbol_a <= {in_first, in_data};
-    end
+  // The first symbol of a pair has no reset, so its gate stays closed in
+  // reset.
+  logic first_load;
+  logic first_clk;
+
+  assign first_load = (started || start) && in_valid && (!half || start);
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    symbol_a <= {in_first, in_data};
   end
 
   // ---------------------------------------------------------------------------
@@ -164,15 +176,28 @@ module deskew_writer
 
   logic [PAIR_W-1:0] write_word;
 
+  logic pointer_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      sram_wen      <= 1'b0;
-      write_pointer <= '0;
+      sram_wen <= 1'b0;
     end else begin
       sram_wen <= pop;
-      if (pop) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
+    end
+  end
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pop || flush || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n || flush) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 

@@ -412,6 +412,7 @@ module fde_top
     .ring_out_valid  (ring_out_valid),
     .core_clk        (clk),
     .core_rst_n      (top_rst_n),
+    .scan_en         (scan_en),
     .chain_out_data  (bridge_data),
     .chain_out_valid (bridge_valid),
     .chain_in_data   (ring_data[CHANNELS]),
@@ -436,6 +437,7 @@ module fde_top
   top_regs u_top_regs (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
@@ -566,6 +568,7 @@ module fde_top
   deskew_control u_deskew_control (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .ready            (coef_ready),
     .start            (writer_start),
     .started          (writer_started),
@@ -590,6 +593,7 @@ module fde_top
   remapper u_remapper (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .symbol          (symbol),
     .symbol_valid    (symbol_valid),
     .symbol_frame    (symbol_frame),

@@ -7,6 +7,7 @@ module remapper
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic [CHANNELS-1:0][LLR_SYM_W-1:0] symbol,
   input  logic [CHANNELS-1:0]                symbol_valid,
   input  logic                               symbol_frame,
@@ -56,10 +57,19 @@ module remapper
   // A tagged load switches the map on the frame's first symbol itself
   assign map_used = input_load ? map_shadow : map_active;
 
-  always_ff @(posedge clk) begin
+  logic map_clk;
+
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (input_load || map_load_now || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
     if (!rst_n) begin
       map_active <= IDENTITY;
-    end else if (input_load || map_load_now) begin
+    end else begin
       map_active <= map_shadow;
     end
   end

@@ -15,6 +15,7 @@ module ring_bridge
   output logic              ring_out_valid,
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              scan_en,
   output logic [RING_W-1:0] chain_out_data,
   output logic              chain_out_valid,
   input  logic [RING_W-1:0] chain_in_data,
@@ -134,12 +135,10 @@ module ring_bridge
     if (!ring_pin_rst_n) begin
       pin_index        <= 2'd0;
       pin_accept       <= 1'b0;
-      pin_packet       <= '0;
       pin_packet_valid <= 1'b0;
     end else begin
       pin_packet_valid <= 1'b0;
       if (pin_valid) begin
-        pin_packet <= {pin_packet[PACKET_W-RING_W-1:0], pin_data};
         if (pin_index == 2'd0) begin
           pin_index  <= 2'd1;
           pin_accept <= ring_live;
@@ -153,22 +152,58 @@ module ring_bridge
     end
   end
 
+  logic pin_packet_clk;
+
+  clock_gate u_pin_packet_gate (
+    .clk         (ring_clk),
+    .enable      (pin_valid || !ring_pin_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pin_packet_clk)
+  );
+
+  always_ff @(posedge pin_packet_clk) begin
+    if (!ring_pin_rst_n) begin
+      pin_packet <= '0;
+    end else begin
+      pin_packet <= {pin_packet[PACKET_W-RING_W-1:0], pin_data};
+    end
+  end
+
   // Output shifter, loaded during the last byte of the previous packet
+  logic ring_shifting;
+  logic ring_shift_clk;
+
+  assign ring_shifting = ring_shift_count != 2'd0;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_pin_rst_n) begin
-      ring_shift       <= '0;
       ring_shift_count <= 2'd0;
       ring_out_valid   <= 1'b0;
     end else if (return_packet_valid) begin
-      ring_shift       <= return_packet;
       ring_shift_count <= 2'd2;
       ring_out_valid   <= 1'b1;
-    end else if (ring_shift_count != 2'd0) begin
-      ring_shift       <= ring_shift << RING_W;
+    end else if (ring_shifting) begin
       ring_shift_count <= ring_shift_count - 2'd1;
       ring_out_valid   <= 1'b1;
     end else begin
       ring_out_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_ring_shift_gate (
+    .clk         (ring_clk),
+    .enable      (return_packet_valid || ring_shifting || !ring_pin_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_shift_clk)
+  );
+
+  always_ff @(posedge ring_shift_clk) begin
+    if (!ring_pin_rst_n) begin
+      ring_shift <= '0;
+    end else if (return_packet_valid) begin
+      ring_shift <= return_packet;
+    end else begin
+      ring_shift <= ring_shift << RING_W;
     end
   end
 
@@ -203,12 +238,10 @@ module ring_bridge
     if (!core_rst_n) begin
       chain_index        <= 2'd0;
       chain_accept       <= 1'b0;
-      chain_packet       <= '0;
       chain_packet_valid <= 1'b0;
     end else begin
       chain_packet_valid <= 1'b0;
       if (chain_valid) begin
-        chain_packet <= {chain_packet[PACKET_W-RING_W-1:0], chain_data};
         if (chain_index == 2'd0) begin
           chain_index  <= 2'd1;
           chain_accept <= core_open;
@@ -222,21 +255,57 @@ module ring_bridge
     end
   end
 
+  logic chain_packet_clk;
+
+  clock_gate u_chain_packet_gate (
+    .clk         (core_clk),
+    .enable      (chain_valid || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chain_packet_clk)
+  );
+
+  always_ff @(posedge chain_packet_clk) begin
+    if (!core_rst_n) begin
+      chain_packet <= '0;
+    end else begin
+      chain_packet <= {chain_packet[PACKET_W-RING_W-1:0], chain_data};
+    end
+  end
+
+  logic core_shifting;
+  logic core_shift_clk;
+
+  assign core_shifting = core_shift_count != 2'd0;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_shift       <= '0;
       core_shift_count <= 2'd0;
       chain_out_valid  <= 1'b0;
     end else if (core_packet_valid) begin
-      core_shift       <= core_packet;
       core_shift_count <= 2'd2;
       chain_out_valid  <= 1'b1;
-    end else if (core_shift_count != 2'd0) begin
-      core_shift       <= core_shift << RING_W;
+    end else if (core_shifting) begin
       core_shift_count <= core_shift_count - 2'd1;
       chain_out_valid  <= 1'b1;
     end else begin
       chain_out_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_core_shift_gate (
+    .clk         (core_clk),
+    .enable      (core_packet_valid || core_shifting || !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (core_shift_clk)
+  );
+
+  always_ff @(posedge core_shift_clk) begin
+    if (!core_rst_n) begin
+      core_shift <= '0;
+    end else if (core_packet_valid) begin
+      core_shift <= core_packet;
+    end else begin
+      core_shift <= core_shift << RING_W;
     end
   end
 
@@ -251,6 +320,7 @@ module ring_bridge
     .DEPTH (DEPTH)
   ) u_inbound (
     .write_clk   (ring_clk),
+    .scan_en     (scan_en),
     .write_rst_n (ring_side_rst_n),
     .write_open  (ring_live),
     .write_valid (pin_packet_valid),
@@ -267,6 +337,7 @@ module ring_bridge
     .DEPTH (DEPTH)
   ) u_outbound (
     .write_clk   (core_clk),
+    .scan_en     (scan_en),
     .write_rst_n (core_side_rst_n),
     .write_open  (core_open),
     .write_valid (chain_packet_valid),

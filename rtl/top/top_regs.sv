@@ -7,6 +7,7 @@ module top_regs
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       reg_write,
   input  logic [7:0]                 reg_addr,
   input  logic [7:0]                 reg_wdata,
@@ -58,26 +59,81 @@ module top_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map_shadow     <= CHMAP_RESET;
-      loop_shadow    <= LOOP_RESET;
       loop_on_shadow <= LOOP_CTRL_RESET;
-      for (int c = 0; c < CHANNELS; c++) begin
-        est_noise[c] <= NOISE_RESET;
-      end
-    end else if (reg_write) begin
-      case (reg_addr)
-        ADDR_CHMAP0:    map_shadow[7:0]   <= reg_wdata;
-        ADDR_CHMAP1:    map_shadow[15:8]  <= reg_wdata;
-        ADDR_CHMAP2:    map_shadow[23:16] <= reg_wdata;
-        ADDR_LOOP:      loop_shadow       <= reg_wdata;
-        ADDR_LOOP_CTRL: loop_on_shadow    <= reg_wdata[0];
-        default: begin
-          if (reg_addr[7:3] == ADDR_NOISE[7:3]) begin
-            est_noise[reg_addr[2:0]] <= reg_wdata;
-          end
-        end
-      endcase
+    end else if (reg_write && reg_addr == ADDR_LOOP_CTRL) begin
+      loop_on_shadow <= reg_wdata[0];
     end
+  end
+
+  // One gate per byte register
+  logic loop_write;
+  logic loop_clk;
+
+  assign loop_write = reg_write && reg_addr == ADDR_LOOP;
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    if (!rst_n) begin
+      loop_shadow <= LOOP_RESET;
+    end else begin
+      loop_shadow <= reg_wdata;
+    end
+  end
+
+  for (genvar byte_index = 0; byte_index < 3; byte_index++) begin : gen_map
+    logic       map_write;
+    logic       map_clk;
+    logic [7:0] value;
+
+    assign map_write = reg_write && reg_addr == ADDR_CHMAP0 + 8'(byte_index);
+
+    clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (map_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk) begin
+      if (!rst_n) begin
+        value <= CHMAP_RESET[8*byte_index +: 8];
+      end else begin
+        value <= reg_wdata;
+      end
+    end
+
+    assign map_shadow[8*byte_index +: 8] = value;
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_noise
+    logic       noise_write;
+    logic       noise_clk;
+    logic [7:0] value;
+
+    assign noise_write = reg_write && reg_addr == ADDR_NOISE + 8'(c);
+
+    clock_gate u_noise_gate (
+      .clk         (clk),
+      .enable      (noise_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (noise_clk)
+    );
+
+    always_ff @(posedge noise_clk) begin
+      if (!rst_n) begin
+        value <= NOISE_RESET;
+      end else begin
+        value <= reg_wdata;
+      end
+    end
+
+    assign est_noise[c] = value;
   end
 
   // Status, an overflow in the cycle of its clear stays set
@@ -124,11 +180,20 @@ module top_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gain_clk;
+
+  clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (load_top || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (!rst_n) begin
       loop_gain <= LOOP_RESET;
       loop_on   <= LOOP_CTRL_RESET;
-    end else if (load_top) begin
+    end else begin
       loop_gain <= loop_shadow;
       loop_on   <= loop_on_shadow;
     end

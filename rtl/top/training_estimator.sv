@@ -75,13 +75,11 @@ module training_estimator
     if (!rst_n) begin
       pointer <= '0;
       busy    <= 1'b0;
-      count   <= '0;
     end else if (busy) begin
       if (selected_clear || !selected_valid) begin
         busy    <= 1'b0;
         pointer <= pointer + 1'b1;
       end else begin
-        count <= count + 1'b1;
         if (count == LOG2N'(N - 1)) begin
           busy    <= 1'b0;
           pointer <= pointer + 1'b1;
@@ -90,7 +88,26 @@ module training_estimator
     end else if (selected_clear || (turn_over && !start)) begin
       pointer <= pointer + 1'b1;
     end else if (start) begin
-      busy  <= 1'b1;
+      busy <= 1'b1;
+    end
+  end
+
+  // The bin count moves only with an accepted bin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (busy) begin
+      count <= count + 1'b1;
+    end else begin
       count <= LOG2N'(1);
     end
   end
@@ -171,12 +188,23 @@ module training_estimator
   logic signed [17:0]      h_re [4:12];
   logic signed [17:0]      h_im [4:12];
 
+  // The held noise factor has no reset, so its gate stays closed in reset.
+  logic noise_clk;
+
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    noise_hold <= est_noise[pointer];
+  end
+
   always_ff @(posedge gated_clk) begin
     y_re_1 <= train_data[pointer][BIN_W-1:0];
     y_im_1 <= train_data[pointer][2*BIN_W-1:BIN_W];
-    if (start) begin
-      noise_hold <= est_noise[pointer];
-    end
     noise[1] <= start ? est_noise[pointer] : noise_hold;
     for (int stage = 2; stage <= 5; stage++) begin
       noise[stage] <= noise[stage-1];

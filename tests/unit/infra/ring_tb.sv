@@ -59,6 +59,7 @@ module ring_tb;
     .ring_out_valid  (ring_out_valid),
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .scan_en         (1'b0),
     .chain_out_data  (link_data[0]),
     .chain_out_valid (link_valid[0]),
     .chain_in_data   (link_data[NODES]),
@@ -79,6 +80,7 @@ module ring_tb;
     ring_node u_node (
       .clk            (core_clk),
       .rst_n          (core_rst_n),
+      .scan_en        (1'b0),
       .ring_in_data   (link_data[node]),
       .ring_in_valid  (link_valid[node]),
       .ring_out_data  (link_data[node+1]),

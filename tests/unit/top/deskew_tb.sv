@@ -101,6 +101,7 @@ module deskew_tb;
   deskew_control u_control (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .ready            (ready),
     .start            (start),
     .started          (started),
@@ -125,6 +126,7 @@ module deskew_tb;
   remapper u_remapper (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .symbol          (symbol),
     .symbol_valid    (symbol_valid),
     .symbol_frame    (symbol_frame),
