@@ -263,8 +263,8 @@ source that it samples is a register.
 A reset synchronizer (``reset_sync``) asserts at once and releases after two
 edges of its own clock, so a domain whose clock starts late still sees its
 reset. All other registers have synchronous resets, because no ASAP7 scan
-flip-flop has an asynchronous one. Every clock gate's enable is forced on
-while its domain is in reset.
+flip-flop has an asynchronous one. The gate of every bank that a reset
+clears is forced on while that reset is asserted (section 2.6).
 
 The synchronized core reset reaches every partition's ``rst_n`` and the top's
 own core logic through pipelines of equal depth (section 5.9), so that both
@@ -375,6 +375,316 @@ interface document, section 2.2.
    * - top ``phase``
      - core reset
      - 0
+
+2.6 Clock gating
+----------------
+
+Every register bank that holds its value in at least a quarter of the
+workload's cycles and is at least 4 bits wide is clocked through the
+``clock_gate`` wrapper. ASAP7 has no flip-flop with an enable, so an enabled
+bit without a gate costs an AO22 multiplexer. In the kit's LEF the AO22x1 is
+0.486 um by 0.270 um (0.131 um2) and the ICGx1 is 0.972 um by 0.270 um
+(0.262 um2), the area of two multiplexer bits. A gate over the bank width of
+4 bits therefore saves at least its own area, which leaves room for its
+enable logic and its share of the clock tree.
+
+A gate's enable is the OR of every condition under which any bit of its bank
+may change: the functional load, each synchronous reset or clear (the
+deskew flush, the pipeline reset that a lane soft reset asserts) and the
+reset of the domain. The reset and clear terms are the same signals that the
+registers' synchronous resets use, never registered copies, so a reset of a
+single cycle reaches the bank. A bank without a reset (FIFO entries, the
+deskew writer's first symbol, the estimator's held noise factor) has no reset
+term, because it does not change in reset. The test enable is ``scan_en``.
+Under the gated clock each register is written without an enable of its
+own, so synthesis leaves no multiplexer, and the reset keeps its priority in
+the register's process. Where several conditions load one bank, they keep
+the priority that they had without the gate.
+
+Each enable is an OR of signals that exist without the gate, with at most a
+state decode or an address compare in front of it, because every enable
+path must meet setup at SS in both modes against the gate's early clock
+without a timing exception. The layout checks these paths.
+
+A bank's load share is the number of cycles of its clock in which the
+gate's enable is high, over all cycles of that clock. A probe bound to every
+``clock_gate`` instance counts both (``make gating-shares``) in the sign-off
+power runs: the partition testbench's ``+test=stream`` run (5,577 core
+cycles) and the top testbench's ``+test=workload`` run (14,641 core cycles,
+689 ring cycles). Both counts include the reset, in which every reset bank's
+gate is open. Every candidate bank was gated and measured first, and a bank
+that loads in more than 75% of the cycles stays ungated.
+
+The gated banks of the partition are given in the following table, with
+their shares from the stream run. Every enable also holds the reset of the
+bank (the pipeline reset, or ``rst_n`` for the ring node and the channel
+registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 7 17 12
+
+   * - Gate
+     - Bank
+     - Bits
+     - Enable
+     - Share
+   * - ``u_pilot_phase.u_symbol_gate``
+     - ``symbol_re``, ``symbol_im``, ``symbol_index``, ``symbol_ready``
+     - 35
+     - ``uw_valid``
+     - 12.1%
+   * - ``u_pilot_phase.u_term_gate``
+     - ``term_re_q``, ``term_im_q``, ``term_index``, ``term_ready``
+     - 39
+     - ``symbol_valid``
+     - 12.0%
+   * - ``u_pilot_phase.u_vector_gate``
+     - ``x``, ``y``
+     - 48
+     - ``term_valid``, ``ROTATE`` with x below 0, ``STEP``
+     - 49.8%
+   * - ``u_pilot_phase.u_angle_gate``
+     - ``z``, ``iteration``
+     - 20
+     - ``ROTATE``, ``STEP``
+     - 38.1%
+   * - ``u_pilot_phase.u_shift_gate``
+     - ``x_shifted``, ``y_shifted``, ``arctangent``
+     - 64
+     - ``SHIFT``
+     - 35.2%
+   * - ``u_pilot_phase.u_error_gate``
+     - ``pilot_err``
+     - 12
+     - ``DONE``
+     - 3.3%
+   * - ``u_equalizer.u_block_gate``
+     - ``cosine_q``, ``sine_q``, ``block_1``
+     - 33
+     - first bin of a block
+     - 3.4%
+   * - ``u_equalizer.u_block_3_gate``
+     - ``block_3``
+     - 5
+     - ``first_pipe[2]``
+     - 3.4%
+   * - ``u_equalizer.u_block_7_gate``
+     - ``block_7``, ``ready_7``
+     - 6
+     - ``first_pipe[6]``
+     - 3.4%
+   * - ``u_equalizer.u_train_gate``
+     - ``train_data``
+     - 32
+     - bins of block 0
+     - 3.8%
+   * - ``u_framer.u_block_gate``
+     - ``last_block``
+     - 5
+     - ``decide``
+     - 3.5%
+   * - ``u_framer.gen_forward[0..3].u_entry_gate``
+     - one forward tag entry each
+     - 4 x 5
+     - ``decide`` at that entry
+     - 1.1% each
+   * - ``u_framer.gen_inverse[0..3].u_entry_gate``
+     - one inverse tag entry each
+     - 4 x 6
+     - ``inverse_push`` at that entry
+     - 1.1% each
+   * - ``u_chan_regs.u_noise_gate``
+     - ``noise_shadow``
+     - 8
+     - write of ``NOISE``
+     - 0.3%
+   * - ``u_ring_node.u_address_gate``
+     - ``reg_addr``
+     - 8
+     - address byte
+     - 0.8%
+
+The gated banks of the top are given in the following table, with their
+shares from the workload run. Every enable holds the top's core reset, or
+the ring pin reset for the two banks on ``ring_clk``, apart from the banks
+without a reset named above. The deskew writers' and the FIFO entries'
+shares are the range over their instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 7 17 12
+
+   * - Gate
+     - Bank
+     - Bits
+     - Enable
+     - Share
+   * - ``gen_writer[*].u_deskew_writer.gen_hold[*].u_entry_gate``
+     - one holding buffer word each
+     - 64 x 50
+     - ``keep`` at that entry
+     - 2.6% to 2.8%
+   * - ``gen_writer[*].u_deskew_writer.u_first_gate``
+     - ``symbol_a``
+     - 8 x 25
+     - first symbol of a pair (no reset)
+     - 16.0% to 18.1%
+   * - ``gen_writer[*].u_deskew_writer.u_pointer_gate``
+     - ``write_pointer``
+     - 8 x 8
+     - ``pop``, ``flush``
+     - 16.6% to 18.6%
+   * - ``u_deskew_control.u_members_gate``
+     - ``members``
+     - 8
+     - ``flush``
+     - 0.6%
+   * - ``u_deskew_control.u_window_gate``
+     - ``window_count``
+     - 9
+     - counting in ``ALIGN``, ``flush``
+     - 12.4%
+   * - ``u_deskew_control.u_position_gate``
+     - ``position``
+     - 10
+     - ``FILL`` done, advance in ``RUN``, ``flush``
+     - 31.6%
+   * - ``u_deskew_control.u_pointer_gate``
+     - ``read_pointer``
+     - 8
+     - odd position in ``RUN``, ``flush``
+     - 16.1%
+   * - ``u_remapper.u_map_gate``
+     - ``map_active``
+     - 24
+     - tagged or immediate map load
+     - 0.6%
+   * - ``u_ring_bridge.u_pin_packet_gate``
+     - ``pin_packet`` (``ring_clk``)
+     - 24
+     - ``pin_valid``
+     - 31.2%
+   * - ``u_ring_bridge.u_ring_shift_gate``
+     - ``ring_shift`` (``ring_clk``)
+     - 24
+     - returned packet or shifting
+     - 31.2%
+   * - ``u_ring_bridge.u_chain_packet_gate``
+     - ``chain_packet``
+     - 24
+     - ``chain_valid``
+     - 2.0%
+   * - ``u_ring_bridge.u_core_shift_gate``
+     - ``core_shift``
+     - 24
+     - inbound packet or shifting
+     - 2.0%
+   * - ``u_ring_bridge.u_inbound.gen_entry[*].u_entry_gate``
+     - one FIFO entry each (``ring_clk``)
+     - 4 x 24
+     - write at that entry (no reset)
+     - 2.5% to 2.6%
+   * - ``u_ring_bridge.u_outbound.gen_entry[*].u_entry_gate``
+     - one FIFO entry each
+     - 4 x 24
+     - write at that entry (no reset)
+     - 0.1%
+   * - ``u_ring_node.u_address_gate``
+     - ``reg_addr``
+     - 8
+     - address byte
+     - 1.0%
+   * - ``u_top_regs.gen_map[*].u_map_gate``
+     - one byte of ``map_shadow`` each
+     - 3 x 8
+     - write of ``CHMAP0`` to ``CHMAP2``
+     - 0.6%
+   * - ``u_top_regs.gen_noise[*].u_noise_gate``
+     - one ``est_noise`` byte each
+     - 8 x 8
+     - write of its ``EST_NOISE`` address
+     - 0.6%
+   * - ``u_top_regs.u_loop_gate``
+     - ``loop_shadow``
+     - 8
+     - write of ``LOOP``
+     - 0.6%
+   * - ``u_top_regs.u_gain_gate``
+     - ``loop_gain``, ``loop_on``
+     - 9
+     - ``load_top``
+     - 0.6%
+   * - ``u_training_estimator.u_clock_gate``
+     - datapath and pipeline tags
+     - 1,409
+     - ``accept``, bins in the pipeline
+     - 7.8%
+   * - ``u_training_estimator.u_count_gate``
+     - ``count``
+     - 5
+     - ``accept``
+     - 5.4%
+   * - ``u_training_estimator.u_noise_gate``
+     - ``noise_hold``
+     - 8
+     - ``start`` (no reset)
+     - 0.2%
+
+The flops that stay ungated fall into the kinds of the following table.
+The layout's own lists name every one of them by pattern and kind, one list
+a level in its flow folder (``ungated.list``), and its gating check fails on
+an ungated flop that no pattern holds and on a pattern that matches nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Kind
+     - Registers
+     - Reason
+   * - ``reset``
+     - reset synchronizers, the core reset pipeline, the partition's
+       pipeline reset and ``coef_clear``, the capture FIFO's and ring
+       bridge's reset requests and release levels
+     - they make the resets that open every gate
+   * - ``lane``
+     - lane capture flops, the capture FIFO write side with its 672 storage
+       bits, the lane heartbeat
+     - the lane domain has no gate, to hold its insertion delay
+       (section 4.2)
+   * - ``synchronizer``
+     - every ``sync_bits`` stage
+     - a gate would delay the sampled level
+   * - ``spare``
+     - spare-cell flops (``spare_*``)
+     - they are added by the layout and are not used
+   * - ``every_cycle``
+     - the transforms, equalizer datapath, demapper, phase loop, deskew read
+       and remapper registers, port registers and valids, which have no
+       enable and whose outputs with the valid low are specified in the
+       Hambo-FDE interface document, section 2.2
+     - they load in every cycle
+   * - ``every_cycle``
+     - ``u_capture_fifo.u_read.grid`` (5 bits) and ``read_pointer`` (6)
+     - measured at 98.8% of the stream run's cycles (78.4% in the top's
+       workload)
+   * - ``every_cycle``
+     - ``u_capture_fifo.u_monitor.idle_cycles`` (5 bits)
+     - measured at 99.8% (99.9% in the top's workload)
+   * - ``every_cycle``
+     - ``u_equalizer.position_5`` (5 bits)
+     - measured at 97.9% (78.1% in the top's workload)
+   * - ``narrow``
+     - enabled registers under 4 bits, such as state registers, FIFO
+       pointers of the ring bridge, the deskew writer's ``hold_head`` and
+       ``hold_tail`` and one-bit flags
+     - a gate costs more than their multiplexers
+
+The sizes of section 1.1 and the floorplan of section 7 rest on release
+1.1's synthesis. With the gates of this section, synthesis gives 33,136
+partition cells (4,714.3 um2) and 23,580 top cells (8,022.7 um2), fewer at
+both levels, so the floorplan keeps its margins.
 
 3 Signal formats and frame structure
 ====================================
@@ -1191,8 +1501,8 @@ reaches the derotator before bin 0 of block b + 4 (sections 4.6.3 and 6.2).
 ``coef_ready`` is low. ``pilot_err`` is loaded for every block 1 to 31 that
 reaches the detector, ready or not, in the cycle in which a ready block
 pulses ``pilot_valid``, and holds its value otherwise. The correlator and
-CORDIC registers are clock-gated, running only while they accumulate or
-iterate, and their clock is on during reset.
+CORDIC registers sit behind six gates, one a bank, each open in the cycles
+that load its bank and during reset (section 2.6).
 
 4.10 Framer
 -----------
@@ -1606,7 +1916,8 @@ at any time after the block was taken sets no complete flag, and its writes,
 which go to the shadow half only, are overwritten by the channel's next
 training. The estimator's datapath registers sit behind one clock gate,
 enabled while a bin is in its pipeline and forced on while the top is in
-reset.
+reset. The bin count and the held noise factor have gates of their own
+(section 2.6).
 
 5.3 Coefficient control
 -----------------------
