@@ -737,11 +737,6 @@ proc scan_distance {first second} {
   return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
-proc scan_midpoint {first second} {
-  return [list [expr {([lindex $first 0] + [lindex $second 0]) / 2.0}] \
-               [expr {([lindex $first 1] + [lindex $second 1]) / 2.0}]]
-}
-
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -952,11 +947,12 @@ proc stitch_scan_chains {{order location}} {
       set clock_net [[$inst findITerm CLK] getNet]
       set inst_xy [scan_inst_xy $inst]
       set wire [expr {$wire + [scan_distance $previous_xy $inst_xy]}]
-      lassign [scan_midpoint $previous_xy $inst_xy] x y
+      # A latch stands beside the flop whose clock it takes, since once the
+      # trees stand its clock pin joins that flop's leaf.
       if {$previous eq "" && $from_block} {
-        set net [scan_add_lockup $chain_index $net $clock_net $edge $x $y]
+        set net [scan_add_lockup $chain_index $net $clock_net $edge {*}$inst_xy]
       } elseif {$previous ne "" && $scan_domain([$previous getName]) ne $scan_domain([$inst getName])} {
-        set net [scan_add_lockup $chain_index $net $previous_clock $edge $x $y]
+        set net [scan_add_lockup $chain_index $net $previous_clock $edge {*}$previous_xy]
         if {[lindex [split $scan_domain([$previous getName]) :] 1] eq "rise" && $edge eq "fall"} {
           incr half_cycles
         }
