@@ -57,6 +57,20 @@ reason = "the coefficient address keeps the six bits of the 64-word SRAM, and at
 # them. The spare flops stand outside the scan chains.
 
 # ----------------------------------------------------------------------------
+# Area and power
+# ----------------------------------------------------------------------------
+
+# The release 1.2 candidate's targets that a figure of this run gives, beside
+# the project's own target check
+[[goal]]
+figure = "placed_cells"
+max    = 35400
+
+[[goal]]
+figure = "power_mw"
+max    = 23.89
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

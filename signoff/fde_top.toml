@@ -70,7 +70,7 @@ reason = "levels that open each side of the bridge once the other side is out of
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_bridge.u_inbound.storage", "u_ring_bridge.u_outbound.storage"]
+from   = ["u_ring_bridge.u_inbound.gen_entry[*].word", "u_ring_bridge.u_outbound.gen_entry[*].word"]
 reason = "ring bridge FIFO words, read only at addresses that the synchronized write pointer shows as written"
 
 # ----------------------------------------------------------------------------
@@ -98,6 +98,22 @@ reason = "ring bridge FIFO words, read only at addresses that the synchronized w
 start  = "build/base_1.0/source/build/fde_top/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the clock gating of every register bank, the scan chains stitched along the clock trees and the hold repair at its causes change the netlist, its logic, the clock tree, the placement and every layer, so only the footprint is held; the release 1.1 configuration of the level proves the final netlist against release 1.1's synthesized netlist"
+
+# ----------------------------------------------------------------------------
+# Area and power
+# ----------------------------------------------------------------------------
+
+# The release 1.2 candidate's targets that the figures of this run give,
+# beside the project's own target check. The top's own standard-cell power
+# leaves out the partitions and the SRAMs.
+[[goal]]
+figure = "placed_cells"
+max    = 32000
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 11.5
 
 # ----------------------------------------------------------------------------
 # Modes
