@@ -161,9 +161,13 @@ pin, because each lane's capture timing rests on the straight connection.
 Every register except the reset synchronizers and reset pipeline stages is
 a scan flop. The top has eight chains. Chain i runs from ``scan_in[i]``
 through chain 0 and chain 1 of ``u_chan<i>`` and the top's own segment to
-``scan_out[i]``, and every segment was stitched by location after placement.
-A lockup latch sits wherever the chain changes clock or clock edge and
-where it enters from a partition. The segments with their lengths, scan-in and
+``scan_out[i]``. Every segment is stitched by location after global
+placement and again along the clock trees once they are built. The second
+stitch orders the flops leaf by leaf, entering the nearest branch of the
+tree each time and going from flop to nearest flop within a leaf, so that
+neighbours in a chain share a clock leaf and edge wherever they can, and
+keeps the segments' lengths. A lockup latch sits wherever the chain changes
+clock or clock edge and where it enters from a partition, and nowhere else. The segments with their lengths, scan-in and
 scan-out pins and lockup latches, the whole chains from pin to pin and the
 registers outside the chains are given in the Hambo-FDE integration figures
 document, sections 2.1 to 2.4. Every scan flop passes its inverted output

@@ -534,7 +534,7 @@ cells in the eight spare groups nearest the ring node: three gates for the
 address match, an AO22 a bit that adds the match ANDed with the bit's value
 to release 1.0's read data, and each group's tie-high cell (Hambo-FDE
 specification, sections 5.8 and 7.8). The map
-``flow/fde_top/metal_patch.map`` lists every pin with the net that it joins
+``flow/fde_top/metal_patch.map`` of commit ``ea68545`` lists every pin with the net that it joins
 and the net that it leaves. The stage takes the wires off the 39 nets that
 the map touches, routes them again and writes the final views as the flow
 does. The router also moved the wires of two neighbouring nets. No cell was

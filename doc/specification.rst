@@ -3097,11 +3097,13 @@ address match, eight AO22 and the eight groups' tie-high cells, which give
 each AO22 its B2 input and the 1 bits their value. Every group lies within
 23 um of the ring node's address register, and no cell is added, removed,
 resized or moved. The gates, the spare cells, the nets they join
-and the nets they break are kept in ``flow/fde_top/metal_patch.map``, which
-a scripted stage applies to the routed database. That stage takes the
-wires off only the nets that the map touches and routes them again. The
-patched layout is compared with release 1.0's by the sign-off command's
-frozen check.
+and the nets they break are kept in the patch map of release 1.1's commit
+(``ea68545``), which a scripted stage of that commit applies to the routed
+database. That stage takes the wires off only the nets that the map touches
+and routes them again. The patched layout is compared with release 1.0's by
+the sign-off command's frozen check. The release 1.2 candidate is a
+full-layer implementation, and its tree holds neither the map nor the
+stage.
 
 8 Clock trees
 =============
@@ -3119,8 +3121,19 @@ The tree builder is not allowed to copy the top's clock multiplexer. It would
 otherwise spread the copies over the die and build a second tree above them,
 which put the top's registers at up to 706 ps. The SRAM clock pins are found
 by tracing from the ``core_clk`` port through buffers, inverters and the
-multiplexer, and every SRAM has a clock buffer of its own on the nearest
-leaf, because two SRAMs on one leaf left it at 355 ps of clock slew.
+multiplexer, and every SRAM has a clock buffer of its own at its pins,
+because two SRAMs on one leaf left it at 355 ps of clock slew.
+
+The SRAMs' models ask 50 ps of hold on every input at every corner, and an
+SRAM clocked with the registers that launch into it therefore needed about
+five hold buffers on every input (3,768 of release 1.1's 10,443). Each SRAM's
+own buffer is therefore fed from a second buffer beside the driver of a net
+further up the tree, the first net whose arrival lies 100 ps ahead of the
+mean arrival of the top registers that launch into that SRAM at SS, or the
+earliest of the six nets above its leaf where none does. 100 ps at SS is
+about 60 ps at FF, where the tree runs at six tenths of its SS delay. The
+SRAMs' setup and their read data keep ample slack, since their inputs come
+straight from registers and their outputs leave 218 ps after the edge.
 
 The trees as built are given in the following table. The latencies, skew
 and insertions come from the project's clock skew check, timed flat across
