@@ -443,7 +443,7 @@ registers).
      - ``x``, ``y``
      - 48
      - ``term_valid``, ``ROTATE`` with x below 0, ``STEP``
-     - 49.8%
+     - 48.4%
    * - ``u_pilot_phase.u_angle_gate``
      - ``z``, ``iteration``
      - 20
