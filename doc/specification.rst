@@ -401,10 +401,13 @@ own, so synthesis leaves no multiplexer, and the reset keeps its priority in
 the register's process. Where several conditions load one bank, they keep
 the priority that they had without the gate.
 
-Each enable is an OR of signals that exist without the gate, with at most a
-state decode or an address compare in front of it, because every enable
-path must meet setup at SS in both modes against the gate's early clock
-without a timing exception. The layout checks these paths.
+Each enable is an OR of signals that the unit computes without the gate
+(valids, state decodes, register address compares, and conditions such as
+the deskew writer's ``pop`` or the deskew control's ``filled``), because
+every enable path must meet setup at SS in both modes against the gate's
+early clock without a timing exception. The layout checks these paths. The
+deepest terms are ``filled`` and ``all_started`` of the deskew control,
+which compare the eight writers' pointers and start flags.
 
 A bank's load share is the number of cycles of its clock in which the
 gate's enable is high, over all cycles of that clock. A probe bound to every
