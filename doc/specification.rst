@@ -395,7 +395,10 @@ reset of the domain. The reset and clear terms are the same signals that the
 registers' synchronous resets use, never registered copies, so a reset of a
 single cycle reaches the bank. A bank without a reset (FIFO entries, the
 deskew writer's first symbol, the estimator's held noise factor) has no reset
-term, because it does not change in reset. The test enable is ``scan_en``.
+term, because it does not change in reset. The older gates over the deskew
+writers' holding buffers and the estimator's datapath also open in reset, so
+those registers load values in reset that nothing reads before they are
+written again. The test enable is ``scan_en``.
 Under the gated clock each register is written without an enable of its
 own, so synthesis leaves no multiplexer, and the reset keeps its priority in
 the register's process. Where several conditions load one bank, they keep
