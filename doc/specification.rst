@@ -397,8 +397,8 @@ single cycle reaches the bank. A bank without a reset (FIFO entries, the
 deskew writer's first symbol, the estimator's held noise factor) has no reset
 term, because it does not change in reset. The older gates over the deskew
 writers' holding buffers and the estimator's datapath also open in reset, so
-those registers load values in reset that nothing reads before they are
-written again. The test enable is ``scan_en``.
+those registers load values in reset, which no valid or write enable passes
+on. The test enable is ``scan_en``.
 Under the gated clock each register is written without an enable of its
 own, so synthesis leaves no multiplexer, and the reset keeps its priority in
 the register's process. Where several conditions load one bank, they keep
