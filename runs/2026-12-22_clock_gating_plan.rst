@@ -83,6 +83,7 @@ was run by hand with the same inputs and ``threads: 2``.
     equivalence recipe, fde_chan, new RTL        EQUIVALENT (exit 0), 14 s
     equivalence recipe, fde_top, new RTL         EQUIVALENT (exit 0)
     equivalence recipe, fde_chan, RTL of ea68545 no answer (see section 5)
+    equivalence recipe, fde_top, RTL of ea68545  no answer (see section 5)
     signoff run signoff/fde_chan.toml --only design,bench,coverage,mutants -j 3 --out build/signoff/gating_chan
     signoff run signoff/fde_top.toml --only design,bench,coverage,mutants -j 3 --out build/signoff/gating_top
 
@@ -165,9 +166,13 @@ gates left the processes, and the same five branches stay uncovered.
 
 The proof of the new netlists against release 1.1's RTL (``ea68545``) gave
 no answer. The partition's job was tried four ways, and the results are
-given in the following table. The top's job against release 1.1's RTL was
-not run. The function at the ports therefore rests on the testbench runs of
-both levels and on the proofs against the new RTL.
+given in the following table. The top's job with the gates as enables ended
+inconclusive in 81 s, with 308 registers without a partner, and with
+``core_rst_n`` and ``ring_rst_n`` named as resets for 8 cycles it used up a
+search budget of 9 minutes without an answer. No job found a difference at
+a port. The function at
+the ports therefore rests on the testbench runs of both levels and on the
+proofs against the new RTL.
 
 =============================================  ===========================================
 Partition job against ``ea68545``              Verdict
