@@ -395,16 +395,22 @@ reset of the domain. The reset and clear terms are the same signals that the
 registers' synchronous resets use, never registered copies, so a reset of a
 single cycle reaches the bank. A bank without a reset (FIFO entries, the
 deskew writer's first symbol, the estimator's held noise factor) has no reset
-term, because it does not change in reset. The test enable is ``scan_en``.
+term, because it does not change in reset. The older gates over the deskew
+writers' holding buffers and the estimator's datapath also open in reset, so
+those registers load values in reset, which no valid or write enable passes
+on. The test enable is ``scan_en``.
 Under the gated clock each register is written without an enable of its
 own, so synthesis leaves no multiplexer, and the reset keeps its priority in
 the register's process. Where several conditions load one bank, they keep
 the priority that they had without the gate.
 
-Each enable is an OR of signals that exist without the gate, with at most a
-state decode or an address compare in front of it, because every enable
-path must meet setup at SS in both modes against the gate's early clock
-without a timing exception. The layout checks these paths.
+Each enable is an OR of signals that the unit computes without the gate
+(valids, state decodes, register address compares, and conditions such as
+the deskew writer's ``pop`` or the deskew control's ``filled``), because
+every enable path must meet setup at SS in both modes against the gate's
+early clock without a timing exception. The layout checks these paths. The
+deepest terms are ``filled`` and ``all_started`` of the deskew control,
+which compare the eight writers' pointers and start flags.
 
 A bank's load share is the number of cycles of its clock in which the
 gate's enable is high, over all cycles of that clock. A probe bound to every
@@ -443,7 +449,7 @@ registers).
      - ``x``, ``y``
      - 48
      - ``term_valid``, ``ROTATE`` with x below 0, ``STEP``
-     - 49.8%
+     - 48.4%
    * - ``u_pilot_phase.u_angle_gate``
      - ``z``, ``iteration``
      - 20
