@@ -332,9 +332,7 @@ puts [format "clock tree: ring registers in shift mode %.1f ps after the branch,
 # The SRAMs' models ask 50 ps of hold on every input at every corner. Each
 # SRAM's clock buffer therefore taps the core tree where the clock runs the
 # advance ahead of the top registers that launch into it, at the first net
-# up from its leaf that is early enough. It stands halfway between that
-# net's driver and the SRAM, which halves the wire's delay against either
-# end.
+# up from its leaf that is early enough.
 proc macro_launch_arrival {inst} {
   set name [string map {[ \\[ ] \\]} [$inst getName]]
   set inputs {}
@@ -363,10 +361,13 @@ proc macro_launch_arrival {inst} {
   return [list [mean_arrival $pins] [llength $pins]]
 }
 
-proc sram_tap_place {buffer net clock_pin} {
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+proc sram_tap_move {tap net} {
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [location_of [[$net getFirstOutput] getInst]] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
 set block [ord::get_db_block]
@@ -380,16 +381,22 @@ foreach inst [$block getInsts] {
   set target [expr {$launch - $::env(SRAM_CLOCK_ADVANCE)}]
   set before [iterm_arrival $clock_pin]
 
-  # Each net up the tree is tried in turn until the SRAM's clock is early
+  # A second buffer beside the driver of each net up the tree feeds the
+  # SRAM's own buffer, which stays at its pins, so that neither drives the
+  # whole way. Nets are tried in turn until the SRAM's clock is early
   # enough. Otherwise the earliest net tried is kept.
   set buffer_input [$buffer findITerm A]
-  set leaf [$buffer_input getNet]
-  set chosen $leaf
-  set earliest $before
-  foreach net [lrange [clock_nets_above $buffer_input] 1 $::env(SRAM_CLOCK_LEVELS)] {
-    $buffer_input disconnect
-    $buffer_input connect $net
-    sram_tap_place $buffer $net $clock_pin
+  set ancestors [lrange [clock_nets_above $buffer_input] 1 $::env(SRAM_CLOCK_LEVELS)]
+  $buffer_input disconnect
+  $buffer_input connect [lindex $ancestors 0]
+  set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+    -load_pins [sta_pin $buffer_input] -location [location_of [[[lindex $ancestors 0] getFirstOutput] getInst]] \
+    -buffer_name sram_tap -net_name sram_tap_net]]
+  set tap_input [$tap findITerm A]
+  set chosen ""
+  set earliest 1e9
+  foreach net $ancestors {
+    sram_tap_move $tap $net
     estimate_parasitics -placement
     set arrival [iterm_arrival $clock_pin]
     if {$arrival < $earliest} {
@@ -400,10 +407,8 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {[$buffer_input getNet] ne $chosen} {
-    $buffer_input disconnect
-    $buffer_input connect $chosen
-    sram_tap_place $buffer $chosen $clock_pin
+  if {[$tap_input getNet] ne $chosen} {
+    sram_tap_move $tap $chosen
   }
   estimate_parasitics -placement
   puts [format "clock tree: %s clocked on %s at %.1f ps, %.1f ps before, target %.1f ps (%d launching registers at %.1f ps)" \

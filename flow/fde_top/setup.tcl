@@ -127,7 +127,7 @@ set ::env(SRAM_CLOCK_BUFFER)      BUFx6f_ASAP7_75t_L
 # about 60 ps at FF, where the tree's delay is six tenths of its SS delay,
 # and tap the tree at most this many levels above their leaf.
 set ::env(SRAM_CLOCK_ADVANCE)     100
-set ::env(SRAM_CLOCK_LEVELS)      5
+set ::env(SRAM_CLOCK_LEVELS)      6
 set ::env(PARTITION_CLOCK_PIN)    core_clk
 set ::env(PARTITION_SCAN_PIN)     scan_clk
 set ::env(RING_DELAY_BUFFER)      BUFx4_ASAP7_75t_L
