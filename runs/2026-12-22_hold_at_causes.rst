@@ -104,72 +104,111 @@ repair's own messages (``RSZ-0032``) in each stage's log.
      - 2,372
      - 100
      - 367
-   * - Two SRAM buffers, tap beside the driver (the candidate's flow)
+   * - Two SRAM buffers, tap beside the driver
      - 125
      - 1,333
      - 100
      - 367
+   * - Lockup latches beside the flop whose clock they take (candidate
+       ``4748a7c``, run ``s12_record``)
+     - 70
+     - 1,213
+     - 94
+     - 200
 
 With the gated RTL and a margin of 10 ps the partition took 481 and then
-659 hold buffers in two trials, against 367 with 6 ps. The last layout's
-final counts by class are given in the following table.
+659 hold buffers in two trials, against 367 with 6 ps. Moving the lockup
+latches changed the partition's placement around its three latches and took
+it from 367 to 200, which shows how much these counts scatter between
+layouts of the same design. The final counts by class, from ``make hold-causes`` on the layout of run
+``s11_record`` and on the candidate's of run ``s12_record``, are given in
+the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Delayed pin
      - Release 1.1, top
      - Candidate, top
+     - Release 1.1, partition
      - Candidate, partition
    * - scan input of a flop or lockup latch
-     - 5,896
+     - 5,672
      - 204
-     - 27
-   * - SRAM input, directly or through the inverter behind the flop
-     - 3,768
-     - 263
+     - 981
+     - 20
+   * - logic ahead of a flop
+     - 2,770
+     - 318
+     - 1
+     - 0
+   * - SRAM input
+     - 991
+     - 4
+     - 0
      - 0
    * - data input of a flop
+     - 663
      - 664
-     - 719
-     - 305
+     - 214
+     - 180
    * - output port
      - 0
-     - 147
-     - 34
+     - 23
+     - 0
+     - 0
+   * - two of these classes at once, or a partition input
+     - 347
+     - 0
+     - 3
+     - 0
+   * - all
+     - 10,443
+     - 1,213
+     - 1,199
+     - 200
 
-The SRAM clock pins arrive 287 to 367 ps at SS in the clock tree stage,
-against 471 to 494 ps on the nearest leaf, with their launching registers
-at 410 to 420 ps. Thirteen of the sixteen stop short of the 100 ps advance,
-because the wire from a net further up costs more than the net gains.
+Of the buffers ahead of logic, those that pass the inverter behind a
+QN-only flop to an SRAM pin were 2,777 in release 1.1 and are 123 in the
+candidate, 114 of them on the deskew writers' ``write_word``. Most of the
+rest of the candidate's 318 lead through that inverter to flops' data inputs.
+
+In the candidate's clock tree stage the SRAM clock pins arrive 302 to
+341 ps at SS, against 473 to 496 ps on the nearest leaf, with their
+launching registers at 410 to 422 ps. Six of the sixteen reach the 100 ps
+advance and the others stop 1 to 20 ps short, because the wire from a net
+further up costs more than the net gains. On the routed layout the
+project's clock skew check puts the SRAM clock pins 84 to 88 ps ahead of the
+registers at SS and 53 to 59 ps at FF.
 
 4 What stays
 ============
 
-* At the top, 719 buffers on data inputs. Of these, 190 follow partition
+* At the top, 664 buffers on data inputs and 189 ahead of the inverters
+  that lead to them. Of these, 162 follow partition
   outputs into the top's registers, whose models carry the partitions'
   clock-to-output at FF, and most of the rest sit between the deskew
   writers' holding words, input data and first symbol, which are direct
   register-to-register paths across different leaves and clock gates.
-* At the top, 226 buffers ahead of the inverters behind the deskew writers'
-  registers and 37 at SRAM inputs, where the SRAM's clock stops short of
-  the advance.
+* At the top, 127 buffers at SRAM inputs, 114 of them on the deskew
+  writers' ``write_word``, where the SRAM's clock stops short of the
+  advance.
 * In the partition, the transforms' delay lines and the twiddle
   multipliers' sums, direct register-to-register paths whose hops between
   leaves meet hold narrowly, and the registered core inputs, which the
   partition's budget times from a minimum input delay of 0. That budget is
   kept, because the top's launching registers may arrive up to the
   hierarchy's skew ahead of the partition's reference.
-* The 147 buffers at the top's outputs, which the flat check's reference
-  needs, and 34 at the partition's outputs, whose budget times hold from a
-  minimum output delay of 0.
+* The 23 buffers at the top's outputs, which the flat check's reference
+  needs.
 
 5 Not checked
 =============
 
-The counts come from trials in the work tree, and the sign-off record
-gives the candidate's own. The stitch's balance and lockup rule were read
+The rows above the last come from trials in the work tree; the last is the
+candidate's record run, whose layout the work tree's last trial equals byte
+for byte. The stitch's balance and lockup rule were read
 from the stitch reports, and the chains were shifted only by the sign-off
 run's scan shift simulation. No layout was made with each change alone,
 so the table gives the steps in the order they were made, not each change's
