@@ -629,7 +629,9 @@ the unchanged partition's is, so its layout kinds rest on the byte equality of
 its files with release 1.0's, listed as the ``tool:`` row
 ``frozen_partition_layout``. The top's count of 8 added cells comes from
 the check; the database holds the same 155,523 instances before and after
-the patch. The top's setup and hold are those of release 1.0 within
+the patch. The 8 are the spare tie-high cells that the patch joined, which
+had no connected pin in release 1.0's final DEF (run record "Sign-off and
+hand-off of release 1.1", section 3.1). The top's setup and hold are those of release 1.0 within
 0.01 ps (+73.0 ps at SS, +6.7 ps at FF), and the patched paths have
 +81.4 ps of setup at SS, 97 ps less than release 1.0 had on the same
 registers. Mutants are 26 of 30 and 19 of 20 at the top, 28 of 30 and 20 of
@@ -651,3 +653,120 @@ failed on the RTL commit that added the register (``3fe8c06``), since it
 still expected 0x00 at address 0x13, until its reads were changed
 (``249f975``).
 
+
+5 Release 1.2 candidate
+=======================
+
+5.1 Contents and reason
+-----------------------
+
+The release 1.2 candidate is commit ``4748a7c``. It is a full-layer
+implementation of both levels that keeps release 1.0's footprint (ports,
+pins, pin order and outline) and recovers area and power. A review of
+release 1.1's records, netlists and the sign-off command's power table found
+that the top's layout added 18,329 cells to the 24,292 of synthesis, 10,443
+of them hold buffers, that the chains were stitched before the clock trees
+existed, and that only 3.8% of the partition's flops and 57.3% of the top's
+sat behind a clock gate, while the statement of work asks for clock gating
+throughout. The candidate answers that finding and the statement of work's
+clock gating. Its testbench is release 1.1's, held fixed, so ``REVISION``
+reads 0x11 and the candidate is not for tape-out.
+
+5.2 Clock gating
+----------------
+
+Every register bank of at least 4 bits that holds its value in at least a
+quarter of the workload's cycles is clocked through the ``clock_gate``
+wrapper, with an enable that is the OR of its loads, clears and reset, and
+is written without an enable of its own, so synthesis leaves no
+multiplexer (Hambo-FDE specification, section 2.6). The partition has 21
+gates (2 in release 1.1) over 359 flops, the top 114 (65) over 5,346. The
+banks that stay ungated are listed by kind: reset synchronizers and stages,
+the lane domain, synchronizers, spare flops, banks that load in nearly
+every cycle (four measured above 75%) and registers under 4 bits. A check
+of the project reads each final netlist against the lists of ungated flops
+(``make gating-check``). Eight units gained a ``scan_en`` input for their
+gates; no other port, module name or parameter changed.
+
+5.3 Scan chains and hold
+------------------------
+
+The chains are stitched by location after global placement and again along
+the clock trees once they are built, leaf by leaf, with the same lengths
+and the same lockup latches (Hambo-FDE integration guide, section 4.1).
+Each SRAM's clock is taken from a net further up the core tree through a
+second buffer, so that it runs ahead of the registers that launch into it,
+the partition keeps 6 ps of hold in hand instead of 10, and the top's
+outputs keep 40 ps of shift-mode hold for the project's flat timing check
+(run record "Hold buffers fixed at their causes"). Each clock gate is held at
+the middle of its registers during placement.
+
+5.4 Footprint and function
+--------------------------
+
+Both levels' frozen checks start from release 1.0's final DEF, rebuilt from
+its commit, and keep ports, pins, pin order and outline, which release 1.1
+kept too. The netlist, its logic, the clock trees, the placement and every
+layer change, so no other kind is held. The partition's outline stays at
+release 1.0's 917 rows, although the gated netlist is smaller, and the
+hand-off LEF and pin files of both levels equal release 1.1's. The spare
+groups are placed again with the new layout at the same spots. A second
+configuration of each level runs the sign-off command's equiv with release
+1.1's synthesized netlists, rebuilt from ``ea68545``, as the reference, with
+``scan_en`` at 0 and the clock gates taken as enables.
+
+5.5 Sign-off
+------------
+
+One ``make signoff`` from a clean checkout of ``4748a7c`` gave SIGNOFF PASS
+at both levels (runs ``s12_record_chan``, 28 checks, and ``s12_record_top``,
+30 checks), with the frozen footprint, the outline goals and the goals of
+the targets that a run's figures give. equiv against release 1.1's
+synthesized netlists passed at both levels (5 of 5 and 6 of 6), and every
+own check passed, the gating check and the target check among them (run
+``s12_record_checks``). The figures that the candidate changes are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Candidate
+   * - Hold buffers, partition and top
+     - 1,199 and 10,443
+     - 200 and 1,213
+   * - ``placed_cells``, partition and top
+     - 36,071 and 39,644
+     - 35,085 and 29,873
+   * - Partition power, top's own standard-cell power
+     - 23.89 mW, 12.38 mW
+     - 23.64 mW, 11.35 mW
+   * - Flops behind a gate, partition and top
+     - 3.8%, 57.3%
+     - 5.6%, 66.4%
+   * - Top setup at SS, hold at FF
+     - +73.0 ps, +6.7 ps
+     - +41.9 ps, +12.1 ps
+   * - Partition hold at FF
+     - +9.8 ps
+     - +8.0 ps
+   * - Mutants caught at the top (whole draw, control draw)
+     - 26 of 30, 19 of 20
+     - 26 of 30, 17 of 20
+
+5.6 Known limits of the candidate
+---------------------------------
+
+The limits of section 3 stand, apart from the residency that release 1.1
+closed. ``REVISION`` reads 0x11 and the testbench is release 1.1's, so the
+candidate is not for tape-out. Three control mutants survive at the top
+(96, 106 and 110), of which only 106 is argued, and no test was added,
+since the testbench is held. The top's worst hold at an SRAM pin is a bound
+of at least +13.4 ps read from the sign-off report, on typical-only SRAM
+views, and ten of the sixteen SRAM clocks stop short of the 100 ps advance
+that the flow aims at. The partition's placed cells and power and the top's
+own power meet their targets by about 1%, against a scatter of hold
+buffers between layouts of the same design of up to 170 cells in the
+partition.
