@@ -19,9 +19,9 @@ their protocols are given in the Hambo-FDE interface document and the
 function in the Hambo-FDE specification. This guide states what the parent
 design must provide and what it can rely on.
 
-Measured figures come from the build of release 1.1, run ``s11_record`` at
-commit ``ea68545`` (sign-off runs ``s11_record_chan`` and
-``s11_record_top``, own checks ``s11_record_checks``). The tables stand in the Hambo-FDE integration
+Measured figures come from the build of the release 1.2 candidate, run
+``s12_record`` at commit ``4748a7c`` (sign-off runs ``s12_record_chan`` and
+``s12_record_top``, own checks ``s12_record_checks``). The tables stand in the Hambo-FDE integration
 figures document, which ``make integration-figures`` writes from a build
 folder and its sign-off reports, so that they can be regenerated on the
 release build. This guide refers to that document by section and keeps its
@@ -86,8 +86,8 @@ from the mean clock arrival at the top's port registers, not from the
 0 ps (hold) before the next edge at that reference, and the decoder's clock
 must be balanced to the reference. Its latency behind the pin grows from FF
 to SS, so the parent's tree must match it at each corner it signs off, not
-at one. In run ``s11_record`` the reference lies 391.8 ps behind the pin at
-SS and 239.8 ps at FF.
+at one. In run ``s12_record`` the reference lies 392.3 ps behind the pin at
+SS and 245.7 ps at FF.
 
 In ``shift`` the partitions' ``scan_clk`` pins take the top's multiplexed core
 clock, so the same tree serves both modes. The parent only drives the top's
@@ -172,7 +172,7 @@ scan-out pins and lockup latches, the whole chains from pin to pin and the
 registers outside the chains are given in the Hambo-FDE integration figures
 document, sections 2.1 to 2.4. Every scan flop passes its inverted output
 on, so a chain with an odd number of flops (chains 0, 2, 4 and 6 in run
-``s11_record``) inverts the data between its pins.
+``s12_record``) inverts the data between its pins.
 
 The shift clock is ``scan_clk`` at 100 MHz. ``shift`` is the only test mode
 that the constraints time.
@@ -240,7 +240,7 @@ given in the Hambo-FDE integration figures document, section 2.5.
 No test-pattern generation has been run on either level, so the stuck-at
 coverage is not measured. What is verified is the shift alone: the project's
 scan shift simulation passes a pattern through every chain of both routed
-netlists (run ``s11_record_checks``). A capture with ``test_mode`` at 1 and
+netlists (run ``s12_record_checks``). A capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not a mode of the constraints, so its timing is not
 checked. Pattern generation would need such a mode first.
 
@@ -293,7 +293,7 @@ interface, section 4.4). The top's testbench sends its first packet eight
 channel becomes ready only after its first bank swap following a complete
 training, and the channels are trained one per training period, so the LLR
 slots start one by one. In the four-state start-up check (run
-``s11_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
+``s12_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
 release and the last channel became ready after 6,284 cycles.
 
 5.3 Lane soft resets
@@ -402,10 +402,10 @@ given in the Hambo-FDE integration figures document, sections 4.1 and 4.2.
 The partition's setup slack reads 0 in sign-off, because its lockup latches
 borrow time. Its worst setup between edge-triggered flops, which borrows
 nothing, is given in the Hambo-FDE integration figures document,
-section 4.3. In run ``s11_record`` that path, into the inverse transform's
-twiddle multiplier, has 21.8 ps at SS with the flow's parasitics, and the
-top's sign-off reads the same 21.8 ps as the minimum-period slack at the
-partitions' ``core_clk`` pins (run ``s11_record_top``). This is the
+section 4.3. In run ``s12_record`` that path, in the equalizer's cosine and
+sine table, has 14.6 ps at SS with the flow's parasitics, and the top's
+sign-off reads the same 14.6 ps as the minimum-period slack at the
+partitions' ``core_clk`` pins (run ``s12_record_top``). This is the
 partition's real setup margin at SS, and an integrator who runs the block
 faster or with more clock uncertainty loses it first.
 
@@ -419,17 +419,18 @@ Liberty with a 10% derate and is an estimate.
 
 The standard-cell instances of both levels' final databases, by kind, and
 the hold buffers by the pin that they delay are given in the Hambo-FDE
-integration figures document, sections 5.1 and 5.2. In run ``s11_record``
-the top places 42,621 instances of its own, as in release 1.0, against
-24,267 after synthesis of release 1.0's RTL.
-Of the 18,354 added by the layout, 10,443 are hold buffers, and more than
-half of those delay the scan input of a flop. The shift path from
-one flop to the next has almost no delay of its own, so it fails hold
-wherever the two flops' clocks differ by more than the flop's clock to
-output less the margin. Further hold buffers sit at the SRAM inputs, whose
-typical-only model carries the 10% derate. Row end cells, repeaters, tie
-cells, most of them on the SRAMs' constant inputs, clock tree buffers and port buffers make
-up the rest. Spare cells are counted in their own row.
+integration figures document, sections 5.1 and 5.2, beside release 1.1's.
+In run ``s12_record`` the top places 32,850 instances of its own, against
+42,621 in release 1.1, and 23,556 after synthesis of the gated RTL. Of the
+9,294 added by the layout, 1,213 are hold buffers (10,443 in release 1.1).
+The chains are stitched along the clock trees, so 204 of them delay a scan
+input (5,896), and the SRAMs are clocked ahead of the registers that launch
+into them, so few stand at their inputs. Most of the rest delay the data
+inputs of the deskew writers' holding words and of the top's registers that
+take the partitions' outputs (Hambo-FDE run record "Hold buffers fixed at
+their causes"). Row end cells, repeaters, tie cells, most of them on the
+SRAMs' constant inputs, clock tree buffers and port buffers make up the
+rest. Spare cells are counted in their own row.
 
 9 Views
 =======
@@ -481,10 +482,24 @@ Software can tell the releases apart by the register ``REVISION`` at the
 top's address 0x13, which reads 0x11 in release 1.1 and 0x00 in release 1.0
 (Hambo-FDE interface document, section 6).
 
+9.2 Release 1.2 candidate
+-------------------------
+
+The candidate implements both levels again inside release 1.0's footprint.
+The LEF and the pin-order files of both levels equal release 1.1's, as each
+manifest states against release 1.1's, so a parent floorplan made for
+release 1.0 or 1.1 needs no change. Every other file of both folders is new,
+the partition's included, and the parent's timing and the test program's
+chain lengths and order must be read again from them. Each chain keeps its
+length and its inversion between the pins, but its flops stand in a new
+order. ``REVISION`` still reads 0x11, because the testbench is held at
+release 1.1's, so software cannot tell the candidate from release 1.1, and
+the candidate is not for tape-out.
+
 10 Known limits
 ===============
 
-The following limits apply to the hand-off of run ``s11_record``.
+The following limits apply to the hand-off of run ``s12_record``.
 
 * Timing through the 16 register-file macros rests on their typical-only
   Liberty with a 10% derate at every corner and is an estimate. This covers

@@ -147,3 +147,18 @@ ci_ea68545,2026-12-22 00:15,ea68545,both,CI,,,,,,,,"bash .ci/run in a fresh clon
 s11_handoff,2026-12-22 00:31,ea68545,both,hand-off,,,,,,,,"make -j3 handoff in the clean release checkout from a clean tree (a first run with runs/signoff.csv changed by the record said not clean): SDC COMPARISON PASS within 1.0 ps; the partition's 16 files equal release 1.0's, the top's LEF, pin files, lane table and scan chains equal and the rest changed; manifests in tools/manifests/release_1.1_*.txt"
 s11_drc_top,2026-12-22 00:09,ea68545,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1 on release 1.1's top (same GDS as s11_record_top), 33 min at three threads: no marker in a judged rule; with the sign-off draw all 14 windows that hold rerouted wires were drawn (scripts/drc_windows/patch_windows.py; run record ""DRC draws on the patch"")"
 ci_ffcf6e8,2026-12-22 00:45,ffcf6e8,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=4, after the release 1.1 manifests, records and documents: 6 passed, 0 failed, in 8.0 min"
+hold_causes_1.1,2026-12-22 02:15,ea68545,both,hold causes,,,,,,,,"make hold-causes on release 1.1's build (s11_record): 1,199 and 10,443 hold buffers by delayed pin and launching point; 2,777 of the top's ahead of logic pass the inverter behind a QN-only flop to an SRAM pin (run record ""Causes of release 1.1's hold buffers"")"
+gating_check_1.1,2026-12-22 02:15,ea68545,both,gating check,,,,,,,,"make gating-check on release 1.1's final netlists with draft lists outside the repository: 240 of 6,363 (3.8%) and 4,617 of 8,056 (57.3%) gated; fails as it should with a shortened list (run record ""Ungated-flop check on release 1.1"")"
+targets_1.1,2026-12-22 02:20,ea68545,both,target check,,,,,,,,"make targets on release 1.1's build: TARGETS FAIL, 9 of 10 missed as expected; TARGETS OPEN with every miss listed in a scratch pending file; a stale row fails (run record ""Release 1.2 target check on release 1.1"")"
+gating_shares,2026-12-22 02:00,d3d376e,both,simulation,,,,,,,,"make gating-shares: every clock_gate's enable counted in the partition's stream run (5,577 cycles) and the top's workload run (14,641 core cycles); four candidate banks above 75% left ungated (run record ""Clock gating plan for every bank"")"
+gating_function_chan,2026-12-22 02:40,25ef663,fde_chan,signoff --only design bench coverage mutants,,,,,,,,"gated RTL: 4 of 4 pass; lines 98.7%, branches 98.6%; mutants 28 of 30 and 20 of 20"
+gating_function_top,2026-12-22 02:55,25ef663,fde_top,signoff --only design bench coverage mutants,,,,,,,,"gated RTL: 4 of 4 pass; lines 97.9%, branches 97.8%; mutants 26 of 30 and 17 of 20 (control survivors 96, 106, 110)"
+s12_layout_trials,2026-12-22 02:45,e1ecb21 + local changes,both,6_final,,,,,,,,"work-tree layouts of the hold steps at NUM_CORES=8: top hold buffers 3,419, 1,737, 2,372 and 1,333, partition 395 and 367 (run record ""Hold buffers fixed at their causes""); flat timing failed at scan_out[0] (-4.1 ps) and ring_out_valid (-1.2 ps) in shift at FF until the 40 ps output margin"
+s12_trial_chan,2026-12-22 02:48,e1ecb21 + local changes,fde_chan,signoff,0.0,0,8.7,,0,,,"whole sign-off in the work tree: 28 pass, record fails (figures changed, not recorded); power 23.62 mW"
+s12_trial_top,2026-12-22 03:10,e1ecb21 + local changes,fde_top,signoff,60.1,0,12.3,,0,5215,,"whole sign-off in the work tree: 27 pass; crossings failed on the renamed ring bridge FIFO words, clocks on scan_lockup_7_0/CLK slew 88 ps at TT (latch at a midpoint), levels on the trial partition run, record not recorded; top cell power 11.15 mW"
+s12_check_chan,2026-12-22 03:15,e19d09d + local changes,fde_chan,signoff --only,0.0,0,8.0,,,,,"slack, clocks, electrical, power, frozen pass after the lockup move; power 23.64 mW (goals need placement, not run)"
+s12_check_top,2026-12-22 03:17,e19d09d + local changes,fde_top,signoff --only,41.9,0,12.1,,,5240,,"slack, clocks, electrical, crossings, power, placement, frozen, structure pass; cell_power_mw 11.35"
+s12_record_chan,2026-12-22 03:45,4748a7c,fde_chan,signoff --record,0.0,0,8.0,,0,5401,57.6,"clean checkout, make signoff with --record: SIGNOFF PASS (28); frozen 4 of 4 against release 1.0's DEF (ports, pins, pin_order, outline); placed_cells 35,085, power 23.64 mW, goals 3 of 3; mutants 28 of 30 and 20 of 20; coverage 98.7% and 98.6%"
+s12_record_top,2026-12-22 03:55,4748a7c,fde_top,signoff --record,41.9,0,12.1,,0,5240,47.5,"same make signoff: SIGNOFF PASS (30); frozen 4 of 4; levels against s12_record_chan; placed_cells 29,873, own cell power 11.35 mW, goals 5 of 5; mutants 26 of 30 and 17 of 20; coverage 97.9% and 97.8%"
+s12_equiv_1.1,2026-12-22 03:57,4748a7c,both,signoff --only equiv,,,,,,,,"second configurations against release 1.1's synthesized netlists rebuilt from ea68545: equiv 5 of 5 (partition) and 6 of 6 (top), scan_en at 0, gates as enables"
+s12_record_checks,2026-12-22 03:57,4748a7c,both,own checks,,,9.3,,,,,"lane table, clock skew (37.4 ps SS, 33.2 ps FF; insertion 443.5 ps), flat timing (hold FF +9.3 func, shift pass), SLVT 9.6% and 6.5%, summed drop, scan shift, reset check, floorplan, gating (5.6%, 66.4%) and targets: all pass"
