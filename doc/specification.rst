@@ -2514,8 +2514,10 @@ cycles, which the assertions of section 5.4 check.
 The partition ``fde_chan`` is a tall block with the lane interface on its south
 edge and every other port on its north edge, so data enters at the bottom and
 leaves at the top. Its width is shared by all eight copies and is fixed by the
-top level (section 7.3). Its height follows from its own cell area at the
-utilization limit of 58%.
+top level (section 7.3). Its height followed from its own cell area at the
+utilization limit of 58% at the RTL freeze, and stays at those 917 rows,
+since the footprint is held from release to release. The gated netlist of
+the release 1.2 candidate fills 57.6% of that core (run ``s12_record``).
 
 Utilization is the cell area of the netlist as it enters placement, scan flops
 included, over the core area. At the top the SRAM area counts as cell area,
@@ -2760,6 +2762,12 @@ tie cells, most of them on the SRAMs' constant inputs. The partition's
 layout adds 5,126 cells, of which 2,293 are taps and row end cells, 1,199
 are hold buffers, 981 of them on scan inputs, and 720 are spare cells. The
 Hambo-FDE integration figures document, section 5, counts every kind.
+
+The release 1.2 candidate (run ``s12_record`` at commit ``4748a7c``) holds
+331,874 standard-cell instances without fill: 8 x 37,378 in the partitions
+and 32,850 of the top's own. The top's layout adds 9,294 cells to its 23,556
+after synthesis, 1,213 of them hold buffers, and the partition's adds 4,242
+to 33,136, 200 of them hold buffers. The top's utilization is 47.5%.
 
 7.4 Top-level pins
 ------------------
