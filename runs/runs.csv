@@ -162,3 +162,7 @@ s12_record_chan,2026-12-22 03:45,4748a7c,fde_chan,signoff --record,0.0,0,8.0,,0,
 s12_record_top,2026-12-22 03:55,4748a7c,fde_top,signoff --record,41.9,0,12.1,,0,5240,47.5,"same make signoff: SIGNOFF PASS (30); frozen 4 of 4; levels against s12_record_chan; placed_cells 29,873, own cell power 11.35 mW, goals 5 of 5; mutants 26 of 30 and 17 of 20; coverage 97.9% and 97.8%"
 s12_equiv_1.1,2026-12-22 03:57,4748a7c,both,signoff --only equiv,,,,,,,,"second configurations against release 1.1's synthesized netlists rebuilt from ea68545: equiv 5 of 5 (partition) and 6 of 6 (top), scan_en at 0, gates as enables"
 s12_record_checks,2026-12-22 03:57,4748a7c,both,own checks,,,9.3,,,,,"lane table, clock skew (37.4 ps SS, 33.2 ps FF; insertion 443.5 ps), flat timing (hold FF +9.3 func, shift pass), SLVT 9.6% and 6.5%, summed drop, scan shift, reset check, floorplan, gating (5.6%, 66.4%) and targets: all pass"
+ci_4748a7c,2026-12-22 04:20,4748a7c,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=2, beside the release runs and the DRC draws: 6 passed (unit, script-tests, reset-check, bench-chan-sim, ci-function, ci-place), 0 failed, in 14.7 min"
+s12_release_chan,2026-12-22 04:05,4748a7c,fde_chan,signoff --release,0.0,0,8.0,,0,5401,57.6,"release run on the layout of s12_record_chan: SIGNOFF PASS (29 passed, lock, frozen, goals and record among them); 7.6 min"
+s12_release_top,2026-12-22 04:27,4748a7c,fde_top,signoff --release,41.9,0,12.1,,0,5240,47.5,"release run on the layout of s12_record_top: SIGNOFF PASS (31 passed, lock, frozen, levels, goals and record among them); levels passes against s12_release_chan; 22.6 min beside CI and the DRC draws"
+s12_handoff,2026-12-22 04:30,4748a7c,both,hand-off,,,,,,,,"make -j3 handoff in the clean checkout from a clean tree (the run after the release runs saw runs/signoff.csv changed by the record): SDC COMPARISON PASS within 1.0 ps; against release 1.1 the LEF and every pin file are equal at both levels (3 of 16 and 5 of 19 files), the rest changed; manifests not committed until the release is cut"
