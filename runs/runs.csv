@@ -167,3 +167,5 @@ s12_release_chan,2026-12-22 04:05,4748a7c,fde_chan,signoff --release,0.0,0,8.0,,
 s12_release_top,2026-12-22 04:27,4748a7c,fde_top,signoff --release,41.9,0,12.1,,0,5240,47.5,"release run on the layout of s12_record_top: SIGNOFF PASS (31 passed, lock, frozen, levels, goals and record among them); levels passes against s12_release_chan; 22.6 min beside CI and the DRC draws"
 s12_handoff,2026-12-22 04:30,4748a7c,both,hand-off,,,,,,,,"make -j3 handoff in the clean checkout from a clean tree (the run after the release runs saw runs/signoff.csv changed by the record): SDC COMPARISON PASS within 1.0 ps; against release 1.1 the LEF and every pin file are equal at both levels (3 of 16 and 5 of 19 files), the rest changed; manifests not committed until the release is cut"
 s12_gate_enables,2026-12-22 04:36,4748a7c,both,timer query,,,,,,,,"scratch query in the clean checkout: slack_max at every ICG ENA pin on the final databases with sign-off's SS and FF extraction of s12_record; worst +130.8 ps (partition, u_chan_regs.u_noise_gate) and +87.0 ps (top, u_training_estimator.u_clock_gate) in func, over 5 ns in shift"
+s12_drc_chan,2026-12-22 04:45,4748a7c,fde_chan,drc draws,,,,,0,,,"drc check alone with --seed 1 to 7 and 15 on the work tree's layout of 4748a7c (same GDS as s12_record_chan), 9 to 14 min each at two threads: no marker in a judged rule; with the sign-off draw 99 of 100 windows drawn (run record ""DRC draws on the candidate"")"
+s12_drc_top,2026-12-22 05:18,4748a7c,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1, 2, 4, 5 and 7 to 10 on the same layout as s12_record_top, 31 to 59 min each at two or three threads: no marker in a judged rule; with the sign-off draw 630 of 1,020 windows drawn, 553 reached with seed 8"
