@@ -506,12 +506,10 @@ The following limits apply to the hand-off of run ``s12_record``.
   the SRAM clock arrivals, the paths into and out of the SRAMs and the hold
   buffers at their inputs.
 * The sign-off DRC check runs on a sample of windows, 204 of the top's
-  1,020 and 36 of the partition's 100 in each run. Further draws on release
-  1.0's layout ran at least 99 of the partition's windows and 553 of the
-  top's, with no marker (run record "DRC draws on the release layout"). On
-  release 1.1's top every window that holds a rerouted wire was drawn, with
-  no marker (run record "DRC draws on the patch"). A fault in a window that
-  no run drew stays unseen.
+  1,020 and 36 of the partition's 100 in each run. Further draws on the
+  candidate's layout ran at least 99 of the partition's windows and 630 of
+  the top's, with no marker (run record "DRC draws on the candidate"). A
+  fault in a window that no run drew stays unseen.
 * The sign-off equivalence check leaves 445 of the top's 27,205 compare
   points (in the training estimator's divider) and 1,142 of the partition's
   19,000 (in the demapper's products) resting on 20,000 random cycles, not

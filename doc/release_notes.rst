@@ -769,4 +769,6 @@ views, and ten of the sixteen SRAM clocks stop short of the 100 ps advance
 that the flow aims at. The partition's placed cells and power and the top's
 own power meet their targets by about 1%, against a scatter of hold
 buffers between layouts of the same design of up to 170 cells in the
-partition.
+partition. DRC draws on the candidate's layout ran 99 of the partition's
+100 windows and 630 of the top's 1,020, with no marker, and the rest stay
+unseen (run record "DRC draws on the candidate").
