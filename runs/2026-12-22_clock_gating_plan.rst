@@ -171,8 +171,11 @@ inconclusive in 81 s, with 308 registers without a partner, and with
 ``core_rst_n`` and ``ring_rst_n`` named as resets for 8 cycles it used up a
 search budget of 9 minutes without an answer. No job found a difference at
 a port. The function at
-the ports therefore rests on the testbench runs of both levels and on the
-proofs against the new RTL.
+the ports therefore rested on the testbench runs of both levels and on the
+proofs against the new RTL, until the sign-off command's equiv, with release
+1.1's synthesized netlists as reference and the gates taken as enables,
+proved both levels' final netlists of the candidate (run ``s12_equiv_1.1``,
+run record "Sign-off of the release 1.2 candidate").
 
 =============================================  ===========================================
 Partition job against ``ea68545``              Verdict
