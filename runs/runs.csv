@@ -169,3 +169,4 @@ s12_handoff,2026-12-22 04:30,4748a7c,both,hand-off,,,,,,,,"make -j3 handoff in t
 s12_gate_enables,2026-12-22 04:36,4748a7c,both,timer query,,,,,,,,"scratch query in the clean checkout: slack_max at every ICG ENA pin on the final databases with sign-off's SS and FF extraction of s12_record; worst +130.8 ps (partition, u_chan_regs.u_noise_gate) and +87.0 ps (top, u_training_estimator.u_clock_gate) in func, over 5 ns in shift"
 s12_drc_chan,2026-12-22 04:45,4748a7c,fde_chan,drc draws,,,,,0,,,"drc check alone with --seed 1 to 7 and 15 on the work tree's layout of 4748a7c (same GDS as s12_record_chan), 9 to 14 min each at two threads: no marker in a judged rule; with the sign-off draw 99 of 100 windows drawn (run record ""DRC draws on the candidate"")"
 s12_drc_top,2026-12-22 05:18,4748a7c,fde_top,drc draws,,,,,0,,,"drc check alone with --seed 1, 2, 4, 5 and 7 to 10 on the same layout as s12_record_top, 31 to 59 min each at two or three threads: no marker in a judged rule; with the sign-off draw 630 of 1,020 windows drawn, 553 reached with seed 8"
+ci_7f16d00,2026-12-22 05:31,7f16d00,both,CI,,,,,,,,"bash .ci/run in a fresh clone with an empty HOME at THREADS=4, after the candidate's records and documents: 6 passed, 0 failed, in 8.8 min"
