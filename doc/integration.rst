@@ -101,8 +101,12 @@ both edges, with the data valid from 250 ps before to 250 ps after each
 edge. The block holds no assumption about the phase between lanes or between
 a lane and ``core_clk``. The margins, arrival spread and insertion of every
 lane at SS and FF are given in the lane capture table. Each lane clock must
-run whenever its lane is in use. A lane whose clock stops keeps its channel
-out of the ready state and shows it in the channel's ``STATUS`` register.
+run whenever its lane is in use, and a lane must be held in soft reset
+(``LANE_CTRL`` bit 0) before its clock stops. A channel whose clock stops
+stays ready, and the output of every slot stops until the clock runs again or
+the lane is held in soft reset. A stop can leave the lane's blocks shifted
+against its frames, with wrong LLRs and, for a stop of a few samples, nothing
+in ``STATUS``. A lane soft reset recovers the lane.
 
 2.4 Ring clock
 --------------

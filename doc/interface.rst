@@ -444,7 +444,8 @@ The register ring is a byte-wide chain of nine nodes, listed in the following
 table in the order in which a byte passes them. Bytes enter on ``ring_in``,
 cross into the core domain in the ring bridge, pass every node and return
 through the bridge to ``ring_out``. There is no backpressure, and the host
-sends at most one byte per ``ring_clk`` cycle.
+sends at most one byte per ``ring_clk`` cycle. The bytes of a packet may be
+separated by cycles with ``ring_in_valid`` low.
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +464,40 @@ sends at most one byte per ``ring_clk`` cycle.
 Each node registers the incoming byte and the outgoing byte, so a byte leaves
 the node's output two core cycles after it reached its input. The partitions
 are joined directly, and the top adds no register between them.
+
+For a packet that meets an empty bridge, the last byte of the reply is at
+``ring_out`` at most 11 ``ring_clk`` cycles after the data byte was at
+``ring_in``. The path is listed in the following table, counted from the
+``ring_clk`` edge at which the pin register samples the data byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Length
+   * - second register, framing and write of the inbound FIFO
+     - 3 ``ring_clk`` edges
+   * - write to the first stage of the core-side synchronizer
+     - at most 2 core cycles
+   * - second stage, FIFO read and shift register to the data byte leaving
+       the bridge
+     - 5 core cycles
+   * - nine nodes
+     - 18 core cycles
+   * - return input register and framing to the write of the outbound FIFO
+     - 3 core cycles
+   * - write to the first stage of the ring-side synchronizer
+     - the next ``ring_clk`` edge
+   * - second stage, FIFO read and shift register to the last byte at
+       ``ring_out``
+     - 5 ``ring_clk`` edges
+
+The core part takes at most 28 core cycles (26.4 ns), less than two
+``ring_clk`` periods, so the ring-side synchronizer takes the packet at the
+fifth edge at the latest. The last byte is then driven at the tenth edge and
+sampled by the host at the eleventh. The bound holds for any ``ring_clk``
+period above 14 core cycles (13.2 ns).
 
 4.2 Packets
 -----------
@@ -502,8 +537,8 @@ The action of a node on a packet is given in the following table.
      - forwarded unchanged
    * - done = 0, hop = 0
      - access. A write takes the data byte, and a read replaces the data byte
-       with the register value in the cycle of the data byte. The header
-       leaves with done = 1
+       with the register value in the cycle of the data byte. A write leaves
+       the data byte unchanged. The header leaves with done = 1
    * - done = 0, hop > 0
      - forwarded with hop - 1
 

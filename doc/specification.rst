@@ -766,10 +766,11 @@ The training sequence is the 32-periodic Chu sequence
 integers. Frame position p from -8 to 23 holds ``t[p + 8]``, so the training
 window of block 0 (frame positions -8 to 23) holds ``t[0]`` to ``t[31]``
 behind the 4-symbol cyclic prefix ``t[28]`` to ``t[31]`` at positions -12 to
--9. The training takes 36 of the frame's 768 symbols. At the forward
-transform's output scale (DFT/8) its spectrum T(k) has a modulus between
-180.9 and 181.3 in every bin, against 256 sqrt(32)/8 = 181.0 for the
-unrounded sequence.
+-9. The training takes 36 of the frame's 768 symbols. Its spectrum T(k) is
+the exact DFT of t[n] divided by 8 (the forward transform's output scale),
+not the transform's rounded output. Its modulus lies between 180.86 and
+181.35 in every bin, against 256 sqrt(32)/8 = 181.02 for the unrounded
+sequence.
 
 The unique word is the QPSK sequence in the following table, sent as
 256 (uI + j uQ). Its largest aperiodic autocorrelation side lobe is 2 against
@@ -1071,7 +1072,11 @@ missing (a lane clock that stopped inside the block) gives a zero sample,
 stops both pointers for the rest of the block and forces re-acquisition at
 the next slot. Every block that has started therefore keeps its N cycles, R
 never passes the write pointer and no entry that was not written since the
-stop is read.
+stop is read. The test does not see every stop, because the samples already
+in the FIFO can cover a short one, and a re-acquisition after a stop does not
+always bring the lane back onto its frames. A stop can therefore leave the
+lane's blocks shifted against its frames until a lane soft reset (Hambo-FDE
+integration guide, section 2.3).
 
 4.5 Transforms
 --------------
@@ -1729,10 +1734,11 @@ write address.
 ~~~~~~~~~~~~~~
 
 The estimator serves one channel at a time in round-robin order. A pointer
-names the channel whose turn it is. When that channel's ``train_first`` and
-``train_valid`` are high at the port in a cycle in which the estimator is
-idle and the channel is free, the estimator takes that training block, which
-is the N (32) consecutive cycles with ``train_valid`` high that start there.
+names the channel whose turn it is. The pointer is 0 after a core reset. When
+that channel's ``train_first`` and ``train_valid`` are high at the port in a
+cycle in which the estimator is idle and the channel is free, the estimator
+takes that training block, which is the N (32) consecutive cycles with
+``train_valid`` high that start there.
 After the Nth bin the pointer moves to the next channel, and the estimator
 is idle again in the following cycle, so a block that starts while another
 channel's block is being taken is missed and that channel is served at its
@@ -1743,8 +1749,8 @@ A turn also ends after 1,152 idle cycles (one frame and 128 cycles), counted
 from the first idle cycle with the pointer on the channel, and the pointer
 then moves on. A block whose ``train_first`` comes in the last of these
 cycles is still taken. A lane that is clocked without frame markers, or
-whose clock stopped after acquisition, stays in acquisition with
-``coef_clear`` low (sections 4.4.2 and 4.12) and costs one turn in each
+whose clock stopped after acquisition and stays stopped, stays in acquisition
+with ``coef_clear`` low (sections 4.4.2 and 4.12) and costs one turn in each
 round. Without the limit the pointer would wait on such a channel
 indefinitely, and no other channel would be trained. A running channel
 presents a training block in every frame of 1,024 cycles. The longest wait
@@ -2259,7 +2265,8 @@ mapped lane, and the LLR output registers drive the ports.
 ``llr_data`` slot s is 0 while its valid is low. ``llr_valid[s]`` is high when
 the read is running, it is a read cycle, and the lane of slot s is a member
 and ready. ``llr_block_start`` is high in the cycle that carries frame
-position 0, together with the valids. Two slots that name the same lane carry
+position 0, together with the valids. It is high there whenever the read
+runs, also when no slot is valid. Two slots that name the same lane carry
 the same symbols, and a slot whose lane is not a member has its valid low. The
 active map changes only at a frame start after a commit (Hambo-FDE
 interface, section 7) or at once when no channel is ready. A map load
