@@ -26,7 +26,7 @@ CHECK_RUN := $(CHECK_ENV) $(PNR) -threads $(THREADS) -exit
 # Parasitics of each level and corner
 # ----------------------------------------------------------------------------
 
-CHECK_CORNERS := ss ff
+CHECK_CORNERS := ss tt ff
 CHAN_SPEF := $(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/fde_chan_$(corner).spef)
 TOP_SPEF  := $(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/fde_top_$(corner).spef)
 

@@ -9,13 +9,14 @@ set insertion_limit 600.0
 
 if {![info exists ::env(CHECK_SESSION)]} {
   if {!$::env(CLOCK_TREE)} {
-    foreach corner {SS FF} {
+    foreach corner {SS TT FF} {
       unmeasured "core_clk skew $corner" "not measurable before the clock tree" "$skew_limit ps"
       unmeasured "core_clk insertion $corner" "not measurable before the clock tree" "$insertion_limit ps"
     }
     finish $name
   }
-  run_sessions $name [list [dict create CORNER ss] [dict create CORNER ff]] $::env(CHECK_DIR)/clock_skew
+  run_sessions $name [list [dict create CORNER ss] [dict create CORNER tt] [dict create CORNER ff]] \
+    $::env(CHECK_DIR)/clock_skew
   finish $name
 }
 
@@ -77,19 +78,19 @@ foreach group {top partitions srams} {
     [llength $latency($group)] [lindex $sorted($group) 0] [lindex $sorted($group) end] $insertion($group)]
 }
 
-# Registers of the top and of every partition together, SRAM pins apart
-set registers [lsort -real [concat $latency(top) $latency(partitions)]]
-set skew [expr {[lindex $registers end] - [lindex $registers 0]}]
-set register_insertion [expr {max($insertion(top), $insertion(partitions))}]
+# Every sink together: the top's registers, every partition's registers
+# and the SRAM clock pins
+set sinks [lsort -real [concat $latency(top) $latency(partitions) $latency(srams)]]
+set skew [expr {[lindex $sinks end] - [lindex $sinks 0]}]
+set sink_insertion [expr {max($insertion(top), $insertion(partitions), $insertion(srams))}]
 item "core_clk skew $label" [expr {$skew <= $skew_limit}] [format "%.1f ps" $skew] "$skew_limit ps"
-item "core_clk insertion $label" [expr {$register_insertion <= $insertion_limit}] \
-  [format "%.1f ps" $register_insertion] "$insertion_limit ps"
+item "core_clk insertion $label" [expr {$sink_insertion <= $insertion_limit}] \
+  [format "%.1f ps" $sink_insertion] "$insertion_limit ps"
 
-set sram_low  [expr {[lindex $sorted(srams) 0] - [lindex $registers 0]}]
-set sram_high [expr {[lindex $sorted(srams) end] - [lindex $registers end]}]
-item "SRAM clock insertion $label" [expr {$insertion(srams) <= $insertion_limit}] \
-  [format "%.1f ps" $insertion(srams)] "$insertion_limit ps"
-note [format "SRAM clock pins %s, earliest %+.1f ps from the earliest register, latest %+.1f ps from the latest" \
-  $label $sram_low $sram_high]
+set registers [lsort -real [concat $latency(top) $latency(partitions)]]
+note [format "registers alone %s: skew %.1f ps" $label [expr {[lindex $registers end] - [lindex $registers 0]}]]
+note [format "SRAM clock pins %s: earliest %+.1f ps from the earliest register, latest %+.1f ps from the latest" \
+  $label [expr {[lindex $sorted(srams) 0] - [lindex $registers 0]}] \
+  [expr {[lindex $sorted(srams) end] - [lindex $registers end]}]]
 
 finish "$name $label"
