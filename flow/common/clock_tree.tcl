@@ -223,3 +223,20 @@ proc clock_leaf_nets {source_port} {
   }
   return $leaves
 }
+
+# Hold uncertainty of macro clock pins during repair, in place of their
+# clock's, so that repair keeps more hold in hand at the macro inputs
+proc pad_macro_hold {masters pin_names uncertainty} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    foreach pin_name $pin_names {
+      lappend pins [get_pins $name/$pin_name]
+    }
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+  return [llength $pins]
+}

@@ -39,6 +39,9 @@ foreach port $free_ports {
   set_case_analysis 0 [get_ports $port]
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {[info exists ::env(SRAM_HOLD_UNCERTAINTY)]} {
+  pad_macro_hold $sram_masters $::env(SRAM_CLOCK_PINS) $::env(SRAM_HOLD_UNCERTAINTY)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Shift mode hold

@@ -90,6 +90,9 @@ report_stage 5_1_global_route_before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+if {[info exists ::env(SRAM_HOLD_UNCERTAINTY)]} {
+  pad_macro_hold $sram_masters $::env(SRAM_CLOCK_PINS) $::env(SRAM_HOLD_UNCERTAINTY)
+}
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]

@@ -330,9 +330,10 @@ puts [format "clock tree: ring registers in shift mode %.1f ps after the branch,
 # ----------------------------------------------------------------------------
 
 # The SRAMs' models ask 50 ps of hold on every input at every corner. Each
-# SRAM's clock buffer therefore taps the core tree where the clock runs the
-# advance ahead of the top registers that launch into it, at the first net
-# up from its leaf that is early enough.
+# SRAM's clock buffer therefore taps the core tree ahead of the top
+# registers that launch into it. The SRAM clock pins are core_clk sinks, so
+# the advance stays within a limit that keeps the skew over every sink
+# under 100 ps, and hold repair pads the rest.
 proc macro_launch_arrival {inst} {
   set name [string map {[ \\[ ] \\]} [$inst getName]]
   set inputs {}
@@ -378,44 +379,52 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm [lindex $::env(SRAM_CLOCK_PINS) 0]]
   set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
   lassign [macro_launch_arrival $inst] launch launchers
-  set target [expr {$launch - $::env(SRAM_CLOCK_ADVANCE)}]
+  set floor  [expr {$launch - $::env(SRAM_CLOCK_ADVANCE_LIMIT)}]
   set before [iterm_arrival $clock_pin]
 
-  # A second buffer beside the driver of each net up the tree feeds the
-  # SRAM's own buffer, which stays at its pins, so that neither drives the
-  # whole way. Nets are tried in turn until the SRAM's clock is early
-  # enough. Otherwise the earliest net tried is kept.
+  # A second buffer beside the driver of a net up the tree feeds the SRAM's
+  # own buffer, which stays at its pins, so that neither drives the whole
+  # way. Every net up to the level limit is tried with each tap buffer, whose
+  # drive sets the step between the nets. The earliest arrival that keeps
+  # within the limit wins, otherwise the latest of all.
   set buffer_input [$buffer findITerm A]
   set ancestors [lrange [clock_nets_above $buffer_input] 1 $::env(SRAM_CLOCK_LEVELS)]
   $buffer_input disconnect
   $buffer_input connect [lindex $ancestors 0]
-  set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+  set tap [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::env(SRAM_TAP_BUFFERS) 0] \
     -load_pins [sta_pin $buffer_input] -location [location_of [[[lindex $ancestors 0] getFirstOutput] getInst]] \
     -buffer_name sram_tap -net_name sram_tap_net]]
   set tap_input [$tap findITerm A]
-  set chosen ""
-  set earliest 1e9
+  set db [ord::get_db]
+  set within {}
+  set beyond {}
   foreach net $ancestors {
     sram_tap_move $tap $net
-    estimate_parasitics -placement
-    set arrival [iterm_arrival $clock_pin]
-    if {$arrival < $earliest} {
-      set chosen $net
-      set earliest $arrival
-    }
-    if {$arrival <= $target} {
-      break
+    foreach master $::env(SRAM_TAP_BUFFERS) {
+      $tap swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set arrival [iterm_arrival $clock_pin]
+      if {$arrival >= $floor} {
+        lappend within [list $net $master $arrival]
+      } else {
+        lappend beyond [list $net $master $arrival]
+      }
     }
   }
-  if {[$tap_input getNet] ne $chosen} {
-    sram_tap_move $tap $chosen
+  if {[llength $within] > 0} {
+    lassign [lindex [lsort -real -index 2 $within] 0] chosen master
+  } else {
+    lassign [lindex [lsort -real -decreasing -index 2 $beyond] 0] chosen master
   }
+  sram_tap_move $tap $chosen
+  $tap swapMaster [$db findMaster $master]
   estimate_parasitics -placement
-  puts [format "clock tree: %s clocked on %s at %.1f ps, %.1f ps before, target %.1f ps (%d launching registers at %.1f ps)" \
-    [$inst getName] [$chosen getName] [iterm_arrival $clock_pin] $before $target $launchers $launch]
+  puts [format "clock tree: %s clocked on %s through %s at %.1f ps, %.1f ps before, limit %.1f ps (%d launching registers at %.1f ps)" \
+    [$inst getName] [$chosen getName] $master [iterm_arrival $clock_pin] $before $floor $launchers $launch]
 }
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+pad_macro_hold $sram_masters $::env(SRAM_CLOCK_PINS) $::env(SRAM_HOLD_UNCERTAINTY)
 
 # Shift paths into SI are timed only while scan_en is free.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]

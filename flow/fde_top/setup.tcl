@@ -123,11 +123,16 @@ set ::env(CTS_CLUSTER_DIAMETER)   20
 set ::env(CTS_SETUP_MARGIN)       0
 set ::env(SRAM_CLOCK_PINS)        {rclk wclk}
 set ::env(SRAM_CLOCK_BUFFER)      BUFx6f_ASAP7_75t_L
-# SRAM clocks run ahead of their launching registers by this much at SS,
-# about 60 ps at FF, where the tree's delay is six tenths of its SS delay,
-# and tap the tree at most this many levels above their leaf.
-set ::env(SRAM_CLOCK_ADVANCE)     100
+set ::env(SRAM_TAP_BUFFERS)       {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# SRAM clocks run ahead of their launching registers at SS by as much as
+# the limit allows, since the SRAM clock pins count in the skew over every
+# core_clk sink. They tap the tree at most this many levels above their
+# leaf.
+set ::env(SRAM_CLOCK_ADVANCE_LIMIT) 60
 set ::env(SRAM_CLOCK_LEVELS)      6
+# Hold uncertainty at the SRAM clock pins during repair: the clock's 8 ps
+# and 5 ps more, so that the SRAM inputs keep 10 ps at FF in sign-off
+set ::env(SRAM_HOLD_UNCERTAINTY)  13
 set ::env(PARTITION_CLOCK_PIN)    core_clk
 set ::env(PARTITION_SCAN_PIN)     scan_clk
 set ::env(RING_DELAY_BUFFER)      BUFx4_ASAP7_75t_L
