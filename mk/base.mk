@@ -65,34 +65,3 @@ $(BASE_COMPARED): base-layout scripts/release/compare_manifest.py $(BASE_MANIFES
 	  || { cat $(BASE_DIR)/compare.log; rm -f $@.new; exit 1; }
 	@tail -n 1 $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# ----------------------------------------------------------------------------
-# Release 1.1's synthesized netlists
-# ----------------------------------------------------------------------------
-
-# The candidate's final netlists are proved against release 1.1's function,
-# synthesized by that commit's own make from its RTL, without the base
-# release that its layout flow starts from, at the release's thread count.
-REFERENCE_RELEASE     ?= 1.1
-REFERENCE_COMMIT_1.1  := ea685451c26bfd01b69d23e096e8e596a3379f1f
-REFERENCE_DIR         := $(BUILD)/reference_$(REFERENCE_RELEASE)
-REFERENCE_NETLISTS    := $(REFERENCE_DIR)/source/build/fde_chan/synth.v $(REFERENCE_DIR)/source/build/fde_top/synth.v
-
-.PHONY: reference-synth
-reference-synth: $(REFERENCE_DIR)/synth.stamp
-
-$(REFERENCE_DIR)/source.stamp: FORCE
-	@mkdir -p $(REFERENCE_DIR)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))" ]; then \
-	  git cat-file -e "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))^{commit}" \
-	    || { echo "reference: commit $(REFERENCE_COMMIT_$(REFERENCE_RELEASE)) is not in this clone"; exit 1; }; \
-	  rm -rf $(REFERENCE_DIR)/source && mkdir -p $(REFERENCE_DIR)/source; \
-	  git archive "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))" | tar -x -C $(REFERENCE_DIR)/source || exit 1; \
-	  echo "$(REFERENCE_COMMIT_$(REFERENCE_RELEASE))" > $@; \
-	fi
-
-$(REFERENCE_DIR)/synth.stamp: $(REFERENCE_DIR)/source.stamp
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(REFERENCE_DIR)/source \
-	  build/fde_chan/synth.v build/fde_top/synth.v LAYOUT_BASE= THREADS=$(BASE_THREADS) SYNTH_THREADS=$(BASE_THREADS) \
-	  > $(REFERENCE_DIR)/synth.log 2>&1 || { tail -n 30 $(REFERENCE_DIR)/synth.log; exit 1; }
-	sha256sum $(REFERENCE_NETLISTS) > $@

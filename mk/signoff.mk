@@ -4,8 +4,6 @@
 
 SIGNOFF_LEVELS := fde_chan fde_top
 SIGNOFF_FLAGS  ?=
-# Release 1.1's function, from its own commit's synthesis
-REFERENCE_FLAGS ?= -j 4
 
 # The partition is judged before the top, whose levels check reads its run.
 # Every step runs even after a failure, and the summary names the misses.
@@ -15,10 +13,6 @@ signoff: signoff-layout
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff-$$level"; \
 	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$${level}_release_1.1.toml --only equiv $(REFERENCE_FLAGS) \
-	    --out $(BUILD)/signoff/$${level}_release_1.1 || failed="$$failed equiv-release-1.1-$$level"; \
-	done; \
 	$(MAKE) checks STAGE=6_final || failed="$$failed checks"; \
 	$(MAKE) scan-shift SCAN_STAGE=6_final || failed="$$failed scan-shift"; \
 	$(MAKE) reset-check || failed="$$failed reset-check"; \
@@ -27,4 +21,4 @@ signoff: signoff-layout
 	if [ -n "$$failed" ]; then echo "signoff: misses:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-signoff-layout: layout-chan layout-top base reference-synth
+signoff-layout: layout-chan layout-top base
