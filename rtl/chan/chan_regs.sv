@@ -45,10 +45,13 @@ module chan_regs (
   logic [7:0] noise_shadow;
   logic [1:0] mod_active;
   logic [7:0] noise_active;
+  logic [1:0] mod_commit;
+  logic [7:0] noise_commit;
   logic       pending;
   logic       load;
   logic       noise_write;
   logic       noise_clk;
+  logic       commit_clk;
 
   // Writes
   always_ff @(posedge clk) begin
@@ -84,10 +87,36 @@ module chan_regs (
   assign clear_overflow  = reg_write && reg_addr == ADDR_STATUS && reg_wdata[3];
   assign clear_reacquire = reg_write && reg_addr == ADDR_STATUS && reg_wdata[4];
 
-  // Shadow load at the frame marker
+  // Shadows held at the commit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mod_commit <= '0;
+    end else if (commit) begin
+      mod_commit <= mod_shadow;
+    end
+  end
+
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    if (!rst_n) begin
+      noise_commit <= NOISE_RESET;
+    end else begin
+      noise_commit <= noise_shadow;
+    end
+  end
+
+  // Load at the next frame marker. The load takes the values held at the
+  // commit, because the commit can wait here for a marker long after the
+  // top has cleared its own pending bit.
   assign load        = frame_marker & pending;
-  assign mod_apply   = load ? mod_shadow : mod_active;
-  assign noise_apply = load ? noise_shadow : noise_active;
+  assign mod_apply   = load ? mod_commit : mod_active;
+  assign noise_apply = load ? noise_commit : noise_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

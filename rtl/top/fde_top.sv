@@ -393,7 +393,7 @@ module fde_top
   logic [7:0]                     reg_addr;
   logic [7:0]                     reg_wdata;
   logic [7:0]                     reg_rdata;
-  logic [3*CHANNELS-1:0]          map_shadow;
+  logic [3*CHANNELS-1:0]          map_commit;
   logic                           map_load_request;
   logic                           map_load_now;
   logic [7:0]                     loop_gain;
@@ -448,7 +448,7 @@ module fde_top
     .overflow_event   (overflow_event),
     .marker_event     (marker_event),
     .ring_commit      (ring_commit),
-    .map_shadow       (map_shadow),
+    .map_commit       (map_commit),
     .map_load_request (map_load_request),
     .map_load_now     (map_load_now),
     .loop_gain        (loop_gain),
@@ -598,7 +598,7 @@ module fde_top
     .symbol_valid    (symbol_valid),
     .symbol_frame    (symbol_frame),
     .symbol_load     (symbol_load),
-    .map_shadow      (map_shadow),
+    .map_shadow      (map_commit),
     .map_load_now    (map_load_now),
     .llr_data        (llr_data),
     .llr_valid       (llr_valid),

@@ -18,7 +18,7 @@ module top_regs
   input  logic                       overflow_event,
   input  logic                       marker_event,
   output logic                       ring_commit,
-  output logic [3*CHANNELS-1:0]      map_shadow,
+  output logic [3*CHANNELS-1:0]      map_commit,
   output logic                       map_load_request,
   output logic                       map_load_now,
   output logic [7:0]                 loop_gain,
@@ -50,10 +50,11 @@ module top_regs
   // Writable registers
   // ---------------------------------------------------------------------------
 
-  logic [7:0] loop_shadow;
-  logic       loop_on_shadow;
-  logic       overflow;
-  logic       commit_request;
+  logic [3*CHANNELS-1:0] map_shadow;
+  logic [7:0]            loop_shadow;
+  logic                  loop_on_shadow;
+  logic                  overflow;
+  logic                  commit_request;
 
   assign commit_request = reg_write && reg_addr == ADDR_COMMIT && reg_wdata[0];
 
@@ -158,7 +159,6 @@ module top_regs
 
   assign any_ready        = ready != '0;
   assign map_load_request = pending && partitions_done;
-  assign map_load_now     = pending && !any_ready;
   assign load_top         = pending && (!any_ready || (partitions_done && marker_event));
 
   always_ff @(posedge clk) begin
@@ -166,8 +166,10 @@ module top_regs
       pending         <= 1'b0;
       partitions_done <= 1'b0;
       ring_commit     <= 1'b0;
+      map_load_now    <= 1'b0;
     end else begin
-      ring_commit <= pending && !partitions_done && (!any_ready || marker_event);
+      ring_commit  <= pending && !partitions_done && (!any_ready || marker_event);
+      map_load_now <= pending && !any_ready;
       if (!pending) begin
         pending         <= commit_request;
         partitions_done <= 1'b0;
@@ -189,13 +191,19 @@ module top_regs
     .gated_clk   (gain_clk)
   );
 
+  // The map is held here at the load, because the remapper switches to it
+  // four cycles later, with the frame's first symbol, and a write in those
+  // cycles belongs to the next commit. A load with no channel ready reaches
+  // the remapper one cycle late for the same reason.
   always_ff @(posedge gain_clk) begin
     if (!rst_n) begin
-      loop_gain <= LOOP_RESET;
-      loop_on   <= LOOP_CTRL_RESET;
+      loop_gain  <= LOOP_RESET;
+      loop_on    <= LOOP_CTRL_RESET;
+      map_commit <= CHMAP_RESET;
     end else begin
-      loop_gain <= loop_shadow;
-      loop_on   <= loop_on_shadow;
+      loop_gain  <= loop_shadow;
+      loop_on    <= loop_on_shadow;
+      map_commit <= map_shadow;
     end
   end
 
