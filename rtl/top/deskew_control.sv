@@ -146,12 +146,13 @@ module deskew_control
   assign overflow_event = lost;
   assign marker_event   = read && frame_start;
 
-  // Holding-buffer overflow acts one cycle late to keep the flush path short
+  // Holding-buffer overflow of an active member, one cycle late to keep the
+  // flush path short
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_overflow_seen <= '0;
     end else begin
-      hold_overflow_seen <= hold_overflow;
+      hold_overflow_seen <= hold_overflow & active;
     end
   end
 
@@ -207,6 +208,7 @@ module deskew_control
 
   // Each bank is loaded by a flush, by the reset, or in its own states. A
   // flush takes priority over every state.
+  logic dropping;
   logic counting;
   logic advancing;
   logic members_clk;
@@ -214,12 +216,13 @@ module deskew_control
   logic position_clk;
   logic pointer_clk;
 
+  assign dropping  = (members & ~ready) != '0;
   assign counting  = state == ALIGN && !all_started && (window_open || start != '0);
   assign advancing = state == RUN && pattern != 2'd3;
 
   clock_gate u_members_gate (
     .clk         (clk),
-    .enable      (flush || !rst_n),
+    .enable      (dropping || flush || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (members_clk)
   );
@@ -245,11 +248,16 @@ module deskew_control
     .gated_clk   (pointer_clk)
   );
 
+  // A member that leaves the ready state is dropped until the next flush, so
+  // that a ready that returns within the frame does not reopen its column.
+  // Its buffer holds no symbols of the running frame.
   always_ff @(posedge members_clk) begin
     if (!rst_n) begin
       members <= '0;
-    end else begin
+    end else if (flush) begin
       members <= ready;
+    end else begin
+      members <= members & ready;
     end
   end
 
@@ -322,7 +330,7 @@ module deskew_control
       data_frame <= 1'b0;
       data_load  <= 1'b0;
     end else begin
-      data_mask  <= sram_ren;
+      data_mask  <= sram_ren & ready;
       data_half  <= read_half;
       data_frame <= read_frame;
       data_load  <= read_load;
