@@ -1,11 +1,14 @@
 // ----------------------------------------------------------------------------
-// reset_sync.sv : reset synchronizer, asynchronous assert
+// reset_sync.sv : reset synchronizer, asynchronous and clocked outputs
 // ----------------------------------------------------------------------------
 
-module reset_sync (
+module reset_sync #(
+  parameter bit SYNC_OUTPUT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic sync_rst_n
 );
 
   logic stage1_n;
@@ -29,5 +32,21 @@ module reset_sync (
     .SETN   (rst_n_in),
     .QN     (rst_n_out)
   );
+
+  // Synchronous resets take this copy, which asserts at the first edge after
+  // the event and releases with u_stage2. An assertion at any phase of the
+  // clock would otherwise reach some loads one edge before others. The flop
+  // has a full cycle to resolve before its loads sample it.
+  if (SYNC_OUTPUT) begin : gen_sync_output
+    DFFASRHQNx1_ASAP7_75t_L u_stage2_sync (
+      .CLK    (clk),
+      .D      (stage1_n),
+      .RESETN (1'b1),
+      .SETN   (1'b1),
+      .QN     (sync_rst_n)
+    );
+  end else begin : gen_no_sync_output
+    assign sync_rst_n = 1'b1;
+  end
 
 endmodule

@@ -13,16 +13,21 @@ module reset_control
 
   logic synced_rst_n;
 
-  reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .rst_n_out (synced_rst_n)
+  reset_sync #(
+    .SYNC_OUTPUT (1'b0)
+  ) u_core_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (core_rst_n),
+    .rst_n_out  (synced_rst_n),
+    .sync_rst_n ()
   );
 
   // One pipeline per partition and one for the top, all of equal depth, so
-  // every level leaves reset in the same cycle. Every stage is also set by
-  // the raw reset, so no level runs from an unknown state while the release
-  // travels down the pipeline.
+  // every level leaves reset in the same cycle. Every stage but the last is
+  // also set by the raw reset, so no level runs from an unknown state while
+  // the release travels down the pipeline. The last stage asserts at the
+  // first edge after the reset, because every level uses its output as a
+  // synchronous reset.
   logic [RESET_STAGES:0] chan_stage [CHANNELS];
   logic [RESET_STAGES:0] top_stage;
 
@@ -30,7 +35,9 @@ module reset_control
     assign chan_stage[c][0] = synced_rst_n;
 
     for (genvar s = 0; s < RESET_STAGES; s++) begin : gen_stage
-      reset_stage u_stage (
+      reset_stage #(
+        .ASYNC_SET (s < RESET_STAGES - 1)
+      ) u_stage (
         .clk      (clk),
         .rst_n_in (core_rst_n),
         .prev_n   (chan_stage[c][s]),
@@ -44,7 +51,9 @@ module reset_control
   assign top_stage[0] = synced_rst_n;
 
   for (genvar s = 0; s < RESET_STAGES; s++) begin : gen_top_stage
-    reset_stage u_stage (
+    reset_stage #(
+      .ASYNC_SET (s < RESET_STAGES - 1)
+    ) u_stage (
       .clk      (clk),
       .rst_n_in (core_rst_n),
       .prev_n   (top_stage[s]),

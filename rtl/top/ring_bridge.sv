@@ -26,7 +26,9 @@ module ring_bridge
   // Reset order
   // ---------------------------------------------------------------------------
 
+  logic ring_pin_async_n;
   logic ring_pin_rst_n;
+  logic ring_side_async_n;
   logic ring_side_rst_n;
   logic ring_pin_up_seen;
   logic ring_side_up_seen;
@@ -42,18 +44,21 @@ module ring_bridge
 
   // The ring pin reset only raises a request in the core domain. Both sides
   // of both FIFOs are then reset from the core request, so the core side is
-  // always held before a ring-side pointer can jump.
+  // always held before a ring-side pointer can jump. The core domain samples
+  // the synchronizers' asynchronous outputs, and the ring-side registers
+  // take the copies that assert at a ring_clk edge.
   reset_sync u_ring_pin_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_pin_rst_n)
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .rst_n_out  (ring_pin_async_n),
+    .sync_rst_n (ring_pin_rst_n)
   );
 
   sync_bits #(
     .WIDTH (2)
   ) u_ring_up_sync (
     .clk      (core_clk),
-    .async_in ({ring_pin_rst_n, ring_side_rst_n}),
+    .async_in ({ring_pin_async_n, ring_side_async_n}),
     .sync_out ({ring_pin_up_seen, ring_side_up_seen})
   );
 
@@ -65,9 +70,10 @@ module ring_bridge
   end
 
   reset_sync u_ring_side_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (!core_request),
-    .rst_n_out (ring_side_rst_n)
+    .clk        (ring_clk),
+    .rst_n_in   (!core_request),
+    .rst_n_out  (ring_side_async_n),
+    .sync_rst_n (ring_side_rst_n)
   );
 
   sync_bits #(
