@@ -198,11 +198,11 @@ plusargs = [
   "+test=workload +verilator+error+limit+100",
   "+test=core_reset +verilator+error+limit+100",
   "+test=ring_reset +verilator+error+limit+100",
-  "+test=lane_reset +verilator+error+limit+100",
+  "+test=lane_reset +then=ready_return +verilator+error+limit+100",
   "+test=late_lane_clock +verilator+error+limit+100",
   "+test=skew_range +over_skew=263 +verilator+error+limit+100",
   "+test=dead_lane +verilator+error+limit+100",
-  "+test=commit +verilator+error+limit+100",
+  "+test=commit +then=commit_late_lane +verilator+error+limit+100",
   "+test=offset +verilator+error+limit+100",
   "+test=leading_path +verilator+error+limit+100",
   "+test=lane_clock +verilator+error+limit+100",

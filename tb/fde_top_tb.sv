@@ -633,8 +633,11 @@ module fde_top_tb;
   // Runs
   // ----------------------------------------------------------------------------
 
+  // A run can add a second test (+then=NAME), which starts again from the
+  // bench's defaults with both resets
   initial begin
-    int shift_ps;
+    int    shift_ps;
+    string then_test;
     // Start after the time-zero settings of the other processes, which would
     // otherwise overwrite a run's own settings in some simulators
     #0.001;
@@ -647,25 +650,78 @@ module fde_top_tb;
     end
     if (test == "dead_lane" || test == "lane_reset")
       time_limit_ns = 150000.0;
-    case (test)
-      "workload":        run_workload();
-      "core_reset":      run_core_reset();
-      "ring_reset":      run_ring_reset();
-      "lane_reset":      run_lane_reset();
-      "late_lane_clock": run_late_lane_clock();
-      "skew_256":        run_skew_aligned($test$plusargs("pin_worst"));
-      "skew_257":        run_skew_over(257);
-      "skew_range":      run_skew_range();
-      "commit":          run_commit();
-      "offset":          run_offset();
-      "leading_path":    run_leading_path();
-      "lane_clock":      run_lane_clock();
-      "coefficient":     run_coefficient();
-      "dead_lane":       run_dead_lane();
-      default:           report($sformatf("unknown test %s", test));
-    endcase
+    if ($value$plusargs("then=%s", then_test))
+      time_limit_ns = time_limit_ns + 60000.0;
+    run_test(test);
+    if (then_test != "") begin
+      test = then_test;
+      $display("%0.0f ns: test %s", $realtime, test);
+      restore_defaults();
+      run_test(test);
+    end
     finish_run();
   end
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":         run_workload();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "lane_reset":       run_lane_reset();
+      "late_lane_clock":  run_late_lane_clock();
+      "skew_256":         run_skew_aligned($test$plusargs("pin_worst"));
+      "skew_257":         run_skew_over(257);
+      "skew_range":       run_skew_range();
+      "commit":           run_commit();
+      "offset":           run_offset();
+      "leading_path":     run_leading_path();
+      "lane_clock":       run_lane_clock();
+      "coefficient":      run_coefficient();
+      "dead_lane":        run_dead_lane();
+      "commit_late_lane": run_commit_late_lane();
+      "ready_return":     run_ready_return();
+      default:            report($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Lanes and checks as at time zero. Traffic stops, so that no channel
+  // acquires before the next test starts its own.
+  task automatic restore_defaults();
+    real phases [LANES] = '{0.0, 0.15, 0.3, 0.45, 0.6, 0.75, 0.9, 1.05};
+    u_ring.wait_idle();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_skew[lane]      = 0;
+      lane_phase[lane]     = phases[lane];
+      lane_rate[lane]      = 1.0;
+      lane_framed[lane]    = 1'b1;
+      lane_running[lane]   = 1'b1;
+      traffic[lane]        = 1'b0;
+      valid_expected[lane] = 1'b1;
+      stop_position[lane]  = -1;
+      u_check.map_now[lane]    = lane;
+      u_check.map_next[lane]   = lane;
+      u_check.mod_now[lane]    = 2;
+      u_check.mod_next[lane]   = 2;
+      u_check.noise_now[lane]  = 32;
+      u_check.noise_next[lane] = 32;
+      u_check.bank[lane]       = 0;
+      u_check.bank_next[lane]  = 0;
+      u_check.skip[lane]       = 1'b0;
+      u_check.skip_ends[lane]  = 1'b0;
+      u_check.tail_armed[lane] = 1'b0;
+    end
+    u_check.enabled        = 1'b0;
+    u_check.exact          = 1'b0;
+    u_check.decisions      = 1'b0;
+    u_check.commit_check   = 1'b0;
+    u_check.bank_check     = 1'b0;
+    u_check.loop_on        = 1'b0;
+    u_check.resync_allowed = 1'b0;
+    u_check.settle_frames  = 0;
+    held_slot   = -1;
+    first_ready = 8'h00;
+    ready_steps.delete();
+  endtask
 
   // Reset, settings, traffic and readiness of the active lanes
   task automatic start_up(input string name, input logic [7:0] active, input int mod, input bit loop_on);
@@ -1303,6 +1359,235 @@ module fde_top_tb;
     u_ring.wait_idle();
     u_check.check_switch(8'h0F);
     check_status(8'h0F, 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Commits that meet a partition's first frame marker
+  // ----------------------------------------------------------------------------
+
+  localparam logic [7:0] COMMITTED_NOISE = 8'h28;
+  localparam logic [7:0] LATER_NOISE     = 8'h4D;
+
+  // Settings of every channel with the loop off, written and returned
+  task automatic program_channels(input int mod, input logic [7:0] noise);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_ring.write(TOP, EST_NOISE + 8'(lane), case_settings[9 + lane][7:0]);
+      u_ring.write(hop(lane), LANE_CTRL, 8'h00);
+      u_ring.write(hop(lane), MOD, 8'(mod));
+      u_ring.write(hop(lane), NOISE, noise);
+      u_check.mod_now[lane]   = mod;
+      u_check.noise_now[lane] = noise;
+    end
+    u_ring.write(TOP, LOOP_CTRL, 8'h00);
+    u_ring.wait_idle();
+  endtask
+
+  // Commit while no channel is ready, which acts at once
+  task automatic commit_unready();
+    u_ring.check(TOP, READY, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+    u_ring.write(TOP, COMMIT, 8'h01);
+    u_ring.check(TOP, COMMIT, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+  endtask
+
+  task automatic check_active(input logic [7:0] channels, input int mod, input logic [7:0] noise);
+    for (int lane = 0; lane < LANES; lane++)
+      if (channels[lane]) begin
+        u_ring.check(hop(lane), MOD_ACTIVE, 8'(mod), 8'hFF);
+        u_ring.check(hop(lane), NOISE_ACTIVE, noise, 8'hFF);
+      end
+    u_ring.wait_idle();
+  endtask
+
+  // A commit of new settings for some channels, on one frame in their slots
+  task automatic commit_channels(input logic [7:0] channels, input int mod, input logic [7:0] noise);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_check.mod_next[lane]   = channels[lane] ? mod : u_check.mod_now[lane];
+      u_check.noise_next[lane] = channels[lane] ? int'(noise) : u_check.noise_now[lane];
+      u_check.map_next[lane]   = u_check.map_now[lane];
+    end
+    u_check.commit_check = 1'b1;
+    u_ring.write(TOP, COMMIT, 8'h01);
+    u_ring.wait_idle();
+    wait_frames(4);
+    check_active(channels, mod, noise);
+    u_ring.check(TOP, COMMIT, 8'h00, 8'h01);
+    u_ring.wait_idle();
+    u_check.check_switch(channels);
+    u_check.commit_check = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_check.mod_now[lane]   = u_check.mod_next[lane];
+      u_check.noise_now[lane] = u_check.noise_next[lane];
+    end
+  endtask
+
+  // A commit that acts at once, while no channel is ready, is followed by
+  // writes of the next MOD and NOISE without a commit. Channel 3 gets its
+  // MOD before its first frame marker and its NOISE after it, and channel 5
+  // gets both before its lane clock starts. Every channel must load the
+  // committed 16-QAM at scale 0x28, and the later writes must wait for the
+  // next commit.
+  task automatic run_commit_late_lane();
+    real frame_ns;
+    if (last_fall_ns[5] > 0.0)
+      stop_lane_clock(5);
+    else
+      lane_running[5] = 1'b0;
+    load_case("static");
+    reset_all();
+    program_channels(1, COMMITTED_NOISE);
+    commit_unready();
+    u_ring.write(hop(3), MOD, 8'h03);
+    u_ring.wait_idle();
+    enable_checks();
+    u_check.resync_allowed = 1'b1;
+    start_traffic(8'hFF);
+    wait_ready(8'hDF, 12.0 * FRAME_CYCLES * core_period_ns);
+    u_ring.write(hop(3), NOISE, LATER_NOISE);
+    u_ring.write(hop(5), MOD, 8'h03);
+    u_ring.write(hop(5), NOISE, LATER_NOISE);
+    u_ring.check(TOP, COMMIT, 8'h00, 8'hFF);
+    u_ring.wait_idle();
+
+    // Lane 5 keeps the frame phase of the others, so the skew stays in range
+    if (last_fall_ns[5] > 0.0)
+      restart_lane_clock(5, 0, $realtime);
+    else begin
+      frame_ns = real'(FRAME) * core_period_ns * 4.0 / 3.0;
+      #(frame_ns * $ceil($realtime / frame_ns) - $realtime);
+      lane_running[5] = 1'b1;
+    end
+    wait_ready(8'hFF, 12.0 * FRAME_CYCLES * core_period_ns);
+    wait_frames(2);
+    u_check.resync_allowed = 1'b0;
+    check_active(8'hFF, 1, COMMITTED_NOISE);
+    u_ring.check(hop(5), MOD, 8'h03, 8'hFF);
+    u_ring.check(hop(5), NOISE, LATER_NOISE, 8'hFF);
+    u_ring.wait_idle();
+
+    commit_channels(8'h28, 3, LATER_NOISE);
+    check_status(8'hFF, 1'b0);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Ready state lost and regained inside one output frame
+  // ----------------------------------------------------------------------------
+
+  // Slot that must stay at valid 0 and data 0 until the output restarts
+  int  held_slot     = -1;
+  int  held_errors   = 0;
+  real held_until_ns = -1.0;
+
+  always @(negedge core_clk)
+    if (held_slot >= 0) begin
+      if (llr_block_start === 1'b1) begin
+        held_until_ns = $realtime;
+        held_slot     = -1;
+      end
+      else if (llr_valid[held_slot] !== 1'b0 || llr_data[24 * held_slot +: 24] !== 24'h0) begin
+        held_errors = held_errors + 1;
+        if (held_errors <= 4)
+          report($sformatf("llr: slot %0d valid %b data %06h before the realignment", held_slot,
+                           llr_valid[held_slot], llr_data[24 * held_slot +: 24]));
+      end
+    end
+
+  // Frame samples in lane order 30 symbols apart, so that every channel is
+  // trained in every frame. A short lane soft reset of a leading channel
+  // lands after an output block start (+return_delay, in core cycles, before
+  // the first packet is sent). Where the channel is ready again before the
+  // deskew's next aligned frame marker, its slot must stay off until the
+  // realignment there and then carry the lane's own symbols. Where the
+  // estimator's turn comes too late for that, the next channel is tried.
+  task automatic run_ready_return();
+    int  delay;
+    int  channel;
+    bit  shown;
+    if (!$value$plusargs("return_delay=%d", delay))
+      delay = 150;
+    if (!$value$plusargs("return_channel=%d", channel))
+      channel = 2;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_skew[lane] = 30 * lane;
+    start_up("static", 8'hFF, 2, 1'b0);
+    u_check.resync_allowed = 1'b1;
+
+    shown = 1'b0;
+    for (int attempt = 0; attempt < 4 && !shown; attempt++) begin
+      return_within_frame(channel + attempt, delay, shown);
+      if (!shown) begin
+        wait_ready(8'hFF, 6.0 * FRAME_CYCLES * core_period_ns);
+        wait_frames(3);
+      end
+    end
+    if (!shown)
+      report("no channel was ready again before the aligned frame marker");
+    u_check.resync_allowed = 1'b0;
+    wait_frames(1);
+    check_status(8'hFF, 1'b0);
+  endtask
+
+  task automatic return_within_frame(input int channel, input int delay, output bit shown);
+    int     other;
+    real    block_ns;
+    real    ready_ns;
+    real    off_ns;
+    longint received_from;
+    other = channel == 0 ? 1 : 0;
+    wait_block_start(block_ns);
+    repeat (delay) @(negedge core_clk);
+    u_ring.write(hop(channel), LANE_CTRL, 8'h01);
+    u_ring.write(hop(channel), LANE_CTRL, 8'h00);
+    u_ring.wait_idle();
+    held_slot = channel;
+    $display("%0.0f ns: channel %0d reset, %0.0f cycles after the block start", $realtime, channel,
+             ($realtime - block_ns) / core_period_ns);
+
+    // READY is read back to back while the other slots read on to the
+    // aligned marker. The top node samples READY at least 60 ns before the
+    // reply's last byte is taken (16 core cycles through the partitions, the
+    // crossing and two more bytes), which bounds the time at which the
+    // channel was ready again.
+    ready_ns = -1.0;
+    fork
+      begin
+        int seen;
+        seen = u_ring.read_values.size();
+        while (ready_ns < 0.0 && $realtime - block_ns < 2.0 * FRAME_CYCLES * core_period_ns) begin
+          u_ring.check(TOP, READY, 8'h00, 8'h00);
+          repeat (3) @(negedge ring_clk);
+          for (; seen < u_ring.read_values.size(); seen++)
+            if (u_ring.read_values[seen] == 8'hFF && ready_ns < 0.0)
+              ready_ns = $realtime - 60.0;
+        end
+        u_ring.wait_idle();
+      end
+      wait_slot_off(other, off_ns);
+    join
+    shown = ready_ns >= 0.0 && ready_ns < off_ns;
+    $display("READY 0xFF by %0.0f cycles after the block start, slot %0d off at %0.0f cycles",
+             (ready_ns - block_ns) / core_period_ns, other, (off_ns - block_ns) / core_period_ns);
+    if (!shown)
+      $display("channel %0d is not ready again within the frame, so the next channel is tried", channel);
+
+    // Output restart after the realignment
+    while (held_slot >= 0 && $realtime - block_ns < 4.0 * FRAME_CYCLES * core_period_ns)
+      @(negedge core_clk);
+    if (held_slot >= 0) begin
+      report("no output block start after the realignment");
+      held_slot = -1;
+    end
+    $display("output restarted %0.0f cycles after the block start, slot %0d valid or not 0 in %0d cycles before it",
+             (held_until_ns - block_ns) / core_period_ns, channel, held_errors);
+    held_errors = 0;
+    if (!shown)
+      return;
+    received_from = u_check.received[channel];
+    wait_frames(2);
+    if (u_check.received[channel] - received_from < 2 * FRAME - 1)
+      report($sformatf("slot %0d carried %0d symbols in the two frames after the realignment", channel,
+                       u_check.received[channel] - received_from));
   endtask
 
   // Common offset of -20 kHz through a full round of training, loop on. The
