@@ -57,6 +57,12 @@ ring_FILES := rtl/fde_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv rt
 ring_RUNS  := $(foreach seed,1 2 3 4,+seed=$(seed),+jitter_ps=100)
 ring_EXTRA := --timescale 1ps/1fs
 
+UNIT_TESTS += ring_reset_spread
+ring_reset_spread_TOP   := ring_reset_spread_tb
+ring_reset_spread_FILES := $(filter-out tests/unit/infra/ring_tb.sv,$(ring_FILES)) tests/unit/infra/ring_reset_spread_tb.sv
+ring_reset_spread_RUNS  := $(foreach seed,1 2 3,+seed=$(seed),+attempts=500)
+ring_reset_spread_EXTRA := --timescale 1ps/1fs
+
 UNIT_TESTS += demapper
 demapper_TOP   := demapper_tb
 demapper_FILES := rtl/fde_pkg.sv rtl/chan/demapper.sv tests/unit/chan/demapper_tb.sv
