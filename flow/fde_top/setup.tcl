@@ -175,10 +175,10 @@ set ::env(ECO_HOLD_MARGIN)        10
 set ::env(ECO_SHIFT_HOLD)         1
 
 # With the chains restitched along the trees, flat timing read hold at the
-# output ports in shift mode 30 ps worse than the top alone, against a
+# output ports in shift mode up to 45 ps worse than the top alone, against a
 # partition register as the budgets' reference. Only the outputs keep that
-# much in hand.
-set ::env(OUTPUT_HOLD_MARGIN)     40
+# much in hand, and some more.
+set ::env(OUTPUT_HOLD_MARGIN)     55
 set ::env(OUTPUT_DELAY_CELL)      BUFx2_ASAP7_75t_R
 
 set ::env(FILL_CELLS)             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
