@@ -50,13 +50,13 @@ reason = "lockup latches where a chain leaves a partition, whose flops shift on 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "asynchronous pins, asserted at once and released by their own reset synchronizers"
+reason = "asynchronous pins. Each sets its reset synchronizer at once and is released by it after two edges. The registers take a clocked copy that asserts at the first edge after the pin falls, with a full cycle to resolve before its loads sample it, and releases with the synchronizer; the core reset pipelines end in such a stage"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_ring_bridge.core_request", "u_ring_bridge.u_ring_pin_reset.u_stage2", "u_ring_bridge.u_ring_side_reset.u_stage2"]
 modes  = ["func"]
-reason = "ring bridge reset order: the core side requests the ring-side reset, whose release is acknowledged back through synchronizers"
+reason = "ring bridge reset order: the core side requests the ring-side reset and the ring pin reset raises that request. Each synchronizer's asynchronous output reaches only the core side's two-stage synchronizer, as the acknowledge. The ring_clk registers take the synchronizer's clocked copy, which asserts at a ring_clk edge with a full cycle to resolve and releases with the second stage, so every load takes the assertion and the release at the same edge"
 
 [[crossing]]
 scheme = "synchroniser"
