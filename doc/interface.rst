@@ -205,8 +205,9 @@ N = 32, bit 5 of ``coef_raddr``, which is tied to 0.
      - in
      - 1
      - ``core_clk``
-     - reset, active low, asserted at once by ``core_rst_n`` and released
-       on ``core_clk``, used as a synchronous reset
+     - reset, active low, asserted at the first ``core_clk`` edge after
+       ``core_rst_n`` falls and released on ``core_clk``, used as a
+       synchronous reset
    * - ``scan_clk``
      - in
      - 1
@@ -650,7 +651,7 @@ reset. ``STATUS`` bit 1 is the registered ``coef_ready``, and bit 2 is the
 level behind ``coef_clear`` before its register. Bit 0 is set when the core
 domain sees a change of a register that toggles at every rising lane clock
 edge, through a two-stage synchronizer, and falls after 16 core cycles
-without one. A core reset clears it at once. The register stands still
+without one. A reset on ``rst_n`` clears it at once. The register stands still
 while the capture domain is in reset, so bit 0 reads 0 from at most 20 core
 cycles after a lane soft reset or a core reset has taken that domain into
 reset until the domain leaves it and its clock runs.
@@ -767,16 +768,22 @@ in these steps:
 #. A write of 1 to ``COMMIT`` bit 0 marks a commit as pending.
 #. At the deskew's next aligned frame marker, of some frame f, the top
    pulses ``ring_commit`` to every partition for one cycle.
-#. Each partition loads ``MOD`` and ``NOISE`` at its next frame marker, which
-   is frame f + 1 in every lane, because the skew and the pipeline latency
-   together stay below one frame. The symbol of frame position 0 and every
+#. Each partition holds ``MOD`` and ``NOISE`` as they are at the pulse, and
+   loads the held values at its next frame marker, which is frame f + 1 in
+   every running lane, because the skew and the pipeline latency together
+   stay below one frame. The symbol of frame position 0 and every
    symbol after it use the new values, so a change always starts at
    ``llr_first``.
 #. At the aligned frame marker of frame f + 1 the top loads ``CHMAP``,
-   ``LOOP`` and ``LOOP_CTRL`` and clears the pending bit. The new map applies
-   from that frame's first symbol at the output.
+   ``LOOP`` and ``LOOP_CTRL`` and clears the pending bit. The remapper takes
+   the map loaded there, and the new map applies from that frame's first
+   symbol at the output.
 
-Every setting therefore changes on frame f + 1 in every slot. A pending
+Every setting therefore changes on frame f + 1 in every slot. A partition
+whose lane has no frame marker yet (a lane clock that starts late, or a
+commit made while no channel is ready) loads the values of that commit at
+its first marker, however late, and a later ``ring_commit`` replaces the
+held values. A pending
 commit in a partition is cleared only by ``rst_n`` and survives a lane soft
 reset. The cases in which a commit meets other requests are given in
 section 8.
@@ -828,14 +835,20 @@ given in the following table. Cycles are core cycles.
      - All are added in that cycle's error sum and none is lost, so with n
        ready channels the loop makes n updates per block. An error from a
        channel that is not ready counts 0.
-   * - Ring write to a shadow register in the cycle of its load
-     - The active register takes the old shadow value and the shadow keeps
-       the new one, which takes effect at the next commit. This holds at
-       both levels.
-   * - Ring write to a shadow register while a commit is pending, before the
-       load
-     - The load takes the new value. A write is sure to be in a commit if
-       its packet has returned on ``ring_out`` before ``COMMIT`` is written.
+   * - Ring write to a shadow register in the cycle in which its value is
+       held (the ``ring_commit`` pulse in a partition, the load at the top)
+     - The held value is the old shadow value, and the shadow keeps the new
+       one, which takes effect at the next commit.
+   * - Ring write to a shadow register while a commit is pending, before its
+       value is held
+     - The commit takes the new value. In a partition the value is held at
+       the ``ring_commit`` pulse, at the aligned marker of frame f, and at the
+       top at its load, at the aligned marker of frame f + 1. A write after
+       the pulse waits for the next commit in a partition, also while
+       ``COMMIT`` still reads 1. A write is sure to be in a commit if its
+       packet has returned on ``ring_out`` before ``COMMIT`` is written, and
+       sure to wait for the next commit if it is sent after ``COMMIT`` has
+       read 0 again.
    * - Write of 1 to ``COMMIT`` while a commit is pending
      - No effect. The pending commit goes on unchanged.
    * - Write of 1 to ``COMMIT`` in the cycle of an aligned frame marker
@@ -845,8 +858,9 @@ given in the following table. Cycles are core cycles.
    * - Commit while no channel is ready
      - The commit acts at once. The top's new active values, the cleared
        pending bit and the ``ring_commit`` pulse all appear in the second
-       cycle after the write. Each partition loads at its next frame marker,
-       whether its block is ready or not.
+       cycle after the write, and the remapper's map in the third. Each
+       partition holds its values at the pulse and loads them at its next
+       frame marker, whether its block is ready or not.
    * - Change of the ready set while a commit is pending
      - The deskew realigns, and the next step of the commit waits for the
        first aligned frame marker after the realignment.

@@ -252,8 +252,10 @@ inverted for the functional clock, in LVT because it sits at every root.
 of the design are in ``reset_sync``, two set/reset flops of which the first is
 cleared and the second set by the reset, and in ``reset_stage``, the stage of
 the core reset pipeline (section 5.9), which is one such flop set by the
-reset. Neither has a test-mode bypass, because the design has no scan capture
-mode. ``sync_bits`` is a plain two-flop synchronizer without reset, and every
+reset in every stage but the last. ``reset_sync`` also holds a clocked copy
+of its second stage, the same cell with both controls tied off, and the last
+pipeline stage is such a cell too. None has a test-mode bypass, because the
+design has no scan capture mode. ``sync_bits`` is a plain two-flop synchronizer without reset, and every
 source that it samples is a register.
 
 2.3 Reset structure
@@ -263,15 +265,23 @@ source that it samples is a register.
 A reset synchronizer (``reset_sync``) asserts at once and releases after two
 edges of its own clock, so a domain whose clock starts late still sees its
 reset. All other registers have synchronous resets, because no ASAP7 scan
-flip-flop has an asynchronous one. The gate of every bank that a reset
-clears is forced on while that reset is asserted (section 2.6).
+flip-flop has an asynchronous one. A reset that falls at any phase of the
+clock could reach some of these registers one edge before others, so the
+registers take a clocked copy of each synchronizer (``sync_rst_n``), which
+asserts at the first edge after the event and releases at the same edge as
+the synchronizer. The asynchronous output is used only where the other
+domain samples it through its own synchronizer, as a request or an
+acknowledge. The gate of every bank that a reset clears is forced on while
+that reset is asserted (section 2.6).
 
 The synchronized core reset reaches every partition's ``rst_n`` and the top's
 own core logic through pipelines of equal depth (section 5.9), so that both
-levels leave reset in the same cycle. Every stage of these pipelines is set
-asynchronously by the raw ``core_rst_n``, like the synchronizer's second
-stage. A reset therefore reaches every level at once, and only its release
-is pipelined, by three stages after the two-stage synchronizer.
+levels leave reset in the same cycle. Every stage of these pipelines but the
+last is set asynchronously by the raw ``core_rst_n``, like the synchronizer's
+second stage, and the last stage samples it. A reset therefore reaches every
+level at the first core edge after ``core_rst_n`` falls, and takes effect
+at the second. Only its release is pipelined, by three stages after the
+two-stage synchronizer.
 
 Inside the partition, the ring node and the channel registers are reset by
 ``rst_n`` only. Every datapath unit is reset by the pipeline reset, which is
@@ -313,8 +323,10 @@ A reset of one domain alone has the effect given in the following table.
 2.5 Ports in reset
 ------------------
 
-No port accepts a transfer while the logic behind it is in reset. What each
-port does in that time is given in the following table. The partition ports
+No port accepts a transfer while the logic behind it is in reset. A reset
+takes effect at the second edge of the port's clock after its pin falls
+(section 2.3). What each port does in that time is given in the following
+table. The partition ports
 are listed with the level at which they are seen. What a partition output
 shows in any other cycle in which its valid is low is given in the Hambo-FDE
 interface document, section 2.2.
@@ -337,7 +349,8 @@ interface document, section 2.2.
    * - ``llr_valid[s]``, ``llr_data`` slot s
      - lane soft reset of the lane mapped to slot s
      - valid 0 and data 0, from the cycle in which the channel leaves the
-       ready state until it is ready and aligned again
+       ready state until it is ready and aligned again, also when its ready
+       returns before the realignment (section 5.5.4)
    * - ``ring_in_data``, ``ring_in_valid``
      - ring reset
      - bytes dropped and not counted, and the framing starts with the first
@@ -350,7 +363,9 @@ interface document, section 2.2.
      - 0
    * - ``ring_out_data``, ``ring_out_valid``
      - core reset
-     - a packet that is being sent finishes, and no further packet is sent
+     - a packet that is being sent, or that starts at the first ``ring_clk``
+       edge of the bridge's reset, is sent whole, and no further packet is
+       sent
    * - ``scan_out``
      - any
      - 0 in RTL, chain output after stitching
@@ -1011,11 +1026,14 @@ check holds while the shortest residency exceeds that.
 A core reset (``rst_n`` low) or a lane soft reset raises a reset request in
 the core domain. In the same cycle the read side enters reset, its in-reset
 level is asserted and its output valid falls. The request is a register, and
-it clears the lane domain's reset synchronizer asynchronously, so the write
-side is reset even when its clock is stopped. The acknowledge to the core
-domain is the output of that synchronizer itself, seen through a two-stage
-synchronizer. A registered copy in the lane domain is not used, because it
-would stay high while the lane clock is stopped.
+it sets the lane domain's reset synchronizer asynchronously, so the
+acknowledge falls even when the lane clock is stopped. The acknowledge to
+the core domain is the asynchronous output of that synchronizer itself,
+seen through a two-stage synchronizer. A registered copy in the lane domain
+would stay high while the lane clock is stopped. The write side's registers
+take the synchronizer's clocked copy (section 2.3), so they are reset at the
+second lane edge after the request, or after the clock starts again, and
+always before the read side can be released.
 
 The request is held until the synchronized acknowledge is seen low, which
 also completes a one-cycle request. The read side then waits for the
@@ -2162,9 +2180,12 @@ The control realigns in these cases:
 
 * The set of ready channels differs from the members. The read goes on until
   the next aligned frame marker (the read of frame position 0), and that frame
-  is the first not read. A member that is no longer ready is left out of the
-  output and of the checks at once.
-* A member's holding buffer is full when a word must enter it.
+  is the first not read. A member that is no longer ready is dropped from the
+  members in the next cycle, so it is left out of the reads, the output and
+  the checks at once and stays out until the realignment, also when its
+  ready returns before.
+* The holding buffer of a member that has not been dropped is full when a
+  word must enter it.
 * The read reaches a word that a member has not yet written (underflow).
 * A member's word read as symbol A carries a frame marker at a position other
   than 0, or none at position 0.
@@ -2264,12 +2285,13 @@ remapper's register then selects, for every slot, the input register of the
 mapped lane, and the LLR output registers drive the ports.
 ``llr_data`` slot s is 0 while its valid is low. ``llr_valid[s]`` is high when
 the read is running, it is a read cycle, and the lane of slot s is a member
-and ready. ``llr_block_start`` is high in the cycle that carries frame
+(section 5.5.4) and ready in the read cycle and in the cycle after it. ``llr_block_start`` is high in the cycle that carries frame
 position 0, together with the valids. It is high there whenever the read
 runs, also when no slot is valid. Two slots that name the same lane carry
 the same symbols, and a slot whose lane is not a member has its valid low. The
-active map changes only at a frame start after a commit (Hambo-FDE
-interface, section 7) or at once when no channel is ready. A map load
+active map is the map that the top holds at its load, and changes only at a
+frame start after a commit (Hambo-FDE interface, section 7) or, when no
+channel is ready, in the third cycle after the write of ``COMMIT``. A map load
 switches the map on the frame's first symbol itself.
 
 5.7 Ring bridge
@@ -2286,7 +2308,8 @@ timing at the pins are given in the Hambo-FDE interface document, section 4.
 A reset of either domain resets both sides of both bridge FIFOs. The ring
 reset pin is synchronized in the ring domain and only raises a request in the
 core domain. From that request the core side enters reset at once and the
-ring side is reset through its own reset synchronizer. The ring side is
+ring side is reset through its own reset synchronizer, whose clocked copy
+(section 2.3) resets the ring side's registers. The ring side is
 released after the request ends, the core side after it sees the ring side
 out of reset, and the ring side opens after it sees the core side live. The
 core side opens its return path when it sees the ring side live.
@@ -2307,7 +2330,11 @@ The top's ring node is hop 0. Its registers hold the commit request, the
 channel map, the loop gains and switch, the estimator's noise terms and the
 status. Registers that change traffic are written to shadows and take effect
 together at a commit, which the top holds until the deskew's aligned frame
-marker and then passes to every partition as a ``ring_commit`` pulse. The
+marker and then passes to every partition as a ``ring_commit`` pulse. Each
+partition holds ``MOD`` and ``NOISE`` at that pulse and loads the held
+values at its next frame marker. The top holds ``CHMAP``, ``LOOP`` and
+``LOOP_CTRL`` at its own load, and the remapper takes the held map with the
+frame's first symbol. The
 registers, the commit steps and the cases in which a commit meets other
 requests are given in the Hambo-FDE interface document, sections 6 to 8.
 
@@ -2379,9 +2406,14 @@ and bit 1 to ``spare_6_tiehix1``. The patch itself is given in section 7.8.
 ``core_rst_n`` enters a reset synchronizer on the core clock. Its output
 feeds nine pipelines of ``RESET_STAGES`` = 3 stages, one to each partition's
 ``rst_n`` and one to the top's own core logic. Each stage is a ``reset_stage``
-flop whose set input is the raw ``core_rst_n``. A release of the raw reset close
-to a clock edge cannot upset a stage, because every stage's data input still
-holds the asserted value until the synchronizer releases. The top's
+flop. The first two take the raw ``core_rst_n`` at their set input, and the
+last has none, so the pipeline's output asserts at the first core edge after
+the raw reset falls. The last stage then has a full cycle to resolve before
+the registers of its level sample it. If it resolves late, its level enters
+reset one cycle after the others, and every level still leaves reset in the
+same cycle. A release of the raw reset close to a clock edge cannot upset a
+stage, because every stage's data input still holds the asserted value until
+the synchronizer releases. The top's
 ring node and the core side of the ring bridge use the top's pipeline
 output. ``ring_rst_n`` enters a reset synchronizer on the ring clock, which
 raises the ring bridge's reset request (section 5.7).
