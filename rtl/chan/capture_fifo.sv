@@ -29,7 +29,6 @@ module capture_fifo
   logic                             reset_request;
   logic                             request_next;
   logic                             read_live;
-  logic                             lane_async_n;
   logic                             lane_rst_n;
   logic                             write_up_seen;
   logic [PTR_W-1:0]                 write_gray;
@@ -50,21 +49,25 @@ module capture_fifo
     read_live     <= rst_n && !request_next && write_up_seen;
   end
 
-  // The acknowledge is the asynchronous output, which asserts even with the
-  // lane clock stopped. The lane registers take the copy that asserts at a
-  // lane clock edge.
-  reset_sync u_lane_reset (
+  // The lane registers keep the asynchronous assertion, so that a lane
+  // clock that starts late meets its reset at the first edge. The core side
+  // is already in reset when the request is raised, and the entries that a
+  // split assertion can leave half written are written again before the
+  // read side reaches them.
+  reset_sync #(
+    .SYNC_OUTPUT (1'b0)
+  ) u_lane_reset (
     .clk        (lane_clk),
     .rst_n_in   (!reset_request),
-    .rst_n_out  (lane_async_n),
-    .sync_rst_n (lane_rst_n)
+    .rst_n_out  (lane_rst_n),
+    .sync_rst_n ()
   );
 
   sync_bits #(
     .WIDTH (1)
   ) u_write_up_sync (
     .clk      (core_clk),
-    .async_in (lane_async_n),
+    .async_in (lane_rst_n),
     .sync_out (write_up_seen)
   );
 

@@ -33,14 +33,27 @@ module reset_sync #(
     .QN     (rst_n_out)
   );
 
-  // Synchronous resets take this copy, which asserts at the first edge after
-  // the event and releases with u_stage2. An assertion at any phase of the
-  // clock would otherwise reach some loads one edge before others. The flop
-  // has a full cycle to resolve before its loads sample it.
+  // Synchronous resets take a clocked copy from a first stage of its own.
+  // It asserts at the first edge after the reset falls and, as u_stage2
+  // does, releases at the second edge after it rises. An assertion at any phase of the clock would
+  // otherwise reach some loads one edge before others. The copy has a full
+  // cycle to resolve before its loads sample it. Each first stage feeds one
+  // flop only, so a release close to an edge can leave the copy one edge
+  // apart from u_stage2.
   if (SYNC_OUTPUT) begin : gen_sync_output
+    logic copy1_n;
+
+    DFFASRHQNx1_ASAP7_75t_L u_stage1_sync (
+      .CLK    (clk),
+      .D      (1'b1),
+      .RESETN (rst_n_in),
+      .SETN   (1'b1),
+      .QN     (copy1_n)
+    );
+
     DFFASRHQNx1_ASAP7_75t_L u_stage2_sync (
       .CLK    (clk),
-      .D      (stage1_n),
+      .D      (copy1_n),
       .RESETN (1'b1),
       .SETN   (1'b1),
       .QN     (sync_rst_n)

@@ -23,11 +23,9 @@ module reset_control
   );
 
   // One pipeline per partition and one for the top, all of equal depth, so
-  // every level leaves reset in the same cycle. Every stage but the last is
-  // also set by the raw reset, so no level runs from an unknown state while
-  // the release travels down the pipeline. The last stage asserts at the
-  // first edge after the reset, because every level uses its output as a
-  // synchronous reset.
+  // every level leaves reset in the same cycle. Every stage is also set by
+  // the raw reset, so no level runs from an unknown state while the release
+  // travels down the pipeline, nor at the first edge after power-up.
   logic [RESET_STAGES:0] chan_stage [CHANNELS];
   logic [RESET_STAGES:0] top_stage;
 
@@ -35,9 +33,7 @@ module reset_control
     assign chan_stage[c][0] = synced_rst_n;
 
     for (genvar s = 0; s < RESET_STAGES; s++) begin : gen_stage
-      reset_stage #(
-        .ASYNC_SET (s < RESET_STAGES - 1)
-      ) u_stage (
+      reset_stage u_stage (
         .clk      (clk),
         .rst_n_in (core_rst_n),
         .prev_n   (chan_stage[c][s]),
@@ -51,9 +47,7 @@ module reset_control
   assign top_stage[0] = synced_rst_n;
 
   for (genvar s = 0; s < RESET_STAGES; s++) begin : gen_top_stage
-    reset_stage #(
-      .ASYNC_SET (s < RESET_STAGES - 1)
-    ) u_stage (
+    reset_stage u_stage (
       .clk      (clk),
       .rst_n_in (core_rst_n),
       .prev_n   (top_stage[s]),
