@@ -156,7 +156,7 @@ reason = "level that releases the write side once the read side is live, held fo
 scheme = "reset"
 from   = ["u_capture_fifo.reset_request", "u_capture_fifo.u_lane_reset.u_stage2"]
 modes  = ["func"]
-reason = "lane reset requested by the core side. The request sets the lane synchronizer at once, and its asynchronous output reaches only the core side's two-stage synchronizer, as the acknowledge. The lane registers take the synchronizer's clocked copy, which asserts at an rx_fclk edge with a full cycle to resolve and releases with the second stage, so every load takes the assertion and the release at the same edge"
+reason = "lane reset asserted at once by the core side and released by its own synchronizer, whose output is acknowledged back through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"

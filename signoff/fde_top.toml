@@ -50,7 +50,7 @@ reason = "lockup latches where a chain leaves a partition, whose flops shift on 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "asynchronous pins. Each sets its reset synchronizer at once and is released by it after two edges. The registers take a clocked copy that asserts at the first edge after the pin falls, with a full cycle to resolve before its loads sample it, and releases with the synchronizer; the core reset pipelines end in such a stage"
+reason = "asynchronous pins, asserted at once and released by their own reset synchronizers. The ring-domain registers take the ring synchronizer's clocked copy, which asserts at the first ring_clk edge with a full cycle to resolve before its loads sample it and releases with the synchronizer"
 
 [[crossing]]
 scheme = "reset"
