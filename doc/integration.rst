@@ -221,7 +221,9 @@ input while ``scan_en`` is 1 and the reset flops are outside the chains.
 --------------------------------
 
 The asynchronous set and reset flops of the reset synchronizers and of the
-core reset pipeline have no scan twin in ASAP7 and stay outside the chains.
+core reset pipeline have no scan twin in ASAP7 and stay outside the chains,
+and so do the clocked copies of the ring bridge's synchronizers, which are
+the same cell.
 They are listed in the Hambo-FDE integration figures document, section 2.4,
 which counts every register whose scan input is open by name. The spare
 flops (prefix ``spare_``) are plain flops with their clock and data tied low
@@ -272,8 +274,9 @@ release can be asynchronous to every clock.
        so the top and all partitions leave reset on the same edge, the fifth
        after the release
    * - ``ring_rst_n``
-     - at once in the ring-side synchronizer, which then resets both sides
-       of both ring bridge FIFOs
+     - at once in the ring pin synchronizer, whose clocked copy resets the
+       pin framing at the second ``ring_clk`` edge and raises the request
+       that resets both sides of both ring bridge FIFOs
      - two ``ring_clk`` edges, then the bridge's own order
 
 The two resets may be asserted and released in any order. At power-up both
@@ -281,7 +284,7 @@ should stay asserted until ``core_clk`` and ``ring_clk`` run. A lane clock that
 starts after the core reset is released is covered by the capture FIFO's
 reset order, whose write side stays in reset until two edges of its own
 clock. The reset pins are timed with a maximum delay of 850 ps to every
-synchronizer and pipeline stage. The specification states no minimum pulse
+synchronizer and pipeline stage that they set. The specification states no minimum pulse
 width. The shortest core reset that the top's testbench applies lasts two
 ``core_clk`` cycles, and the partition's testbench holds ``rst_n`` low for
 one cycle.
@@ -309,7 +312,7 @@ pipeline in the fixed order of the Hambo-FDE specification, section 4.3.5,
 while the channel's ring node and registers keep running. The top drops the
 channel's ready state and realigns the other channels, and the slot that
 carries the channel shows valid and data 0 until the channel is ready and
-aligned again.
+aligned again, also when it is ready again before the realignment.
 
 5.4 Outputs in reset
 --------------------
@@ -341,12 +344,17 @@ check that covers it.
    * - ``llr_valid[s]``, ``llr_data`` slot s
      - lane soft reset of the lane mapped to slot s
      - 0 until the channel is ready and aligned again
-     - top testbench (run ``lane_reset``), for the valid
+     - top testbench (run ``lane_reset``), for the valid, and for valid and
+       data of a channel ready again before the realignment
    * - ``ring_out_data``, ``ring_out_valid``
      - core reset
-     - a packet that is being sent finishes, then no further packet
+     - a packet that is being sent, or that starts at the first
+       ``ring_clk`` edge of the bridge's reset, is sent whole, then no
+       further packet
      - top testbench (run ``core_reset``), ``ring_out_valid`` low ten
-       ``ring_clk`` cycles after the assertion
+       ``ring_clk`` cycles after the assertion, and the bridge's unit test
+       ``ring_reset_spread``, whole packets only with the reset spread over
+       its loads
    * - ``ring_out_data``, ``ring_out_valid``
      - ring reset
      - 0

@@ -205,9 +205,8 @@ N = 32, bit 5 of ``coef_raddr``, which is tied to 0.
      - in
      - 1
      - ``core_clk``
-     - reset, active low, asserted at the first ``core_clk`` edge after
-       ``core_rst_n`` falls and released on ``core_clk``, used as a
-       synchronous reset
+     - reset, active low, asserted at once by ``core_rst_n`` and released
+       on ``core_clk``, used as a synchronous reset
    * - ``scan_clk``
      - in
      - 1

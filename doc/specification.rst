@@ -252,9 +252,9 @@ inverted for the functional clock, in LVT because it sits at every root.
 of the design are in ``reset_sync``, two set/reset flops of which the first is
 cleared and the second set by the reset, and in ``reset_stage``, the stage of
 the core reset pipeline (section 5.9), which is one such flop set by the
-reset in every stage but the last. ``reset_sync`` also holds a clocked copy
-of its second stage, the same cell with both controls tied off, and the last
-pipeline stage is such a cell too. None has a test-mode bypass, because the
+reset. The two ``reset_sync`` instances of the ring bridge also hold a
+second chain of two such flops for their clocked copy, a first stage cleared by the reset
+and a second stage with both controls tied off. None has a test-mode bypass, because the
 design has no scan capture mode. ``sync_bits`` is a plain two-flop synchronizer without reset, and every
 source that it samples is a register.
 
@@ -266,22 +266,22 @@ A reset synchronizer (``reset_sync``) asserts at once and releases after two
 edges of its own clock, so a domain whose clock starts late still sees its
 reset. All other registers have synchronous resets, because no ASAP7 scan
 flip-flop has an asynchronous one. A reset that falls at any phase of the
-clock could reach some of these registers one edge before others, so the
-registers take a clocked copy of each synchronizer (``sync_rst_n``), which
-asserts at the first edge after the event and releases at the same edge as
-the synchronizer. The asynchronous output is used only where the other
-domain samples it through its own synchronizer, as a request or an
-acknowledge. The gate of every bank that a reset clears is forced on while
+clock could reach some of these registers one edge before others. In the
+ring domain the registers therefore take a clocked copy of each
+synchronizer (``sync_rst_n``), which asserts at the first edge after the
+event and releases at the second edge after the release, as the
+synchronizer does. There the asynchronous output is used only where the
+core domain samples it through its own synchronizer, as a request or an
+acknowledge. The core domain and the lane domains keep the asynchronous
+assertion (sections 4.3.5 and 5.9). The gate of every bank that a reset clears is forced on while
 that reset is asserted (section 2.6).
 
 The synchronized core reset reaches every partition's ``rst_n`` and the top's
 own core logic through pipelines of equal depth (section 5.9), so that both
-levels leave reset in the same cycle. Every stage of these pipelines but the
-last is set asynchronously by the raw ``core_rst_n``, like the synchronizer's
-second stage, and the last stage samples it. A reset therefore reaches every
-level at the first core edge after ``core_rst_n`` falls, and takes effect
-at the second. Only its release is pipelined, by three stages after the
-two-stage synchronizer.
+levels leave reset in the same cycle. Every stage of these pipelines is set
+asynchronously by the raw ``core_rst_n``, like the synchronizer's second
+stage. A reset therefore reaches every level at once, and only its release
+is pipelined, by three stages after the two-stage synchronizer.
 
 Inside the partition, the ring node and the channel registers are reset by
 ``rst_n`` only. Every datapath unit is reset by the pipeline reset, which is
@@ -323,10 +323,10 @@ A reset of one domain alone has the effect given in the following table.
 2.5 Ports in reset
 ------------------
 
-No port accepts a transfer while the logic behind it is in reset. A reset
-takes effect at the second edge of the port's clock after its pin falls
-(section 2.3). What each port does in that time is given in the following
-table. The partition ports
+No port accepts a transfer while the logic behind it is in reset. A reset of
+the ring domain takes effect at the second ``ring_clk`` edge after the
+event, and a core or lane reset at the first edge (section 2.3).
+What each port does in that time is given in the following table. The partition ports
 are listed with the level at which they are seen. What a partition output
 shows in any other cycle in which its valid is low is given in the Hambo-FDE
 interface document, section 2.2.
@@ -1026,14 +1026,18 @@ check holds while the shortest residency exceeds that.
 A core reset (``rst_n`` low) or a lane soft reset raises a reset request in
 the core domain. In the same cycle the read side enters reset, its in-reset
 level is asserted and its output valid falls. The request is a register, and
-it sets the lane domain's reset synchronizer asynchronously, so the
-acknowledge falls even when the lane clock is stopped. The acknowledge to
-the core domain is the asynchronous output of that synchronizer itself,
-seen through a two-stage synchronizer. A registered copy in the lane domain
-would stay high while the lane clock is stopped. The write side's registers
-take the synchronizer's clocked copy (section 2.3), so they are reset at the
-second lane edge after the request, or after the clock starts again, and
-always before the read side can be released.
+it clears the lane domain's reset synchronizer asynchronously, so the write
+side is reset even when its clock is stopped. The acknowledge to the core
+domain is the output of that synchronizer itself, seen through a two-stage
+synchronizer. A registered copy in the lane domain is not used, because it
+would stay high while the lane clock is stopped. The lane registers keep the
+synchronizer's asynchronous assertion, so that a lane clock that starts late
+meets its reset at the first edge. A request that falls close to a lane
+edge can therefore reach some lane registers one edge before others. No
+register outside the lane reset takes a half-reset value into use: the core
+side is in reset from the cycle of the request, and a storage entry that
+the write can leave half written is written again before the read side
+reaches it.
 
 The request is held until the synchronized acknowledge is seen low, which
 also completes a one-cycle request. The read side then waits for the
@@ -2406,14 +2410,16 @@ and bit 1 to ``spare_6_tiehix1``. The patch itself is given in section 7.8.
 ``core_rst_n`` enters a reset synchronizer on the core clock. Its output
 feeds nine pipelines of ``RESET_STAGES`` = 3 stages, one to each partition's
 ``rst_n`` and one to the top's own core logic. Each stage is a ``reset_stage``
-flop. The first two take the raw ``core_rst_n`` at their set input, and the
-last has none, so the pipeline's output asserts at the first core edge after
-the raw reset falls. The last stage then has a full cycle to resolve before
-the registers of its level sample it. If it resolves late, its level enters
-reset one cycle after the others, and every level still leaves reset in the
-same cycle. A release of the raw reset close to a clock edge cannot upset a
-stage, because every stage's data input still holds the asserted value until
-the synchronizer releases. The top's
+flop whose set input is the raw ``core_rst_n``. A release of the raw reset close
+to a clock edge cannot upset a stage, because every stage's data input still
+holds the asserted value until the synchronizer releases. The pipelines keep
+this asynchronous assertion, although every core register takes it as a
+synchronous reset. A clocked last stage would let every level run one edge
+on its power-up state before the reset reaches it, which the gate-level
+simulation from a random start showed as a failed assertion in the
+equalizer (run record "Commit holding, deskew membership and reset
+assertion"). A core reset that falls close to an edge can therefore reach
+some core registers one edge before others. The top's
 ring node and the core side of the ring bridge use the top's pipeline
 output. ``ring_rst_n`` enters a reset synchronizer on the ring clock, which
 raises the ring bridge's reset request (section 5.7).
