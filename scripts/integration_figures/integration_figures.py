@@ -235,6 +235,7 @@ def section_clocks(reports, arrivals):
               ("core_clk", "func", ("partition",), "partition registers"),
               ("core_clk", "func", ("top", "partition"), "all registers"),
               ("core_clk", "func", ("sram",), "SRAM clock pins (estimate)"),
+              ("core_clk", "func", ("top", "partition", "sram"), "every sink, SRAM clock pins included"),
               ("rx_fclk_*", "func", ("partition",), "lane registers, worst lane"),
               ("ring_clk", "func", ("top",), "ring bridge registers"),
               ("scan_clk", "shift", ("top", "partition"), "every register, shift mode"))
