@@ -19,9 +19,10 @@ their protocols are given in the Hambo-FDE interface document and the
 function in the Hambo-FDE specification. This guide states what the parent
 design must provide and what it can rely on.
 
-Measured figures come from the build of the release 1.2 candidate, run
-``s12_record`` at commit ``4748a7c`` (sign-off runs ``s12_record_chan`` and
-``s12_record_top``, own checks ``s12_record_checks``). The tables stand in the Hambo-FDE integration
+Measured figures come from the build of the release 1.2 candidate's second
+layout, run ``s13_record`` at commit ``50ec68d`` (sign-off runs
+``s13_record_chan`` and ``s13_record_top``, own checks
+``s13_record_checks``). The tables stand in the Hambo-FDE integration
 figures document, which ``make integration-figures`` writes from a build
 folder and its sign-off reports, so that they can be regenerated on the
 release build. This guide refers to that document by section and keeps its
@@ -79,15 +80,18 @@ the spread of the port registers around them in section 1.2.
 
 ``core_clk`` drives the top's registers, the SRAM clock pins and each
 partition's ``core_clk`` pin. The top's tree is balanced to the partitions'
-own insertion, so the skew across the hierarchy stays within 100 ps and the
-insertion within 600 ps. Every port budget of the ``core_clk`` domain counts
+own insertion, and each SRAM is clocked at most 60 ps ahead of the registers
+that launch into it, so the skew over every sink, the SRAM clock pins
+included, stays within 100 ps and the insertion within 600 ps. In run
+``s13_record`` the skew over every sink is 81.9 ps at SS, 70.0 ps at TT and
+64.9 ps at FF, and the insertion 421.5 ps at SS. Every port budget of the ``core_clk`` domain counts
 from the mean clock arrival at the top's port registers, not from the
 ``core_clk`` pin. The LLR outputs are therefore valid 420 ps (setup) and
 0 ps (hold) before the next edge at that reference, and the decoder's clock
 must be balanced to the reference. Its latency behind the pin grows from FF
 to SS, so the parent's tree must match it at each corner it signs off, not
-at one. In run ``s12_record`` the reference lies 392.3 ps behind the pin at
-SS and 245.7 ps at FF.
+at one. In run ``s13_record`` the reference lies 376.9 ps behind the pin at
+SS and 230.9 ps at FF.
 
 In ``shift`` the partitions' ``scan_clk`` pins take the top's multiplexed core
 clock, so the same tree serves both modes. The parent only drives the top's
@@ -175,8 +179,8 @@ clock or clock edge and where it enters from a partition, and nowhere else. The 
 scan-out pins and lockup latches, the whole chains from pin to pin and the
 registers outside the chains are given in the Hambo-FDE integration figures
 document, sections 2.1 to 2.4. Every scan flop passes its inverted output
-on, so a chain with an odd number of flops (chains 0, 2, 4 and 6 in run
-``s12_record``) inverts the data between its pins.
+on, so a chain with an odd number of flops (chains 1, 4 and 6 in run
+``s13_record``) inverts the data between its pins.
 
 The shift clock is ``scan_clk`` at 100 MHz. ``shift`` is the only test mode
 that the constraints time.
@@ -246,7 +250,7 @@ given in the Hambo-FDE integration figures document, section 2.5.
 No test-pattern generation has been run on either level, so the stuck-at
 coverage is not measured. What is verified is the shift alone: the project's
 scan shift simulation passes a pattern through every chain of both routed
-netlists (run ``s12_record_checks``). A capture with ``test_mode`` at 1 and
+netlists (run ``s13_record_checks``). A capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not a mode of the constraints, so its timing is not
 checked. Pattern generation would need such a mode first.
 
@@ -300,7 +304,7 @@ interface, section 4.4). The top's testbench sends its first packet eight
 channel becomes ready only after its first bank swap following a complete
 training, and the channels are trained one per training period, so the LLR
 slots start one by one. In the four-state start-up check (run
-``s12_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
+``s13_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
 release and the last channel became ready after 6,284 cycles.
 
 5.3 Lane soft resets
@@ -414,10 +418,11 @@ given in the Hambo-FDE integration figures document, sections 4.1 and 4.2.
 The partition's setup slack reads 0 in sign-off, because its lockup latches
 borrow time. Its worst setup between edge-triggered flops, which borrows
 nothing, is given in the Hambo-FDE integration figures document,
-section 4.3. In run ``s12_record`` that path, in the equalizer's cosine and
-sine table, has 14.6 ps at SS with the flow's parasitics, and the top's
-sign-off reads the same 14.6 ps as the minimum-period slack at the
-partitions' ``core_clk`` pins (run ``s12_record_top``). This is the
+section 4.3. In run ``s13_record`` that path, in the twiddle multiplier of
+the inverse transform's stage 2, has 18.9 ps at SS with the flow's
+parasitics, and the top's sign-off reads the same 18.9 ps as the
+minimum-period slack at the partitions' ``core_clk`` pins (run
+``s13_record_top``). This is the
 partition's real setup margin at SS, and an integrator who runs the block
 faster or with more clock uncertainty loses it first.
 
@@ -432,12 +437,13 @@ Liberty with a 10% derate and is an estimate.
 The standard-cell instances of both levels' final databases, by kind, and
 the hold buffers by the pin that they delay are given in the Hambo-FDE
 integration figures document, sections 5.1 and 5.2, beside release 1.1's.
-In run ``s12_record`` the top places 32,850 instances of its own, against
-42,621 in release 1.1, and 23,556 after synthesis of the gated RTL. Of the
-9,294 added by the layout, 1,213 are hold buffers (10,443 in release 1.1).
-The chains are stitched along the clock trees, so 204 of them delay a scan
-input (5,896), and the SRAMs are clocked ahead of the registers that launch
-into them, so few stand at their inputs. Most of the rest delay the data
+In run ``s13_record`` the top places 32,922 instances of its own, against
+42,621 in release 1.1, and 23,647 after synthesis of the gated RTL. Of the
+9,275 added by the layout, 1,163 are hold buffers (10,443 in release 1.1).
+The chains are stitched along the clock trees, so 188 of them delay a scan
+input (5,896). The SRAMs are clocked at most 60 ps ahead of the registers
+that launch into them, which leaves 60 buffers at their inputs and more
+ahead of the inverters that lead to them. Most of the rest delay the data
 inputs of the deskew writers' holding words and of the top's registers that
 take the partitions' outputs (Hambo-FDE run record "Hold buffers fixed at
 their causes"). Row end cells, repeaters, tie cells, most of them on the
@@ -511,7 +517,7 @@ the candidate is not for tape-out.
 10 Known limits
 ===============
 
-The following limits apply to the hand-off of run ``s12_record``.
+The following limits apply to the hand-off of run ``s13_record``.
 
 * Timing through the 16 register-file macros rests on their typical-only
   Liberty with a 10% derate at every corner and is an estimate. This covers
@@ -519,12 +525,13 @@ The following limits apply to the hand-off of run ``s12_record``.
   buffers at their inputs.
 * The sign-off DRC check runs on a sample of windows, 204 of the top's
   1,020 and 36 of the partition's 100 in each run. Further draws on the
-  candidate's layout ran at least 99 of the partition's windows and 630 of
-  the top's, with no marker (run record "DRC draws on the candidate"). A
-  fault in a window that no run drew stays unseen.
-* The sign-off equivalence check leaves 445 of the top's 27,205 compare
+  first candidate layout ran at least 99 of the partition's windows and 630
+  of the top's, with no marker (run record "DRC draws on the candidate"), but
+  none were made on the second layout. A fault in a window that no run drew
+  stays unseen.
+* The sign-off equivalence check leaves 451 of the top's 27,292 compare
   points (in the training estimator's divider) and 1,142 of the partition's
-  19,000 (in the demapper's products) resting on 20,000 random cycles, not
+  19,030 (in the demapper's products) resting on 20,000 random cycles, not
   on a proof. Both levels are compared with ``scan_en`` at 0 only.
 * The leading-path model case misses its criterion (3.3 dB at one kept
   position against 3 dB), after three recorded attempts. The README lists it

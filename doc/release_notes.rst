@@ -772,3 +772,69 @@ buffers between layouts of the same design of up to 170 cells in the
 partition. DRC draws on the candidate's layout ran 99 of the partition's
 100 windows and 630 of the top's 1,020, with no marker, and the rest stay
 unseen (run record "DRC draws on the candidate").
+
+6 Release 1.2 candidate, second layout
+======================================
+
+6.1 Contents and reason
+-----------------------
+
+The second layout of the release 1.2 candidate is commit ``50ec68d``. It
+mends three defects that verification of the first layout (commit
+``4748a7c``) found against the documents, and meets the core clock's skew
+limit over every sink, which the first layout met on the registers only.
+Both levels were laid out again inside release 1.0's footprint. ``REVISION``
+still reads 0x11, because the release has not been cut.
+
+6.2 Commit holding
+------------------
+
+A partition loaded ``MOD`` and ``NOISE`` from the live shadows at its own
+next frame marker. A partition without a marker at the commit, such as a
+lane whose clock starts late, or the first marker after a commit made with
+no channel ready, could therefore run with writes made after the commit had
+completed, and with a ``MOD`` and ``NOISE`` that were never committed
+together. Each partition now holds both at the ``ring_commit`` pulse, and the
+top holds ``CHMAP`` with the loop gains at its own load (Hambo-FDE interface,
+sections 7 and 8). Each partition gained 10 flops and one clock gate, the top
+25 flops, 24 of them under an existing gate.
+
+6.3 Deskew membership
+---------------------
+
+A member whose ready fell and returned within a frame was read again at
+once, from a buffer that its writer had not filled for that frame. A member
+is now dropped in the cycle after its ready falls and stays out of the
+reads, the output and the checks until the realignment (Hambo-FDE
+specification, section 5.5.4).
+
+6.4 Reset assertion
+-------------------
+
+The ring bridge's ring-domain registers take a clocked copy of each of the
+bridge's two reset synchronizers, so a core or ring reset that falls at any
+phase reaches them at one ``ring_clk`` edge, and a reply waiting in the
+outbound FIFO leaves whole or not at all. Each copy is a chain of two
+flops without scan, four in all. The same change in the core reset
+pipelines and the lane domains let a level run one edge on its power-up
+state and was taken back, so those resets keep their asynchronous assertion
+(specification, sections 2.3 and 5.9).
+
+6.5 Core clock skew
+-------------------
+
+The SRAM clock pins count among the ``core_clk`` sinks. Each SRAM's clock
+taps the tree at most 60 ps ahead of its launching registers at SS, through
+one of four tap buffers, and the skew over every sink is 81.9 ps at SS,
+70.0 ps at TT and 64.9 ps at FF in run ``s13_record`` (specification,
+section 8.1). The top's outputs keep 55 ps of shift-mode hold for the
+project's flat timing check.
+
+6.6 Proof
+---------
+
+The mends change the function, so the final netlists are no longer compared
+with release 1.1's synthesized netlists. The sign-off command proves each
+final netlist against the new RTL, and each mend has a test that fails on
+the first layout's RTL. The first layout's configurations against release
+1.1 are kept in ``eco/`` with the commit at which they run.

@@ -3187,62 +3187,64 @@ The SRAMs' models ask 50 ps of hold on every input at every corner, and an
 SRAM clocked with the registers that launch into it therefore needed about
 five hold buffers on every input (3,768 of release 1.1's 10,443). Each SRAM's
 own buffer is therefore fed from a second buffer beside the driver of a net
-further up the tree, the first net whose arrival lies 100 ps ahead of the
-mean arrival of the top registers that launch into that SRAM at SS, or the
-earliest of the six nets above its leaf where none does. 100 ps at SS is
-about 60 ps at FF, where the tree runs at six tenths of its SS delay. The
-SRAMs' setup and their read data keep ample slack, since their inputs come
-straight from registers and their outputs leave 218 ps after the edge.
+further up the tree. The nets up to six levels above the SRAM's leaf are
+tried, each with a BUFx6f, BUFx4, BUFx3 or BUFx2 as the tap, and the tap
+that clocks the SRAM earliest wins, as long as the SRAM stays within 60 ps
+ahead of the mean arrival of the top registers that launch into it at SS.
+The SRAM clock pins are sinks of ``core_clk`` like the registers, so this
+limit keeps the skew over every sink under 100 ps, and hold repair adds
+buffers at the SRAM inputs for the rest, with 5 ps more hold in hand there
+than elsewhere. The SRAMs' setup and their read data keep ample slack, since
+their inputs come straight from registers and their outputs leave 218 ps
+after the edge.
 
 The trees as built are given in the following table. The latencies, skew
 and insertions come from the project's clock skew check, timed flat across
-both levels at the final stage with extracted parasitics, and the port
-registers' arrivals from the sign-off command's clock check, both on the
-layout of commit ``ab7c673`` (runs ``s8_record_checks`` and
-``s8_record_top``). A sink's latency is taken midway between its early and
-late arrival, and the insertion is the latest late arrival with derates. The
-figures at the SRAM clock pins rest on the SRAMs' typical-only models and are
-estimates.
+both levels at the final stage with extracted parasitics, on the layout of
+commit ``50ec68d`` (run ``s13_record_checks``). A sink's latency is taken midway
+between its early and late arrival, the skew is taken over every sink, the
+SRAM clock pins included, and the insertion is the latest late arrival with
+derates. The figures at the SRAM clock pins rest on the SRAMs'
+typical-only models and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 20 20 20
 
    * - Figure
      - SS
+     - TT
      - FF
      - Limit
    * - Partition registers, latency
-     - 391.5 to 424.0 ps
-     - 237.4 to 264.7 ps
+     - 366.8 to 389.9 ps
+     - 279.1 to 296.4 ps
+     - 230.7 to 244.7 ps
      -
    * - Top registers, latency
-     - 356.4 to 389.4 ps
-     - 215.6 to 242.5 ps
-     -
-   * - Top port registers, mean arrival
-     - 386.9 ps
-     - 238.5 ps
-     -
-   * - Latest LLR output register, arrival
-     - 409.4 ps
-     - 266.3 ps
+     - 354.7 to 385.7 ps
+     - 265.8 to 287.8 ps
+     - 215.9 to 234.6 ps
      -
    * - SRAM clock pins, latency (estimate)
-     - 427.4 to 450.2 ps
-     - 252.2 to 266.3 ps
+     - 308.0 to 335.0 ps
+     - 226.4 to 248.4 ps
+     - 179.8 to 200.1 ps
      -
-   * - Skew across the hierarchy
-     - 67.6 ps
-     - 49.2 ps
+   * - Skew over every sink
+     - 81.9 ps
+     - 70.0 ps
+     - 64.9 ps
      - 100 ps
+   * - Skew over the registers alone
+     - 35.2 ps
+     - 30.6 ps
+     - 28.8 ps
+     -
    * - Insertion
-     - 458.1 ps
-     - 284.9 ps
-     - 600 ps
-   * - SRAM clock insertion (estimate)
-     - 481.0 ps
-     - 284.0 ps
+     - 421.5 ps
+     - 319.4 ps
+     - 263.2 ps
      - 600 ps
 
 The top's clock trunks, the nets between tree buffers, are routed at twice
