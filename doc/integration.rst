@@ -505,14 +505,16 @@ top's address 0x13, which reads 0x11 in release 1.1 and 0x00 in release 1.0
 
 The candidate implements both levels again inside release 1.0's footprint.
 The LEF and the pin-order files of both levels equal release 1.1's, as each
-manifest states against release 1.1's, so a parent floorplan made for
-release 1.0 or 1.1 needs no change. Every other file of both folders is new,
-the partition's included, and the parent's timing and the test program's
-chain lengths and order must be read again from them. Each chain keeps its
-length and its inversion between the pins, but its flops stand in a new
-order. ``REVISION`` still reads 0x11, because the testbench is held at
-release 1.1's, so software cannot tell the candidate from release 1.1, and
-the candidate is not for tape-out.
+manifest of its second layout (run ``s13_handoff``) states against release
+1.1's, so a parent floorplan made for release 1.0 or 1.1 needs no change.
+Every other file of both folders is new, the partition's included, and the
+parent's timing and the test program's chain lengths, order and inversions
+must be read again from them (Hambo-FDE integration figures, section 2).
+The second layout's function differs from release 1.1's in the commit
+holding, the deskew membership and the ring bridge's reset (Hambo-FDE
+release notes, section 6). ``REVISION`` still reads 0x11, because the
+release has not been cut, so software cannot tell the candidate from
+release 1.1, and the candidate is not for tape-out.
 
 10 Known limits
 ===============
