@@ -6,6 +6,7 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/reset_copy_stage.sv",
     "rtl/common/reset_stage.sv",
     "rtl/common/ring_node.sv",
     "rtl/common/sram_coef.sv",

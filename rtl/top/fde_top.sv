@@ -55,6 +55,7 @@ module fde_top
   logic                ring_clock;
   logic [CHANNELS-1:0] chan_rst_n;
   logic                top_rst_n;
+  logic                llr_rst_n;
 
   clock_mux u_core_clock (
     .func_clk  (core_clk),
@@ -76,7 +77,8 @@ module fde_top
     .clk        (clk),
     .core_rst_n (core_rst_n),
     .chan_rst_n (chan_rst_n),
-    .top_rst_n  (top_rst_n)
+    .top_rst_n  (top_rst_n),
+    .llr_rst_n  (llr_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -592,7 +594,7 @@ module fde_top
 
   remapper u_remapper (
     .clk             (clk),
-    .rst_n           (top_rst_n),
+    .rst_n           (llr_rst_n),
     .scan_en         (scan_en),
     .symbol          (symbol),
     .symbol_valid    (symbol_valid),
