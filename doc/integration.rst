@@ -273,7 +273,10 @@ release can be asynchronous to every clock.
      - Release
    * - ``core_rst_n``
      - at once, in every core-domain register of both levels, through the
-       set inputs of the reset synchronizer and of every reset pipeline stage
+       set inputs of the reset synchronizer and of every reset pipeline
+       stage, except the remapper, which takes the synchronizer's clocked
+       copy, so the LLR pins are 0 from the second ``core_clk`` edge (from
+       the third where the reset falls within the copy's setup time)
      - two ``core_clk`` edges in the synchronizer and three pipeline stages,
        so the top and all partitions leave reset on the same edge, the fifth
        after the release

@@ -252,9 +252,11 @@ inverted for the functional clock, in LVT because it sits at every root.
 of the design are in ``reset_sync``, two set/reset flops of which the first is
 cleared and the second set by the reset, and in ``reset_stage``, the stage of
 the core reset pipeline (section 5.9), which is one such flop set by the
-reset. The two ``reset_sync`` instances of the ring bridge also hold a
-second chain of two such flops for their clocked copy, a first stage cleared by the reset
-and a second stage with both controls tied off. None has a test-mode bypass, because the
+reset. The core reset's ``reset_sync`` and the two of the ring bridge also
+hold a second chain of two such flops for their clocked copy, a first stage
+cleared by the reset and a second stage with both controls tied off.
+``reset_copy_stage``, the stage of the LLR path's clocked pipeline (section
+5.9), is one such flop with both controls tied off. None has a test-mode bypass, because the
 design has no scan capture mode. ``sync_bits`` is a plain two-flop synchronizer without reset, and every
 source that it samples is a register.
 
@@ -266,15 +268,55 @@ A reset synchronizer (``reset_sync``) asserts at once and releases after two
 edges of its own clock, so a domain whose clock starts late still sees its
 reset. All other registers have synchronous resets, because no ASAP7 scan
 flip-flop has an asynchronous one. A reset that falls at any phase of the
-clock could reach some of these registers one edge before others. In the
-ring domain the registers therefore take a clocked copy of each
-synchronizer (``sync_rst_n``), which asserts at the first edge after the
-event and releases at the second edge after the release, as the
-synchronizer does. There the asynchronous output is used only where the
-core domain samples it through its own synchronizer, as a request or an
-acknowledge. The core domain and the lane domains keep the asynchronous
-assertion (sections 4.3.5 and 5.9). The gate of every bank that a reset clears is forced on while
+clock could reach some of these registers one edge before others. That is
+harmless among registers that are all in the reset, but not where a bank's
+outputs are used by logic outside it. Such banks therefore take a clocked
+copy of the synchronizer (``sync_rst_n``), which asserts at the first edge
+after the event and releases at the second edge after the release, as the
+synchronizer does. These are every register of the ring domain, whose
+synchronizers' asynchronous outputs reach only the core domain's own
+synchronizers as a request or an acknowledge, and the remapper, whose
+output registers drive the LLR pins (section 5.9). Every other core and
+lane register keeps the asynchronous assertion, so that every level is held
+from the first edge after power-up and a lane clock that starts late meets
+its reset at its first edge. The gate of every bank that a reset clears is forced on while
 that reset is asserted (section 2.6).
+
+The other outputs of a bank in the core or a lane reset are used outside
+it only as given in the following table. In each case the user is in reset,
+or ignores the value, before a half-reset value can reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Bank
+     - Used by
+     - Why a half-reset value is not taken into use
+   * - ring bridge core side: outbound write pointer, inbound read pointer,
+       FIFO entries
+     - ring side of the bridge, through two-stage synchronizers
+     - the core request resets the ring side through its synchronizer's
+       clocked copy by the second ``ring_clk`` edge after the core reset,
+       before the second synchronizer stage passes the pointer on (section
+       5.7)
+   * - capture FIFO read side: retained pointer, run flag
+     - lane write side, through two-stage synchronizers
+     - the request register clears the lane synchronizer in the cycle after
+       the read side's reset, and every write is gated by its asynchronous
+       output (section 4.3.5)
+   * - lane write side: write pointer, overflow toggle, storage entries
+     - capture FIFO read side
+     - the read side is in reset from the cycle of the request until the
+       write side's release is seen, and an entry left half written is
+       written again before it is read (section 4.3.5)
+   * - coefficient and deskew SRAMs
+     - the same level after the reset
+     - a write made at the reset edge can leave one entry wrong. A core
+       reset clears every channel's complete and ready flags, so the
+       coefficients are read only after a full training has rewritten the
+       half, and a deskew entry is read only after the writer has filled it
+       again (sections 5.3 and 5.5)
 
 The synchronized core reset reaches every partition's ``rst_n`` and the top's
 own core logic through pipelines of equal depth (section 5.9), so that both
@@ -325,7 +367,8 @@ A reset of one domain alone has the effect given in the following table.
 
 No port accepts a transfer while the logic behind it is in reset. A reset of
 the ring domain takes effect at the second ``ring_clk`` edge after the
-event, and a core or lane reset at the first edge (section 2.3).
+event, and a core or lane reset at the first edge, except at the LLR pins,
+where a core reset takes effect one edge later (section 5.9).
 What each port does in that time is given in the following table. The partition ports
 are listed with the level at which they are seen. What a partition output
 shows in any other cycle in which its valid is low is given in the Hambo-FDE
@@ -345,7 +388,10 @@ interface document, section 2.2.
        4.3.5)
    * - ``llr_data``, ``llr_valid``, ``llr_block_start``
      - core reset
-     - 0
+     - 0 from the second ``core_clk`` edge after the reset falls, or from
+       the third where it falls within the clocked copy's setup time of the
+       first. Until then every slot carries a whole word. From power-up
+       with the reset low, 0 from the second edge
    * - ``llr_valid[s]``, ``llr_data`` slot s
      - lane soft reset of the lane mapped to slot s
      - valid 0 and data 0, from the cycle in which the channel leaves the
@@ -2287,7 +2333,8 @@ symbols, valids, frame flag and map-load tag first enter the remapper's input
 register, which splits the wire from the deskew columns to the east end. The
 remapper's register then selects, for every slot, the input register of the
 mapped lane, and the LLR output registers drive the ports.
-``llr_data`` slot s is 0 while its valid is low. ``llr_valid[s]`` is high when
+Every register of the remapper takes the LLR path's clocked reset (section
+5.9). ``llr_data`` slot s is 0 while its valid is low. ``llr_valid[s]`` is high when
 the read is running, it is a read cycle, and the lane of slot s is a member
 (section 5.5.4) and ready in the read cycle and in the cycle after it. ``llr_block_start`` is high in the cycle that carries frame
 position 0, together with the valids. It is high there whenever the read
@@ -2421,7 +2468,28 @@ equalizer (run record "Commit holding, deskew membership and reset
 assertion"). A core reset that falls close to an edge can therefore reach
 some core registers one edge before others. The top's
 ring node and the core side of the ring bridge use the top's pipeline
-output. ``ring_rst_n`` enters a reset synchronizer on the ring clock, which
+output.
+
+The remapper, whose output registers drive the LLR pins, is the one core
+unit whose outputs leave the reset directly. It takes ``llr_rst_n``
+instead, a tenth pipeline of ``RESET_STAGES`` plain stages
+(``reset_copy_stage``) fed by the synchronizer's clocked copy. Each stage
+loads its predecessor ANDed with the copy, and the output is the last stage
+ANDed with the copy, so ``llr_rst_n`` falls at the edge after the copy
+asserts and rises in the same cycle as the other pipelines. Every remapper
+register therefore takes the reset at one edge, the second after the reset
+falls or the third where it falls within the copy's setup time of the
+first. The other pipelines' loads take it at the first or second edge, so a
+half-reset value upstream enters the remapper's input and crossbar
+registers at the second edge at the earliest and would reach the output
+registers at the third, where they take the reset in either case. This
+holds while the raw reset reaches the copy's first stage within 850 ps of
+every pipeline stage, which the reset pins' maximum delay ensures
+(Hambo-FDE integration guide, section 5.1). From power-up the copy is
+unknown until the first edge, so the remapper runs that edge on its
+power-up state and takes the reset at the second. It holds no state that
+outlives the reset, and every other register takes the reset at the first
+edge as before. ``ring_rst_n`` enters a reset synchronizer on the ring clock, which
 raises the ring bridge's reset request (section 5.7).
 
 5.10 Top latency

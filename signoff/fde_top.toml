@@ -50,7 +50,7 @@ reason = "lockup latches where a chain leaves a partition, whose flops shift on 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-reason = "asynchronous pins, asserted at once and released by their own reset synchronizers. The ring-domain registers take the ring synchronizer's clocked copy, which asserts at the first ring_clk edge with a full cycle to resolve before its loads sample it and releases with the synchronizer"
+reason = "asynchronous pins, asserted at once and released by their own reset synchronizers. The ring-domain registers take the ring synchronizer's clocked copy, which asserts at the first ring_clk edge with a full cycle to resolve before its loads sample it and releases with the synchronizer. The remapper, which drives the LLR pins, takes the core synchronizer's clocked copy through a pipeline of plain stages of the same depth as the reset pipelines, so every LLR output register takes the assertion and the release at one edge"
 
 [[crossing]]
 scheme = "reset"
