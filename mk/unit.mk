@@ -110,6 +110,14 @@ deskew_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t
                 rtl/top/remapper.sv tests/unit/top/deskew_tb.sv
 deskew_RUNS  := $(foreach case,aligned pins skew change slip,+case=$(case))
 
+UNIT_TESTS += llr_reset_spread
+llr_reset_spread_TOP   := llr_reset_spread_tb
+llr_reset_spread_FILES := rtl/fde_pkg.sv rtl/common/reset_sync.sv rtl/common/reset_stage.sv rtl/common/reset_copy_stage.sv \
+                          rtl/common/clock_gate.sv rtl/top/reset_control.sv rtl/top/remapper.sv $(wildcard tb/cells/*.sv) \
+                          tests/unit/top/llr_reset_spread_tb.sv
+llr_reset_spread_RUNS  := $(foreach seed,1 2 3,+seed=$(seed),+attempts=300)
+llr_reset_spread_EXTRA := --timescale 1ps/1fs
+
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
