@@ -60,7 +60,8 @@ ring_EXTRA := --timescale 1ps/1fs
 UNIT_TESTS += ring_reset_spread
 ring_reset_spread_TOP   := ring_reset_spread_tb
 ring_reset_spread_FILES := $(filter-out tests/unit/infra/ring_tb.sv,$(ring_FILES)) tests/unit/infra/ring_reset_spread_tb.sv
-ring_reset_spread_RUNS  := $(foreach seed,1 2 3,+seed=$(seed),+attempts=500)
+ring_reset_spread_RUNS  := $(foreach seed,1 2 3,+seed=$(seed),+attempts=500) \
+                           $(foreach seed,1 2 3,+seed=$(seed),+attempts=500,+core_spread)
 ring_reset_spread_EXTRA := --timescale 1ps/1fs
 
 UNIT_TESTS += demapper
