@@ -35,6 +35,13 @@ capture_fifo_hazard_FILES := $(filter-out tests/unit/infra/capture_fifo_tb.sv,$(
 capture_fifo_hazard_RUNS  := $(capture_fifo_RUNS)
 capture_fifo_hazard_EXTRA := --timescale 1ps/1fs
 
+UNIT_TESTS += capture_fifo_reset_spread
+capture_fifo_reset_spread_TOP   := capture_fifo_reset_spread_tb
+capture_fifo_reset_spread_FILES := $(filter-out tests/unit/infra/capture_fifo_tb.sv,$(capture_fifo_FILES)) \
+                                   tests/unit/infra/capture_fifo_reset_spread_tb.sv
+capture_fifo_reset_spread_RUNS  := $(foreach seed,1 2 3,+seed=$(seed),+attempts=150,+jitter_ps=100)
+capture_fifo_reset_spread_EXTRA := --timescale 1ps/1fs
+
 UNIT_TESTS += equalizer_ready
 equalizer_ready_TOP   := equalizer_ready_tb
 equalizer_ready_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/chan/cmult.sv \
