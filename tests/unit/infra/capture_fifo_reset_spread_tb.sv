@@ -366,7 +366,6 @@ module capture_fifo_reset_spread_tb;
   // cycle after it is the onset, in which the read side's registers may
   // still disagree.
   real onset_edge_ps = -1.0;
-  bit  onset_armed = 1'b0;
   int  onset_valid = 0;
   int  onset_cycles = 0;
 
@@ -424,6 +423,7 @@ module capture_fifo_reset_spread_tb;
   bit epoch_open = 1'b0;
   bit expect_stream = 1'b0;
   bit was_in_reset = 1'b1;
+  bit status_told = 1'b0;
 
   function automatic int seq_of(input logic [LANE_W-1:0] sample);
     return int'(sample[SEQ_W-1:0]);
@@ -470,13 +470,13 @@ module capture_fifo_reset_spread_tb;
       was_in_reset = 1'b0;
       epoch_open   = 1'b1;
       first_block  = 1'b1;
+      status_told  = 1'b0;
     end
 
-    if (judging && epoch_open && !onset) begin
-      if (overflow === 1'b1)
-        fail("overflow after the release");
-      if (reacquire === 1'b1)
-        fail("re-acquire after the release");
+    // Reported once after each release, so that later errors still show
+    if (judging && epoch_open && !onset && !status_told && (overflow === 1'b1 || reacquire === 1'b1)) begin
+      fail($sformatf("%s after the release", overflow === 1'b1 ? "overflow" : "re-acquire"));
+      status_told = 1'b1;
     end
 
     if (judging && epoch_open && !onset && out_valid !== 1'b1 && expect_stream)

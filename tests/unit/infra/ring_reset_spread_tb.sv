@@ -655,7 +655,6 @@ module ring_reset_spread_tb;
   logic [23:0] core_out_packet;
   int          core_out_count = 0;
   real         packet_start_ps;
-  int          inject_stale   = 0;
 
   function automatic bit may_be_lost(input real header_ps);
     return reset_fall_ps >= 0.0 && header_ps >= reset_fall_ps - 12.0 * RING_PERIOD
