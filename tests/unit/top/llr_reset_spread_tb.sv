@@ -410,6 +410,30 @@ module llr_reset_spread_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Release cycle
+  // ---------------------------------------------------------------------------
+
+  // The remapper must leave reset in the same cycle as the top's pipeline,
+  // so that it never runs while the registers ahead of it are still held.
+  logic last_top_n   = 1'b0;
+  logic last_remap_n = 1'b0;
+  int   releases     = 0;
+
+  always @(posedge core_clk) begin
+    if (judging && top_rst_n === 1'b1 && last_top_n === 1'b0) begin
+      releases++;
+      if (remap_source_n !== 1'b1 || last_remap_n !== 1'b0)
+        fail($sformatf("the remapper's reset was %b before and %b after the edge at which the top's ended",
+                       last_remap_n, remap_source_n));
+    end
+    else if (judging && remap_source_n === 1'b1 && last_remap_n === 1'b0) begin
+      fail("the remapper's reset ended before the top's");
+    end
+    last_top_n   <= top_rst_n;
+    last_remap_n <= remap_source_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Pin checks
   // ---------------------------------------------------------------------------
 
@@ -549,7 +573,8 @@ module llr_reset_spread_tb;
 
     $display("%0d attempts, reset asserted 1 to 99 ps before an edge %0d times, after one %0d, elsewhere %0d",
              attempts, before_edge, after_edge, elsewhere);
-    $display("%0d map loads, %0d words checked whole, %0d slot words reset", map_loads, exact_words, reset_words);
+    $display("%0d map loads, %0d words checked whole, %0d slot words reset, %0d releases checked",
+             map_loads, exact_words, reset_words, releases);
     for (int net = 0; net < NETS; net++)
       $display("%s changes at an edge %0d, in the window before one %0d, after one %0d, elsewhere %0d, spread %0d, release not modelled %0d",
                net_name[net], at_edge[net], ahead[net], behind[net], outside[net], spreads[net], unmodelled[net]);
@@ -564,6 +589,8 @@ module llr_reset_spread_tb;
       fail("no reset change fell within the window");
     if (exact_words == 0)
       fail("no word reached the pins");
+    if (releases == 0)
+      fail("no release was checked");
 
     if (errors == 0) begin
       $display("UNIT PASS llr_reset_spread seed %0d, %0d attempts", seed, attempts);
