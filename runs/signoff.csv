@@ -13,17 +13,17 @@ fde_chan,synth_cells,33108
 fde_chan,timed_endpoints,25420
 fde_chan,wire_length_um,134145
 fde_top,bench_llr_slots_per_kcycle,6000
-fde_top,cell_area_um2,5233.53
-fde_top,cell_power_mw,11.1521
+fde_top,cell_area_um2,5344.59
+fde_top,cell_power_mw,11.3342
 fde_top,core_area_um2,99318.5
 fde_top,die_area_um2,99506.4
-fde_top,excepted_endpoints,266
+fde_top,excepted_endpoints,270
 fde_top,exceptions,14
-fde_top,hold_slack_ns,0.009756
+fde_top,hold_slack_ns,0.013118
 fde_top,max_delays_ns,0.85
 fde_top,period_ns,0.941176
-fde_top,power_mw,349.987
-fde_top,setup_slack_ns,0.05374
-fde_top,synth_cells,23647
-fde_top,timed_endpoints,37142
-fde_top,wire_length_um,345095
+fde_top,power_mw,350.167
+fde_top,setup_slack_ns,0
+fde_top,synth_cells,23823
+fde_top,timed_endpoints,37152
+fde_top,wire_length_um,331827
