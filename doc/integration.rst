@@ -19,10 +19,10 @@ their protocols are given in the Hambo-FDE interface document and the
 function in the Hambo-FDE specification. This guide states what the parent
 design must provide and what it can rely on.
 
-Measured figures come from the build of the release 1.2 candidate's second
-layout, run ``s13_record`` at commit ``50ec68d`` (sign-off runs
-``s13_record_chan`` and ``s13_record_top``, own checks
-``s13_record_checks``). The tables stand in the Hambo-FDE integration
+Measured figures come from the build of the release 1.2 candidate's third
+layout, run ``s14_final`` at commit ``f0b8509`` (sign-off runs
+``s14_final_chan`` and ``s14_final_top``, own checks
+``s14_final_checks``). The tables stand in the Hambo-FDE integration
 figures document, which ``make integration-figures`` writes from a build
 folder and its sign-off reports, so that they can be regenerated on the
 release build. This guide refers to that document by section and keeps its
@@ -83,15 +83,15 @@ partition's ``core_clk`` pin. The top's tree is balanced to the partitions'
 own insertion, and each SRAM is clocked at most 60 ps ahead of the registers
 that launch into it, so the skew over every sink, the SRAM clock pins
 included, stays within 100 ps and the insertion within 600 ps. In run
-``s13_record`` the skew over every sink is 81.9 ps at SS, 70.0 ps at TT and
-64.9 ps at FF, and the insertion 421.5 ps at SS. Every port budget of the ``core_clk`` domain counts
+``s14_final`` the skew over every sink is 97.3 ps at SS, 79.1 ps at TT and
+71.0 ps at FF, and the insertion 486.3 ps at SS. Every port budget of the ``core_clk`` domain counts
 from the mean clock arrival at the top's port registers, not from the
 ``core_clk`` pin. The LLR outputs are therefore valid 420 ps (setup) and
 0 ps (hold) before the next edge at that reference, and the decoder's clock
 must be balanced to the reference. Its latency behind the pin grows from FF
 to SS, so the parent's tree must match it at each corner it signs off, not
-at one. In run ``s13_record`` the reference lies 376.9 ps behind the pin at
-SS and 230.9 ps at FF.
+at one. In run ``s14_final`` the reference lies 438.9 ps behind the pin at
+SS and 276.5 ps at FF.
 
 In ``shift`` the partitions' ``scan_clk`` pins take the top's multiplexed core
 clock, so the same tree serves both modes. The parent only drives the top's
@@ -180,7 +180,7 @@ scan-out pins and lockup latches, the whole chains from pin to pin and the
 registers outside the chains are given in the Hambo-FDE integration figures
 document, sections 2.1 to 2.4. Every scan flop passes its inverted output
 on, so a chain with an odd number of flops (chains 1, 4 and 6 in run
-``s13_record``) inverts the data between its pins.
+``s14_final``) inverts the data between its pins.
 
 The shift clock is ``scan_clk`` at 100 MHz. ``shift`` is the only test mode
 that the constraints time.
@@ -250,7 +250,7 @@ given in the Hambo-FDE integration figures document, section 2.5.
 No test-pattern generation has been run on either level, so the stuck-at
 coverage is not measured. What is verified is the shift alone: the project's
 scan shift simulation passes a pattern through every chain of both routed
-netlists (run ``s13_record_checks``). A capture with ``test_mode`` at 1 and
+netlists (run ``s14_final_checks``). A capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 is not a mode of the constraints, so its timing is not
 checked. Pattern generation would need such a mode first.
 
@@ -307,7 +307,7 @@ interface, section 4.4). The top's testbench sends its first packet eight
 channel becomes ready only after its first bank swap following a complete
 training, and the channels are trained one per training period, so the LLR
 slots start one by one. In the four-state start-up check (run
-``s13_record_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
+``s14_final_checks``) the first LLR left 1,207 ``core_clk`` cycles after the
 release and the last channel became ready after 6,284 cycles.
 
 5.3 Lane soft resets
@@ -339,15 +339,18 @@ check that covers it.
      - Checked by
    * - ``llr_valid``, ``llr_block_start``
      - core reset
-     - 0
+     - 0 from the second ``core_clk`` edge after the reset falls (the
+       third where it falls within the clocked copy's setup time), a whole
+       word before
      - top testbench (run ``core_reset``), from eight cycles after the
-       assertion, and the four-state start-up check (no unknown from cycle
-       16 after the release)
+       assertion, the four-state start-up check (no unknown from cycle 16
+       after the release), and the unit test ``llr_reset_spread`` at every
+       edge with the reset's spread modelled
    * - ``llr_data``
      - core reset
-     - 0
-     - RTL and specification only. The testbench reads data only with its
-       valid high, and the four-state check does not cover it
+     - as ``llr_valid``: 0, or the whole word of a slot whose valid is high
+     - unit test ``llr_reset_spread``. The top testbench reads data only
+       with its valid high
    * - ``llr_valid[s]``, ``llr_data`` slot s
      - lane soft reset of the lane mapped to slot s
      - 0 until the channel is ready and aligned again
@@ -421,11 +424,11 @@ given in the Hambo-FDE integration figures document, sections 4.1 and 4.2.
 The partition's setup slack reads 0 in sign-off, because its lockup latches
 borrow time. Its worst setup between edge-triggered flops, which borrows
 nothing, is given in the Hambo-FDE integration figures document,
-section 4.3. In run ``s13_record`` that path, in the twiddle multiplier of
+section 4.3. In run ``s14_final`` that path, in the twiddle multiplier of
 the inverse transform's stage 2, has 18.9 ps at SS with the flow's
 parasitics, and the top's sign-off reads the same 18.9 ps as the
 minimum-period slack at the partitions' ``core_clk`` pins (run
-``s13_record_top``). This is the
+``s14_final_top``). This is the
 partition's real setup margin at SS, and an integrator who runs the block
 faster or with more clock uncertainty loses it first.
 
@@ -440,15 +443,17 @@ Liberty with a 10% derate and is an estimate.
 The standard-cell instances of both levels' final databases, by kind, and
 the hold buffers by the pin that they delay are given in the Hambo-FDE
 integration figures document, sections 5.1 and 5.2, beside release 1.1's.
-In run ``s13_record`` the top places 32,922 instances of its own, against
-42,621 in release 1.1, and 23,647 after synthesis of the gated RTL. Of the
-9,275 added by the layout, 1,163 are hold buffers (10,443 in release 1.1).
-The chains are stitched along the clock trees, so 188 of them delay a scan
+In run ``s14_final`` the top places 34,175 instances of its own, against
+42,621 in release 1.1, and 23,823 after synthesis of the gated RTL. Of the
+10,352 added by the layout, 2,358 are hold buffers (10,443 in release 1.1).
+The chains are stitched along the clock trees, so 193 of them delay a scan
 input (5,896). The SRAMs are clocked at most 60 ps ahead of the registers
-that launch into them, which leaves 60 buffers at their inputs and more
-ahead of the inverters that lead to them. Most of the rest delay the data
-inputs of the deskew writers' holding words and of the top's registers that
-take the partitions' outputs (Hambo-FDE run record "Hold buffers fixed at
+that launch into them, which leaves 100 buffers at their inputs and more
+ahead of the inverters that lead to them. The top's tree came out deeper
+than in the second layout, and 470 buffers delay the output ports, against
+131 there. Most of the rest delay the data inputs of the deskew
+writers' holding words and of the top's registers that take the
+partitions' outputs (Hambo-FDE run record "Hold buffers fixed at
 their causes"). Row end cells, repeaters, tie cells, most of them on the
 SRAMs' constant inputs, clock tree buffers and port buffers make up the
 rest. Spare cells are counted in their own row.
@@ -508,21 +513,22 @@ top's address 0x13, which reads 0x11 in release 1.1 and 0x00 in release 1.0
 
 The candidate implements both levels again inside release 1.0's footprint.
 The LEF and the pin-order files of both levels equal release 1.1's, as each
-manifest of its second layout (run ``s13_handoff``) states against release
+manifest of its third layout (run ``s14_handoff``) states against release
 1.1's, so a parent floorplan made for release 1.0 or 1.1 needs no change.
 Every other file of both folders is new, the partition's included, and the
 parent's timing and the test program's chain lengths, order and inversions
 must be read again from them (Hambo-FDE integration figures, section 2).
-The second layout's function differs from release 1.1's in the commit
-holding, the deskew membership and the ring bridge's reset (Hambo-FDE
-release notes, section 6). ``REVISION`` still reads 0x11, because the
+The third layout's function differs from release 1.1's in the commit
+holding, the deskew membership, the ring bridge's reset (Hambo-FDE release
+notes, sections 6 and 7) and the LLR outputs' reset, which takes effect
+one ``core_clk`` edge later than the rest of the top. ``REVISION`` still reads 0x11, because the
 release has not been cut, so software cannot tell the candidate from
 release 1.1, and the candidate is not for tape-out.
 
 10 Known limits
 ===============
 
-The following limits apply to the hand-off of run ``s13_record``.
+The following limits apply to the hand-off of run ``s14_final``.
 
 * Timing through the 16 register-file macros rests on their typical-only
   Liberty with a 10% derate at every corner and is an estimate. This covers
@@ -532,9 +538,9 @@ The following limits apply to the hand-off of run ``s13_record``.
   1,020 and 36 of the partition's 100 in each run. Further draws on the
   first candidate layout ran at least 99 of the partition's windows and 630
   of the top's, with no marker (run record "DRC draws on the candidate"), but
-  none were made on the second layout. A fault in a window that no run drew
+  none were made on the second or third layout. A fault in a window that no run drew
   stays unseen.
-* The sign-off equivalence check leaves 451 of the top's 27,292 compare
+* The sign-off equivalence check leaves 447 of the top's 27,305 compare
   points (in the training estimator's divider) and 1,142 of the partition's
   19,030 (in the demapper's products) resting on 20,000 random cycles, not
   on a proof. Both levels are compared with ``scan_en`` at 0 only.
@@ -549,6 +555,5 @@ The following limits apply to the hand-off of run ``s13_record``.
   partition's worst path between flops at 30.8 ps rather than 21.8 ps at
   SS.
 * Items that this guide could not establish: the decoder's LLR pin order
-  (section 3), an output value of ``llr_data`` in reset that a test asserts
-  (section 5.4), and the rail current as a measured figure rather than power
+  (section 3), and the rail current as a measured figure rather than power
   over supply (section 6.1).

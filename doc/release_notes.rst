@@ -838,3 +838,62 @@ with release 1.1's synthesized netlists. The sign-off command proves each
 final netlist against the new RTL, and each mend has a test that fails on
 the first layout's RTL. The first layout's configurations against release
 1.1 are kept in ``eco/`` with the commit at which they run.
+
+7 Release 1.2 candidate, third layout
+=====================================
+
+7.1 Contents and reason
+-----------------------
+
+The third layout of the release 1.2 candidate is commit ``f0b8509``, whose
+RTL is that of ``b712601``. It mends the one place where a core reset that
+falls at any phase of ``core_clk`` could be taken one edge apart by a bank
+whose outputs leave the reset: the LLR output registers, which could show a
+word with its valid high and its data partly cleared. The partition's RTL
+is unchanged. Both levels were laid out again inside release 1.0's
+footprint, and ``REVISION`` still reads 0x11, because the release has not
+been cut.
+
+7.2 LLR path reset
+------------------
+
+The core reset synchronizer gains a clocked copy with a first stage of its
+own, and a tenth reset pipeline of three plain stages carries it to the
+remapper, whose every register takes it (Hambo-FDE specification, sections
+2.3, 2.5 and 5.9). The LLR pins go to 0 at the second ``core_clk`` edge
+after the reset falls, or at the third where it falls within the copy's
+setup time of the first, and carry a whole word until then. Every other
+register still takes the reset at the first edge, also from power-up, and
+the remapper takes it at the second. The change adds five flops without
+scan to the top.
+
+The other banks whose outputs leave the core or a lane reset are listed in
+the specification's section 2.3 with the reason why none takes a
+half-reset value into use. Unit tests model the reset's spread over the
+loads of the LLR path, of the ring bridge's core side and of both capture
+FIFO sides, and the first fails on the second layout's RTL (run record
+"Clocked reset of the LLR output path").
+
+7.3 Clock tree
+--------------
+
+The top's tree came out two levels deeper than in the second layout. The
+tree builder placed its first branch points about 65 um and its root
+multiplexer 52 um further east, every partition's clock pin sits one buffer
+deeper, and
+the top's registers are balanced to the partitions. The skew over every
+``core_clk`` sink is 97.3 ps at SS against the limit of 100 ps, the
+insertion 486.3 ps, and the top needs 2,358 hold buffers against 1,163. The
+flow is unchanged, and every target is met.
+
+7.4 Sign-off
+------------
+
+The partition passes the sign-off command. The top passes every check but
+the mutant draw, which catches 25 of 30 against 26. The new pipeline
+brought into the draw a mutant that releases the remapper one edge early,
+while every register ahead of it is still held, so it changes no port. The
+command's proof cuts out the instantiated reset flop that is its only load.
+The item stands in ``signoff/pending`` with a ``tool:`` reason, the unit
+test ``llr_reset_spread`` catches the mutant by the release cycle, and a
+release run cannot pass until the item is closed.

@@ -297,14 +297,14 @@ or ignores the value, before a half-reset value can reach it.
        FIFO entries
      - ring side of the bridge, through two-stage synchronizers
      - the core request resets the ring side through its synchronizer's
-       clocked copy by the second ``ring_clk`` edge after the core reset,
-       before the second synchronizer stage passes the pointer on (section
+       clocked copy no later than the ``ring_clk`` edge at which a pointer
+       that jumped could first leave the two-stage synchronizer (section
        5.7)
    * - capture FIFO read side: retained pointer, run flag
      - lane write side, through two-stage synchronizers
-     - the request register clears the lane synchronizer in the cycle after
-       the read side's reset, and every write is gated by its asynchronous
-       output (section 4.3.5)
+     - the request register, loaded at the edge at which the read side
+       enters reset, clears the lane synchronizer at once, and every write
+       is gated by its asynchronous output (section 4.3.5)
    * - lane write side: write pointer, overflow toggle, storage entries
      - capture FIFO read side
      - the read side is in reset from the cycle of the request until the
@@ -1071,7 +1071,10 @@ check holds while the shortest residency exceeds that.
 
 A core reset (``rst_n`` low) or a lane soft reset raises a reset request in
 the core domain. In the same cycle the read side enters reset, its in-reset
-level is asserted and its output valid falls. The request is a register, and
+level is asserted and its output valid falls. A core reset that falls close
+to an edge can reach the read side's registers one edge apart, so its
+output valid can then stay high for one more cycle, while the partition's
+datapath is in the same reset. The request is a register, and
 it clears the lane domain's reset synchronizer asynchronously, so the write
 side is reset even when its clock is stopped. The acknowledge to the core
 domain is the output of that synchronizer itself, seen through a two-stage
@@ -3269,7 +3272,7 @@ after the edge.
 The trees as built are given in the following table. The latencies, skew
 and insertions come from the project's clock skew check, timed flat across
 both levels at the final stage with extracted parasitics, on the layout of
-commit ``50ec68d`` (run ``s13_record_checks``). A sink's latency is taken midway
+commit ``f0b8509`` (run ``s14_final_checks``). A sink's latency is taken midway
 between its early and late arrival, the skew is taken over every sink, the
 SRAM clock pins included, and the insertion is the latest late arrival with
 derates. The figures at the SRAM clock pins rest on the SRAMs'
@@ -3285,34 +3288,34 @@ typical-only models and are estimates.
      - FF
      - Limit
    * - Partition registers, latency
-     - 366.8 to 389.9 ps
-     - 279.1 to 296.4 ps
-     - 230.7 to 244.7 ps
+     - 421.8 to 451.2 ps
+     - 318.2 to 342.7 ps
+     - 260.7 to 283.8 ps
      -
    * - Top registers, latency
-     - 354.7 to 385.7 ps
-     - 265.8 to 287.8 ps
-     - 215.9 to 234.6 ps
+     - 401.2 to 444.5 ps
+     - 300.4 to 336.1 ps
+     - 243.5 to 277.0 ps
      -
    * - SRAM clock pins, latency (estimate)
-     - 308.0 to 335.0 ps
-     - 226.4 to 248.4 ps
-     - 179.8 to 200.1 ps
+     - 353.9 to 384.8 ps
+     - 263.6 to 289.3 ps
+     - 212.8 to 236.0 ps
      -
    * - Skew over every sink
-     - 81.9 ps
-     - 70.0 ps
-     - 64.9 ps
+     - 97.3 ps
+     - 79.1 ps
+     - 71.0 ps
      - 100 ps
    * - Skew over the registers alone
-     - 35.2 ps
-     - 30.6 ps
-     - 28.8 ps
+     - 50.0 ps
+     - 42.3 ps
+     - 40.3 ps
      -
    * - Insertion
-     - 421.5 ps
-     - 319.4 ps
-     - 263.2 ps
+     - 486.3 ps
+     - 368.7 ps
+     - 304.8 ps
      - 600 ps
 
 The top's clock trunks, the nets between tree buffers, are routed at twice
@@ -3325,8 +3328,8 @@ Port budgets of the core domain count from the mean clock arrival at the
 top's registers, not from the ``core_clk`` pin. Against that reference the
 420 ps LLR output delay leaves about 490 ps for clock-to-output, the wire to
 the pin and the port buffer. The LLR output registers are on the balanced
-tree, and their latest one is clocked 22.5 ps after the mean at SS and
-27.7 ps after it at FF, which comes out of that budget. The integration notes state the reference so that
+tree, and in run ``s14_final`` their latest one is clocked 2.1 ps after the
+mean at SS and 2.6 ps after it at FF, which comes out of that budget. The integration notes state the reference so that
 the decoder's clock is balanced to it.
 
 8.2 Forwarded clocks
