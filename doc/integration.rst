@@ -537,9 +537,10 @@ The following limits apply to the hand-off of run ``s14_final``.
 * The sign-off DRC check runs on a sample of windows, 204 of the top's
   1,020 and 36 of the partition's 100 in each run. Further draws on the
   first candidate layout ran at least 99 of the partition's windows and 630
-  of the top's, with no marker (run record "DRC draws on the candidate"), but
-  none were made on the second or third layout. A fault in a window that no run drew
-  stays unseen.
+  of the top's, and on the third layout all 100 of the partition's and 556
+  of the top's, with no marker (run records "DRC draws on the candidate" and
+  "DRC draws on the third layout"). None were made on the second layout. A
+  fault in a window that no run drew stays unseen.
 * The sign-off equivalence check leaves 447 of the top's 27,305 compare
   points (in the training estimator's divider) and 1,142 of the partition's
   19,030 (in the demapper's products) resting on 20,000 random cycles, not
