@@ -76,6 +76,11 @@ demapper_TOP   := demapper_tb
 demapper_FILES := rtl/fde_pkg.sv rtl/chan/demapper.sv tests/unit/chan/demapper_tb.sv
 demapper_RUNS  := +run
 
+UNIT_TESTS += cos_sin
+cos_sin_TOP   := cos_sin_tb
+cos_sin_FILES := rtl/chan/cos_sin.sv tests/unit/chan/cos_sin_tb.sv
+cos_sin_RUNS  := +run
+
 UNIT_TESTS += pilot
 pilot_TOP   := pilot_tb
 pilot_FILES := rtl/fde_pkg.sv rtl/common/clock_gate.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl/chan/pilot_phase.sv \

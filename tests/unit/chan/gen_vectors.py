@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# gen_vectors.py : demapper and pilot vectors from the models
+# gen_vectors.py : demapper, pilot and cosine and sine vectors from the models
 # ----------------------------------------------------------------------------
 
 import cmath
@@ -13,6 +13,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import demapper  # noqa: E402
+import equalizer  # noqa: E402
 import pilot  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases", "chan")
@@ -86,6 +87,16 @@ def pilot_vectors(rng):
     return blocks, [pilot.pilot_error(symbols) for symbols in blocks]
 
 
+def cos_sin_vectors():
+    """Cosine and sine of every phase, and the largest error against 4096 cos and 4096 sin."""
+    expected = [equalizer.cos_sin(phase) for phase in range(equalizer.PHASE_STEPS)]
+    error = 0.0
+    for phase, (cosine, sine) in enumerate(expected):
+        angle = 2 * math.pi * phase / equalizer.PHASE_STEPS
+        error = max(error, abs(cosine - 4096 * math.cos(angle)), abs(sine - 4096 * math.sin(angle)))
+    return expected, error
+
+
 def write(name, lines):
     with open(os.path.join(CASES, name), "w") as handle:
         handle.write(HEADER)
@@ -105,7 +116,11 @@ def main():
     write("pilot_in.hex", [f"{word32(v.real, v.imag):08x}" for symbols in blocks for v in symbols])
     write("pilot_out.hex", [f"{error & 0xFFF:03x}" for error in errors])
 
-    print(f"{len(stimulus)} demapper vectors, {len(blocks)} pilot blocks")
+    trig, error = cos_sin_vectors()
+    write("cos_sin_out.hex", [f"{(cosine & 0x3FFF) << 14 | (sine & 0x3FFF):07x}" for cosine, sine in trig])
+
+    print(f"{len(stimulus)} demapper vectors, {len(blocks)} pilot blocks, "
+          f"{len(trig)} cosine and sine phases with a largest error of {error:.2f} LSB")
 
 
 if __name__ == "__main__":
