@@ -1514,8 +1514,14 @@ the following integer procedure, with all shifts arithmetic:
 #. If folded, c and s are exchanged. Quadrant q maps (c, s) to (c, s),
    (-s, c), (-c, -s) and (s, -c) for q = 0, 1, 2 and 3.
 
-The largest error against 4096 cos and 4096 sin is 0.71 LSB over all 4096
-phases.
+The largest error against 4096 cos and 4096 sin is 0.70 LSB (0.702) over all
+4096 phases. The function ``cos_sin`` in ``model/equalizer.py`` gives the
+procedure, and the unit test ``cos_sin`` (``make unit-cos_sin``) compares the
+unit's cosine and sine with it at every one of the 4096 phases, three cycles
+after the phase, with a new phase in every cycle. A table value one LSB off
+changes the result at only a few phases: 24813 in place of C(58) = 24812
+changes the cosine or sine by one LSB at 8 of the 4096 phases, which the test
+reports.
 
 4.8 Soft demapper
 -----------------
