@@ -897,3 +897,18 @@ command's proof cuts out the instantiated reset flop that is its only load.
 The item stands in ``signoff/pending`` with a ``tool:`` reason, the unit
 test ``llr_reset_spread`` catches the mutant by the release cycle, and a
 release run cannot pass until the item is closed.
+The mutant draw alone was run again on the top (run
+``retry_mutants_top``), with the same command version, on sources and a
+testbench equal to those of ``5952eff``, and gave the same draw and
+verdict: 25 of 30, with mutant 29 a survivor.
+
+7.5 Cosine and sine test
+------------------------
+
+A coarse-table value of the cosine and sine unit one LSB off changes the
+result at only 8 of the 4096 phases, at none of which either level's
+testbench runs a block, and it passed every test. The unit test ``cos_sin``
+now compares the unit with the model at every phase and fails with such a
+value (run record "Cosine and sine at every phase"). The specification's
+section 4.7 gives the table's largest error as 0.70 LSB, against 0.71
+before. No RTL changed.

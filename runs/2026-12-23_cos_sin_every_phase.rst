@@ -92,7 +92,7 @@ now gives 0.70 (0.702).
 3 Runs
 ======
 
-In the work tree at ``87df0ae``, both simulators, one run each:
+In the work tree with the files of ``87df0ae``, both simulators, one run each:
 
 .. list-table::
    :header-rows: 1
