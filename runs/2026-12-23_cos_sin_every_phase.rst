@@ -108,8 +108,8 @@ In the work tree with the files of ``87df0ae``, both simulators, one run each:
        1489: cosine -2680 sine 3098, expected -2680 and 3097``
 
 The scratch run was made with ``make unit-cos_sin
-cos_sin_FILES="build/scratch/issue_fault/cos_sin.sv
-tests/unit/chan/cos_sin_tb.sv" UNIT_BUILD=build/scratch/issue_fault/unit``.
+cos_sin_FILES="build/scratch/table_fault/cos_sin.sv
+tests/unit/chan/cos_sin_tb.sv" UNIT_BUILD=build/scratch/table_fault/unit``.
 Every unit test passed with ``make unit`` (58 s at four threads). No RTL,
 constraint, flow file or level testbench changed, so the layouts and the
 sign-off runs of the third layout (``s14_final``) stand for this commit's
